@@ -338,8 +338,8 @@ addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks fro
      - ``OLDEST``
      - RW
      - 0
-     - Index of the oldest block that software still needs. Logging stalls rather than open the block before it.
-       Setting it equal to ``TAIL`` in idle marks the region empty.
+     - Index of the oldest block that software still needs. Logging stalls rather than write into the block before
+       it. Setting it equal to ``TAIL`` in idle marks the region empty.
    * - 0x04
      - ``DURABLE``
      - RO
@@ -515,8 +515,9 @@ The log is correct only if software and the media controller keep these rules.
 * A checkpoint moves committed lines home in this order: replay or collect the whole new lines, save them durably in
   a separate area, retire their records by advancing ``OLDEST``, then write them home. After a power loss during a
   checkpoint, the saved area is copied home again before the log is replayed.
-* Software advances ``OLDEST`` only over blocks whose records it has retired. Logging stalls when the next block to
-  open would be ``OLDEST``, so the usable region is ``LOG_BLOCKS`` minus one.
+* Software advances ``OLDEST`` only over blocks whose records it has retired. Logging stalls rather than write into
+  the block just before ``OLDEST``, so at most ``LOG_BLOCKS`` minus one blocks hold live records and ``TAIL`` equal to
+  ``OLDEST`` always means an empty region.
 * After a core reset, software programs ``LOG_BASE``, ``LOG_BLOCKS``, ``TAIL`` and ``OLDEST`` for every slice from its
   own record of the log before it sets the mode to logging. The write port stays closed until then.
 * Replay needs the old lines as they were at logging, so the home copies of the replayed lines must be those that the
