@@ -1,0 +1,167 @@
+module staging_banks
+  import rlog_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic [1:0]                           sp_mode,
+
+  // records from the compactor
+  input  logic                                 stage_valid,
+  output logic                                 stage_ready,
+  input  logic [POSITION_WIDTH-1:0]            stage_position,
+  input  logic [LENGTH_WIDTH-1:0]              stage_length,
+  input  logic [MAX_RECORD_WORDS*WORD_BITS-1:0] stage_words,
+
+  // block packer
+  output logic [POSITION_WIDTH-1:0]            written_position,
+  input  logic                                 row_read,
+  input  logic [7:0]                           row_address,
+  output logic                                 row_grant,
+  output logic [HALF_BITS-1:0]                 row_data,
+
+  output logic                                 idle
+);
+
+  // The write buffer holds 16 words in four lanes, one per bank. A word sits in lane position[1:0] at entry
+  // position[3:2], so every lane feeds its own bank and a group of four consecutive words never collides.
+  localparam int LANES = 4;
+  localparam int ENTRIES = 4;
+  localparam int LANE_INPUTS = 3;
+
+  logic       logging;
+  logic       start;
+
+  assign start = (sp_mode == MODE_LOG) && !logging;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      logging <= 1'b0;
+    end else begin
+      logging <= (sp_mode == MODE_LOG);
+    end
+  end
+
+  // buffer occupancy
+  logic [POSITION_WIDTH-1:0] write_head;
+  logic [4:0]                end_offset;
+  logic [4:0]                level;
+  logic                      end_inside_block;
+  logic                      after_close;
+  logic                      accept;
+
+  assign written_position = write_head;
+  assign end_inside_block = (end_offset != 5'd0);
+
+  // A record that starts a block while the last one ended inside a block follows a close. It waits until the
+  // buffer is empty, because the pad between them is never written and the lanes are indexed by position.
+  assign after_close = (stage_position[4:0] == 5'd0) && end_inside_block;
+
+  // At 6 to 9 words a full group leaves in this cycle, so 11 words fit.
+  assign stage_ready = (level <= 5'd9) && (!after_close || (level == 5'd0));
+  assign accept = stage_valid && stage_ready;
+
+  // bank arbitration
+  logic       group_ready;
+  logic       write_now;
+  logic [2:0] write_count;
+
+  assign group_ready = (level >= 5'd4);
+  assign write_now = group_ready || ((level != 5'd0) && (!row_read || (stage_valid && after_close)));
+  assign row_grant = row_read && !write_now;
+  assign write_count = group_ready ? 3'd4 : level[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_head <= '0;
+      end_offset <= '0;
+      level <= '0;
+    end else if (start) begin
+      write_head <= '0;
+      end_offset <= '0;
+      level <= '0;
+    end else begin
+      if (accept && after_close) begin
+        write_head <= stage_position;
+      end else if (write_now) begin
+        write_head <= write_head + POSITION_WIDTH'(write_count);
+      end
+      if (accept) begin
+        end_offset <= stage_position[4:0] + 5'(stage_length);
+      end
+      level <= level
+             - (write_now ? 5'(write_count) : 5'd0)
+             + (accept ? 5'(stage_length) : 5'd0);
+    end
+  end
+
+  // record words to lanes
+  logic [1:0]           lane_skew [LANES];
+  logic [1:0]           lane_first_entry [LANES];
+  logic [WORD_BITS-1:0] lane_word [LANES][LANE_INPUTS];
+  logic [LENGTH_WIDTH-1:0] lane_index [LANES][LANE_INPUTS];
+  logic [WORD_BITS-1:0] record_word [12];
+
+  always_comb begin
+    for (int i = 0; i < MAX_RECORD_WORDS; i++) begin
+      record_word[i] = stage_words[WORD_BITS*i +: WORD_BITS];
+    end
+    record_word[11] = '0;
+    for (int j = 0; j < LANES; j++) begin
+      lane_skew[j] = 2'(j) - stage_position[1:0];
+      lane_first_entry[j] = stage_position[3:2] + 2'(1'(({1'b0, stage_position[1:0]} + {1'b0, lane_skew[j]}) >> 2));
+      for (int k = 0; k < LANE_INPUTS; k++) begin
+        lane_index[j][k] = LENGTH_WIDTH'(4 * k) + LENGTH_WIDTH'(lane_skew[j]);
+        lane_word[j][k] = record_word[4 * k + int'(lane_skew[j])];
+      end
+    end
+  end
+
+  // buffer entries
+  logic [WORD_BITS-1:0] entry_word [LANES][ENTRIES];
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic [1:0]           slot;
+      logic                 load;
+
+      assign slot = 2'(e) - lane_first_entry[j];
+      assign load = accept && (slot != 2'd3) && (lane_index[j][slot] < stage_length);
+
+      always_ff @(posedge clk) begin
+        if (load) begin
+          entry_word[j][e] <= lane_word[j][slot];
+        end
+      end
+    end
+  end
+
+  // banks
+  logic [HALF_BITS-1:0] bank_read;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_bank
+    logic [1:0]           lag;
+    logic                 lane_writes;
+    logic [7:0]           lane_row;
+    logic                 bank_enable;
+    logic [7:0]           bank_address;
+
+    assign lag = 2'(j) - write_head[1:0];
+    assign lane_writes = write_now && ({1'b0, lag} < write_count);
+    assign lane_row = write_head[9:2] + 8'(1'(({1'b0, write_head[1:0]} + {1'b0, lag}) >> 2));
+    assign bank_enable = lane_writes || row_grant;
+    assign bank_address = row_grant ? row_address : lane_row;
+
+    sram_256x64 u_bank (
+      .clk        (clk),
+      .enable     (bank_enable),
+      .write      (lane_writes),
+      .address    (bank_address),
+      .write_data (entry_word[j][lane_row[1:0]]),
+      .read_data  (bank_read[WORD_BITS*j +: WORD_BITS])
+    );
+  end
+
+  assign row_data = bank_read;
+  assign idle = (level == 5'd0);
+
+endmodule
