@@ -88,7 +88,11 @@ Each beat carries up to two lines, lane 0 and lane 1. A line is routed to slice 
      - New line of lane 0 in bits 511:0 and of lane 1 in bits 1023:512, byte 0 of the line in the lowest bits.
 
 A line taken by the write port opens its transaction if it was not open. The engine stamps a 24-bit sequence number
-on every line, lane 0 before lane 1, counting up from 0 after a core reset and wrapping.
+on every line and every commit request, counting up from 0 after a core reset and wrapping. In one cycle lane 0 comes
+first, then lane 1, then a commit request taken in that cycle.
+
+``wr_ready`` and ``wr_hint_ready`` are registers. Their inputs include the credits and the lane valid bits and
+``addr[1:0]`` of the beat offered in the cycle before.
 
 Hint port
 ---------
@@ -119,10 +123,15 @@ A hint names a line that is about to be written, so its slice can fetch the old 
      - 80
      - Line address of lane 0 in bits 39:0 and of lane 1 in bits 79:40.
 
-A hint is optional. A write whose line has no buffered old line fetches it on demand and stalls its slice until the
-line arrives. A hint that no write claims within ``HINT_TIMEOUT`` cycles is dropped and counted in ``HINTS_EXPIRED``.
-Several hints and writes of one line may be in flight in any order: every write of the line is encoded against the
-same home copy.
+A hint is optional. A write whose line has no buffered old line fetches it on demand and stalls its slice's write
+path until the line arrives. A hint is dropped, and its write fetches on demand, when it needs a new entry and fewer
+than two of its slice's 64 entries are free, or when it would join an entry held only by a waiting write and no other
+entry is free. Several hints and writes of one line may be in flight in any order, and every write of the line is
+encoded against the same home copy.
+
+A buffered line whose hints no write claims is dropped and counted in ``HINTS_EXPIRED`` between ``HINT_TIMEOUT + 1`` and
+``5 x ceil(HINT_TIMEOUT/4) + 1`` cycles after its last hint or write, or after its fill if that is later. The bounds
+follow from the time-out tick every ``ceil(HINT_TIMEOUT/4)`` cycles, which drops the line at its fifth tick.
 
 Commit port
 -----------
@@ -141,8 +150,9 @@ Commit port
    * - ``cm_req_ready``
      - out
      - 1
-     - The request is taken. Low under the same conditions as ``wr_ready``, and while a commit of the same transaction
-       is pending.
+     - The request is taken. Low under the same conditions as ``wr_ready``, while a commit of the same transaction
+       is pending, and while the markers of an earlier request are being sent. Computed from the request offered in
+       the cycle before, so a request is never taken in its first cycle.
    * - ``cm_req_txn``
      - in
      - 5
@@ -156,15 +166,22 @@ Commit port
      - 32
      - Bit ``t`` is set when the commit of transaction ``t`` is acknowledged in this cycle. Several bits can be set at once.
 
-A commit request for transaction ``T`` asks that every line of ``T`` taken before it be durable. The engine writes a
-commit marker record into the log of every slice that holds a line of ``T`` since ``T`` was opened, asserts a flush
-to those slices so that partial blocks are written, and sets bit ``T`` of ``cm_ack_mask`` in the first cycle in which
-every line of ``T`` and every commit marker of ``T`` is durable in log order. Bit ``T`` is set at most 6 cycles after
-the durable report of the last of these records leaves the farthest slice. A commit request for a transaction with no
-line since it was opened is acknowledged within 6 cycles without any marker. The acknowledgement closes ``T``.
+A commit request for transaction ``T`` asks that every line of ``T`` taken before it, or in the same cycle, be
+durable. The engine writes a commit marker record, carrying the request's sequence number, into the log of every slice
+that took a line of ``T`` since the previous commit request of ``T`` (or since ``T`` was opened). It holds a flush to
+those slices while they hold records of ``T``, so that partial blocks are written, and sets bit ``T`` of
+``cm_ack_mask`` in the first cycle in which every line of ``T`` and every commit marker of ``T`` is durable in log
+order. Bit ``T`` is set at most 6 cycles after the durable report of the last of these records leaves the farthest
+slice. A commit request for a transaction with no such line is acknowledged within 6 cycles without any marker, and
+its sequence number appears nowhere in the log. The acknowledgement closes ``T``. A transaction is open while a line
+of it has been taken since its last commit request, or while a commit of it is pending.
 
-A line of ``T`` taken while a commit of ``T`` is pending is a protocol error. It is logged normally, counted in
-``PROTOCOL_ERRORS``, and belongs to the next commit of ``T``.
+The markers of one request use the write lanes in cycles in which no write beat is held, two slices a cycle, so
+``wr_ready`` is low for 1 cycle for a commit to 1 or 2 slices and for 2 cycles for a commit to 3 or 4.
+
+A line of ``T`` taken while a commit of ``T`` is pending is a protocol error. It is logged normally and counted in
+``PROTOCOL_ERRORS``. It belongs to the next commit of ``T``. It is counted like any other line from the cycle
+in which it leaves the spine's first stage, so an acknowledgement of ``T`` given later waits for it.
 
 Replay port
 -----------
@@ -210,18 +227,22 @@ Replay port
      - 24
      - Sequence number of the line or marker.
 
-During replay every slice emits the records of its log range in log order. The four slices' streams are merged, and
-the order between slices is free. Software applies a line only when the first commit marker of its transaction that
-follows it in sequence order (modulo 2 to the 24th, within a window of 2 to the 23rd) has been seen from every slice
-in that marker's slice mask. Lines with no such marker belong to a transaction that did not commit and are dropped.
+During replay every slice emits the records of its log range in log order. Within one slice a marker follows every
+line of that slice with a lower sequence number, but lines with higher numbers, protocol-error lines included, can
+precede it. The four slices' streams are merged, and the order between slices is free. Software applies a line only
+when the first commit marker of its transaction that follows it in sequence order (modulo 2 to the 24th, within a
+window of 2 to the 23rd) has been seen from every slice in that marker's slice mask. Lines with no such marker belong
+to a transaction that did not commit and are dropped.
 
 Register port
 -------------
 
 The register port is a four-phase level handshake on ``reg_clk``. The requester raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the engine raises ``reg_ack`` with ``reg_rdata`` and
-``reg_error`` valid, the requester drops ``reg_req``, and the engine drops ``reg_ack``. The requester holds every
-input stable while ``reg_req`` is high, and raises ``reg_req`` again only after ``reg_ack`` has fallen.
+``reg_error`` valid, the requester drops ``reg_req``, and the engine drops ``reg_ack`` in the next ``reg_clk`` cycle.
+The requester holds every input stable while ``reg_req`` is high, and raises ``reg_req`` again only after ``reg_ack``
+has fallen. The engine takes a request only while ``reg_ack`` is low and its own acknowledge level has fallen, so
+every access is made once. A ``reg_req`` still high when a register reset ends is taken as a new request.
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +274,12 @@ input stable while ``reg_req`` is high, and raises ``reg_req`` again only after 
    * - ``reg_rdata``
      - out
      - 32
-     - Read data, valid while ``reg_ack`` is high. Zero for a write.
+     - Read data, valid while ``reg_ack`` is high. Zero for a write and for an error.
    * - ``reg_error``
      - out
      - 1
-     - The access named no register, or wrote a register that can't be written now. Such a write changes nothing.
+     - The access named no register, wrote a read-only register, or wrote a value or at a time that the register's
+       row excludes. Such a write changes nothing.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -276,40 +298,48 @@ Addresses 0x000 to 0x0FF. Undecoded addresses in this range give ``reg_error``.
      - ``ID``
      - RO
      - 0x524C4F47
-     - Identifies the engine.
+     - Identifies the engine. A write gives ``reg_error``.
    * - 0x001
      - ``MODE``
      - RW
      - 0
-     - Bits 1:0 are the requested mode: 0 idle, 1 logging, 2 replay (3 gives ``reg_error``). Reads return the
-       requested mode in bits 1:0, the current mode in bits 5:4, and in bit 8 whether a change is pending.
+     - Bits 1:0 are the requested mode: 0 idle, 1 logging, 2 replay. Writing 3, or 1 while any slice's
+       ``LOG_BLOCKS`` is below 2, gives ``reg_error``. Reads return the requested mode in bits 1:0, the current mode in
+       bits 5:4, and in bit 8 whether a change is pending.
    * - 0x002
      - ``STATUS``
      - RO
      - 0
-     - Bit 0: the engine is empty (no line, hint, record or commit in flight). Bits 15:8: number of open transactions.
+     - Bit 0: the engine is empty (no line, hint, record or commit in flight). Bits 15:8: number of open
+       transactions. A write gives ``reg_error``.
    * - 0x003
      - ``PROTOCOL_ERRORS``
      - RW
      - 0
-     - Lines taken for a transaction with a pending commit. Saturates. A write clears it.
+     - Lines taken for a transaction with a pending commit. Saturates at 0xFFFFFFFF. A write of any value clears
+       it.
    * - 0x004
      - ``OPEN_TXNS``
      - RO
      - 0
-     - Bit ``t`` is set while transaction ``t`` is open.
+     - Bit ``t`` is set while transaction ``t`` is open. A write gives ``reg_error``.
 
-A mode change closes the write, hint and commit ports, asserts a flush to every slice, and waits until the ingress,
-the spine and every slice are empty and every transaction that has records in flight is durable and every pending
-commit acknowledged. It then switches all four slices in the same cycle, and the current mode follows. A write to
-``MODE`` during a pending change replaces the requested mode. Transactions whose lines are all durable but which were
-never committed are not waited for, and replay treats them as not committed.
+A write to ``MODE`` that changes the requested mode starts a change. The write, hint and commit ports close from the
+next cycle, and a transfer offered later waits until logging resumes. The change flushes every slice, drops every
+buffered line that holds only unclaimed hints, and waits until the ingress, the spine and every slice are empty, every
+record is durable and every pending commit acknowledged. It then switches all four slices in the same cycle, and the
+current mode follows. The ports open one cycle after the current mode becomes logging. Open transactions with no
+commit request are not waited for. They stay open, replay treats them as not committed, and they can be committed
+after logging resumes.
 
 Slice registers
 ~~~~~~~~~~~~~~~
 
-Slice ``k`` (0 to 3) has its registers at 0x100 + 0x40 times ``k`` plus the offset below. Offsets 0x10 to 0x3F and
-addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks from the start of the log region.
+Slice ``k`` (0 to 3) has its registers at 0x100 + 0x40 times ``k`` plus the offset below. Offsets 0x0F to 0x3F and
+addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks from the start of the log region. A
+register marked "RW in idle" can be written only while the slice's own copy of the mode is idle, which follows the
+current mode of ``MODE`` 4 cycles later. A write to it at other times, and a write to a read-only register, gives
+``reg_error``.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +358,13 @@ addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks fro
      - ``LOG_BLOCKS``
      - RW in idle
      - 0
-     - Blocks in the log region. Setting the mode to logging while any slice has fewer than 2 gives ``reg_error``.
+     - Blocks in the log region. Logging needs at least 2 (see ``MODE``).
    * - 0x02
      - ``TAIL``
      - RW in idle
      - 0
-     - Index of the block that the next record goes into.
+     - Index of the block that the next record goes into. While logging, reads return the live tail, and the value
+       is kept for the next start of logging.
    * - 0x03
      - ``OLDEST``
      - RW
@@ -345,12 +376,12 @@ addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks fro
      - RO
      - 0
      - Index of the first block that is not yet durable. Every block before it, back to the start of logging, is
-       written.
+       written. Set to ``TAIL`` when logging starts.
    * - 0x05
      - ``REPLAY_START``
      - RW in idle
      - 0
-     - Index of the first block to replay.
+     - Index of the first block to replay. Must be below ``LOG_BLOCKS``.
    * - 0x06
      - ``REPLAY_BLOCKS``
      - RW in idle
@@ -360,44 +391,49 @@ addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks fro
      - ``SLICE_STATUS``
      - RO
      - 0
-     - Bit 0: slice empty. Bit 1: replay done. Bit 2: replay found a malformed record and stopped. Bit 3: logging is
+     - Bit 0: slice empty (``sp_idle``). Bit 1: replay stopped, at the end of the range or at a malformed record.
+       Bit 2: replay found a malformed record. Bits 1 and 2 stay set until the next replay starts. Bit 3: logging is
        stalled on ``OLDEST``.
    * - 0x08
      - ``HINT_TIMEOUT``
      - RW
      - 1024
-     - Cycles after which an unclaimed hinted line is dropped (16 to 65535).
+     - Time-out of an unclaimed hinted line (see the hint port). A write outside 16 to 65535 gives ``reg_error``.
    * - 0x09
      - ``HINTS_EXPIRED``
      - RW
      - 0
-     - Hinted lines dropped unclaimed, by time-out or discard. Saturates. A write clears it.
+     - 16 bits. Hinted lines dropped unclaimed, by time-out or discard, and hints dropped for want of a free entry.
+       Saturates at 0xFFFF. Lags the drops by 3 cycles. A write of any value clears it, and drops not yet counted are
+       counted after the clear.
    * - 0x0A
      - ``HINTS_LIVE``
      - RO
      - 0
-     - Buffered lines that hold a hint not yet claimed by a write.
+     - Buffered lines that hold a hint not yet claimed by a write, plus hints queued in the slice and not yet looked
+       up. Lags by 3 cycles.
    * - 0x0B
      - ``HINT_DISCARD``
      - WO
      - 
-     - Writing 1 drops every buffered line whose hints are all unclaimed and that no accepted write still needs.
-       Reads return 0.
+     - Writing 1 to bit 0 drops every unclaimed hint reference. A line that a write has looked up stays until that
+       write reads it. Writing 0 does nothing. Reads return 0.
    * - 0x0C
      - ``FLUSH_TIMEOUT``
      - RW
      - 256
-     - Cycles without a new record after which a partial block is padded and written (16 to 65535).
+     - Cycles without a new record after which a partial block is padded and written. A write outside 16 to 65535
+       gives ``reg_error``.
    * - 0x0D
      - ``LINES_LOGGED``
      - RO
      - 0
-     - Lines encoded since reset, wrapping.
+     - Lines encoded since reset, commit markers not included, wrapping.
    * - 0x0E
      - ``WORDS_LOGGED``
      - RO
      - 0
-     - 8-byte record words allocated since reset, headers included, wrapping.
+     - 8-byte record words allocated since reset, headers and commit markers included, wrapping.
 
 Media port
 ----------
@@ -405,7 +441,8 @@ Media port
 Each slice ``k`` has one media port, ``medk_`` at the top and ``med_`` at the slice. It has four channels, each with
 its own valid and credits. A sender may raise valid only while it holds a credit, and each transfer uses one. Credits
 are granted by the receiver, one per cycle in which its credit output is high, and every credit count is zero after a
-reset.
+reset. The slice registers every pin, so an inbound beat reaches its unit one cycle after the pin, and a request or
+beat leaves the pin the cycle after the slice accepts it internally.
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +466,12 @@ reset.
    * - ``med_req_tag``
      - out
      - 6
-     - Returned with the data.
+     - Returned with the data. The entry number for a line read, 0 for a block read.
    * - ``med_req_credit``
      - in
      - 1
-     - One request credit.
+     - One request credit. The slice counts request credits in 8 bits, so the controller must not hold out more than
+       255.
    * - ``med_out_valid``
      - out
      - 1
@@ -457,7 +495,7 @@ reset.
    * - ``med_out_credit``
      - in
      - 1
-     - One beat credit.
+     - One beat credit. Counted in 8 bits like request credits.
    * - ``med_in_valid``
      - in
      - 1
@@ -481,7 +519,8 @@ reset.
    * - ``med_in_credit``
      - out
      - 1
-     - One inbound beat credit, granted by the slice.
+     - One inbound beat credit. The slice owes 2 for each line read and 8 for each block read, and grants what it
+       owes one per cycle, the first in the cycle after the request is on the pins.
    * - ``med_done_valid``
      - in
      - 1
@@ -493,25 +532,32 @@ reset.
    * - ``med_done_credit``
      - out
      - 1
-     - One write-done credit, granted by the slice.
+     - One write-done credit. The slice owes one for each block write and grants it from the cycle after the block's
+       last beat is on the pins.
    * - ``med_reset``
      - out
      - 1
-     - High while the slice is in reset.
+     - A register, high from the first edge that samples the slice's reset low until the first edge after the reset
+       is released.
 
-The beats of one read answer arrive contiguously and in address order. Answers to different requests may arrive in
-any order, and write-done messages may arrive in any order. While ``med_reset`` is high the channel controller drops
-every request, write and answer outstanding for the slice and grants no credit. No answer to a request made before a
-reset reaches the slice after it.
+The beats of one read answer arrive in address order with no beat of another answer between them. Idle cycles between
+them are allowed. Answers to different requests may arrive in any order, and write-done messages may arrive in any
+order. The slice takes every inbound beat in the cycle it arrives, never asks for more beats than it can take, and
+has at most one block read outstanding. While ``med_reset`` is high the channel controller drops every request, write
+and answer outstanding for the slice and grants no credit. No answer to a request made before a reset reaches the
+slice after it.
 
 Rules for chain integration
 ---------------------------
 
 The log is correct only if software and the media controller keep these rules.
 
-* The home copy of a line must not be written from the time a hint or write of the line is taken until every record
-  of the line has been retired from the log. ``HINTS_LIVE`` reads 0 and ``HINT_DISCARD`` confirms, so abandoned hints
-  can be cleared before a checkpoint.
+* The home copy of a line must not be written from the time a hint or write of the line is taken until no write of
+  the line is in flight, no record of it is live, and each of its hints is retired. A hint is retired when the next
+  write of its line taken after it (the same cycle counts as after) has its record retired, when a write of 1 to
+  ``HINT_DISCARD`` made after the hint was taken has been acknowledged, or when ``HINTS_LIVE`` reads 0. A home write
+  counts from its completion at the media. ``HINT_DISCARD`` and ``HINTS_LIVE`` let software clear abandoned hints
+  before a checkpoint.
 * A checkpoint moves committed lines home in this order: replay or collect the whole new lines, save them durably in
   a separate area, retire their records by advancing ``OLDEST``, then write them home. After a power loss during a
   checkpoint, the saved area is copied home again before the log is replayed.
@@ -533,6 +579,8 @@ Requests that meet
      - Outcome
    * - Both lanes of one beat on one line
      - Both writes are encoded against the same home copy, lane 0 first. Replay emits lane 0's line, then lane 1's.
+   * - Both lanes of one beat (lines or hints) for one slice
+     - Lane 0 goes first and lane 1 in the next cycle, in which the port is not ready.
    * - Hint and write of one line, in either order, or two hints then two writes
      - Every write is encoded against the home copy. A write that finds no buffered line fetches it on demand.
    * - Two writes of one line in one transaction
@@ -545,8 +593,20 @@ Requests that meet
      - Records in it count as durable only when every earlier block of that slice is written.
    * - Commit request while a commit of the same transaction is pending
      - Not taken (``cm_req_ready`` low) until the first is acknowledged.
+   * - Commit request while the markers of another commit are being sent
+     - Not taken until they are sent.
+   * - Line of ``T`` taken in the same cycle as a commit request of ``T``
+     - The line belongs to that commit and is not a protocol error.
+   * - Protocol error counted in the cycle in which ``PROTOCOL_ERRORS`` is cleared
+     - The error is lost.
+   * - ``HINT_DISCARD`` with hints of the slice still queued
+     - The discard waits until they have been looked up, and the hint port stays closed until it completes.
+   * - ``MODE`` written during a pending change
+     - The new value replaces the requested mode. Writing the current mode cancels the change.
+   * - Line read and block read waiting at once for a request credit
+     - They take turns.
    * - Mode change requested with lines in flight
-     - The ports close at once. Lines already taken are logged and made durable before the switch.
+     - The ports close from the next cycle. Lines already taken are logged and made durable before the switch.
    * - Register access during a core reset
      - Not acknowledged until the core leaves reset, then performed exactly once on the reset values.
    * - Register reset during an access

@@ -42,7 +42,8 @@ A record is a whole number of 8-byte words, two header words followed by the pay
    * - Bits
      - Field
    * - 39:0
-     - Line address. For a commit marker, the slice mask of the transaction in bits 3:0 and zero above.
+     - Line address. For a commit marker, the address as the spine gives it, which is the slice mask of the transaction
+       in bits 3:0 and zero above.
    * - 47:40
      - Word tags, bit ``i`` set when delta word ``i`` is nonzero. Zero for a commit marker.
    * - 51:48
@@ -74,26 +75,29 @@ The run lengths repeat what the tags say, and the decoder checks that they agree
 
 With ``n`` nonzero words keeping ``k_i`` bytes, the record is ``2 + ceil((n + sum k_i) / 8)`` words. An all-zero delta
 and a commit marker give 2 words, a line whose eight words are all full gives 11 (88 bytes, more than the 64-byte raw
-delta). The raw flag leaves room for a later format in which such a line is logged raw.
+delta). The encoder forces a marker's delta to zero, so a marker has no payload. The raw flag leaves room for a later
+format in which a line is logged raw.
 
 Log and blocks
 --------------
 
 Each slice's log is a stream of records cut into 256-byte blocks of 32 words. Records start on word boundaries and
-may straddle blocks. A block is written when its last word is allocated, or when it is closed early. A slice closes
-its partial block when the spine asserts ``sp_flush``, or when ``FLUSH_TIMEOUT`` cycles pass with no new record. The
-rest of a closed block is pad words, which are zero, and the next record starts a new block. A header word is never
-zero, because its length field is at least 2, so the decoder skips to the next block at the first zero word where a
-header is due.
+may straddle blocks. A block is written when its last word is allocated, or when it is closed early. The tail
+allocator closes the partial block when ``sp_flush`` is high, or at the end of the ``FLUSH_TIMEOUT``-th cycle in a row
+with no record allocated. The rest of a closed block is pad words, which are zero, and the next record starts a new
+block. A header word is never zero, because its length field is at least 2, so the decoder skips to the next block at
+the first zero word where a header is due.
 
-Block ``b`` of the region goes to media block ``LOG_BASE + b``. The block index wraps from ``LOG_BLOCKS - 1`` to 0.
+Block ``b`` of the region is media block ``LOG_BASE + b``, whose first line address is ``4 x (LOG_BASE + b)``. The block
+index wraps from ``LOG_BLOCKS - 1`` to 0.
 
 Slice ports
 -----------
 
 The media port ``med_*`` is as given in the interface document. The slice's other ports face the spine. All are on
-``clk``, except that ``rst_n`` is a synchronous reset driven by the top level's reset synchronizer through one
-register per spine stage.
+``clk``. The slice's ``rst_n`` is a synchronous reset, driven from the top level's reset synchronizer through three
+registers for every slice, so the four slices leave reset 3 cycles after the top's synchronized reset and in the same
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +125,7 @@ register per spine stage.
    * - ``sp_wr_addr``
      - in
      - 40
-     - Line address (for a marker, the slice mask in bits 3:0).
+     - Line address (for a marker, the slice mask in bits 3:0 and zero above).
    * - ``sp_wr_txn``
      - in
      - 5
@@ -165,7 +169,7 @@ register per spine stage.
    * - ``sp_flush``
      - in
      - 1
-     - Close and write the partial block now.
+     - Close and write the partial block. A level.
    * - ``sp_mode``
      - in
      - 2
@@ -173,7 +177,12 @@ register per spine stage.
    * - ``sp_idle``
      - out
      - 1
-     - Nothing queued or in flight, no record waiting to be durable, no media request outstanding.
+     - Registered AND of empty line and hint queues, empty durable report and replay output registers, no durable
+       report pending, and the idle flag of every unit (no line read, fill, record or block write outstanding).
+   * - ``sp_log_ready``
+     - out
+     - 1
+     - Register, high while ``LOG_BLOCKS`` is at least 2. The top's ``MODE`` check uses it.
    * - ``sp_rp_valid``, ``sp_rp_ready``
      - out, in
      - 1, 1
@@ -181,7 +190,8 @@ register per spine stage.
    * - ``sp_rp_data``, ``sp_rp_addr``, ``sp_rp_half``, ``sp_rp_commit``, ``sp_rp_txn``, ``sp_rp_seq``
      - out
      - 256, 40, 1, 1, 5, 24
-     - As the replay port's ``rp_*``, with ``sp_rp_addr`` bits 1:0 of a marker giving this slice.
+     - As the replay port's ``rp_*``. A marker beat carries the slice mask in data bits 3:0, address zero and half 0.
+       The top's merge fills the slice number into ``rp_addr`` bits 1:0.
    * - ``sp_reg_valid``
      - in
      - 1
@@ -193,18 +203,27 @@ register per spine stage.
    * - ``sp_reg_ack``
      - out
      - 1
-     - The access is done, one cycle, one to four cycles after ``sp_reg_valid``.
+     - The access is done, one cycle, exactly 2 cycles after ``sp_reg_valid``.
    * - ``sp_reg_rdata``, ``sp_reg_error``
      - out
      - 32, 1
-     - Valid with ``sp_reg_ack``.
+     - Valid with ``sp_reg_ack``. Read data is 0 for a write and for an error.
+
+The slice registers ``sp_reg_*`` at its pins and answers from a register. It decodes offsets 0x00 to 0x0E and answers
+every other offset, 0x10 to 0x3F included, with ``sp_reg_error``.
+
+Spine and credits
+-----------------
+
+The ingress sends lines, commit markers and hints up the spine on two lanes. Each lane carries an explicit 2-bit
+destination, which is ``addr[1:0]`` for a line or hint, and ``lane_select`` beside each slice takes the lane addressed
+to it. The ingress never sends two lanes to one slice in one cycle. A beat whose two lines (or two hints) share a slice
+is sent over two cycles, lane 0 first, and the port is not ready in the second.
 
 Credits on ``sp_wr_credit`` and ``sp_hint_credit`` are the slice's queue entries, ``LINE_QUEUE_DEPTH`` (6) and
-``HINT_QUEUE_DEPTH`` (6). The ingress holds one counter for each queue, set to the depth at reset, and the slice
-returns a credit in the cycle after it pops an entry. The spine carries two lanes, and ``lane_select`` beside each slice
-passes on the lane addressed to it. The ingress never sends two lanes to one slice in one cycle: a beat whose two
-lines (or hints) share a slice is sent over two cycles, lane 0 first, and the port is not ready in the second. The
-round trip from the ingress to an upper slice and back is about 9 cycles, so 6 entries cover the slice's rate of one
+``HINT_QUEUE_DEPTH`` (6). The ingress holds one 3-bit counter for each queue of each slice, set to the depth at reset,
+and the slice returns a credit in the cycle after it pops an entry. The round trip from the ingress to an upper slice
+and back is 9 cycles and to a lower one about 6, so 6 entries carry 6 lines in 9 cycles, above the slice's rate of one
 line every two cycles.
 
 Slice units
@@ -216,25 +235,25 @@ Slice units
    * - Unit
      - Contents
    * - ``slice_link``
-     - Line queue and hint queue, credit return, durable report register, replay
-       output register, the slice register block.
+     - Line queue and hint queue, credit return, durable report register, replay output register, the slice register
+       block.
    * - ``oldline_buffer``
-     - 64-entry tag array in flops, reference counts, hint time-out, fill and read scheduling, two ``sram_64x256``
+     - 64-entry tag array in flops, hint counts and claims, hint time-out, fill and read scheduling, two ``sram_64x256``
        (low and high half of a line), the fill holding register.
    * - ``delta_encoder``
      - XOR, word tags, kept byte counts, descriptor bytes, header, record length.
    * - ``byte_compactor``
      - Packs the descriptor and kept bytes into payload words, in three stages.
    * - ``tail_allocator``
-     - Tail pointer, log-full check against ``OLDEST``, record table of ``RECORDS_IN_FLIGHT`` entries, durable
-       pointer and durable reports.
+     - Tail pointer, log-full check against ``OLDEST``, staging-space check, record table of ``RECORDS_IN_FLIGHT``
+       entries, durable reports, flush and ``FLUSH_TIMEOUT`` closes.
    * - ``staging_banks``
-     - Four ``sram_256x64`` with an address per bank, write combining, read and write arbitration.
+     - Four ``sram_256x64`` with an address per bank, a 16-word write buffer, read and write arbitration.
    * - ``block_packer``
-     - Block reads from the banks, pad words, block writes, write-done in log order, flush and time-out.
+     - Block reads from the banks, pad words, block writes, write-done in log order.
    * - ``media_port``
-     - Credit counters, request arbitration between line fills and replay block reads, inbound steering by kind and
-       tag, credit grants for the inbound channels.
+     - Pin registers, credit counters, request arbitration between line reads and replay block reads, inbound steering
+       by kind, credit grants for the inbound and write-done channels.
    * - ``replay_decoder``
      - Block reads, record parsing across blocks, expansion to a full delta, XOR onto the old line, replay beats.
 
@@ -245,7 +264,7 @@ Encode pipeline
 ---------------
 
 The old-line SRAMs are single-port. Reads use even cycles and fill writes odd cycles, counted by a one-bit phase that
-starts at 0 after reset. A line reaches the encoder in this schedule when its old line is buffered:
+starts at 0 after reset. A line reaches the staging banks in this schedule when its old line is buffered:
 
 .. list-table::
    :header-rows: 1
@@ -257,15 +276,21 @@ starts at 0 after reset. A line reaches the encoder in this schedule when its ol
    * - 2
      - Line at the head of the link queue, tag match, both SRAMs read (an even cycle, else the line waits one).
    * - 3
-     - SRAM data out, XOR, delta registered.
+     - SRAM data out, the rest of the line read out of the link queue, XOR, delta and each word's kept byte count
+       registered.
    * - 4
-     - Word tags, kept byte counts, record length registered.
+     - Word tags, record length and header registered.
    * - 5
-     - Tail allocator gives the record its place, and the tail advances by its length in this cycle.
-   * - 6 to 8
-     - Compaction stages, then the record words enter the staging write buffer.
+     - The tail allocator gives the record its place, and the tail advances by its length in this cycle.
+   * - 5 to 7
+     - Compaction stages.
+   * - 8
+     - Record words offered to the staging write buffer on ``stage_*``.
 
-Commit markers pass the same stages without an SRAM read. In replay the same SRAM read slots serve the decoder.
+Commit markers pass the same stages without an SRAM read. The encoder's record stage loads only when empty. It offers
+``record_valid`` only while the compactor can take the record, so an allocation is never refused downstream, and
+``pack_valid`` is the allocation itself. The encoder and compactor stage registers are clock-gated, because ASAP7 has
+no flop with an enable. In replay the same SRAM read slots serve the decoder.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -280,84 +305,271 @@ Every handshake below transfers in a cycle in which valid and ready are both hig
      - Rule
    * - ``slice_link`` to ``oldline_buffer``
      - ``hint_valid``, ``hint_ready``, ``hint_addr[39:0]``
-     - Head of the hint queue.
+     - Head of the hint queue, looked up in odd cycles.
    * - ``slice_link`` to ``oldline_buffer`` and ``delta_encoder``
      - ``line_valid``, ``line_ready``, ``line_kind``, ``line_addr[39:0]``, ``line_txn[4:0]``, ``line_seq[23:0]``,
        ``line_data[511:0]``
-     - Head of the line queue. ``oldline_buffer`` gives ``line_ready`` in an even cycle when the line is buffered (or
-       at once for a marker) and the encoder can take a line, and reads both SRAMs in that cycle.
-   * - ``oldline_buffer`` to ``delta_encoder``
+     - Head of the line queue. ``line_kind`` and ``line_addr`` are valid with ``line_valid``. ``line_txn``,
+       ``line_seq`` and ``line_data`` are valid in the cycle after the transfer, when the popped slot is read.
+       ``oldline_buffer`` gives ``line_ready`` in an even cycle in which it reads the line's entry, or at once for a
+       marker when the encoder is ready.
+   * - ``delta_encoder`` to ``oldline_buffer``
+     - ``encoder_ready``
+     - High when the XOR stage is empty and the measure stage is empty or can move on.
+   * - ``oldline_buffer`` to ``delta_encoder`` and ``replay_decoder``
      - ``old_data[511:0]``
-     - Valid in the cycle after the transfer.
+     - Valid in the cycle after the read.
+   * - ``replay_decoder`` to ``oldline_buffer``
+     - ``replay_hint_valid``, ``replay_hint_ready``, ``replay_hint_addr[39:0]``, ``replay_line_valid``,
+       ``replay_line_ready``, ``replay_line_addr[39:0]``
+     - Used in replay in place of the link's hint and line heads, with the same lookup rules. The decoder raises
+       ``replay_line_valid`` only when it can take ``old_data`` in the next cycle.
    * - ``delta_encoder`` to ``tail_allocator``
-     - ``record_valid``, ``record_ready``, ``record_length[3:0]``, ``record_txn[4:0]``, ``record_kind``
-     - Measured record at cycle 4. On the transfer the allocator gives ``record_position`` (the tail, a log word
-       position) in the same cycle and advances the tail.
+     - ``record_valid``, ``record_ready``, ``record_length[3:0]``, ``record_txn[4:0]``, ``record_kind``,
+       ``record_position[36:0]``
+     - Measured record at cycle 5. ``record_ready`` depends on ``record_length`` through a 5-bit add. On the
+       transfer ``record_position`` is the tail, and the tail advances.
    * - ``delta_encoder`` to ``byte_compactor``
      - ``pack_valid``, ``pack_ready``, ``pack_position``, ``pack_header[127:0]``, ``pack_delta[511:0]``,
        ``pack_tags[7:0]``, ``pack_kept[31:0]`` (eight 4-bit counts), ``pack_length[3:0]``
      - Issued on the allocation, with its position.
    * - ``byte_compactor`` to ``staging_banks``
      - ``stage_valid``, ``stage_ready``, ``stage_position``, ``stage_length[3:0]``, ``stage_words[703:0]``
-     - Word ``i`` of the record in bits ``64i+63:64i``. Ready when the write buffer has room for 11 words.
+     - Word ``i`` of the record in bits ``64i+63:64i``, words from ``stage_length`` up zero.
    * - ``staging_banks`` to ``block_packer``
-     - ``written_position``, ``row_read``, ``row_address[7:0]``, ``row_data[255:0]``, ``row_grant``
-     - Every word before ``written_position`` is in the banks. ``row_data`` is valid the cycle after a granted read.
+     - ``written_position``, ``row_read``, ``row_address[7:0]``, ``row_grant``, ``row_data[255:0]``
+     - Every word before ``written_position`` is in the banks. A row read is granted in a cycle without a bank write.
+       ``row_data`` is valid the cycle after a granted read.
    * - ``tail_allocator`` to ``block_packer``
-     - ``tail_position``, ``close_request``, ``close_done``, ``close_position``
-     - The packer writes blocks up to the tail. A close pads from ``close_position`` to the end of its block.
+     - ``close_request``, ``close_position``
+     - A close pads from ``close_position`` to the end of its block. One close is outstanding at a time.
    * - ``block_packer`` to ``tail_allocator``
-     - ``durable_block``
-     - Sequence number of the first block not yet written, counting only blocks written in order.
-   * - ``block_packer``, ``oldline_buffer``, ``replay_decoder`` and ``media_port``
-     - request, write and inbound channels as on ``med_*``, without credits
-     - ``media_port`` holds the credit counters and grants.
+     - ``close_done``, ``read_block``, ``durable_block``
+     - ``close_done`` pulses the cycle after the closed block's last row. ``read_block`` is the sequence number of the
+       oldest block not yet read. ``durable_block`` is that of the first block not yet written, counting only blocks
+       written in order.
+   * - ``oldline_buffer`` to ``media_port``
+     - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_addr[39:0]``, ``fill_req_tag[5:0]``
+     - Line read, tagged with the entry number.
+   * - ``replay_decoder`` to ``media_port``
+     - ``block_req_valid``, ``block_req_ready``, ``block_req_addr[39:0]``, ``block_req_tag[5:0]``
+     - Block read, tag 0.
+   * - ``block_packer`` to ``media_port``
+     - ``write_valid``, ``write_ready``, ``write_addr[39:0]``, ``write_tag[3:0]``, ``write_last``,
+       ``write_data[255:0]``
+     - Block write beats. ``write_ready`` is high while a beat credit is held.
+   * - ``media_port`` to ``oldline_buffer`` and ``replay_decoder``
+     - ``fill_valid``, ``block_valid``, ``in_tag[5:0]``, ``in_last``, ``in_data[255:0]``
+     - Inbound beats, one cycle after the pins, steered by kind. There is no ready, and each consumer takes every
+       beat in the cycle it is valid.
+   * - ``media_port`` to ``block_packer``
+     - ``done_valid``, ``done_tag[3:0]``
+     - Write-done, taken in the cycle it is valid.
 
 Log positions are 37-bit word counts, a 32-bit block sequence number above a 5-bit word offset. The block sequence
-number counts blocks since logging started and is compared modulo 2 to the 32nd. The staging bank address is the
-position's low 10 bits: bank in bits 1:0 and row in bits 9:2, so the banks hold 32 blocks.
+number counts blocks since logging started. The staging bank address is the position's low 10 bits, bank in bits 1:0
+and row in bits 9:2, so the banks hold 32 blocks.
 
-The allocator stalls a record when the record table is full, when the record would reach 1024 words ahead of the
-oldest block not yet read by the packer, or when its last word would fall in the block before ``OLDEST``.
+Tail allocator
+--------------
+
+When the slice's mode becomes logging, the allocator loads its block index from ``TAIL`` and takes its first record
+three cycles later. ``slice_link`` copies the allocator's ``tail_index`` into its ``TAIL`` storage in every logging
+cycle, so the next start continues from where logging stopped.
+
+The allocator stalls a record when the record table is full, when its last word would fall 32 or more blocks after
+``read_block`` (the 1024 words of the banks), or when its last word would fall in the block before ``OLDEST``. A
+record transfer takes priority over a close in the same cycle. A close is made only when the tail block holds words
+and no close is outstanding, and it moves the tail to the start of the next block.
+
+Each table entry holds the record's transaction and the low 8 bits of the sequence number of its last block. Every
+sequence in flight is within 48 blocks of the tail, because the tail stays within 32 blocks of ``read_block`` and the
+packer starts a block only when it is fewer than 16 blocks after ``durable_block``, so 8 bits compared modulo 256
+are enough. A record is durable when ``durable_block`` has passed its last block. ``durable_block`` advances at most one
+block a cycle, and ``DURABLE`` follows it as a block index.
+
+Durable records retire one a cycle, in log order. Consecutive records of one transaction are reported as one count on
+``sp_dur_*``, and the run is reported when the next head belongs to another transaction or is not yet durable. The
+record count held against ``RECORDS_IN_FLIGHT`` drops in the cycle in which the allocator's report register holds the
+report, and ``slice_link`` passes the report through one more register to the pins.
+
+A unit-level simulation of the log path at a 32-byte average record gave 97.5% to 99.0% of the slice's full rate at
+``RECORDS_IN_FLIGHT`` of 32, depending on the spread of record sizes, and 99.5% to 99.7% at 48. Records waited about 55
+cycles from allocation to their durable report.
+
+Staging and packing
+-------------------
+
+The staging write buffer holds 16 words and takes a record while it holds at most 9. A group of four words leaves in
+every cycle in which it holds four or more, so an 11-word record always fits (9 - 4 + 11 = 16). A record that starts a block after a close waits until the buffer is empty, because the pad words between them
+are never written to the banks. The banks write a group of four words when the buffer holds four or more, and a
+partial group when the packer does not read in that cycle.
+
+The packer reads a block only once all 32 words are written, or once the block is closed and its words up to the
+close are written. Rows that hold only pad are never read, and pad words in a partial row are masked to zero. Two
+output registers and the read in flight keep one row a cycle going. Write tags are the block sequence number modulo
+16, and a block starts only when it is fewer than 16 blocks after ``durable_block``, so no two blocks in flight share a
+tag. Write-done sets a bit for its tag, and ``durable_block`` advances over the bits in order.
 
 Old-line buffer
 ---------------
 
-Each of the 64 entries holds a tag (line address), a state (free, filling, filled), a hint count, a write count and
-an age. A hint that matches an entry adds to its hint count. A hint that matches none takes a free entry and sends a
-line read with the entry number as its tag. One entry is always kept free for a write that finds no match, which
-takes it and reads its line on demand. A write that matches takes one hint from the hint count if any, else adds a
-claim, and reads the entry once filled. An entry is freed in the cycle after its last read, once both counts are zero.
-An entry whose hint count stays above zero for ``HINT_TIMEOUT`` cycles with no write has its hints dropped and counted.
-The fill's two beats are written to the two SRAMs together in the next odd cycle after the second arrives.
+Each of the 64 entries holds a tag (line address bits 39:2), a state (free, filling, filled), a hint count of 4 bits
+that saturates at 15, a claim bit and a 3-bit age. The tag array has one match port. Writes look it up in even cycles,
+in which they can read, and hints in odd cycles, so a hint and a write never allocate entries for one line in one
+cycle. A new entry is the lowest-numbered free one.
+
+A hint that matches an entry adds one to its hint count. It is dropped instead when the entry is held only by a
+waiting write (a claim and no hint) and no other entry is free. A hint that matches no entry takes a free entry only
+while at least two are free, and sends a line read with the entry number as its tag. Otherwise it is dropped, and its
+write fetches on demand. A hint waits while the two-entry line read queue is full. These two rules keep one entry free
+for a write that misses.
+
+A write looks up only after every hint taken before it, or in the same cycle, has looked up. Writes are looked up and
+read in port order. At its first lookup a write that matches takes one hint from the count, if any, and holds the
+entry's claim until its read. A write that misses takes a free entry, sends a line read and holds the claim. It stalls
+only the write path, and hint lookups, fills and time-outs go on. The write reads both SRAMs in the first even cycle in
+which the entry is filled and the encoder is ready. An entry is freed at the clock edge that ends its read when no
+hint remains.
+
+Fill beats need no ready, and the buffer takes one beat every cycle. Each half of a fill is written in the first odd
+cycle at or after its beat arrives. A beat that arrives in an odd cycle is written at once, and one that arrives in an
+even cycle waits one cycle in the 256-bit holding register. This needs the two beats of one answer in order with no
+beat of another answer between them. The entry counts as filled when its high half is written.
+
+The time-out runs on a tick every ``ceil(HINT_TIMEOUT/4)`` cycles. An entry's age is cleared when it is allocated and
+when a hint or write hits it, and counts ticks only while the entry is filled, holds no claim and holds a hint. At age
+5 its hints are dropped, counted in ``HINTS_EXPIRED`` and the entry is freed. No time-out fires in the cycle of a hit.
+
+A write of 1 to ``HINT_DISCARD`` takes effect after every hint taken before it has looked up, and the hint port stays
+closed until it completes. It drops every hint reference, including those on an entry that a waiting write holds. That
+entry is freed after the write reads it. A write still in the line queue does not protect its line, and fetches it on
+demand.
+
+An entry whose line read is outstanding is never freed. A time-out cannot reach it, and a discard marks it. A marked
+entry matches no lookup and is freed once both beats are written. The engine never writes a new line into an entry.
+
+``HINTS_LIVE`` and ``HINTS_EXPIRED`` are population counts over the entries, taken through three registers.
+``HINTS_LIVE`` adds the hints waiting in the link's hint queue.
 
 Commit and durability
 ---------------------
 
-The commit sequencer keeps, for each of the 32 transactions, an outstanding record count for each slice, a slice mask
-of the slices that took a line of the transaction since it was opened, and a commit-pending bit. A line taken on the
-write port adds one to its slice's count. A durable report subtracts ``sp_dur_count``. A commit request sends a
-commit marker through the ingress to every slice in the mask, adding one to each count, and asserts ``sp_flush`` to
-every slice whose count for the transaction is not zero. In the first cycle in which every count of a pending
-transaction is zero, its bit is set in ``cm_ack_mask`` and the transaction closes.
+The commit sequencer keeps, for each of the 32 transactions, a 7-bit outstanding count for each slice, a slice mask
+and a commit-pending bit. A line taken at the port sets its slice's bit in the mask. A slice's count goes up when a
+line or marker of the transaction leaves the bottom strip register for that slice, and down by ``sp_dur_count``. A
+commit request clears the mask and sends a marker to every slice whose bit was set, including the slices of lines
+taken in the same cycle. While the commit is pending, ``sp_flush`` is held high to every slice whose count is not zero.
+In the first cycle in which every count of a pending transaction is zero and none of its markers is still in the
+ingress or the bottom strip, its bit is set in ``cm_ack_mask`` and the transaction closes.
 
-The durable report path gives the third timing requirement: the report leaves the farthest slice's register in cycle
-1, crosses two spine stages in cycles 2 and 3, updates the counts in cycle 4, and ``cm_ack_valid`` and ``cm_ack_mask``
-are driven from registers in cycle 5.
+Every accepted commit request takes one sequence number, after the lines taken in the same or earlier cycles, and
+every marker of the commit carries it. A commit with no markers leaves a gap in the numbers. The ingress holds one
+commit at a time. Its markers use the two lanes, two slices a cycle, and only in a cycle in which no write beat is
+held, so ``wr_ready`` is held low while they are sent. The markers travel the line path, so a marker follows every line of its slice with a lower sequence number. Lines with higher numbers, including
+lines that are protocol errors, can reach the slice ahead of it.
+
+A line of a transaction whose commit is pending is a protocol error. It is counted like any other line from the cycle
+in which it leaves the bottom strip, so an acknowledgement after that waits for it, and it sets its slice in the mask
+of the next commit. The error is counted in ``PROTOCOL_ERRORS`` in the cycle after the line is taken. A transaction is
+open while its mask is not zero or a commit is pending.
+
+The durable report path gives the third timing requirement. A report from an upper slice is in the slice's report
+register in cycle 1, crosses the two spine registers in cycles 2 and 3, updates the counts in cycle 4, and
+``cm_ack_valid`` and ``cm_ack_mask`` are driven from registers in cycle 5. A lower slice's report passes one spine
+register and arrives one cycle sooner.
 
 Replay
 ------
 
-A slice in replay reads blocks ``REPLAY_START`` onwards, ``REPLAY_BLOCKS`` of them, with up to two block reads
-outstanding. It walks the records across block boundaries, skips pad to the next block, and stops with bit 2 of
-``SLICE_STATUS`` set at a header whose length is outside 2 to 11, whose raw flag is set, or whose descriptor bytes
-disagree with its tags. Each line record fetches its old line through the old-line buffer as a write does, and the
-decoder sends the XOR as two beats. A commit marker is sent as one beat without a fetch.
+The decoder starts in the first cycle of replay mode. It reads blocks ``REPLAY_START`` onwards, ``REPLAY_BLOCKS`` of
+them, block ``b`` from line address ``4 x (LOG_BASE + b)``, with ``b`` wrapping at ``LOG_BLOCKS``. It walks the records
+across block boundaries and skips pad to the next block. Each line record fetches its old line through the old-line
+buffer as a write does, and the decoder sends the XOR as two beats. A commit marker is sent as one beat without a
+fetch.
+
+One block read is outstanding at a time. The decoder has one block buffer of eight 256-bit registers (2,048 flops)
+and sends a block read only when the buffer is empty. Inbound beats have no ready, so room for all eight beats must
+exist before the read goes out. A second read would need a second buffer, or else the credits for a block's beats
+would be held back, and a block answer could then take the inbound credits that the old-line fills need.
+
+The decoder sends a record's hint when it reads header word 1, and looks the line up after the expansion, so the next
+record's hint overlaps the current record's fetch. A record that is malformed or cut off leaves one hint in the buffer,
+which expires through ``HINT_TIMEOUT``. A record is malformed when its length is outside 2 to 11 or its raw flag is
+set, when a marker has nonzero tags or a length other than 2, when a descriptor has bit 3 or 7 set or a run field
+that disagrees with the tags, or when its length is not ``2 + ceil((n + sum k_i) / 8)``. Pad bytes and the zero high
+header bits are not checked. Every record before a malformed one is emitted, and the malformed record emits nothing.
+A record cut off by the end of the range is dropped, and the decoder stops as done. If the mode leaves replay early,
+the decoder stops, absorbs any block read already made, and finishes a line pair already started.
+
+The replay output register in ``slice_link`` loads only when empty, so that ``sp_rp_ready`` feeds a flop only, and one
+slice gives at most one beat every two cycles. The top merges each pair of slices beside them and then the two pairs
+in the spine, round-robin by line, keeping the two halves of a line consecutive. For a marker, the pair merge sets
+``rp_addr`` bit 1 for the right-hand slice and the spine merge sets bit 0 for the upper slice.
 
 Mode change
 -----------
 
-The mode register is in the top level's register block. A change closes the ports, asserts ``sp_flush`` to every
-slice, and waits for the ingress and spine to be empty, every slice's ``sp_idle``, and every count zero with no
-commit pending. It then drives the new ``sp_mode`` through the same number of register stages to every slice, so that
-all four switch in the same cycle.
+The mode register is in the top level's register block. A write of ``MODE`` that changes the requested mode closes
+the write, hint and commit ports from the next cycle and holds ``sp_flush`` high to every slice. Filled hinted entries
+are dropped when the change starts. The change completes in the first cycle in which all of these hold:
+
+* No beat, hint or commit is held in the ingress, and all eight credit counters are full.
+* ``wr_ready``, ``wr_hint_ready`` and ``cm_req_ready`` are low.
+* ``sp_idle`` is high from all four slices.
+* Every outstanding count is zero and no commit is pending.
+
+``STATUS`` bit 0 is the same condition without the ready outputs. A slice's ``sp_idle`` falls no later than the cycle
+in which it returns the credit for the entry that made it busy, because credits and ``sp_idle`` come back through the
+same return registers, so a full set of credits with every ``sp_idle`` high leaves nothing on the spine. The current
+mode then changes, and ``sp_mode`` reaches all four slices through three registers, so they switch in the same cycle.
+The ports open one cycle after the current mode changes to logging. Open transactions with no commit request are not
+waited for.
+
+Sizes
+-----
+
+The first synthesis gives these sizes. The planned size is corrected here to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Measured
+   * - ``rlog_slice``, Yosys generic cells
+     - 26,000 estimated, 52,000 locked
+     - about 71,500, with 17,577 flops and 90 clock gates
+   * - ``rlog_slice``, ASAP7 cells in the flow's synthesis
+     - 26,000 estimated, 52,000 locked
+     - 79,769, 16,860 um2 including 5,920 um2 of SRAM
+   * - ``rlog_top`` own logic, ASAP7 cells in a Yosys mapping
+     - 16,000 estimated
+     - about 31,300
+
+.. list-table:: Slice units, Yosys generic cells
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``oldline_buffer``
+     - 19,917
+   * - ``slice_link``
+     - 12,554
+   * - ``byte_compactor``
+     - 11,827
+   * - ``replay_decoder``
+     - 10,392
+   * - ``staging_banks``
+     - 7,404
+   * - ``delta_encoder``
+     - 3,112
+   * - ``tail_allocator``
+     - 3,036
+   * - ``block_packer``
+     - 2,171
+   * - ``media_port``
+     - 875
+
+The old-line buffer's tag array and its per-entry state, the link's queues of 512-bit lines, the compactor's
+crossbar and the decoder's block buffer carry most of the area.
