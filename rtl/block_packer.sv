@@ -65,10 +65,17 @@ module block_packer
   assign row_address = {read_block[4:0], read_row};
   assign block_advance = row_advance && (read_row == 3'd7);
 
-  // Readiness of the current block and of the one after it is computed from the staging and close state of
+  // Readiness of the current row and of the one after it is computed from the staging and close state of
   // this cycle and registered, so the read request depends on flops and the output handshake only.
   logic [BLOCK_LOW-1:0] written_distance;
   logic [BLOCK_LOW-1:0] written_distance_next;
+  logic [BLOCK_LOW+2:0] row_distance;
+  logic [BLOCK_LOW+2:0] row_distance_next;
+  logic                 row_written;
+  logic                 next_row_written;
+  logic                 written_to_close;
+  logic                 close_this_written;
+  logic                 ready_row_next;
   logic [BLOCK_LOW-1:0] close_distance;
   logic [BLOCK_LOW-1:0] durable_distance;
   logic                 closed_this;
@@ -87,11 +94,18 @@ module block_packer
   assign closed_this = close_request && (close_distance == 8'd0);
   assign closed_next = close_request && (close_distance == 8'd1);
 
-  // a block is full once the written position has entered a later block
-  assign ready_this = ((written_distance - 8'd1) < 8'd32)
-                   || (closed_this && (written_distance == 8'd0) && (written_position[4:0] >= close_position[4:0]));
-  assign ready_next = ((written_distance_next - 8'd1) < 8'd32)
-                   || (closed_next && (written_distance_next == 8'd0) && (written_position[4:0] >= close_position[4:0]));
+  // A row is read as soon as the written position has passed it, so that a block streams out while it fills
+  // and the banks lose no cycle waiting for its last record. The rest of a closed block is ready once every
+  // word before the close is written.
+  assign row_distance = written_position[2 +: BLOCK_LOW+3] - {read_block[BLOCK_LOW-1:0], read_row};
+  assign row_distance_next = row_distance - 11'd1;
+  assign row_written = ((row_distance - 11'd1) < 11'd256);
+  assign next_row_written = ((row_distance_next - 11'd1) < 11'd256);
+  assign written_to_close = (written_position[4:0] >= close_position[4:0]);
+  assign close_this_written = closed_this && (written_distance == 8'd0) && written_to_close;
+  assign ready_this = row_written || close_this_written;
+  assign ready_row_next = next_row_written || close_this_written;
+  assign ready_next = next_row_written || (closed_next && (written_distance_next == 8'd0) && written_to_close);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,7 +123,7 @@ module block_packer
       block_close_offset <= close_position[4:0];
       tag_free <= (durable_distance < 8'(WRITES_OUTSTANDING - 1));
     end else begin
-      block_ready <= ready_this;
+      block_ready <= row_advance ? ready_row_next : ready_this;
       block_closed <= closed_this;
       block_close_offset <= close_position[4:0];
       tag_free <= (durable_distance < 8'(WRITES_OUTSTANDING));

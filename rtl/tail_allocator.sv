@@ -267,19 +267,24 @@ module tail_allocator
   end
 
   // retirement, one record a cycle
+  localparam logic [5:0] RUN_LIMIT = 6'd8;
+
   logic [TXN_WIDTH-1:0] head_txn;
   logic [BLOCK_LOW-1:0] head_age;
   logic                 retire;
   logic                 run_valid;
   logic [TXN_WIDTH-1:0] run_txn;
   logic [5:0]           run_count;
+  logic                 run_room;
   logic                 run_continues;
   logic                 emit;
 
   assign head_txn = table_txn[table_head];
   assign head_age = durable_block[BLOCK_LOW-1:0] - table_block[table_head];
   assign retire = (table_used != '0) && (head_age != '0) && !head_age[BLOCK_LOW-1];
-  assign run_continues = run_valid && (run_txn == head_txn);
+  // A run is reported after at most RUN_LIMIT records. Blocks that become durable back to back would otherwise
+  // keep one run going, and its records would hold places in the in-flight count until it ends.
+  assign run_continues = run_valid && run_room && (run_txn == head_txn);
   assign emit = run_valid && !(retire && run_continues);
 
   always_ff @(posedge clk) begin
@@ -305,6 +310,7 @@ module tail_allocator
       run_valid <= 1'b0;
       run_txn <= '0;
       run_count <= '0;
+      run_room <= 1'b1;
       sp_dur_valid <= 1'b0;
       sp_dur_txn <= '0;
       sp_dur_count <= '0;
@@ -313,6 +319,7 @@ module tail_allocator
       if (retire) begin
         run_txn <= head_txn;
         run_count <= run_continues ? run_count + 6'd1 : 6'd1;
+        run_room <= !run_continues || (run_count != RUN_LIMIT - 6'd1);
       end
       sp_dur_valid <= emit;
       if (emit) begin
