@@ -181,7 +181,9 @@ The markers of one request use the write lanes in cycles in which no write beat 
 
 A line of ``T`` taken while a commit of ``T`` is pending is a protocol error. It is logged normally and counted in
 ``PROTOCOL_ERRORS``. It belongs to the next commit of ``T``. It is counted like any other line from the cycle
-in which it leaves the spine's first stage, so an acknowledgement of ``T`` given later waits for it.
+in which it leaves the spine's first stage, so an acknowledgement of the pending commit given after that cycle waits
+for it, and one given in the two cycles before does not. Either order is correct, because the line follows the
+pending commit's markers in sequence order and replay gives it to the next commit.
 
 Replay port
 -----------
