@@ -311,7 +311,7 @@ Addresses 0x000 to 0x0FF. Undecoded addresses in this range give ``reg_error``.
    * - 0x002
      - ``STATUS``
      - RO
-     - 0
+     - 0x1
      - Bit 0: the engine is empty (no line, hint, record or commit in flight). Bits 15:8: number of open
        transactions. A write gives ``reg_error``.
    * - 0x003
@@ -392,7 +392,7 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
    * - 0x07
      - ``SLICE_STATUS``
      - RO
-     - 0
+     - 0x1
      - Bit 0: slice empty (``sp_idle``). Bit 1: replay stopped, at the end of the range or at a malformed record.
        Bit 2: replay found a malformed record. Bits 1 and 2 stay set until the next replay starts. Bit 3: logging is
        stalled on ``OLDEST``.

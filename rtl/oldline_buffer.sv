@@ -5,9 +5,11 @@ module oldline_buffer
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic [1:0]            mode,
+  input  logic                  replay_mode,
+  input  logic                  mode_change,
   input  logic [15:0]           reg_hint_timeout,
   input  logic                  hint_discard,
+  output logic                  discard_done,
   output logic [6:0]            hints_live,
   output logic [6:0]            hints_dropped,
   output logic                  idle,
@@ -19,7 +21,9 @@ module oldline_buffer
   input  logic                  line_valid,
   output logic                  line_ready,
   input  logic                  line_kind,
-  input  logic [ADDR_WIDTH-1:0] line_addr,
+  input  logic                  line_hints_done,
+  input  logic                  next_line_valid,
+  input  logic [ADDR_WIDTH-1:0] next_line_addr,
   input  logic                  encoder_ready,
 
   // hints and lines from the replay decoder
@@ -74,7 +78,8 @@ module oldline_buffer
     sum8 = 7'(quad[0]) + 7'(quad[1]);
   endfunction
 
-  // read slots on even cycles, fill writes on odd cycles
+  // Lines act in even cycles and hints in odd cycles. The tag array is compared one cycle ahead of each
+  // action, lines in odd cycles and hints in even cycles, so every action starts from registered matches.
   logic phase;
 
   always_ff @(posedge clk) begin
@@ -86,37 +91,37 @@ module oldline_buffer
   end
 
   // lookup sources
-  logic                  replay_mode;
-  logic                  lookup_line_valid;
-  logic [ADDR_WIDTH-1:0] lookup_line_addr;
-  logic                  lookup_hint_valid;
-  logic [ADDR_WIDTH-1:0] lookup_hint_addr;
-  logic [ADDR_WIDTH-1:0] lookup_addr;
+  logic                  source_line_valid;
+  logic                  source_hint_valid;
+  logic                  compare_line_valid;
+  logic [ADDR_WIDTH-1:0] compare_line_addr;
+  logic [ADDR_WIDTH-1:0] compare_hint_addr;
+  logic [ADDR_WIDTH-1:0] compare_addr;
 
-  assign replay_mode = (mode == MODE_REPLAY);
-  assign lookup_line_valid = replay_mode ? replay_line_valid : (line_valid && line_kind == ENTRY_LINE);
-  assign lookup_line_addr = replay_mode ? replay_line_addr : line_addr;
-  assign lookup_hint_valid = replay_mode ? replay_hint_valid : hint_valid;
-  assign lookup_hint_addr = replay_mode ? replay_hint_addr : hint_addr;
-  assign lookup_addr = phase ? lookup_hint_addr : lookup_line_addr;
+  assign source_line_valid = replay_mode ? replay_line_valid : (line_valid && line_kind == ENTRY_LINE && line_hints_done);
+  assign source_hint_valid = replay_mode ? replay_hint_valid : hint_valid;
+  assign compare_line_valid = replay_mode ? replay_line_valid : next_line_valid;
+  assign compare_line_addr = replay_mode ? replay_line_addr : next_line_addr;
+  assign compare_hint_addr = replay_mode ? replay_hint_addr : hint_addr;
+  assign compare_addr = phase ? compare_line_addr : compare_hint_addr;
 
   // tag array
   logic [ENTRIES-1:0]   busy;
+  logic [ENTRIES-1:0]   marked;
   logic [ENTRIES-1:0]   filled;
-  logic [ENTRIES-1:0]   claim;
   logic [3:0]           hints [ENTRIES];
   logic [2:0]           age [ENTRIES];
   logic [TAG_WIDTH-1:0] tag [ENTRIES];
+  logic [ENTRIES-1:0]   live;
+  logic [ENTRIES-1:0]   matchable;
   logic [ENTRIES-1:0]   match;
-  logic                 any_match;
-  logic [5:0]           match_index;
+
+  assign matchable = busy & ~marked;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
-    assign match[entry] = busy[entry] && tag[entry] == lookup_addr[ADDR_WIDTH-1:2];
+    assign match[entry] = matchable[entry] && tag[entry] == compare_addr[ADDR_WIDTH-1:2];
+    assign live[entry] = (hints[entry] != 4'd0);
   end
-
-  assign any_match = |match;
-  assign match_index = encode(match);
 
   // free entries, lowest first
   logic [ENTRIES-1:0] free;
@@ -140,32 +145,87 @@ module oldline_buffer
   assign any_free = |free;
   assign two_free = |(free & free_below);
 
-  // line reads
+  // Compare stage. An entry allocated in the compare cycle is caught by comparing the allocated address,
+  // and an entry freed or marked in it is masked again in the action cycle.
+  logic                  alloc;
+  logic [ADDR_WIDTH-1:0] action_addr;
+  logic                  compared_line;
+  logic                  compared_hint;
+  logic [ENTRIES-1:0]    compared_match;
+  logic [5:0]            compared_index;
+  logic                  compared_new;
+  logic [5:0]            new_index;
+  logic [ENTRIES-1:0]    new_onehot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compared_line <= 1'b0;
+      compared_hint <= 1'b0;
+      compared_new <= 1'b0;
+    end else begin
+      compared_line <= phase && compare_line_valid;
+      compared_hint <= !phase && source_hint_valid;
+      compared_new <= alloc && action_addr[ADDR_WIDTH-1:2] == compare_addr[ADDR_WIDTH-1:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    action_addr <= compare_addr;
+    compared_match <= match;
+    compared_index <= encode(match);
+    new_index <= first_free_index;
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_new
+    assign new_onehot[entry] = compared_new && new_index == 6'(entry);
+  end
+
+  // action stage
+  logic [ENTRIES-1:0] hit_onehot;
+  logic               hit;
+  logic               hit_filled;
+  logic               hit_live;
+  logic [5:0]         hit_index;
+
+  assign hit_onehot = (compared_match & matchable) | new_onehot;
+  assign hit = |hit_onehot;
+  assign hit_filled = |(hit_onehot & filled);
+  assign hit_live = |(hit_onehot & live);
+  assign hit_index = compared_new ? new_index : compared_index;
+
+  // lines
   logic               fifo_room;
   logic               head_claim;
   logic [5:0]         head_entry;
-  logic [ENTRIES-1:0] head_onehot;
+  logic [ENTRIES-1:0] claim;
+  logic               line_act;
   logic               line_fresh;
-  logic               line_filled;
   logic               taker_ready;
   logic               read_go;
+  logic               take;
   logic               claim_go;
   logic               demand_go;
   logic [5:0]         read_index;
   logic [ENTRIES-1:0] read_onehot;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_head
-    assign head_onehot[entry] = head_claim && head_entry == 6'(entry);
+    assign claim[entry] = head_claim && head_entry == 6'(entry);
   end
 
-  assign line_fresh = !phase && lookup_line_valid && !head_claim;
-  assign line_filled = head_claim ? filled[head_entry] : |(match & filled);
+  assign line_act = !phase && source_line_valid;
+  assign line_fresh = line_act && compared_line && !head_claim;
   assign taker_ready = replay_mode || encoder_ready;
-  assign read_go = !phase && lookup_line_valid && (head_claim || any_match) && line_filled && taker_ready;
-  assign claim_go = line_fresh && any_match && !read_go;
-  assign demand_go = line_fresh && !any_match && any_free && fifo_room;
-  assign read_index = head_claim ? head_entry : match_index;
-  assign read_onehot = {ENTRIES{read_go}} & (head_claim ? head_onehot : match);
+  assign read_go = line_act && taker_ready && (head_claim ? filled[head_entry] : (line_fresh && hit_filled));
+  assign take = line_fresh && hit;
+  assign claim_go = take && !read_go;
+  assign demand_go = line_fresh && !hit && any_free && fifo_room;
+  assign read_index = head_claim ? head_entry : hit_index;
+
+  // The SRAMs are read in every slot that a line could use, so their enables don't wait for the hit.
+  logic read_slot;
+
+  assign read_slot = line_act && (head_claim || compared_line);
+  assign read_onehot = {ENTRIES{read_go}} & (head_claim ? claim : hit_onehot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +239,7 @@ module oldline_buffer
 
   always_ff @(posedge clk) begin
     if (claim_go) begin
-      head_entry <= match_index;
+      head_entry <= hit_index;
     end else if (demand_go) begin
       head_entry <= first_free_index;
     end
@@ -190,19 +250,28 @@ module oldline_buffer
                       (line_kind == ENTRY_COMMIT ? encoder_ready : read_go);
   assign replay_line_ready = replay_mode && read_go;
 
-  // hints
-  logic hint_hit;
+  // Hints. A hint that can't get an entry is dropped and its write fetches on demand, and one that would
+  // join an entry held only by a waiting write needs another entry free, so a write that misses always
+  // finds one.
+  logic hint_act;
+  logic hint_add;
   logic hint_alloc;
-  logic hint_take;
+  logic hint_drop;
 
-  assign hint_hit = phase && lookup_hint_valid && any_match;
-  assign hint_alloc = phase && lookup_hint_valid && !any_match && two_free && fifo_room;
-  assign hint_take = hint_hit || hint_alloc;
-  assign hint_ready = !replay_mode && hint_take;
-  assign replay_hint_ready = replay_mode && hint_take;
+  assign hint_act = phase && compared_hint && source_hint_valid && !hint_discard;
+  assign hint_add = hint_act && hit && (hit_live || any_free);
+  assign hint_alloc = hint_act && !hit && two_free && fifo_room;
+  assign hint_drop = hint_act && (hit ? !(hit_live || any_free) : !two_free);
+  assign hint_ready = !replay_mode && (hint_add || hint_alloc || hint_drop);
+  assign replay_hint_ready = replay_mode && (hint_add || hint_alloc || hint_drop);
+
+  // the discard runs in a hint slot, after the hints that reached the slice before it
+  logic discard_now;
+
+  assign discard_now = phase && hint_discard;
+  assign discard_done = discard_now;
 
   // allocation
-  logic               alloc;
   logic [ENTRIES-1:0] alloc_onehot;
 
   assign alloc = demand_go || hint_alloc;
@@ -220,7 +289,7 @@ module oldline_buffer
     );
 
     always_ff @(posedge tag_clk) begin
-      stored <= lookup_addr[ADDR_WIDTH-1:2];
+      stored <= action_addr[ADDR_WIDTH-1:2];
     end
 
     assign tag[entry] = stored;
@@ -246,12 +315,12 @@ module oldline_buffer
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      fifo_slot[0] <= (alloc && fifo_count == 2'd1) ? {lookup_addr, first_free_index} : fifo_slot[1];
+      fifo_slot[0] <= (alloc && fifo_count == 2'd1) ? {action_addr, first_free_index} : fifo_slot[1];
     end else if (alloc && fifo_count == 2'd0) begin
-      fifo_slot[0] <= {lookup_addr, first_free_index};
+      fifo_slot[0] <= {action_addr, first_free_index};
     end
     if (alloc && fifo_count == (fifo_pop ? 2'd2 : 2'd1)) begin
-      fifo_slot[1] <= {lookup_addr, first_free_index};
+      fifo_slot[1] <= {action_addr, first_free_index};
     end
   end
 
@@ -304,7 +373,7 @@ module oldline_buffer
 
   sram_64x256 u_low (
     .clk        (clk),
-    .enable     (read_go || low_write),
+    .enable     (read_slot || low_write),
     .write      (phase),
     .address    (phase ? low_tag : read_index),
     .write_data (low_data),
@@ -313,7 +382,7 @@ module oldline_buffer
 
   sram_64x256 u_high (
     .clk        (clk),
-    .enable     (read_go || high_write),
+    .enable     (read_slot || high_write),
     .write      (phase),
     .address    (phase ? high_tag : read_index),
     .write_data (high_data),
@@ -343,65 +412,71 @@ module oldline_buffer
 
   // entry state
   logic [ENTRIES-1:0] drop;
-  logic [ENTRIES-1:0] live;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic       take;
-    logic       hit;
+    logic       taken;
+    logic       added;
     logic       touched;
+    logic       waiting;
+    logic       expire;
+    logic       discard;
+    logic       unhinted;
     logic [3:0] hints_next;
-    logic       claim_next;
     logic       release_entry;
 
-    assign take = line_fresh && match[entry];
-    assign hit = hint_hit && match[entry];
-    assign touched = take || hit || claim[entry];
-    assign drop[entry] = busy[entry] && hints[entry] != 4'd0 && !touched &&
-                         (hint_discard || age[entry] == AGE_LIMIT);
-    assign live[entry] = (hints[entry] != 4'd0);
+    assign taken = take && hit_onehot[entry];
+    assign added = hint_add && hit_onehot[entry];
+    assign touched = taken || added;
+    assign waiting = filled[entry] && !claim[entry] && live[entry];
+    assign expire = waiting && !touched && (age[entry] == AGE_LIMIT || mode_change);
+    assign discard = discard_now && busy[entry] && !marked[entry];
+    assign drop[entry] = (discard && live[entry]) || expire;
+    assign unhinted = discard || expire;
 
     always_comb begin
       hints_next = hints[entry];
       if (alloc_onehot[entry]) begin
         hints_next = {3'd0, hint_alloc};
-      end else if (drop[entry]) begin
+      end else if (unhinted) begin
         hints_next = 4'd0;
-      end else if (take && hints[entry] != 4'd0) begin
+      end else if (taken && live[entry]) begin
         hints_next = hints[entry] - 4'd1;
-      end else if (hit && hints[entry] != HINTS_MAX) begin
+      end else if (added && hints[entry] != HINTS_MAX) begin
         hints_next = hints[entry] + 4'd1;
       end
     end
 
-    assign claim_next = alloc_onehot[entry] ? demand_go :
-                        read_onehot[entry] ? 1'b0 :
-                        (claim_go && match[entry]) ? 1'b1 : claim[entry];
-
-    // freed after its last read, after a drop once filled, or when a fill lands with no user left
+    // freed after its last read, when dropped once filled, and when a marked entry's fill lands
     assign release_entry = (read_onehot[entry] && hints_next == 4'd0) ||
-                           (drop[entry] && filled[entry]) ||
-                           (fill_done[entry] && hints_next == 4'd0 && !claim_next);
+                           (unhinted && filled[entry] && !claim[entry]) ||
+                           (fill_done[entry] && marked[entry]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy[entry] <= 1'b0;
+        marked[entry] <= 1'b0;
         filled[entry] <= 1'b0;
-        claim[entry] <= 1'b0;
         hints[entry] <= 4'd0;
         age[entry] <= 3'd0;
       end else begin
-        claim[entry] <= claim_next;
         hints[entry] <= hints_next;
         if (alloc_onehot[entry]) begin
           busy[entry] <= 1'b1;
+          marked[entry] <= 1'b0;
           filled[entry] <= 1'b0;
         end else if (release_entry) begin
           busy[entry] <= 1'b0;
+          marked[entry] <= 1'b0;
           filled[entry] <= 1'b0;
-        end else if (fill_done[entry]) begin
-          filled[entry] <= 1'b1;
+        end else begin
+          if (discard && !filled[entry] && !claim[entry]) begin
+            marked[entry] <= 1'b1;
+          end
+          if (fill_done[entry]) begin
+            filled[entry] <= 1'b1;
+          end
         end
-        if (alloc_onehot[entry] || take || hit) begin
+        if (alloc_onehot[entry] || touched || !waiting) begin
           age[entry] <= 3'd0;
         end else if (tick && age[entry] != AGE_LIMIT) begin
           age[entry] <= age[entry] + 3'd1;
@@ -412,24 +487,27 @@ module oldline_buffer
 
   // live and dropped counts, pipelined for the register block
   logic [ENTRIES-1:0] drop_q;
+  logic [1:0]         hint_drop_q;
   logic [31:0]        live_groups;
   logic [31:0]        drop_groups;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_q <= '0;
+      hint_drop_q <= 2'd0;
       live_groups <= '0;
       drop_groups <= '0;
       hints_live <= 7'd0;
       hints_dropped <= 7'd0;
     end else begin
       drop_q <= drop;
+      hint_drop_q <= {hint_drop_q[0], hint_drop};
       for (int group = 0; group < 8; group++) begin
         live_groups[4*group +: 4] <= count8(live[8*group +: 8]);
         drop_groups[4*group +: 4] <= count8(drop_q[8*group +: 8]);
       end
       hints_live <= sum8(live_groups);
-      hints_dropped <= sum8(drop_groups);
+      hints_dropped <= sum8(drop_groups) + 7'(hint_drop_q[1]);
     end
   end
 

@@ -72,8 +72,23 @@ module rlog_slice
 
   assign scan_out = 4'd0;
 
+  // The reset is registered at the pin and reaches the units one cycle later, so the pin's input budget
+  // is not spent on the reset tree.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
+  end
+
   // mode and registers
   logic [1:0]  mode;
+  logic        replay_mode;
+  logic        mode_change;
+  logic        discard_done;
   logic [31:0] reg_log_base;
   logic [31:0] reg_log_blocks;
   logic [31:0] reg_tail;
@@ -109,6 +124,9 @@ module rlog_slice
   logic                  line_ready;
   logic                  line_kind;
   logic [ADDR_WIDTH-1:0] line_addr;
+  logic                  line_hints_done;
+  logic                  next_line_valid;
+  logic [ADDR_WIDTH-1:0] next_line_addr;
   logic [TXN_WIDTH-1:0]  line_txn;
   logic [SEQ_WIDTH-1:0]  line_seq;
   logic [LINE_BITS-1:0]  line_data;
@@ -203,7 +221,7 @@ module rlog_slice
 
   slice_link u_link (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .sp_wr_valid       (sp_wr_valid),
     .sp_wr_kind        (sp_wr_kind),
@@ -239,6 +257,9 @@ module rlog_slice
     .line_ready        (line_ready),
     .line_kind         (line_kind),
     .line_addr         (line_addr),
+    .line_hints_done   (line_hints_done),
+    .next_line_valid   (next_line_valid),
+    .next_line_addr    (next_line_addr),
     .line_txn          (line_txn),
     .line_seq          (line_seq),
     .line_data         (line_data),
@@ -257,6 +278,8 @@ module rlog_slice
     .rp_txn            (rp_txn),
     .rp_seq            (rp_seq),
     .mode              (mode),
+    .replay_mode       (replay_mode),
+    .mode_change       (mode_change),
     .reg_log_base      (reg_log_base),
     .reg_log_blocks    (reg_log_blocks),
     .reg_tail          (reg_tail),
@@ -266,6 +289,7 @@ module rlog_slice
     .reg_hint_timeout  (reg_hint_timeout),
     .reg_flush_timeout (reg_flush_timeout),
     .hint_discard      (hint_discard),
+    .discard_done      (discard_done),
     .tail_index        (tail_index),
     .durable_index     (durable_index),
     .words_logged      (words_logged),
@@ -289,11 +313,13 @@ module rlog_slice
 
   oldline_buffer u_buffer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
-    .mode              (mode),
+    .replay_mode       (replay_mode),
+    .mode_change       (mode_change),
     .reg_hint_timeout  (reg_hint_timeout),
     .hint_discard      (hint_discard),
+    .discard_done      (discard_done),
     .hints_live        (hints_live),
     .hints_dropped     (hints_dropped),
     .idle              (buffer_idle),
@@ -303,7 +329,9 @@ module rlog_slice
     .line_valid        (line_valid),
     .line_ready        (line_ready),
     .line_kind         (line_kind),
-    .line_addr         (line_addr),
+    .line_hints_done   (line_hints_done),
+    .next_line_valid   (next_line_valid),
+    .next_line_addr    (next_line_addr),
     .encoder_ready     (encoder_ready),
     .replay_hint_valid (replay_hint_valid),
     .replay_hint_ready (replay_hint_ready),
@@ -324,7 +352,7 @@ module rlog_slice
 
   delta_encoder u_encoder (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .line_valid      (line_valid),
     .line_ready      (line_ready),
@@ -354,7 +382,7 @@ module rlog_slice
 
   byte_compactor u_compactor (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .pack_valid     (pack_valid),
     .pack_ready     (pack_ready),
@@ -376,7 +404,7 @@ module rlog_slice
     .RECORDS_IN_FLIGHT (RECORDS_IN_FLIGHT)
   ) u_allocator (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .sp_mode           (mode),
     .sp_flush          (sp_flush),
     .reg_log_blocks    (reg_log_blocks),
@@ -406,7 +434,7 @@ module rlog_slice
 
   staging_banks u_staging (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .sp_mode          (mode),
     .stage_valid      (stage_valid),
     .stage_ready      (stage_ready),
@@ -423,7 +451,7 @@ module rlog_slice
 
   block_packer u_packer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .sp_mode          (mode),
     .reg_log_base     (reg_log_base),
     .reg_log_blocks   (reg_log_blocks),
@@ -451,7 +479,7 @@ module rlog_slice
 
   media_port u_media (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .fill_req_valid  (fill_req_valid),
     .fill_req_ready  (fill_req_ready),
     .fill_req_addr   (fill_req_addr),
@@ -499,7 +527,7 @@ module rlog_slice
 
   replay_decoder u_decoder (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .mode             (mode),
     .log_base         (reg_log_base),
@@ -534,7 +562,7 @@ module rlog_slice
 
   // a region of fewer than two blocks can't be logged into
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sp_log_ready <= 1'b0;
     end else begin
       sp_log_ready <= (reg_log_blocks >= 32'd2);

@@ -50,6 +50,9 @@ module slice_link
   input  logic                            line_ready,
   output logic                            line_kind,
   output logic [ADDR_WIDTH-1:0]           line_addr,
+  output logic                            line_hints_done,
+  output logic                            next_line_valid,
+  output logic [ADDR_WIDTH-1:0]           next_line_addr,
   output logic [TXN_WIDTH-1:0]            line_txn,
   output logic [SEQ_WIDTH-1:0]            line_seq,
   output logic [LINE_BITS-1:0]            line_data,
@@ -76,6 +79,8 @@ module slice_link
 
   // slice mode for every unit
   output logic [1:0]                      mode,
+  output logic                            replay_mode,
+  output logic                            mode_change,
 
   // register values
   output logic [31:0]                     reg_log_base,
@@ -87,6 +92,7 @@ module slice_link
   output logic [15:0]                     reg_hint_timeout,
   output logic [15:0]                     reg_flush_timeout,
   output logic                            hint_discard,
+  input  logic                            discard_done,
 
   // register sources in other units
   input  logic [31:0]                     tail_index,
@@ -135,12 +141,16 @@ module slice_link
   localparam logic [5:0] OFFSET_LINES_LOGGED = 6'h0D;
   localparam logic [5:0] OFFSET_WORDS_LOGGED = 6'h0E;
 
-  // mode
+  // mode, with the decodes that the old-line buffer needs from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= MODE_IDLE;
+      replay_mode <= 1'b0;
+      mode_change <= 1'b0;
     end else begin
       mode <= sp_mode;
+      replay_mode <= (sp_mode == MODE_REPLAY);
+      mode_change <= (sp_mode != mode);
     end
   end
 
@@ -226,6 +236,13 @@ module slice_link
   assign line_kind = line_head[ADDR_WIDTH];
   assign line_addr = line_head[ADDR_WIDTH-1:0];
 
+  // The buffer compares the tag array one cycle ahead of a line's read slot. That is the head as it will
+  // be in the next cycle, taken from the pins when the queue is empty, so a line that arrives before an
+  // even cycle is read in it.
+  assign next_line_valid = (line_count == 3'd0) ? (sp_wr_valid && sp_wr_kind == ENTRY_LINE) :
+                                                  (!line_pop && line_kind == ENTRY_LINE);
+  assign next_line_addr = (line_count == 3'd0) ? sp_wr_addr : line_addr;
+
   // The rest of a line is read out in the cycle after its transfer, beside the old line. Its slot can't
   // be written again before then, because the credit for it leaves only in that cycle.
   localparam int LINE_BODY_BITS = TXN_WIDTH + SEQ_WIDTH + LINE_BITS;
@@ -248,6 +265,31 @@ module slice_link
 
   assign {line_txn, line_seq, line_data} = line_body;
 
+  logic [2:0] hint_count;
+  logic       hint_pop;
+
+  // Each line carries the number of hints that reached the slice before it, or in the same cycle, and are
+  // not yet looked up. It counts down as hints are looked up, and the line looks up only at zero.
+  logic [2:0]                  hints_waiting;
+  logic [2:0]                  hints_ahead [LINE_QUEUE_DEPTH];
+  logic [LINE_QUEUE_DEPTH-1:0] head_hints_left;
+
+  for (genvar slot = 0; slot < LINE_QUEUE_DEPTH; slot++) begin : g_line_ahead
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hints_ahead[slot] <= 3'd0;
+      end else if (sp_wr_valid && line_write_slot == 3'(slot)) begin
+        hints_ahead[slot] <= hints_waiting;
+      end else if (hint_pop && hints_ahead[slot] != 3'd0) begin
+        hints_ahead[slot] <= hints_ahead[slot] - 3'd1;
+      end
+    end
+
+    assign head_hints_left[slot] = line_read_onehot[slot] && hints_ahead[slot] != 3'd0;
+  end
+
+  assign line_hints_done = !(|head_hints_left);
+
   // hint queue
   logic [ADDR_WIDTH-1:0] hint_store [HINT_QUEUE_DEPTH];
   logic [2:0]            hint_write_slot;
@@ -256,8 +298,6 @@ module slice_link
   logic [HINT_QUEUE_DEPTH-1:0] hint_read_onehot;
   logic [HINT_QUEUE_DEPTH-1:0] hint_next_onehot;
   logic [ADDR_WIDTH-1:0] hint_after_head;
-  logic [2:0]            hint_count;
-  logic                  hint_pop;
 
   for (genvar slot = 0; slot < HINT_QUEUE_DEPTH; slot++) begin : g_hint_slot
     logic                  slot_clk;
@@ -279,6 +319,7 @@ module slice_link
 
   assign hint_valid = (hint_count != 3'd0);
   assign hint_pop = hint_valid && hint_ready;
+  assign hints_waiting = hint_count + 3'(sp_hint_valid) - 3'(hint_pop);
   assign hint_next_slot = (hint_read_slot == LAST_HINT_SLOT) ? 3'd0 : hint_read_slot + 3'd1;
   assign hint_next_onehot = {hint_read_onehot[HINT_QUEUE_DEPTH-2:0], hint_read_onehot[HINT_QUEUE_DEPTH-1]};
 
@@ -402,6 +443,23 @@ module slice_link
     end
   end
 
+  // Queued hints are added to the buffer's count through as many registers as the entries pass through,
+  // so a hint moving from the queue into an entry is never missed.
+  logic [2:0] queued_hints [2];
+  logic [6:0] hints_live_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_hints[0] <= 3'd0;
+      queued_hints[1] <= 3'd0;
+    end else begin
+      queued_hints[0] <= hint_count;
+      queued_hints[1] <= queued_hints[0];
+    end
+  end
+
+  assign hints_live_total = hints_live + 7'(queued_hints[1]);
+
   // decode
   logic        idle_mode;
   logic        timeout_in_range;
@@ -460,7 +518,7 @@ module slice_link
         read_value = {16'd0, hints_expired};
       end
       OFFSET_HINTS_LIVE: begin
-        read_value = {25'd0, hints_live};
+        read_value = {25'd0, hints_live_total};
       end
       OFFSET_HINT_DISCARD: begin
         writable = 1'b1;
@@ -483,16 +541,19 @@ module slice_link
 
   // response
   logic write_done;
+  logic discard_start;
 
   assign write_done = access_valid && access_write && decoded && writable;
+  assign discard_start = write_done && access_offset == OFFSET_HINT_DISCARD && access_data[0];
 
+  // a discard is acknowledged once it has run
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sp_reg_ack <= 1'b0;
       sp_reg_error <= 1'b0;
       sp_reg_rdata <= 32'd0;
     end else begin
-      sp_reg_ack <= access_valid;
+      sp_reg_ack <= (access_valid && !discard_start) || discard_done;
       sp_reg_error <= access_valid && (!decoded || (access_write && !writable));
       sp_reg_rdata <= (access_valid && !access_write) ? read_value : 32'd0;
     end
@@ -509,9 +570,7 @@ module slice_link
       reg_replay_blocks <= 32'd0;
       reg_hint_timeout <= 16'd1024;
       reg_flush_timeout <= 16'd256;
-      hint_discard <= 1'b0;
     end else begin
-      hint_discard <= write_done && access_offset == OFFSET_HINT_DISCARD && access_data[0];
       if (write_done) begin
         case (access_offset)
           OFFSET_LOG_BASE: reg_log_base <= access_data;
@@ -532,6 +591,30 @@ module slice_link
       end
     end
   end
+
+  // The discard waits for the hints that reached the slice before its write, or in the same cycle, and
+  // the buffer takes no other hint until it has run.
+  logic       discard_pending;
+  logic [2:0] discard_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_pending <= 1'b0;
+      discard_ahead <= 3'd0;
+    end else if (discard_start) begin
+      discard_pending <= 1'b1;
+      discard_ahead <= hints_waiting;
+    end else begin
+      if (discard_done) begin
+        discard_pending <= 1'b0;
+      end
+      if (hint_pop && discard_ahead != 3'd0) begin
+        discard_ahead <= discard_ahead - 3'd1;
+      end
+    end
+  end
+
+  assign hint_discard = discard_pending && discard_ahead == 3'd0;
 
   // hint drop counter
   logic [16:0] expired_sum;
