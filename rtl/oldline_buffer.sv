@@ -59,6 +59,42 @@ module oldline_buffer
     end
   endfunction
 
+  function automatic logic [7:0] first8(input logic [7:0] bits);
+    for (int index = 0; index < 8; index++) begin
+      first8[index] = bits[index] && !(|(bits & ((8'd1 << index) - 8'd1)));
+    end
+  endfunction
+
+  // lowest set bit, as a two-level tree of groups of eight
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    logic [7:0] group_any;
+    logic [7:0] group_first;
+    for (int group = 0; group < 8; group++) begin
+      group_any[group] = |bits[8*group +: 8];
+    end
+    group_first = first8(group_any);
+    for (int group = 0; group < 8; group++) begin
+      lowest[8*group +: 8] = {8{group_first[group]}} & first8(bits[8*group +: 8]);
+    end
+  endfunction
+
+  // at least one, two and three bits set, as a balanced tree
+  function automatic logic [2:0] at_least(input logic [ENTRIES-1:0] bits);
+    logic [2:0] node [ENTRIES];
+    for (int index = 0; index < ENTRIES; index++) begin
+      node[index] = {2'b00, bits[index]};
+    end
+    for (int level = 1; level <= 6; level++) begin
+      for (int index = 0; index < (ENTRIES >> level); index++) begin
+        node[index] = {node[2*index][2] || node[2*index+1][2] || (node[2*index][1] && node[2*index+1][0]) ||
+                         (node[2*index][0] && node[2*index+1][1]),
+                       node[2*index][1] || node[2*index+1][1] || (node[2*index][0] && node[2*index+1][0]),
+                       node[2*index][0] || node[2*index+1][0]};
+      end
+    end
+    at_least = node[0];
+  endfunction
+
   function automatic logic [3:0] count8(input logic [7:0] bits);
     count8 = 4'd0;
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
@@ -94,16 +130,16 @@ module oldline_buffer
   logic                  source_line_valid;
   logic                  source_hint_valid;
   logic                  compare_line_valid;
-  logic [ADDR_WIDTH-1:0] compare_line_addr;
-  logic [ADDR_WIDTH-1:0] compare_hint_addr;
+  logic [ADDR_WIDTH-1:0] compare_early_addr;
   logic [ADDR_WIDTH-1:0] compare_addr;
 
   assign source_line_valid = replay_mode ? replay_line_valid : (line_valid && line_kind == ENTRY_LINE && line_hints_done);
   assign source_hint_valid = replay_mode ? replay_hint_valid : hint_valid;
   assign compare_line_valid = replay_mode ? replay_line_valid : next_line_valid;
-  assign compare_line_addr = replay_mode ? replay_line_addr : next_line_addr;
-  assign compare_hint_addr = replay_mode ? replay_hint_addr : hint_addr;
-  assign compare_addr = phase ? compare_line_addr : compare_hint_addr;
+  assign compare_early_addr = !replay_mode ? hint_addr : (phase ? replay_line_addr : replay_hint_addr);
+
+  // the link's next line address arrives late, so it passes a single multiplexer
+  assign compare_addr = (phase && !replay_mode) ? next_line_addr : compare_early_addr;
 
   // tag array
   logic [ENTRIES-1:0]   busy;
@@ -123,38 +159,58 @@ module oldline_buffer
     assign live[entry] = (hints[entry] != 4'd0);
   end
 
-  // free entries, lowest first
+  // The entry that the next allocation takes and the free flags are registered. They are searched from the
+  // busy flags, without the entry that this cycle allocates, so an entry freed in a cycle is seen one cycle
+  // late and the flags can only undercount.
   logic [ENTRIES-1:0] free;
-  logic [ENTRIES-1:0] free_prefix [7];
-  logic [ENTRIES-1:0] free_below;
-  logic [ENTRIES-1:0] first_free;
-  logic [5:0]         first_free_index;
+  logic [ENTRIES-1:0] free_left;
+  logic [ENTRIES-1:0] lowest_free;
+  logic [ENTRIES-1:0] lowest_left;
+  logic [2:0]         free_count;
+  logic [ENTRIES-1:0] spare_onehot;
+  logic [5:0]         spare_index;
   logic               any_free;
   logic               two_free;
+  logic               alloc;
 
   assign free = ~busy;
-  assign free_prefix[0] = free;
+  assign free_left = free & ~spare_onehot;
+  assign lowest_free = lowest(free);
+  assign lowest_left = lowest(free_left);
+  assign free_count = at_least(free);
 
-  for (genvar level = 0; level < 6; level++) begin : g_free_prefix
-    assign free_prefix[level+1] = free_prefix[level] | (free_prefix[level] << (1 << level));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      any_free <= 1'b0;
+      two_free <= 1'b0;
+    end else if (alloc) begin
+      any_free <= free_count[1];
+      two_free <= free_count[2];
+    end else begin
+      any_free <= free_count[0];
+      two_free <= free_count[1];
+    end
   end
 
-  assign free_below = free_prefix[6] << 1;
-  assign first_free = free & ~free_below;
-  assign first_free_index = encode(first_free);
-  assign any_free = |free;
-  assign two_free = |(free & free_below);
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      spare_onehot <= lowest_left;
+      spare_index <= encode(lowest_left);
+    end else begin
+      spare_onehot <= lowest_free;
+      spare_index <= encode(lowest_free);
+    end
+  end
 
   // Compare stage. An entry allocated in the compare cycle is caught by comparing the allocated address,
   // and an entry freed or marked in it is masked again in the action cycle.
-  logic                  alloc;
   logic [ADDR_WIDTH-1:0] action_addr;
   logic                  compared_line;
   logic                  compared_hint;
   logic [ENTRIES-1:0]    compared_match;
-  logic [5:0]            compared_index;
   logic                  compared_new;
   logic [5:0]            new_index;
+  logic [ENTRIES-1:0]    new_spare;
   logic [ENTRIES-1:0]    new_onehot;
 
   always_ff @(posedge clk) begin
@@ -172,13 +228,11 @@ module oldline_buffer
   always_ff @(posedge clk) begin
     action_addr <= compare_addr;
     compared_match <= match;
-    compared_index <= encode(match);
-    new_index <= first_free_index;
+    new_index <= spare_index;
+    new_spare <= spare_onehot;
   end
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_new
-    assign new_onehot[entry] = compared_new && new_index == 6'(entry);
-  end
+  assign new_onehot = {ENTRIES{compared_new}} & new_spare;
 
   // action stage
   logic [ENTRIES-1:0] hit_onehot;
@@ -188,10 +242,10 @@ module oldline_buffer
   logic [5:0]         hit_index;
 
   assign hit_onehot = (compared_match & matchable) | new_onehot;
-  assign hit = |hit_onehot;
+  assign hit = compared_new || |(compared_match & matchable);
   assign hit_filled = |(hit_onehot & filled);
   assign hit_live = |(hit_onehot & live);
-  assign hit_index = compared_new ? new_index : compared_index;
+  assign hit_index = compared_new ? new_index : encode(compared_match);
 
   // lines
   logic               fifo_room;
@@ -206,7 +260,6 @@ module oldline_buffer
   logic               claim_go;
   logic               demand_go;
   logic [5:0]         read_index;
-  logic [ENTRIES-1:0] read_onehot;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_head
     assign claim[entry] = head_claim && head_entry == 6'(entry);
@@ -225,7 +278,6 @@ module oldline_buffer
   logic read_slot;
 
   assign read_slot = line_act && (head_claim || compared_line);
-  assign read_onehot = {ENTRIES{read_go}} & (head_claim ? claim : hit_onehot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,7 +293,7 @@ module oldline_buffer
     if (claim_go) begin
       head_entry <= hit_index;
     end else if (demand_go) begin
-      head_entry <= first_free_index;
+      head_entry <= spare_index;
     end
   end
 
@@ -254,16 +306,18 @@ module oldline_buffer
   // join an entry held only by a waiting write needs another entry free, so a write that misses always
   // finds one.
   logic hint_act;
-  logic hint_add;
+  logic hint_join;
   logic hint_alloc;
   logic hint_drop;
+  logic hint_done;
 
   assign hint_act = phase && compared_hint && source_hint_valid && !hint_discard;
-  assign hint_add = hint_act && hit && (hit_live || any_free);
+  assign hint_join = hint_act && (hit_live || any_free);
   assign hint_alloc = hint_act && !hit && two_free && fifo_room;
   assign hint_drop = hint_act && (hit ? !(hit_live || any_free) : !two_free);
-  assign hint_ready = !replay_mode && (hint_add || hint_alloc || hint_drop);
-  assign replay_hint_ready = replay_mode && (hint_add || hint_alloc || hint_drop);
+  assign hint_done = hint_act && (hit || fifo_room || !two_free);
+  assign hint_ready = !replay_mode && hint_done;
+  assign replay_hint_ready = replay_mode && hint_done;
 
   // the discard runs in a hint slot, after the hints that reached the slice before it
   logic discard_now;
@@ -275,7 +329,7 @@ module oldline_buffer
   logic [ENTRIES-1:0] alloc_onehot;
 
   assign alloc = demand_go || hint_alloc;
-  assign alloc_onehot = {ENTRIES{alloc}} & first_free;
+  assign alloc_onehot = {ENTRIES{alloc}} & spare_onehot;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_tag
     logic                 tag_clk;
@@ -315,12 +369,12 @@ module oldline_buffer
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      fifo_slot[0] <= (alloc && fifo_count == 2'd1) ? {action_addr, first_free_index} : fifo_slot[1];
+      fifo_slot[0] <= (alloc && fifo_count == 2'd1) ? {action_addr, spare_index} : fifo_slot[1];
     end else if (alloc && fifo_count == 2'd0) begin
-      fifo_slot[0] <= {action_addr, first_free_index};
+      fifo_slot[0] <= {action_addr, spare_index};
     end
     if (alloc && fifo_count == (fifo_pop ? 2'd2 : 2'd1)) begin
-      fifo_slot[1] <= {action_addr, first_free_index};
+      fifo_slot[1] <= {action_addr, spare_index};
     end
   end
 
@@ -414,40 +468,55 @@ module oldline_buffer
   logic [ENTRIES-1:0] drop;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic       looked_up;
     logic       taken;
     logic       added;
-    logic       touched;
     logic       waiting;
     logic       expire;
     logic       discard;
     logic       unhinted;
+    logic       read_frees;
+    logic [3:0] hints_kept;
     logic [3:0] hints_next;
     logic       release_entry;
 
-    assign taken = take && hit_onehot[entry];
-    assign added = hint_add && hit_onehot[entry];
-    assign touched = taken || added;
+    // A lookup that hits a waiting entry always joins or takes it, so the time-out uses the lookup alone
+    // and stays off the hint decision.
+    assign looked_up = hit_onehot[entry] && (hint_act || line_fresh);
+    assign taken = line_fresh && hit_onehot[entry];
+    assign added = hint_join && hit_onehot[entry];
     assign waiting = filled[entry] && !claim[entry] && live[entry];
-    assign expire = waiting && !touched && (age[entry] == AGE_LIMIT || mode_change);
+    assign expire = waiting && !looked_up && (age[entry] == AGE_LIMIT || mode_change);
     assign discard = discard_now && busy[entry] && !marked[entry];
     assign drop[entry] = (discard && live[entry]) || expire;
     assign unhinted = discard || expire;
 
     always_comb begin
-      hints_next = hints[entry];
-      if (alloc_onehot[entry]) begin
-        hints_next = {3'd0, hint_alloc};
-      end else if (unhinted) begin
-        hints_next = 4'd0;
+      hints_kept = hints[entry];
+      if (unhinted) begin
+        hints_kept = 4'd0;
       end else if (taken && live[entry]) begin
-        hints_next = hints[entry] - 4'd1;
+        hints_kept = hints[entry] - 4'd1;
+      end
+    end
+
+    // Hints join only in odd cycles, apart from time-outs and discards. Allocations in odd cycles are
+    // the hints' own.
+    always_comb begin
+      hints_next = hints_kept;
+      if (alloc_onehot[entry]) begin
+        hints_next = {3'd0, phase};
       end else if (added && hints[entry] != HINTS_MAX) begin
         hints_next = hints[entry] + 4'd1;
       end
     end
 
+    // A read takes the last hint of an entry that it hits fresh, and a claimed entry is read with none.
+    assign read_frees = head_claim ? (claim[entry] && hints[entry] == 4'd0) :
+                                     (hit_onehot[entry] && hints[entry] <= 4'd1);
+
     // freed after its last read, when dropped once filled, and when a marked entry's fill lands
-    assign release_entry = (read_onehot[entry] && hints_next == 4'd0) ||
+    assign release_entry = (read_go && read_frees) ||
                            (unhinted && filled[entry] && !claim[entry]) ||
                            (fill_done[entry] && marked[entry]);
 
@@ -476,7 +545,7 @@ module oldline_buffer
             filled[entry] <= 1'b1;
           end
         end
-        if (alloc_onehot[entry] || touched || !waiting) begin
+        if (alloc_onehot[entry] || looked_up || !waiting) begin
           age[entry] <= 3'd0;
         end else if (tick && age[entry] != AGE_LIMIT) begin
           age[entry] <= age[entry] + 3'd1;
