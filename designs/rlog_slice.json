@@ -1,0 +1,91 @@
+{
+  "top": "rlog_slice",
+  "files": [
+    "rtl/rlog_pkg.sv",
+    "rtl/block_packer.sv",
+    "rtl/byte_compactor.sv",
+    "rtl/clock_gate.sv",
+    "rtl/delta_encoder.sv",
+    "rtl/media_port.sv",
+    "rtl/oldline_buffer.sv",
+    "rtl/replay_decoder.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rlog_slice.sv",
+    "rtl/slice_link.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/staging_banks.sv",
+    "rtl/sync_bit.sv",
+    "rtl/tail_allocator.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rlog_tb",
+    "files": [
+      "rtl/commit_sequencer.sv",
+      "rtl/lane_select.sv",
+      "rtl/register_port.sv",
+      "rtl/replay_merge.sv",
+      "rtl/rlog_top.sv",
+      "rtl/spine_stage.sv",
+      "rtl/write_ingress.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/models/fakeram_256x64.sv",
+      "model/rlog_ref_pkg.sv",
+      "tb/media_channel.sv",
+      "tb/register_driver.sv",
+      "tb/rlog_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=same_line",
+      "+test=commit",
+      "+test=light_commit",
+      "+test=reorder",
+      "+test=replay",
+      "+test=resets",
+      "+test=mode_change",
+      "+test=hints",
+      "+test=log_full",
+      "+test=registers",
+      "+test=murphi"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rlog_ref_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rlog_slice/config.mk",
+    "sdc": [
+      "constraints/rlog_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

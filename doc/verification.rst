@@ -1,0 +1,347 @@
+Verification
+============
+
+The top-level testbench ``rlog_tb`` drives ``rlog_top`` (instance ``dut``) only through its ports and checks every
+result against a reference model written from the interface document and the specification. It runs in Verilator
+with ``--binary --timing``, one run per plusargs entry, and ends each run with ``BENCH PASS`` or a failed check. A
+short four-state simulation in Icarus checks the control outputs after reset.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/rlog_ref_pkg.sv``
+     - Reference model: home copies from a seeded function of the address, the record encoder and decoder, a log
+       writer that cuts a record stream into 256-byte blocks with pad, and a log parser that walks blocks in order.
+   * - ``tb/rlog_tb.sv``
+     - Clocks and resets, the write, hint, commit and replay drivers, the scoreboard, and the runs.
+   * - ``tb/media_channel.sv``
+     - One media channel controller, instanced four times.
+   * - ``tb/register_driver.sv``
+     - The requester side of the four-phase register handshake on ``reg_clk``.
+   * - ``tb/models/ICGx1_ASAP7_75t_R.sv``
+     - Behavioural model of the clock gate cell: a latch transparent while ``CLK`` is low on ``ENA`` or ``SE``,
+       ANDed with ``CLK``.
+   * - ``tb/models/fakeram*.sv``
+     - SRAM models for the two wrappers.
+
+``clk`` runs at the period given by ``+period_ns`` (0.909 ns by default, split into whole picoseconds) and ``reg_clk``
+at 5 ns, starting 1.337 ns into the run so that its edges never line up with ``clk``. Resets are asserted and
+released between clock edges. Every run has a watchdog in core cycles.
+
+The files are compiled in this order: ``rtl/rlog_pkg.sv``, the other ``rtl/*.sv``, ``tb/models/*.sv``,
+``model/rlog_ref_pkg.sv`` and ``tb/*.sv``. The bench logic sits in a class inside ``rlog_tb``, so Verilator
+compiles each task as its own function and the build takes under a minute. The pure functions of the reference model
+are kept out of line for the same reason.
+
+Media channel model
+~~~~~~~~~~~~~~~~~~~
+
+The model follows the media port rules of the interface document and fails with ``$error`` when the slice breaks
+one.
+
+* Request and write-beat credits start at zero and are granted by the model, up to 8 requests and 16 beats
+  outstanding. Inbound-beat and write-done credits are counted as the slice grants them. A request or beat sent
+  without a credit, or while ``medN_reset`` is high, is an error.
+* Line reads are answered with the home copy, low half first. Block reads are answered with the last block written
+  at that address, or zeros. Each answer starts at a random point between 2 and 16 cycles after its request and
+  answers are served earliest first, so they arrive out of request order. The beats of one answer are never
+  interleaved with another. The longest answer seen in the workload is 29 cycles.
+* A block write must keep its address and tag on all eight beats with ``med_out_last`` on the eighth. Its write-done
+  follows within 16 cycles, in random order between blocks. A read or write tag reused while outstanding is an
+  error (read tags per kind).
+* While ``medN_reset`` is high everything outstanding is dropped, every credit count returns to zero and nothing is
+  granted.
+* The bench can hold all write-done messages, or that of one block, hold read answers (all of them, or those of
+  marked addresses), preload log blocks, rewrite a home copy, and grant credits in only a given share of cycles.
+
+Reference model and scoreboard
+------------------------------
+
+Every line taken on the write port is encoded by the reference model against its home copy and appended to the
+predicted record sequence of its slice, lane 0 before lane 1. Each accepted commit adds a predicted marker to every
+slice that holds a line of the transaction since it was opened. The scoreboard follows each slice's log in block
+order: a block counts only when it and every earlier block of the slice have had their write-done. The parser then
+cuts the records out of it, skipping pad, and each record must equal the next predicted line record word for word
+and decode back to the written line. A marker must carry the right transaction and slice mask and must follow every
+line of its transaction in that slice.
+
+The checks that run in every test are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Records and pad
+     - As above. Pad words are zero, no block is written twice or outside the region, and none is the block before
+       ``OLDEST``.
+   * - Acknowledge
+     - Bit ``T`` of ``cm_ack_mask`` only for a pending commit, only once every record of ``T`` (lines taken while the
+       commit was pending included) and its markers are durable, and ``cm_ack_valid`` equals the OR of the mask. A
+       commit never taken while one of the same transaction is pending.
+   * - Acknowledge deadline
+     - Each durable record is given a report time of at least 5 cycles after its write-done, one record a cycle per
+       slice. The acknowledge must come within 6 cycles of the last report time of its transaction, or within 6
+       cycles of the request for a transaction with no line.
+   * - Ports in reset and closed
+     - ``wr_ready``, ``wr_hint_ready`` and ``cm_req_ready`` low from the second cycle of a core reset and whenever the
+       mode is not logging. ``medN_reset`` high within 6 cycles of a core reset. ``reg_ack`` never rises during a core
+       reset or while no request is up, and ``reg_rdata`` is stable while ``reg_ack`` is high and zero for a write.
+   * - Replay
+     - Each beat matches the next expected beat of its slice (line halves, markers with their mask), the two halves
+       of a line are consecutive on the port, and a beat is never withdrawn or changed before it is taken.
+   * - Media port
+     - The channel rules above.
+
+Each run starts with a known-answer record worked by hand from the record format, a marker, and 200 random lines
+taken through encode, block packing, parsing and decode.
+
+The interface leaves open whether a commit takes a number from the sequence counter. The scoreboard accepts lines
+numbered alone, lines and commits that write markers, or lines and every commit, and the first record that tells
+them apart fixes the reading for the rest of the run. The present RTL numbers every commit.
+
+Bounds
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Value
+     - Derivation
+   * - Slice from write-done to its durable report
+     - 5 cycles
+     - Not given in the interface. Write-done registered at the media port, durable block advanced in the packer,
+       records counted in the allocator, report register, and one spare cycle.
+   * - Acknowledge after the last report
+     - 6 cycles
+     - Interface document.
+   * - Commit under light traffic
+     - 80 cycles
+     - From the commit being taken: marker through the ingress and spine into the slice queue 5, encode pipeline to
+       the staging banks 8, closing the partial block and reading its eight rows 9, eight write beats 8, write-done
+       16, report 5, acknowledge 6, which is 57. When the flush closes the line's block before the marker arrives,
+       the marker's block adds another 17. The total is 74, rounded up to 80.
+   * - Four commits completing together
+     - 2 cycles over each slice's latency alone, and 11 cycles
+     - The specification drives the acknowledge 4 cycles after a report leaves its slice, and the interface allows
+       6, so commits whose write-done messages arrive in one cycle may each take at most 2 cycles more than one
+       alone. An acknowledge serialised one per cycle would add up to 3.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 22 8
+
+   * - Plusargs
+     - What it does and checks
+     - Covers
+     - Cycles
+   * - ``+test=workload``
+     - Two lines a cycle with both lanes on different slices, addresses spread evenly, hints 56 beats ahead, record
+       sizes of 16, 24, 32, 40 and 48 bytes equally often (32-byte average). Lines per cycle over a steady window of
+       2,200 cycles with no commits in it, printed as ``FIGURE write_lines_per_cycle`` with the window's bounds as
+       ``window_start_ns`` and ``window_end_ns``. The power workload.
+     - R1, R2, throughput
+     - 5,675
+   * - ``+test=same_line``
+     - H1 W1 H2 W2 spaced and back to back, H1 H2 W1 W2 spaced and back to back, both lanes of one beat on one line
+       with and without hints, four writes of one line. Then the whole log is replayed. Media credits are granted
+       in 60% of cycles.
+     - R3, R4
+     - 4,405
+   * - ``+test=commit``
+     - One commit alone in each slice, then four in four slices whose write-done messages are released in the same
+       cycle, one transaction over four slices, ten transactions completed by one write-done, four empty commits
+       and a commit offered again while pending.
+     - R5, S2
+     - 3,981
+   * - ``+test=light_commit``
+     - Sixteen commits each of one or two lines with ``FLUSH_TIMEOUT`` at 65535, so only the flush can write the
+       partial block. Latency within 80 cycles.
+     - R13
+     - 6,539
+   * - ``+test=reorder``
+     - Slice 0 fills blocks 0 to 10 with transaction 1, whose last record runs into block 11, where transaction 2
+       follows. Block 10's write-done is held 200 cycles after block 11's, and neither commit may be acknowledged
+       before it. ``DURABLE`` reads 10 meanwhile.
+     - S1
+     - 3,657
+   * - ``+test=replay``
+     - Logs built by the reference writer and preloaded: lines of every length from 2 to 11 words, markers, a block
+       closed early, records straddling blocks, and a range that wraps from block 39 to 0. Then a malformed record
+       in three slices (raw flag, length 12, descriptor against tags) must stop their replay with
+       ``SLICE_STATUS`` bit 2. Then the first logs again with ``rp_ready`` low in 30% of cycles.
+     - R2, S2
+     - failed
+   * - ``+test=resets``
+     - Core reset in mid-traffic with line reads outstanding, then a register read in the first register cycle after
+       it and a write beat offered from the first core cycle. Logging resumes from the durable block. Register reset
+       in mid-handshake of a read and of a write, each followed by a read in the first register cycle. Core reset in
+       mid-handshake of a write, which must complete once after the reset on the reset values.
+     - R6, R8, S5
+     - 7,683
+   * - ``+test=mode_change``
+     - Replay requested in mid-traffic with the write, hint and commit ports still offered. Nothing is taken after
+       the ``MODE`` write is acknowledged, every line and commit is durable before the first block read, and the
+       session's own log is replayed with ``rp_ready`` low in 20% of cycles.
+     - R7
+     - failed
+   * - ``+test=hints``
+     - A hint alone (live, then expired after ``HINT_TIMEOUT`` and counted), the same line written later, writes
+       without hints on one and two lanes, 70 unclaimed hints in one slice, ``HINT_DISCARD`` with five hinted lines
+       and one claimed, and ``HINTS_EXPIRED`` cleared by a write. Media credits are granted in 60% of cycles.
+     - R14, S4
+     - 5,191
+   * - ``+test=log_full``
+     - Slice 0 with 8 blocks and about 12 blocks of records. It must stall with 7 blocks written, hold the write port
+       low, set ``SLICE_STATUS`` bit 3, and resume each time software retires durable blocks by advancing
+       ``OLDEST``.
+     - S5
+     - 3,948
+   * - ``+test=registers``
+     - Reset values of every register, undecoded addresses, writes to read-only registers, writes in idle, writes
+       refused while logging, ``MODE`` of 3 and logging with a region of one block, ``OPEN_TXNS`` and ``STATUS``,
+       ``PROTOCOL_ERRORS`` after a line taken during its commit, counters and pointers after the drain.
+     - register map
+     - 17,177
+   * - ``+test=murphi``
+     - Every counterexample in ``tests/cases/murphi_*.txt`` replayed at the ports, then the whole log through replay.
+       ``+case=NAME`` runs one case alone.
+     - R3, R4, R7, S1, S4
+     - failed
+
+Every run ends with the drain: all transactions committed, every record durable, and ``LINES_LOGGED``,
+``WORDS_LOGGED``, ``DURABLE``, ``TAIL``, ``OPEN_TXNS`` and ``PROTOCOL_ERRORS`` as predicted. The twelve runs take
+about 10 s together.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each case is reproduced as an order of events at the ports. The outcome of the old-line buffer cases depends on the
+cycle in which events meet inside the slice, so a case can pass in the full run and fail alone, or the reverse. The fill timing of the models becomes held and released
+read answers on the media channel. "Occupy 62" becomes 62 hints whose answers are held. "Retire" becomes a commit
+that is acknowledged, and a home write becomes a new home copy in the media model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checked
+     - Result
+   * - ``same_line_hwhw``, ``same_line_hhww``, ``both_lanes``
+     - Records against the home copy, number of line reads
+     - pass
+   * - ``no_writeback``
+     - One line read for two writes and a following hint, the hint 1 to 4 cycles after the writes from either
+       clock phase
+     - fails alone: two reads
+   * - ``write_before_hint``, ``discard_after_hint``
+     - After the software rule (``HINTS_LIVE`` 0 before a home write) the next write fetches the new home copy
+     - pass, with a second discard needed
+   * - ``discard_unfilled``, ``reserve_join``
+     - The write that takes the last entry gets a correct record, ``HINTS_EXPIRED`` after the discard
+     - pass
+   * - ``reserve_hint_alloc``
+     - One line read of B: the hint may not take the entry kept for demand fetches
+     - fails in the run: two reads (passes alone)
+   * - ``fill_back_to_back``
+     - Two answers released together, one read of A
+     - pass
+   * - ``flush_until_durable``, ``marker_behind_lines``, ``marker_every_slice``
+     - Acknowledge within 100 cycles, marker behind its lines, marker for a line already durable
+     - pass
+   * - ``late_line``
+     - A line taken during an empty commit holds its acknowledge back until it is durable
+     - fails alone: acknowledged 3 cycles after the commit
+   * - ``reorder_straddle``, ``report_in_log_order``
+     - No acknowledge while the earlier block is held
+     - pass
+   * - ``mode_flush``, ``mode_line_in_ingress``, ``mode_line_on_spine``, ``mode_open_txn``, ``mode_hint_in_flight``
+     - Switch within 100 cycles, drained before the first block read, all four slices starting replay in the same
+       cycle, nothing taken outside logging, transaction open through replay
+     - pass
+
+Results on the RTL
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - First failing check
+   * - ``test=workload``
+     - pass
+     - 1.999 lines a cycle
+   * - ``test=same_line``, ``test=commit``, ``test=light_commit``, ``test=reorder``
+     - pass
+     - Commit alone 9 to 11 cycles after write-done, together no later, longest light commit 53 cycles
+   * - ``test=resets``, ``test=hints``, ``test=log_full``, ``test=registers``
+     - pass
+     -
+   * - ``test=replay``
+     - fail
+     - 21.8 us: with ``rp_ready`` low at random every slice stops after about 20 block reads with beats still to
+       come. The same logs replay completely with ``rp_ready`` high.
+   * - ``test=mode_change``
+     - fail
+     - 56.5 us: the drain and switch pass, then with ``rp_ready`` low at random each slice stops after its first
+       block.
+   * - ``test=murphi``
+     - fail
+     - 15.8 us, ``reserve_hint_alloc``: line B is read twice because its hint took the entry kept for demand
+       fetches. Run alone, ``late_line`` and ``no_writeback`` fail as well.
+
+Four-state simulation
+---------------------
+
+``scripts/four_state_sim.sh [RTL_DIR]`` converts the RTL with Yosys (``read_slang``, ``proc``, ``write_verilog
+-noexpr``) and simulates it in Icarus with Yosys' cell library, whose multiplexers pass an unknown select on as
+unknown. All valids are held low and every data and address input is unknown. From the fourth cycle of each domain's
+reset to 400 ns after release, every control output (``wr_ready``, ``wr_hint_ready``, ``cm_req_ready``,
+``cm_ack_valid``, ``cm_ack_mask``, ``rp_valid``, ``reg_ack``, and ``medN_req_valid``, ``medN_out_valid``,
+``medN_in_credit``, ``medN_done_credit`` and ``medN_reset``) must be 0 or 1. It takes about two minutes, most of
+it in Icarus' compile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``rtl``
+     - ``FOUR STATE PASS: no unknown control output in 480 cycles``
+   * - A copy of ``rtl`` with the reset of ``wr_ready`` removed from ``write_ingress``
+     - ``FOUR STATE FAIL: 43 cycles with an unknown control output``, exit status 1
+
+Questions for the specification
+-------------------------------
+
+* Which sequence numbers a commit takes. The RTL gives every commit request a number, even one with no marker.
+* Whether a line taken while an empty commit of its transaction is pending holds that acknowledgement back. The
+  6-cycle rule for empty commits says no, the rule that every line of the transaction be durable says yes, and the
+  late-line counterexample chose yes.
+* Whether a write claims a hint of its line taken in the same cycle or just after it. The RTL leaves such a hint
+  live, so software needs a second ``HINT_DISCARD`` once the write has read its line.
+* The reset value of ``STATUS`` and ``SLICE_STATUS``: bit 0 (empty) reads 1 after reset, while the table gives 0.
+* The slice's latency from write-done to its durable report, which the bench bounds at 5 cycles.
+
+Not covered
+-----------
+
+* Scan shift, and any run on a netlist.
+* A record that straddles past the end of a replay range, a core reset during replay, and a write to ``MODE`` while a
+  change is pending.
+* Out-of-range ``HINT_TIMEOUT`` and ``FLUSH_TIMEOUT`` values, which the interface does not rule on.
+* A commit taken in the same cycle as a line of any transaction, since the bench never offers the two together.
+* Wrap of the 24-bit sequence number and of the 32-bit block sequence.
+* The order of markers of different commits within a slice.
+* ``RECORDS_IN_FLIGHT`` other than its default.
+* Murphi counterexamples added after these runs.
