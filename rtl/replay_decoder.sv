@@ -121,9 +121,11 @@ module replay_decoder
   assign block_req_addr = {(ADDR_WIDTH - MEDIA_BLOCK_WIDTH - 2)'(0), media_block, 2'b00};
   assign block_req_tag = '0;
 
-  // the first block's number is added in two halves over two cycles and the range tests are registered, to keep
-  // carry chains short, and block reads are many cycles apart, so the registered tests are always current
+  // the first block's number is added and the block count decremented in two halves over two cycles, and the
+  // range tests are registered, to keep carry chains short, and block reads are many cycles apart, so the
+  // registered tests are always current
   logic start_carry;
+  logic left_borrow;
   logic last_block;
 
   always_ff @(posedge clk) begin
@@ -139,15 +141,23 @@ module replay_decoder
       blocks_left <= '0;
       media_block <= '0;
       start_carry <= 1'b0;
+      left_borrow <= 1'b0;
     end else begin
+      if (left_borrow) begin
+        blocks_left[31:16] <= blocks_left[31:16] - 1'b1;
+        left_borrow <= 1'b0;
+      end
+
       if (start) begin
         block_index <= replay_start;
         blocks_left <= replay_blocks;
+        left_borrow <= 1'b0;
         {start_carry, media_block[15:0]} <= {1'b0, log_base[15:0]} + {1'b0, replay_start[15:0]};
       end else if (parse_state == PARSE_START) begin
         media_block[MEDIA_BLOCK_WIDTH-1:16] <= {1'b0, log_base[31:16]} + {1'b0, replay_start[31:16]} + 17'(start_carry);
       end else if (block_req_valid && block_req_ready) begin
-        blocks_left <= blocks_left - 1'b1;
+        blocks_left[15:0] <= blocks_left[15:0] - 1'b1;
+        left_borrow <= (blocks_left[15:0] == '0);
         if (last_block) begin
           block_index <= '0;
           media_block <= MEDIA_BLOCK_WIDTH'(log_base);
@@ -203,7 +213,7 @@ module replay_decoder
                     (head_commit && ((head_tags != '0) || (head_length != 4'd2)));
 
   // expansion of one delta word per cycle
-  logic [2:0]   word_index;
+  logic [7:0]   word_select;
   logic [2:0]   zero_run;
   logic [63:0]  descriptors;
   logic [63:0]  window_low;
@@ -231,7 +241,7 @@ module replay_decoder
   assign payload_full = (payload_left == '0);
   assign window = {buffer_word, window_low};
   assign shifted = 64'(window >> (8 * window_offset));
-  assign expand_tag = record_tags[word_index];
+  assign expand_tag = |(record_tags & word_select);
   assign expand_enable = (parse_state == PARSE_EXPAND) && (out_state == OUT_EMPTY) && !hint_pending;
   assign expand_step = expand_enable && !(expand_tag && need_word && !word_available);
 
@@ -272,7 +282,7 @@ module replay_decoder
             malformed_found = 1'b1;
           end else if (expand_tag && need_word && !word_available) begin
             // wait for the word
-          end else if ((word_index == 3'd7) && (payload_left != 4'(expand_tag && need_word))) begin
+          end else if (word_select[7] && (payload_left != 4'(expand_tag && need_word))) begin
             malformed_found = 1'b1;
           end else begin
             consume = expand_tag && need_word;
@@ -391,7 +401,7 @@ module replay_decoder
         PARSE_EXPAND: begin
           if (malformed_found || (expand_enable && expand_tag && need_word && stream_end)) begin
             parse_state <= PARSE_STOP;
-          end else if (expand_write && (word_index == 3'd7)) begin
+          end else if (expand_write && word_select[7]) begin
             parse_state <= PARSE_HEAD0;
           end
         end
@@ -443,10 +453,23 @@ module replay_decoder
   assign hint_valid = hint_pending;
   assign hint_addr = record_addr;
 
-  // expansion state
+  // expansion state, with the word pointer one-hot so that it selects the delta word without a decoder
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_select <= '0;
+    end else if (start) begin
+      word_select <= '0;
+    end else if (parse_state == PARSE_HEAD1) begin
+      word_select <= 8'd1;
+    end else if (expand_step) begin
+      word_select <= word_select << 1;
+    end else if (parse_state == PARSE_STOP) begin
+      word_select <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (parse_state == PARSE_HEAD1) begin
-      word_index <= '0;
       zero_run <= '0;
       payload_left <= record_length - 4'd2;
     end
@@ -460,7 +483,6 @@ module replay_decoder
 
     // a step found malformed ends the replay, so its state updates need not wait for the checks
     if (expand_step) begin
-      word_index <= word_index + 1'b1;
       if (expand_tag) begin
         descriptors <= descriptors >> 8;
         zero_run <= '0;
@@ -483,7 +505,7 @@ module replay_decoder
   logic                  out_commit;
   logic                  handoff;
 
-  assign handoff = expand_write && (word_index == 3'd7);
+  assign handoff = expand_write && word_select[7];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -543,12 +565,17 @@ module replay_decoder
     end
   end
 
-  // a delta word is written in every cycle its step is tried, so that the write enable does not wait for the
-  // step's checks, and a stalled step writes it again while a malformed record is never handed off
-  // old data is valid only in the cycle after the lookup, so it is folded into the delta at once
+  // A delta word is written in every cycle in which the output stage is empty and the pointer is on it, so the
+  // write enable waits neither for the step's checks nor for the hint. A stalled step writes it again, and a
+  // malformed record is never handed off. Old data is valid only in the cycle after the lookup, so it is folded
+  // into the delta at once.
+  logic out_empty;
+
+  assign out_empty = (out_state == OUT_EMPTY);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (expand_enable && (word_index == 3'(i))) begin
+      if (out_empty && word_select[i]) begin
         delta[64*i +: 64] <= expanded;
       end else if (out_state == OUT_XOR) begin
         delta[64*i +: 64] <= delta[64*i +: 64] ^ old_data[64*i +: 64];

@@ -3096,10 +3096,8 @@ module rlog_tb;
       wr_hint_valid <= 1'b0;
     end
 
-    if (rp_valid && !rp_ready) begin
-    end else begin
-      rp_ready <= run.below(100) < rp_ready_percent;
-    end
+    // ready is drawn afresh every cycle, so a waiting beat is taken in some later cycle
+    rp_ready <= run.below(100) < rp_ready_percent;
   end
 
   // the core-domain monitor, in a fixed order within each edge
