@@ -1,0 +1,139 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD_DIR ?= build
+
+include flow/rtl.mk
+
+# yosys-abc stalls with a long TMPDIR
+export TMPDIR := /tmp
+
+# the platform sets its own list, so this one goes on the command line; DFFHQx4 and DFFLQx4 have no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/$(1) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE)'
+
+stamps = $(BUILD_DIR)/$(1)/stamps
+
+# a stage runs again when the content of its inputs or of an earlier stage's inputs changes, never on dates alone
+key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
+
+COMMON_INPUTS = flow/rtl.mk flow/common.mk
+
+SLICE_SYNTH := $(call key,$(SLICE_RTL_FILES) constraints/rlog_slice.sdc flow/rlog_slice/config.mk $(COMMON_INPUTS),$(DONT_USE))
+SLICE_FLOORPLAN := $(call key,$(wildcard flow/scripts/slice_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_lib.tcl,$(SLICE_SYNTH))
+SLICE_GLOBAL_PLACE := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl flow/scripts/supply_connect.tcl,$(SLICE_FLOORPLAN))
+SLICE_PLACE := $(SLICE_GLOBAL_PLACE)
+SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_PLACE))
+
+TOP_SYNTH := $(call key,$(RTL_FILES) constraints/rlog_top.sdc flow/rlog_top/config.mk flow/scripts/top_blackbox.tcl $(COMMON_INPUTS),$(DONT_USE))
+TOP_FLOORPLAN := $(call key,$(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_lib.tcl,$(TOP_SYNTH) $(SLICE_VIEWS))
+TOP_GLOBAL_PLACE := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl flow/scripts/supply_connect.tcl,$(TOP_FLOORPLAN))
+TOP_PLACE := $(TOP_GLOBAL_PLACE)
+
+.PHONY: help
+help:
+	@echo "synth-slice floorplan-slice gp-slice place-slice views-slice check-slice"
+	@echo "synth-top floorplan-top gp-top place-top check-top"
+	@echo "ci clean-slice clean-top"
+
+# slice
+.PHONY: synth-slice floorplan-slice gp-slice place-slice views-slice check-slice
+
+synth-slice: $(call stamps,rlog_slice)/synth-$(SLICE_SYNTH)
+floorplan-slice: $(call stamps,rlog_slice)/floorplan-$(SLICE_FLOORPLAN)
+gp-slice: $(call stamps,rlog_slice)/global_place-$(SLICE_GLOBAL_PLACE)
+place-slice: $(call stamps,rlog_slice)/place-$(SLICE_PLACE)
+views-slice: $(call stamps,rlog_slice)/views-$(SLICE_VIEWS)
+
+$(call stamps,rlog_slice)/synth-$(SLICE_SYNTH):
+	rm -f $(@D)/synth-*
+	$(call orfs,rlog_slice) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(@D) && touch $@
+
+$(call stamps,rlog_slice)/floorplan-$(SLICE_FLOORPLAN): | $(call stamps,rlog_slice)/synth-$(SLICE_SYNTH)
+	rm -f $(@D)/floorplan-*
+	$(call orfs,rlog_slice) do-floorplan
+	touch $@
+
+$(call stamps,rlog_slice)/global_place-$(SLICE_GLOBAL_PLACE): | $(call stamps,rlog_slice)/floorplan-$(SLICE_FLOORPLAN)
+	rm -f $(@D)/global_place-*
+	$(call orfs,rlog_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory check-slice STAGE=3_3_place_gp
+	touch $@
+
+$(call stamps,rlog_slice)/place-$(SLICE_PLACE): | $(call stamps,rlog_slice)/global_place-$(SLICE_GLOBAL_PLACE)
+	rm -f $(@D)/place-*
+	$(call orfs,rlog_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(MAKE) --no-print-directory check-slice STAGE=3_place
+	touch $@
+
+$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/place-$(SLICE_PLACE)
+	rm -f $(@D)/views-*
+	for corner in slow fast typical; do \
+	  $(call orfs,rlog_slice) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=write_views_$$corner; \
+	done
+	touch $@
+
+# top
+.PHONY: synth-top floorplan-top gp-top place-top check-top
+
+synth-top: $(call stamps,rlog_top)/synth-$(TOP_SYNTH)
+floorplan-top: $(call stamps,rlog_top)/floorplan-$(TOP_FLOORPLAN)
+gp-top: $(call stamps,rlog_top)/global_place-$(TOP_GLOBAL_PLACE)
+place-top: $(call stamps,rlog_top)/place-$(TOP_PLACE)
+
+$(call stamps,rlog_top)/synth-$(TOP_SYNTH):
+	rm -f $(@D)/synth-*
+	$(call orfs,rlog_top) do-yosys-canonicalize do-yosys
+	mkdir -p $(@D) && touch $@
+
+$(call stamps,rlog_top)/floorplan-$(TOP_FLOORPLAN): | $(call stamps,rlog_top)/synth-$(TOP_SYNTH) $(call stamps,rlog_slice)/views-$(SLICE_VIEWS)
+	rm -f $(@D)/floorplan-*
+	$(call orfs,rlog_top) do-1_synth do-floorplan
+	touch $@
+
+$(call stamps,rlog_top)/global_place-$(TOP_GLOBAL_PLACE): | $(call stamps,rlog_top)/floorplan-$(TOP_FLOORPLAN)
+	rm -f $(@D)/global_place-*
+	$(call orfs,rlog_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory check-top STAGE=3_3_place_gp
+	touch $@
+
+$(call stamps,rlog_top)/place-$(TOP_PLACE): | $(call stamps,rlog_top)/global_place-$(TOP_GLOBAL_PLACE)
+	rm -f $(@D)/place-*
+	$(call orfs,rlog_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(MAKE) --no-print-directory check-top STAGE=3_place
+	touch $@
+
+# checks on a placed database, STAGE=3_3_place_gp or 3_place
+STAGE ?= 3_place
+
+check-slice check-top: check-%:
+	for mode in flow func shift; do \
+	  LEVEL=rlog_$* STAGE=$(STAGE) CHECK_MODE=$$mode $(call orfs,rlog_$*) run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=check_placement_$(STAGE)_$$mode; \
+	done
+	LEVEL=rlog_$* STAGE=$(STAGE) $(call orfs,rlog_$*) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(STAGE)
+
+# continuous integration: the slice through global placement
+.PHONY: ci
+ci: gp-slice
+
+.PHONY: keys
+keys:
+	@echo "slice: synth $(SLICE_SYNTH) floorplan $(SLICE_FLOORPLAN) global_place $(SLICE_GLOBAL_PLACE) views $(SLICE_VIEWS)"
+	@echo "top: synth $(TOP_SYNTH) floorplan $(TOP_FLOORPLAN) global_place $(TOP_GLOBAL_PLACE)"
+
+.PHONY: clean-slice clean-top
+clean-slice:
+	rm -rf $(BUILD_DIR)/rlog_slice
+clean-top:
+	rm -rf $(BUILD_DIR)/rlog_top
+
+include $(wildcard mk/*.mk)

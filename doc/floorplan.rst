@@ -1,0 +1,430 @@
+Floorplan and clocking
+======================
+
+The slice ``rlog_slice`` is a rectangle about 2.2 times as wide as it is tall, with its six SRAMs in one row along the
+north edge and its logic in the band below them. Its media port leaves the west (outer) edge and its spine link, clock,
+reset and scan ports the east (inner) edge. The top ``rlog_top`` places four slices around a vertical spine, the
+right-hand two mirrored, above a strip that carries the bottom-edge ports. All sizes below are in um and all times in
+ps unless a unit is given.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The outline follows the synthesized netlist, so it is set again by every synthesis. The floorplan step sums the cell
+area of the netlist with every flop counted at the size of its scan twin, allows 15% for taps, port buffers, repair,
+hold buffers and the clock tree, adds the SRAMs and divides by the target utilization of 54% (cells, taps and macros
+over the core). The core keeps an aspect ratio of 2.2, its height is a whole number of 2.16 um steps (eight rows,
+and a multiple of the 48 nm M4 pitch of the SRAM pins) and its width a whole number of 0.432 um steps (eight sites).
+The die is the core with a 2.16 um margin on every side, which keeps the outer rails' vias.
+
+.. list-table:: Planned outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after scan, repair and hold buffers
+     - 6,000 um2
+   * - SRAMs (2 of 33.25 x 46.80, 4 of 16.72 x 42.00)
+     - 5,921 um2
+   * - Core at 54%
+     - 22,076 um2, 222.48 x 99.36
+   * - Die
+     - 226.80 x 103.68
+
+The script is ``flow/scripts/slice_outline.tcl`` (variables ``SLICE_UTILIZATION`` and ``SLICE_ASPECT``). Its log line
+``slice outline`` gives the figures of each run.
+
+SRAM row
+~~~~~~~~
+
+The SRAMs stand flush with the north core edge, so that no row is cut short above them and every row keeps its taps.
+The fakeram pins are all on the left edge on M4, so an SRAM in R0 faces its pins west and one in MY faces them east.
+From west to east the row holds these bands and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or macro
+     - Width
+     - Orientation
+     - Contents, or what the pins face
+   * - Media band
+     - 25% of the free width
+     - 
+     - ``media_port``, ``block_packer``
+   * - Staging bank 0 (``fakeram_256x64``)
+     - 16.72
+     - R0
+     - media band
+   * - Staging bank 1
+     - 16.72
+     - MY
+     - bank channel
+   * - Bank channel
+     - 12.10
+     - 
+     - pins of banks 1 and 2, repair and hold buffers only
+   * - Staging bank 2
+     - 16.72
+     - R0
+     - bank channel
+   * - Staging bank 3
+     - 16.72
+     - MY
+     - encoder band
+   * - Encoder band
+     - 45% of the free width
+     - 
+     - ``delta_encoder``, ``byte_compactor``
+   * - Old-line SRAM, first by name (``fakeram7_64x256``)
+     - 33.25
+     - R0
+     - encoder band
+   * - Old-line SRAM, second by name
+     - 33.25
+     - MY
+     - link band
+   * - Link band
+     - 30% of the free width
+     - 
+     - ``slice_link``, tag array of ``oldline_buffer``, ``tail_allocator``
+
+The free width is the core width less the macros and the bank channel, 77.0 at the planned outline, which gives
+bands of 19.4, 34.6 and 23.0. The floorplan stops when any band is under 10, the least room that an SRAM's pin edge may
+face. Each pair of staging banks stands back to back, so the two inner banks share one channel and the outer ones face
+the media and encoder logic that they serve. The channel carries the 278 signal pins of two banks out on M3 and M5,
+where 12.1 um holds 336 and 252 tracks. The two old-line SRAMs stand back to back as well, each with its 521 pins
+facing a band of logic rather than a channel. The replay decoder is placed by the tool under the staging banks,
+between the media port and the old-line SRAMs. The logic band below the SRAM row is 52.6 high at the planned outline.
+
+Keep-outs
+~~~~~~~~~
+
+Rows stop 2 um short of every SRAM edge (``MACRO_ROWS_HALO_X`` and ``_Y``), except where two SRAMs abut. The bank
+channel is a soft placement blockage: global placement leaves it empty, because the logic of both pin edges otherwise
+fills it from the top and the cells there can only be legalized by moving them out through the channel's open south
+end. Repair and hold buffers may still be placed in it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``med_*``
+     - west
+     - M4, M6
+   * - ``sp_*``, ``rst_n``, ``scan_*``
+     - east
+     - M4, M6
+   * - ``clk``
+     - east, at the middle of the edge
+     - M4
+   * - ``VDD``, ``VSS``
+     - vertical straps over the core
+     - M7
+
+Power and routing
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018, 0.54
+   * - M5
+     - vertical straps, also over the SRAMs, whose M4 supply pins they meet
+     - 0.120, 5.4
+   * - M6
+     - horizontal straps
+     - 0.288, 5.4
+   * - M7
+     - vertical straps, the slice's supply pins
+     - 0.544, 10.8
+
+The vias between M6 and M7 use a cut pitch of 78 nm, because the default array puts V6 cuts 34 nm apart and the DRC deck
+wants 45. Signals route on M2 to M6, clocks on M4 to M6.
+
+Top
+---
+
+Outline and slices
+~~~~~~~~~~~~~~~~~~
+
+The top's outline follows the slice's die, which the floorplan step reads from the slice view:
+
+* width = 2 x (5 + slice width) + 60, for a 5 um gap at each die edge and a 60 um spine,
+* height = 28 + 2 x slice height + 12 + 5, for the bottom strip, the channel between the two rows of slices and a 5 um
+  gap at the top,
+
+each rounded up to the same steps as the slice. The core has a 2.16 um margin. At the planned slice this gives
+524.0 x 252.7. The rows of slices sit on 0.192 um steps, which both the M4 and the M6 tracks share, so every slice pin
+lies on a track of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Inner (spine) edge
+   * - ``slice0``
+     - lower left
+     - R0
+     - east
+   * - ``slice1``
+     - upper left
+     - R0
+     - east
+   * - ``slice2``
+     - lower right
+     - MY
+     - west
+   * - ``slice3``
+     - upper right
+     - MY
+     - west
+
+The slices are found by master and ordered by name. Mirroring about the vertical axis keeps every slice's spine link on
+the spine side and its media pins on the die edge, and leaves the pin order along the edge unchanged.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``wr_*``, ``cm_*``, ``rp_*``, ``reg_*``, ``scan_*``, ``rst_n``
+     - bottom, within 60 of the spine's centre
+     - M5, M7
+   * - ``med0_*``, ``med1_*``
+     - left, over the height of ``slice0`` and ``slice1``
+     - M4, M6
+   * - ``med2_*``, ``med3_*``
+     - right, over the height of ``slice2`` and ``slice3``
+     - M4, M6
+   * - ``clk``
+     - bottom, 2.5 from the lower-left corner
+     - M5
+
+The bottom ports number about 1,700 in 120 um. Pins may stand one track apart (``PLACE_PINS_ARGS``), which gives 2,500
+places on M5 and 1,875 on M7.
+
+Power and routing
+~~~~~~~~~~~~~~~~~
+
+The top repeats the slice's rails and M5 to M7 mesh in the spine and strips, and adds M8 (horizontal) and M9 (vertical)
+straps of 1.6 at a pitch of 21.6 over the whole die. A macro grid connects each slice's M7 pins to the M8 straps above
+it. M8 to M9 vias use a cut pitch of 114 nm. Signals route on M2 to M7. The platform gives M8 and M9 no resistance, so
+the final report needs ``set_layer_rc`` on both (8.4e-3 and 8.9e-3).
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - slice, top
+     - 909
+     - 10,000
+   * - ``reg_clk``
+     - top
+     - 5,000
+     - 10,000
+
+Both clocks carry 27 of setup and 8 of hold uncertainty. Cells and nets are derated by 5% early and late, the SRAMs'
+cells by 10% because they have only a typical view. The mode comes from ``SIGNOFF_MODE``, or from ``FLOW_MODE`` in the
+flow (default ``func``). In ``shift`` the case analysis holds ``scan_en`` at 1. Sign-off holds it at 0 in ``func``,
+while the flow leaves it free, so that shift paths get hold repair too. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output loads 4 fF. The slice's views are written from its constraints without the
+driving cell, which ``write_timing_model`` would otherwise add to every arc, in one session for each of the slow,
+fast and typical corners, since with several corners loaded every view takes the slow clock-to-output.
+
+The register handshake crosses between ``reg_clk`` and ``clk`` as two levels through ``sync_bit``, with address, write
+data and read data held while the levels are up. Paths between the two clocks therefore carry a ``set_max_delay`` of one
+core period with ``-ignore_clock_latency`` and no hold check. Both resets are asynchronous inputs into ``reset_sync``
+and carry the same bound.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Insertion
+     - Skew
+   * - Top trunk, corner pin to each slice clock pin and to the spine's registers
+     - 250
+     - 20 between the four slice pins
+   * - Inside a slice, clock pin to every flop and SRAM
+     - 300
+     - 60
+   * - Spine and strip registers against the slices' mean
+     - 
+     - 20
+   * - Margin to the limits
+     - 45
+     - 0
+   * - Limit
+     - 595
+     - 100
+
+The trunk runs along the bottom strip to the spine and up it as an H-tree to the four slice pins at the middle of each
+inner edge. The upper-right slice is about 670 um of wire from the clock pin, which sets the trunk's share.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers of their own level (``at_mean_arrival``). Every minimum
+delay is 0.
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``wr_*`` (with ``wr_hint_*``), ``cm_*``
+     - ``clk``
+     - 455
+   * - ``rp_*``
+     - ``clk``
+     - 410
+   * - ``med*``
+     - ``clk``
+     - 365
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``reg_error``
+     - ``reg_clk``
+     - 2,500
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - that of the chain's flops
+     - half the period
+   * - every port in ``shift``
+     - its own
+     - half the period
+
+The slice's media ports take the top's 365, since they go straight to the die edge with only the top's port buffer and
+a few um of wire between. The spine link and the slice's reset, which the spine's reset pipeline drives, take 300 both
+ways. Each slice input and output has a flop or a port buffer at its pin, and the spine has its own flop within 30 of
+the slice's inner edge (``lane_select`` and the spine stages) for every signal of the link. The budget covers the
+spine's side with a margin and leaves the rest of the period to the slice, whose pins feed its queues and register
+block through a level or two of decode:
+
+.. list-table:: Spine link, slow corner
+   :header-rows: 1
+
+   * - Term
+     - Into the slice
+     - Out of the slice
+   * - Spine flop clock to output (``SDFHx1`` at SS with 5% derate)
+     - 53
+     - 
+   * - Spine wire and buffers, up to 140 of M5 and M6 for the buses shared by two slices
+     - 60
+     - 60
+   * - Setup of the spine flop
+     - 
+     - 30
+   * - Clock arrival of the spine flop against the slice's mean, at most the whole skew limit
+     - 100
+     - 100
+   * - Outside the slice
+     - 213
+     - 190
+   * - Budget
+     - 300
+     - 300
+   * - Left to the top
+     - 87
+     - 110
+   * - Left to the slice, 909 less 27 and the budget
+     - 582
+     - 582
+
+The four contexts differ only in their geometry, and the budget holds in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Orientation
+     - Spine link at die level
+     - Distance to its spine flops
+     - Clock path
+   * - ``slice0``
+     - R0
+     - east edge
+     - up to 30 across, pins in the same order along the edge
+     - shortest trunk
+   * - ``slice1``
+     - R0
+     - east edge
+     - the same
+     - trunk up the spine
+   * - ``slice2``
+     - MY
+     - west edge
+     - the same, mirrored
+     - trunk to the right of the spine
+   * - ``slice3``
+     - MY
+     - west edge
+     - the same, mirrored
+     - longest trunk, about 670 um to its farthest flop
+
+Mirroring moves no pin along the edge, so the spine wire of every context is the same length, and the tree holds the
+four slice clock pins within 20 of each other, which the 100 allowed for the arrival difference covers. The upper
+slices' signals cross the spine stages, whose register-to-register paths stay inside the top.
+
+Scan
+----
+
+Each slice has four chains and the top four of its own (``scan_in[19:16]`` to ``scan_out[19:16]``). After the floorplan
+step, ``flow/scripts/scan_swap.tcl`` replaces every ``DFFHQN`` with the ``SDFH`` of the same drive and threshold
+voltage and joins its ``SE`` to ``scan_en``. ``DFFHQx4`` and ``DFFLQx4``, which have no scan twin, are kept out of
+synthesis. The first stage of every synchronizer (a flop named ``stage1`` whose output feeds only the ``stage2`` beside
+it, as in ``sync_bit``) stays a plain flop, and the flops of ``reset_sync``, which have an asynchronous reset, have no
+scan twin. After global placement, ``flow/scripts/scan_stitch.tcl`` stitches every scan output that the RTL ties low
+to its scan input. The flops of each clock domain are split into bands across the scan pins' edge (by y in the slice,
+by x at the top), and each chain runs away from the pins in one half of its band and back in the other. At the top the
+largest domain takes three chains and ``reg_clk`` one, so that no chain crosses clocks. ``SDFH`` has only ``QN``, so
+each chain inverts at every flop.
+
+Flow and checks
+---------------
+
+``make synth-slice``, ``gp-slice``, ``place-slice`` and ``views-slice`` build the slice, and ``synth-top``, ``gp-top``
+and ``place-top`` the top, which needs the slice's views. Each stage is stamped with the hash of its inputs' content
+and of the stages before it, so a checkout with new dates redoes nothing. The flow runs at the slow and the fast corner
+(``CORNERS``), synthesizes at the slow one with LVT, RVT and SLVT cells (LVT first, for the flops and clock buffers),
+and maps adders through ABC rather than the platform's adder cells.
+
+Every placed stage runs two checks. ``scripts/check_placement.tcl`` reads the constraints afresh in the flow's mode
+and in both sign-off modes and fails on any warning from them (a name that matches nothing, for one), on anything that
+``check_setup`` reports (in ``shift`` it is held to names only, because OpenSTA passes no clock edge through a clock
+gate whose test enable is held at 1), on a macro that is not fixed, lies outside the core or off the grid, overlaps
+another or a row, or stands in an orientation that its LEF does not allow, and on a supply pin that is not on its net
+or not reached by the grid. After global placement it legalizes the cells in memory for that last test. It also
+reports placed setup and hold slack at both corners. ``scripts/check_floorplan.tcl`` holds the database to this
+document: utilization, the SRAM row and its orientations and channels, the row halos and the bank channel's blockage,
+pin edges and layers, the routing and supply layers, and the scan chains (four at each level, each from its own scan
+input through flops of one clock, every scan flop in one, no synchronizer first stage in any).

@@ -1,0 +1,41 @@
+export DESIGN_NAME = rlog_top
+export DESIGN_NICKNAME = rlog_top
+
+include flow/rtl.mk
+include flow/common.mk
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = constraints/rlog_top.sdc
+export SYNTH_BLACKBOXES = rlog_slice
+export SYNTH_CANONICALIZE_TCL = flow/scripts/top_blackbox.tcl
+
+# the slice's SRAMs are only named in synthesis, where the slice is a black box
+export ADDITIONAL_LIBS = $(foreach ram,fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# slice views from the placed partition
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rlog_slice.lef
+MACRO_SLOW_LIBS = $(SLICE_VIEWS)/rlog_slice_slow.lib
+MACRO_FAST_LIBS = $(SLICE_VIEWS)/rlog_slice_fast.lib
+MACRO_TYPICAL_LIBS = $(SLICE_VIEWS)/rlog_slice_typical.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
+export IO_CONSTRAINTS = flow/scripts/top_pins.tcl
+export PDN_TCL = flow/scripts/top_pdn.tcl
+export SPINE_WIDTH = 60
+export SLICE_CHANNEL = 12
+export BOTTOM_STRIP = 28
+export DIE_EDGE_GAP = 5
+
+# pins and routing
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export MAX_ROUTING_LAYER = M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# scan
+export SCAN_PIN_EDGE = south
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/scripts/upper_layer_rc.tcl
