@@ -556,6 +556,14 @@ module rlog_top
 
   assign scan_out[19:16] = 4'b0000;
 
+  // block writes are four-line aligned and LOG_BASE has 32 bits, so bits 1:0 and 39:34 are zero at every slice
+  logic [ADDR_WIDTH-1:0] block_addr [SLICES];
+
+  assign med0_out_addr = {6'd0, block_addr[0][33:2], 2'd0};
+  assign med1_out_addr = {6'd0, block_addr[1][33:2], 2'd0};
+  assign med2_out_addr = {6'd0, block_addr[2][33:2], 2'd0};
+  assign med3_out_addr = {6'd0, block_addr[3][33:2], 2'd0};
+
   rlog_slice slice0 (
     .clk            (clk),
     .rst_n          (slice_rst_n[0]),
@@ -600,7 +608,7 @@ module rlog_top
     .med_req_tag      (med0_req_tag),
     .med_req_credit   (med0_req_credit),
     .med_out_valid    (med0_out_valid),
-    .med_out_addr     (med0_out_addr),
+    .med_out_addr     (block_addr[0]),
     .med_out_tag      (med0_out_tag),
     .med_out_last     (med0_out_last),
     .med_out_data     (med0_out_data),
@@ -661,7 +669,7 @@ module rlog_top
     .med_req_tag      (med1_req_tag),
     .med_req_credit   (med1_req_credit),
     .med_out_valid    (med1_out_valid),
-    .med_out_addr     (med1_out_addr),
+    .med_out_addr     (block_addr[1]),
     .med_out_tag      (med1_out_tag),
     .med_out_last     (med1_out_last),
     .med_out_data     (med1_out_data),
@@ -722,7 +730,7 @@ module rlog_top
     .med_req_tag      (med2_req_tag),
     .med_req_credit   (med2_req_credit),
     .med_out_valid    (med2_out_valid),
-    .med_out_addr     (med2_out_addr),
+    .med_out_addr     (block_addr[2]),
     .med_out_tag      (med2_out_tag),
     .med_out_last     (med2_out_last),
     .med_out_data     (med2_out_data),
@@ -783,7 +791,7 @@ module rlog_top
     .med_req_tag      (med3_req_tag),
     .med_req_credit   (med3_req_credit),
     .med_out_valid    (med3_out_valid),
-    .med_out_addr     (med3_out_addr),
+    .med_out_addr     (block_addr[3]),
     .med_out_tag      (med3_out_tag),
     .med_out_last     (med3_out_last),
     .med_out_data     (med3_out_data),

@@ -71,3 +71,8 @@ load_ff = 4
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "constant_output"
+names = ["med_out_addr[0]", "med_out_addr[1]", "med_out_addr[34]", "med_out_addr[35]", "med_out_addr[36]", "med_out_addr[37]", "med_out_addr[38]", "med_out_addr[39]"]
+reason = "block writes are four-line aligned and LOG_BASE has 32 bits, so these address bits are always zero"
