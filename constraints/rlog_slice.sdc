@@ -76,3 +76,9 @@ set_input_delay {*}$core -max [expr {0.5 * $period}] $half_in
 set_input_delay {*}$core -min 0 $half_in
 set_output_delay {*}$core -max [expr {0.5 * $period}] $half_out
 set_output_delay {*}$core -min 0 $half_out
+
+# flow only: scan_en is left free so that repair sees the hold of shift paths, but its setup belongs to the 10 ns
+# shift mode, and at the functional period repair would only buffer a static enable
+if {$scan_free} {
+  set_false_path -setup -from [get_ports scan_en]
+}

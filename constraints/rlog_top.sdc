@@ -116,3 +116,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # both resets assert asynchronously into reset_sync and are released through it, so they only need a bound
 set_max_delay 909 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# flow only: scan_en is left free so that repair sees the hold of shift paths, but its setup belongs to the 10 ns
+# shift mode, and at the functional period repair would only buffer a static enable
+if {$scan_free} {
+  set_false_path -setup -from [get_ports scan_en]
+}
