@@ -52,7 +52,7 @@ one.
   answers are served earliest first, so they arrive out of request order. The beats of one answer are never
   interleaved with another. The longest answer seen in the workload is 29 cycles.
 * A block write must keep its address and tag on all eight beats with ``med_out_last`` on the eighth. Its write-done
-  follows within 16 cycles, in random order between blocks. A read or write tag reused while outstanding is an
+  follows within 16 cycles (96 in ``+test=resets``), in random order between blocks. A read or write tag reused while outstanding is an
   error (read tags per kind).
 * While ``medN_reset`` is high everything outstanding is dropped, every credit count returns to zero and nothing is
   granted.
@@ -90,8 +90,9 @@ The checks that run in every test are these.
        cycles of the request for a transaction with no line.
    * - Ports in reset and closed
      - ``wr_ready``, ``wr_hint_ready`` and ``cm_req_ready`` low from the second cycle of a core reset and whenever the
-       mode is not logging. ``medN_reset`` high within 6 cycles of a core reset. ``reg_ack`` never rises during a core
-       reset or while no request is up, and ``reg_rdata`` is stable while ``reg_ack`` is high and zero for a write.
+       mode is not logging. ``medN_reset`` high within 6 cycles of a core reset, and after the release high up to
+       the seventh ``clk`` edge and low from the eighth, in every slice. ``reg_ack`` never rises during a core reset
+       or while no request is up, and ``reg_rdata`` is stable while ``reg_ack`` is high and zero for a write.
    * - Replay
      - Each beat matches the next expected beat of its slice (line halves, markers with their mask), the two halves
        of a line are consecutive on the port, and a beat is never withdrawn or changed before it is taken.
@@ -121,6 +122,14 @@ Bounds
    * - Acknowledge after the last report
      - 6 cycles
      - Interface document.
+   * - ``medN_reset`` after the core reset is released
+     - Falls at the 7th ``clk`` edge
+     - Two synchronizer flops (released on the second edge), the three spine registers of the slice reset from the
+       specification, the slice's own pin register, and the ``med_reset`` register, which the interface gives.
+   * - Lines a cycle in ``+test=workload``
+     - At least 1.98
+     - The four slices sustain two lines a cycle at a 32-byte average record. The window is 2,200 cycles, so 1% is
+       about 44 lines.
    * - Commit under light traffic
      - 80 cycles
      - From the commit being taken: marker through the ingress and spine into the slice queue 5, encode pipeline to
@@ -148,15 +157,15 @@ Runs
      - Two lines a cycle with both lanes on different slices, addresses spread evenly, hints 56 beats ahead, record
        sizes of 16, 24, 32, 40 and 48 bytes equally often (32-byte average). Lines per cycle over a steady window of
        2,200 cycles with no commits in it, printed as ``FIGURE write_lines_per_cycle`` with the window's bounds as
-       ``window_start_ns`` and ``window_end_ns``. The power workload.
+       ``window_start_ns`` and ``window_end_ns``, which must be at least 1.98. The power workload.
      - R1, R2, throughput
-     - 5,675
+     - 5,670
    * - ``+test=same_line``
      - H1 W1 H2 W2 spaced and back to back, H1 H2 W1 W2 spaced and back to back, both lanes of one beat on one line
        with and without hints, four writes of one line. Then the whole log is replayed. Media credits are granted
        in 60% of cycles.
      - R3, R4
-     - 4,405
+     - 4,108
    * - ``+test=commit``
      - One commit alone in each slice, then four in four slices whose write-done messages are released in the same
        cycle, one transaction over four slices, ten transactions completed by one write-done, four empty commits
@@ -167,39 +176,47 @@ Runs
      - Sixteen commits each of one or two lines with ``FLUSH_TIMEOUT`` at 65535, so only the flush can write the
        partial block. Latency within 80 cycles.
      - R13
-     - 6,539
+     - 6,456
    * - ``+test=reorder``
      - Slice 0 fills blocks 0 to 10 with transaction 1, whose last record runs into block 11, where transaction 2
        follows. Block 10's write-done is held 200 cycles after block 11's, and neither commit may be acknowledged
        before it. ``DURABLE`` reads 10 meanwhile.
      - S1
-     - 3,657
+     - 3,662
    * - ``+test=replay``
      - Logs built by the reference writer and preloaded: lines of every length from 2 to 11 words, markers, a block
        closed early, records straddling blocks, and a range that wraps from block 39 to 0. Then a malformed record
-       in three slices (raw flag, length 12, descriptor against tags) must stop their replay with
-       ``SLICE_STATUS`` bit 2. Then the first logs again with ``rp_ready`` low in 30% of cycles.
+       in every slice (length 12 in slices 0 and 2, raw flag in slice 1, descriptor against tags in slice 3) must
+       stop its replay with ``SLICE_STATUS`` bit 2. Slices 0 and 2 replay 513 blocks, so the malformed record ends
+       a range whose count has bit 9 set. Then the first logs again with ``rp_ready`` low in 30% of cycles.
      - R2, S2
-     - failed
+     - 7,122
    * - ``+test=resets``
      - Core reset in mid-traffic with line reads outstanding, then a register read in the first register cycle after
        it and a write beat offered from the first core cycle. Logging resumes from the durable block. Register reset
        in mid-handshake of a read and of a write, each followed by a read in the first register cycle. Core reset in
-       mid-handshake of a write, which must complete once after the reset on the reset values.
+       mid-handshake of a write, which must complete once after the reset on the reset values. Write-done
+       messages come up to 96 cycles after their blocks, so they often arrive out of order in every slice.
      - R6, R8, S5
-     - 7,683
+     - 7,727
    * - ``+test=mode_change``
      - Replay requested in mid-traffic with the write, hint and commit ports still offered. Nothing is taken after
        the ``MODE`` write is acknowledged, every line and commit is durable before the first block read, and the
        session's own log is replayed with ``rp_ready`` low in 20% of cycles.
      - R7
-     - failed
+     - 9,691
    * - ``+test=hints``
-     - A hint alone (live, then expired after ``HINT_TIMEOUT`` and counted), the same line written later, writes
-       without hints on one and two lanes, 70 unclaimed hints in one slice, ``HINT_DISCARD`` with five hinted lines
-       and one claimed, and ``HINTS_EXPIRED`` cleared by a write. Media credits are granted in 60% of cycles.
+     - In every slice: seven rounds of three hints and then a hint and write of one line, after which
+       ``HINTS_LIVE`` must read 3 and the line is read once, whichever queue slot the write takes. 62, 55, 61 and
+       48 unclaimed hints in slices 0 to 3 with their reads held for six time-out ticks, the last one naming the
+       slice's line with tag zero, which must not expire before they have aged and must all expire within the bound
+       after. 57 hinted lines and a waiting write with their reads held, then ``HINT_DISCARD``, the reads released,
+       the 57 lines written home and written again, so every record must use the new home copy. Then a hint alone
+       (live, then expired after ``HINT_TIMEOUT`` and counted), the same line written later, writes without hints on
+       one and two lanes, 70 unclaimed hints in one slice, ``HINT_DISCARD`` with five hinted lines and one claimed,
+       and ``HINTS_EXPIRED`` cleared by a write. Media credits are granted in 60% of cycles.
      - R14, S4
-     - 5,191
+     - 19,058
    * - ``+test=log_full``
      - Slice 0 with 8 blocks and about 12 blocks of records. It must stall with 7 blocks written, hold the write port
        low, set ``SLICE_STATUS`` bit 3, and resume each time software retires durable blocks by advancing
@@ -216,11 +233,11 @@ Runs
      - Every counterexample in ``tests/cases/murphi_*.txt`` replayed at the ports, then the whole log through replay.
        ``+case=NAME`` runs one case alone.
      - R3, R4, R7, S1, S4
-     - failed
+     - 21,825
 
 Every run ends with the drain: all transactions committed, every record durable, and ``LINES_LOGGED``,
 ``WORDS_LOGGED``, ``DURABLE``, ``TAIL``, ``OPEN_TXNS`` and ``PROTOCOL_ERRORS`` as predicted. The twelve runs take
-about 10 s together.
+about 8.5 s of CPU time together.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -287,18 +304,9 @@ Results on the RTL
    * - ``test=resets``, ``test=hints``, ``test=log_full``, ``test=registers``
      - pass
      -
-   * - ``test=replay``
-     - fail
-     - 21.8 us: with ``rp_ready`` low at random every slice stops after about 20 block reads with beats still to
-       come. The same logs replay completely with ``rp_ready`` high.
-   * - ``test=mode_change``
-     - fail
-     - 56.5 us: the drain and switch pass, then with ``rp_ready`` low at random each slice stops after its first
-       block.
-   * - ``test=murphi``
-     - fail
-     - 15.8 us, ``reserve_hint_alloc``: line B is read twice because its hint took the entry kept for demand
-       fetches. Run alone, ``late_line`` and ``no_writeback`` fail as well.
+   * - ``test=replay``, ``test=mode_change``, ``test=murphi``
+     - pass
+     -
 
 Four-state simulation
 ---------------------
@@ -332,6 +340,48 @@ Questions for the specification
   live, so software needs a second ``HINT_DISCARD`` once the write has read its line.
 * The reset value of ``STATUS`` and ``SLICE_STATUS``: bit 0 (empty) reads 1 after reset, while the table gives 0.
 * The slice's latency from write-done to its durable report, which the bench bounds at 5 cycles.
+* When a new ``HINT_TIMEOUT`` takes effect. The tick counter reloads only when it reaches zero, so after a write
+  of a smaller value a hint can wait out the rest of the old tick interval (up to 16,384 cycles after 65,535) before
+  its age starts to count. The ``+test=hints`` sections that check the bounds closely run at the reset value.
+* Whether replay can be left before its range ends. The specification describes the decoder stopping early, but
+  the mode change waits for ``sp_idle``, which a replaying slice holds low until its range is done. A range of
+  513 blocks over a 40-block region ran to its end (about 22,000 cycles) before ``MODE`` reached idle.
+
+Known mutant survivors
+----------------------
+
+The sign-off mutant check draws one mutant at a time in one slice instance. These survivors change nothing at the
+ports in a run of reasonable length, or nothing that the documents define.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Why it survives
+   * - ``media_port.sv``, ``in_owed + in_asked`` bit 7 stuck at 0
+     - Only matters with 126 or more inbound beats owed. The slice grants one a cycle from the cycle after each
+       request, hints ask at most two beats every second cycle, and a demand fetch waits for its own beats, which
+       queue behind every owed credit. The owed count grows by about two per fetch latency, and 64 entries with
+       the two-free rule cap the reads in flight, so the count stays far below 126 in any run the bench can make.
+   * - ``clock_gate.sv``, ``clk`` inverted at one tag register's gate in ``oldline_buffer``
+     - The tag register then loads the same action address half a cycle early, on the falling edge of its
+       allocation cycle. The entry is not busy in that cycle and so matches nothing, and from the next edge on the
+       stored tag is the one a correct gate gives. Only timing analysis sees the half-cycle path.
+   * - ``oldline_buffer.sv``, ``at_least`` tree, one ``node[2*index][0]`` term of the three-free flag stuck at 0
+     - Undercounts three free entries as two when exactly one is free in entries 8 to 11 and two in 12 to 15 and
+       every other entry is busy, in the cycle of a demand allocation. The only effect is one hint dropped in the
+       next cycle that could have been kept. Entries are taken lowest first, so the pattern needs entry 63 held by a
+       waiting write while the others are freed selectively, which no port sequence sets up without timing every
+       fill.
+   * - ``oldline_buffer.sv``, ``read_frees`` of entry 63 with ``hints[entry] <= 4'd0``
+     - Keeps entry 63 after a fresh hit that takes its only hint. A hint never allocates entry 63 (it needs two
+       free entries, and 63 is only the lowest free one when it is the last), so entry 63 holds a hint only when a
+       hint joins a waiting write there while another entry is free, and a later write of the line hits it fresh.
+   * - ``tail_allocator.sv``, ``run_count != RUN_LIMIT - 1`` stuck at 1
+     - Removes the limit of eight records per durable report. The specification reports a run when the next head
+       belongs to another transaction or is not yet durable and sets no limit, so the acknowledge timing is the
+       same and only the record count held against ``RECORDS_IN_FLIGHT`` drops later. The workload still gives 1.990
+       lines a cycle with the limit removed in one slice.
 
 Not covered
 -----------

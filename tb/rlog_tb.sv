@@ -32,6 +32,9 @@ module rlog_tb;
   localparam int REPORT_ALLOWANCE = 5;
   localparam int LIGHT_COMMIT_BOUND = 80;
   localparam int MED_RESET_DELAY = 6;
+  localparam real MIN_LINES_PER_CYCLE = 1.98;
+  // two synchronizer flops, three spine registers, the slice's pin register, then med_reset itself
+  localparam int MED_RELEASE_EDGE = 7;
 
   // run options
   string test_name;
@@ -454,6 +457,7 @@ module rlog_tb;
   port_state_t port_state = PORT_CLOSED;
   bit in_reset = 1'b1;
   int reset_edges = 0;
+  int release_edges = 0;
   logic [23:0] seq_counter = '0;
   logic [23:0] seq_shared = '0;
   logic [23:0] seq_every = '0;
@@ -1495,6 +1499,8 @@ module rlog_tb;
         fail("workload ran out of beats inside the measuring window");
       rate = real'(lines_accepted - lines_start) / real'(cycle - window_start);
       $display("FIGURE write_lines_per_cycle %0.4f", rate);
+      if (rate < MIN_LINES_PER_CYCLE)
+        fail($sformatf("workload: %0.4f lines a cycle, below %0.2f", rate, MIN_LINES_PER_CYCLE));
       $display("FIGURE window_start_ns %0.1f", start_ns);
       $display("FIGURE window_end_ns %0.1f", $realtime);
       $display("workload: %0d lines in %0d cycles, write port not ready in %0d, nothing offered in %0d, %s %0d",
@@ -1896,18 +1902,22 @@ module rlog_tb;
       for (int k = 0; k < 4; k++)
         first_logs[k] = logs[k];
 
-      // a malformed record in slices 1 to 3 stops their replay
+      // A malformed record stops the replay of every slice. The ranges of slices 0 and 2 are 513 blocks, which
+      // end there, so bit 9 of the count is tested without a long replay.
       for (int k = 0; k < 4; k++) begin
         logs[k] = new();
-        build_log(logs[k], k, 40, k, seq);
+        build_log(logs[k], k, 40, k == 0 ? 2 : k, seq);
         start[k] = 10;
         count[k] = logs[k].block_count();
         for (int b = 0; b < count[k]; b++)
           preload_block(k, start[k] + b, logs[k].block(b));
       end
       rp_ready_percent = 100;
+      for (int k = 0; k < 4; k++)
+        if (k % 2 == 0)
+          count[k] = 513;
       run_replay(start, count, 60);
-      for (int k = 1; k < 4; k++)
+      for (int k = 0; k < 4; k++)
         if (!replay_malformed[k])
           fail($sformatf("bench: malformed log of slice %0d not recognised by the reference parser", k));
 
@@ -1954,6 +1964,7 @@ module rlog_tb;
       longint accepted_before;
 
       watchdog_cycles = 80000;
+      done_latency_max = 96;
       power_on();
       start_logging(512);
       traffic_on = 1'b1;
@@ -2131,6 +2142,11 @@ module rlog_tb;
       start_logging(256);
       wait_durable(2000, "first commit");
 
+      // at the reset value of HINT_TIMEOUT, because a new value waits for the running tick interval to end
+      hints_before_writes();
+      hint_occupancy('{62, 55, 61, 48});
+      discard_held_lines(57);
+
       // a hint alone, dropped after HINT_TIMEOUT and counted
       register_write(slice_register(1, HINT_TIMEOUT), 32'd400);
       alone = fresh_line(1);
@@ -2212,6 +2228,119 @@ module rlog_tb;
       register_write(slice_register(3, HINTS_EXPIRED), 32'd5);
       register_check(slice_register(3, HINTS_EXPIRED), 32'd0, 32'hFFFF_FFFF, "HINTS_EXPIRED after a write");
       drain_and_check();
+    endtask
+
+    task clear_hint_counts();
+      for (int k = 0; k < 4; k++) begin
+        discard(k);
+        register_write(slice_register(k, HINTS_EXPIRED), 32'd0);
+        register_check(slice_register(k, HINTS_LIVE), 32'd0, 32'hFFFF_FFFF, "HINTS_LIVE after a discard");
+      end
+    endtask
+
+    // a write looks up only after the hints taken before it, so it claims its own line's hint at the back of
+    // a queue of others, whichever queue slot it lands in
+    task hints_before_writes();
+      localparam int OTHERS = 3;
+      address_t target [4];
+      int id [4];
+      longint since;
+      clear_hint_counts();
+      for (int round = 0; round < 7; round++) begin
+        since = cycle;
+        for (int k = 0; k < 4; k++) begin
+          for (int i = 0; i < OTHERS; i++)
+            void'(push_hint(2'b01, fresh_line(k), '0));
+          target[k] = fresh_line(k);
+          id[k] = push_hint(2'b01, target[k], '0);
+        end
+        for (int k = 0; k < 4; k++)
+          push_write(2'b01, target[k], '0, 5'd8, 5'd0, make_line(target[k], 3 + k), '0, id[k], 0);
+        wait_written();
+        wait_cycles(60);
+        for (int k = 0; k < 4; k++) begin
+          if (line_reads(target[k], since) != 1)
+            fail($sformatf("slice %0d: hint and write of one line, %0d line reads", k, line_reads(target[k], since)));
+          register_check(slice_register(k, HINTS_LIVE), 32'(OTHERS), 32'hFFFF_FFFF,
+                         $sformatf("HINTS_LIVE after a write behind %0d other hints, round %0d", OTHERS, round));
+        end
+        for (int k = 0; k < 4; k++)
+          discard(k);
+      end
+    endtask
+
+    // Unclaimed hints on many entries, their reads held for more than five ticks. None may expire before its
+    // fill has aged HINT_TIMEOUT, and every one must expire within the bound after it.
+    task hint_occupancy(input int count [4]);
+      localparam int TIMEOUT = 1024;
+      int most;
+      clear_hint_counts();
+      for (int k = 0; k < 4; k++)
+        hold_reads[k] <= 1'b1;
+      most = 0;
+      for (int k = 0; k < 4; k++)
+        if (count[k] > most)
+          most = count[k];
+      // The last hint of every slice goes in the last round and names the slice's line with tag zero, which the
+      // idle spine pins carry as well.
+      for (int i = 0; i < most; i++)
+        for (int k = 0; k < 4; k++)
+          if (i >= most - count[k])
+            void'(push_hint(2'b01, i == most - 1 ? address_t'(k) : fresh_line(k), '0));
+      wait_hints();
+      wait_cycles(6 * TIMEOUT / 4 + 100);
+      for (int k = 0; k < 4; k++)
+        hold_reads[k] <= 1'b0;
+      wait_cycles(160);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_EXPIRED), 32'd0, 32'hFFFF_FFFF, "HINTS_EXPIRED just after held fills");
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_LIVE), 32'(count[k]), 32'hFFFF_FFFF, "HINTS_LIVE after held fills");
+      wait_cycles(5 * TIMEOUT / 4 + 40);
+      for (int k = 0; k < 4; k++) begin
+        register_check(slice_register(k, HINTS_EXPIRED), 32'(count[k]), 32'hFFFF_FFFF, "HINTS_EXPIRED after held fills aged");
+        register_check(slice_register(k, HINTS_LIVE), 32'd0, 32'hFFFF_FFFF, "HINTS_LIVE after held fills aged");
+      end
+    endtask
+
+    // A discard while reads are held marks every hinted entry and leaves the entry of a waiting write alone.
+    // Software may then write the hinted lines home, and their next writes must fetch the new copies.
+    task discard_held_lines(input int count);
+      address_t hinted [4][$];
+      address_t waiting [4];
+      clear_hint_counts();
+      for (int k = 0; k < 4; k++)
+        hold_marked[k] <= 1'b1;
+      for (int i = 0; i < count; i++)
+        for (int k = 0; k < 4; k++) begin
+          hinted[k].push_back(marked_line(k));
+          void'(push_hint(2'b01, hinted[k][i], '0));
+        end
+      wait_hints();
+      wait_cycles(40);
+      case_start = cycle;
+      for (int k = 0; k < 4; k++) begin
+        waiting[k] = marked_line(k);
+        push_write(2'b01, waiting[k], '0, 5'd9, 5'd0, make_line(waiting[k], 6), '0);
+      end
+      for (int k = 0; k < 4; k++)
+        wait_request(waiting[k]);
+      for (int k = 0; k < 4; k++)
+        discard(k);
+      for (int k = 0; k < 4; k++)
+        hold_marked[k] <= 1'b0;
+      wait_cycles(200);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_EXPIRED), 32'(count), 32'hFFFF_FFFF, "HINTS_EXPIRED after a discard of held lines");
+      for (int k = 0; k < 4; k++)
+        foreach (hinted[k][i])
+          write_home(hinted[k][i]);
+      for (int i = 0; i < count; i++)
+        for (int k = 0; k < 4; k += 2)
+          push_write(2'b11, hinted[k][i], hinted[k + 1][i], 5'd10, 5'd10, make_line(hinted[k][i], 2 + i % 10),
+                     make_line(hinted[k + 1][i], 11 - i % 10), '0);
+      wait_writes();
+      clear_hint_counts();
     endtask
 
     task test_log_full();
@@ -3116,7 +3245,18 @@ module rlog_tb;
         if (reset_edges > MED_RESET_DELAY && !med_reset[k])
           run.fail($sformatf("med%0d_reset is low %0d cycles into a core reset", k, reset_edges));
     end else begin
+      if (in_reset)
+        release_edges = 0;
       in_reset = 1'b0;
+
+      // med_reset falls at exactly one edge after the release, in every slice
+      if (release_edges <= MED_RELEASE_EDGE) begin
+        release_edges++;
+        for (int k = 0; k < 4; k++)
+          if (med_reset[k] !== (release_edges <= MED_RELEASE_EDGE))
+            run.fail($sformatf("med%0d_reset is %b at edge %0d after the core reset was released, expected high up to edge %0d",
+                               k, med_reset[k], release_edges, MED_RELEASE_EDGE));
+      end
 
       if (port_state == PORT_CLOSED && (wr_ready || wr_hint_ready || cm_req_ready))
         run.fail($sformatf("port ready while closed (wr %b hint %b commit %b)", wr_ready, wr_hint_ready, cm_req_ready));
