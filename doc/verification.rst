@@ -395,3 +395,12 @@ Not covered
 * The order of markers of different commits within a slice.
 * ``RECORDS_IN_FLIGHT`` other than its default.
 * Murphi counterexamples added after these runs.
+
+Known weaknesses
+----------------
+
+* Built locally with ``+verilator+seed+1 +verilator+rand+reset+1``, so that registers without reset start at random
+  values, ``test=mode_change`` reports a malformed record in slice 2's own log. The runs that ``signoff`` makes pass,
+  and the bench from before the mutant checks fails the same way, so a register without reset in the logging path
+  may reach the log. It is not yet traced. Gate-level simulation from random starts will meet it.
+* The slice-level mutant draw leaves 8 of 30 and 8 of 20 control mutants alive (``signoff/pending``).
