@@ -1,0 +1,89 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Layout figures are at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks and placement parasitics, in the functional mode, unless a record says otherwise. The SRAMs
+have only a typical view, so every figure that passes through one is an estimate. Area is cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold at FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``slice-p1``
+     - work tree before ``9b90435``
+     - slice
+     - detailed placement
+     - -281.3 (flow report, spine budget 455 ps)
+     - -1,125.9
+     - not read
+     - not routed
+     - not routed
+     - 18,844 (51%)
+   * - ``slice-p2``
+     - ``78efd2f`` and work tree
+     - slice
+     - detailed placement
+     - -122.7 (spine budget 300 ps)
+     - -8.1
+     - -2.6
+     - not routed
+     - not routed
+     - 18,875 (50.5%)
+   * - ``top-p1``
+     - work tree between ``78efd2f`` and ``2743b9c``, slice views of ``slice-p1``
+     - top
+     - detailed placement
+     - -194.3
+     - -100.5
+     - 3.9
+     - not routed
+     - not routed
+     - die 656.2 x 313.2
+   * - ``slice-p3``
+     - ``ebd15c6``
+     - slice
+     - detailed placement
+     - -63.4
+     - -1.6
+     - -2.7
+     - not routed
+     - not routed
+     - 18,796 (50.0%)
+
+Function runs of ``signoff`` (``--only``) on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Checks
+     - Result
+   * - ``top-bench-1``
+     - ``9b90435`` with the first bench
+     - bench, workload only
+     - pass, 1.8136 lines a cycle against the goal of 1.98
+   * - ``top-function-1``
+     - ``a4401ef``
+     - lock, design, bench (12 runs), coverage, mutants
+     - all pass but mutants: 23 of 30 caught (26 needed), 10 of 20 control (14 needed); 1.9991 lines a cycle
+   * - ``top-function-2``
+     - ``1012807`` (bench of that commit, RTL of ``cae80ba``)
+     - mutants at the top, then at the slice
+     - top 27 of 30 and 18 of 20 control (pass); slice 22 of 30 and 12 of 20 (open)
+   * - ``slice-early-1``
+     - ``ebd15c6`` on the database of ``slice-p2``
+     - ``--early``: lock, placement (taps), exceptions, constrained, sdc
+     - pass
+
+Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
+``slice-p3.rst``.
