@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 # the platform sets its own list, so this one goes on the command line; DFFHQx4 and DFFLQx4 have no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE)'
 
 stamps = $(BUILD_DIR)/$(1)/stamps

@@ -82,7 +82,8 @@
   "model": "model/rlog_ref_pkg.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "rlog_slice"
   ],
   "platform": "asap7",
   "flow": {
