@@ -58,6 +58,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - not routed
      - not routed
      - 18,796 (50.0%)
+   * - ``slice-p4``
+     - ``bdb3a26`` (netlist of ``slice-p3``)
+     - slice
+     - global placement (detailed placement failed)
+     - -529.1 (flow report)
+     - -37.0
+     - not read
+     - not routed
+     - not routed
+     - not reached
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -86,4 +96,4 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - pass
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
-``slice-p3.rst``.
+``slice-p3.rst``, ``slice-p4.rst``.

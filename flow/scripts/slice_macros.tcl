@@ -72,24 +72,3 @@ set blockage [odb::dbBlockage_create $block [expr {round($channel_left * $units)
   [expr {round($channel_bottom * $units)}] [expr {round(($channel_left + $bank_channel) * $units)}] [$core yMax]]
 $blockage setSoft
 
-# the spine address fans out to the 64 tag comparators in the cycle it arrives, so the old-line buffer's registers
-# are held below its SRAMs, between them and the inner edge, in a region that other cells may share
-set buffer_left [expr {$x - 0.5 * $encoder_band}]
-set buffer_top [expr {$core_top - [height_of [lindex $lines 0]]}]
-set region [odb::dbRegion_create $block oldline_buffer]
-odb::dbBox_create $region [expr {round($buffer_left * $units)}] [$core yMin] [$core xMax] \
-  [expr {round($buffer_top * $units)}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region oldline_buffer]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match {u_buffer.*} [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $group addInst $inst
-    incr members
-  }
-}
-if {$members == 0} {
-  utl::error FLW 924 "slice_macros: no old-line buffer register found for its region"
-}
-utl::info FLW 925 [format "old-line buffer region %.1f um to the inner edge, below %.1f um, %d registers" \
-  $buffer_left $buffer_top $members]
