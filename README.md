@@ -13,8 +13,11 @@ replay merge and the register port around four copies of the hardened slice `rlo
 The placed slice (run `slice-p3`): SRAMs in dark grey along the north edge, registers coloured by unit, gates in
 light grey. The picture is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
-**Status: not signed off.** The design is at placement. Clock trees, routing, GDS, the full `signoff` run at both
-levels, flat timing and the ECO are not done yet. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The design is at placement, and the slice misses its placed timing aim by 18 ps (see
+`runs/slice-p3.rst` and `runs/slice-p4.rst` for the cause and the next step). Clock trees, routing, GDS, the full
+`signoff` run at both levels, flat timing and the ECO are not done yet. The RTL is not frozen. Open items are listed
+in `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI takes about 50 minutes, of
+which the slice's global placement is about 20, against an aim of 20 minutes.
 
 ## Targets and results
 
