@@ -90,6 +90,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``1012807`` (bench of that commit, RTL of ``cae80ba``)
      - mutants at the top, then at the slice
      - top 27 of 30 and 18 of 20 control (pass); slice 22 of 30 and 12 of 20 (open)
+   * - ``ci-1``
+     - ``bdb3a26``
+     - ``.ci/run`` in a fresh clone with an empty home: function checks at both levels, slice through global
+       placement with its gates, early checks at both levels, four-state simulation
+     - exit 0 in 35 minutes; top mutants pass (27 of 30, 18 of 20), slice mutants open (22 of 30, 12 of 20)
    * - ``slice-early-1``
      - ``ebd15c6`` on the database of ``slice-p2``
      - ``--early``: lock, placement (taps), exceptions, constrained, sdc

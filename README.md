@@ -16,8 +16,8 @@ light grey. The picture is drawn by `scripts/layout_boxes.tcl` and `scripts/layo
 **Status: not signed off.** The design is at placement, and the slice misses its placed timing aim by 18 ps (see
 `runs/slice-p3.rst` and `runs/slice-p4.rst` for the cause and the next step). Clock trees, routing, GDS, the full
 `signoff` run at both levels, flat timing and the ECO are not done yet. The RTL is not frozen. Open items are listed
-in `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI takes about 50 minutes, of
-which the slice's global placement is about 20, against an aim of 20 minutes.
+in `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 35 minutes in a fresh clone at
+commit `bdb3a26` (run `ci-1`), against an aim of 20, most of it the slice's global placement and the mutants.
 
 ## Targets and results
 
