@@ -23,7 +23,7 @@ commit `bdb3a26` (run `ci-1`), against an aim of 20, most of it the slice's glob
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 | bench `+test=workload`, run `top-function-2`, commit `a4401ef` |
+| Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 | bench `+test=workload`, run `top-function-1`, commit `a4401ef` |
 | Core clock at SS, slice placed | 0.909 ns, WNS within 45 ps before the tree | WNS -63.4 ps, TNS -1.6 ns (ideal clock), open | run `slice-p3`, commit `ebd15c6` |
 | Core clock at SS, top placed | 0.909 ns | WNS -194.3 ps (ideal clock), open | run `top-p1` |
 | Cells, slice | estimate 26,000, planned 52,000 (1.5 times allowed) | 81,128 synthesized, open | run `slice-p3` |
