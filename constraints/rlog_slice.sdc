@@ -51,7 +51,7 @@ if {$mode eq "func"} {
   # spine link and the synchronous reset from the spine's reset pipeline
   set spine_in [budget_ports input {sp_* rst_n}]
   set spine_out [budget_ports output {sp_*}]
-  set_input_delay {*}$core -max 300 $spine_in
+  set_input_delay {*}$core -max 200 $spine_in
   set_input_delay {*}$core -min 0 $spine_in
   set_output_delay {*}$core -max 300 $spine_out
   set_output_delay {*}$core -min 0 $spine_out

@@ -211,25 +211,54 @@ Pins
      - bottom, within 60 of the spine's centre
      - M5, M7
    * - ``med0_*``, ``med1_*``
-     - left, over the height of ``slice0`` and ``slice1``
-     - M4, M6
+     - left, each level with the pin of ``slice0`` or ``slice1`` that it serves
+     - that pin's, M4 or M6
    * - ``med2_*``, ``med3_*``
-     - right, over the height of ``slice2`` and ``slice3``
-     - M4, M6
+     - right, each level with the pin of ``slice2`` or ``slice3`` that it serves
+     - that pin's, M4 or M6
    * - ``clk``
      - bottom, 2.5 from the lower-left corner
      - M5
 
 The bottom ports number about 1,700 in 120 um. Pins may stand one track apart (``PLACE_PINS_ARGS``), which gives 2,500
-places on M5 and 1,875 on M7.
+places on M5 and 1,875 on M7. Each media port is placed once its slice is, straight across the 5 um gap from the slice
+pin that it connects to, so its port buffer and wire stay beside the slice and the four contexts see the same wire.
 
 Power and routing
 ~~~~~~~~~~~~~~~~~
 
 The top repeats the slice's rails and M5 to M7 mesh in the spine and strips, and adds M8 (horizontal) and M9 (vertical)
 straps of 1.6 at a pitch of 21.6 over the whole die. A macro grid connects each slice's M7 pins to the M8 straps above
-it. M8 to M9 vias use a cut pitch of 114 nm. Signals route on M2 to M7. The platform gives M8 and M9 no resistance, so
-the final report needs ``set_layer_rc`` on both (8.4e-3 and 8.9e-3).
+it. M6 to M7 vias use a cut pitch of 78 nm and M8 to M9 vias one of 114 nm, because the default arrays break the
+deck's cut spacing. Signals route on M2 to M7. The slice's abstract blocks M1 to M7 over its whole area, so top-level
+wires cross only the spine, the channel and the strips. The platform gives M8 and M9 no resistance, so every stage
+sets ``set_layer_rc`` on both (8.4e-3 and 8.9e-3 ohm per square).
+
+The supply comes from bumps above the die. Each rail's bumps stand on a 43.2 grid, two M9 strap pitches, with the VSS
+grid offset from the VDD grid by about half a pitch in both directions, so that the two rails' bumps alternate 28 to 33
+apart and every bump is centred on an M9 strap of its own net. The static drop is measured from five points spread along that strap
+under each 16 um pad, which is where the pad's current enters the grid. ``flow/scripts/top_bumps.tcl`` reads the
+straps of the final layout and writes these points as ``power.sources`` for ``signoff/rlog_top.toml``, so they must be
+written again whenever the outline changes:
+
+.. code-block:: sh
+
+   ODB=build/rlog_top/results/asap7/rlog_top/base/6_final.odb SOURCES=sources.toml \
+     openroad -exit -no_splash flow/scripts/top_bumps.tcl
+
+.. list-table:: Bumps and drop
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bump pitch of each rail
+     - 43.2
+   * - Pad
+     - 16 x 16
+   * - Source points under each pad, on its own net's M9 strap
+     - 5, 3.2 apart
+   * - Static drop at the top, from the source points to every cell and slice pin
+     - 2.0% at most, with 0.5% inside the slice
 
 Clocks and constraints
 ----------------------
@@ -323,11 +352,14 @@ delay is 0.
      - half the period
 
 The slice's media ports take the top's 365, since they go straight to the die edge with only the top's port buffer and
-a few um of wire between. The spine link and the slice's reset, which the spine's reset pipeline drives, take 300 both
-ways. Each slice input and output has a flop or a port buffer at its pin, and the spine has its own flop within 30 of
-the slice's inner edge (``lane_select`` and the spine stages) for every signal of the link. The budget covers the
-spine's side with a margin and leaves the rest of the period to the slice, whose pins feed its queues and register
-block through a level or two of decode:
+a few um of wire between. The spine link's inputs and the slice's reset, which the spine's reset pipeline drives, take
+200, and the link's outputs 300. Each slice input and output has a flop or a port buffer at its pin, and the spine has
+its own flop within 30 of the slice's inner edge (``lane_select`` and the spine stages) for every signal of the link.
+The clock arrival of a register on a port path is held within 5% of the period (45) of its level's mean at every
+corner, which sign-off checks at both levels. The budget covers the spine's side with a margin and leaves the rest of
+the period to the slice. The inputs are the tighter side, because the line address goes from the pins to the old-line
+buffer's 64 tag comparators in its first cycle (the encode pipeline of the specification), while every output leaves
+a flop at the pin:
 
 .. list-table:: Spine link, slow corner
    :header-rows: 1
@@ -344,20 +376,20 @@ block through a level or two of decode:
    * - Setup of the spine flop
      - 
      - 30
-   * - Clock arrival of the spine flop against the slice's mean, at most the whole skew limit
-     - 100
-     - 100
+   * - Clock arrival of the spine flop against the slice's mean
+     - 45
+     - 45
    * - Outside the slice
-     - 213
-     - 190
+     - 158
+     - 135
    * - Budget
-     - 300
+     - 200
      - 300
    * - Left to the top
-     - 87
-     - 110
+     - 42
+     - 165
    * - Left to the slice, 909 less 27 and the budget
-     - 582
+     - 682
      - 582
 
 The four contexts differ only in their geometry, and the budget holds in each:

@@ -220,6 +220,11 @@ destination, which is ``addr[1:0]`` for a line or hint, and ``lane_select`` besi
 to it. The ingress never sends two lanes to one slice in one cycle. A beat whose two lines (or two hints) share a slice
 is sent over two cycles, lane 0 first, and the port is not ready in the second.
 
+No top-level input drives a wide load in its own cycle. The ingress registers for a beat, a hint and a commit's
+transaction load in every cycle in which their port is ready, since a ready port holds nothing, and only their valid
+bits load on a transfer. Sequence numbers are stamped from the registered beat and commit one cycle after they are
+taken, in the same order as before (lane 0, lane 1, then a commit taken in the same cycle).
+
 Credits on ``sp_wr_credit`` and ``sp_hint_credit`` are the slice's queue entries, ``LINE_QUEUE_DEPTH`` (6) and
 ``HINT_QUEUE_DEPTH`` (6). The ingress holds one 3-bit counter for each queue of each slice, set to the depth at reset,
 and the slice returns a credit in the cycle after it pops an entry. The round trip from the ingress to an upper slice
@@ -505,7 +510,10 @@ the decoder stops, absorbs any block read already made, and finishes a line pair
 The replay output register in ``slice_link`` loads only when empty, so that ``sp_rp_ready`` feeds a flop only, and one
 slice gives at most one beat every two cycles. The top merges each pair of slices beside them and then the two pairs
 in the spine, round-robin by line, keeping the two halves of a line consecutive. For a marker, the pair merge sets
-``rp_addr`` bit 1 for the right-hand slice and the spine merge sets bit 0 for the upper slice.
+``rp_addr`` bit 1 for the right-hand slice and the spine merge sets bit 0 for the upper slice. Each merge is a
+two-entry buffer written from its input side through clock-gated entries, and its output reads the entry at a read
+pointer, so that a ready moves only the pointer and the counts. The ``rp_*`` outputs therefore leave through a 2:1
+multiplexer, which counts against their 410 ps budget.
 
 Mode change
 -----------

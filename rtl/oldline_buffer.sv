@@ -23,7 +23,9 @@ module oldline_buffer
   input  logic                  line_kind,
   input  logic                  line_hints_done,
   input  logic                  next_line_valid,
-  input  logic [ADDR_WIDTH-1:0] next_line_addr,
+  input  logic                  next_line_at_pins,
+  input  logic [ADDR_WIDTH-1:0] queued_line_addr,
+  input  logic [ADDR_WIDTH-1:0] pin_line_addr,
   input  logic                  encoder_ready,
 
   // hints and lines from the replay decoder
@@ -131,6 +133,8 @@ module oldline_buffer
   logic                  source_hint_valid;
   logic                  compare_line_valid;
   logic [ADDR_WIDTH-1:0] compare_early_addr;
+  logic                  compare_at_pins;
+  logic [ADDR_WIDTH-1:0] compare_held_addr;
   logic [ADDR_WIDTH-1:0] compare_addr;
 
   assign source_line_valid = replay_mode ? replay_line_valid : (line_valid && line_kind == ENTRY_LINE && line_hints_done);
@@ -138,8 +142,10 @@ module oldline_buffer
   assign compare_line_valid = replay_mode ? replay_line_valid : next_line_valid;
   assign compare_early_addr = !replay_mode ? hint_addr : (phase ? replay_line_addr : replay_hint_addr);
 
-  // the link's next line address arrives late, so it passes a single multiplexer
-  assign compare_addr = (phase && !replay_mode) ? next_line_addr : compare_early_addr;
+  // the spine address arrives late, so it passes a single multiplexer whose select comes from registers
+  assign compare_at_pins = phase && !replay_mode && next_line_at_pins;
+  assign compare_held_addr = (phase && !replay_mode) ? queued_line_addr : compare_early_addr;
+  assign compare_addr = compare_at_pins ? pin_line_addr : compare_held_addr;
 
   // tag array
   logic [ENTRIES-1:0]   busy;

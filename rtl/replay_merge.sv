@@ -16,10 +16,11 @@ module replay_merge
   output replay_beat_t       out_beat
 );
 
-  logic         grant;
-  logic         locked;
-  logic         skid_valid;
-  replay_beat_t skid_beat;
+  logic grant;
+  logic locked;
+  logic full;
+  logic write_pointer;
+  logic read_pointer;
 
   // incoming beat, with the source written into a commit marker's address
   logic         taken;
@@ -54,60 +55,54 @@ module replay_merge
     end
   end
 
-  // two-entry buffer, head drives the output
+  // two-entry buffer
   logic [1:0] held;
   logic [1:0] held_next;
-  logic       head_load;
-  logic       skid_load;
 
-  assign held = {1'b0, out_valid} + {1'b0, skid_valid};
+  assign held = {1'b0, out_valid} + {1'b0, full};
   assign held_next = held + {1'b0, taken} - {1'b0, popped};
-  assign head_load = (!out_valid || popped) && (skid_valid || taken);
-  assign skid_load = taken && out_valid && (!popped || skid_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= 1'b0;
       locked <= 1'b0;
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      full <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       in_ready <= 2'b00;
     end else begin
       grant <= grant_next;
       locked <= locked_next;
       out_valid <= held_next != 2'd0;
-      skid_valid <= held_next == 2'd2;
+      full <= held_next == 2'd2;
+      write_pointer <= write_pointer ^ taken;
+      read_pointer <= read_pointer ^ popped;
       in_ready[0] <= held_next != 2'd2 && !grant_next;
       in_ready[1] <= held_next != 2'd2 && grant_next;
     end
   end
 
-  logic head_from_skid;
-  logic head_from_input;
-  logic head_hold;
+  // The entries are written only from the input side, and the output reads the one at the read pointer. A
+  // ready that arrives late in the cycle, as rp_ready does at the top's port, then moves one pointer flop and
+  // the counts instead of loading every bit of an output register.
+  replay_beat_t [1:0] entry;
 
-  assign head_from_skid = head_load && skid_valid;
-  assign head_from_input = head_load && !skid_valid;
-  assign head_hold = !head_load;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
 
-  always_ff @(posedge clk) begin
-    out_beat <= ({$bits(replay_beat_t){head_from_skid}} & skid_beat)
-                | ({$bits(replay_beat_t){head_from_input}} & granted_beat)
-                | ({$bits(replay_beat_t){head_hold}} & out_beat);
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (taken && write_pointer == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[e] <= granted_beat;
+    end
   end
 
-  // the skid entry is written only under back-pressure
-  logic skid_clk;
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= granted_beat;
-  end
+  assign out_beat = read_pointer ? entry[1] : entry[0];
 
 endmodule

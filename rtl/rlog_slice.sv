@@ -126,7 +126,7 @@ module rlog_slice
   logic [ADDR_WIDTH-1:0] line_addr;
   logic                  line_hints_done;
   logic                  next_line_valid;
-  logic [ADDR_WIDTH-1:0] next_line_addr;
+  logic                  next_line_at_pins;
   logic [TXN_WIDTH-1:0]  line_txn;
   logic [SEQ_WIDTH-1:0]  line_seq;
   logic [LINE_BITS-1:0]  line_data;
@@ -259,7 +259,7 @@ module rlog_slice
     .line_addr         (line_addr),
     .line_hints_done   (line_hints_done),
     .next_line_valid   (next_line_valid),
-    .next_line_addr    (next_line_addr),
+    .next_line_at_pins (next_line_at_pins),
     .line_txn          (line_txn),
     .line_seq          (line_seq),
     .line_data         (line_data),
@@ -331,7 +331,9 @@ module rlog_slice
     .line_kind         (line_kind),
     .line_hints_done   (line_hints_done),
     .next_line_valid   (next_line_valid),
-    .next_line_addr    (next_line_addr),
+    .next_line_at_pins (next_line_at_pins),
+    .queued_line_addr  (line_addr),
+    .pin_line_addr     (sp_wr_addr),
     .encoder_ready     (encoder_ready),
     .replay_hint_valid (replay_hint_valid),
     .replay_hint_ready (replay_hint_ready),

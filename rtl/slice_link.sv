@@ -52,7 +52,7 @@ module slice_link
   output logic [ADDR_WIDTH-1:0]           line_addr,
   output logic                            line_hints_done,
   output logic                            next_line_valid,
-  output logic [ADDR_WIDTH-1:0]           next_line_addr,
+  output logic                            next_line_at_pins,
   output logic [TXN_WIDTH-1:0]            line_txn,
   output logic [SEQ_WIDTH-1:0]            line_seq,
   output logic [LINE_BITS-1:0]            line_data,
@@ -238,10 +238,11 @@ module slice_link
 
   // The buffer compares the tag array one cycle ahead of a line's read slot. That is the head as it will
   // be in the next cycle, taken from the pins when the queue is empty, so a line that arrives before an
-  // even cycle is read in it.
-  assign next_line_valid = (line_count == 3'd0) ? (sp_wr_valid && sp_wr_kind == ENTRY_LINE) :
-                                                  (!line_pop && line_kind == ENTRY_LINE);
-  assign next_line_addr = (line_count == 3'd0) ? sp_wr_addr : line_addr;
+  // even cycle is read in it. The buffer picks the pins or line_addr itself, so that the pins pass a single
+  // multiplexer on their way to the comparators.
+  assign next_line_at_pins = (line_count == 3'd0);
+  assign next_line_valid = next_line_at_pins ? (sp_wr_valid && sp_wr_kind == ENTRY_LINE) :
+                                               (!line_pop && line_kind == ENTRY_LINE);
 
   // The rest of a line is read out in the cycle after its transfer, beside the old line. Its slot can't
   // be written again before then, because the credit for it leaves only in that cycle.

@@ -79,34 +79,38 @@ module write_ingress
   assign hint_accept = wr_hint_valid && wr_hint_ready;
   assign commit_accept = cm_req_valid && cm_req_ready;
 
-  // sequence stamps at capture
-  logic [1:0]           accept_lane;
+  // sequence stamps, from the registered beat and commit in the cycle after capture
+  logic [1:0]           taken_lanes;
   logic [SEQ_WIDTH-1:0] sequence_plus1;
   logic [SEQ_WIDTH-1:0] sequence_plus2;
   logic [SEQ_WIDTH-1:0] sequence_plus3;
   logic [SEQ_WIDTH-1:0] lane1_stamp;
   logic [SEQ_WIDTH-1:0] commit_stamp;
   logic [SEQ_WIDTH-1:0] sequence_next;
+  logic [1:0][SEQ_WIDTH-1:0] beat_stamp;
 
-  assign accept_lane = accept ? wr_lane_valid : 2'b00;
+  assign taken_lanes = beat_new ? beat_pending : 2'b00;
   assign sequence_plus1 = sequence_number + SEQ_WIDTH'(1);
   assign sequence_plus2 = sequence_number + SEQ_WIDTH'(2);
   assign sequence_plus3 = sequence_number + SEQ_WIDTH'(3);
-  assign lane1_stamp = wr_lane_valid[0] ? sequence_plus1 : sequence_number;
+  assign lane1_stamp = beat_pending[0] ? sequence_plus1 : sequence_number;
 
   always_comb begin
-    case ({1'b0, accept_lane[0]} + {1'b0, accept_lane[1]})
+    case ({1'b0, taken_lanes[0]} + {1'b0, taken_lanes[1]})
       2'd0: commit_stamp = sequence_number;
       2'd1: commit_stamp = sequence_plus1;
       default: commit_stamp = sequence_plus2;
     endcase
-    case ({1'b0, accept_lane[0]} + {1'b0, accept_lane[1]} + {1'b0, commit_accept})
+    case ({1'b0, taken_lanes[0]} + {1'b0, taken_lanes[1]} + {1'b0, commit_new})
       2'd0: sequence_next = sequence_number;
       2'd1: sequence_next = sequence_plus1;
       2'd2: sequence_next = sequence_plus2;
       default: sequence_next = sequence_plus3;
     endcase
   end
+
+  assign beat_stamp[0] = beat_new ? sequence_number : beat_seq[0];
+  assign beat_stamp[1] = beat_new ? lane1_stamp : beat_seq[1];
 
   // credit state
   logic [SLICES-1:0] line_credit_ok;
@@ -174,7 +178,7 @@ module write_ingress
       line_lane[i].kind = markers_turn ? ENTRY_COMMIT : ENTRY_LINE;
       line_lane[i].addr = markers_turn ? {{(ADDR_WIDTH-SLICES){1'b0}}, marker_mask_live} : beat_addr[i];
       line_lane[i].txn = markers_turn ? commit_txn_held : beat_txn[i];
-      line_lane[i].seq = markers_turn ? commit_seq_held : beat_seq[i];
+      line_lane[i].seq = markers_turn ? commit_seq_held : beat_stamp[i];
       line_lane[i].data = beat_data[i];
     end
     line_lane[0].destination = markers_turn ? marker_destination0 : beat_destination0;
@@ -226,31 +230,23 @@ module write_ingress
 
   // readiness for the next cycle
   // the port register must be empty at the end of every cycle in which a beat is taken, so ready predicts
-  // whether the beat held next cycle (taken now, or left over) will leave in that cycle
-  logic [1:0] next_lanes;
-  logic [1:0] next_destination0;
-  logic [1:0] next_destination1;
-  logic       beat_drains_next;
-  logic [1:0] next_hints;
-  logic [1:0] next_hint_destination0;
-  logic [1:0] next_hint_destination1;
-  logic       hint_drains_next;
-  logic       markers_finish_next;
-  logic       commit_busy_next;
+  // whether the beat held next cycle (taken now, or left over) will leave in that cycle. Both outcomes are
+  // worked out before the port valid picks one, to keep it at the end of the path.
+  function automatic logic lanes_drain(logic [1:0] lanes, logic [1:0] first, logic [1:0] second,
+                                       logic [SLICES-1:0] credit_ok);
+    return (!lanes[0] || credit_ok[first])
+           && (!lanes[1] || credit_ok[second])
+           && !(lanes == 2'b11 && first == second);
+  endfunction
 
-  assign next_lanes = accept ? wr_lane_valid : beat_left;
-  assign next_destination0 = accept ? wr_addr[1:0] : beat_destination0;
-  assign next_destination1 = accept ? wr_addr[ADDR_WIDTH+1:ADDR_WIDTH] : beat_destination1;
-  assign beat_drains_next = (!next_lanes[0] || line_credit_ok_next[next_destination0])
-                            && (!next_lanes[1] || line_credit_ok_next[next_destination1])
-                            && !(next_lanes == 2'b11 && next_destination0 == next_destination1);
-
-  assign next_hints = hint_accept ? wr_hint_lane_valid : hint_left;
-  assign next_hint_destination0 = hint_accept ? wr_hint_addr[1:0] : hint_destination0;
-  assign next_hint_destination1 = hint_accept ? wr_hint_addr[ADDR_WIDTH+1:ADDR_WIDTH] : hint_destination1;
-  assign hint_drains_next = (!next_hints[0] || hint_credit_ok_next[next_hint_destination0])
-                            && (!next_hints[1] || hint_credit_ok_next[next_hint_destination1])
-                            && !(next_hints == 2'b11 && next_hint_destination0 == next_hint_destination1);
+  logic markers_fit;
+  logic beat_drains_taken;
+  logic beat_drains_held;
+  logic markers_finish_taken;
+  logic markers_finish_held;
+  logic hint_drains_taken;
+  logic hint_drains_held;
+  logic commit_busy_next;
 
   always_comb begin
     int marker_count;
@@ -258,9 +254,18 @@ module write_ingress
     for (int k = 0; k < SLICES; k++) begin
       marker_count = marker_count + int'(marker_left[k]);
     end
-    markers_finish_next = marker_left == '0
-                          || (next_lanes == 2'b00 && marker_count <= 2 && (marker_left & ~line_credit_ok_next) == '0);
+    markers_fit = marker_count <= 2 && (marker_left & ~line_credit_ok_next) == '0;
   end
+
+  assign beat_drains_taken = lanes_drain(wr_lane_valid, wr_addr[1:0], wr_addr[ADDR_WIDTH+1:ADDR_WIDTH],
+                                         line_credit_ok_next);
+  assign beat_drains_held = lanes_drain(beat_left, beat_destination0, beat_destination1, line_credit_ok_next);
+  assign markers_finish_taken = marker_left == '0 || (wr_lane_valid == 2'b00 && markers_fit);
+  assign markers_finish_held = marker_left == '0 || (beat_left == 2'b00 && markers_fit);
+
+  assign hint_drains_taken = lanes_drain(wr_hint_lane_valid, wr_hint_addr[1:0],
+                                         wr_hint_addr[ADDR_WIDTH+1:ADDR_WIDTH], hint_credit_ok_next);
+  assign hint_drains_held = lanes_drain(hint_left, hint_destination0, hint_destination1, hint_credit_ok_next);
 
   assign commit_busy_next = commit_accept || commit_new || marker_left != '0;
 
@@ -278,15 +283,16 @@ module write_ingress
       wr_hint_ready <= 1'b0;
       cm_req_ready <= 1'b0;
     end else begin
-      beat_pending <= next_lanes;
+      beat_pending <= accept ? wr_lane_valid : beat_left;
       beat_new <= accept;
-      hint_pending <= next_hints;
+      hint_pending <= hint_accept ? wr_hint_lane_valid : hint_left;
       commit_new <= commit_accept;
       marker_wait <= commit_new;
       marker_pending <= marker_left;
       sequence_number <= sequence_next;
-      wr_ready <= ports_open && beat_drains_next && markers_finish_next;
-      wr_hint_ready <= ports_open && hint_drains_next;
+      wr_ready <= ports_open && (accept ? (beat_drains_taken && markers_finish_taken)
+                                        : (beat_drains_held && markers_finish_held));
+      wr_hint_ready <= ports_open && (hint_accept ? hint_drains_taken : hint_drains_held);
       // a request is taken no earlier than its second cycle, once its transaction has been looked at
       cm_req_ready <= ports_open && !commit_busy_next && cm_req_valid && !commit_accept
                       && !commit_pending[cm_req_txn];
@@ -303,25 +309,30 @@ module write_ingress
     end
   end
 
-  // beat, hint and commit payloads, held with and-or gates rather than enable muxes
-  logic beat_hold;
-  logic hint_hold;
-
-  assign beat_hold = !accept;
-  assign hint_hold = !hint_accept;
-
+  // payloads
+  // A payload register loads in every cycle in which its port is ready, whether or not a transfer is offered,
+  // because a port that is ready holds nothing after that cycle. The port valids then reach only a few control
+  // flops instead of the enables of every payload bit.
   always_ff @(posedge clk) begin
-    beat_addr <= ({2*ADDR_WIDTH{accept}} & wr_addr) | ({2*ADDR_WIDTH{beat_hold}} & beat_addr);
-    beat_txn <= ({2*TXN_WIDTH{accept}} & wr_txn) | ({2*TXN_WIDTH{beat_hold}} & beat_txn);
-    beat_data <= ({2*LINE_BITS{accept}} & wr_data) | ({2*LINE_BITS{beat_hold}} & beat_data);
-    beat_seq[0] <= ({SEQ_WIDTH{accept}} & sequence_number) | ({SEQ_WIDTH{beat_hold}} & beat_seq[0]);
-    beat_seq[1] <= ({SEQ_WIDTH{accept}} & lane1_stamp) | ({SEQ_WIDTH{beat_hold}} & beat_seq[1]);
-    hint_addr <= ({2*ADDR_WIDTH{hint_accept}} & wr_hint_addr) | ({2*ADDR_WIDTH{hint_hold}} & hint_addr);
+    if (wr_ready) begin
+      beat_addr <= wr_addr;
+      beat_txn <= wr_txn;
+      beat_data <= wr_data;
+    end
+    if (wr_hint_ready) begin
+      hint_addr <= wr_hint_addr;
+    end
+    if (cm_req_ready) begin
+      commit_txn_held <= cm_req_txn;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_accept) begin
-      commit_txn_held <= cm_req_txn;
+    if (beat_new) begin
+      beat_seq[0] <= sequence_number;
+      beat_seq[1] <= lane1_stamp;
+    end
+    if (commit_new) begin
       commit_seq_held <= commit_stamp;
     end
     if (marker_valid) begin

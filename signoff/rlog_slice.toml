@@ -32,7 +32,7 @@ reason = "scan flops are swapped in and stitched by location after placement"
 [[timing.port]]
 name = "sp_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -40,7 +40,7 @@ load_ff = 4
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
