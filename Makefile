@@ -26,19 +26,33 @@ COMMON_INPUTS = flow/rtl.mk flow/common.mk
 
 SLICE_SYNTH := $(call key,$(SLICE_RTL_FILES) constraints/rlog_slice.sdc flow/rlog_slice/config.mk $(COMMON_INPUTS),$(DONT_USE))
 SLICE_FLOORPLAN := $(call key,$(wildcard flow/scripts/slice_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_lib.tcl,$(SLICE_SYNTH))
-SLICE_GLOBAL_PLACE := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl flow/scripts/supply_connect.tcl,$(SLICE_FLOORPLAN))
+# GP_MODE=quick places without the timing- and routability-driven passes, for checks that need only a legal start
+GP_MODE ?= full
+gp_quick = $(if $(filter quick,$(GP_MODE)), quick)
+gp_flags = $(if $(filter quick,$(GP_MODE)),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
+
+SLICE_GLOBAL_PLACE := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl flow/scripts/supply_connect.tcl,$(SLICE_FLOORPLAN)$(gp_quick))
 SLICE_PLACE := $(SLICE_GLOBAL_PLACE)
-SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_PLACE))
+BACKEND_INPUTS = flow/backend.mk flow/scripts/layer_rc.tcl flow/scripts/cts_macro_clocks.tcl flow/scripts/post_cts.tcl
+SLICE_CTS := $(call key,$(BACKEND_INPUTS),$(SLICE_PLACE))
+SLICE_GLOBAL_ROUTE := $(SLICE_CTS)
+SLICE_ROUTE := $(SLICE_GLOBAL_ROUTE)
+SLICE_FINAL := $(SLICE_ROUTE)
+SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_FINAL))
 
 TOP_SYNTH := $(call key,$(RTL_FILES) constraints/rlog_top.sdc flow/rlog_top/config.mk flow/scripts/top_blackbox.tcl $(COMMON_INPUTS),$(DONT_USE))
 TOP_FLOORPLAN := $(call key,$(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_lib.tcl,$(TOP_SYNTH) $(SLICE_VIEWS))
-TOP_GLOBAL_PLACE := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl flow/scripts/supply_connect.tcl,$(TOP_FLOORPLAN))
+TOP_GLOBAL_PLACE := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl flow/scripts/supply_connect.tcl,$(TOP_FLOORPLAN)$(gp_quick))
 TOP_PLACE := $(TOP_GLOBAL_PLACE)
+TOP_CTS := $(call key,$(BACKEND_INPUTS),$(TOP_PLACE))
+TOP_GLOBAL_ROUTE := $(TOP_CTS)
+TOP_ROUTE := $(TOP_GLOBAL_ROUTE)
+TOP_FINAL := $(TOP_ROUTE)
 
 .PHONY: help
 help:
-	@echo "synth-slice floorplan-slice gp-slice place-slice views-slice check-slice"
-	@echo "synth-top floorplan-top gp-top place-top check-top"
+	@echo "synth-slice floorplan-slice gp-slice place-slice cts-slice global_route-slice route-slice final-slice views-slice check-slice"
+	@echo "synth-top floorplan-top gp-top place-top cts-top global_route-top route-top final-top check-top"
 	@echo "ci clean-slice clean-top"
 
 # slice
@@ -62,7 +76,7 @@ $(call stamps,rlog_slice)/floorplan-$(SLICE_FLOORPLAN): | $(call stamps,rlog_sli
 
 $(call stamps,rlog_slice)/global_place-$(SLICE_GLOBAL_PLACE): | $(call stamps,rlog_slice)/floorplan-$(SLICE_FLOORPLAN)
 	rm -f $(@D)/global_place-*
-	$(call orfs,rlog_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,rlog_slice) $(gp_flags) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory check-slice STAGE=3_3_place_gp
 	touch $@
 
@@ -72,7 +86,7 @@ $(call stamps,rlog_slice)/place-$(SLICE_PLACE): | $(call stamps,rlog_slice)/glob
 	$(MAKE) --no-print-directory check-slice STAGE=3_place
 	touch $@
 
-$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/place-$(SLICE_PLACE)
+$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/final-$(SLICE_FINAL)
 	rm -f $(@D)/views-*
 	for corner in slow fast typical; do \
 	  $(call orfs,rlog_slice) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
@@ -100,7 +114,7 @@ $(call stamps,rlog_top)/floorplan-$(TOP_FLOORPLAN): | $(call stamps,rlog_top)/sy
 
 $(call stamps,rlog_top)/global_place-$(TOP_GLOBAL_PLACE): | $(call stamps,rlog_top)/floorplan-$(TOP_FLOORPLAN)
 	rm -f $(@D)/global_place-*
-	$(call orfs,rlog_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,rlog_top) $(gp_flags) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory check-top STAGE=3_3_place_gp
 	touch $@
 
@@ -120,6 +134,31 @@ check-slice check-top: check-%:
 	done
 	LEVEL=rlog_$* STAGE=$(STAGE) $(call orfs,rlog_$*) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(STAGE)
+
+# clock tree, routing and finishing, the same for both levels
+BACKEND_STAGES = cts global_route route final
+cts_steps = do-4_1_cts do-4_cts
+global_route_steps = do-5_1_grt
+route_steps = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+final_steps = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+previous_cts = place
+previous_global_route = cts
+previous_route = global_route
+previous_final = route
+level_key = $($(if $(filter slice,$(1)),SLICE,TOP)_$(subst global_route,GLOBAL_ROUTE,$(call upper,$(2))))
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+define backend_stage
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call stamps,rlog_$(1))/$(2)-$(call level_key,$(1),$(2))
+
+$(call stamps,rlog_$(1))/$(2)-$(call level_key,$(1),$(2)): | $(call stamps,rlog_$(1))/$(previous_$(2))-$(call level_key,$(1),$(previous_$(2)))
+	rm -f $$(@D)/$(2)-*
+	$$(call orfs,rlog_$(1)) $($(2)_steps)
+	touch $$@
+endef
+
+$(foreach level,slice top,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(level),$(stage)))))
 
 # continuous integration: the slice through global placement
 .PHONY: ci

@@ -11,7 +11,7 @@ ci-function: ci-function-top ci-function-slice
 ci-function-top:
 	signoff run signoff/rlog_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/top
 
-ci-function-slice: | ci-function-top
+ci-function-slice:
 	signoff run signoff/rlog_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/slice
 
 ci-four-state:

@@ -30,3 +30,5 @@ export MAX_ROUTING_LAYER = M6
 
 # scan
 export SCAN_PIN_EDGE = east
+
+include flow/backend.mk

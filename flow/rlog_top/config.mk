@@ -39,3 +39,5 @@ export SCAN_PIN_EDGE = south
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/upper_layer_rc.tcl
+
+include flow/backend.mk

@@ -71,4 +71,3 @@ set channel_bottom [expr {$core_top - [height_of [lindex $banks 0]]}]
 set blockage [odb::dbBlockage_create $block [expr {round($channel_left * $units)}] \
   [expr {round($channel_bottom * $units)}] [expr {round(($channel_left + $bank_channel) * $units)}] [$core yMax]]
 $blockage setSoft
-

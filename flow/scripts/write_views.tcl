@@ -6,13 +6,16 @@ file mkdir $views
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set ::clock_tree_built 1
 
 # without set_driving_cell, which write_timing_model would add to every arc
 set ::env(ABSTRACT_VIEW) 1
 read_sdc constraints/rlog_slice.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source flow/scripts/layer_rc.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # the view holds the block's own latency, and none from outside it
 set_clock_latency -source 0 [all_clocks]
