@@ -18,6 +18,7 @@ orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   WORK_HOME=$(BUILD_DIR)/$(1) BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE)'
 
 stamps = $(BUILD_DIR)/$(1)/stamps
+results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
 # a stage runs again when the content of its inputs or of an earlier stage's inputs changes, never on dates alone
 key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
@@ -82,7 +83,8 @@ $(call stamps,rlog_slice)/global_place-$(SLICE_GLOBAL_PLACE): | $(call stamps,rl
 
 $(call stamps,rlog_slice)/place-$(SLICE_PLACE): | $(call stamps,rlog_slice)/global_place-$(SLICE_GLOBAL_PLACE)
 	rm -f $(@D)/place-*
-	$(call orfs,rlog_slice) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,rlog_slice) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(call results,rlog_slice)/3_6_place_repair_timing.odb $(call results,rlog_slice)/3_place.odb
 	$(MAKE) --no-print-directory check-slice STAGE=3_place
 	touch $@
 
@@ -120,7 +122,8 @@ $(call stamps,rlog_top)/global_place-$(TOP_GLOBAL_PLACE): | $(call stamps,rlog_t
 
 $(call stamps,rlog_top)/place-$(TOP_PLACE): | $(call stamps,rlog_top)/global_place-$(TOP_GLOBAL_PLACE)
 	rm -f $(@D)/place-*
-	$(call orfs,rlog_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,rlog_top) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(call results,rlog_top)/3_6_place_repair_timing.odb $(call results,rlog_top)/3_place.odb
 	$(MAKE) --no-print-directory check-top STAGE=3_place
 	touch $@
 
