@@ -1,3 +1,6 @@
+# timing repair at the end of placement adds buffers that join no supply net until connected
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/supply_connect.tcl
+
 # clock tree: SLVT buffers on M5-class wires, SRAM clocks hung on the register tree, repair after the tree with the
 # constraints read again
 export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
