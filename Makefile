@@ -39,7 +39,8 @@ SLICE_CTS := $(call key,$(BACKEND_INPUTS),$(SLICE_PLACE))
 SLICE_GLOBAL_ROUTE := $(SLICE_CTS)
 SLICE_ROUTE := $(SLICE_GLOBAL_ROUTE)
 SLICE_FINAL := $(SLICE_ROUTE)
-SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_FINAL))
+SLICE_ECO := $(call key,flow/scripts/eco.tcl,$(SLICE_FINAL))
+SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_ECO))
 
 TOP_SYNTH := $(call key,$(RTL_FILES) constraints/rlog_top.sdc flow/rlog_top/config.mk flow/scripts/top_blackbox.tcl $(COMMON_INPUTS),$(DONT_USE))
 TOP_FLOORPLAN := $(call key,$(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_lib.tcl,$(TOP_SYNTH) $(SLICE_VIEWS))
@@ -49,11 +50,12 @@ TOP_CTS := $(call key,$(BACKEND_INPUTS),$(TOP_PLACE))
 TOP_GLOBAL_ROUTE := $(TOP_CTS)
 TOP_ROUTE := $(TOP_GLOBAL_ROUTE)
 TOP_FINAL := $(TOP_ROUTE)
+TOP_ECO := $(call key,flow/scripts/eco.tcl,$(TOP_FINAL))
 
 .PHONY: help
 help:
-	@echo "synth-slice floorplan-slice gp-slice place-slice cts-slice global_route-slice route-slice final-slice views-slice check-slice"
-	@echo "synth-top floorplan-top gp-top place-top cts-top global_route-top route-top final-top check-top"
+	@echo "synth-slice floorplan-slice gp-slice place-slice cts-slice global_route-slice route-slice final-slice eco-slice views-slice check-slice"
+	@echo "synth-top floorplan-top gp-top place-top cts-top global_route-top route-top final-top eco-top check-top"
 	@echo "ci clean-slice clean-top"
 
 # slice
@@ -88,10 +90,10 @@ $(call stamps,rlog_slice)/place-$(SLICE_PLACE): | $(call stamps,rlog_slice)/glob
 	$(MAKE) --no-print-directory check-slice STAGE=3_place
 	touch $@
 
-$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/final-$(SLICE_FINAL)
+$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/eco-$(SLICE_ECO)
 	rm -f $(@D)/views-*
 	for corner in slow fast typical; do \
-	  $(call orfs,rlog_slice) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	  $(call orfs,rlog_slice) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=write_views_$$corner; \
 	done
 	touch $@
@@ -162,6 +164,22 @@ $(call stamps,rlog_$(1))/$(2)-$(call level_key,$(1),$(2)): | $(call stamps,rlog_
 endef
 
 $(foreach level,slice top,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(level),$(stage)))))
+
+# timing ECO on the routed database, written as the eco variant's fill stage; the variant's final report, netlist,
+# parasitics and GDS come from the flow's own stages, and sign-off reads that variant
+define eco_stage
+.PHONY: eco-$(1)
+eco-$(1): $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco)
+
+$(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco): | $(call stamps,rlog_$(1))/final-$(call level_key,$(1),final)
+	rm -f $$(@D)/eco-*
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(call results,rlog_$(1)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	touch $$@
+endef
+
+$(foreach level,slice top,$(eval $(call eco_stage,$(level))))
 
 # continuous integration: the slice through global placement
 .PHONY: ci

@@ -13,6 +13,8 @@ export LEVEL_SDC := $(SDC_FILE)
 # hold is repaired at the fast corner with room for the few ps that flat timing reads worse than a block alone
 export HOLD_SLACK_MARGIN = 6
 
-# routing and finishing
+# routing and finishing; timing repair at global route is left out, because its hold repair ran at about one
+# endpoint a second on 5,000 endpoints (run slice-r2), and the last misses are repaired on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = fakeram.*

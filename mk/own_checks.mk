@@ -1,8 +1,8 @@
 # the project's own checks of what signoff does not measure; SLICE_OUT and TOP_OUT are signoff run folders
 SLICE_OUT ?= $(BUILD_DIR)/signoff/rlog_slice
 TOP_OUT ?= $(BUILD_DIR)/signoff/rlog_top
-SLICE_ODB ?= $(BUILD_DIR)/rlog_slice/results/asap7/rlog_slice/base/6_final.odb
-TOP_ODB ?= $(BUILD_DIR)/rlog_top/results/asap7/rlog_top/base/6_final.odb
+SLICE_ODB ?= $(BUILD_DIR)/rlog_slice/results/asap7/rlog_slice/eco/6_final.odb
+TOP_ODB ?= $(BUILD_DIR)/rlog_top/results/asap7/rlog_top/eco/6_final.odb
 OWN_CHECKS_DIR ?= $(BUILD_DIR)/own_checks
 FLAT_TIMEOUT ?= 7200
 OWN_TIMEOUT ?= 900

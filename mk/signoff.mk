@@ -1,7 +1,7 @@
 # Full sign-off of both levels from committed files: the slice to GDS and its views, the top to GDS, the machine's
 # signoff at each level (default folders build/signoff/rlog_slice and build/signoff/rlog_top, where the top's levels
-# check finds the slice's run), then the project's own checks. A level that fails does not stop the rest; the
-# target fails at the end if any part failed.
+# check finds the slice's run), then the own checks and the scan shift simulation of both final netlists. A level
+# that fails does not stop the rest, and the target fails at the end if any part failed.
 SIGNOFF_CORES ?= 6
 SIGNOFF_STATUS = $(BUILD_DIR)/signoff_status
 
@@ -11,19 +11,21 @@ signoff: signoff-top
 	status=0; \
 	$(MAKE) --no-print-directory own-checks SLICE_OUT=$(BUILD_DIR)/signoff/rlog_slice \
 	  TOP_OUT=$(BUILD_DIR)/signoff/rlog_top || status=1; \
+	$(MAKE) --no-print-directory scan-shift-slice DB=$(BUILD_DIR)/rlog_slice/results/asap7/rlog_slice/eco/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top DB=$(BUILD_DIR)/rlog_top/results/asap7/rlog_top/eco/6_final.odb || status=1; \
 	for level in rlog_slice rlog_top; do \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_STATUS)/$$level.log)"; \
 	  [ "$$(cat $(SIGNOFF_STATUS)/$$level.exit)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
-signoff-slice: final-slice views-slice
+signoff-slice: eco-slice views-slice
 	mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/rlog_slice.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_STATUS)/rlog_slice.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/rlog_slice.exit
 	tail -n 1 $(SIGNOFF_STATUS)/rlog_slice.log
 
-signoff-top: signoff-slice final-top
+signoff-top: signoff-slice eco-top
 	signoff run signoff/rlog_top.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_STATUS)/rlog_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_STATUS)/rlog_top.exit
 	tail -n 1 $(SIGNOFF_STATUS)/rlog_top.log

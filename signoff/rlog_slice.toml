@@ -3,8 +3,8 @@ design = "designs/rlog_slice.json"
 
 [files]
 synth = "build/rlog_slice/results/asap7/rlog_slice/base/1_2_yosys.v"
-odb = "build/rlog_slice/results/asap7/rlog_slice/base/6_final.odb"
-gds = "build/rlog_slice/results/asap7/rlog_slice/base/6_final.gds"
+odb = "build/rlog_slice/results/asap7/rlog_slice/eco/6_final.odb"
+gds = "build/rlog_slice/results/asap7/rlog_slice/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -69,6 +69,11 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold is repaired on its own and may take more buffers than the default fifth of the instances. Repaired together
+# with setup, it stopped at -49 ps on scan inputs between gated and ungated branches (run slice-r2).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+repair_timing_helper -setup
 detailed_placement
 global_connect

@@ -8,7 +8,7 @@ threads=${THREADS:-2}
 limit=${TIMEOUT:-1800}
 seed=${SEED:-1}
 here=scripts/scan_shift
-stitch_log=${STITCH_LOG:-$(dirname "$(echo "$db" | sed 's|/results/|/logs/|')")/3_1_place_gp_skip_io.log}
+stitch_log=${STITCH_LOG:-$(dirname "$(echo "$db" | sed -e 's|/results/|/logs/|' -e 's|/eco/|/base/|')")/3_1_place_gp_skip_io.log}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 start=$(date +%s)
 
