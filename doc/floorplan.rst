@@ -163,13 +163,20 @@ Outline and slices
 
 The top's outline follows the slice's die, which the floorplan step reads from the slice view:
 
-* width = 2 x (5 + slice width) + 60, for a 5 um gap at each die edge and a 60 um spine,
+* width = 2 x (8 + slice width) + 60, for a gap at each side edge where the media port buffers stand, and a 60 um
+  spine,
 * height = 28 + 2 x slice height + 12 + 5, for the bottom strip, the channel between the two rows of slices and a 5 um
   gap at the top,
 
 each rounded up to the same steps as the slice. The core has a 2.16 um margin. At the planned slice this gives
-524.0 x 252.7. The rows of slices sit on 0.192 um steps, which both the M4 and the M6 tracks share, so every slice pin
-lies on a track of the top.
+529.6 x 252.7. The side gap (``MEDIA_GAP``) must hold a port buffer for every media pin, level with its pin, or the
+placer spreads the buffers along the gap and their wires run back along it, where there are few vertical tracks. The
+slice's densest run of media pins is about 17 a um of edge, so each 0.27 um row beside it takes 4.5 buffers of 0.27 um,
+which need 3.3 um of row at the placer's target density of about 0.37. With the core margin at the die edge and the
+rows stopping 2 um short of the slice, that is 7.5 um.
+
+The rows of slices sit on 0.192 um steps, which both the M4 and the M6 tracks share, so every slice pin lies on a
+track of the top.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +228,7 @@ Pins
      - M5
 
 The bottom ports number about 1,700 in 120 um. Pins may stand one track apart (``PLACE_PINS_ARGS``), which gives 2,500
-places on M5 and 1,875 on M7. Each media port is placed once its slice is, straight across the 5 um gap from the slice
+places on M5 and 1,875 on M7. Each media port is placed once its slice is, straight across the side gap from the slice
 pin that it connects to, so its port buffer and wire stay beside the slice and the four contexts see the same wire.
 
 Power and routing
@@ -259,6 +266,23 @@ written again whenever the outline changes:
      - 5, 3.2 apart
    * - Static drop at the top, from the source points to every cell and slice pin
      - 2.0% at most, with 0.5% inside the slice
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` is built by the flow's tree builder for the top's own registers and clock gates, with the four
+slice clock pins held off the net (``flow/scripts/top_cts.tcl``). Left to itself, the builder puts the slice pins on a
+macro tree beside the clock gates and delays the top's registers until they match the slices' insertion delay as
+their Liberty views state it, which is the latest sink of the slice's tree. The top's registers would then trail the
+slices' registers by the spread of the slice's own tree, and the slice pins would wait for the clock gates' subtrees.
+
+Once the tree is built, ``flow/scripts/top_post_cts.tcl`` feeds the slices from the net ahead of the tree's root
+through a branch of its own. The branch starts at the middle of the four slice clock pins and forks to one buffer
+between the lower pair and one between the upper pair, so every pin sees the same wire. Delay stages of the root
+buffer's cell then go on whichever side is early until the mean arrival at the top's registers trails the slice pins
+by the slices' mean latency, within half a stage. The slices' mean latency is taken as the middle of the minimum and
+maximum clock tree path on the clock pin of the slow view. The step logs the arrivals it reached (FLW-0973), and the
+flow's timing repair follows it.
 
 Clocks and constraints
 ----------------------
@@ -444,11 +468,24 @@ each chain inverts at every flop.
 Flow and checks
 ---------------
 
-``make synth-slice``, ``gp-slice``, ``place-slice`` and ``views-slice`` build the slice, and ``synth-top``, ``gp-top``
-and ``place-top`` the top, which needs the slice's views. Each stage is stamped with the hash of its inputs' content
+Each level is built in stages, ``synth``, ``floorplan``, ``gp`` (global placement), ``place``, ``cts``,
+``global_route``, ``route``, ``final`` and ``eco``, as make targets named after the stage and the level
+(``place-slice``, ``eco-top``). ``views-slice`` writes the slice's abstract and timing views from its ECO database, and
+the top's floorplan needs them. Each stage is stamped with the hash of its inputs' content
 and of the stages before it, so a checkout with new dates redoes nothing. The flow runs at the slow and the fast corner
 (``CORNERS``), synthesizes at the slow one with LVT, RVT and SLVT cells (LVT first, for the flops and clock buffers),
 and maps adders through ABC rather than the platform's adder cells.
+
+Placement ends with the flow's timing repair at ideal clocks. The clock tree is built from SLVT ``BUFx16f`` buffers
+with an ``x24`` root, clusters of at most 30 sinks within 60, and wire estimated on M5
+(``flow/scripts/layer_rc.tcl``). The SRAMs' clock pins are taken off the clock net before the tree is built and hung
+on the nearest leaf of the ungated register tree afterwards (``cts_macro_clocks.tcl``, ``post_cts.tcl``), because the
+tree builder otherwise puts them on a macro tree of their own. After the tree the constraints are read again with
+``clock_tree_built`` set, so that port delays count from the mean arrival, and repair runs setup, then hold at the fast
+corner with a margin of 6 and up to 40% more buffers, then setup again. Global routing repairs nothing. The ``eco``
+stage (``flow/scripts/eco.tcl``) reads the routed database with its extracted parasitics, repairs hold and setup,
+routes the changed nets again and writes the ``eco`` variant, from which the flow's own report and GDS stages run.
+Sign-off reads that variant.
 
 Every placed stage runs two checks. ``scripts/check_placement.tcl`` reads the constraints afresh in the flow's mode
 and in both sign-off modes and fails on any warning from them (a name that matches nothing, for one), on anything that

@@ -26,7 +26,8 @@ Clocks, resets and modes
      - Core clock, 0.909 ns (1.1 GHz).
    * - ``rst_n``
      - in
-     - Core reset, active low. Asserted asynchronously, released inside through a synchronizer.
+     - Core reset, active low. Asserted asynchronously, released inside through a synchronizer. A pulse of any width,
+       even one between two clock edges, resets the core, which then stays in reset for at least eight edges.
    * - ``reg_clk``
      - in
      - Register clock, 5.0 ns, asynchronous to ``clk``.

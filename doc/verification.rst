@@ -31,7 +31,9 @@ Testbench
 
 ``clk`` runs at the period given by ``+period_ns`` (0.909 ns by default, split into whole picoseconds) and ``reg_clk``
 at 5 ns, starting 1.337 ns into the run so that its edges never line up with ``clk``. Resets are asserted and
-released between clock edges. Every run has a watchdog in core cycles.
+released between clock edges. Both resets start high and fall 0.1 ns into the run, because a reset that is low from
+time 0 gives the synchronizers' asynchronous clear no edge, and from random initial values the first ``clk`` edge
+would then find the core out of reset. Every run has a watchdog in core cycles.
 
 The files are compiled in this order: ``rtl/rlog_pkg.sv``, the other ``rtl/*.sv``, ``tb/models/*.sv``,
 ``model/rlog_ref_pkg.sv`` and ``tb/*.sv``. The bench logic sits in a class inside ``rlog_tb``, so Verilator
@@ -57,7 +59,8 @@ one.
 * While ``medN_reset`` is high everything outstanding is dropped, every credit count returns to zero and nothing is
   granted.
 * The bench can hold all write-done messages, or that of one block, hold read answers (all of them, or those of
-  marked addresses), preload log blocks, rewrite a home copy, and grant credits in only a given share of cycles.
+  marked addresses), hold beat credits, preload log blocks, rewrite a home copy, and grant credits in only a given
+  share of cycles.
 
 Reference model and scoreboard
 ------------------------------
@@ -90,12 +93,16 @@ The checks that run in every test are these.
        cycles of the request for a transaction with no line.
    * - Ports in reset and closed
      - ``wr_ready``, ``wr_hint_ready`` and ``cm_req_ready`` low from the second cycle of a core reset and whenever the
-       mode is not logging. ``medN_reset`` high within 6 cycles of a core reset, and after the release high up to
-       the seventh ``clk`` edge and low from the eighth, in every slice. ``reg_ack`` never rises during a core reset
-       or while no request is up, and ``reg_rdata`` is stable while ``reg_ack`` is high and zero for a write.
+       mode is not logging. ``medN_reset`` in every slice exactly as given under "Core reset and ``medN_reset``",
+       at every edge of every run. ``reg_ack`` never rises during a core reset or while no request is up, and
+       ``reg_rdata`` is stable while ``reg_ack`` is high and zero for a write.
    * - Replay
      - Each beat matches the next expected beat of its slice (line halves, markers with their mask), the two halves
        of a line are consecutive on the port, and a beat is never withdrawn or changed before it is taken.
+   * - Hints after replay
+     - Each record's hint is claimed by its own lookup. When a slice's range is done, ``HINTS_LIVE`` plus
+       ``HINTS_EXPIRED`` reads 1 if the replay stopped at a line record whose two header words were read (a later
+       check failed, or the range cut it off), and 0 otherwise.
    * - Media port
      - The channel rules above.
 
@@ -122,10 +129,9 @@ Bounds
    * - Acknowledge after the last report
      - 6 cycles
      - Interface document.
-   * - ``medN_reset`` after the core reset is released
-     - Falls at the 7th ``clk`` edge
-     - Two synchronizer flops (released on the second edge), the three spine registers of the slice reset from the
-       specification, the slice's own pin register, and the ``med_reset`` register, which the interface gives.
+   * - Core reset, and ``medN_reset`` after it
+     - Core reset at edges 1 to L, with L at least 8, and ``medN_reset`` high after edges 3 to L + 4
+     - See "Core reset and ``medN_reset``" below.
    * - Lines a cycle in ``+test=workload``
      - At least 1.98
      - The four slices sustain two lines a cycle at a 32-byte average record. The window is 2,200 cycles, so 1% is
@@ -141,6 +147,30 @@ Bounds
      - The specification drives the acknowledge 4 cycles after a report leaves its slice, and the interface allows
        6, so commits whose write-done messages arrive in one cycle may each take at most 2 cycles more than one
        alone. An acknowledge serialised one per cycle would add up to 3.
+
+Core reset and ``medN_reset``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench follows the core reset at every ``clk`` edge. Edge 1 is the first edge at which ``rst_n`` is low or has
+fallen since the edge before, so a pulse between two edges starts the count at the next edge. The core reset is low
+at edges 1 to L, where L is the later of edge 8 and the second edge that sees ``rst_n`` high after its last fall,
+after which the synchronizer releases. For a pulse with n edges inside it L is the larger of 8 and n + 2, so every pulse of up
+to six edges gives L = 8 and longer ones end as they did before the eight-edge minimum.
+
+The three registers from the core reset to a slice's ``rst_n`` are core registers and are cleared by it, so the
+slice's ``rst_n`` is low after edges 1 to L + 2. The slice's own pin register follows one edge later, and
+``med_reset`` is the register after that. ``medN_reset`` is therefore high after edges 3 to L + 4 and falls at edge
+L + 5, in all four slices at once. The bench compares every slice's ``medN_reset`` with this at every edge.
+
+The documents leave three points open, and the bench reads them as follows.
+
+* The interface gives the eight edges as a minimum. The bench holds the RTL to exactly the later of edge 8 and the
+  synchronizer's release, since longer resets are to end as they did before.
+* The spine registers reset with the core, because every register except the synchronizers resets synchronously.
+  The slices therefore enter reset after edge 1, and ``medN_reset`` is high after edge 3, not three edges later.
+* The eight edges count from edge 1 of a reset that finds the core out of reset. A pulse that falls while the core
+  is still in reset, or after edge L but before any edge has seen the core released, continues that reset, which
+  then ends at the later of edge 8 and the synchronizer's release after the last pulse. The count is not restarted.
 
 Runs
 ----
@@ -165,7 +195,7 @@ Runs
        with and without hints, four writes of one line. Then the whole log is replayed. Media credits are granted
        in 60% of cycles.
      - R3, R4
-     - 4,108
+     - 5,120
    * - ``+test=commit``
      - One commit alone in each slice, then four in four slices whose write-done messages are released in the same
        cycle, one transaction over four slices, ten transactions completed by one write-done, four empty commits
@@ -174,9 +204,10 @@ Runs
      - 3,981
    * - ``+test=light_commit``
      - Sixteen commits each of one or two lines with ``FLUSH_TIMEOUT`` at 65535, so only the flush can write the
-       partial block. Latency within 80 cycles.
+       partial block. Latency within 80 cycles. Alongside, a hint alone in slice 2 with ``HINT_TIMEOUT`` at 8,200
+       must still be live at the end, about 6,000 cycles later.
      - R13
-     - 6,456
+     - 7,050
    * - ``+test=reorder``
      - Slice 0 fills blocks 0 to 10 with transaction 1, whose last record runs into block 11, where transaction 2
        follows. Block 10's write-done is held 200 cycles after block 11's, and neither commit may be acknowledged
@@ -188,17 +219,23 @@ Runs
        closed early, records straddling blocks, and a range that wraps from block 39 to 0. Then a malformed record
        in every slice (length 12 in slices 0 and 2, raw flag in slice 1, descriptor against tags in slice 3) must
        stop its replay with ``SLICE_STATUS`` bit 2. Slices 0 and 2 replay 513 blocks, so the malformed record ends
-       a range whose count has bit 9 set. Then the first logs again with ``rp_ready`` low in 30% of cycles.
+       a range whose count has bit 9 set. Then the first logs again with ``rp_ready`` low in 30% of cycles. Each
+       well-formed log has a line record whose header words lie in two blocks. Last, ranges that end inside a
+       record, after its second header word in slices 0 and 2 and after its first in slices 1 and 3.
      - R2, S2
-     - 7,122
+     - 12,551
    * - ``+test=resets``
      - Core reset in mid-traffic with line reads outstanding, then a register read in the first register cycle after
        it and a write beat offered from the first core cycle. Logging resumes from the durable block. Register reset
        in mid-handshake of a read and of a write, each followed by a read in the first register cycle. Core reset in
        mid-handshake of a write, which must complete once after the reset on the reset values. Write-done
-       messages come up to 96 cycles after their blocks, so they often arrive out of order in every slice.
+       messages come up to 96 cycles after their blocks, so they often arrive out of order in every slice. Last,
+       short core resets while slice 0's durable report of a lone record is on its way out: pulses 2 to 6 cycles
+       after its write-done, each once between two ``clk`` edges and once across one, then pulses with 2 to 9 edges
+       inside them, then a pulse between two edges followed by a second pulse across the 5th, the 9th or the 10th
+       edge (inside the hold, at the first edge after it, and one edge later). Each is followed by ``STATUS`` reading 0x1 and logging started again.
      - R6, R8, S5
-     - 7,727
+     - 42,468
    * - ``+test=mode_change``
      - Replay requested in mid-traffic with the write, hint and commit ports still offered. Nothing is taken after
        the ``MODE`` write is acknowledged, every line and commit is durable before the first block read, and the
@@ -214,15 +251,20 @@ Runs
        the 57 lines written home and written again, so every record must use the new home copy. Then a hint alone
        (live, then expired after ``HINT_TIMEOUT`` and counted), the same line written later, writes without hints on
        one and two lanes, 70 unclaimed hints in one slice, ``HINT_DISCARD`` with five hinted lines and one claimed,
-       and ``HINTS_EXPIRED`` cleared by a write. Media credits are granted in 60% of cycles.
+       and ``HINTS_EXPIRED`` cleared by a write. Then twice, at a different depth of the tag array in each slice
+       (45, 3, 31 and 62 entries held, then 52, 17, 8 and 38): six writes alone through the next entry, written home
+       and written again, a hint that joins a write waiting for its line and must stay after the read, a line
+       hinted 2 to 17 times, and a discard of the filled entries, after which every line written home is fetched
+       once more. Media credits are granted in 60% of cycles.
      - R14, S4
-     - 19,058
+     - 29,179
    * - ``+test=log_full``
-     - Slice 0 with 8 blocks and about 12 blocks of records. It must stall with 7 blocks written, hold the write port
-       low, set ``SLICE_STATUS`` bit 3, and resume each time software retires durable blocks by advancing
-       ``OLDEST``.
+     - Slice 0 with 9 blocks, whose last index has its low three bits clear, and about 12 blocks of records. It must
+       stall with 8 blocks written, hold the write port low, set ``SLICE_STATUS`` bit 3, and resume each time
+       software retires durable blocks by advancing ``OLDEST``. Beat credits are held for the first 400 cycles,
+       so the packer stops with both output registers full.
      - S5
-     - 3,948
+     - 4,223
    * - ``+test=registers``
      - Reset values of every register, undecoded addresses, writes to read-only registers, writes in idle, writes
        refused while logging, ``MODE`` of 3 and logging with a region of one block, ``OPEN_TXNS`` and ``STATUS``,
@@ -233,11 +275,16 @@ Runs
      - Every counterexample in ``tests/cases/murphi_*.txt`` replayed at the ports, then the whole log through replay.
        ``+case=NAME`` runs one case alone.
      - R3, R4, R7, S1, S4
-     - 21,825
+     - 22,837
 
 Every run ends with the drain: all transactions committed, every record durable, and ``LINES_LOGGED``,
 ``WORDS_LOGGED``, ``DURABLE``, ``TAIL``, ``OPEN_TXNS`` and ``PROTOCOL_ERRORS`` as predicted. The twelve runs take
-about 8.5 s of CPU time together.
+about 9 s of CPU time together.
+
+The second pulse of the last ``+test=resets`` cases spans an edge. A second pulse between two edges there would
+show only through the first synchronizer flop's asynchronous clear. In the netlist that the sign-off mutant check
+simulates, that clear comes through an assign, and Verilator 5.046 drops the edge, so the bench would fail there
+with no mutant on.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -308,6 +355,37 @@ Results on the RTL
      - pass
      -
 
+The sign-off command ran the bench, mutant and coverage checks at both levels, as ``signoff run
+signoff/rlog_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/h_bench2/top_cov`` and the same
+with ``signoff/rlog_slice.toml`` and ``--out build/h_bench2/slice_cov``. The bench alone was also run with ``--only
+lock,design,bench`` into ``build/h_bench2/top_bench``, where the twelve runs took 9.5 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``rlog_slice``
+     - ``rlog_top``
+   * - Bench
+     - 12 runs pass
+     - 12 runs pass
+   * - Mutants, all
+     - 28 of 30 caught, 85% needed
+     - 27 of 30 caught, 85% needed
+   * - Mutants, control
+     - 17 of 20 caught, 70% needed
+     - 18 of 20 caught, 70% needed
+   * - Lines covered
+     - 98.3% (1,125 of 1,144), 90% needed
+     - 98.6% (1,548 of 1,570), 90% needed
+   * - Branches covered
+     - 97.5% (508 of 521), 90% needed
+     - 97.8% (662 of 677), 90% needed
+
+Before the present tests the slice draw caught 22 of 30 and 12 of 20. The lost reset of ``sp_dur_valid`` was caught
+while a core reset could last two edges, and the eight-edge core reset now hides it (see the survivors below). The
+slice's mutant check still fails on its row in ``signoff/pending``, which no longer has anything under it.
+
 Four-state simulation
 ---------------------
 
@@ -343,6 +421,12 @@ Questions for the specification
 * When a new ``HINT_TIMEOUT`` takes effect. The tick counter reloads only when it reaches zero, so after a write
   of a smaller value a hint can wait out the rest of the old tick interval (up to 16,384 cycles after 65,535) before
   its age starts to count. The ``+test=hints`` sections that check the bounds closely run at the reset value.
+* When the slices enter reset. The specification says three or four edges after the top, but the three registers
+  that carry the reset to the slices are cleared by the core reset, so a slice's ``rst_n`` falls after the first
+  edge and ``medN_reset`` rises at the third in every slice. The bench holds the RTL to the latter.
+* Whether the eight edges of a core reset start again with a pulse that comes while the core is still in reset. The
+  RTL does not restart them, and the slices stay in reset throughout, so nothing from before the first pulse can
+  reach the top.
 * Whether replay can be left before its range ends. The specification describes the decoder stopping early, but
   the mode change waits for ``sp_idle``, which a replaying slice holds low until its range is done. A range of
   513 blocks over a 40-block region ran to its end (about 22,000 cycles) before ``MODE`` reached idle.
@@ -350,8 +434,9 @@ Questions for the specification
 Known mutant survivors
 ----------------------
 
-The sign-off mutant check draws one mutant at a time in one slice instance. These survivors change nothing at the
-ports in a run of reasonable length, or nothing that the documents define.
+The slice-level mutant check draws each mutant in the ``rlog_slice`` module, so all four slice instances carry it.
+These survivors change nothing at the top's ports in a run of reasonable length, or nothing that the documents
+define.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +462,27 @@ ports in a run of reasonable length, or nothing that the documents define.
      - Keeps entry 63 after a fresh hit that takes its only hint. A hint never allocates entry 63 (it needs two
        free entries, and 63 is only the lowest free one when it is the last), so entry 63 holds a hint only when a
        hint joins a waiting write there while another entry is free, and a later write of the line hits it fresh.
+   * - ``staging_banks.sv``, bit 1 of lane 0's ``lane_skew`` stuck at 1 in the ``lane_first_entry`` add
+     - Equivalent. Lane 0's skew is ``-position[1:0]`` modulo 4, and only the carry out of ``position[1:0] + skew``
+       is used, which is 1 exactly when ``position[1:0]`` is not 0. Setting bit 1 of the skew changes the sum only
+       for ``position[1:0]`` of 0 (0 + 2) and 3 (3 + 3), and the carry is the same in both.
+   * - ``block_packer.sv``, ``row_distance`` bit 7 stuck at 0 in ``row_distance_next``
+     - Changes ``next_row_written`` only at a row distance of 128, 129, 384 or 385 rows. The rows between the read
+       position and the written position hold records that are not yet durable, at most ``RECORDS_IN_FLIGHT`` of
+       them, and at most one closed block of pad, so at the default of 32 the distance is at most 32 x 11 + 31
+       words, under 96 rows. Behind the read position it is at most 8 rows. Neither range reaches bit 7.
+   * - ``tail_allocator.sv``, bit 28 of the tail block sequence inverted on a transfer without a carry
+     - Equivalent. Bits 31:8 of ``tail_seq`` reach only the upper bits of ``record_position``, ``close_position``
+       and ``written_position``, and their users read bits 12:0 alone (bank row and lane, packer distances, close
+       offset). ``TAIL`` and ``DURABLE`` are counted separately.
+   * - ``rlog_slice.sv``, lost reset of ``sp_log_ready``
+     - ``sp_log_ready`` then holds the old ``LOG_BLOCKS`` test for the first cycle of the slice's reset. The stale
+       flag leaves the slice after edge 3 of the core reset and reaches the top's return registers by edge 5, while
+       they are in reset up to edge 8 at least, so the top never sees it.
+   * - ``slice_link.sv``, lost reset of ``sp_dur_valid``
+     - ``sp_dur_valid`` then takes the allocator's report request of the slice's first reset cycle, which still
+       comes from the state before the reset. Like the flag above, that report reaches the top's return registers
+       by edge 5 and is dropped there. It was caught while a core reset could last two edges.
    * - ``tail_allocator.sv``, ``run_count != RUN_LIMIT - 1`` stuck at 1
      - Removes the limit of eight records per durable report. The specification reports a run when the next head
        belongs to another transaction or is not yet durable and sets no limit, so the acknowledge timing is the
@@ -387,20 +493,40 @@ Not covered
 -----------
 
 * Scan shift, and any run on a netlist.
-* A record that straddles past the end of a replay range, a core reset during replay, and a write to ``MODE`` while a
-  change is pending.
+* A core reset during replay, and a write to ``MODE`` while a change is pending.
 * Out-of-range ``HINT_TIMEOUT`` and ``FLUSH_TIMEOUT`` values, which the interface does not rule on.
 * A commit taken in the same cycle as a line of any transaction, since the bench never offers the two together.
 * Wrap of the 24-bit sequence number and of the 32-bit block sequence.
 * The order of markers of different commits within a slice.
 * ``RECORDS_IN_FLIGHT`` other than its default.
 * Murphi counterexamples added after these runs.
+* Code that no run reaches: the decoder's upper block-count borrow (ranges of 65,536 blocks or more), its checks for a
+  payload that runs out or a length that disagrees only at the last delta word, a beat arriving for the word at the
+  read pointer, leaving replay before the range ends, the default arms of its state machines, the compactor's
+  ``pair_open`` arm, a ``HINT_DISCARD`` waiting behind queued hints, saturation of ``HINTS_EXPIRED``,
+  ``PROTOCOL_ERRORS`` and the flush quiet counter, and two lines and a commit stamped in one cycle.
 
 Known weaknesses
 ----------------
 
-* Built locally with ``+verilator+seed+1 +verilator+rand+reset+1``, so that registers without reset start at random
-  values, ``test=mode_change`` reports a malformed record in slice 2's own log. The runs that ``signoff`` makes pass,
-  and the bench from before the mutant checks fails the same way, so a register without reset in the logging path
-  may reach the log. It is not yet traced. Gate-level simulation from random starts will meet it.
-* The slice-level mutant draw leaves 8 of 30 and 8 of 20 control mutants alive (``signoff/pending``).
+* From random initial values, ``test=mode_change`` reported a malformed record in slice 2's own log. The fault was
+  in the bench. The media model answered a block read with ``store.exists(a) ? store[a] : '0``, and
+  ``expect_replay`` read ``media_image`` the same way. Verilator evaluates both arms of a conditional wider than 64
+  bits, and reading a missing key of an associative array adds an entry with the array's default value, which
+  random initialization fills with random bits (all ones with ``+verilator+rand+reset+1``). A read of a block never
+  written then returned that value instead of zeros, and the decoder rightly stopped on it. Both reads are now an if/else. With the media model's read alone put back,
+  ``test=mode_change`` fails again for seeds 1 to 3.
+* The same runs found a second fault in the bench. Both resets started low at time 0, so the synchronizers'
+  asynchronous clear had no edge, the first ``clk`` edge found the core synchronizer at its random value, and
+  ``medN_reset`` rose one edge late. The resets now fall 0.1 ns into the run.
+* With both fixes the twelve runs pass from random starts. The bench was built in ``build/h_bench2/randinit`` with
+  ``--x-initial unique`` and run with ``+verilator+seed+N +verilator+rand+reset+2`` for N from 1 to 3, and with
+  ``+verilator+seed+1`` alone.
+* A core reset pulse with no ``clk`` edge inside it used to last two edges in the top, and a durable report that
+  left slice 0 before the slice's own reset drove a transaction's outstanding count to 127. The core reset now lasts
+  at least eight edges, ``+test=resets`` makes such pulses, and the separate ``+test=short_reset`` was removed.
+* ``reg_ack`` is checked against a core reset only from the reset's third ``reg_clk`` cycle, to allow for an
+  acknowledge already in its synchronizer. A reset of eight ``clk`` edges is shorter than that, so the check does
+  not act on the short resets.
+* A pulse between two edges while the core is still in reset is not made (see Runs), so the asynchronous clear of
+  the first synchronizer flop by such a pulse is never observed.

@@ -181,14 +181,36 @@ module rlog_top
   } spine_payload_t;
 
   // resets
+  logic core_sync_rst_n;
   logic core_rst_n;
   logic register_rst_n;
 
   reset_sync u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (core_sync_rst_n)
   );
+
+  // A core reset lasts at least eight cycles, however short the pin's pulse, and a longer one ends when the
+  // synchronizer releases it. A slice's registers take the reset two edges after the top's, through the spine's
+  // reset registers and the slice's pin register, and a report that a slice sends before then must meet top
+  // registers that are still in reset.
+  logic [2:0] core_reset_count;
+  logic       core_reset_done;
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      core_reset_count <= 3'd0;
+      core_reset_done <= 1'b1;
+    end else if (core_reset_count != 3'd7) begin
+      core_reset_count <= core_reset_count + 3'd1;
+      core_reset_done <= 1'b0;
+    end else begin
+      core_reset_done <= 1'b1;
+    end
+  end
+
+  assign core_rst_n = core_sync_rst_n && core_reset_done;
 
   reset_sync u_register_reset (
     .clk        (reg_clk),

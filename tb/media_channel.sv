@@ -40,6 +40,7 @@ module media_channel #(
   input  logic         hold_all_done,
   input  logic         hold_block,
   input  logic [39:0]  hold_address,
+  input  logic         hold_beat_credits,
   input  logic         preload_valid,
   input  logic [39:0]  preload_address,
   input  logic [2047:0] preload_data,
@@ -125,7 +126,11 @@ module media_channel #(
       line = home_line(read.address, home_seed(seed, home_version.exists(read.address) ? home_version[read.address] : 0));
       return line[256*beat +: 256];
     end
-    block = store.exists(read.address) ? store[read.address] : '0;
+    // both arms of a conditional this wide are evaluated in Verilator, and reading a missing key adds it
+    if (store.exists(read.address))
+      block = store[read.address];
+    else
+      block = '0;
     return block[256*beat +: 256];
   endfunction
 
@@ -270,7 +275,7 @@ module media_channel #(
 
       // credit grants for the next cycle
       req_credit <= (request_credits < REQUEST_CAPACITY - 1) && (pick(1, 100) <= credit_percent);
-      out_credit <= (beat_credits < BEAT_CAPACITY - 1) && (pick(1, 100) <= credit_percent);
+      out_credit <= (beat_credits < BEAT_CAPACITY - 1) && (pick(1, 100) <= credit_percent) && !hold_beat_credits;
 
       // read answers, earliest due first, never interleaved
       in_valid <= 1'b0;

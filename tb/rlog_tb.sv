@@ -31,10 +31,15 @@ module rlog_tb;
   localparam int ACK_BOUND = 6;
   localparam int REPORT_ALLOWANCE = 5;
   localparam int LIGHT_COMMIT_BOUND = 80;
-  localparam int MED_RESET_DELAY = 6;
   localparam real MIN_LINES_PER_CYCLE = 1.98;
-  // two synchronizer flops, three spine registers, the slice's pin register, then med_reset itself
-  localparam int MED_RELEASE_EDGE = 7;
+  // the core reset lasts at least this many edges, and its synchronizer releases on the second edge with rst_n high
+  localparam int CORE_RESET_EDGES = 8;
+  localparam int SYNC_RELEASE_EDGES = 2;
+  // short resets from this many cycles after a write-done to that many
+  localparam int SHORT_RESET_FIRST = 2;
+  localparam int SHORT_RESET_LAST = 6;
+  // widest short reset, in clk edges inside the pulse
+  localparam int PULSE_EDGES_LAST = 9;
 
   // run options
   string test_name;
@@ -48,8 +53,8 @@ module rlog_tb;
   // clocks and resets
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -260,6 +265,7 @@ module rlog_tb;
   logic [39:0]   home_write_address [4] = '{4{40'h0}};
   logic          hold_all_done   [4] = '{4{1'b0}};
   logic          hold_block      [4] = '{4{1'b0}};
+  logic          hold_beat_credits [4] = '{4{1'b0}};
   logic [39:0]   hold_address    [4] = '{4{40'h0}};
   logic          preload_valid   [4] = '{4{1'b0}};
   logic [39:0]   preload_address [4] = '{4{40'h0}};
@@ -312,6 +318,7 @@ module rlog_tb;
       .hold_all_done     (hold_all_done[k]),
       .hold_block        (hold_block[k]),
       .hold_address      (hold_address[k]),
+      .hold_beat_credits (hold_beat_credits[k]),
       .preload_valid     (preload_valid[k]),
       .preload_address   (preload_address[k]),
       .preload_data      (preload_data[k]),
@@ -455,9 +462,19 @@ module rlog_tb;
   typedef enum int {PORT_CLOSED, PORT_OPENING, PORT_OPEN, PORT_CLOSING} port_state_t;
 
   port_state_t port_state = PORT_CLOSED;
+
+  // core reset as the documents give it, stepped at every clk edge
+  bit rst_n_fell = 1'b0;
   bit in_reset = 1'b1;
-  int reset_edges = 0;
-  int release_edges = 0;
+  int reset_edge = 0;
+  int pin_low_edges = 0;
+  int pin_high_run = 0;
+  int core_reset_length = 0;
+  bit [2:0] spine_reset_model = '0;
+  bit slice_pin_model = 1'b0;
+  bit med_reset_model = 1'b1;
+  int model_edges = 0;
+
   logic [23:0] seq_counter = '0;
   logic [23:0] seq_shared = '0;
   logic [23:0] seq_every = '0;
@@ -513,6 +530,7 @@ module rlog_tb;
   // replay
   replay_beat_t replay_expected [4][$];
   bit replay_malformed [4];
+  int replay_hints_left [4];
   bit half_open = 1'b0;
   logic [63:0] half_key;
   bit rp_hold = 1'b0;
@@ -1221,7 +1239,10 @@ module rlog_tb;
       repeat (count) @(posedge reg_clk);
     endtask
 
+    // Both resets fall after time 0, because a signal that starts low gives no edge to the synchronizers'
+    // asynchronous clear, and from a random start the first clk edge would see them released.
     task power_on();
+      #0.1;
       rst_n = 1'b0;
       reg_rst_n = 1'b0;
       wait_cycles(10);
@@ -1347,9 +1368,14 @@ module rlog_tb;
       parser = new();
       replay_expected[k].delete();
       replay_malformed[k] = 1'b0;
+      replay_hints_left[k] = 0;
       for (int i = 0; i < count && !replay_malformed[k]; i++) begin
         address = 40'((log_base[k] + wrap(start + i, log_blocks[k])) * 4);
-        data = media_image[k].exists(address) ? media_image[k][address] : '0;
+        // both arms of a conditional this wide are evaluated in Verilator, and reading a missing key adds it
+        if (media_image[k].exists(address))
+          data = media_image[k][address];
+        else
+          data = '0;
         parser.add_block(data);
         while (parser.records.size() != 0 && !replay_malformed[k]) begin
           record = parser.records.pop_front();
@@ -1357,6 +1383,7 @@ module rlog_tb;
           why = decode_record(record, home_of(record.words[39:0]), decoded);
           if (why != "") begin
             replay_malformed[k] = 1'b1;
+            replay_hints_left[k] = int'(hint_sent(record.words[63:0]));
           end else if (decoded.commit) begin
             replay_expected[k].push_back('{data: 256'(decoded.mask), address: 40'(k), half: 1'b0, commit: 1'b1,
                                            txn: decoded.txn, seq: decoded.seq});
@@ -1370,6 +1397,16 @@ module rlog_tb;
         if (parser.error != "")
           replay_malformed[k] = 1'b1;
       end
+
+      // a record cut off by the end of the range has sent its hint once both header words were read
+      if (!replay_malformed[k] && parser.pending.size() >= 2)
+        replay_hints_left[k] = int'(hint_sent(parser.pending[0]));
+    endfunction
+
+    // The decoder sends a line record's hint on reading header word 1, so a record that fails only a later
+    // check leaves that hint unclaimed in the old-line buffer.
+    function bit hint_sent(word_t header);
+      return !header[52] && !header[53] && header[51:48] >= 4'd2 && header[51:48] <= 4'(MAX_RECORD_WORDS);
     endfunction
 
     function string replay_progress();
@@ -1393,10 +1430,15 @@ module rlog_tb;
     // replay one range per slice and wait for every slice to finish it
     task run_replay(input int start [4], input int count [4], input int limit);
       logic [31:0] status;
+      logic [31:0] live;
+      logic [31:0] expired;
+      logic [31:0] live_before [4];
       int done_slices;
       for (int k = 0; k < 4; k++) begin
         register_write(slice_register(k, REPLAY_START), 32'(start[k]));
         register_write(slice_register(k, REPLAY_BLOCKS), 32'(count[k]));
+        register_write(slice_register(k, HINTS_EXPIRED), 32'd0);
+        register_read(slice_register(k, HINTS_LIVE), live_before[k]);
         expect_replay(k, start[k], count[k]);
       end
       set_mode(2);
@@ -1419,6 +1461,16 @@ module rlog_tb;
       for (int k = 0; k < 4; k++)
         if (replay_expected[k].size() != 0)
           fail($sformatf("slice %0d replay finished with %0d beats missing", k, replay_expected[k].size()));
+
+      // every record's hint is claimed by its own lookup, apart from one of a record that stopped the replay
+      for (int k = 0; k < 4; k++)
+        if (live_before[k] == 0) begin
+          register_read(slice_register(k, HINTS_LIVE), live);
+          register_read(slice_register(k, HINTS_EXPIRED), expired);
+          if (live + expired != 32'(replay_hints_left[k]))
+            fail($sformatf("slice %0d after replay: HINTS_LIVE %0d and HINTS_EXPIRED %0d, expected %0d hint left", k,
+                           live, expired, replay_hints_left[k]));
+        end
       set_mode(0);
     endtask
 
@@ -1713,6 +1765,8 @@ module rlog_tb;
     task test_light_commit();
       address_t line;
       address_t other;
+      address_t alone;
+      longint hinted;
       longint worst;
       int k;
 
@@ -1720,6 +1774,14 @@ module rlog_tb;
       power_on();
       start_logging(256, 65535);
       wait_durable(2000, "first commit");
+
+      // A hint alone in slice 2 under a time-out above 8,192 cycles, which must still be live at the end. The
+      // tick interval is then above 2,048 cycles.
+      register_write(slice_register(2, HINT_TIMEOUT), 32'd8200);
+      wait_cycles(300);
+      alone = fresh_line(2);
+      hinted = cycle;
+      void'(push_hint(2'b01, alone, '0));
       worst = 0;
       for (int i = 0; i < 16; i++) begin
         k = i % 4;
@@ -1741,6 +1803,12 @@ module rlog_tb;
         wait_cycles(100 + below(100));
       end
       $display("light commit: longest %0d cycles", worst);
+      if (cycle - hinted > 8200)
+        fail("light commit: the long time-out check ran past HINT_TIMEOUT");
+      register_check(slice_register(2, HINTS_EXPIRED), 32'd0, 32'hFFFF_FFFF, "HINTS_EXPIRED within a long time-out");
+      register_check(slice_register(2, HINTS_LIVE), 32'd1, 32'hFFFF_FFFF, "HINTS_LIVE within a long time-out");
+      discard(2);
+      register_check(slice_register(2, HINTS_EXPIRED), 32'd1, 32'hFFFF_FFFF, "HINTS_EXPIRED after the discard");
       drain_and_check();
     endtask
 
@@ -1840,12 +1908,30 @@ module rlog_tb;
       preload_valid[k] <= 1'b0;
     endtask
 
+    // line records until the next record starts at the given word of a block
+    function void pad_log_to(log_writer log, int k, int offset, ref logic [23:0] seq);
+      address_t line;
+      int gap;
+      int words;
+      gap = wrap(offset - log.word_count(), BLOCK_WORDS);
+      while (gap != 0) begin
+        words = (gap >= 2 && gap <= MAX_RECORD_WORDS) ? gap : (gap == 12 ? 6 : MAX_RECORD_WORDS);
+        line = fresh_line(k);
+        log.add_record(encode_line(line, seq, 5'(below(32)), make_line(line, words), home_of(line)));
+        seq++;
+        gap = wrap(offset - log.word_count(), BLOCK_WORDS);
+      end
+    endfunction
+
     // damage: 0 none, 1 raw flag, 2 length 12, 3 descriptor run against tags
     function void build_log(log_writer log, int k, int records, int damage, ref logic [23:0] seq);
       address_t line;
       record_t record;
       line_t old_line;
       for (int i = 0; i < records; i++) begin
+        // a well-formed log has a line record whose two header words lie in different blocks
+        if (damage == 0 && i == records / 2)
+          pad_log_to(log, k, BLOCK_WORDS - 1, seq);
         if (below(7) == 0) begin
           record = encode_marker(4'(1 << k) | 4'(below(16)), seq, 5'(below(32)));
         end else begin
@@ -1927,6 +2013,32 @@ module rlog_tb;
           preload_block(k, first_start[k] + b, first_logs[k].block(b));
       rp_ready_percent = 70;
       run_replay(first_start, first_count, 60);
+
+      // Ranges that end inside a record, after its second header word in slices 0 and 2 and after its first in
+      // slices 1 and 3. The record is dropped and the replay ends as done.
+      rp_ready_percent = 100;
+      for (int k = 0; k < 4; k++) begin
+        address_t line;
+        logs[k] = new();
+        for (int i = 0; i < 12 + 3 * k; i++) begin
+          line = fresh_line(k);
+          logs[k].add_record(encode_line(line, seq, 5'(below(32)), make_line(line, 2 + below(10)), home_of(line)));
+          seq++;
+        end
+        pad_log_to(logs[k], k, k % 2 == 0 ? BLOCK_WORDS - 2 : BLOCK_WORDS - 1, seq);
+        start[k] = 20;
+        count[k] = logs[k].word_count() / BLOCK_WORDS + 1;
+        line = fresh_line(k);
+        logs[k].add_record(encode_line(line, seq, 5'd9, make_line(line, 8), home_of(line)));
+        seq++;
+        logs[k].close_block();
+        for (int b = 0; b < logs[k].block_count(); b++)
+          preload_block(k, start[k] + b, logs[k].block(b));
+      end
+      run_replay(start, count, 60);
+      for (int k = 0; k < 4; k++)
+        if (replay_hints_left[k] != 1 - k % 2)
+          fail($sformatf("bench: slice %0d's range is not cut where planned", k));
     endtask
 
     // resets, each alone
@@ -2052,6 +2164,63 @@ module rlog_tb;
       wait_cycles(600);
       traffic_on = 1'b0;
       drain_and_check();
+
+      // short core resets a few cycles after the write-done of a lone record, between two clk edges and across one
+      for (int delay = SHORT_RESET_FIRST; delay <= SHORT_RESET_LAST; delay++) begin
+        short_reset(delay, 0, -1);
+        short_reset(delay, 1, -1);
+      end
+
+      // every width up to one that outlasts the eight-edge hold
+      for (int edges = 2; edges <= PULSE_EDGES_LAST; edges++)
+        short_reset(SHORT_RESET_FIRST + edges % 5, edges, -1);
+
+      // a second pulse inside the hold, just after its last edge, and one edge later
+      short_reset(3, 0, 4);
+      short_reset(3, 0, CORE_RESET_EDGES);
+      short_reset(3, 0, CORE_RESET_EDGES + 1);
+      drain_and_check();
+    endtask
+
+    // The pulse lands while slice 0's durable report of the record is on its way out, and nothing from before it
+    // may reach the commit sequencer. A pulse with no edge inside falls 0.2 ns after one edge and rises before
+    // the next. A second pulse, when asked for, falls that many edges after the first and spans one edge.
+    // Between two edges it would rest on the first synchronizer flop's asynchronous clear alone, which Verilator
+    // loses on the netlist that the mutant check simulates, where that clear comes through an assign.
+    task short_reset(input int delay, input int edges, input int second_after);
+      address_t line;
+      longint written_before;
+      line = fresh_line(0);
+      hold_all_done[0] <= 1'b1;
+      written_before = blocks_written_count[0];
+
+      // no commit, so the flush time-out writes the block alone, and its write-done is the only one
+      send_line(line, 5'd20, make_line(line, 5), 40);
+      while (blocks_written_count[0] == written_before)
+        @(posedge clk);
+      wait_cycles(20);
+      @(posedge clk);
+      hold_all_done[0] <= 1'b0;
+      do begin
+        @(posedge clk);
+        #0.1;
+      end while (!done_event[0]);
+
+      repeat (delay) @(posedge clk);
+      #0.2 rst_n = 1'b0;
+      repeat (edges) @(posedge clk);
+      #0.3 rst_n = 1'b1;
+      if (second_after > 0) begin
+        repeat (second_after - edges) @(posedge clk);
+        #0.2 rst_n = 1'b0;
+        @(posedge clk);
+        #0.3 rst_n = 1'b1;
+      end
+      wait_cycles(8);
+      register_check(REG_STATUS, 32'h1, 32'h0000_FF01,
+                     $sformatf("STATUS after a core reset of %0d edges %0d cycles after write-done", edges, delay));
+      register_check(REG_MODE, 32'h0, 32'hFFFF_FFFF, "MODE after a short core reset");
+      restart_logging();
     endtask
 
     task test_mode_change();
@@ -2227,7 +2396,156 @@ module rlog_tb;
       // a write clears the count
       register_write(slice_register(3, HINTS_EXPIRED), 32'd5);
       register_check(slice_register(3, HINTS_EXPIRED), 32'd0, 32'hFFFF_FFFF, "HINTS_EXPIRED after a write");
+
+      entry_depths('{45, 3, 31, 62}, '{17, 15, 16, 2});
+      entry_depths('{52, 17, 8, 38}, '{2, 16, 3, 15});
       drain_and_check();
+    endtask
+
+    // Each slice holds a number of hinted entries whose reads are held, so that its writes alone, a hint that
+    // joins a waiting write and a line with many hints all use the entry at that depth of the tag array. Every
+    // line is then written home and written again, and must be fetched anew.
+    task entry_depths(input int depth [4], input int repeats [4]);
+      localparam int WRITES = 6;
+      address_t occupied [4][$];
+      address_t alone [4][$];
+      address_t lines [$];
+      address_t waiting [4];
+      address_t crowded [4];
+      int crowded_live [4];
+      longint since;
+
+      // no time-out may end in this section, and the running tick interval is at most 16,384 cycles
+      for (int k = 0; k < 4; k++)
+        register_write(slice_register(k, HINT_TIMEOUT), 32'd65535);
+      clear_hint_counts();
+      case_start = cycle;
+      for (int k = 0; k < 4; k++)
+        hold_marked[k] <= 1'b1;
+      for (int i = 0; i < 62; i++)
+        for (int k = 0; k < 4; k++)
+          if (i < depth[k]) begin
+            occupied[k].push_back(marked_line(k));
+            void'(push_hint(2'b01, occupied[k][i], '0));
+          end
+      wait_hints();
+      for (int k = 0; k < 4; k++)
+        foreach (occupied[k][i])
+          wait_request(occupied[k][i]);
+
+      // writes alone, one after another through the entry at the depth
+      for (int i = 0; i < WRITES; i++)
+        for (int k = 0; k < 4; k++) begin
+          alone[k].push_back(fresh_line(k));
+          push_write(2'b01, alone[k][i], '0, 5'd11, 5'd0, make_line(alone[k][i], 3 + (i + k) % 9), '0);
+        end
+      wait_writes();
+      for (int k = 0; k < 4; k++)
+        foreach (alone[k][i])
+          wait_request(alone[k][i]);
+      wait_cycles(60);
+
+      // with no hint and no discard between, each of those lines written home is fetched again
+      commit_and_wait(5'd11);
+      for (int i = 0; i < WRITES; i++)
+        for (int k = 0; k < 4; k++)
+          write_home(alone[k][i]);
+      since = cycle;
+      for (int i = 0; i < WRITES; i++)
+        for (int k = 0; k < 4; k++)
+          push_write(2'b01, alone[k][i], '0, 5'd11, 5'd0, make_line(alone[k][i], 2 + (i + k) % 10), '0);
+      wait_writes();
+      commit_and_wait(5'd11);
+      for (int k = 0; k < 4; k++)
+        foreach (alone[k][i])
+          if (line_reads(alone[k][i], since) != 1)
+            fail($sformatf("slice %0d: line %h written alone again after a home write: %0d line reads, expected 1", k,
+                           alone[k][i], line_reads(alone[k][i], since)));
+
+      // a hint that joins a write waiting for its line stays after the write has read it
+      for (int k = 0; k < 4; k++) begin
+        waiting[k] = marked_line(k);
+        push_write(2'b01, waiting[k], '0, 5'd11, 5'd0, make_line(waiting[k], 5), '0);
+      end
+      for (int k = 0; k < 4; k++)
+        wait_request(waiting[k]);
+      for (int k = 0; k < 4; k++)
+        void'(push_hint(2'b01, waiting[k], '0));
+      wait_hints();
+      wait_cycles(20);
+      for (int k = 0; k < 4; k++)
+        hold_marked[k] <= 1'b0;
+      wait_cycles(100);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_LIVE), 32'(depth[k] + 1), 32'hFFFF_FFFF,
+                       "HINTS_LIVE with a hint that joined a waiting write");
+      since = cycle;
+      for (int k = 0; k < 4; k++)
+        push_write(2'b01, waiting[k], '0, 5'd11, 5'd0, make_line(waiting[k], 7), '0);
+      wait_writes();
+      wait_cycles(60);
+      for (int k = 0; k < 4; k++) begin
+        if (line_reads(waiting[k], since) != 0)
+          fail($sformatf("slice %0d: a line kept by a joined hint was fetched again", k));
+        register_check(slice_register(k, HINTS_LIVE), 32'(depth[k]), 32'hFFFF_FFFF,
+                       "HINTS_LIVE after the joined hint was claimed");
+      end
+
+      // a line with many hints, which saturate at 15, and its write
+      for (int i = 0; i < 17; i++)
+        for (int k = 0; k < 4; k++) begin
+          if (i == 0)
+            crowded[k] = fresh_line(k);
+          if (i < repeats[k])
+            void'(push_hint(2'b01, crowded[k], '0));
+        end
+      wait_hints();
+      wait_cycles(60);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_LIVE), 32'(depth[k] + 1), 32'hFFFF_FFFF,
+                       $sformatf("HINTS_LIVE with a line hinted %0d times", repeats[k]));
+      since = cycle;
+      for (int k = 0; k < 4; k++)
+        push_write(2'b01, crowded[k], '0, 5'd11, 5'd0, make_line(crowded[k], 9), '0);
+      wait_writes();
+      wait_cycles(60);
+      for (int k = 0; k < 4; k++) begin
+        crowded_live[k] = repeats[k] > 1 ? 1 : 0;
+        if (line_reads(crowded[k], since) != 0)
+          fail($sformatf("slice %0d: a line hinted %0d times was fetched again by its write", k, repeats[k]));
+        register_check(slice_register(k, HINTS_LIVE), 32'(depth[k] + crowded_live[k]), 32'hFFFF_FFFF,
+                       $sformatf("HINTS_LIVE after one write of a line hinted %0d times", repeats[k]));
+      end
+
+      // the discard frees every filled entry, and each line written home is fetched anew
+      commit_and_wait(5'd11);
+      for (int k = 0; k < 4; k++)
+        discard(k);
+      wait_cycles(10);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_EXPIRED), 32'(depth[k] + crowded_live[k]), 32'hFFFF_FFFF,
+                       "HINTS_EXPIRED after a discard of filled lines");
+      for (int k = 0; k < 4; k++) begin
+        occupied[k].push_back(waiting[k]);
+        occupied[k].push_back(crowded[k]);
+        foreach (alone[k][i])
+          occupied[k].push_back(alone[k][i]);
+      end
+      for (int i = 0; i < 70; i++)
+        for (int k = 0; k < 4; k++)
+          if (i < occupied[k].size())
+            lines.push_back(occupied[k][i]);
+      foreach (lines[i])
+        write_home(lines[i]);
+      since = cycle;
+      foreach (lines[i])
+        push_write(2'b01, lines[i], '0, 5'd12, 5'd0, make_line(lines[i], 2 + i % 10), '0);
+      wait_writes();
+      commit_and_wait(5'd12);
+      foreach (lines[i])
+        if (line_reads(lines[i], since) != 1)
+          fail($sformatf("line %h written home and written again: %0d line reads, expected 1", lines[i],
+                         line_reads(lines[i], since)));
     endtask
 
     task clear_hint_counts();
@@ -2355,7 +2673,8 @@ module rlog_tb;
       power_on();
       for (int k = 1; k < 4; k++)
         configure_slice(k, 64'h0500_0000 + 64'h0001_0000 * k, 512, 100, 100);
-      configure_slice(0, 64'h0500_0000, 8, 5, 5);
+      // the last block index, 8, has its low three bits clear, unlike the other runs' regions
+      configure_slice(0, 64'h0500_0000, 9, 5, 5);
       register_write(slice_register(0, FLUSH_TIMEOUT), 32'd16);
       set_mode(1);
 
@@ -2369,6 +2688,12 @@ module rlog_tb;
       end
       for (int t = 0; t < 5; t++)
         push_commit(5'(t), write_beats_pushed, cycle + 100);
+
+      // Beat credits are held while the first blocks fill, so the packer stops with both output registers
+      // full, and the beats must leave intact once credits return.
+      hold_beat_credits[0] <= 1'b1;
+      wait_cycles(400);
+      hold_beat_credits[0] <= 1'b0;
 
       // advance OLDEST over durable blocks at each stall until every record is durable
       stalls = 0;
@@ -2387,8 +2712,8 @@ module rlog_tb;
         wait_cycles(150);
         if (write_queue.size() != 0 && ready_low_longest < 100)
           fail($sformatf("slice 0 stalled on OLDEST but the write port was low for only %0d cycles", ready_low_longest));
-        durable_index = wrap(session_start[0] + frontier[0], 8);
-        advance = wrap(durable_index - oldest[0], 8);
+        durable_index = wrap(session_start[0] + frontier[0], log_blocks[0]);
+        advance = wrap(durable_index - oldest[0], log_blocks[0]);
         if (advance > 3)
           advance = 3;
         if (advance == 0)
@@ -2396,7 +2721,7 @@ module rlog_tb;
         $display("log full: stall %0d with %0d blocks written, OLDEST %0d advanced by %0d", stalls,
                  blocks_written_count[0], oldest[0], advance);
         written_before = blocks_written_count[0];
-        oldest[0] = wrap(oldest[0] + advance, 8);
+        oldest[0] = wrap(oldest[0] + advance, log_blocks[0]);
         register_write(slice_register(0, OLDEST), 32'(oldest[0]));
         wait_cycles(200);
         if (blocks_written_count[0] == written_before && !all_durable())
@@ -3229,35 +3554,62 @@ module rlog_tb;
     rp_ready <= run.below(100) < rp_ready_percent;
   end
 
+  // a pulse between two edges is seen by no edge, so its fall is caught here
+  always @(negedge rst_n)
+    rst_n_fell = 1'b1;
+
   // the core-domain monitor, in a fixed order within each edge
   always @(posedge clk) begin
+    bit core_low;
 
-    if (!rst_n) begin
-      if (!in_reset) begin
-        in_reset = 1'b1;
-        reset_edges = 0;
-        run.core_reset_scoreboard();
-      end
-      reset_edges++;
-      if (reset_edges >= 2 && (wr_ready || wr_hint_ready || cm_req_ready))
-        run.fail("a write, hint or commit port is ready while the core is in reset");
-      for (int k = 0; k < 4; k++)
-        if (reset_edges > MED_RESET_DELAY && !med_reset[k])
-          run.fail($sformatf("med%0d_reset is low %0d cycles into a core reset", k, reset_edges));
-    end else begin
-      if (in_reset)
-        release_edges = 0;
+    // core reset from the first edge that finds rst_n low or fallen, for at least CORE_RESET_EDGES edges and
+    // until the synchronizer releases it
+    if (!rst_n)
+      pin_high_run = 0;
+    else if (rst_n_fell)
+      pin_high_run = 1;
+    else
+      pin_high_run++;
+    if ((!rst_n || rst_n_fell) && !in_reset) begin
+      in_reset = 1'b1;
+      reset_edge = 0;
+      pin_low_edges = 0;
+      core_reset_length = 0;
+      run.core_reset_scoreboard();
+    end
+    rst_n_fell = 1'b0;
+    reset_edge++;
+    if (!rst_n)
+      pin_low_edges++;
+    core_low = in_reset && (reset_edge <= CORE_RESET_EDGES || pin_high_run <= SYNC_RELEASE_EDGES);
+    if (in_reset && !core_low) begin
       in_reset = 1'b0;
+      core_reset_length = reset_edge - 1;
+    end
 
-      // med_reset falls at exactly one edge after the release, in every slice
-      if (release_edges <= MED_RELEASE_EDGE) begin
-        release_edges++;
-        for (int k = 0; k < 4; k++)
-          if (med_reset[k] !== (release_edges <= MED_RELEASE_EDGE))
-            run.fail($sformatf("med%0d_reset is %b at edge %0d after the core reset was released, expected high up to edge %0d",
-                               k, med_reset[k], release_edges, MED_RELEASE_EDGE));
-      end
+    // The slice's rst_n comes through three registers that the core reset clears, then the slice's pin
+    // register and the med_reset register. The bench sees each register's value from the edge before.
+    for (int k = 0; k < 4; k++)
+      if (model_edges >= 3 && med_reset[k] !== med_reset_model)
+        run.fail($sformatf("med%0d_reset is %b at edge %0d of a core reset, expected %b (rst_n low at %0d edges, %s)",
+                           k, med_reset[k], reset_edge, med_reset_model, pin_low_edges,
+                           in_reset ? "core still in reset" : $sformatf("core in reset for %0d edges",
+                                                                        core_reset_length)));
+    med_reset_model = !slice_pin_model;
+    slice_pin_model = spine_reset_model[2];
+    spine_reset_model = core_low ? 3'b000 : {spine_reset_model[1:0], 1'b1};
+    if (model_edges < 3)
+      model_edges++;
 
+    if (core_low) begin
+      if (reset_edge >= 2 && (wr_ready || wr_hint_ready || cm_req_ready))
+        run.fail("a write, hint or commit port is ready while the core is in reset");
+
+      // blocks that reach the media while the slices still run are kept for replay
+      for (int k = 0; k < 4; k++)
+        if (written_valid[k])
+          media_image[k][written_address[k]] = written_data[k];
+    end else begin
       if (port_state == PORT_CLOSED && (wr_ready || wr_hint_ready || cm_req_ready))
         run.fail($sformatf("port ready while closed (wr %b hint %b commit %b)", wr_ready, wr_hint_ready, cm_req_ready));
 
@@ -3296,7 +3648,7 @@ module rlog_tb;
   end
 
   always @(posedge reg_clk) begin
-    if (!rst_n)
+    if (in_reset)
       core_reset_register_cycles++;
     else
       core_reset_register_cycles = 0;
