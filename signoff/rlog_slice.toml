@@ -1,10 +1,15 @@
 include = "signoff/rlog_slice.limits.toml"
 design = "designs/rlog_slice.json"
 
+# the flow's build folder and the variant of the final database, which -D can replace for another run
+[vars]
+flow = "build"
+variant = "eco"
+
 [files]
-synth = "build/rlog_slice/results/asap7/rlog_slice/base/1_2_yosys.v"
-odb = "build/rlog_slice/results/asap7/rlog_slice/eco/6_final.odb"
-gds = "build/rlog_slice/results/asap7/rlog_slice/eco/6_final.gds"
+synth = "$flow/rlog_slice/results/asap7/rlog_slice/base/1_2_yosys.v"
+odb = "$flow/rlog_slice/results/asap7/rlog_slice/$variant/6_final.odb"
+gds = "$flow/rlog_slice/results/asap7/rlog_slice/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
