@@ -194,22 +194,26 @@ module rlog_top
   // A core reset lasts at least eight cycles, however short the pin's pulse, and a longer one ends when the
   // synchronizer releases it. A slice's registers take the reset two edges after the top's, through the spine's
   // reset registers and the slice's pin register, and a report that a slice sends before then must meet top
-  // registers that are still in reset.
-  logic [2:0] core_reset_count;
+  // registers that are still in reset. The hold fills with ones during a reset and stays full while the core runs,
+  // so it reaches a known state in any reset of eight edges whatever it powers up with; core_running follows the
+  // reset within one edge.
+  logic       core_running;
+  logic [7:0] core_reset_hold;
   logic       core_reset_done;
 
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
-      core_reset_count <= 3'd0;
-      core_reset_done <= 1'b1;
-    end else if (core_reset_count != 3'd7) begin
-      core_reset_count <= core_reset_count + 3'd1;
-      core_reset_done <= 1'b0;
-    end else begin
-      core_reset_done <= 1'b1;
+    core_running <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_running && !core_rst_n) begin
+      core_reset_hold <= 8'd1;
+    end else if (!core_rst_n) begin
+      core_reset_hold <= {core_reset_hold[6:0], 1'b1};
     end
   end
 
+  assign core_reset_done = core_reset_hold[7];
   assign core_rst_n = core_sync_rst_n && core_reset_done;
 
   reset_sync u_register_reset (
