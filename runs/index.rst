@@ -58,6 +58,26 @@ have only a typical view, so every figure that passes through one is an estimate
      - not routed
      - not routed
      - 18,796 (50.0%)
+   * - ``slice-r1``
+     - ``27b9631`` and work tree (flow of ``6c9c60a``, guided tag array)
+     - slice
+     - global routing (stopped)
+     - -185.0 placed, +0.1 after the tree
+     - -4.6 placed
+     - -48.9 after the tree
+     - stopped
+     - not routed
+     - 50%
+   * - ``slice-p5``
+     - ``95279e5``, clean clone, ``make signoff``
+     - slice
+     - global routing (stopped)
+     - -3.0
+     - -0.0061
+     - -0.1 placed, -56.8 after the tree
+     - 0
+     - not routed
+     - 50.0%
    * - ``slice-p4``
      - ``bdb3a26`` (netlist of ``slice-p3``)
      - slice
@@ -95,10 +115,17 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``.ci/run`` in a fresh clone with an empty home: function checks at both levels, slice through global
        placement with its gates, early checks at both levels, four-state simulation
      - exit 0 in 35 minutes; top mutants pass (27 of 30, 18 of 20), slice mutants open (22 of 30, 12 of 20)
+   * - ``ci-2``
+     - ``9df1571``
+     - ``.ci/run`` in a fresh clone with an empty home, on a machine also running a detailed route on six threads;
+       global placement without its timing- and routability-driven passes (``GP_MODE=quick``)
+     - exit 0 in 22 min 43 s; bench 12 runs at both levels, coverage pass at both, mutants pass at both (slice 28 of
+       30 and 17 of 20 control, top 27 of 30 and 18 of 20), four-state simulation pass (480 cycles), early checks pass
+       on the placed slice and the top's netlist
    * - ``slice-early-1``
      - ``ebd15c6`` on the database of ``slice-p2``
      - ``--early``: lock, placement (taps), exceptions, constrained, sdc
      - pass
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
-``slice-p3.rst``, ``slice-p4.rst``.
+``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``.
