@@ -21,7 +21,9 @@ report_worst_slack -min -digits 1
 # fillers out, so that new buffers find room; routes of touched nets are redone below
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+foreach round {1 2} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+}
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental

@@ -71,9 +71,12 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# Hold is repaired on its own and may take more buffers than the default fifth of the instances. Repaired together
-# with setup, it stopped at -49 ps on scan inputs between gated and ungated branches (run slice-r2).
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+# Hold is repaired on its own, in two rounds. One round stops after about 12,000 buffers with hold still at -57 ps
+# on scan inputs between gated and ungated branches (runs slice-r2, slice-p5), and a second round on that database
+# closed it with 64 more.
+foreach round {1 2} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+}
 repair_timing_helper -setup
 detailed_placement
 global_connect
