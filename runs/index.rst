@@ -58,6 +58,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - not routed
      - not routed
      - 18,796 (50.0%)
+   * - ``slice-p4``
+     - ``bdb3a26`` (netlist of ``slice-p3``)
+     - slice
+     - global placement (detailed placement failed)
+     - -529.1 (flow report)
+     - -37.0
+     - not read
+     - not routed
+     - not routed
+     - not reached
    * - ``slice-r1``
      - ``27b9631`` and work tree (flow of ``6c9c60a``, guided tag array)
      - slice
@@ -78,16 +88,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - not routed
      - 50.0%
-   * - ``slice-p4``
-     - ``bdb3a26`` (netlist of ``slice-p3``)
+   * - ``slice-r2``
+     - ``71282e1`` RTL, flow of ``6c9c60a`` and ``b62038d``
      - slice
-     - global placement (detailed placement failed)
-     - -529.1 (flow report)
-     - -37.0
-     - not read
-     - not routed
-     - not routed
-     - not reached
+     - detailed routing (in progress)
+     - -107.6 placed, +0.03 after the tree
+     - -3.1 placed
+     - -49.4 after the tree
+     - 0
+     - 37,919 after the first pass
+     - 50% placed
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -128,4 +138,4 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - pass
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
-``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``.
+``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``.

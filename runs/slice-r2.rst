@@ -1,0 +1,54 @@
+slice-r2: the first clock tree and route of the reworked slice
+=============================================================
+
+The run took the RTL of commit ``71282e1`` (the spine address selected last, the link's inputs at 200 ps) through
+the flow of ``6c9c60a`` in its own build folder, on four threads to the tree and six after it. Its placement had no
+timing repair yet (that came in ``4f94748``), and after the tree it repaired setup and hold together. Global routing
+was run again without its repair step (``b62038d``), and detailed routing was still in progress when this record was
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placed, before any timing repair
+     - WNS -107.6 ps, TNS -3.1 ns at SS; the worst paths run from the mode register and the buffer's head entry to
+       the tag comparators and the link's queue head, and inside the tail allocator
+   * - After the tree and repair
+     - setup WNS +0.03 ps at SS; hold at FF -49.4 ps (TNS -20.9 ns) after 11,992 hold buffers (+4.6% area)
+   * - Global route, first attempt
+     - no overflow in 2 min 23 s, then hold repair on 5,251 endpoints at about one a second, stopped
+   * - Global route, without repair
+     - no overflow
+   * - Detailed route
+     - 37,919 violations after the first pass, which took 78 minutes on six threads
+
+Hold after the tree is the run's main finding. Its worst endpoints are scan inputs where the chain passes from a
+flop behind a clock gate to an ungated one::
+
+     212.55 ^ u_compactor.low_shifted[2513]$_DFF_P_/CLK   gated branch (quad_clk)
+     256.44 v u_packer.beat_data[1][180]$_DFFE_PP_/SI      after one hold buffer
+     287.84 ^ u_packer.beat_data[1][180]$_DFFE_PP_/CLK    ungated, behind five delay buffers at the root
+     -49.08   slack (VIOLATED)
+
+Two further repairs were tried on the tree's database, in a session of their own with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair after the flow's
+     - Hold buffers added
+     - Hold WNS at FF
+     - Setup WNS at SS
+   * - ``-allow_setup_violations``
+     - 4,783
+     - +6.0 ps
+     - -33.3 ps
+   * - ``-max_buffer_percent 40``
+     - 64
+     - +4.1 ps
+     - -3.5 ps
+
+The flow now repairs hold in two rounds after the tree and again in the ECO (commit ``79d39bc``). Not yet known: why
+detailed routing leaves so many violations after its first pass, and the routed timing.

@@ -13,28 +13,32 @@ replay merge and the register port around four copies of the hardened slice `rlo
 The placed slice (run `slice-p3`): SRAMs in dark grey along the north edge, registers coloured by unit, gates in
 light grey. The picture is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
-**Status: not signed off.** The design is at placement, and the slice misses its placed timing aim by 18 ps (see
-`runs/slice-p3.rst` and `runs/slice-p4.rst` for the cause and the next step). Clock trees, routing, GDS, the full
-`signoff` run at both levels, flat timing and the ECO are not done yet. The RTL is not frozen. Open items are listed
-in `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 35 minutes in a fresh clone at
-commit `bdb3a26` (run `ci-1`), against an aim of 20, most of it the slice's global placement and the mutants.
+**Status: not signed off.** The slice places within its timing aim (run `slice-p5`) and has been taken through the
+clock tree and global routing with the flow of this repository; its detailed routing, GDS and first full `signoff`
+run are in progress (run `slice-r2`). The top has been placed against trial slice views only. Flat timing, the own
+checks on final results and the top's full sign-off have not been run. The RTL is not frozen. Open items are listed in
+`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 | bench `+test=workload`, run `top-function-1`, commit `a4401ef` |
-| Core clock at SS, slice placed | 0.909 ns, WNS within 45 ps before the tree | WNS -63.4 ps, TNS -1.6 ns (ideal clock), open | run `slice-p3`, commit `ebd15c6` |
-| Core clock at SS, top placed | 0.909 ns | WNS -194.3 ps (ideal clock), open | run `top-p1` |
+| Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 | bench `+test=workload`, run `ci-2`, commit `9df1571` |
+| Core clock at SS, slice placed | 0.909 ns, WNS within 45 ps before the tree, scan and clock gates in | WNS -3.0 ps, TNS -6.1 ps (ideal clock), met | run `slice-p5`, commit `95279e5` |
+| Core clock at SS, slice after the tree | 0.909 ns | setup WNS +0.03 ps after repair; hold at FF -49 ps after 12,000 buffers, open | run `slice-r2` |
+| Core clock at SS, top placed | 0.909 ns | -194.3 ps before the ingress rework (run `top-p1`); not yet placed again | run `top-p1` |
 | Cells, slice | estimate 26,000, planned 52,000 (1.5 times allowed) | 81,128 synthesized, open | run `slice-p3` |
 | Cells, top level's own logic | estimate 16,000, planned 32,000 | 41,090 synthesized | run `top-p1` |
-| Slice utilization | 54% | outline sized at 54% from synthesis, 50.0% at placement | run `slice-p3` |
+| Slice utilization | 54% | 50.0% placed, 54.2% after the tree (`scripts/utilization.tcl`) | runs `slice-p5`, `slice-r1` |
 | Channel between slices | at most 12 um | 12.00 um | run `top-p1`, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | 7.5% of placed slice cells (a count, not yet a committed check) | run `slice-p3` |
+| SLVT share | at most 32% of cells | slice 7.2% after the tree (`scripts/slvt_share.tcl`) | run `slice-r1` |
+| Insertion delay from the corner pin | at most 595 ps | slice alone 330 to 438 ps at SS from its own pin, open (the plan gives the slice 300) | run `slice-r1` (tree settings) |
 | Records in flight | 16 to 48 | 32 | `rlog_slice` parameter |
-| Testbench, 12 runs; coverage | all pass; 90% lines and branches | pass; pass | run `top-function-1`, commit `a4401ef` |
-| Mutants | 26 of 30, 14 of 20 control | top 27 and 18 (pass); slice 22 and 12 (open) | run `top-function-2`, commit `1012807` |
-| Insertion delay, skew, IR drop, DRC, LVS | see the specification | not run | no clock tree or routing yet |
+| Testbench, 12 runs; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5%, top 98.6% and 97.8% | run `ci-2`, commit `9df1571` |
+| Mutants | 26 of 30, 14 of 20 control | slice 28 and 17, top 27 and 18 (pass) | run `ci-2`, commit `9df1571` |
+| Four-state simulation | no unknown control output after reset | pass (480 cycles) | run `ci-2` |
+| Scan shift through every chain | every chain shifts | slice: four chains of 4,469 to 4,470 flops pass | `make scan-shift-slice` on run `slice-r1` |
+| Skew, IR drop, DRC, LVS, flat timing | see the specification | not run | no routed database yet |
 
 ## Using the repository
 
@@ -44,8 +48,11 @@ and Rumur (Debian package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, and the four-state simulation |
-| `make place-slice`, `make views-slice`, `make place-top` | The flow of each level to detailed placement, and the slice's abstract views |
+| `make ci` | The test command that CI runs (`.ci/run`, about 23 minutes): `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, and the four-state simulation |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff` at each, the own checks and the scan shift simulation |
+| `make eco-slice`, `make views-slice`, `make eco-top` | The flow of one level through its stages to the timing ECO (`synth`, `floorplan`, `gp`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, each a target of its own), and the slice's abstract views |
+| `make own-checks`, `make own-checks-selftest` | The own checks on final results (flat timing, insertion and skew, utilization, channels, SLVT share, IR sum), and each on a bad input (`doc/own_checks.rst`) |
+| `make scan-shift-slice`, `make scan-shift-selftest` | The scan shift simulation through every chain, and on a netlist with broken chains |
 | `make model` | The Murphi models of the ordering rules (outside CI, about two minutes) |
 | `signoff run signoff/rlog_top.toml --only bench` | The testbench alone |
 
@@ -61,5 +68,6 @@ inputs changes.
 | `doc/floorplan.rst` | Floorplan, clocking, port budgets of both levels, scan |
 | `doc/models.rst` | The Murphi models and the decisions they forced |
 | `doc/verification.rst` | The testbench, its runs and what they cover |
+| `doc/own_checks.rst` | The project's own checks of what `signoff` does not measure |
 | `doc/design_review.rst` | The review of the plan, its findings and what covers each |
 | `runs/index.rst` | The runs and their records |
