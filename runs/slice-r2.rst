@@ -50,5 +50,17 @@ Two further repairs were tried on the tree's database, in a session of their own
      - +4.1 ps
      - -3.5 ps
 
-The flow now repairs hold in two rounds after the tree and again in the ECO (commit ``79d39bc``). Not yet known: why
-detailed routing leaves so many violations after its first pass, and the routed timing.
+The flow now repairs hold in two rounds after the tree and again in the ECO (commit ``79d39bc``).
+
+Detailed routing is the long stage. Its first pass took 72 minutes of 6.6 CPU hours and 33 GB, so only one slice
+can be routed at a time on this machine, and it left these violations, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0      0   2072      0    411      0    202      0     11      0      0
+    Metal Spacing       88      0    899      0   1925      0    560      0     53      0     37
+    Recheck             38      0   6244      0   4324      0   1177      0    158      0     26
+    Short                0      1   4021    159    877     29    566     17     35     15    103
+    eolKeepOut           0      0  10755      0   1376      0   1027      0     51      0      0
+
+The route carries 867 mm of wire and 1.12 million vias, with M5 nearly empty (55 mm) against 185 mm on M2. Not yet
+known: whether the later passes converge, and the routed timing.

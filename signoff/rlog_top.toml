@@ -1,10 +1,15 @@
 include = "signoff/rlog_top.limits.toml"
 design = "design.json"
 
+# the flow's build folder and the variant of the final database, which -D can replace for another run
+[vars]
+flow = "build"
+variant = "eco"
+
 [files]
-synth = "build/rlog_top/results/asap7/rlog_top/base/1_2_yosys.v"
-odb = "build/rlog_top/results/asap7/rlog_top/eco/6_final.odb"
-gds = "build/rlog_top/results/asap7/rlog_top/eco/6_final.gds"
+synth = "$flow/rlog_top/results/asap7/rlog_top/base/1_2_yosys.v"
+odb = "$flow/rlog_top/results/asap7/rlog_top/$variant/6_final.odb"
+gds = "$flow/rlog_top/results/asap7/rlog_top/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -35,9 +40,9 @@ reason = "block writes are four-line aligned and LOG_BASE has 32 bits, so these 
 
 [[macro]]
 name = "rlog_slice"
-lef = "build/rlog_slice/views/rlog_slice.lef"
-gds = "build/rlog_slice/results/asap7/rlog_slice/eco/6_final.gds"
-lib = { slow = "build/rlog_slice/views/rlog_slice_slow.lib", typical = "build/rlog_slice/views/rlog_slice_typical.lib", fast = "build/rlog_slice/views/rlog_slice_fast.lib" }
+lef = "$flow/rlog_slice/views/rlog_slice.lef"
+gds = "$flow/rlog_slice/results/asap7/rlog_slice/$variant/6_final.gds"
+lib = { slow = "$flow/rlog_slice/views/rlog_slice_slow.lib", typical = "$flow/rlog_slice/views/rlog_slice_typical.lib", fast = "$flow/rlog_slice/views/rlog_slice_fast.lib" }
 
 # register port: four-phase level handshake between reg_clk and clk
 [[crossing]]
