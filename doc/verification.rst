@@ -407,6 +407,37 @@ it in Icarus' compile.
    * - A copy of ``rtl`` with the reset of ``wr_ready`` removed from ``write_ingress``
      - ``FOUR STATE FAIL: 43 cycles with an unknown control output``, exit status 1
 
+Scan shift simulation
+---------------------
+
+``make scan-shift-slice`` writes the netlist of a placed slice database, traces each chain from its scan input to its
+scan output, and compares every chain's length with the stitch log. It also checks that every scan flop lies in
+exactly one chain and that no synchronizer first stage or reset synchronizer flop is in a chain. The netlist is then
+simulated in Verilator with cell models that Yosys builds from the typical Liberty. After a reset, ``scan_en`` is held
+at 1 and each chain shifts a pattern of 416 bits (256 random bits, a walking one, a walking zero and a slow toggle).
+The check passes when every ``scan_out`` returns its pattern delayed by exactly the chain's length, with the inversion
+parity traced from the netlist: each ``SDFH`` inverts once, so a chain of odd length inverts. A run takes about four
+minutes, most of it the Verilator build.
+
+.. list-table:: Slice chains (databases ``3_place`` and ``4_cts`` of run ``slice-r1``)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Output
+   * - 0
+     - 4,469
+     - inverted
+   * - 1 to 3
+     - 4,470 each
+     - not inverted
+
+``make scan-shift-selftest`` cuts the scan input of one flop and swaps two in another chain, and passes only when the
+trace and the simulation fail with exactly those four messages. ``make scan-shift-top`` simulates the top's own
+chains with the four slices as the slice netlist. It has run only on a netlist made for the test, not on a placed top.
+The simulation is zero-delay and two-state, so it says nothing about shift timing or hold, a floating scan input reads
+as 0, and capture cycles and ATPG coverage are not covered.
+
 Questions for the specification
 -------------------------------
 
@@ -492,7 +523,7 @@ define.
 Not covered
 -----------
 
-* Scan shift, and any run on a netlist.
+* Any run of the testbench on a netlist, and the scan shift on a final database or a placed top.
 * A core reset during replay, and a write to ``MODE`` while a change is pending.
 * Out-of-range ``HINT_TIMEOUT`` and ``FLUSH_TIMEOUT`` values, which the interface does not rule on.
 * A commit taken in the same cycle as a line of any transaction, since the bench never offers the two together.
