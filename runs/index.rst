@@ -98,6 +98,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 37,919 after the first pass
      - 50% placed
+   * - ``top-p2``
+     - work tree between ``71282e1`` and ``61602c5``, trial views of ``slice-r1``
+     - top
+     - global routing (failed, 9 overflows)
+     - -310.9 placed, -36.5 after the tree
+     - -17.1 placed
+     - -8.8 after the tree
+     - 9
+     - not routed
+     - die 657.5 x 317.5, spine and strip at 81%
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -138,4 +148,4 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - pass
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
-``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``.
+``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``.

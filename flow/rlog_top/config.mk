@@ -27,6 +27,7 @@ export SPINE_WIDTH = 60
 export SLICE_CHANNEL = 12
 export BOTTOM_STRIP = 28
 export DIE_EDGE_GAP = 5
+export MEDIA_GAP = 8
 
 # pins and routing
 export IO_PLACER_H = M4 M6
@@ -41,3 +42,7 @@ export SCAN_PIN_EDGE = south
 export PRE_FINAL_REPORT_TCL = flow/scripts/upper_layer_rc.tcl
 
 include flow/backend.mk
+
+# clock tree: the slices on a branch of their own, balanced against the top's registers
+export PRE_CTS_TCL = flow/scripts/top_cts.tcl
+export POST_CTS_TCL = flow/scripts/top_post_cts.tcl

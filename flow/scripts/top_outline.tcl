@@ -8,8 +8,9 @@ if {$slice_master eq "NULL"} {
 set slice_width [expr {[$slice_master getWidth] / double($units)}]
 set slice_height [expr {[$slice_master getHeight] / double($units)}]
 
-# two slice columns around the spine and two rows above the bottom port strip, with a channel between the rows
-set width [expr {2 * ($::env(DIE_EDGE_GAP) + $slice_width) + $::env(SPINE_WIDTH)}]
+# two slice columns around the spine, each with a gap for the media port buffers at the die edge, and two rows above
+# the bottom port strip, with a channel between the rows
+set width [expr {2 * ($::env(MEDIA_GAP) + $slice_width) + $::env(SPINE_WIDTH)}]
 set height [expr {$::env(BOTTOM_STRIP) + 2 * $slice_height + $::env(SLICE_CHANNEL) + $::env(DIE_EDGE_GAP)}]
 set width [expr {0.432 * ceil($width / 0.432)}]
 set height [expr {2.16 * ceil($height / 2.16)}]

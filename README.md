@@ -15,7 +15,8 @@ light grey. The picture is drawn by `scripts/layout_boxes.tcl` and `scripts/layo
 
 **Status: not signed off.** The slice places within its timing aim (run `slice-p5`) and has been taken through the
 clock tree and global routing with the flow of this repository; its detailed routing, GDS and first full `signoff`
-run are in progress (run `slice-r2`). The top has been placed against trial slice views only. Flat timing, the own
+run are in progress (run `slice-r2`). The top has been placed and given a clock tree against trial slice views (run `top-p2`); its global routing failed
+with 9 overflows in a spine that its own cells fill to 81%. Flat timing, the own
 checks on final results and the top's full sign-off have not been run. The RTL is not frozen. Open items are listed in
 `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`.
 
@@ -26,13 +27,13 @@ checks on final results and the top's full sign-off have not been run. The RTL i
 | Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 | bench `+test=workload`, run `ci-2`, commit `9df1571` |
 | Core clock at SS, slice placed | 0.909 ns, WNS within 45 ps before the tree, scan and clock gates in | WNS -3.0 ps, TNS -6.1 ps (ideal clock), met | run `slice-p5`, commit `95279e5` |
 | Core clock at SS, slice after the tree | 0.909 ns | setup WNS +0.03 ps after repair; hold at FF -49 ps after 12,000 buffers, open | run `slice-r2` |
-| Core clock at SS, top placed | 0.909 ns | -194.3 ps before the ingress rework (run `top-p1`); not yet placed again | run `top-p1` |
+| Core clock at SS, top placed | 0.909 ns | WNS -310.9 ps (ideal clock) from the replay merge's read pointer to `rp_data`; -36.5 ps after the tree; open | run `top-p2` (trial slice views) |
 | Cells, slice | estimate 26,000, planned 52,000 (1.5 times allowed) | 81,128 synthesized, open | run `slice-p3` |
 | Cells, top level's own logic | estimate 16,000, planned 32,000 | 41,090 synthesized | run `top-p1` |
 | Slice utilization | 54% | 50.0% placed, 54.2% after the tree (`scripts/utilization.tcl`) | runs `slice-p5`, `slice-r1` |
-| Channel between slices | at most 12 um | 12.00 um | run `top-p1`, `scripts/check_floorplan.tcl` |
+| Channel between slices | at most 12 um | 11.95 um, spine 59.62 um | run `top-p2`, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | slice 7.2% after the tree (`scripts/slvt_share.tcl`) | run `slice-r1` |
-| Insertion delay from the corner pin | at most 595 ps | slice alone 330 to 438 ps at SS from its own pin, open (the plan gives the slice 300) | run `slice-r1` (tree settings) |
+| Insertion delay from the corner pin | at most 595 ps | slice alone 330 to 438 ps at SS from its own pin (the plan gives it 300); top trunk 419 ps to the slice pins, slowest slice sink about 874 ps; open | runs `slice-r1`, `top-p2` |
 | Records in flight | 16 to 48 | 32 | `rlog_slice` parameter |
 | Testbench, 12 runs; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5%, top 98.6% and 97.8% | run `ci-2`, commit `9df1571` |
 | Mutants | 26 of 30, 14 of 20 control | slice 28 and 17, top 27 and 18 (pass) | run `ci-2`, commit `9df1571` |
