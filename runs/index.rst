@@ -91,12 +91,12 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``slice-r2``
      - ``71282e1`` RTL, flow of ``6c9c60a`` and ``b62038d``
      - slice
-     - detailed routing (in progress)
+     - detailed routing (stopped in its second pass)
      - -107.6 placed, +0.03 after the tree
      - -3.1 placed
      - -49.4 after the tree
      - 0
-     - 37,919 after the first pass
+     - 37,919 after the first pass, 11,638 at 80% of the second
      - 50% placed
    * - ``top-p2``
      - work tree between ``71282e1`` and ``61602c5``, trial views of ``slice-r1``

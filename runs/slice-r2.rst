@@ -4,8 +4,7 @@ slice-r2: the first clock tree and route of the reworked slice
 The run took the RTL of commit ``71282e1`` (the spine address selected last, the link's inputs at 200 ps) through
 the flow of ``6c9c60a`` in its own build folder, on four threads to the tree and six after it. Its placement had no
 timing repair yet (that came in ``4f94748``), and after the tree it repaired setup and hold together. Global routing
-was run again without its repair step (``b62038d``), and detailed routing was still in progress when this record was
-written.
+was run again without its repair step (``b62038d``), and detailed routing was stopped in its second pass.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +21,8 @@ written.
    * - Global route, without repair
      - no overflow
    * - Detailed route
-     - 37,919 violations after the first pass, which took 78 minutes on six threads
+     - 37,919 violations after the first pass, which took 72 minutes on six threads; 11,638 at 80% of the second
+       pass, where the run was stopped to free the machine
 
 Hold after the tree is the run's main finding. Its worst endpoints are scan inputs where the chain passes from a
 flop behind a clock gate to an ungated one::
@@ -62,5 +62,6 @@ can be routed at a time on this machine, and it left these violations, most of t
     Short                0      1   4021    159    877     29    566     17     35     15    103
     eolKeepOut           0      0  10755      0   1376      0   1027      0     51      0      0
 
-The route carries 867 mm of wire and 1.12 million vias, with M5 nearly empty (55 mm) against 185 mm on M2. Not yet
-known: whether the later passes converge, and the routed timing.
+The route carries 867 mm of wire and 1.12 million vias, with M5 nearly empty (55 mm) against 185 mm on M2. The
+second pass was bringing the count down (28,432 at 30%, 20,766 at 60%, 11,638 at 80%) at about 50 minutes a pass.
+Not known: whether the later passes converge, and the routed timing.

@@ -14,11 +14,13 @@ The placed slice (run `slice-p3`): SRAMs in dark grey along the north edge, regi
 light grey. The picture is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
 **Status: not signed off.** The slice places within its timing aim (run `slice-p5`) and has been taken through the
-clock tree and global routing with the flow of this repository; its detailed routing, GDS and first full `signoff`
-run are in progress (run `slice-r2`). The top has been placed and given a clock tree against trial slice views (run `top-p2`); its global routing failed
-with 9 overflows in a spine that its own cells fill to 81%. Flat timing, the own
-checks on final results and the top's full sign-off have not been run. The RTL is not frozen. Open items are listed in
-`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`.
+clock tree and global routing with the flow of this repository. Its detailed routing (run `slice-r2`) was stopped in
+its second pass with 11,638 violations left, so there is no GDS and no full `signoff` run at either level yet. The
+top has been placed and given a clock tree against trial slice views (run `top-p2`). Its global routing failed with 9
+overflows in a spine that its own cells fill to 81%, and its placed timing is limited by the replay merge. Flat
+timing and the own checks on final results have not been run, and the RTL is not frozen. Open items are listed in
+`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI takes about 23 minutes (run
+`ci-2`).
 
 ## Targets and results
 
