@@ -13,6 +13,11 @@ replay merge and the register port around four copies of the hardened slice `rlo
 The placed slice (run `slice-p3`): SRAMs in dark grey along the north edge, registers coloured by unit, gates in
 light grey. The picture is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
+![Top after the clock tree](runs/rlog_top_cts.png)
+
+The top after its clock tree (run `top-p2`, trial slice views): the four slices in dark grey around the spine, the
+bottom strip below them, and the top's registers coloured by unit.
+
 **Status: not signed off.** The slice places within its timing aim (run `slice-p5`) and has been taken through the
 clock tree and global routing with the flow of this repository. Its detailed routing (run `slice-r2`) was stopped in
 its second pass with 11,638 violations left, so there is no GDS and no full `signoff` run at either level yet. The
