@@ -142,6 +142,10 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - exit 0 in 22 min 43 s; bench 12 runs at both levels, coverage pass at both, mutants pass at both (slice 28 of
        30 and 17 of 20 control, top 27 of 30 and 18 of 20), four-state simulation pass (480 cycles), early checks pass
        on the placed slice and the top's netlist
+   * - ``ci-3``
+     - ``d0b95a4``
+     - ``.ci/run`` as in ``ci-2``, on a machine running only a top-level trial beside it
+     - exit 0 in 15 min 0 s; the same checks pass
    * - ``slice-early-1``
      - ``ebd15c6`` on the database of ``slice-p2``
      - ``--early``: lock, placement (taps), exceptions, constrained, sdc

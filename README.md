@@ -24,8 +24,8 @@ its second pass with 11,638 violations left, so there is no GDS and no full `sig
 top has been placed and given a clock tree against trial slice views (run `top-p2`). Its global routing failed with 9
 overflows in a spine that its own cells fill to 81%, and its placed timing is limited by the replay merge. Flat
 timing and the own checks on final results have not been run, and the RTL is not frozen. Open items are listed in
-`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI takes about 23 minutes (run
-`ci-2`).
+`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 15 minutes in a fresh clone at
+commit `d0b95a4` (run `ci-3`).
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ and Rumur (Debian package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`, about 23 minutes): `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, and the four-state simulation |
+| `make ci` | The test command that CI runs (`.ci/run`, 15 to 23 minutes): `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, and the four-state simulation |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at each, the own checks and the scan shift simulation |
 | `make eco-slice`, `make views-slice`, `make eco-top` | The flow of one level through its stages to the timing ECO (`synth`, `floorplan`, `gp`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, each a target of its own), and the slice's abstract views |
 | `make own-checks`, `make own-checks-selftest` | The own checks on final results (flat timing, insertion and skew, utilization, channels, SLVT share, IR sum), and each on a bad input (`doc/own_checks.rst`) |
