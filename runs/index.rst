@@ -107,7 +107,7 @@ have only a typical view, so every figure that passes through one is an estimate
      - -8.8 after the tree
      - 9
      - not routed
-     - die 657.5 x 317.5, spine and strip at 81%
+     - die 657.5 x 317.5, 81% of the core with the slices
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 

@@ -9,7 +9,8 @@ slice views were written from the placed database of run ``slice-r1``, with plac
 session. The run reached global routing, which failed.
 
 The floorplan check read a die of 657.5 by 317.5 um, a spine of 59.62 um, channels of 11.95 um between the upper and
-lower slices and a bottom strip of 28.03 um. The top's own cells fill the spine and the strip to 81%
+lower slices and a bottom strip of 28.03 um. Utilization of the whole core, slices included, is 81%; the spine's cells
+stand at a density of 0.35 to 0.42 and the strip's at 0.15
 (``rlog_top_cts.png``: slices dark grey, registers coloured by unit).
 
 .. list-table::
@@ -37,6 +38,6 @@ The worst placed paths leave the spine's replay merge, whose read pointer now se
      782.93 ^ rp_data[220] (out)
     -310.93   slack (VIOLATED)
 
-What the run shows for the next one: the replay port needs its data straight from a register again, the spine is
-too narrow for 41,000 cells, and the trunk to the slices (419 ps) with the slices' own latency leaves the assembled
+What the run shows for the next one: the replay port needs its data straight from a register again, the 9 overflows in the lower
+spine must be cleared, and the trunk to the slices (419 ps) with the slices' own latency leaves the assembled
 insertion near 870 ps against the 595 ps limit. None of these has been changed yet.

@@ -22,7 +22,7 @@ bottom strip below them, and the top's registers coloured by unit.
 clock tree and global routing with the flow of this repository. Its detailed routing (run `slice-r2`) was stopped in
 its second pass with 11,638 violations left, so there is no GDS and no full `signoff` run at either level yet. The
 top has been placed and given a clock tree against trial slice views (run `top-p2`). Its global routing failed with 9
-overflows in a spine that its own cells fill to 81%, and its placed timing is limited by the replay merge. Flat
+overflows (all in the lower spine), and its placed timing is limited by the replay merge. Flat
 timing and the own checks on final results have not been run, and the RTL is not frozen. Open items are listed in
 `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 15 minutes in a fresh clone at
 commit `d0b95a4` (run `ci-3`).
