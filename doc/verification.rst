@@ -519,6 +519,11 @@ define.
        belongs to another transaction or is not yet durable and sets no limit, so the acknowledge timing is the
        same and only the record count held against ``RECORDS_IN_FLIGHT`` drops later. The workload still gives 1.990
        lines a cycle with the limit removed in one slice.
+   * - ``replay_merge.sv``, ``full || taken`` stuck at 1 in ``output_enable`` (top, spine merge)
+     - Equivalent at the ports. The output register then also loads when nothing is waiting, but only in a cycle
+       whose ``out_valid`` falls to 0, so the beat it takes is never presented; the next beat to arrive loads it
+       again before ``out_valid`` rises. The interface defines ``rp_*`` only while ``rp_valid`` is high. It costs
+       clock power alone, which no functional test observes.
 
 Not covered
 -----------

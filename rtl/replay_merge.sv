@@ -19,8 +19,6 @@ module replay_merge
   logic grant;
   logic locked;
   logic full;
-  logic write_pointer;
-  logic read_pointer;
 
   // incoming beat, with the source written into a commit marker's address
   logic         taken;
@@ -68,41 +66,55 @@ module replay_merge
       locked <= 1'b0;
       out_valid <= 1'b0;
       full <= 1'b0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       in_ready <= 2'b00;
     end else begin
       grant <= grant_next;
       locked <= locked_next;
       out_valid <= held_next != 2'd0;
       full <= held_next == 2'd2;
-      write_pointer <= write_pointer ^ taken;
-      read_pointer <= read_pointer ^ popped;
       in_ready[0] <= held_next != 2'd2 && !grant_next;
       in_ready[1] <= held_next != 2'd2 && grant_next;
     end
   end
 
-  // The entries are written only from the input side, and the output reads the one at the read pointer. A
-  // ready that arrives late in the cycle, as rp_ready does at the top's port, then moves one pointer flop and
-  // the counts instead of loading every bit of an output register.
-  replay_beat_t [1:0] entry;
+  // The output is a register of its own, with one skid entry behind it, so that out_beat leaves from flops. Run
+  // top-p2 read the spine merge's output through a two-entry ring selected by its read pointer, whose 327 loads
+  // put rp_data 310.9 ps late at SS. A ready that arrives late in the cycle, as rp_ready does at the top's port,
+  // reaches only the two clock gates' enables and the counts. The order, out_valid and in_ready are the ring's,
+  // cycle for cycle: the output register holds the oldest beat, the skid entry the one after it.
+  logic         out_load;
+  logic         output_enable;
+  logic         skid_enable;
+  replay_beat_t skid;
+  replay_beat_t output_next;
+  logic         output_clk;
+  logic         skid_clk;
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic entry_clk;
+  assign out_load = !out_valid || out_ready;
+  assign output_enable = out_load && (full || taken);
+  assign skid_enable = taken && (full || !out_load);
+  assign output_next = full ? skid : granted_beat;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (taken && write_pointer == 1'(e)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      entry[e] <= granted_beat;
-    end
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_beat <= output_next;
   end
 
-  assign out_beat = read_pointer ? entry[1] : entry[0];
+  always_ff @(posedge skid_clk) begin
+    skid <= granted_beat;
+  end
 
 endmodule
