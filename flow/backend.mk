@@ -16,5 +16,6 @@ export HOLD_SLACK_MARGIN = 6
 # routing and finishing; timing repair at global route is left out, because its hold repair ran at about one
 # endpoint a second on 5,000 endpoints (run slice-r2), and the last misses are repaired on the routed database
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_layers.tcl
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,5 +1,7 @@
 set block [ord::get_db_block]
 
+source flow/scripts/scan_reorder.tcl
+
 # SRAM clock pins onto the nearest leaf buffer of the ungated register tree
 proc ungated {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
