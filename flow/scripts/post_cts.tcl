@@ -2,6 +2,11 @@ set block [ord::get_db_block]
 
 source flow/scripts/scan_reorder.tcl
 
+# the reordered chains load some outputs with longer scan wires than placement's repair saw
+utl::info FLW 989 "post_cts: repair of slew and load after the scan reorder"
+estimate_parasitics -placement
+repair_design_helper
+
 # SRAM clock pins onto the nearest leaf buffer of the ungated register tree
 proc ungated {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {

@@ -2,7 +2,8 @@
 # through the block, but the flops on one leaf clock net now follow each other. A chain stitched by location alone
 # crossed from leaf to leaf, and between gated and ungated branches, at almost every hop; hold repair after the tree
 # then put a buffer on 7,607 scan inputs of the slice (run record slice-r3). Between flops of one leaf the skew is a
-# few ps, so only the hops from one leaf to the next are left to repair.
+# few ps, so only the hops from one leaf to the next are left to repair. Synchronizer first stages are never scan
+# flops (scan_swap.tcl), so no order can end a chain on one.
 source flow/scripts/scan_lib.tcl
 
 set scan_block [ord::get_db_block]
@@ -38,29 +39,36 @@ proc scan_reach {net depth} {
   return $found
 }
 
-# buffers of the old chain left without a load after the reconnection, with their output nets
+# buffers of the old chain left without a load after the reconnection. They go through the resizer's own command,
+# which keeps the timing graph in step: destroyed with odb in this session, repair_design later crashed on a stale pin
+# (signal 11 in dbModITerm::getParent, first run of slice-r4). remove_buffers with no argument would strip every
+# buffer of the block, so it is called only with names.
 proc drop_idle_buffers {} {
   set removed 0
-  set names [lsort -unique $::scan_path_buffers]
-  set again 1
-  while {$again} {
-    set again 0
-    foreach name $names {
+  while {1} {
+    set idle {}
+    foreach name [lsort -unique $::scan_path_buffers] {
       set inst [[ord::get_db_block] findInst $name]
       if {$inst eq "NULL"} {
         continue
       }
       set net [[$inst getFirstOutput] getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        continue
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend idle $name
       }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      set again 1
     }
+    if {![llength $idle]} {
+      return $removed
+    }
+    utl::info FLW 947 "scan_reorder: removing [llength $idle] idle buffers"
+    estimate_parasitics -placement
+    remove_buffers {*}$idle
+    set left [lmap name $idle {expr {[[ord::get_db_block] findInst $name] eq "NULL" ? [continue] : $name}}]
+    if {[llength $left]} {
+      utl::error FLW 946 "scan_reorder: remove_buffers left [llength $left] idle buffers, [lindex $left 0] first"
+    }
+    incr removed [llength $idle]
   }
-  return $removed
 }
 
 set reordered 0
@@ -122,21 +130,53 @@ foreach bterm [$scan_block getBTerms] {
     }
   }
 
-  # leaf groups in the order of their mean position along the chain; flops keep their order within a group
-  set positions [dict create]
+  # leaf groups walked greedily from the scan input: the next group is the one with the flop nearest to the chain's
+  # current end, entered at that flop, and its flops follow nearest first. Ordering the groups by their mean place
+  # in the old chain instead left 181 hops of 100 um or more on functional outputs (run slice-r3).
   set members [dict create]
-  foreach flop $flops position [lsearch -all $flops *] {
+  set where [dict create]
+  foreach flop $flops {
     set leaf [[[$flop findITerm CLK] getNet] getName]
-    dict lappend positions $leaf $position
     dict lappend members $leaf $flop
+    set box [$flop getBBox]
+    dict set where $flop [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set keyed {}
-  dict for {leaf list} $positions {
-    lappend keyed [list [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}] $leaf]
-  }
+  set source_box [$bterm getBBox]
+  set here [list [expr {([$source_box xMin] + [$source_box xMax]) / 2}] \
+    [expr {([$source_box yMin] + [$source_box yMax]) / 2}]]
   set order {}
-  foreach item [lsort -real -index 0 $keyed] {
-    set order [concat $order [dict get $members [lindex $item 1]]]
+  set left $members
+  while {[dict size $left] > 0} {
+    set best_leaf ""
+    set best_distance 1e18
+    dict for {leaf list} $left {
+      foreach flop $list {
+        lassign [dict get $where $flop] x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best_leaf $leaf
+        }
+      }
+    }
+    set pending [dict get $left $best_leaf]
+    dict unset left $best_leaf
+    while {[llength $pending] > 0} {
+      set best_index 0
+      set best_distance 1e18
+      foreach flop $pending slot [lsearch -all $pending *] {
+        lassign [dict get $where $flop] x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best_index $slot
+        }
+      }
+      set flop [lindex $pending $best_index]
+      lappend order $flop
+      set here [dict get $where $flop]
+      set pending [lreplace $pending $best_index $best_index]
+    }
   }
 
   # reconnect: the chain's source net feeds the first flop, each flop's output the next, the last the port side
