@@ -26,6 +26,9 @@ export PDN_TCL = flow/scripts/top_pdn.tcl
 export SPINE_WIDTH = 60
 export SLICE_CHANNEL = 12
 export BOTTOM_STRIP = 28
+# clock trunk buffer spacing, um
+export TRUNK_STEP = 80
+export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export DIE_EDGE_GAP = 5
 export MEDIA_GAP = 8
 

@@ -1,33 +1,25 @@
 set block [ord::get_db_block]
-set root [$block findInst clkbuf_0_[[[$block findBTerm clk] getNet] getName]]
-if {$root eq "NULL"} {
-  utl::error FLW 974 "top_post_cts: no root buffer of the clk tree"
-}
-set master [$root getMaster]
+source [file join [file dirname [info script]] top_clock_lib.tcl]
+set master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
+# whether a clock pin's net comes from a clock gate, through clock buffers
+proc behind_gate {iterm} {
+  for {set depth 0} {$depth < 32 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set iterm [input_of $inst]
   }
-}
-
-# a buffer at x y fed from input_net, with the loads moved onto its output
-proc add_buffer {name master x y input_net loads} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [input_of $buffer] connect $input_net
-  set net [odb::dbNet_create $block [regsub {^clkbuf} $name clknet]]
-  $net setSigType CLOCK
-  [$buffer getFirstOutput] connect $net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return $buffer
+  return 0
 }
 
 proc mean_arrival {pins} {
@@ -38,22 +30,22 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# The slices' branch starts from the net that feeds the tree's root, at the middle of the four slice clock pins, and
-# forks to a buffer between the lower pair and one between the upper pair, the same length each way.
-foreach iterm [$root getITerms] {
-  if {[$iterm isInputSignal]} {
-    set tap_net [$iterm getNet]
-  }
-}
+set pins [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $::slice_clock_pins]
+set tap_x $::trunk_end_x
+set tap_y $::trunk_end_y
+
+# The slices' branch starts from the trunk's end, at the middle of the four slice clock pins, and forks to a buffer
+# between the lower pair and one between the upper pair, the same length each way.
+set tap_net [$block findNet $::trunk_net]
+# The balance stages go ahead of every tree below the trunk's end, the clock gates' included, so that the replay
+# merges' gates keep their place ahead of their registers; the registers' mean counts the ungated registers alone
+# (run top-p3: ungated 535 to 599 ps at SS before balancing, the gates' registers at a mean of 613 ps).
 set register_loads {}
 foreach iterm [$tap_net getITerms] {
   if {[$iterm isInputSignal]} {
     lappend register_loads $iterm
   }
 }
-set pins [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $::slice_clock_pins]
-set tap_x [expr {round([tcl::mathop::+ {*}[lmap iterm $pins {[$iterm getBBox] xCenter}]] / 4.0)}]
-set tap_y [expr {round([tcl::mathop::+ {*}[lmap iterm $pins {[$iterm getBBox] yCenter}]] / 4.0)}]
 set branch [add_buffer clkbuf_slices $master $tap_x $tap_y $tap_net {}]
 foreach pair [list [lrange $pins 0 1] [lrange $pins 2 3]] name {clkbuf_slices_lower clkbuf_slices_upper} {
   set x [expr {([[[lindex $pair 0] getBBox] xCenter] + [[[lindex $pair 1] getBBox] xCenter]) / 2}]
@@ -79,7 +71,7 @@ estimate_parasitics -placement
 set excluded [lmap pin $slice_pins {get_full_name $pin}]
 set registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  if {[get_full_name $pin] ni $excluded} {
+  if {[get_full_name $pin] ni $excluded && ![behind_gate [sta::sta_to_db_pin $pin]]} {
     lappend registers $pin
   }
 }
@@ -88,18 +80,27 @@ set register_mean [mean_arrival $registers]
 set reference_start [mean_arrival $reference]
 
 # The top's registers trail the slice pins by the slices' mean latency, so that the spine's registers and the
-# slices' registers are clocked together. Delay stages go on whichever side is early.
+# slices' registers are clocked together. Delay stages go on the side that is early, and only on that side: a loop
+# free to change sides added stages to both and made both late (run top-p3, 13 stages).
+proc balance_offset {} {
+  upvar 1 register_mean register_mean reference reference reference_start reference_start slice_pins slice_pins \
+    latency latency
+  return [expr {$register_mean + [mean_arrival $reference] - $reference_start - [mean_arrival $slice_pins] - $latency}]
+}
+set offset [balance_offset]
+set side [expr {$offset > 0 ? "slices" : "registers"}]
 set stage_delay 20.0
 set added 0
 for {set round 0} {$round < 8} {incr round} {
-  set offset [expr {$register_mean + [mean_arrival $reference] - $reference_start - [mean_arrival $slice_pins] - $latency}]
-  if {abs($offset) <= $stage_delay / 2} {
+  set needed [expr {$side eq "slices" ? $offset : -$offset}]
+  if {$needed <= $stage_delay / 2} {
     break
   }
-  set count [expr {max(1, round(abs($offset) / $stage_delay))}]
+  # three quarters of the estimate first, since a stage's delay is only known once one is in (25 ps, not 20)
+  set count [expr {max(1, int(($round == 0 ? 0.75 : 1.0) * $needed / $stage_delay + 0.5))}]
   for {set index 0} {$index < $count} {incr index} {
     set name "clkbuf_balance_$added"
-    if {$offset > 0} {
+    if {$side eq "slices"} {
       set loads [list [input_of $branch]]
       set branch [add_buffer $name $master $tap_x $tap_y $tap_net $loads]
     } else {
@@ -110,7 +111,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   estimate_parasitics -placement
   set previous $offset
-  set offset [expr {$register_mean + [mean_arrival $reference] - $reference_start - [mean_arrival $slice_pins] - $latency}]
+  set offset [balance_offset]
   set stage_delay [expr {max(5.0, abs($previous - $offset) / $count)}]
 }
 
