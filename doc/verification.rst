@@ -523,7 +523,7 @@ define.
      - Equivalent at the ports. The output register then also loads when nothing is waiting, but only in a cycle
        whose ``out_valid`` falls to 0, so the beat it takes is never presented; the next beat to arrive loads it
        again before ``out_valid`` rises. The interface defines ``rp_*`` only while ``rp_valid`` is high. It costs
-       clock power alone, which no functional test observes.
+       switching power alone, which no functional test observes.
 
 Not covered
 -----------

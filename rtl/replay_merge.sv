@@ -5,7 +5,6 @@ module replay_merge
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
 
   input  logic [1:0]         in_valid,
   output logic [1:0]         in_ready,
@@ -79,42 +78,28 @@ module replay_merge
 
   // The output is a register of its own, with one skid entry behind it, so that out_beat leaves from flops. Run
   // top-p2 read the spine merge's output through a two-entry ring selected by its read pointer, whose 327 loads
-  // put rp_data 310.9 ps late at SS. A ready that arrives late in the cycle, as rp_ready does at the top's port,
-  // reaches only the two clock gates' enables and the counts. The order, out_valid and in_ready are the ring's,
-  // cycle for cycle: the output register holds the oldest beat, the skid entry the one after it.
+  // put rp_data 310.9 ps late at SS. The order, out_valid and in_ready are the ring's, cycle for cycle: the output
+  // register holds the oldest beat, the skid entry the one after it. Both registers load through enables rather
+  // than clock gates: a late ready, as rp_ready is at the top's port, reaches a clock gate's enable ahead of the
+  // gate's own early clock, and run top-p3 missed that check by 82.8 ps at SS.
   logic         out_load;
   logic         output_enable;
   logic         skid_enable;
   replay_beat_t skid;
   replay_beat_t output_next;
-  logic         output_clk;
-  logic         skid_clk;
 
   assign out_load = !out_valid || out_ready;
   assign output_enable = out_load && (full || taken);
   assign skid_enable = taken && (full || !out_load);
   assign output_next = full ? skid : granted_beat;
 
-  clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_enable),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_enable),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    out_beat <= output_next;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid <= granted_beat;
+  always_ff @(posedge clk) begin
+    if (output_enable) begin
+      out_beat <= output_next;
+    end
+    if (skid_enable) begin
+      skid <= granted_beat;
+    end
   end
 
 endmodule

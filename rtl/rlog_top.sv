@@ -487,7 +487,6 @@ module rlog_top
   ) u_replay_lower (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .in_valid  ({slice_rp_valid[2], slice_rp_valid[0]}),
     .in_ready  ({slice_rp_ready[2], slice_rp_ready[0]}),
     .in_beat   ({slice_rp_beat[2], slice_rp_beat[0]}),
@@ -501,7 +500,6 @@ module rlog_top
   ) u_replay_upper (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .in_valid  ({slice_rp_valid[3], slice_rp_valid[1]}),
     .in_ready  ({slice_rp_ready[3], slice_rp_ready[1]}),
     .in_beat   ({slice_rp_beat[3], slice_rp_beat[1]}),
@@ -515,7 +513,6 @@ module rlog_top
   ) u_replay_spine (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .in_valid  (pair_valid),
     .in_ready  (pair_ready),
     .in_beat   (pair_beat),

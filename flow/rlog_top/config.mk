@@ -49,3 +49,6 @@ include flow/backend.mk
 # clock tree: the slices on a branch of their own, balanced against the top's registers
 export PRE_CTS_TCL = flow/scripts/top_cts.tcl
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
+
+# global-route capacity of the top's own (grt_layers.tcl serves the slice)
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_grt_layers.tcl
