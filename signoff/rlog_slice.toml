@@ -79,5 +79,5 @@ load_ff = 4
 
 [[allow]]
 what = "constant_output"
-names = ["med_out_addr[0]", "med_out_addr[1]", "med_out_addr[34]", "med_out_addr[35]", "med_out_addr[36]", "med_out_addr[37]", "med_out_addr[38]", "med_out_addr[39]"]
-reason = "block writes are four-line aligned and LOG_BASE has 32 bits, so these address bits are always zero"
+names = ["med_out_addr[0]", "med_out_addr[1]", "med_out_addr[35]", "med_out_addr[36]", "med_out_addr[37]", "med_out_addr[38]", "med_out_addr[39]"]
+reason = "block writes are four-line aligned, and a line address of 4 x (LOG_BASE + index) reaches bit 34 at most (the carry of the 32-bit sum), so bits 1:0 and 39:35 are always zero"

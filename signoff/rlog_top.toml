@@ -35,8 +35,8 @@ reason = "scan flops are swapped in and stitched by location after placement"
 
 [[allow]]
 what = "constant_output"
-names = ["med0_out_addr[0]", "med0_out_addr[1]", "med0_out_addr[34]", "med0_out_addr[35]", "med0_out_addr[36]", "med0_out_addr[37]", "med0_out_addr[38]", "med0_out_addr[39]", "med1_out_addr[0]", "med1_out_addr[1]", "med1_out_addr[34]", "med1_out_addr[35]", "med1_out_addr[36]", "med1_out_addr[37]", "med1_out_addr[38]", "med1_out_addr[39]", "med2_out_addr[0]", "med2_out_addr[1]", "med2_out_addr[34]", "med2_out_addr[35]", "med2_out_addr[36]", "med2_out_addr[37]", "med2_out_addr[38]", "med2_out_addr[39]", "med3_out_addr[0]", "med3_out_addr[1]", "med3_out_addr[34]", "med3_out_addr[35]", "med3_out_addr[36]", "med3_out_addr[37]", "med3_out_addr[38]", "med3_out_addr[39]"]
-reason = "block writes are four-line aligned and LOG_BASE has 32 bits, so these address bits are tied to zero"
+names = ["med0_out_addr[0]", "med0_out_addr[1]", "med0_out_addr[35]", "med0_out_addr[36]", "med0_out_addr[37]", "med0_out_addr[38]", "med0_out_addr[39]", "med1_out_addr[0]", "med1_out_addr[1]", "med1_out_addr[35]", "med1_out_addr[36]", "med1_out_addr[37]", "med1_out_addr[38]", "med1_out_addr[39]", "med2_out_addr[0]", "med2_out_addr[1]", "med2_out_addr[35]", "med2_out_addr[36]", "med2_out_addr[37]", "med2_out_addr[38]", "med2_out_addr[39]", "med3_out_addr[0]", "med3_out_addr[1]", "med3_out_addr[35]", "med3_out_addr[36]", "med3_out_addr[37]", "med3_out_addr[38]", "med3_out_addr[39]"]
+reason = "block writes are four-line aligned, and a line address of 4 x (LOG_BASE + index) reaches bit 34 at most (the carry of the 32-bit sum), so bits 1:0 and 39:35 are tied to zero"
 
 [[macro]]
 name = "rlog_slice"

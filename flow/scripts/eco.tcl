@@ -24,7 +24,9 @@ global_route -start_incremental
 foreach round {1 2} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
 }
-repair_timing -setup -repair_tns 100 -verbose
+# No setup repair here: on the routed slice it stopped with RSZ-0074 (no tree from global routes for a net of 39
+# pins that the repair had touched, run slice-r4), and the round's hold buffers were lost with it. Setup misses of
+# the routed database stay open.
 detailed_placement
 global_route -end_incremental
 global_connect
