@@ -59,19 +59,3 @@ foreach inst $slices index {0 1 2 3} {
   }
   utl::info FLW 966 "top_macros: $placed media pins of [$inst getName] on the [expr {$index < 2 ? "left" : "right"}] edge"
 }
-
-# No placed logic in the channels between the lower and the upper slice of each side. The placer spread spine
-# registers and repair buffers into them, whose nets then crossed a slice from the bottom strip where only a few M7
-# tracks are free, and global routing of run top-p4 was left with 2,574 overflowing edges over slice0 after 15
-# rounds.
-foreach pair {{0 1} {2 3}} {
-  set lower [[lindex $slices [lindex $pair 0]] getBBox]
-  set upper [[lindex $slices [lindex $pair 1]] getBBox]
-  set box [list [expr {min([$lower xMin], [$upper xMin])}] [$lower yMax] \
-    [expr {max([$lower xMax], [$upper xMax])}] [$upper yMin]]
-  # soft, so that the taps that the rows there carry stay legal (a hard one failed the detailed placer's row check
-  # on 330 taps)
-  [odb::dbBlockage_create $block {*}$box] setSoft
-  utl::info FLW 967 [format "top_macros: soft placement blockage over the channel %.2f %.2f %.2f %.2f" \
-    {*}[lmap value $box {expr {$value / double($units)}}]]
-}

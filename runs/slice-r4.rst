@@ -1,0 +1,42 @@
+slice-r4: the slice routed to GDS
+=================================
+
+The run took the placed database of the clean-clone run of ``a4db322`` (synthesis, floorplan and placement keys equal
+to those of ``49070a6``) through the clock-tree, global-route, route and final stages of ``49070a6`` in a build folder
+of its own: four threads for the tree, eight for global routing and twelve for detailed routing, alone on the
+machine's memory. The ECO stage ran with the ``eco.tcl`` of ``b9f1bf0`` (hold repair only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Scan reorder after the tree
+     - four chains of 4,469 to 4,470 flops on 190 to 332 leaf nets, walked nearest first; 13 idle buffers of the
+       old chains removed; repair of slew and load after it: 27 buffers on 9 nets
+   * - Hold repair after the tree
+     - 5,829 buffers, hold met at FF in one round (6 ps margin), setup met after repair (placement parasitics)
+   * - Global route
+     - no overflow; M2 54.5%, M3 37.2%, M4 53.6%, M5 13.7%, M6 44.1% of the adjusted capacity; setup -69.7 ps at
+       SS with global-route parasitics; 16 min 39 s (14 min of it pin access)
+   * - Detailed route
+     - 28,227 violations after the first pass (38 min), then 3,542, 2,570, 91, 9, 5, 5 and 0; 2 h 35 min on twelve
+       threads, peak 38.0 GB; 870,666 um of wire, 1,022,281 vias
+   * - Final (base variant), extracted, SS
+     - setup WNS -77.2 ps, hold WNS at FF -28.2 ps on 4,021 endpoints (read by ``eco.tcl`` before repair)
+   * - ECO
+     - hold repair of 1,403 buffers to +6.0 ps at FF; the setup repair that followed stopped with ``RSZ-0074`` in
+       the first attempt and was taken out of the stage
+
+Detailed routing in run ``slice-r2`` had left 37,919 violations after a first pass of 72 minutes on six threads and
+11,638 at 80% of its second; here the first pass left 28,227 in 38 minutes and the run converged. The changes in
+between were the global-route layer adjustments (``grt_layers.tcl``), 5,829 hold buffers instead of about 12,000, and
+twelve threads instead of six.
+
+``runs/rlog_slice_route.png`` shows the routed slice from the final database of the base variant (SRAMs dark grey,
+registers coloured by unit, other cells light grey).
+
+A ``signoff`` run on the base variant (``-D variant=base``, stopped once the ECO variant existed) passed lock and
+design and found nothing under the open items for antenna, size, placement, LVS and crossings, and one stale name in
+the constant-output list (``med_out_addr[34]``, which the carry of ``LOG_BASE + index`` reaches); those rows and
+that name were taken out.
