@@ -108,6 +108,56 @@ have only a typical view, so every figure that passes through one is an estimate
      - 9
      - not routed
      - die 657.5 x 317.5, 81% of the core with the slices
+   * - ``slice-r3``
+     - placement of the clean-clone run of ``a4db322``, flow of ``482839a``
+     - slice
+     - global routing
+     - -140.3 at global route
+     - -40.1 at global route
+     - +6.0 after the tree, -33.8 at global route
+     - 0
+     - not routed
+     - 50% placed
+   * - ``slice-r4``
+     - placement of the clean-clone run of ``a4db322``, flow of ``49070a6``, ECO of ``b9f1bf0``
+     - slice
+     - GDS (base variant); ECO in progress
+     - -69.7 at global route, -77.2 routed (extracted)
+     - not read
+     - -28.2 routed (4,021 endpoints), +6.0 after the ECO's hold repair
+     - 0
+     - 0 after eight passes
+     - 52.22% routed (``scripts/utilization.tcl``)
+   * - ``top-p3``
+     - ``fffc851`` RTL, hooks between ``482839a`` and ``17edfaa``, trial views of ``slice-r3``
+     - top
+     - clock tree (four trees)
+     - -82.8 after the tree (``rp_ready`` at a clock gate)
+     - not read
+     - met after 6,473 buffers
+     - not routed
+     - not routed
+     - as ``top-p2``
+   * - ``top-p4``
+     - ``4203b4d``, trial views of ``slice-r3``
+     - top
+     - global routing passed on the second attempt; detailed routing started
+     - +0.65 placed, -21.0 after the tree
+     - not read
+     - -13.9 after the tree
+     - 0 (468 at round 20 of the stopped first attempt)
+     - not routed
+     - as ``top-p2``
+   * - ``top-p5``
+     - ``b9f1bf0``, trial views of ``slice-r3``
+     - top
+     - global routing (stopped at round 25, 9,069 congested edges)
+     - +0.30 placed, -67.2 after the tree
+     - not read
+     - -0.2 after the tree
+     - 9,069 at round 25
+     - not routed
+     - as ``top-p2``
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -146,10 +196,16 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``d0b95a4``
      - ``.ci/run`` as in ``ci-2``, on a machine running only a top-level trial beside it
      - exit 0 in 15 min 0 s; the same checks pass
+   * - ``ci-4``
+     - ``b9f1bf0``
+     - ``.ci/run`` as in ``ci-2``, with an empty home folder, on a machine running a detailed route on twelve threads
+       and a top-level global route beside it
+     - exit 0 in 23 min 8 s; the same checks pass (top mutants 26 of 30 and 18 of 20 control)
    * - ``slice-early-1``
      - ``ebd15c6`` on the database of ``slice-p2``
      - ``--early``: lock, placement (taps), exceptions, constrained, sdc
      - pass
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
-``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``.
+``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
+``slice-r3.rst``, ``top-p3.rst``, ``slice-r4.rst``, ``top-p4.rst`` (with ``top-p5``).

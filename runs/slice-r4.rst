@@ -25,8 +25,10 @@ machine's memory. The ECO stage ran with the ``eco.tcl`` of ``b9f1bf0`` (hold re
    * - Final (base variant), extracted, SS
      - setup WNS -77.2 ps, hold WNS at FF -28.2 ps on 4,021 endpoints (read by ``eco.tcl`` before repair)
    * - ECO
-     - hold repair of 1,403 buffers to +6.0 ps at FF; the setup repair that followed stopped with ``RSZ-0074`` in
-       the first attempt and was taken out of the stage
+     - hold repair to +6.0 ps at FF in both attempts; in the first, the setup repair that followed stopped with
+       ``RSZ-0074`` and was taken out of the stage. The second attempt's detailed routing had 10,153 violations at
+       80% of its first pass (23 minutes, 37.1 GB) when the machine ran out of memory with a ``signoff`` run, a CI
+       trial and a scan simulation beside it, and the kernel killed it. No ECO variant exists
 
 Detailed routing in run ``slice-r2`` had left 37,919 violations after a first pass of 72 minutes on six threads and
 11,638 at 80% of its second; here the first pass left 28,227 in 38 minutes and the run converged. The changes in

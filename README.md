@@ -8,24 +8,27 @@ and a commit marker in each slice that holds one are durable in log order, and a
 the log as whole new lines. The top level `rlog_top` holds the write ingress, the spine, the commit sequencer, the
 replay merge and the register port around four copies of the hardened slice `rlog_slice`, each with six SRAMs.
 
-![Placed slice](runs/rlog_slice_place.png)
+![Routed slice](runs/rlog_slice_route.png)
 
-The placed slice (run `slice-p3`): SRAMs in dark grey along the north edge, registers coloured by unit, gates in
-light grey. The picture is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
+The routed slice (run `slice-r4`, final database before the ECO): SRAMs in dark grey along the north edge, registers
+coloured by unit, other cells light grey. The picture is drawn by `scripts/layout_boxes.tcl` and
+`scripts/layout_picture.py`; `runs/rlog_slice_place.png` shows the placed slice of run `slice-p3`.
 
 ![Top after the clock tree](runs/rlog_top_cts.png)
 
-The top after its clock tree (run `top-p2`, trial slice views): the four slices in dark grey around the spine, the
-bottom strip below them, and the top's registers coloured by unit.
+The top after its clock tree (run `top-p4`, trial slice views): the four slices in dark grey around the spine, the
+bottom strip below them, and the top's registers coloured by unit; the spine's cells reach into the channels between
+the slices, whose nets crossed slice0 in global routing.
 
-**Status: not signed off.** The slice places within its timing aim (run `slice-p5`) and has been taken through the
-clock tree and global routing with the flow of this repository. Its detailed routing (run `slice-r2`) was stopped in
-its second pass with 11,638 violations left, so there is no GDS and no full `signoff` run at either level yet. The
-top has been placed and given a clock tree against trial slice views (run `top-p2`). Its global routing failed with 9
-overflows (all in the lower spine), and its placed timing is limited by the replay merge. Flat
-timing and the own checks on final results have not been run, and the RTL is not frozen. Open items are listed in
-`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 15 minutes in a fresh clone at
-commit `d0b95a4` (run `ci-3`).
+**Status: not signed off.** The slice has been routed to GDS with no detailed-routing violations (run `slice-r4`) and
+taken through a full `signoff` run in both modes on that database (base variant, before the timing ECO; see the
+table). Its routed setup misses by 77.2 ps at SS, and hold by 28.2 ps at FF. The timing ECO's hold repair met hold,
+but its detailed routing was killed when the machine ran out of memory (run `slice-r4`), so no ECO variant exists. The
+top has not been routed: its clock trunk and tree are in place against trial slice views (runs `top-p3` to `top-p5`),
+and its global routing has passed without overflow (run `top-p4`); its detailed routing had not ended at this commit.
+So there is no top-level `signoff` run, no flat timing across both levels, and no RTL freeze. Open items are listed in
+`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 23 minutes in a fresh
+clone at commit `b9f1bf0` (run `ci-4`).
 
 ## Targets and results
 
@@ -33,19 +36,20 @@ commit `d0b95a4` (run `ci-3`).
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 | bench `+test=workload`, run `ci-2`, commit `9df1571` |
 | Core clock at SS, slice placed | 0.909 ns, WNS within 45 ps before the tree, scan and clock gates in | WNS -3.0 ps, TNS -6.1 ps (ideal clock), met | run `slice-p5`, commit `95279e5` |
-| Core clock at SS, slice after the tree | 0.909 ns | setup WNS +0.03 ps after repair; hold at FF -49 ps after 12,000 buffers, open | run `slice-r2` |
-| Core clock at SS, top placed | 0.909 ns | WNS -310.9 ps (ideal clock) from the replay merge's read pointer to `rp_data`; -36.5 ps after the tree; open | run `top-p2` (trial slice views) |
+| Core clock at SS, slice after the tree | 0.909 ns | setup met after repair, hold at FF met with 5,829 buffers (placement parasitics); -69.7 ps at global route | run `slice-r4`, commit `49070a6` |
+| Core clock at SS, slice routed | 0.909 ns | setup WNS -77.2 ps at SS, hold WNS -28.2 ps at FF (extracted, before the ECO); the ECO's hold repair reached +6.0 ps, its routing was killed (out of memory); open | run `slice-r4` (`eco.tcl`'s first report) |
+| Core clock at SS, top placed | 0.909 ns | WNS +0.65 ps (ideal clock); after the tree -21.0 ps (`scan_out[7]`), hold -13.9 ps; not routed, open | run `top-p4`, commit `4203b4d` (trial slice views) |
 | Cells, slice | estimate 26,000, planned 52,000 (1.5 times allowed) | 81,128 synthesized, open | run `slice-p3` |
 | Cells, top level's own logic | estimate 16,000, planned 32,000 | 41,090 synthesized | run `top-p1` |
-| Slice utilization | 54% | 50.0% placed, 54.2% after the tree (`scripts/utilization.tcl`) | runs `slice-p5`, `slice-r1` |
+| Slice utilization | 54% | 52.22% routed (`scripts/utilization.tcl`, band 50.5 to 57.5%) | run `slice-r4`, base variant |
 | Channel between slices | at most 12 um | 11.95 um, spine 59.62 um | run `top-p2`, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | slice 7.2% after the tree (`scripts/slvt_share.tcl`) | run `slice-r1` |
-| Insertion delay from the corner pin | at most 595 ps | slice alone 330 to 438 ps at SS from its own pin (the plan gives it 300); top trunk 419 ps to the slice pins, slowest slice sink about 874 ps; open | runs `slice-r1`, `top-p2` |
+| Insertion delay from the corner pin | at most 595 ps | trunk 324 ps to its end (7 buffers over 495.5 um), slice pins 437 to 439 ps, slice views 246 to 347 ps from their own pin, slowest slice sink about 786 ps at SS (placement parasitics); open | runs `top-p4`, `slice-r3` |
 | Records in flight | 16 to 48 | 32 | `rlog_slice` parameter |
 | Testbench, 12 runs; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5%, top 98.6% and 97.8% | run `ci-2`, commit `9df1571` |
 | Mutants | 26 of 30, 14 of 20 control | slice 28 and 17, top 27 and 18 (pass) | run `ci-2`, commit `9df1571` |
 | Four-state simulation | no unknown control output after reset | pass (480 cycles) | run `ci-2` |
-| Scan shift through every chain | every chain shifts | slice: four chains of 4,469 to 4,470 flops pass | `make scan-shift-slice` on run `slice-r1` |
+| Scan shift through every chain | every chain shifts | slice, routed: four chains of 4,469 to 4,470 flops, reordered by leaf clock net, pass (416 bits each, 9,356 shift cycles) | `make scan-shift-slice` on run `slice-r4`, base variant |
 | Skew, IR drop, DRC, LVS, flat timing | see the specification | not run | no routed database yet |
 
 ## Using the repository
