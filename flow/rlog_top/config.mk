@@ -12,8 +12,10 @@ export SYNTH_CANONICALIZE_TCL = flow/scripts/top_blackbox.tcl
 # the slice's SRAMs are only named in synthesis, where the slice is a black box
 export ADDITIONAL_LIBS = $(foreach ram,fakeram7_64x256 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
-# slice views from the placed partition
+# slice views, and the slice's layout for the GDS merge, from its ECO variant
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rlog_slice.lef
+SLICE_GDS ?= $(BUILD_DIR)/rlog_slice/results/asap7/rlog_slice/eco/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 MACRO_SLOW_LIBS = $(SLICE_VIEWS)/rlog_slice_slow.lib
 MACRO_FAST_LIBS = $(SLICE_VIEWS)/rlog_slice_fast.lib
 MACRO_TYPICAL_LIBS = $(SLICE_VIEWS)/rlog_slice_typical.lib
