@@ -71,6 +71,31 @@ proc drop_idle_buffers {} {
   }
 }
 
+
+# functional loads (every input but a scan input) that a flop's output reaches through buffers, as load -> flop
+proc functional_loads {flops} {
+  set map [dict create]
+  foreach flop $flops {
+    set pending [list [[$flop findITerm QN] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend pending [[$inst getFirstOutput] getNet]
+        } else {
+          dict set map "[$inst getName]/[[$iterm getMTerm] getName]" [$flop getName]
+        }
+      }
+    }
+  }
+  return $map
+}
+
 set reordered 0
 foreach bterm [$scan_block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
@@ -113,20 +138,31 @@ foreach bterm [$scan_block getBTerms] {
     continue
   }
 
-  # the input that carries the last flop's output on towards the port: the port itself when the output net holds it,
-  # else the input of the first buffer on the way
-  if {$end_net eq $net} {
+  # The input that carries the last flop's output on towards the port, on a path that serves the port alone: from the
+  # port back through buffers while each buffer's input net feeds nothing else, so that no functional load moves with
+  # it. Taking the first buffer after the flop instead moved a gate that shared that buffer onto the new last flop,
+  # and the routed slice of run slice-r4 failed equivalence on two decoder registers and four gate-level tests.
+  if {$end_net eq $net || [llength [lmap iterm [$end_net getITerms] \
+      {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
     set end_input port
   } else {
     set end_input ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] && \
-          [llength [scan_reach [[[$iterm getInst] getFirstOutput] getNet] 1]] == 1} {
-        set end_input $iterm
+    set hop_net $end_net
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver [driver_of $hop_net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
       }
+      set input [single_input [$driver getInst]]
+      set input_net [$input getNet]
+      if {$input_net eq $net || [llength [$input_net getITerms]] != 2 || [llength [$input_net getBTerms]] != 0} {
+        set end_input $input
+        break
+      }
+      set hop_net $input_net
     }
     if {$end_input eq ""} {
-      utl::error FLW 942 "scan_reorder: chain $index: no buffer towards scan_out"
+      utl::error FLW 942 "scan_reorder: chain $index: no path of its own from the last flop to scan_out"
     }
   }
 
@@ -179,6 +215,7 @@ foreach bterm [$scan_block getBTerms] {
     }
   }
 
+  set before [functional_loads $order]
   # reconnect: the chain's source net feeds the first flop, each flop's output the next, the last the port side
   set previous $first_net
   set same 0
@@ -200,6 +237,16 @@ foreach bterm [$scan_block getBTerms] {
   } else {
     $end_input disconnect
     $end_input connect $previous
+  }
+  # the reorder moves scan inputs and the port's own path only: every functional load keeps its source
+  set after [functional_loads $order]
+  dict for {load flop} $before {
+    if {![dict exists $after $load] || [dict get $after $load] ne $flop} {
+      utl::error FLW 948 "scan_reorder: chain $index moved $load off $flop"
+    }
+  }
+  if {[dict size $after] != [dict size $before]} {
+    utl::error FLW 949 "scan_reorder: chain $index: [dict size $before] functional loads before, [dict size $after] after"
   }
   utl::info FLW 943 "scan_reorder: chain $index, [llength $order] flops on [dict size $members] leaf nets,\
     [expr {[llength $order] - 1 - $same}] hops between leaves"
