@@ -42,3 +42,30 @@ A ``signoff`` run on the base variant (``-D variant=base``, stopped once the ECO
 design and found nothing under the open items for antenna, size, placement, LVS and crossings, and one stale name in
 the constant-output list (``med_out_addr[34]``, which the carry of ``LOG_BASE + index`` reaches); those rows and
 that name were taken out.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/rlog_slice.toml -D flow=build/r4 -D variant=base -j 3 --record``, on the final database of the
+base variant (no ECO), both modes. Lock, design, bench, coverage, antenna, size, placement, structure, grid, LVS
+(metal and vias traced to the cells' pins; the kit has no LVS deck), crossings, macros, parasitics, corners, power,
+routing, sdc, constrained, exceptions and DRC (the deck on 82 of the die's 406 windows, 44,491 markers in 14 rules
+that stock blocks break too, not judged) pass (those whose open items still named the slice failed only for that
+reason, and the items were narrowed to the top). The misses:
+
+* slack: setup -77.2 ps at SS (u_compactor.stage_position[1] to u_staging.entry_word[0][297], 327 of 36,665
+  endpoints), hold -28.2 ps at FF (2,663 endpoints) and -22.4 ps at SS from ``med_in_data[137]``;
+* electrical: 62 pins over the 0.32 ns slew limit at SS, one output over the capacitance limit;
+* clocks: port-register skew 48.6 ps at SS against 45.45 ps, clock slew 133 ps at TT against 60 ps on 66 pins;
+* IR drop: 0.56% on VDD and 0.59% on VSS against 0.5%;
+* equiv: u_decoder.word_even[20] and word_odd[20] differ from the synthesized netlist, and gatesim: same_line,
+  replay, mode_change and murphi fail with every seed on the routed netlist (the synthesized one passes all 48
+  runs).
+
+The last two have one cause, found by comparing the two netlists' cones of ``u_decoder.word_even[20]``: chain 3's old
+last flop, ``u_decoder.g_beat[2].beat_q[212]``, fed ``scan_out[3]`` through buffer ``place14705``, which also drove the
+decoder's inverter ``_111295_``; the reorder moved that buffer's input onto the new last flop,
+``u_packer.pending_keep[2]``. ``scan_reorder.tcl`` now reconnects only the port's own path and checks every functional
+load that the chains' outputs reach (commit ``53de253``; the old choice stops with ``FLW-0948`` on this run's placed
+database). The routed database keeps the fault until the slice is routed again (run ``slice-r5``, clock tree and
+global route started at the end of the session).

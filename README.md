@@ -22,13 +22,16 @@ the slices, whose nets crossed slice0 in global routing.
 
 **Status: not signed off.** The slice has been routed to GDS with no detailed-routing violations (run `slice-r4`) and
 taken through a full `signoff` run in both modes on that database (base variant, before the timing ECO; see the
-table). Its routed setup misses by 77.2 ps at SS, and hold by 28.2 ps at FF. The timing ECO's hold repair met hold,
-but its detailed routing was killed when the machine ran out of memory (run `slice-r4`), so no ECO variant exists. The
-top has not been routed: its clock trunk and tree are in place against trial slice views (runs `top-p3` to `top-p5`),
-and its global routing has passed without overflow (run `top-p4`); its detailed routing had not ended at this commit.
-So there is no top-level `signoff` run, no flat timing across both levels, and no RTL freeze. Open items are listed in
-`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 23 minutes in a fresh
-clone at commit `b9f1bf0` (run `ci-4`).
+table). Its routed setup misses by 77.2 ps at SS, and hold by 28.2 ps at FF. That run also found the routed netlist
+wrong in two decoder registers (equivalence) and in four gate-level tests: the scan reorder after the tree had moved a
+buffer shared with functional logic. The flow is fixed and now checks every functional load (commit `53de253`), but
+the routed database of `slice-r4` carries the fault until the slice is routed again. The timing ECO's hold repair met
+hold, but its detailed routing was killed when the machine ran out of memory (run `slice-r4`), so no ECO variant
+exists. The top has not been routed: its clock trunk and tree are in place against trial slice views (runs `top-p3` to
+`top-p5`), and its global routing has passed without overflow (run `top-p4`); its detailed routing had not ended at
+this commit. So there is no top-level `signoff` run, no flat timing across both levels, and no RTL freeze. Open items
+are listed in `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 23 minutes
+in a fresh clone at commit `b9f1bf0` (run `ci-4`).
 
 ## Targets and results
 
@@ -50,7 +53,11 @@ clone at commit `b9f1bf0` (run `ci-4`).
 | Mutants | 26 of 30, 14 of 20 control | slice 28 and 17, top 27 and 18 (pass) | run `ci-2`, commit `9df1571` |
 | Four-state simulation | no unknown control output after reset | pass (480 cycles) | run `ci-2` |
 | Scan shift through every chain | every chain shifts | slice, routed: four chains of 4,469 to 4,470 flops, reordered by leaf clock net, pass (416 bits each, 9,356 shift cycles) | `make scan-shift-slice` on run `slice-r4`, base variant |
-| Skew, IR drop, DRC, LVS, flat timing | see the specification | not run | no routed database yet |
+| Slice equivalence and gate-level simulation | equal to the synthesized netlist; bench passes | 2 registers differ, 4 of 12 tests fail on the routed netlist (scan-reorder fault, fixed in the flow, not yet rerouted); open | `signoff` run `slice-r4` |
+| Slice IR drop | at most 0.5% | 0.56% VDD, 0.59% VSS; open | `signoff` run `slice-r4` |
+| Slice port skew, clock slew | within the limits | port skew 48.6 ps against 45.45 ps at SS; clock slew 133 ps against 60 ps at TT on 66 pins; open | `signoff` run `slice-r4` |
+| Slice DRC, LVS, antenna, routing | clean | pass: DRC on 82 of 406 windows (44,491 markers in 14 rules that stock blocks break too, not judged); LVS by metal traced to pins (the kit has no LVS deck or antenna rules) | `signoff` run `slice-r4` |
+| Top skew, IR drop, DRC, LVS; flat timing | see the specification | not run: the top is not detail-routed | |
 
 ## Using the repository
 
