@@ -128,6 +128,26 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 0 after eight passes
      - 52.22% routed (``scripts/utilization.tcl``)
+   * - ``slice-r5``
+     - ``39d5e6f`` from synthesis, in an empty build folder
+     - slice
+     - GDS (base variant); the ECO's routing stopped with ``DRT-1231``
+     - -60.6 at global route, -51.4 routed (extracted)
+     - not read
+     - -35.3 routed
+     - 0
+     - 0 after eight passes (1 h 0 min, ten threads)
+     - not read
+   * - ``slice-x1``
+     - trial branch on the placement of ``slice-r5``: clock port driven by ``BUFx24``, ``-no_insertion_delay``
+     - slice
+     - global routing
+     - -95.7 at global route
+     - not read
+     - 1,302 hold buffers after the tree
+     - 0
+     - not routed
+     - as ``slice-r5``
    * - ``top-p3``
      - ``fffc851`` RTL, hooks between ``482839a`` and ``17edfaa``, trial views of ``slice-r3``
      - top
@@ -208,4 +228,6 @@ Function runs of ``signoff`` (``--only``) on the RTL:
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
-``slice-r3.rst``, ``top-p3.rst``, ``slice-r4.rst``, ``top-p4.rst`` (with ``top-p5``).
+``slice-r3.rst``, ``top-p3.rst``, ``slice-r4.rst``, ``top-p4.rst`` (with ``top-p5``), ``slice-r5.rst``,
+``slice-x1.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+recorded run.

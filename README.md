@@ -10,7 +10,7 @@ replay merge and the register port around four copies of the hardened slice `rlo
 
 ![Routed slice](runs/rlog_slice_route.png)
 
-The routed slice (run `slice-r4`, final database before the ECO): SRAMs in dark grey along the north edge, registers
+The routed slice (run `slice-r4`, final database before the ECO; `slice-r5` has the same placement): SRAMs in dark grey along the north edge, registers
 coloured by unit, other cells light grey. The picture is drawn by `scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`; `runs/rlog_slice_place.png` shows the placed slice of run `slice-p3`.
 
@@ -20,18 +20,17 @@ The top after its clock tree (run `top-p4`, trial slice views): the four slices 
 bottom strip below them, and the top's registers coloured by unit; the spine's cells reach into the channels between
 the slices, whose nets crossed slice0 in global routing.
 
-**Status: not signed off.** The slice has been routed to GDS with no detailed-routing violations (run `slice-r4`) and
-taken through a full `signoff` run in both modes on that database (base variant, before the timing ECO; see the
-table). Its routed setup misses by 77.2 ps at SS, and hold by 28.2 ps at FF. That run also found the routed netlist
-wrong in two decoder registers (equivalence) and in four gate-level tests: the scan reorder after the tree had moved a
-buffer shared with functional logic. The flow is fixed and now checks every functional load (commit `53de253`), but
-the routed database of `slice-r4` carries the fault until the slice is routed again. The timing ECO's hold repair met
-hold, but its detailed routing was killed when the machine ran out of memory (run `slice-r4`), so no ECO variant
-exists. The top has not been routed: its clock trunk and tree are in place against trial slice views (runs `top-p3` to
-`top-p5`), and its global routing has passed without overflow (run `top-p4`); its detailed routing had not ended at
-this commit. So there is no top-level `signoff` run, no flat timing across both levels, and no RTL freeze. Open items
-are listed in `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 23 minutes
-in a fresh clone at commit `b9f1bf0` (run `ci-4`).
+**Status: not signed off.** The slice has been routed to GDS from synthesis with the corrected scan reorder and no
+detailed-routing violations (run `slice-r5`, base variant), and taken through a full `signoff` run in both modes on
+that database (see the table). Its equivalence with the synthesized netlist and its gate-level simulation now pass.
+Its routed setup misses by 51.4 ps at SS and hold by 35.3 ps at FF; the timing ECO's routing stopped with
+`DRT-1231`, so no ECO variant exists. Much of the setup miss is clock: the tree builder splits the slice's clock at
+the port into a tree for the clock gates and one for the ungated registers, which share no buffer (run records
+`slice-r5` and `slice-x1`). The top has not been routed: its clock trunk and tree are in place against trial slice
+views (runs `top-p3` to `top-p5`), and its global routing has passed without overflow (run `top-p4`). So there is no
+top-level `signoff` run, no flat timing across both levels, and no RTL freeze. Open items are listed in
+`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 23 minutes in a fresh
+clone at commit `b9f1bf0` (run `ci-4`).
 
 ## Targets and results
 
@@ -40,7 +39,7 @@ in a fresh clone at commit `b9f1bf0` (run `ci-4`).
 | Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 | bench `+test=workload`, run `ci-2`, commit `9df1571` |
 | Core clock at SS, slice placed | 0.909 ns, WNS within 45 ps before the tree, scan and clock gates in | WNS -3.0 ps, TNS -6.1 ps (ideal clock), met | run `slice-p5`, commit `95279e5` |
 | Core clock at SS, slice after the tree | 0.909 ns | setup met after repair, hold at FF met with 5,829 buffers (placement parasitics); -69.7 ps at global route | run `slice-r4`, commit `49070a6` |
-| Core clock at SS, slice routed | 0.909 ns | setup WNS -77.2 ps at SS, hold WNS -28.2 ps at FF (extracted, before the ECO); the ECO's hold repair reached +6.0 ps, its routing was killed (out of memory); open | run `slice-r4` (`eco.tcl`'s first report) |
+| Core clock at SS, slice routed | 0.909 ns | setup WNS -51.4 ps at SS (259 endpoints), hold WNS -35.3 ps at FF (extracted, base variant); the ECO's routing stopped with `DRT-1231`; open | `signoff` run `slice-r5`, commit `39d5e6f` |
 | Core clock at SS, top placed | 0.909 ns | WNS +0.65 ps (ideal clock); after the tree -21.0 ps (`scan_out[7]`), hold -13.9 ps; not routed, open | run `top-p4`, commit `4203b4d` (trial slice views) |
 | Cells, slice | estimate 26,000, planned 52,000 (1.5 times allowed) | 81,128 synthesized, open | run `slice-p3` |
 | Cells, top level's own logic | estimate 16,000, planned 32,000 | 41,090 synthesized | run `top-p1` |
@@ -53,10 +52,10 @@ in a fresh clone at commit `b9f1bf0` (run `ci-4`).
 | Mutants | 26 of 30, 14 of 20 control | slice 28 and 17, top 27 and 18 (pass) | run `ci-2`, commit `9df1571` |
 | Four-state simulation | no unknown control output after reset | pass (480 cycles) | run `ci-2` |
 | Scan shift through every chain | every chain shifts | slice, routed: four chains of 4,469 to 4,470 flops, reordered by leaf clock net, pass (416 bits each, 9,356 shift cycles) | `make scan-shift-slice` on run `slice-r4`, base variant |
-| Slice equivalence and gate-level simulation | equal to the synthesized netlist; bench passes | 2 registers differ, 4 of 12 tests fail on the routed netlist (scan-reorder fault, fixed in the flow, not yet rerouted); open | `signoff` run `slice-r4` |
-| Slice IR drop | at most 0.5% | 0.56% VDD, 0.59% VSS; open | `signoff` run `slice-r4` |
+| Slice equivalence and gate-level simulation | equal to the synthesized netlist; bench passes | pass (run `slice-r4` had failed both from the scan-reorder fault fixed in `53de253`) | `signoff` run `slice-r5`, commit `39d5e6f` |
+| Slice IR drop | at most 0.5% | 0.56% VDD, 0.59% VSS; open | `signoff` runs `slice-r4` and `slice-r5` |
 | Slice port skew, clock slew | within the limits | port skew 48.6 ps against 45.45 ps at SS; clock slew 133 ps against 60 ps at TT on 66 pins; open | `signoff` run `slice-r4` |
-| Slice DRC, LVS, antenna, routing | clean | pass: DRC on 82 of 406 windows (44,491 markers in 14 rules that stock blocks break too, not judged); LVS by metal traced to pins (the kit has no LVS deck or antenna rules) | `signoff` run `slice-r4` |
+| Slice DRC, LVS, antenna, routing | clean | pass: DRC (on part of the die's windows, as the tool's notes say), LVS by metal traced to pins (the kit has no LVS deck or antenna rules) | `signoff` runs `slice-r4` and `slice-r5` |
 | Top skew, IR drop, DRC, LVS; flat timing | see the specification | not run: the top is not detail-routed | |
 
 ## Using the repository
