@@ -46,4 +46,21 @@ Trial ``slice-x1`` tried the two causes in one run (see its record); the tree ch
 Sign-off on the routed database
 -------------------------------
 
-See the section added below when the run ended.
+``signoff run signoff/rlog_slice.toml -D flow=build -D variant=base -j 12 --record`` on the final database of the
+base variant, both modes, 22 min 19 s. Lock, design, bench, coverage, mutants, placement, size, structure, grid,
+macros, crossings, parasitics, corners, LVS, gatesim, equiv, power, DRC, routing, exceptions, constrained and sdc pass
+(gatesim and equiv reported FAIL only because their open items still stood; those items were taken out). The misses:
+
+* slack: setup -51.4 ps at SS (``u_compactor.stage_position[1]`` to ``u_staging.entry_word[0][237]``, 259 of 36,665
+  endpoints), hold -35.3 ps at FF (2,608 endpoints), -23.3 ps at TT and -14.4 ps at SS;
+* electrical: 86 pins over the 0.32 ns slew limit at SS (worst 0.414 ns), one output at 23.95 fF against 23.04 fF;
+* clocks: clock slew 149.7 ps at TT against 60 ps on 53 pins (``u_decoder.delta[425]``), port-register skew 46.5 ps
+  at TT and 48.2 ps at FF against 45.45 ps;
+* IR drop: 0.56% on VDD and 0.59% on VSS against 0.5%;
+* rtl: one output (``sp_wr_credit``), 6,173 of 16,984 registers and 234 of 830 SRAM inputs differ from the RTL over
+  random cycles, with 1,116 RTL registers and 1,069 netlist registers left without a partner. The same figures stood
+  in ``slice-r4``, so they do not come from the scan-reorder fault; the final netlist is proved equal to the
+  synthesized one and the bench passes on both here, and the cause has not been found.
+
+Figures written by ``--record`` to ``runs/signoff.csv``: power 59.996 mW, wire 870,840 um, setup -0.051393 ns, hold
+-0.035269 ns.
