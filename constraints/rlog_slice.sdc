@@ -27,6 +27,10 @@ if {$mode eq "shift"} {
 # boundary drive and load
 if {![info exists ::env(ABSTRACT_VIEW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  # The clock pin is driven by the top's clock trunk (doc/floorplan.rst, clocking), whose buffers are far stronger than
+  # BUFx2; the x8 buffer is the strongest driver that the port limits allow. With BUFx2 the clock port alone took
+  # 118 ps late and 84 ps early at SS, a difference that no reconvergence credit recovers (runs slice-r5, slice-x2).
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports clk]
 }
 set_load 4 [all_outputs]
 

@@ -148,6 +148,17 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - not routed
      - as ``slice-r5``
+   * - ``slice-x2``
+     - trial branches on the placement of ``slice-r5``: clock port driven by ``BUFx8`` (``x2a``, taken), clock
+       layers M4 to M6 (``x2b``, no effect), clusters of 20 (``x2c``)
+     - slice
+     - global routing
+     - -57.4 (``x2a``), -64.3 (``x2c``) at global route
+     - -7.36 (``x2a``)
+     - -32.2 (``x2a``) at global route
+     - 0
+     - not routed
+     - as ``slice-r5``
    * - ``top-p3``
      - ``fffc851`` RTL, hooks between ``482839a`` and ``17edfaa``, trial views of ``slice-r3``
      - top

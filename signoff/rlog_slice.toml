@@ -34,6 +34,12 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
 # the slice's own budgets, derived for all four contexts in doc/floorplan.rst
+# the clock pin, driven by the top's clock trunk
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_SL"
+load_ff = 4
+
 [[timing.port]]
 name = "sp_*"
 modes = ["func"]
