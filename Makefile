@@ -19,6 +19,7 @@ orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 
 stamps = $(BUILD_DIR)/$(1)/stamps
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+results_variant = $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(2)
 
 # a stage runs again when the content of its inputs or of an earlier stage's inputs changes, never on dates alone
 key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
@@ -168,7 +169,8 @@ endef
 $(foreach level,slice top,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(level),$(stage)))))
 
 # timing ECO on the routed database, written as the eco variant's fill stage; the variant's final report, netlist,
-# parasitics and GDS come from the flow's own stages, and sign-off reads that variant
+# parasitics and GDS come from the flow's own stages, and sign-off reads that variant. The flow's own copy of the
+# constraints would look for a routing stage that the variant does not have, so the ECO's are taken.
 define eco_stage
 .PHONY: eco-$(1)
 eco-$(1): $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco)
@@ -177,7 +179,8 @@ $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco): | $(call stamps,rlog_$(
 	rm -f $$(@D)/eco-*
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(call results,rlog_$(1)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	touch $$@
 endef
 
