@@ -138,6 +138,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 0 after eight passes (1 h 0 min, ten threads)
      - not read
+   * - ``slice-r6``
+     - ``83213e8`` (clock port driven by ``BUFx8``), ECO of ``02f8d93``
+     - slice
+     - GDS of the ECO variant, full ``signoff`` (OPEN: slack, electrical, clocks, IR, rtl)
+     - -75.0 at SS, routed, extracted (ECO variant)
+     - -6.16
+     - -14.4 (44 endpoints, input ports) after 2,298 ECO hold buffers
+     - 0
+     - 0 routing violations; DRC and LVS pass
+     - 52.6% of the core (``signoff``)
    * - ``slice-x1``
      - trial branch on the placement of ``slice-r5``: clock port driven by ``BUFx24``, ``-no_insertion_delay``
      - slice
@@ -159,6 +169,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - not routed
      - as ``slice-r5``
+   * - ``top-r1``
+     - ``02f8d93``, views of ``slice-r6``
+     - top
+     - detailed routing (running)
+     - -6.9 placed, -70.0 after the tree (``scan_out[12]``)
+     - not read
+     - -5.9 after the tree
+     - 0
+     - not routed
+     - as ``top-p2``
    * - ``top-p3``
      - ``fffc851`` RTL, hooks between ``482839a`` and ``17edfaa``, trial views of ``slice-r3``
      - top
@@ -232,6 +252,12 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``.ci/run`` as in ``ci-2``, with an empty home folder, on a machine running a detailed route on twelve threads
        and a top-level global route beside it
      - exit 0 in 23 min 8 s; the same checks pass (top mutants 26 of 30 and 18 of 20 control)
+   * - ``ci-5``
+     - ``83213e8``
+     - ``.ci/run`` as in ``ci-2``, with an empty home folder, in a fresh clone, on a machine running the slice's final
+       report and timing ECO beside it
+     - 12 min 51 s, no failed step in its log (its exit status was not kept); the same checks pass, with the
+       slice's early checks on the new clock driver
    * - ``slice-early-1``
      - ``ebd15c6`` on the database of ``slice-p2``
      - ``--early``: lock, placement (taps), exceptions, constrained, sdc
@@ -240,5 +266,5 @@ Function runs of ``signoff`` (``--only``) on the RTL:
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
 ``slice-r3.rst``, ``top-p3.rst``, ``slice-r4.rst``, ``top-p4.rst`` (with ``top-p5``), ``slice-r5.rst``,
-``slice-x1.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-x1.rst``, ``slice-x2.rst``, ``slice-r6.rst``, ``top-r1.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

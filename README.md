@@ -10,8 +10,8 @@ replay merge and the register port around four copies of the hardened slice `rlo
 
 ![Routed slice](runs/rlog_slice_route.png)
 
-The routed slice (run `slice-r4`, final database before the ECO; `slice-r5` has the same placement): SRAMs in dark grey along the north edge, registers
-coloured by unit, other cells light grey. The picture is drawn by `scripts/layout_boxes.tcl` and
+The routed slice (run `slice-r6`, final database of the timing ECO): SRAMs in dark grey along the north edge,
+registers coloured by unit, other cells light grey. The picture is drawn by `scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`; `runs/rlog_slice_place.png` shows the placed slice of run `slice-p3`.
 
 ![Top after the clock tree](runs/rlog_top_cts.png)
@@ -20,17 +20,17 @@ The top after its clock tree (run `top-p4`, trial slice views): the four slices 
 bottom strip below them, and the top's registers coloured by unit; the spine's cells reach into the channels between
 the slices, whose nets crossed slice0 in global routing.
 
-**Status: not signed off.** The slice has been routed to GDS from synthesis with the corrected scan reorder and no
-detailed-routing violations (run `slice-r5`, base variant), and taken through a full `signoff` run in both modes on
-that database (see the table). Its equivalence with the synthesized netlist and its gate-level simulation now pass.
-Its routed setup misses by 51.4 ps at SS and hold by 35.3 ps at FF; the timing ECO's routing stopped with
-`DRT-1231`, so no ECO variant exists. Much of the setup miss is clock: the tree builder splits the slice's clock at
-the port into a tree for the clock gates and one for the ungated registers, which share no buffer (run records
-`slice-r5` and `slice-x1`). The top has not been routed: its clock trunk and tree are in place against trial slice
-views (runs `top-p3` to `top-p5`), and its global routing has passed without overflow (run `top-p4`). So there is no
+**Status: not signed off.** The slice has been routed to GDS from synthesis with its clock port driven by an x8
+buffer, and its timing ECO has repaired hold and routed clean (run `slice-r6`). Its full `signoff` run on the ECO
+variant, in both modes, is SIGNOFF OPEN: every failure stands in `signoff/pending`. Setup misses by 75.0 ps at SS
+and hold by 14.4 ps at FF on 44 input-port paths; slew, clock slew at TT, IR drop and the RTL comparison are also
+open. Much of the setup miss is clock: the tree builder splits the slice's clock at the port into a tree for the
+clock gates and one for the ungated registers, which share no buffer (run records `slice-r5`, `slice-x1` and
+`slice-x2`). The top has been placed, given its clock trunk and tree, and globally routed against the slice's real
+views without overflow; its detailed routing was running when this was written (run `top-r1`). So there is no
 top-level `signoff` run, no flat timing across both levels, and no RTL freeze. Open items are listed in
-`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 23 minutes in a fresh
-clone at commit `b9f1bf0` (run `ci-4`).
+`signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 12 min 51 s in a fresh
+clone at commit `83213e8` (run `ci-5`).
 
 ## Targets and results
 
@@ -39,23 +39,23 @@ clone at commit `b9f1bf0` (run `ci-4`).
 | Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 | bench `+test=workload`, run `ci-2`, commit `9df1571` |
 | Core clock at SS, slice placed | 0.909 ns, WNS within 45 ps before the tree, scan and clock gates in | WNS -3.0 ps, TNS -6.1 ps (ideal clock), met | run `slice-p5`, commit `95279e5` |
 | Core clock at SS, slice after the tree | 0.909 ns | setup met after repair, hold at FF met with 5,829 buffers (placement parasitics); -69.7 ps at global route | run `slice-r4`, commit `49070a6` |
-| Core clock at SS, slice routed | 0.909 ns | setup WNS -51.4 ps at SS (259 endpoints), hold WNS -35.3 ps at FF (extracted, base variant); the ECO's routing stopped with `DRT-1231`; open | `signoff` run `slice-r5`, commit `39d5e6f` |
-| Core clock at SS, top placed | 0.909 ns | WNS +0.65 ps (ideal clock); after the tree -21.0 ps (`scan_out[7]`), hold -13.9 ps; not routed, open | run `top-p4`, commit `4203b4d` (trial slice views) |
+| Core clock at SS, slice routed | 0.909 ns | setup WNS -75.0 ps at SS (289 endpoints), hold WNS -14.4 ps at FF (44 endpoints), hold at TT and SS met (extracted, ECO variant); open | `signoff` run `slice-r6`, commit `83213e8` with the ECO of `02f8d93` |
+| Core clock at SS, top placed | 0.909 ns | WNS -6.9 ps (ideal clock); after the tree -70.0 ps (`scan_out[12]`), hold -5.9 ps after 6,848 buffers; global route without overflow; open | run `top-r1`, commit `02f8d93` (views of `slice-r6`) |
 | Cells, slice | estimate 26,000, planned 52,000 (1.5 times allowed) | 81,128 synthesized, open | run `slice-p3` |
 | Cells, top level's own logic | estimate 16,000, planned 32,000 | 41,090 synthesized | run `top-p1` |
-| Slice utilization | 54% | 52.22% routed (`scripts/utilization.tcl`, band 50.5 to 57.5%) | run `slice-r4`, base variant |
+| Slice utilization | 54% | 52.6% routed (`signoff`'s figure); 52.22% by `scripts/utilization.tcl` (band 50.5 to 57.5%) on `slice-r4` | `signoff` run `slice-r6`; run `slice-r4` |
 | Channel between slices | at most 12 um | 11.95 um, spine 59.62 um | run `top-p2`, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | slice 7.2% after the tree (`scripts/slvt_share.tcl`) | run `slice-r1` |
-| Insertion delay from the corner pin | at most 595 ps | trunk 324 ps to its end (7 buffers over 495.5 um), slice pins 437 to 439 ps, slice views 246 to 347 ps from their own pin, slowest slice sink about 786 ps at SS (placement parasitics); open | runs `top-p4`, `slice-r3` |
+| Insertion delay from the corner pin | at most 595 ps | slice pins 434 to 435 ps after the trunk (7 buffers over 495.5 um), slice views 252 to 410 ps from their own pin (slow view), slowest slice sink about 811 ps at SS (placement parasitics); open | runs `top-r1`, `slice-r6` |
 | Records in flight | 16 to 48 | 32 | `rlog_slice` parameter |
 | Testbench, 12 runs; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5%, top 98.6% and 97.8% | run `ci-2`, commit `9df1571` |
 | Mutants | 26 of 30, 14 of 20 control | slice 28 and 17, top 27 and 18 (pass) | run `ci-2`, commit `9df1571` |
 | Four-state simulation | no unknown control output after reset | pass (480 cycles) | run `ci-2` |
 | Scan shift through every chain | every chain shifts | slice, routed: four chains of 4,469 to 4,470 flops, reordered by leaf clock net, pass (416 bits each, 9,356 shift cycles) | `make scan-shift-slice` on run `slice-r4`, base variant |
-| Slice equivalence and gate-level simulation | equal to the synthesized netlist; bench passes | pass (run `slice-r4` had failed both from the scan-reorder fault fixed in `53de253`) | `signoff` run `slice-r5`, commit `39d5e6f` |
-| Slice IR drop | at most 0.5% | 0.56% VDD, 0.59% VSS; open | `signoff` runs `slice-r4` and `slice-r5` |
-| Slice port skew, clock slew | within the limits | port skew 48.6 ps against 45.45 ps at SS; clock slew 133 ps against 60 ps at TT on 66 pins; open | `signoff` run `slice-r4` |
-| Slice DRC, LVS, antenna, routing | clean | pass: DRC (on part of the die's windows, as the tool's notes say), LVS by metal traced to pins (the kit has no LVS deck or antenna rules) | `signoff` runs `slice-r4` and `slice-r5` |
+| Slice equivalence and gate-level simulation | equal to the synthesized netlist; bench passes | pass (run `slice-r4` had failed both from the scan-reorder fault fixed in `53de253`) | `signoff` runs `slice-r5` and `slice-r6` |
+| Slice IR drop | at most 0.5% | 0.56% VDD, 0.59% VSS; open | `signoff` runs `slice-r4` to `slice-r6` |
+| Slice port skew, clock slew | within the limits | port skew 43.2 ps against 45.45 ps, met; clock slew 134.7 ps against 60 ps at TT on 51 pins, open | `signoff` run `slice-r6` |
+| Slice DRC, LVS, antenna, routing | clean | pass: DRC (on part of the die's windows, as the tool's notes say), LVS by metal traced to pins (the kit has no LVS deck or antenna rules) | `signoff` runs `slice-r4` to `slice-r6` |
 | Top skew, IR drop, DRC, LVS; flat timing | see the specification | not run: the top is not detail-routed | |
 
 ## Using the repository
