@@ -1,10 +1,12 @@
 include = "signoff/rlog_top.limits.toml"
 design = "design.json"
 
-# the flow's build folder and the variant of the final database, which -D can replace for another run
+# the flow's build folder, the variant of the top's final database and that of the slice's layout, which -D can
+# replace for another run
 [vars]
 flow = "build"
 variant = "eco"
+slice_variant = "eco"
 
 [files]
 synth = "$flow/rlog_top/results/asap7/rlog_top/base/1_2_yosys.v"
@@ -41,7 +43,7 @@ reason = "block writes are four-line aligned, and a line address of 4 x (LOG_BAS
 [[macro]]
 name = "rlog_slice"
 lef = "$flow/rlog_slice/views/rlog_slice.lef"
-gds = "$flow/rlog_slice/results/asap7/rlog_slice/$variant/6_final.gds"
+gds = "$flow/rlog_slice/results/asap7/rlog_slice/$slice_variant/6_final.gds"
 lib = { slow = "$flow/rlog_slice/views/rlog_slice_slow.lib", typical = "$flow/rlog_slice/views/rlog_slice_typical.lib", fast = "$flow/rlog_slice/views/rlog_slice_fast.lib" }
 
 # register port: four-phase level handshake between reg_clk and clk
