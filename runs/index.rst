@@ -179,6 +179,17 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - not routed
      - as ``top-p2``
+   * - ``slice-x3``
+     - trial branch on the placement of ``slice-r6``: clock gates cloned to clusters of 24, ungated clusters on
+       leaf buffers, one tree over the leaf drivers
+     - slice
+     - global routing
+     - -48.9 at global route
+     - -5.20
+     - -40.1 at global route (an SRAM input)
+     - 0
+     - not routed
+     - as ``slice-r6``
    * - ``top-p3``
      - ``fffc851`` RTL, hooks between ``482839a`` and ``17edfaa``, trial views of ``slice-r3``
      - top
@@ -266,5 +277,5 @@ Function runs of ``signoff`` (``--only``) on the RTL:
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
 ``slice-r3.rst``, ``top-p3.rst``, ``slice-r4.rst``, ``top-p4.rst`` (with ``top-p5``), ``slice-r5.rst``,
-``slice-x1.rst``, ``slice-x2.rst``, ``slice-r6.rst``, ``top-r1.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-x1.rst``, ``slice-x2.rst``, ``slice-r6.rst``, ``slice-x3.rst``, ``top-r1.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.
