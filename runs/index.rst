@@ -184,9 +184,9 @@ have only a typical view, so every figure that passes through one is an estimate
        leaf buffers, one tree over the leaf drivers
      - slice
      - global routing
-     - -48.9 at global route
-     - -5.20
-     - -40.1 at global route (an SRAM input)
+     - -48.9 (``x3a``), -49.4 (``x3b``, SRAMs on leaf drivers of their own) at global route
+     - -5.20, -4.60
+     - -40.1 (``x3a``, an SRAM input), -17.4 (``x3b``) at global route
      - 0
      - not routed
      - as ``slice-r6``

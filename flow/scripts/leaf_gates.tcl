@@ -82,6 +82,21 @@ foreach g [split_groups $regs $N] {
   place_at $buf $g
   lappend skip [$bnet getName]
 }
+# each SRAM's clock on a leaf buffer of its own, at the registers' level, in place of post_cts.tcl's hookup
+set ns 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set iterm [[$block findInst $inst_name] findITerm clk]
+  incr ns
+  set buf [odb::dbInst_create $block $buf_master "leafsram_$ns"]
+  set snet [odb::dbNet_create $block "leafsram_net_$ns"]
+  $snet setSigType CLOCK
+  [$buf findITerm A] connect $clk
+  [$buf findITerm Y] connect $snet
+  $iterm connect $snet
+  place_at $buf [list [list $iterm {*}[center $iterm]]]
+}
+set ::sram_clock_pins {}
 global_connect
-utl::info FLW 995 "leaf_gates: [llength $icgs] clock gates, $count clones, $nb leaf buffers, [llength $skip] leaf nets"
+utl::info FLW 995 "leaf_gates: [llength $icgs] clock gates, $count clones, $nb leaf buffers, $ns SRAM leaf buffers, [llength $skip] leaf nets"
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -no_insertion_delay -clk_nets [$clk getName]]]
