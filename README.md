@@ -26,7 +26,9 @@ variant, in both modes, is SIGNOFF OPEN: every failure stands in `signoff/pendin
 and hold by 14.4 ps at FF on 44 input-port paths; slew, clock slew at TT, IR drop and the RTL comparison are also
 open. Much of the setup miss is clock: the tree builder splits the slice's clock at the port into a tree for the
 clock gates and one for the ungated registers, which share no buffer (run records `slice-r5`, `slice-x1` and
-`slice-x2`). The top has been placed, given its clock trunk and tree, and globally routed against the slice's real
+`slice-x2`). A trial that puts every register on a leaf driver of its own cluster (cloned clock gates and leaf
+buffers, `flow/scripts/leaf_gates.tcl`) under one tree read setup -49.4 ps, TNS -4.6 ns and hold -17.4 ps at global
+route, against -57.4 ps, -7.4 ns and -32.2 ps for the flow (run `slice-x3`); it is not yet part of the flow. The top has been placed, given its clock trunk and tree, and globally routed against the slice's real
 views without overflow; its detailed routing was running when this was written (run `top-r1`). So there is no
 top-level `signoff` run, no flat timing across both levels, and no RTL freeze. Open items are listed in
 `signoff/pending`, and known weaknesses of the testbench in `doc/verification.rst`. CI took 12 min 51 s in a fresh
