@@ -172,12 +172,12 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``top-r1``
      - ``02f8d93``, views of ``slice-r6``
      - top
-     - detailed routing (running)
-     - -6.9 placed, -70.0 after the tree (``scan_out[12]``)
-     - not read
-     - -5.9 after the tree
+     - GDS (base variant), ``signoff`` on it; the ECO was killed (out of memory)
+     - -6.9 placed, -70.0 after the tree, -330.5 routed, extracted (``signoff``)
+     - -93.5
+     - -12.1 (53 endpoints, input ports)
      - 0
-     - not routed
+     - 0 routing violations; LVS passes; DRC not ended
      - as ``top-p2``
    * - ``slice-x3``
      - trial branch on the placement of ``slice-r6``: clock gates cloned to clusters of 24, ungated clusters on

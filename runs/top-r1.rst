@@ -23,4 +23,31 @@ a session), from synthesis in an empty build folder, on eight threads, beside th
      - no overflow on the first attempt, 6 min 10 s; M2 21.0%, M3 24.7%, M4 21.4%, M5 20.1%, M6 11.6%, M7 14.6% of
        the adjusted capacity; 1,042,175 um
    * - Detailed route
-     - running when this record was written
+     - 22,236 violations after the first pass, then 3,585, 2,390, 104, 6, 2, 2 and 0; 43 min 54 s on eight threads, peak 24.8 GB
+   * - ECO
+     - hold repair added 108 buffers (hold -12.2 ps before it, with the flow's extraction; setup -330.5 ps); its
+       detailed routing was killed when the machine ran out of memory beside the top's ``signoff`` run, so there is no
+       ECO variant of the top
+
+Sign-off on the base variant
+----------------------------
+
+``signoff run signoff/rlog_top.toml -D flow=build -D variant=base -j 6`` (the slice's layout from its ECO variant),
+both modes, started beside the top's ECO. Lock, design, bench, coverage, size, placement, grid, equiv, rtl, macros,
+parasitics, corners, power, LVS, routing, antenna, gatesim, sdc, constrained and exceptions pass (their open items
+from before routing stood and were taken out). Crossings failed on the register port's request synchroniser, whose
+stages the core's reset hold (``core_reset_hold[7]``) clears; the ``[[crossing]]`` entry now names it under
+``gated_by``, and ``--only crossings`` then passed. The misses:
+
+* slack: setup -330.5 ps at SS (``u_spine.return_data_out[44]`` to ``u_sequencer.outstanding[80]``, of which
+  478.5 ps in one ``OR4x1`` under a slow slew; 1,352 of 26,492 endpoints), -191.8 ps at TT and -129.8 ps at FF
+  (``wr_data[310]`` into ``u_ingress``); output setup -80.8 ps (``slice1/scan_out[3]`` to ``scan_out[7]``); hold
+  -12.1 ps at FF on 53 endpoints from input ports;
+* electrical: 698 pins over the 0.32 ns slew limit at SS (worst 1.141 ns), 435 at TT, 433 at FF: the top's flow has
+  no repair of slew and load after global routing, and its ECO repairs hold only;
+* clocks: port-register skew 66.4 ps at SS against 45.45 ps (55 of 1,902 port registers); mean clock arrival at the
+  top's registers 681.7 ps at SS;
+* IR drop: 2.62% on VDD (at slice2) and 2.32% on VSS (at slice1) against 2%;
+* structure: ``med0_out_addr[34]`` to ``med3_out_addr[34]`` are constant and not listed.
+
+DRC and the remaining checks had not ended when this record was written.

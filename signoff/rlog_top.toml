@@ -50,7 +50,8 @@ lib = { slow = "$flow/rlog_slice/views/rlog_slice_slow.lib", typical = "$flow/rl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request_level"]
-reason = "the register side's request level, taken into clk by the two flops of u_request_sync"
+gated_by = ["core_reset_hold"]
+reason = "the register side's request level, taken into clk by the two flops of u_request_sync; both stages are cleared by the core's synchronous reset, which the reset hold (core_reset_hold[7]) extends after rst_n until eight edges have passed"
 
 [[crossing]]
 scheme = "synchroniser"
