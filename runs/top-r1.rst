@@ -50,4 +50,19 @@ stages the core's reset hold (``core_reset_hold[7]``) clears; the ``[[crossing]]
 * IR drop: 2.62% on VDD (at slice2) and 2.32% on VSS (at slice1) against 2%;
 * structure: ``med0_out_addr[34]`` to ``med3_out_addr[34]`` are constant and not listed.
 
-DRC and the remaining checks had not ended when this record was written.
+DRC passed (on 423 of the die's 2,112 windows, as its note says), and the verdict was SIGNOFF FAIL only through
+pending rows that no longer failed (since taken out) and the crossing fixed above. levels is open (the slice's run is
+OPEN) and record has no row for the top. The run took 1 h 13 min.
+
+Own checks
+----------
+
+``make own-checks NUM_CORES=6`` with the top's base-variant database and the parasitics of the two ``signoff`` runs
+(excerpt in ``top-r1-own-checks.txt``): flat timing setup -330.5 ps at func SS and -135.9 ps at func FF, hold
+-8.0 ps at func FF and -8.7 ps at shift FF, shift SS met; across a slice boundary setup -105.6 ps out of slice1 and
+hold -5.9 ps into slice3 (``med3_in_data[113]``); insertion 813.4 ps against 595 ps and skew 120.2 ps against 100 ps;
+IR drop in sum 3.18% on VDD against 2.5%; utilization 52.60%, channels 11.95 um and spine 59.62 um, SLVT share 5.67%
+pass.
+
+The top's ECO ran again alone afterwards (108 hold buffers, routed to 0 violations); a ``signoff`` run on that
+variant was started at the end of the session.

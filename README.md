@@ -32,8 +32,10 @@ clock: the tree builder splits the slice's clock at the port into a tree for the
 registers, which share no buffer (run records `slice-r5`, `slice-x1` and `slice-x2`). A trial that puts every
 register on a leaf driver of its own cluster (cloned clock gates and leaf buffers, `flow/scripts/leaf_gates.tcl`)
 under one tree read setup -49.4 ps, TNS -4.6 ns and hold -17.4 ps at global route, against -57.4 ps, -7.4 ns and
--32.2 ps for the flow (run `slice-x3`); it is not yet part of the flow. Flat timing across both levels and the own
-checks have not run on these databases, and there is no RTL freeze. Open items are listed in `signoff/pending`, and
+-32.2 ps for the flow (run `slice-x3`); it is not yet part of the flow. The own checks ran on these databases
+(`runs/top-r1-own-checks.txt`): flat timing misses setup by 330.5 ps and hold by 8.7 ps, insertion is 813 ps
+against 595, skew 120 ps against 100, and the summed IR drop 3.18% against 2.5%; utilization (52.6%), channels and
+the SLVT share (5.7%) pass. There is no RTL freeze. Open items are listed in `signoff/pending`, and
 known weaknesses of the testbench in `doc/verification.rst`. CI took 12 min 51 s in a fresh clone at commit
 `83213e8` (run `ci-5`).
 
@@ -50,9 +52,11 @@ known weaknesses of the testbench in `doc/verification.rst`. CI took 12 min 51 s
 | Cells, slice | estimate 26,000, planned 52,000 (1.5 times allowed) | 81,128 synthesized, open | run `slice-p3` |
 | Cells, top level's own logic | estimate 16,000, planned 32,000 | 41,090 synthesized | run `top-p1` |
 | Slice utilization | 54% | 52.6% routed (`signoff`'s figure); 52.22% by `scripts/utilization.tcl` (band 50.5 to 57.5%) on `slice-r4` | `signoff` run `slice-r6`; run `slice-r4` |
-| Channel between slices | at most 12 um | 11.95 um, spine 59.62 um | run `top-p2`, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 7.2% after the tree (`scripts/slvt_share.tcl`) | run `slice-r1` |
-| Insertion delay from the corner pin | at most 595 ps | slice pins 434 to 435 ps after the trunk (7 buffers over 495.5 um), slice views 252 to 410 ps from their own pin (slow view), slowest slice sink about 811 ps at SS (placement parasitics); open | runs `top-r1`, `slice-r6` |
+| Channel between slices | at most 12 um | 11.95 um, spine 59.62 um | `scripts/channels.tcl`, run `top-r1` |
+| SLVT share | at most 32% of cells | slice 5.81%, top 4.80%, assembled 5.67% (`scripts/slvt_share.tcl`) | runs `slice-r6` and `top-r1` (base variant) |
+| Insertion delay from the corner pin | at most 595 ps | 813.4 ps at SS over 82,844 sinks (flat, extracted); slice pins at 434 ps after the trunk; open | `scripts/flat_timing.tcl`, runs `top-r1` and `slice-r6` |
+| Clock skew over the assembled design | at most 100 ps | 120.2 ps at SS (flat, extracted); open | `scripts/flat_timing.tcl`, run `top-r1` |
+| IR drop, sum of both levels | at most 2.5% | 3.18% VDD, 2.90% VSS; open | `scripts/ir_sum.py`, runs `slice-r6` and `top-r1` |
 | Records in flight | 16 to 48 | 32 | `rlog_slice` parameter |
 | Testbench, 12 runs; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5%, top 98.6% and 97.8% | run `ci-2`, commit `9df1571` |
 | Mutants | 26 of 30, 14 of 20 control | slice 28 and 17, top 27 and 18 (pass) | run `ci-2`, commit `9df1571` |
@@ -63,7 +67,7 @@ known weaknesses of the testbench in `doc/verification.rst`. CI took 12 min 51 s
 | Slice port skew, clock slew | within the limits | port skew 43.2 ps against 45.45 ps, met; clock slew 134.7 ps against 60 ps at TT on 51 pins, open | `signoff` run `slice-r6` |
 | Slice DRC, LVS, antenna, routing | clean | pass: DRC (on part of the die's windows, as the tool's notes say), LVS by metal traced to pins (the kit has no LVS deck or antenna rules) | `signoff` runs `slice-r4` to `slice-r6` |
 | Top port skew, IR drop, LVS | within the limits; at most 2% drop | port skew 66.4 ps against 45.45 ps, IR drop 2.62% VDD and 2.32% VSS, open; LVS passes; DRC had not ended | `signoff` run `top-r1`, base variant |
-| Flat timing across both levels | see the specification | not run on these databases | |
+| Flat timing across both levels | met at SS and FF in both modes | setup -330.5 ps (func SS), -135.9 ps (func FF); hold -8.7 ps (shift FF); across a slice boundary setup -105.6 ps out of slice1, hold -5.9 ps into slice3; open | `scripts/flat_timing.tcl`, run `top-r1` (base variant of the top), `runs/top-r1-own-checks.txt` |
 
 ## Using the repository
 
