@@ -64,6 +64,6 @@ hold -5.9 ps into slice3 (``med3_in_data[113]``); insertion 813.4 ps against 595
 IR drop in sum 3.18% on VDD against 2.5%; utilization 52.60%, channels 11.95 um and spine 59.62 um, SLVT share 5.67%
 pass.
 
-The top's ECO ran again beside the end of that run and the own checks (108 hold buffers, routed to 0 violations in
-16 min); a ``signoff`` run on that
+The top's ECO ran again beside the end of that run and the own checks (108 hold buffers, routed to 0 violations; the
+whole stage with its final report and GDS took 40 min); a ``signoff`` run on that
 variant was started at the end of the session.
