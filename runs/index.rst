@@ -172,12 +172,12 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``top-r1``
      - ``02f8d93``, views of ``slice-r6``
      - top
-     - GDS (base variant), ``signoff`` on it; the ECO was killed (out of memory)
+     - GDS of the ECO variant (second try; the first was killed out of memory), ``signoff`` on both variants
      - -6.9 placed, -70.0 after the tree, -330.5 routed, extracted (``signoff``)
      - -93.5
-     - -12.1 (53 endpoints, input ports)
+     - -12.5 (29 endpoints, input ports, ECO variant)
      - 0
-     - 0 routing violations; LVS passes; DRC not ended
+     - 0 routing violations; DRC and LVS pass
      - as ``top-p2``
    * - ``slice-x3``
      - trial branch on the placement of ``slice-r6``: clock gates cloned to clusters of 24, ungated clusters on

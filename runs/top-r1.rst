@@ -65,5 +65,9 @@ IR drop in sum 3.18% on VDD against 2.5%; utilization 52.60%, channels 11.95 um 
 pass.
 
 The top's ECO ran again beside the end of that run and the own checks (108 hold buffers, routed to 0 violations; the
-whole stage with its final report and GDS took 40 min); a ``signoff`` run on that
-variant was started at the end of the session.
+whole stage with its final report and GDS took 40 min); ``signoff run signoff/rlog_top.toml -D flow=build -j 12 --record`` on that variant then took 42 min: 22 checks pass,
+DRC among them (423 of 2,112 windows) and crossings with the new entry, and its figures are in ``signoff.csv``. Its
+verdict was SIGNOFF FAIL only through the pending rows for drc and record, which no longer failed and were taken
+out; open are slack (setup -330.0 ps at SS on 1,367 endpoints, hold -12.5 ps at FF on 29 input-port endpoints after
+the ECO's 108 hold buffers), electrical (691 slew pins at SS), clocks (port skew 66.8 ps), IR drop (2.62%),
+structure (the four constant ``med*_out_addr[34]``) and levels (the slice's run is OPEN).

@@ -24,8 +24,9 @@ the slices, whose nets crossed slice0 in global routing.
 full `signoff` run. The slice (run `slice-r6`, clock port driven by an x8 buffer, timing ECO) is SIGNOFF OPEN on its
 ECO variant: every failure stands in `signoff/pending`. Its setup misses by 75.0 ps at SS and its hold by 14.4 ps at
 FF on 44 input-port paths; slew, clock slew at TT, IR drop and the RTL comparison are also open. The top (run
-`top-r1`, against the slice's real views) was signed off on its base variant, because its own timing ECO was killed
-when the machine ran out of memory: it misses setup by 330.5 ps at SS, chiefly through 698 pins over the slew limit
+`top-r1`, against the slice's real views) has its timing ECO (108 hold buffers, routed clean) and a full `signoff`
+run on that ECO variant, whose failures are all in `signoff/pending` but for the rows that it showed to be stale: it
+misses setup by 330.0 ps at SS and hold by 12.5 ps at FF on 29 input-port paths, chiefly through 698 pins over the slew limit
 that no step after global routing repairs, and port skew, IR drop (2.62%) and four constant outputs are open, while
 LVS, equivalence, the RTL comparison, gate-level simulation and crossings pass. Much of the slice's setup miss is
 clock: the tree builder splits the slice's clock at the port into a tree for the clock gates and one for the ungated
@@ -48,7 +49,7 @@ known weaknesses of the testbench in `doc/verification.rst`. CI took 12 min 51 s
 | Core clock at SS, slice after the tree | 0.909 ns | setup met after repair, hold at FF met with 5,829 buffers (placement parasitics); -69.7 ps at global route | run `slice-r4`, commit `49070a6` |
 | Core clock at SS, slice routed | 0.909 ns | setup WNS -75.0 ps at SS (289 endpoints), hold WNS -14.4 ps at FF (44 endpoints), hold at TT and SS met (extracted, ECO variant); open | `signoff` run `slice-r6`, commit `83213e8` with the ECO of `02f8d93` |
 | Core clock at SS, top placed | 0.909 ns | WNS -6.9 ps (ideal clock); after the tree -70.0 ps (`scan_out[12]`), hold -5.9 ps after 6,848 buffers; global route without overflow | run `top-r1`, commit `02f8d93` (views of `slice-r6`) |
-| Core clock at SS, top routed | 0.909 ns | setup WNS -330.5 ps at SS (1,352 endpoints, 698 pins over the slew limit), hold -12.1 ps at FF (53 input-port endpoints); base variant, no ECO; open | `signoff` run `top-r1`, commit `02f8d93` |
+| Core clock at SS, top routed | 0.909 ns | setup WNS -330.0 ps at SS (1,367 endpoints, 691 pins over the slew limit), hold -12.5 ps at FF (29 input-port endpoints); ECO variant; open | `signoff` run `top-r1`, commit `02f8d93` |
 | Cells, slice | estimate 26,000, planned 52,000 (1.5 times allowed) | 81,128 synthesized, open | run `slice-p3` |
 | Cells, top level's own logic | estimate 16,000, planned 32,000 | 41,090 synthesized | run `top-p1` |
 | Slice utilization | 54% | 52.6% routed (`signoff`'s figure); 52.22% by `scripts/utilization.tcl` (band 50.5 to 57.5%) on `slice-r4` | `signoff` run `slice-r6`; run `slice-r4` |
@@ -66,7 +67,7 @@ known weaknesses of the testbench in `doc/verification.rst`. CI took 12 min 51 s
 | Slice IR drop | at most 0.5% | 0.56% VDD, 0.59% VSS; open | `signoff` runs `slice-r4` to `slice-r6` |
 | Slice port skew, clock slew | within the limits | port skew 43.2 ps against 45.45 ps, met; clock slew 134.7 ps against 60 ps at TT on 51 pins, open | `signoff` run `slice-r6` |
 | Slice DRC, LVS, antenna, routing | clean | pass: DRC (on part of the die's windows, as the tool's notes say), LVS by metal traced to pins (the kit has no LVS deck or antenna rules) | `signoff` runs `slice-r4` to `slice-r6` |
-| Top port skew, IR drop, LVS | within the limits; at most 2% drop | port skew 66.4 ps against 45.45 ps, IR drop 2.62% VDD and 2.32% VSS, open; LVS passes; DRC had not ended | `signoff` run `top-r1`, base variant |
+| Top port skew, IR drop, DRC, LVS | within the limits; at most 2% drop | port skew 66.8 ps against 45.45 ps, IR drop 2.62% VDD and 2.32% VSS, open; DRC (423 of 2,112 windows) and LVS pass | `signoff` run `top-r1`, ECO variant |
 | Flat timing across both levels | met at SS and FF in both modes | setup -330.5 ps (func SS), -135.9 ps (func FF); hold -8.7 ps (shift FF); across a slice boundary setup -105.6 ps out of slice1, hold -5.9 ps into slice3; open | `scripts/flat_timing.tcl`, run `top-r1` (base variant of the top), `runs/top-r1-own-checks.txt` |
 
 ## Using the repository
