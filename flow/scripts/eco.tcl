@@ -121,6 +121,62 @@ proc named_nets {block words} {
   return [lsort -unique $nets]
 }
 
+# A pin without an access point is a placement fault, which routing again cannot mend: the new or resized cells
+# within 2 um of the pin's cell (the cell itself included when it is new) are legalized again with three sites of
+# padding, every other cell locked, and the nets of the moved cells are routed again. In the top's ECO of run top-r3
+# the router stopped with DRT-1231 on the scan enable pin of an unchanged strip register after ten minutes, twice.
+proc clear_access {block changed pins} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {2 * $dbu}]
+  set near {}
+  foreach name $pins {
+    set iterm [$block findITerm [string map {\\ {}} $name]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach inst $changed {
+      set other [$inst getBBox]
+      if {[$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1} {
+        lappend near $inst
+      }
+    }
+  }
+  set near [lsort -unique $near]
+  if {[llength $near] == 0} {
+    return {}
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $near $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach inst $near {
+    dpl::set_padding_inst $inst 3 3
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $near {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  utl::info FLW 995 "eco: [llength $near] new or resized cells beside a pin without an access point legalized again"
+  return [lsort -unique $nets]
+}
+
 proc route_attempt {report} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter 64} message]
@@ -170,6 +226,9 @@ while {1} {
     error "eco: detailed routing left violations after the full route (attempt $attempt)"
   }
   set nets [named_nets $block $words]
+  if {$failed} {
+    set nets [lsort -unique [concat $nets [clear_access $block $changed $words]]]
+  }
   if {[llength $nets] == 0} {
     error "eco: routing attempt $attempt names no net of this block: $message"
   }

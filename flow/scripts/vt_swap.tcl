@@ -33,7 +33,7 @@ proc vt_swap_setup {rounds path_count margin} {
         incr count
       }
     }
-    utl::info FLW 996 "vt_swap: round $round, [llength $paths] paths, $count cells to SLVT, setup WNS [format %.1f [sta::worst_slack_cmd max]]"
+    utl::info FLW 996 "vt_swap: round $round, [llength $paths] paths, $count cells to SLVT, setup WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
     if {$count == 0} {
       break
     }
