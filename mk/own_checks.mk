@@ -95,6 +95,13 @@ own-checks-selftest:
 	    $(OPENROAD) tests/cases/own_make_database.tcl; \
 	done; \
 	expect flat_good pass "" $(SELFTEST_FLAT) SLICE_SPEF=$(SELFTEST_CASES)/own_flat_slice.spef $(STA) scripts/flat_timing.tcl; \
+	expect flat_scan_to_data fail "scan input path ends at scan_flop/D, not at a scan input" \
+	  $(SELFTEST_FLAT) TOP_NETLIST=$(SELFTEST_CASES)/own_flat_top_scan_d.v TOP_SPEF=$(SELFTEST_CASES)/own_flat_top_scan_d.spef \
+	  SLICE_SPEF=$(SELFTEST_CASES)/own_flat_slice.spef $(STA) scripts/flat_timing.tcl; \
+	expect flat_scan_enable fail "the scan enable of scan_flop/SI is not at 0" \
+	  $(SELFTEST_FLAT) TOP_NETLIST=$(SELFTEST_CASES)/own_flat_top_scan_enable.v \
+	  TOP_SPEF=$(SELFTEST_CASES)/own_flat_top_scan_enable.spef SLICE_SPEF=$(SELFTEST_CASES)/own_flat_slice.spef \
+	  $(STA) scripts/flat_timing.tcl; \
 	expect flat_long_wire fail "^flat_timing func SS slice0_into_setup .* FAIL" \
 	  $(SELFTEST_FLAT) SLICE_SPEF=$(SELFTEST_CASES)/own_flat_slice_long_wire.spef $(STA) scripts/flat_timing.tcl; \
 	expect flat_renamed_net fail "loaded drivers have no parasitics" \

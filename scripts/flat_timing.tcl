@@ -110,6 +110,29 @@ set ::clock_tree_built 1
 read_sdc constraints/rlog_top.sdc
 set_propagated_clock [all_clocks]
 
+# The functional mode holds scan_en at 0 by case analysis, so a scan flop loads its D input and never its SI input,
+# but the SDFH cells' setup arcs at SI carry no condition and stay timed. A path from a scan_in port is false in this
+# mode where it ends at an SI pin whose flop's SE is at 0 here; both are checked below for every endpoint, and any
+# other endpoint stops the check. Shift sessions time these paths in full.
+if {$mode eq "func"} {
+  set scan_ends [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]
+  if {![llength $scan_ends]} {
+    error "flat_timing: no scan_in port reaches a register"
+  }
+  foreach pin $scan_ends {
+    set name [get_full_name $pin]
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      error "flat_timing: scan input path ends at $name, not at a scan input"
+    }
+    set enable [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/SE]
+    if {[llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "0"} {
+      error "flat_timing: the scan enable of $name is not at 0 in the functional mode"
+    }
+  }
+  puts "flat_timing $mode $corner [llength $scan_ends] scan inputs from scan_in ports, each with SE at 0, not timed"
+  set_false_path -setup -from [get_ports scan_in*] -to $scan_ends
+}
+
 # the top's constraints never see the slice's SRAMs, so their typical-only derate is set here as in the slice's
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]

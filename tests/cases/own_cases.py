@@ -809,6 +809,77 @@ endmodule
 """,
 }
 
+# The flat check's functional mode leaves scan_in paths untimed only where they end at a scan flop's SI pin with SE
+# at 0. The good top's scan flop is an SDFH cell loaded on SI; the bad one keeps the plain flop loaded on D.
+CASES["own_flat_top_scan_d.v"] = CASES["own_flat_top.v"]
+CASES["own_flat_top_scan_d.spef"] = CASES["own_flat_top.spef"]
+CASES["own_flat_top.v"] = CASES["own_flat_top.v"].replace(
+    "DFFHQNx1_ASAP7_75t_R scan_flop (.CLK(clk), .D(scan_in_held), .QN(scan_out[0]));",
+    "SDFHx1_ASAP7_75t_R scan_flop (.CLK(clk), .D(scan_out[0]), .SE(scan_en), .SI(scan_in_held), .QN(scan_out[0]));",
+)
+CASES["own_flat_top.spef"] = (
+    CASES["own_flat_top.spef"]
+    .replace(
+        """*I scan_in_hold:Y O
+*I scan_flop:D I
+*CAP
+1 scan_in_hold:Y 0.5
+2 scan_flop:D 0.5
+*RES
+1 scan_in_hold:Y scan_flop:D 0.01
+""",
+        """*I scan_in_hold:Y O
+*I scan_flop:SI I
+*CAP
+1 scan_in_hold:Y 0.5
+2 scan_flop:SI 0.5
+*RES
+1 scan_in_hold:Y scan_flop:SI 0.01
+""",
+    )
+    .replace(
+        """*I scan_flop:QN O
+*P scan_out[0] O
+*CAP
+1 scan_flop:QN 0.5
+2 scan_out[0] 0.5
+*RES
+1 scan_flop:QN scan_out[0] 0.01
+*END
+""",
+        """*I scan_flop:QN O
+*P scan_out[0] O
+*I scan_flop:D I
+*CAP
+1 scan_flop:QN 0.5
+2 scan_out[0] 0.5
+3 scan_flop:D 0.5
+*RES
+1 scan_flop:QN scan_out[0] 0.01
+2 scan_flop:QN scan_flop:D 0.01
+*END
+
+*D_NET scan_en 1
+*CONN
+*P scan_en I
+*I scan_flop:SE I
+*CAP
+1 scan_en 0.5
+2 scan_flop:SE 0.5
+*RES
+1 scan_en scan_flop:SE 0.01
+*END
+""",
+    )
+)
+# a scan flop whose SE follows rst_n, which the functional mode does not hold at 0
+CASES["own_flat_top_scan_enable.v"] = CASES["own_flat_top.v"].replace(".SE(scan_en)", ".SE(rst_n)")
+CASES["own_flat_top_scan_enable.spef"] = CASES["own_flat_top.spef"].replace("*D_NET scan_en 1", "*D_NET rst_n 1").replace(
+    "*P scan_en I", "*P rst_n I").replace("1 scan_en 0.5", "1 rst_n 0.5").replace("1 scan_en scan_flop:SE", "1 rst_n scan_flop:SE")
+for name in ("own_flat_top.v", "own_flat_top.spef"):
+    if CASES[name] == CASES[name.replace("own_flat_top", "own_flat_top_scan_d")]:
+        raise SystemExit(f"own_cases: {name} was not rewritten")
+
 
 def main():
     folder = pathlib.Path(sys.argv[1])
