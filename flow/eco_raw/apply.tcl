@@ -335,10 +335,27 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+# A new net whose only loads are held pins cannot take a buffer ahead of them, and repair_design then stops with
+# RSZ-3006 and leaves every later net unrepaired (eco_raw_net_246 to a held scan input, run slice-eco-raw-x1). Such a
+# net is held too and the repair runs again, up to eight times.
 foreach step {{repair_design -verbose} {repair_timing -setup -verbose} \
     {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}} {
-  if {[catch {{*}[subst $step]} message]} {
+  for {set try 1} {$try <= 8} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {{*}[subst $step]} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     utl::warn FLW 969 "eco_raw: [lindex $step 0] stopped: $message"
+    set name [lindex [regexp -inline {Failed to insert buffer before loads for net (\S+)} $text] 1]
+    set stuck [$block findNet [string map {\\ {}} $name]]
+    if {$stuck eq "NULL" || [$stuck isDoNotTouch]} {
+      break
+    }
+    $stuck setDoNotTouch 1
+    lappend held_nets $stuck
+    utl::warn FLW 968 "eco_raw: net [$stuck getName] held, [lindex $step 0] runs again"
   }
 }
 foreach inst $held_insts {
