@@ -123,14 +123,25 @@ proc named_nets {block words} {
 
 # A pin without an access point is a placement fault, which routing again cannot mend: the new or resized cells
 # within 2 um of the pin's cell (the cell itself included when it is new) are legalized again with three sites of
-# padding, every other cell locked, and the nets of the moved cells are routed again. In the top's ECO of run top-r3
-# the router stopped with DRT-1231 on the scan enable pin of an unchanged strip register after ten minutes, twice.
+# padding, every other cell locked, and the nets of the moved cells are routed again. With no such cell near, the
+# pin's own cell moves so. In the top's ECO of run top-r3 the router stopped with DRT-1231 on the scan enable pin of
+# an unchanged strip register after ten minutes, twice, though the register had its access point in the base routing.
+proc find_iterm {block name} {
+  foreach spelling [list $name [string map {\\ {}} $name]] {
+    set iterm [$block findITerm $spelling]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc clear_access {block changed pins} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {2 * $dbu}]
   set near {}
   foreach name $pins {
-    set iterm [$block findITerm [string map {\\ {}} $name]]
+    set iterm [find_iterm $block $name]
     if {$iterm eq "NULL"} {
       continue
     }
@@ -148,7 +159,20 @@ proc clear_access {block changed pins} {
   }
   set near [lsort -unique $near]
   if {[llength $near] == 0} {
+    foreach name $pins {
+      set iterm [find_iterm $block $name]
+      if {$iterm ne "NULL" && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+        lappend near [$iterm getInst]
+      }
+    }
+    set near [lsort -unique $near]
+  }
+  if {[llength $near] == 0} {
     return {}
+  }
+  set before {}
+  foreach inst $near {
+    lappend before [$inst getLocation]
   }
   set held {}
   foreach inst [$block getInsts] {
@@ -173,7 +197,13 @@ proc clear_access {block changed pins} {
       }
     }
   }
-  utl::info FLW 995 "eco: [llength $near] new or resized cells beside a pin without an access point legalized again"
+  set moved 0
+  foreach inst $near location $before {
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  utl::info FLW 995 "eco: [llength $near] cells at a pin without an access point legalized again, $moved moved"
   return [lsort -unique $nets]
 }
 
