@@ -46,11 +46,20 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 foreach inst [vt_swap_setup 6 2000 10.0] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
+# Setup that the swap leaves is repaired by sizing and buffering ahead of hold repair, under catch: on the routed
+# slice repair_timing once stopped with RSZ-0074 (no tree from global routes for a net of 39 pins that the repair had
+# touched, run slice-r4), and the round's hold buffers were lost with it. A stop now keeps what the repair did and
+# goes on to hold. In the top's ECO the swap left -18.9 ps on fanout trees of the lane selects, which no swap mends.
+# The slice of run slice-r8 met setup after the swap, so it skips this step.
+if {[sta::worst_slack_cmd max] < 0} {
+  if {[catch {repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_vt_swap -skip_crit_vt_swap -verbose} message]} {
+    utl::warn FLW 997 "eco: setup repair stopped: $message"
+  }
+  utl::info FLW 998 "eco: setup WNS after repair [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps"
+}
 foreach round {1 2} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
 }
-# No repair_timing for setup here: on the routed slice it stopped with RSZ-0074 (no tree from global routes for a
-# net of 39 pins that the repair had touched, run slice-r4), and the round's hold buffers were lost with it.
 
 set changed {}
 set held {}
