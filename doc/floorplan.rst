@@ -161,7 +161,48 @@ wants 45. Signals route on M2 to M6. The clock tree's inner nets route on M4 to 
 
 The grid carries the slice's 58.6 mW (run ``slice-r7``) with a median static drop of 0.05% and 0.21% at the 99th
 percentile of cells. The 71 cells over 0.5% stood beside the clock tree's last buffers, ``BUFx16f`` cells that each
-drove up to 30 leaf drivers, so the pitch stays and the tree's last level is spread instead (below).
+drove up to 30 leaf drivers, so the pitch stayed and the tree's last level was spread instead (below). That took the
+worst drop from 0.80% to 0.588% on VDD and 0.759% on VSS (run ``slice-r8``, 60.2 mW), still over the 0.5% limit,
+and the pitch has to change.
+
+Strap pitch. The slice draws 60.2 mW, 86 mA at 0.7 V, but the drop is local: the median cell sees 0.38 mV on VSS
+and the 99th percentile 1.40 mV, while the worst, 5.31 mV, sits at the tree buffer ``clkbuf_3_5__f_clk`` at
+(242.0, 42.7) beside two more clock cells. Along its row the drop is 2.4 mV at the VSS strap at x = 240.0 and rises
+by 2.9 mV over the 1.9 um of 18 nm rail from the strap's via stack to the buffer: the rails between two M5 straps
+carry the clock cells' current, and a cell can stand up to half the M5 pitch, 2.7 um, from the nearest via stack.
+Halving the M5 pitch halves that distance. The trials below (``make ir-trial-slice``, run ``slice-ir-trial-1``)
+draw the grid again on a copy of the routed slice of run ``slice-r8`` and measure it with ``signoff``'s power and ir
+checks; the copy with the present pitches reads the same 0.58757% and 0.75857% as the run, so the method adds no
+error of its own. The new straps are drawn over the routed signal wires, so these are estimates for a new floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5, M6, M7 pitch (um)
+     - VDD
+     - VSS
+     - Worst place
+   * - 5.4, 5.4, 10.8 (present)
+     - 0.588%
+     - 0.759%
+     - ``clkbuf_3_5__f_clk``, (242.0, 42.7)
+   * - 2.7, 5.4, 10.8
+     - 0.434%
+     - 0.536%
+     - ``leafsram_4``, (71.2, 129.1), top row
+   * - 2.7, 2.7, 10.8
+     - 0.427%
+     - 0.489%
+     - ``leafsram_4``, (71.2, 129.1), top row
+
+With M5 at 2.7 the tree buffer's drop falls from 5.31 to 2.71 mV, and the worst place moves to the top rows
+(y = 129.1 to 129.6), which lie 2.2 to 2.7 above the last M6 strap at 126.9 and have none above them; there the drop
+only falls from 4.04 to 3.75 mV. Each M5 strap pair with its spacing takes about 7.5 of M5's 0.048 tracks, 6.7% of
+the tracks at 5.4 and 13% at 2.7; an M6 pair takes about 11.5 of M6's 0.064 tracks, 14% at 5.4 and 27% at 2.7. The
+grid for the next floorplan is therefore M5 at 2.7 with an M6 strap pair over the top rows, rather than the dense M6
+of the last row of the table, which meets the limit by only 0.011 points on VSS at a cost of a quarter of M6.
+This floorplan has not been built: the frozen slice of run ``slice-r8`` keeps the present grid, and its IR drop is
+open (``signoff/pending``).
 
 Clock tree
 ~~~~~~~~~~

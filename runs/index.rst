@@ -391,5 +391,6 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 ``slice-r3.rst``, ``top-p3.rst``, ``slice-r4.rst``, ``top-p4.rst`` (with ``top-p5``), ``slice-r5.rst``,
 ``slice-x1.rst``, ``slice-x2.rst``, ``slice-r6.rst``, ``slice-x3.rst``, ``top-r1.rst``, ``top-x1.rst``, ``slice-r7.rst``, ``slice-x4.rst``, ``top-r2.rst``,
 ``top-r2-flat.rst`` (flat timing of ``top-r2`` with ``slice-r7``, excerpt in ``top-r2-flat-timing.txt``, and the first
-hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
+copies of the routed slice of ``slice-r8``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.
