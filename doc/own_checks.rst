@@ -58,6 +58,14 @@ after a slice replaces the slice's part. Every driver with a load must then be a
 count from the mean clock arrival at every register of the assembled design. The SRAMs get the same 10% derate as in
 the slice's constraints, because the top's constraints do not see them.
 
+In the functional mode the constraints hold ``scan_en`` at 0 by case analysis, so every scan flop loads its D input,
+but the SDFH cells' setup arcs at SI carry no condition and OpenSTA times them. The session therefore takes every
+endpoint that the ``scan_in`` ports reach, requires each to be an SI pin whose flop's SE pin is at logic 0 under the
+case analysis (``sta::pin_sim_logic_value``), stops with an error on any other, and then sets
+``set_false_path -setup`` from the ``scan_in`` ports to those pins. The proof is the cell's function with SE at 0 and
+the check itself; hold on those paths stays timed, and the shift sessions time them in full. In run ``top-r3`` the
+functional setup figure, -88.9 ps, was such a path into a slice chain's first flop through its hold buffers.
+
 A path crosses a slice boundary when it passes through one of its pins. For each slice the worst setup and hold path
 through its input pins and through its output pins is reported with its start and end point. ``slice2`` and
 ``slice3`` are the mirrored contexts. Every path found is written in full to ``MODE_CORNER.rpt`` in the report folder.
@@ -177,6 +185,12 @@ The good inputs must pass, and each bad input must fail with the line given belo
    * - Case
      - Bad input
      - Expected failure
+   * - ``flat_scan_to_data``
+     - A top whose ``scan_in`` port reaches a plain flop's D pin
+     - scan input path ending elsewhere than at a scan input
+   * - ``flat_scan_enable``
+     - A top whose scan flop takes SE from ``rst_n``, which the functional mode does not hold
+     - scan enable not at 0
    * - ``flat_long_wire``
      - A 1 kOhm, 200 fF wire on the slice's ``sp_in``
      - ``slice0_into_setup`` FAIL
