@@ -132,9 +132,11 @@ proc named_nets {block words} {
 
 # A pin without an access point is a placement fault, which routing again cannot mend: the new or resized cells
 # within 2 um of the pin's cell (the cell itself included when it is new) are legalized again with three sites of
-# padding, every other cell locked, and the nets of the moved cells are routed again. With no such cell near, the
-# pin's own cell moves so. In the top's ECO of run top-r3 the router stopped with DRT-1231 on the scan enable pin of
-# an unchanged strip register after ten minutes, twice, though the register had its access point in the base routing.
+# padding, every other cell locked, and the nets of the moved cells are routed again; the pin's own cell moves so
+# too. In the top's ECO of run top-r3 the router stopped with DRT-1231 on the scan enable pin of an unchanged strip
+# register after ten minutes, twice, though the register had its access point in the base routing. In the next run
+# moving three new cells beside it did not clear it, and moving the register itself by 1.1 um did; two other
+# registers' scan inputs then failed in the third iteration, where their three new neighbours had room and stayed.
 proc find_iterm {block name} {
   foreach spelling [list $name [string map {\\ {}} $name]] {
     set iterm [$block findITerm $spelling]
@@ -166,16 +168,13 @@ proc clear_access {block changed pins} {
       }
     }
   }
-  set near [lsort -unique $near]
-  if {[llength $near] == 0} {
-    foreach name $pins {
-      set iterm [find_iterm $block $name]
-      if {$iterm ne "NULL" && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
-        lappend near [$iterm getInst]
-      }
+  foreach name $pins {
+    set iterm [find_iterm $block $name]
+    if {$iterm ne "NULL" && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+      lappend near [$iterm getInst]
     }
-    set near [lsort -unique $near]
   }
+  set near [lsort -unique $near]
   if {[llength $near] == 0} {
     return {}
   }
@@ -223,8 +222,11 @@ proc route_attempt {report} {
   return [list $failed $message $text]
 }
 
+# A stop on a pin without an access point is mended by placement, so it counts apart from the attempts that end with
+# violations, up to eight times.
 set report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set attempt 0
+set access_stops 0
 while {1} {
   incr attempt
   file delete -force $report
@@ -236,6 +238,11 @@ while {1} {
       error "eco: detailed routing failed on attempt $attempt: $message"
     }
     set words [regexp -all -inline {[^ \t\n]+/[A-Za-z0-9_]+} [join $lines " "]]
+    incr access_stops
+    if {$access_stops > 8} {
+      error "eco: detailed routing stopped on pins without access points $access_stops times"
+    }
+    incr attempt -1
   } else {
     set violations 0
     if {[file exists $report]} {
