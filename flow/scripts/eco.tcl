@@ -168,20 +168,30 @@ proc clear_access {block changed pins} {
       }
     }
   }
+  # the pin's own cell is set six sites aside first, since legalization leaves a cell where it stands whenever its
+  # padding already fits there (in the top's ECO one register of two did not move and stopped the router again)
+  set before [dict create]
+  foreach inst $near {
+    dict set before $inst [$inst getLocation]
+  }
+  set site [[lindex [$block getRows] 0] getSpacing]
   foreach name $pins {
     set iterm [find_iterm $block $name]
     if {$iterm ne "NULL" && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
-      lappend near [$iterm getInst]
+      set inst [$iterm getInst]
+      lappend near $inst
+      if {![dict exists $before $inst]} {
+        dict set before $inst [$inst getLocation]
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 6 * $site}] $y
     }
   }
   set near [lsort -unique $near]
   if {[llength $near] == 0} {
     return {}
   }
-  set before {}
-  foreach inst $near {
-    lappend before [$inst getLocation]
-  }
+
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $near $inst] < 0} {
@@ -206,8 +216,8 @@ proc clear_access {block changed pins} {
     }
   }
   set moved 0
-  foreach inst $near location $before {
-    if {[$inst getLocation] ne $location} {
+  foreach inst $near {
+    if {[$inst getLocation] ne [dict get $before $inst]} {
       incr moved
     }
   }
