@@ -337,9 +337,9 @@ under each bump's pad. Each SRAM is taken at 2 mW.
      - Source
    * - slice, from its M7 pins
      - 0.5%
-     - 0.80%, at ``clkbuf_leaf_24_clk``
-     - 0.75%
-     - ``signoff``, run ``slice-r7`` (58.61 mW)
+     - 0.588%, at ``clkbuf_3_5__f_clk`` (242.0, 42.4)
+     - 0.759%, at the same buffer
+     - ``signoff``, run ``slice-r8`` (60.18 mW)
    * - top, from the bumps' source points
      - 2.0%
      - 2.62%, at ``slice2``
@@ -373,27 +373,27 @@ length returns its pattern inverted. The lengths are traced from the final datab
    * - 0, 4, 8, 12 (slice chain 0)
      - 4,468
      - ``clk``
-     - ``slice-r7``
+     - ``slice-r8``, scan shift run ``scan-top-1``
    * - 1, 5, 9, 13 (slice chain 1)
      - 4,469
      - ``clk``
-     - ``slice-r7``
+     - ``slice-r8``, scan shift run ``scan-top-1``
    * - 2, 6, 10, 14 (slice chain 2)
      - 4,468
      - ``clk``
-     - ``slice-r7``
+     - ``slice-r8``, scan shift run ``scan-top-1``
    * - 3, 7, 11, 15 (slice chain 3)
      - 4,469
      - ``clk``
-     - ``slice-r7``
+     - ``slice-r8``, scan shift run ``scan-top-1``
    * - 16, 17, 18
      - 3,759
      - ``clk``
-     - ``top-r2``
+     - ``top-r3``, scan shift run ``scan-top-1``
    * - 19
      - 79
      - ``reg_clk``
-     - ``top-r2``
+     - ``top-r3``, scan shift run ``scan-top-1``
 
 In ``shift`` both clocks run at 10 ns on the same edge and ``scan_en`` is 1. A tester samples ``scan_out`` only while
 ``scan_en`` is 1, half a period after the rising edge. In ``func`` every ``scan_out`` follows functional data and must
