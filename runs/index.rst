@@ -272,6 +272,26 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 0 routing violations; LVS passes
      - die 642 x 309
+   * - ``top-r4``
+     - ECO of ``a5f90cb`` to ``42f5fa7`` on the base variant of ``top-r3``
+     - top
+     - timing ECO up to detailed routing, three runs, each stopped by ``DRT-1231`` or ended
+     - -39.6 at the start; -18.9 after the threshold swap, -3.2 after sizing (the ECO's own timing, not routed)
+     - not read
+     - 311 hold buffers placed, not routed
+     - not read
+     - not finished (6,321 violations after the second iteration of the last attempt)
+     - as ``top-r3``
+   * - ``slice-eco-raw-r1``
+     - ``609a2d1``, patches in ``eco/``, on the ECO variant of ``slice-r8``
+     - slice
+     - raw record ECO routed clean, GDS; full ``signoff`` on ``signoff/rlog_slice_eco.toml``
+     - -224.6 then +3.5 at global route (repaired); -96.3 routed, extracted (``signoff``, 76 endpoints)
+     - -1.99
+     - see the record
+     - 0
+     - 0 routing violations
+     - 1,695 of 87,422 start cells changed (1.94%)
    * - ``top-p3``
      - ``fffc851`` RTL, hooks between ``482839a`` and ``17edfaa``, trial views of ``slice-r3``
      - top
@@ -380,6 +400,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - the raw record ECO build: lock, design, bench (12 runs), coverage, mutants; all 19 tests in Verilator
      - all pass: lines 98.3%, branches 97.7%, mutants 28 of 30 and 18 of 20; 1.9982 lines a cycle with one
        incompressible line in eight; the six new tests fail on the frozen RTL
+   * - ``scan-top-1``
+     - ``a5f90cb``
+     - ``make scan-shift-top DB=.../rlog_top/base/6_final.odb`` (the slice's ECO variant of ``slice-r8``)
+     - pass: 20 chains, chains 0 to 15 of 4,468 or 4,469 flops through the slices, 16 to 18 of 3,759, 19 of 79;
+       9,354 shift cycles, 595 s
    * - ``top-eco-function-1``
      - ``e18c45a`` (patches in ``eco/``)
      - ``signoff/rlog_top_eco.toml --only design,bench,coverage,mutants,gatesim`` on the patched copies
@@ -392,5 +417,6 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 ``slice-x1.rst``, ``slice-x2.rst``, ``slice-r6.rst``, ``slice-x3.rst``, ``top-r1.rst``, ``top-x1.rst``, ``slice-r7.rst``, ``slice-x4.rst``, ``top-r2.rst``,
 ``top-r2-flat.rst`` (flat timing of ``top-r2`` with ``slice-r7``, excerpt in ``top-r2-flat-timing.txt``, and the first
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
-copies of the routed slice of ``slice-r8``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
+``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

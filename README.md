@@ -16,29 +16,36 @@ them, and the top's cells coloured by unit. The picture is drawn by `scripts/lay
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** Its figures come from commit `0eedd7c` (flow and ECO scripts of `070fb7b`, RTL
-frozen at `064d016`), runs `slice-r8` and `top-r3`. `signoff` is a tool that the project needs and does not
-provide; only its SIGNOFF PASS signs a level off, and neither level has it.
+**Release 1.0 is not signed off.** Its figures come from commit `3c905cf` (RTL frozen at `064d016`), runs
+`slice-r8`, `top-r3`, `top-r4`, `slice-eco-raw-r1` and `slice-ir-trial-1`. `signoff` is a tool that the project
+needs and does not provide; only its SIGNOFF PASS signs a level off, and no level has it.
 
-* Slice (`rlog_slice`, run `slice-r8`, ECO variant): every check of `signoff` passes except the static IR drop,
-  0.588% on VDD and 0.759% on VSS against 0.5%, at a clock tree buffer. Setup is met at SS with 12.6 ps, hold at FF
-  with 5.8 ps, clock skew is 60.3 ps, clock slew 48.4 ps, port-register skew 27.6 ps, and the slice fills 54.7% of a
-  37,283 um2 die. The run's verdict was FAIL, because three pending rows had nothing left to cover; they were taken
-  out, so the slice stands OPEN on IR alone. The scan shift simulation passes through all four chains.
-* Top (`rlog_top`, run `top-r3` on the views of `slice-r8`): the timing ECO was stopped by the machine's
-  out-of-memory kill during its second routing attempt, so `signoff` ran on the base variant, which is routed clean.
-  IR drop, port-register skew, clock slew, LVS, equivalence, the RTL comparison and gate-level simulation pass;
-  DRC passes on 403 of 2,015 windows. The run's verdict is SIGNOFF FAIL: the IR and clocks rows had nothing left
-  to cover (taken out since), and the record check fails because the run was not made with --record after the
-  new outline. Flat timing of the pair passes insertion (583.6 ps) and
-  skew (94.8 ps) and misses setup and hold (`runs/top-r3.rst`).
-  Setup misses by 39.6 ps at SS (456 endpoints), hold by 3.8 ps at FF (11 endpoints), and 34 pins exceed the slew
-  limit at SS. The levels check cannot pass while the slice is not PASS.
+* Slice (`rlog_slice`, run `slice-r8`, ECO variant, the frozen slice): every check of `signoff` passes except the
+  static IR drop, 0.588% on VDD and 0.759% on VSS against 0.5%, at a clock tree buffer. Setup is met at SS with
+  12.6 ps, hold at FF with 5.8 ps, clock skew is 60.3 ps, clock slew 48.4 ps, port-register skew 27.6 ps, and the
+  slice fills 54.7% of a 37,283 um2 die. A full run with `--record` at commit `42f5fa7` repeated
+  these figures and ended SIGNOFF FAIL, because its `rtl` comparison, run beside the top's router, found 3,767
+  registers differing (3 of 6 items, 4,001 s); the same check alone on the same files then passed 7 of 7 in 320 s
+  (`runs/slice-r8-record.rst`). Grid trials on copies of the routed slice show the fix for the next floorplan:
+  M5 straps at 2.7 um halve the drop at the tree buffer, and the top rows then need an M6 strap pair of their own
+  (`doc/floorplan.rst`, Power and routing). The scan shift simulation passes through all four chains.
+* Top (`rlog_top`, run `top-r3`, base variant, on the views of `slice-r8`): IR drop, port-register skew, clock slew,
+  LVS, DRC (403 of 2,015 windows), equivalence and gate-level simulation pass; setup misses by 39.6 ps at SS
+  (456 endpoints), hold by 3.8 ps at FF (11 endpoints), and 34 pins exceed the slew limit at SS. The timing ECO
+  (run `top-r4`: threshold swap of 1,269 cells, sizing to -3.2 ps at its own timing, 311 hold buffers) stopped
+  in detailed routing on pins without access points, so no routed ECO variant exists and the top has no sign-off
+  run of its own in this release. The levels check cannot pass while the slice is not PASS. The scan shift
+  simulation passes through all 20 chains (run `scan-top-1`, on the base variant).
+* Flat timing of the pair (`runs/top-r3-flat-timing-2.txt`): insertion 583.6 ps and skew 94.8 ps pass; setup
+  misses by 43.7 ps at func SS, 39.9 ps of it across the slice0 boundary into the replay merge, and hold by 6.0 ps
+  at func FF and 3.8 ps at shift FF. The summed IR drop is 1.430% on VDD and 1.790% on VSS, within 2.5%.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patched RTL passes the bench at both levels (1.9982 lines a
-  cycle with incompressible lines) and the function checks of `signoff/rlog_top_eco.toml`. On the routed slice,
-  `make eco-raw` adds 1,285 cells and removes 410, 1.94% of 87,422, through global routing; its detailed routing
-  was stopped twice by the memory guard beside the top's runs, so the ECO slice, `make eco-raw-top` and both ECO
-  sign-off configurations have not run on a routed database. `make handoff` has not been run on these databases.
+  cycle with incompressible lines). `make eco-raw` on the frozen slice adds 1,285 cells and removes 410, 1.94% of
+  87,422, and routes clean (run `slice-eco-raw-r1`). `signoff run signoff/rlog_slice_eco.toml` fails on setup,
+  -96.3 ps at SS (76 endpoints, `u_encoder.measure_bytes` to `u_encoder.pack_length`, the new length compare), on
+  25 pins over the slew limit, all at new cells, and on IR (0.548% and 0.713%). `make eco-raw-top` and
+  `signoff/rlog_top_eco.toml` have not run on a routed database, since the top's ECO script stops as above.
+  `make handoff` has not been run on these databases.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
 review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 22 s in a fresh clone at commit
@@ -54,18 +61,20 @@ review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 22 
 | Cells, slice | 81,000 | 80,858 synthesized; pass | `signoff` run `slice-r8` |
 | Slice utilization | 54%, die at most 37,300 um2 | 54.7% of 37,283 um2; pass | `signoff` run `slice-r8` |
 | Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 60.3 ps, 48.4 ps, 27.6 ps; pass | `signoff` run `slice-r8` |
-| Slice IR drop | at most 0.5% | 0.588% VDD, 0.759% VSS; open | `signoff` run `slice-r8` |
+| Slice IR drop | at most 0.5% | 0.588% VDD, 0.759% VSS; open (grid trials: 0.434% and 0.536% with M5 at 2.7 um, 0.427% and 0.489% with M5 and M6 at 2.7 um, on copies of the routed slice) | `signoff` run `slice-r8`; run `slice-ir-trial-1` |
 | Top IR drop | at most 2% | pass | `signoff` run `top-r3` |
 | Top clocks and slew | port skew 45.45 ps; slew 0.32 ns | clocks pass; 34 slew pins at SS; open | `signoff` run `top-r3` |
 | Insertion delay from the corner pin | at most 595 ps | 583.6 ps at SS over 82,824 sinks (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r3` and `slice-r8` |
 | Clock skew over the assembled design | at most 100 ps | 94.8 ps at SS (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r3` and `slice-r8` |
-| Flat timing across both levels | met at SS and FF in both modes | setup -88.9 ps at func SS on scan-input paths into the slices; hold -6.0 ps at func FF into slice0, -3.8 ps at shift FF; open (`runs/top-r3-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r3` and `slice-r8` |
+| Flat timing across both levels | met at SS and FF in both modes | setup -43.7 ps at func SS (-39.9 ps out of slice0), hold -6.0 ps at func FF into slice0, -3.8 ps at shift FF; open (`runs/top-r3-flat-timing-2.txt`) | `scripts/flat_timing.tcl` of `a5f90cb`, runs `top-r3` and `slice-r8` |
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5% | `signoff` run `slice-r8` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18 (pass) | `signoff` run `slice-r8` |
 | SLVT share, channels | at most 32%; channels at most 12 um | slice 8.53%, top 4.86%, assembled 8.01%; channels 11.86 um; pass | own checks on runs `slice-r8` and `top-r3` |
 | DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC on 403 of 2,015 windows) | `signoff` runs `slice-r8` and `top-r3` |
-| Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops, pass (9,354 shift cycles) | `make scan-shift-slice` on run `slice-r8`, ECO variant |
-| Raw record ECO size | under 4% of the slice's cells | 1,695 of 87,422 (1.94%) through global routing | `make eco-raw ECO_RAW_ROUTE=0` on run `slice-r8` |
+| Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops; top: 20 chains through the slices (9,354 shift cycles); pass | `make scan-shift-slice` on `slice-r8`; `make scan-shift-top` on `top-r3` base variant (run `scan-top-1`) |
+| Raw record ECO size | under 4% of the slice's cells | 1,695 of 87,422 (1.94%), routed clean | `make eco-raw` on `slice-r8` (run `slice-eco-raw-r1`) |
+| Raw record ECO, slice sign-off | as the slice | setup -96.3 ps at SS (76 endpoints), 25 slew pins, IR 0.548% and 0.713%; hold, DRC and the rest as reported in the record; open | `signoff run signoff/rlog_slice_eco.toml`, run `slice-eco-raw-r1` |
+| Summed IR drop, slice and top | at most 2.5% | 1.430% VDD, 1.790% VSS; pass (the slice's own share is open) | `scripts/ir_sum.py`, runs `slice-r8` and `top-r3` |
 
 ## Using the repository
 
