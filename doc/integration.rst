@@ -5,9 +5,11 @@ Fumitory-RLOG is delivered as one hard macro, ``rlog_top``, which holds four pla
 ``rlog_slice`` around its spine. The chip places ``rlog_top`` as a block, connects its bottom-edge ports to the CXL
 transaction layer and the register bus, its side ports to the four media channel controllers, and its bumps to the
 supply. The slice is handed over as well, because the top's GDS and timing views are built from it and an ECO set
-replaces it. Figures below name the run that measured them. Runs ``slice-r7`` (commit ``064d016``, base variant) and
-``top-r2`` (commit ``bd4b7a0``, base variant, built on the views of ``slice-r7``) are the latest routed databases of
-the frozen design. The design is not signed off (README, status), and every figure that misses its limit is also
+replaces it. Figures below name the run that measured them. Runs ``slice-r8`` (ECO variant, scripts of ``070fb7b``,
+RTL of ``064d016``) and ``top-r3`` (commit ``0cf14fe``, base variant, built on the views of ``slice-r8``) are the
+latest routed databases of the frozen design; the top's timing ECO (run ``top-r4``) did not finish routing, and
+tables below that still name ``slice-r7`` and ``top-r2`` have not been measured again. The design is not signed off
+(README, release 1.0), and every figure that misses its limit is also
 listed under open items at the end.
 
 Hand-off views
@@ -250,9 +252,9 @@ slice's tightest input path, and every ``out of`` setup miss from ``sp_rp_valid`
 Clock
 -----
 
-``clk`` enters at the bottom edge, 2.5 um from the lower-left corner, on M5. A trunk of seven ``BUFx24`` runs along
-the bottom strip to the spine, where one buffer feeds the four slice clock pins through a branch to each pair, and
-the top's own tree hangs behind delay stages that align its registers with the slices' mean latency. ``reg_clk``
+``clk`` enters at the bottom edge, 2.5 um from the lower-left corner, on M5. A scripted trunk of three ``BUFx12f`` runs
+482 um to a fork at (321.0, 165.7) in the spine (``top-r3``), which feeds the four slice clock pins, and
+the top's own register groups (strip, spine, ports) each hang on a root of their own behind delay stages that align its registers with the slices' mean latency. ``reg_clk``
 enters at the bottom edge among the ``reg_*`` ports and clocks only the register front end. The two clocks are
 asynchronous, and every path between them is bounded by one core period.
 
@@ -264,36 +266,36 @@ asynchronous, and every path between them is bounded by one core period.
      - Limit
      - Source
    * - Slice clock pins after the trunk
-     - 439 to 441 ps
+     - 318.1 to 318.6 ps
      - 250 planned
-     - ``top-r2`` (``FLW-0973``)
+     - ``top-r3``
    * - Slice's mean latency, clock pin to its registers, in its slow view
      - 256.3 ps
      - 300 planned
      - ``slice-r7``
    * - Mean arrival at the top's registers
-     - 689.5 ps
+     - 562.6 ps (the groups matched to it)
      - 
-     - ``top-r2`` (``FLW-0973``)
+     - ``top-r3``
    * - Arrival at the slices' flops and SRAMs, corner pin to sink
-     - 623.7 to 778.7 ps (``slice1`` and ``slice3`` 623.7 to 754.6, ``slice0`` and ``slice2`` 646.0 to 778.7)
+     - 488.7 to 583.6 ps (``slice1`` and ``slice3`` 488.7 to 560.0, ``slice0`` and ``slice2`` 510.9 to 583.6)
      - 
-     - flat timing of ``top-r2`` with ``slice-r7``
+     - flat timing of ``top-r3`` with ``slice-r8``
    * - Arrival at the top's own flops
-     - 635.4 to 781.5 ps
+     - 507.5 to 555.5 ps
      - 
      - the same
    * - Insertion, the latest of 82,824 sinks
-     - 781.5 ps (``u_sequencer.outstanding[28]``)
+     - 583.6 ps (``slice0/u_buffer.u_low.u_ram/clk``)
      - 595
      - the same
    * - Skew over the same sinks
-     - 157.8 ps
+     - 94.8 ps
      - 100
      - the same
 
-The chip must treat ``rlog_top`` as a block whose registers take ``clk`` between 623.7 and 781.5 ps after the ``clk``
-pin at SS. Insertion and skew are measured at SS only, and their FF figures are open. The top's timing views state
+The chip must treat ``rlog_top`` as a block whose registers take ``clk`` between 488.7 and 583.6 ps after the ``clk``
+pin at SS (flat timing of ``top-r3`` with ``slice-r8``). Insertion and skew are measured at SS only, and their FF figures are open. The top's timing views of ``top-r2`` stated
 its clock-tree path as the timing model computes it (344.0 ps shortest and 708.2 ps longest at SS, rising edge),
 which falls short of the flat arrivals, so clock balancing at the chip should take the flat figures.
 
@@ -470,27 +472,22 @@ Open items
 
    * - Item
      - Figure and source
-   * - Slice setup at SS, hold at FF
-     - -29.5 ps and -48.4 ps (``slice-r7``, base variant); the ECO variant, whose 1,897 hold buffers left 287 routing
-       violations, is not used
-   * - Top setup at SS, hold at FF
-     - -87.9 ps and -25.5 ps (``top-r2``, base variant, no ECO); the output setup miss to ``scan_out[14]`` is removed
-       by the functional-mode exception, and the next run measures what is left
+   * - Slice IR drop
+     - 0.588% on VDD and 0.759% on VSS against 0.5% at the tree buffer ``clkbuf_3_5__f_clk`` (``slice-r8``); the
+       next floorplan's grid is derived in the floorplan document (run ``slice-ir-trial-1``)
+   * - Top setup at SS, hold at FF, slew
+     - -39.6 ps (456 endpoints), -3.8 ps (11 endpoints) and 34 pins over 0.32 ns at SS (``top-r3``, base variant);
+       the ECO of ``top-r4`` stopped in detailed routing
    * - Flat timing
-     - setup -96.1 ps at ``func`` SS and -16.0 ps at ``func`` FF (``wr_data[813]`` into the ingress); hold -56.0 ps at
-       ``func`` SS, -55.1 ps at ``func`` FF and -59.3 ps at ``shift`` FF, all at media inputs of the slices
-       (``runs/top-r2-flat-timing.txt``)
-   * - Insertion and skew
-     - 781.5 ps against 595 ps and 157.8 ps against 100 ps at SS; FF not measured
-   * - IR drop
-     - slice 0.80%, top on ``top-r2`` not measured with the slices' current, sum 3.18% on the earlier runs
-   * - Slew and clock checks
-     - 126 slice pins and 185 top pins over the 0.32 ns slew limit; slice clock slew 196.3 ps at TT against 60 ps and
-       port-register skew 81.4 ps against 45.45 ps (``slice-r7``); top port-register skew 66.8 ps (``top-r1``)
+     - setup -43.7 ps at ``func`` SS (-39.9 ps from ``slice0``'s ``sp_rp_valid`` into the replay merge); hold
+       -6.0 ps at ``func`` FF into ``slice0`` and -3.8 ps at ``shift`` FF (``runs/top-r3-flat-timing-2.txt``);
+       insertion 583.6 ps and skew 94.8 ps pass at SS, FF not measured
+   * - Summed IR drop
+     - 1.430% on VDD and 1.790% on VSS (``slice-r8`` and ``top-r3``), within 2.5%; the slice's share is over
    * - Views of the frozen set
-     - ``make handoff`` reads each level's ``eco`` variant by default. ``top-r2`` has none and ``slice-r7``'s did not
-       route clean, so the views were made from the base variants (``SLICE_VARIANT=base TOP_VARIANT=base``)
-   * - Scan shift on the routed databases
-     - not run on ``slice-r7`` or ``top-r2``; the last run passed on ``slice-r4``
+     - ``make handoff`` reads each level's ``eco`` variant by default; the top has none yet, so the set of the
+       frozen design has not been made from ``slice-r8`` and ``top-r3``
    * - Raw-record ECO set
-     - not yet built; ``make handoff HANDOFF_SET=eco`` takes its variants once they exist
+     - the ECO slice is routed (``slice-eco-raw-r1``) and misses setup by 96.3 ps at SS, slew on 25 pins and the IR
+       limit; the top has not been run on its views; ``make handoff HANDOFF_SET=eco`` takes its variants once
+       they exist
