@@ -288,7 +288,7 @@ have only a typical view, so every figure that passes through one is an estimate
      - raw record ECO routed clean, GDS; full ``signoff`` on ``signoff/rlog_slice_eco.toml``
      - -224.6 then +3.5 at global route (repaired); -96.3 routed, extracted (``signoff``, 76 endpoints)
      - -1.99
-     - see the record
+     - +2.8 (``signoff``)
      - 0
      - 0 routing violations
      - 1,695 of 87,422 start cells changed (1.94%)
@@ -384,6 +384,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``188ea20``
      - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside the top's sign-off and flat timing
      - exit 0 in 11 min 22 s; the same checks pass
+   * - ``ci-9``
+     - ``3c905cf``
+     - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside the slice's ECO sign-off and release
+       run and the top's ECO
+     - exit 0 in 16 min 58 s; the same checks pass
    * - ``function-3``
      - ``aa37881``
      - ``make ci-function`` in the working checkout: lock, design, bench, coverage, mutants at both levels, on a

@@ -48,8 +48,8 @@ needs and does not provide; only its SIGNOFF PASS signs a level off, and no leve
   `make handoff` has not been run on these databases.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
-review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 22 s in a fresh clone at commit
-`188ea20` (run `ci-8`).
+review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 58 s in a fresh clone at commit
+`3c905cf` (run `ci-9`), beside other runs.
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 22 
 | DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC on 403 of 2,015 windows) | `signoff` runs `slice-r8` and `top-r3` |
 | Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops; top: 20 chains through the slices (9,354 shift cycles); pass | `make scan-shift-slice` on `slice-r8`; `make scan-shift-top` on `top-r3` base variant (run `scan-top-1`) |
 | Raw record ECO size | under 4% of the slice's cells | 1,695 of 87,422 (1.94%), routed clean | `make eco-raw` on `slice-r8` (run `slice-eco-raw-r1`) |
-| Raw record ECO, slice sign-off | as the slice | setup -96.3 ps at SS (76 endpoints), 25 slew pins, IR 0.548% and 0.713%; hold, DRC and the rest as reported in the record; open | `signoff run signoff/rlog_slice_eco.toml`, run `slice-eco-raw-r1` |
+| Raw record ECO, slice sign-off | as the slice | setup -96.3 ps at SS (76 endpoints), 25 slew pins, IR 0.548% and 0.713%; hold +2.8 ps, frozen table, goals (1.92% changed, 1.9982 lines a cycle), DRC, LVS, rtl pass; open | `signoff run signoff/rlog_slice_eco.toml`, run `slice-eco-raw-r1` |
 | Summed IR drop, slice and top | at most 2.5% | 1.430% VDD, 1.790% VSS; pass (the slice's own share is open) | `scripts/ir_sum.py`, runs `slice-r8` and `top-r3` |
 
 ## Using the repository
