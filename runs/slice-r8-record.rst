@@ -22,3 +22,7 @@ items in 320 s, as it had in run ``slice-r8`` (1,443 s). The RTL, the design lis
 unchanged between the runs (same files, same dates), so the failing result came from the check itself under load,
 not from the design. It is recorded here as a weakness of that check: sign-off runs of the slice should run alone
 on the machine. No pending row covers it, since a run alone passes.
+
+A ``--release`` run of the same configuration (``-j 3``, folder of its own) was ended by the memory guard after
+1,448 s, when the top's ECO router grew beside it; its verdict was not reached. With the IR drop open it could not
+pass, since a release run allows nothing open.

@@ -29,6 +29,11 @@ again only one moved, since legalization leaves a cell whose padding already fit
 attempt, since the rest of its routing and a sign-off run of the top could not finish in the time left.
 Each attempt takes about 30 minutes at 26 GB.
 
-Commit ``a31b430`` sets the pin's own cell six sites aside before legalization; a trial on the base database moved
-both registers and left a legal placement, but no routed ECO has run with it. Not run: the ECO variant's routing,
+Commit ``a31b430`` sets the pin's own cell six sites aside before legalization. A fourth run with it moved both
+registers of the second stop (5 cells legalized again, 2 moved), passed the point where the third run had stopped,
+and stopped once more in the third iteration of its next attempt (13,699 and 6,667 violations after the first two)
+on the scan input of ``g_link[2].u_lane_select.sp_wr_data[384]``; that register was moved and the run was ended in
+its next attempt. Every stop so far is at a scan input or scan enable pin of an unchanged ``SDFHx1`` register whose
+net the ECO changed, one new register at a time, so the next step is to check pin access for every pin of a
+changed net ahead of routing rather than at the router's stops. Not run: the ECO variant's routing,
 ``signoff`` on it, ``make eco-raw-top`` (which uses the same ECO script on the top).

@@ -45,7 +45,9 @@ needs and does not provide; only its SIGNOFF PASS signs a level off, and no leve
   -96.3 ps at SS (76 endpoints, `u_encoder.measure_bytes` to `u_encoder.pack_length`, the new length compare), on
   25 pins over the slew limit, all at new cells, and on IR (0.548% and 0.713%). `make eco-raw-top` and
   `signoff/rlog_top_eco.toml` have not run on a routed database, since the top's ECO script stops as above.
-  `make handoff` has not been run on these databases.
+  `make handoff` has not been run on these databases. No `signoff run --release` reached a verdict: the slice's
+  was ended by the memory guard beside the top's ECO router, and the top and the ECO pair have no routed final
+  database to release.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
 review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 58 s in a fresh clone at commit
