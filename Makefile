@@ -171,14 +171,17 @@ $(foreach level,slice top,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backen
 
 # timing ECO on the routed database, written as the eco variant's fill stage; the variant's final report, netlist,
 # parasitics and GDS come from the flow's own stages, and sign-off reads that variant. The flow's own copy of the
-# constraints would look for a routing stage that the variant does not have, so the ECO's are taken.
+# constraints would look for a routing stage that the variant does not have, so the ECO's are taken. The top's ECO
+# routes every signal net afresh from the global routes (ECO_ROUTE=full): its incremental route stopped four times on
+# pins without access points in run top-r4, at about 30 minutes an attempt.
+eco_route = $(if $(filter top,$(1)),full,incremental)
 define eco_stage
 .PHONY: eco-$(1)
 eco-$(1): $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco)
 
 $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco): | $(call stamps,rlog_$(1))/final-$(call level_key,$(1),final)
 	rm -f $$(@D)/eco-*
-	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(call results,rlog_$(1)) run \
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(call results,rlog_$(1)) ECO_ROUTE=$(call eco_route,$(1)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report do-gds

@@ -148,10 +148,10 @@ Power and routing
      - 0.018, 0.54
    * - M5
      - vertical straps, also over the SRAMs, whose M4 supply pins they meet
-     - 0.120, 5.4
+     - 0.120, 2.7
    * - M6
      - horizontal straps
-     - 0.288, 5.4
+     - 0.288, 2.7
    * - M7
      - vertical straps, the slice's supply pins
      - 0.544, 10.8
@@ -163,7 +163,7 @@ The grid carries the slice's 58.6 mW (run ``slice-r7``) with a median static dro
 percentile of cells. The 71 cells over 0.5% stood beside the clock tree's last buffers, ``BUFx16f`` cells that each
 drove up to 30 leaf drivers, so the pitch stayed and the tree's last level was spread instead (below). That took the
 worst drop from 0.80% to 0.588% on VDD and 0.759% on VSS (run ``slice-r8``, 60.2 mW), still over the 0.5% limit,
-and the pitch has to change.
+and the pitch had to change.
 
 Strap pitch. The slice draws 60.2 mW, 86 mA at 0.7 V, but the drop is local: the median cell sees 0.38 mV on VSS
 and the 99th percentile 1.40 mV, while the worst, 5.31 mV, sits at the tree buffer ``clkbuf_3_5__f_clk`` at
@@ -182,7 +182,7 @@ error of its own. The new straps are drawn over the routed signal wires, so thes
      - VDD
      - VSS
      - Worst place
-   * - 5.4, 5.4, 10.8 (present)
+   * - 5.4, 5.4, 10.8 (run ``slice-r8``)
      - 0.588%
      - 0.759%
      - ``clkbuf_3_5__f_clk``, (242.0, 42.7)
@@ -199,10 +199,11 @@ With M5 at 2.7 the tree buffer's drop falls from 5.31 to 2.71 mV, and the worst 
 (y = 129.1 to 129.6), which lie 2.2 to 2.7 above the last M6 strap at 126.9 and have none above them; there the drop
 only falls from 4.04 to 3.75 mV. Each M5 strap pair with its spacing takes about 7.5 of M5's 0.048 tracks, 6.7% of
 the tracks at 5.4 and 13% at 2.7; an M6 pair takes about 11.5 of M6's 0.064 tracks, 14% at 5.4 and 27% at 2.7. The
-grid for the next floorplan is therefore M5 at 2.7 with an M6 strap pair over the top rows, rather than the dense M6
-of the last row of the table, which meets the limit by only 0.011 points on VSS at a cost of a quarter of M6.
-This floorplan has not been built: the frozen slice of run ``slice-r8`` keeps the present grid, and its IR drop is
-open (``signoff/pending``).
+floorplan takes the last row of the table, M5 and M6 both at 2.7 (``flow/scripts/slice_pdn.tcl``), the only grid
+that met the limit in the trials, by 0.011 points on VSS. An M6 strap pair over the top rows alone, which would cost
+less of M6, was not measured and is not taken. Whether the slice routes with a quarter of M6 taken is judged at
+global routing, and the drop of the rebuilt slice is its own run's figure, since placement and the tree move the hot
+spots.
 
 Clock tree
 ~~~~~~~~~~

@@ -43,6 +43,10 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # scan
 export SCAN_PIN_EDGE = south
 
+# Setup is repaired to 30 ps inside the clock at every stage (the flow's repair_timing_helper): the routed,
+# extracted top of run top-r3 read -39.6 ps at SS where its repair after global routing had left +0.1 ps.
+export SETUP_SLACK_MARGIN = 30
+
 # final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/upper_layer_rc.tcl
 

@@ -106,9 +106,9 @@ global_route -end_incremental
 global_connect
 set_propagated_clock [all_clocks]
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not touch, and can end
-# with violations. The nets that the error or the violations name are unrouted and the routing runs again. After
-# three attempts every signal wire is removed and the nets are routed afresh from the global routes.
+# The router can stop with DRT-1231 (a pin without an access point), and can end with violations. The nets that the
+# violations name are unrouted and the routing runs again. After three attempts, or at the first DRT-1231, every signal
+# wire is removed and the nets are routed afresh from the global routes.
 proc named_nets {block words} {
   set nets {}
   foreach token $words {
@@ -232,11 +232,29 @@ proc route_attempt {report} {
   return [list $failed $message $text]
 }
 
-# A stop on a pin without an access point is mended by placement, so it counts apart from the attempts that end with
-# violations, up to eight times.
+proc unroute_all {block} {
+  utl::warn FLW 994 "eco: removing every signal wire and routing again from the global routes"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      unroute $net
+    }
+  }
+}
+
+# A stop on a pin without an access point is first met by removing every signal wire and routing afresh from the
+# global routes, as the ECO notes of 'signoff help closing' describe; in the top's ECO of run top-r4 four stops in a
+# row, each on another unchanged register whose net the ECO had unrouted, each cost a 30-minute attempt when only the
+# named cells were moved. A stop after the full route is mended by placement (clear_access), and such stops count
+# apart from the attempts that end with violations, up to eight times.
 set report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set attempt 0
 set access_stops 0
+set full_route 0
+# ECO_ROUTE=full starts from the full route, for a level where the incremental route is known to stop so
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
+  unroute_all $block
+  set full_route 1
+}
 while {1} {
   incr attempt
   file delete -force $report
@@ -248,11 +266,17 @@ while {1} {
       error "eco: detailed routing failed on attempt $attempt: $message"
     }
     set words [regexp -all -inline {[^ \t\n]+/[A-Za-z0-9_]+} [join $lines " "]]
+    incr attempt -1
+    if {!$full_route} {
+      utl::warn FLW 989 "eco: no access point on [llength $words] pins ([join $words { }])"
+      unroute_all $block
+      set full_route 1
+      continue
+    }
     incr access_stops
     if {$access_stops > 8} {
       error "eco: detailed routing stopped on pins without access points $access_stops times"
     }
-    incr attempt -1
   } else {
     set violations 0
     if {[file exists $report]} {
@@ -269,13 +293,9 @@ while {1} {
     }
     utl::warn FLW 993 "eco: routing attempt $attempt ended with $violations violations"
   }
-  if {$attempt == 3} {
-    utl::warn FLW 994 "eco: removing every signal wire and routing again from the global routes"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-        unroute $net
-      }
-    }
+  if {$attempt == 3 && !$full_route} {
+    unroute_all $block
+    set full_route 1
     continue
   }
   if {$attempt > 3} {
