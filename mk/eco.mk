@@ -66,6 +66,8 @@ ECO_RAW_FLOW = $(ECO_RAW)/flow
 ECO_RAW_SYNTH = $(ECO_RAW_FLOW)/results/asap7/rlog_slice/base/1_2_yosys.v
 ECO_RAW_RESULTS = $(call results_variant,rlog_slice,eco_raw)
 ECO_RAW_ROUTE ?= 1
+# setup repair margin of the new logic in ps (flow/eco_raw/apply.tcl)
+ECO_RAW_SETUP_MARGIN ?= 20
 ECO_RAW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ECO_RAW_LEFS = $(foreach vt,L R SL,$(ECO_RAW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ECO_RAW_PLATFORM)/lef/fakeram7_64x256.lef $(ECO_RAW_PLATFORM)/lef/fakeram_256x64.lef
@@ -92,7 +94,8 @@ eco-raw: eco-raw-patch
 	rm -rf $(ECO_RAW_RESULTS)
 	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw ECO_RAW_START=$(ECO_RAW_START) ECO_RAW_PATCH=$(ECO_RAW)/patch.tcl \
 	  ECO_RAW_SYNTH=$(ECO_RAW_SYNTH) ECO_RAW_SCRIPTS=$(CURDIR)/flow/eco_raw ECO_RAW_LEFS='$(ECO_RAW_LEFS)' \
-	  ECO_RAW_LIBS='$(ECO_RAW_LIBS)' ECO_RAW_WORK=$(ECO_RAW)/compare ECO_RAW_ROUTE=$(ECO_RAW_ROUTE) run \
+	  ECO_RAW_LIBS='$(ECO_RAW_LIBS)' ECO_RAW_WORK=$(ECO_RAW)/compare ECO_RAW_ROUTE=$(ECO_RAW_ROUTE) \
+	  ECO_RAW_SETUP_MARGIN=$(ECO_RAW_SETUP_MARGIN) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_raw/apply.tcl RUN_LOG_NAME_STEM=7_eco_raw
 ifeq ($(ECO_RAW_ROUTE),1)
 	test -f $(ECO_RAW_RESULTS)/6_1_fill.odb

@@ -28,7 +28,7 @@ foreach net [$block getNets] {
 }
 
 # masters before the change, for the count of added, removed and resized cells
-set start_masters [dict create]
+set ::start_masters [dict create]
 foreach inst [$block getInsts] {
   if {![is_fill $inst]} {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
@@ -310,74 +310,159 @@ proc legalize {moving} {
 }
 legalize $::added
 
-# Timing of the new logic, with placement parasitics. Every cell and net of the start database is held, so that
-# repair buffers and resizes the new logic only; a net of the start database that drives new gates keeps its driver.
+# Timing of the new logic. Every cell and net of the start database is held, so that repair buffers and resizes the
+# new logic only; a net of the start database that drives new gates keeps its driver.
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set new_insts [dict create]
+set ::new_insts [dict create]
 foreach inst $::added {
-  dict set new_insts [$inst getName] 1
+  dict set ::new_insts [$inst getName] 1
 }
-set held_insts {}
-set held_nets {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_insts [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
+proc changed_cells {} {
+  set moving {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_fill $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $::start_masters $name] || [dict get $::start_masters $name] ne [[$inst getMaster] getName]} {
+      lappend moving $inst
+    }
   }
+  return $moving
 }
-foreach net [$block getNets] {
-  if {[info exists ::net_of([plain [$net getName]])] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
+proc slew_misses {} {
+  return [sta::max_slew_violation_count]
 }
 # A new net whose only loads are held pins cannot take a buffer ahead of them, and repair_design then stops with
 # RSZ-3006 and leaves every later net unrepaired (eco_raw_net_246 to a held scan input, run slice-eco-raw-x1). Such a
-# net is held too and the repair runs again, up to eight times.
-foreach step {{repair_design -verbose} {repair_timing -setup -verbose} \
-    {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}} {
-  for {set try 1} {$try <= 8} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {{*}[subst $step]} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      break
+# net is held too and the repair runs again, up to eight times. Setup is repaired to ECO_RAW_SETUP_MARGIN ps inside
+# the clock.
+proc repair_new {} {
+  set block [ord::get_db_block]
+  set held_insts {}
+  set held_nets {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::new_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
     }
-    utl::warn FLW 969 "eco_raw: [lindex $step 0] stopped: $message"
-    set name [lindex [regexp -inline {Failed to insert buffer before loads for net (\S+)} $text] 1]
-    set stuck [$block findNet [string map {\\ {}} $name]]
-    if {$stuck eq "NULL" || [$stuck isDoNotTouch]} {
-      break
+  }
+  foreach net [$block getNets] {
+    if {[info exists ::net_of([plain [$net getName]])] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
     }
-    $stuck setDoNotTouch 1
-    lappend held_nets $stuck
-    utl::warn FLW 968 "eco_raw: net [$stuck getName] held, [lindex $step 0] runs again"
+  }
+  set margin $::env(ECO_RAW_SETUP_MARGIN)
+  foreach step {{repair_design -verbose} {repair_timing -setup -setup_margin $margin -verbose} \
+      {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}} {
+    for {set try 1} {$try <= 8} {incr try} {
+      utl::teeStringBegin
+      set failed [catch {{*}[subst $step]} message]
+      set text [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      utl::warn FLW 969 "eco_raw: [lindex $step 0] stopped: $message"
+      set name [lindex [regexp -inline {Failed to insert buffer before loads for net (\S+)} $text] 1]
+      set stuck [$block findNet [string map {\\ {}} $name]]
+      if {$stuck eq "NULL" || [$stuck isDoNotTouch]} {
+        break
+      }
+      $stuck setDoNotTouch 1
+      lappend held_nets $stuck
+      utl::warn FLW 968 "eco_raw: net [$stuck getName] held, [lindex $step 0] runs again"
+    }
+  }
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  # cells that repair added are new cells too
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_masters $name] && ![is_fill $inst]} {
+      dict set ::new_insts $name 1
+    }
   }
 }
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
+proc report_new {stage} {
+  utl::info FLW 973 [format "eco_raw: %s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew misses" $stage \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] [slew_misses]]
 }
 
-set moving {}
-foreach inst [$block getInsts] {
-  if {[is_fill $inst]} {
-    continue
-  }
-  set name [$inst getName]
-  if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    lappend moving $inst
+# Two rounds with placement parasitics, each followed by legalization. In run slice-eco-raw-r1 a single round ahead
+# of legalization read +3.5 ps, and the routed slice read -96.3 ps in the new length compare and 25 slew misses at
+# new cells: legalization moved the repaired cells and nothing timed them again.
+estimate_parasitics -placement
+report_new "placed"
+foreach round {1 2} {
+  repair_new
+  legalize [changed_cells]
+  estimate_parasitics -placement
+  report_new "placement round $round, legalized"
+}
+set moving [changed_cells]
+
+# wires of every net that reaches a new or moved cell, or lost a pin, are routed again
+foreach inst $moving {
+  foreach iterm [$inst getITerms] {
+    lappend touched [$iterm getNet]
   }
 }
-legalize $moving
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+set names [dict create]
+foreach net [concat $touched $released] {
+  if {$net ne "NULL" && ![catch {$net getName} name]} {
+    dict set names $name 1
+  }
+}
+set unrouted 0
+foreach name [dict keys $names] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+utl::info FLW 972 "eco_raw: wires of $unrouted nets removed"
+
+global_route -end_incremental
+global_connect
+set_propagated_clock [all_clocks]
+
+# A round with global-routing parasitics where setup or slew misses remain: repair, legalization of the changed
+# cells, and their nets routed globally again. Hold misses alone do not call it, since those left after placement lie
+# on paths through held start cells (82 endpoints at -2.9 ps in run slice-eco-raw-r1).
+estimate_parasitics -global_routing
+report_new "global route"
+if {[sta::worst_slack_cmd max] < 0 || [slew_misses] > 0} {
+  global_route -start_incremental
+  repair_new
+  set moving [changed_cells]
+  legalize $moving
+  foreach inst $moving {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_new "global route, repaired"
+}
 
 # counts against the start database
 set resized 0
@@ -410,36 +495,6 @@ foreach item $removed {
   puts $file [plain [lindex $item 0]]
 }
 close $file
-
-# wires of every net that reaches a new or moved cell, or lost a pin, are routed again
-foreach inst $moving {
-  foreach iterm [$inst getITerms] {
-    lappend touched [$iterm getNet]
-  }
-}
-set names [dict create]
-foreach net [concat $touched $released] {
-  if {$net ne "NULL" && ![catch {$net getName} name]} {
-    dict set names $name 1
-  }
-}
-set unrouted 0
-foreach name [dict keys $names] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
-  }
-}
-utl::info FLW 972 "eco_raw: wires of $unrouted nets removed"
-
-global_route -end_incremental
-global_connect
-set_propagated_clock [all_clocks]
 
 if {!$::env(ECO_RAW_ROUTE)} {
   file mkdir $::env(RESULTS_DIR)
