@@ -255,6 +255,39 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
   unroute_all $block
   set full_route 1
 }
+
+# Pins without an access point are found ahead of routing: the router's own pin access runs, and every pin of a net
+# without wires that has no preferred access point is mended by placement (clear_access) before the router starts.
+# The router otherwise meets such a pin only when it routes the net, ten minutes or more in (the slice's ECO of run
+# slice-r9 stopped so on the scan enable pin of an unchanged register).
+proc pins_without_access {block} {
+  pin_access
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[llength [$iterm getPrefAccessPoints]] == 0} {
+        lappend missing [$iterm getName]
+      }
+    }
+  }
+  return $missing
+}
+for {set round 1} {1} {incr round} {
+  set missing [pins_without_access $block]
+  utl::info FLW 988 "eco: pin access round $round, [llength $missing] pins of unrouted nets without an access point"
+  if {[llength $missing] == 0} {
+    break
+  }
+  if {$round > 4} {
+    error "eco: pins without access points after four rounds of placement: [join $missing { }]"
+  }
+  foreach net [clear_access $block $changed $missing] {
+    unroute $net
+  }
+}
 while {1} {
   incr attempt
   file delete -force $report
