@@ -107,7 +107,7 @@ global_connect
 set_propagated_clock [all_clocks]
 
 # The router can stop with DRT-1231 (a pin without an access point), and can end with violations. The nets that the
-# violations name are unrouted and the routing runs again. After three attempts, or at the first DRT-1231, every signal
+# violations name are unrouted and the routing runs again. After three attempts, or at the third DRT-1231, every signal
 # wire is removed and the nets are routed afresh from the global routes.
 proc named_nets {block words} {
   set nets {}
@@ -241,11 +241,13 @@ proc unroute_all {block} {
   }
 }
 
-# A stop on a pin without an access point is first met by removing every signal wire and routing afresh from the
-# global routes, as the ECO notes of 'signoff help closing' describe; in the top's ECO of run top-r4 four stops in a
-# row, each on another unchanged register whose net the ECO had unrouted, each cost a 30-minute attempt when only the
-# named cells were moved. A stop after the full route is mended by placement (clear_access), and such stops count
-# apart from the attempts that end with violations, up to eight times.
+# A stop on a pin without an access point is mended by placement (clear_access) and routed again, twice at most;
+# a third stop removes every signal wire and routes afresh from the global routes, as the ECO notes of 'signoff help
+# closing' describe. In the top's ECO of run top-r4 four stops in a row, each on another unchanged register whose net
+# the ECO had unrouted, each cost a 30-minute attempt when only the named cells were moved. The router's own pin
+# access, run ahead of routing in the slice's ECO of run slice-r9, found an access point for every pin of a standard
+# cell, so no check ahead of routing sees these stops. Stops count apart from the attempts that end with violations,
+# up to eight times.
 set report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set attempt 0
 set access_stops 0
@@ -256,38 +258,6 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
   set full_route 1
 }
 
-# Pins without an access point are found ahead of routing: the router's own pin access runs, and every pin of a net
-# without wires that has no preferred access point is mended by placement (clear_access) before the router starts.
-# The router otherwise meets such a pin only when it routes the net, ten minutes or more in (the slice's ECO of run
-# slice-r9 stopped so on the scan enable pin of an unchanged register).
-proc pins_without_access {block} {
-  pin_access
-  set missing {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[llength [$iterm getPrefAccessPoints]] == 0} {
-        lappend missing [$iterm getName]
-      }
-    }
-  }
-  return $missing
-}
-for {set round 1} {1} {incr round} {
-  set missing [pins_without_access $block]
-  utl::info FLW 988 "eco: pin access round $round, [llength $missing] pins of unrouted nets without an access point"
-  if {[llength $missing] == 0} {
-    break
-  }
-  if {$round > 4} {
-    error "eco: pins without access points after four rounds of placement: [join $missing { }]"
-  }
-  foreach net [clear_access $block $changed $missing] {
-    unroute $net
-  }
-}
 while {1} {
   incr attempt
   file delete -force $report
@@ -300,13 +270,13 @@ while {1} {
     }
     set words [regexp -all -inline {[^ \t\n]+/[A-Za-z0-9_]+} [join $lines " "]]
     incr attempt -1
-    if {!$full_route} {
-      utl::warn FLW 989 "eco: no access point on [llength $words] pins ([join $words { }])"
+    incr access_stops
+    utl::warn FLW 989 "eco: stop $access_stops on pins without access points ([join $words { }])"
+    if {!$full_route && $access_stops > 2} {
       unroute_all $block
       set full_route 1
       continue
     }
-    incr access_stops
     if {$access_stops > 8} {
       error "eco: detailed routing stopped on pins without access points $access_stops times"
     }
