@@ -389,6 +389,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside the slice's ECO sign-off and release
        run and the top's ECO
      - exit 0 in 16 min 58 s; the same checks pass
+   * - ``ci-10``
+     - ``bf251c2``
+     - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside the slice's run ``slice-r9``
+       (synthesis and placement)
+     - exit 0 in 11 min 7 s; the same checks pass, the slice's gate and floorplan check on the new grid among them
    * - ``function-3``
      - ``aa37881``
      - ``make ci-function`` in the working checkout: lock, design, bench, coverage, mutants at both levels, on a

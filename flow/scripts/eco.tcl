@@ -248,7 +248,6 @@ proc unroute_all {block} {
 # access, run ahead of routing in the slice's ECO of run slice-r9, found an access point for every pin of a standard
 # cell, so no check ahead of routing sees these stops. Stops count apart from the attempts that end with violations,
 # up to eight times.
-set report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set attempt 0
 set access_stops 0
 set full_route 0
@@ -258,8 +257,12 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
   set full_route 1
 }
 
+# each attempt keeps its own report, so that the violations of an attempt that did not converge can be read
+set tries 0
 while {1} {
   incr attempt
+  incr tries
+  set report $::env(REPORTS_DIR)/7_eco_drc_$tries.rpt
   file delete -force $report
   lassign [route_attempt $report] failed message text
   set words {}
