@@ -398,7 +398,9 @@ proc report_new {stage} {
 
 # Two rounds with placement parasitics, each followed by legalization. In run slice-eco-raw-r1 a single round ahead
 # of legalization read +3.5 ps, and the routed slice read -96.3 ps in the new length compare and 25 slew misses at
-# new cells: legalization moved the repaired cells and nothing timed them again.
+# new cells. On the slice of run slice-r9 these rounds read -1.2 ps and no slew miss, and global routing's
+# parasitics then read -80.0 ps and 30 slew misses, so the placement estimate is the gap, and a repair at global
+# routing is needed (below).
 estimate_parasitics -placement
 report_new "placed"
 foreach round {1 2} {
@@ -445,8 +447,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_new "global route"
 if {[sta::worst_slack_cmd max] < 0 || [slew_misses] > 0} {
-  global_route -start_incremental
+  # In this session the repair stops at once with EST-0104 (inconsistent parasitics state), whether incremental
+  # routing is opened ahead of it or after it (trials on the slice of run slice-r9); the stop is caught and the
+  # database goes on unrepaired. On the database written below, read in a fresh session, repair_design ran and
+  # cleared the 30 slew misses, so this round belongs in a session of its own (not yet written).
   repair_new
+  global_route -start_incremental
   set moving [changed_cells]
   legalize $moving
   foreach inst $moving {
