@@ -203,7 +203,9 @@ floorplan takes the last row of the table, M5 and M6 both at 2.7 (``flow/scripts
 that met the limit in the trials, by 0.011 points on VSS. An M6 strap pair over the top rows alone, which would cost
 less of M6, was not measured and is not taken. Whether the slice routes with a quarter of M6 taken is judged at
 global routing, and the drop of the rebuilt slice is its own run's figure, since placement and the tree move the hot
-spots.
+spots. The rebuilt slice (run ``slice-r9``) had no overflow at global routing (M6 at 49% of its tracks, M5 at 18%) and
+routed clean, in 64 minutes where ``slice-r8`` took 49; its base variant reads 0.400% on VDD, at the leaf buffer
+``clkbuf_leaf_11_clk`` in the top row, and 0.31% on VSS, at 60.5 mW.
 
 Clock tree
 ~~~~~~~~~~

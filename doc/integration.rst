@@ -339,9 +339,9 @@ under each bump's pad. Each SRAM is taken at 2 mW.
      - Source
    * - slice, from its M7 pins
      - 0.5%
-     - 0.588%, at ``clkbuf_3_5__f_clk`` (242.0, 42.4)
-     - 0.759%, at the same buffer
-     - ``signoff``, run ``slice-r8`` (60.18 mW)
+     - 0.400%, at ``clkbuf_leaf_11_clk`` (71.6, 129.3), top row; 0.588% on the earlier grid (``slice-r8``)
+     - 0.31%, at (244.3, 41.0); 0.759% on the earlier grid
+     - ``signoff``, run ``slice-r9``, base variant, M5 and M6 straps at 2.7 um (60.5 mW)
    * - top, from the bumps' source points
      - 2.0%
      - 2.62%, at ``slice2``
@@ -472,9 +472,11 @@ Open items
 
    * - Item
      - Figure and source
-   * - Slice IR drop
-     - 0.588% on VDD and 0.759% on VSS against 0.5% at the tree buffer ``clkbuf_3_5__f_clk`` (``slice-r8``); the
-       next floorplan's grid is derived in the floorplan document (run ``slice-ir-trial-1``)
+   * - Slice timing ECO
+     - on the grid of M5 and M6 straps at 2.7 um, which brings the static drop to 0.400% and 0.31% (``slice-r9``,
+       base variant), the slice's timing ECO did not route, so the slice misses setup by 58.5 ps and hold by 3.6 ps,
+       and its views and the top were not built on it; the last views were those of ``slice-r8`` on the earlier
+       grid (drop 0.588% and 0.759%), which the present flow no longer draws
    * - Top setup at SS, hold at FF, slew
      - -39.6 ps (456 endpoints), -3.8 ps (11 endpoints) and 34 pins over 0.32 ns at SS (``top-r3``, base variant);
        the ECO of ``top-r4`` stopped in detailed routing

@@ -322,6 +322,27 @@ have only a typical view, so every figure that passes through one is an estimate
      - 9,069 at round 25
      - not routed
      - as ``top-p2``
+   * - ``slice-r9``
+     - ``b0f032a`` (M5 and M6 straps at 2.7 um), ECO of ``14cf280``
+     - slice
+     - GDS of the base variant; the ECO did not route (three ``DRT-1231`` stops, then a full route held at 13,968
+       violations); ``signoff -D variant=base`` without ``--record``
+     - -28.5 then +0.3 at global route; -59.1 routed (ECO's timing); -58.5 routed, extracted (``signoff``)
+     - not read
+     - -3.6 (8 endpoints, base variant)
+     - 0
+     - 0 routing violations (base); DRC and LVS pass; IR 0.400% and 0.31% (pass)
+     - 54.7% (``signoff``)
+   * - ``slice-eco-raw-x2``
+     - ``bf251c2`` and ``afecd77``, on the base variant of ``slice-r9``
+     - slice
+     - raw record ECO to global routing (``ECO_RAW_ROUTE=0``), twice
+     - -1.2 with placement parasitics, -80.0 with global routing's, after repair
+     - not read
+     - -22.4 at global routing
+     - 0
+     - not routed; 30 slew misses at global routing; repair there stopped with ``EST-0104``
+     - 1.97% of the cells changed
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -428,5 +449,6 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 ``top-r2-flat.rst`` (flat timing of ``top-r2`` with ``slice-r7``, excerpt in ``top-r2-flat-timing.txt``, and the first
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
-``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

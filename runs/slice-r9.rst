@@ -57,4 +57,48 @@ base variant, to measure the new grid; it was not recorded, since the base varia
    * - Figure
      - ``slice-r8`` (ECO variant)
      - ``slice-r9`` (base variant)
-SIGNOFF_TABLE
+   * - Setup WNS, SS
+     - +12.6 ps
+     - -58.5 ps, 144 endpoints (``sp_wr_addr[38]`` to ``u_buffer.compared_match[38]``), no ECO
+   * - Hold WNS, FF
+     - +5.8 ps
+     - -3.6 ps, 8 endpoints (``u_media.in_data[121]`` into the old-line SRAM), no ECO
+   * - Pins over the slew limit at SS
+     - 0
+     - 1 (``u_media.in_data[224]``/D, 0.325 ns against 0.32)
+   * - Static IR drop, VDD and VSS
+     - 0.588%, 0.759%
+     - 0.400% (2.80 mV), 0.31% (2.17 mV); passes
+   * - Power (the bench's workload)
+     - 60.2 mW
+     - 60.5 mW
+   * - Clock skew, clock slew at TT, port-register skew
+     - 60.3 ps, 48.4 ps, 27.6 ps
+     - 73.2 ps, 52.9 ps, 34.2 ps (``clocks`` passes)
+   * - Die, utilization
+     - 37,283 um2, 54.7%
+     - 37,283 um2, 54.7%
+   * - DRC, LVS, routing, rtl, equiv, gatesim, mutants
+     - pass
+     - pass (DRC on 82 of 406 windows; ``rtl`` 7 of 7 in 1,717 s, beside the raw record ECO trial below)
+
+The run ended SIGNOFF FAIL with 25 checks passed: ``slack`` and ``electrical`` on the figures above, ``ir`` only
+because the pending row ``rlog_slice:ir`` had nothing left to cover (the row is now taken out), and ``record``,
+since the run was made without ``--record`` on a variant that is not the frozen slice (1,727 s on eight threads).
+
+The grid therefore meets the drop limit with room (0.40% against 0.5%, where the trial on the copy of ``slice-r8``
+read 0.427% and 0.489%), and the slice routes on it. What the frozen slice lacks is its ECO variant: until the
+ECO routes, ``make views-slice`` and every top stage stop at this slice's ECO.
+
+Raw record ECO trials on this slice (``make eco-raw ECO_RAW_ROUTE=0 ECO_RAW_START=.../base/6_final.odb``, four
+threads, beside the sign-off, once at commit ``bf251c2`` and once on the script that ``afecd77`` committed): 1,294 cells added and 418 removed
+(1.97%). After two repair rounds with placement parasitics the new logic read -1.2 ps and no slew miss; with
+global routing's parasitics, on the same placement, -80.0 ps, -22.4 ps of hold and 30 slew misses. The placement
+estimate is therefore the gap that left -96.3 ps in run ``slice-eco-raw-r1``. The repair at global routing inside
+the ECO's session stopped at once with ``EST-0104`` (inconsistent parasitics state), with incremental routing
+opened either before or after it; in a fresh session on the written database, ``repair_design`` ran and cleared
+the 30 slew misses (setup there read -113.2 ps with every cell free to change). That repair is the next step of
+``flow/eco_raw/apply.tcl``.
+
+Not run: the slice's views, the top, ``--record`` and ``--release`` for this slice, the raw record ECO's detailed
+routing.

@@ -16,20 +16,26 @@ them, and the top's cells coloured by unit. The picture is drawn by `scripts/lay
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** Its figures come from commit `3c905cf` (RTL frozen at `064d016`), runs
-`slice-r8`, `top-r3`, `top-r4`, `slice-eco-raw-r1` and `slice-ir-trial-1`. `signoff` is a tool that the project
-needs and does not provide; only its SIGNOFF PASS signs a level off, and no level has it.
+**Release 1.0 is not signed off.** Its figures come from commits `3c905cf` and `afecd77` (RTL frozen at `064d016`),
+runs `slice-r8`, `slice-r9`, `top-r3`, `top-r4`, `slice-eco-raw-r1` and `slice-ir-trial-1`. `signoff` is a tool that
+the project needs and does not provide; only its SIGNOFF PASS signs a level off, and no level has it.
 
-* Slice (`rlog_slice`, run `slice-r8`, ECO variant, the frozen slice): every check of `signoff` passes except the
-  static IR drop, 0.588% on VDD and 0.759% on VSS against 0.5%, at a clock tree buffer. Setup is met at SS with
-  12.6 ps, hold at FF with 5.8 ps, clock skew is 60.3 ps, clock slew 48.4 ps, port-register skew 27.6 ps, and the
-  slice fills 54.7% of a 37,283 um2 die. A full run with `--record` at commit `42f5fa7` repeated
-  these figures and ended SIGNOFF FAIL, because its `rtl` comparison, run beside the top's router, found 3,767
-  registers differing (3 of 6 items, 4,001 s); the same check alone on the same files then passed 7 of 7 in 320 s
-  (`runs/slice-r8-record.rst`). Grid trials on copies of the routed slice show the fix for the next floorplan:
-  M5 straps at 2.7 um halve the drop at the tree buffer, and the top rows then need an M6 strap pair of their own
-  (`doc/floorplan.rst`, Power and routing). The scan shift simulation passes through all four chains.
-* Top (`rlog_top`, run `top-r3`, base variant, on the views of `slice-r8`): IR drop, port-register skew, clock slew,
+* Slice (`rlog_slice`). The committed flow now draws the supply grid with M5 and M6 straps at 2.7 um (run
+  `slice-r9`, commit `b0f032a`). Its base variant routes clean and passes every check of `signoff` but setup
+  (-58.5 ps at SS, 144 endpoints), hold (-3.6 ps at FF, 8 endpoints) and one slew pin (0.325 ns); the static IR
+  drop is 0.400% on VDD and 0.31% on VSS, within 0.5%, so the grid closes the slice's last miss of run `slice-r8`.
+  The timing ECO that mends setup and hold (threshold swap to +10.5 ps, 128 hold buffers) did not route on this
+  slice: three stops on scan enable pins without access points, then a full route that held 13,968 violations
+  (`runs/slice-r9.rst`). So `make views-slice`, and every top stage after it, stop at the slice's ECO, and no
+  slice of the present flow has a sign-off run of its ECO variant.
+  The last full sign-off of the frozen slice is that of run `slice-r8` on the earlier grid (ECO variant): every
+  check passes except the static IR drop, 0.588% on VDD and 0.759% on VSS; setup +12.6 ps at SS, hold +5.8 ps
+  at FF, clock skew 60.3 ps, clock slew 48.4 ps, port-register skew 27.6 ps, 54.7% of a 37,283 um2 die. Its
+  `--record` run failed on `rtl` beside the top's router and passed alone (`runs/slice-r8-record.rst`); in run
+  `slice-r9` `rtl` passed beside a raw record ECO trial. The scan shift simulation passed through all four chains
+  on `slice-r8`.
+* Top (`rlog_top`, run `top-r3`, base variant, on the views of `slice-r8`; no top has been built on the present
+  slice): IR drop, port-register skew, clock slew,
   LVS, DRC (403 of 2,015 windows), equivalence and gate-level simulation pass; setup misses by 39.6 ps at SS
   (456 endpoints), hold by 3.8 ps at FF (11 endpoints), and 34 pins exceed the slew limit at SS. The timing ECO
   (run `top-r4`: threshold swap of 1,269 cells, sizing to -3.2 ps at its own timing, 311 hold buffers) stopped
@@ -50,20 +56,20 @@ needs and does not provide; only its SIGNOFF PASS signs a level off, and no leve
   database to release.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
-review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 58 s in a fresh clone at commit
-`3c905cf` (run `ci-9`), beside other runs.
+review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 7 s in a fresh clone at commit
+`bf251c2` (run `ci-10`), beside the slice's placement.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 (frozen); 1.9982 with incompressible lines (ECO) | `signoff` run `slice-r8`; run `top-eco-function-1` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +12.6 ps, hold +5.8 ps; pass | `signoff` run `slice-r8`, ECO variant, commit `070fb7b` |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | present grid: setup -58.5 ps (144 endpoints), hold -3.6 ps (8 endpoints) on the base variant, ECO variant not routed; open. Earlier grid: setup +12.6 ps, hold +5.8 ps | `signoff` run `slice-r9`, base variant, commit `b0f032a`; run `slice-r8`, ECO variant, commit `070fb7b` |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | setup -39.6 ps (456 endpoints), hold -3.8 ps (11 endpoints); open | `signoff` run `top-r3`, base variant, commit `0cf14fe` |
-| Cells, slice | 81,000 | 80,858 synthesized; pass | `signoff` run `slice-r8` |
-| Slice utilization | 54%, die at most 37,300 um2 | 54.7% of 37,283 um2; pass | `signoff` run `slice-r8` |
-| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 60.3 ps, 48.4 ps, 27.6 ps; pass | `signoff` run `slice-r8` |
-| Slice IR drop | at most 0.5% | 0.588% VDD, 0.759% VSS; open (grid trials: 0.434% and 0.536% with M5 at 2.7 um, 0.427% and 0.489% with M5 and M6 at 2.7 um, on copies of the routed slice) | `signoff` run `slice-r8`; run `slice-ir-trial-1` |
+| Cells, slice | 81,000 | 80,858 synthesized; pass | `signoff` runs `slice-r8` and `slice-r9` |
+| Slice utilization | 54%, die at most 37,300 um2 | 54.7% of 37,283 um2; pass | `signoff` runs `slice-r8` and `slice-r9` |
+| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 73.2 ps, 52.9 ps, 34.2 ps; pass | `signoff` run `slice-r9` (base variant) |
+| Slice IR drop | at most 0.5% | 0.400% VDD, 0.31% VSS with M5 and M6 at 2.7 um; pass on the base variant (0.588% and 0.759% on the earlier grid, run `slice-r8`) | `signoff` run `slice-r9` |
 | Top IR drop | at most 2% | pass | `signoff` run `top-r3` |
 | Top clocks and slew | port skew 45.45 ps; slew 0.32 ns | clocks pass; 34 slew pins at SS; open | `signoff` run `top-r3` |
 | Insertion delay from the corner pin | at most 595 ps | 583.6 ps at SS over 82,824 sinks (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r3` and `slice-r8` |
@@ -72,7 +78,7 @@ review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 58 
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5% | `signoff` run `slice-r8` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18 (pass) | `signoff` run `slice-r8` |
 | SLVT share, channels | at most 32%; channels at most 12 um | slice 8.53%, top 4.86%, assembled 8.01%; channels 11.86 um; pass | own checks on runs `slice-r8` and `top-r3` |
-| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC on 403 of 2,015 windows) | `signoff` runs `slice-r8` and `top-r3` |
+| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC on 403 of 2,015 windows) | `signoff` runs `slice-r8`, `slice-r9` (base variant) and `top-r3` |
 | Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops; top: 20 chains through the slices (9,354 shift cycles); pass | `make scan-shift-slice` on `slice-r8`; `make scan-shift-top` on `top-r3` base variant (run `scan-top-1`) |
 | Raw record ECO size | under 4% of the slice's cells | 1,695 of 87,422 (1.94%), routed clean | `make eco-raw` on `slice-r8` (run `slice-eco-raw-r1`) |
 | Raw record ECO, slice sign-off | as the slice | setup -96.3 ps at SS (76 endpoints), 25 slew pins, IR 0.548% and 0.713%; hold +2.8 ps, frozen table, goals (1.92% changed, 1.9982 lines a cycle), DRC, LVS, rtl pass; open | `signoff run signoff/rlog_slice_eco.toml`, run `slice-eco-raw-r1` |
