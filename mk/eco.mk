@@ -105,6 +105,15 @@ else
 	test -f $(ECO_RAW_RESULTS)/7_eco_raw_global_route.odb
 endif
 
+# the repair at global routing in a session of its own, on the database of ECO_RAW_ROUTE=0 (not yet joined to the
+# routing of eco-raw)
+.PHONY: eco-raw-grt-repair
+eco-raw-grt-repair:
+	test -f $(ECO_RAW_RESULTS)/7_eco_raw_global_route.odb && test -f $(ECO_RAW_RESULTS)/eco_raw_new_cells.txt
+	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw ECO_RAW_SETUP_MARGIN=$(ECO_RAW_SETUP_MARGIN) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_raw/grt_repair.tcl RUN_LOG_NAME_STEM=7_eco_raw_grt_repair
+	test -f $(ECO_RAW_RESULTS)/7_eco_raw_grt_repaired.odb
+
 # the [frozen] table's except list: the cells that the ECO removed from its start database
 eco-raw-except:
 	python3 flow/eco_raw/frozen_except.py $(ECO_RAW_RESULTS)/eco_raw_removed.txt signoff/rlog_slice_eco.toml

@@ -334,14 +334,17 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0 routing violations (base); DRC and LVS pass; IR 0.400% and 0.31% (pass)
      - 54.7% (``signoff``)
    * - ``slice-eco-raw-x2``
-     - ``bf251c2`` and ``afecd77``, on the base variant of ``slice-r9``
+     - ``bf251c2``, ``afecd77`` and the commit of its record, on the base variant of ``slice-r9``
      - slice
-     - raw record ECO to global routing (``ECO_RAW_ROUTE=0``), twice
-     - -1.2 with placement parasitics, -80.0 with global routing's, after repair
+     - raw record ECO to global routing (``ECO_RAW_ROUTE=0``), three times, the third with
+       ``make eco-raw-grt-repair``
+     - -1.2 with placement parasitics, -80.0 with global routing's in the ECO's session; -113.2 read fresh, -65.1
+       after the repair there (start cells held; the base start misses by 58.5 on its own)
      - not read
      - -22.4 at global routing
      - 0
-     - not routed; 30 slew misses at global routing; repair there stopped with ``EST-0104``
+     - not routed; 30 slew misses at global routing, 6 after the repair in a session of its own; inside the
+       ECO's session the repair stopped with ``EST-0104``
      - 1.97% of the cells changed
 
 Function runs of ``signoff`` (``--only``) on the RTL:

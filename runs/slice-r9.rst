@@ -97,8 +97,17 @@ global routing's parasitics, on the same placement, -80.0 ps, -22.4 ps of hold a
 estimate is therefore the gap that left -96.3 ps in run ``slice-eco-raw-r1``. The repair at global routing inside
 the ECO's session stopped at once with ``EST-0104`` (inconsistent parasitics state), with incremental routing
 opened either before or after it; in a fresh session on the written database, ``repair_design`` ran and cleared
-the 30 slew misses (setup there read -113.2 ps with every cell free to change). That repair is the next step of
-``flow/eco_raw/apply.tcl``.
+the 30 slew misses (setup there read -113.2 ps with every cell free to change).
+
+A third trial (eight threads, commit of this record) ran that repair as a session of its own,
+``flow/eco_raw/grt_repair.tcl`` (``make eco-raw-grt-repair``), with every start cell and every net that no new cell
+drives held. Read fresh, global routing's parasitics gave -113.2 ps, +5.7 ps of hold and 30 slew misses, where the
+ECO's own session had read -80.0 ps and -22.4 ps, so the figures inside that session are not to be trusted either.
+The repair (4 buffers for slew; 10 buffers and 86 resized cells for setup) left -65.1 ps at
+``u_decoder.delta[465]``, 644 endpoints before it and 557 after, and 6 slew misses; legalization with the other
+cells locked changed nothing. These trials start from the base variant, which misses setup by 58.5 ps on its own
+paths, so how much of the -65.1 ps lies in the new logic was not read. The next steps are to start from an ECO
+variant that routes, to read the paths, and to join this repair to the routing of ``make eco-raw``.
 
 Not run: the slice's views, the top, ``--record`` and ``--release`` for this slice, the raw record ECO's detailed
 routing.

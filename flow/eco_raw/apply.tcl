@@ -400,7 +400,7 @@ proc report_new {stage} {
 # of legalization read +3.5 ps, and the routed slice read -96.3 ps in the new length compare and 25 slew misses at
 # new cells. On the slice of run slice-r9 these rounds read -1.2 ps and no slew miss, and global routing's
 # parasitics then read -80.0 ps and 30 slew misses, so the placement estimate is the gap, and a repair at global
-# routing is needed (below).
+# routing is needed (flow/eco_raw/grt_repair.tcl).
 estimate_parasitics -placement
 report_new "placed"
 foreach round {1 2} {
@@ -441,34 +441,11 @@ global_route -end_incremental
 global_connect
 set_propagated_clock [all_clocks]
 
-# A round with global-routing parasitics where setup or slew misses remain: repair, legalization of the changed
-# cells, and their nets routed globally again. Hold misses alone do not call it, since those left after placement lie
-# on paths through held start cells (82 endpoints at -2.9 ps in run slice-eco-raw-r1).
+# Timing with global routing's parasitics, for the record. The repair with them runs in a session of its own
+# (flow/eco_raw/grt_repair.tcl): inside this one it stops with EST-0104 (inconsistent parasitics state), whether
+# incremental routing is opened before or after it (run slice-eco-raw-x2).
 estimate_parasitics -global_routing
 report_new "global route"
-if {[sta::worst_slack_cmd max] < 0 || [slew_misses] > 0} {
-  # In this session the repair stops at once with EST-0104 (inconsistent parasitics state), whether incremental
-  # routing is opened ahead of it or after it (trials on the slice of run slice-r9); the stop is caught and the
-  # database goes on unrepaired. On the database written below, read in a fresh session, repair_design ran and
-  # cleared the 30 slew misses, so this round belongs in a session of its own (not yet written).
-  repair_new
-  global_route -start_incremental
-  set moving [changed_cells]
-  legalize $moving
-  foreach inst $moving {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  global_connect
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  report_new "global route, repaired"
-}
 
 # counts against the start database
 set resized 0
@@ -499,6 +476,15 @@ set file [open $::env(RESULTS_DIR)/eco_raw_removed.txt w]
 foreach item $removed {
   utl::info FLW 971 "eco_raw: removed [lindex $item 0] ([lindex $item 1])"
   puts $file [plain [lindex $item 0]]
+}
+close $file
+
+# the new cells, for the repair at global routing in a session of its own (flow/eco_raw/grt_repair.tcl)
+set file [open $::env(RESULTS_DIR)/eco_raw_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst] && ![dict exists $::start_masters [$inst getName]]} {
+    puts $file [$inst getName]
+  }
 }
 close $file
 
