@@ -37,3 +37,10 @@ its next attempt. Every stop so far is at a scan input or scan enable pin of an 
 net the ECO changed, one new register at a time, so the next step is to check pin access for every pin of a
 changed net ahead of routing rather than at the router's stops. Not run: the ECO variant's routing,
 ``signoff`` on it, ``make eco-raw-top`` (which uses the same ECO script on the top).
+
+Stage keys. Each change of ``flow/scripts/eco.tcl`` and ``flow/scripts/vt_swap.tcl`` in these runs gave new keys
+to the slice's ECO and views stages and to every top stage, since the top's keys include the slice's views key. The
+slice's ECO, which had routed clean on its first attempt and never took the changed paths of the script, was not
+run again: its stamps, and those of the top's stages up to the routed base, were renamed to the new keys by hand (with a shell helper outside the repository), so
+the databases of these runs come from the scripts of the commits named above, not from a ``make`` at this commit.
+The check ahead of routing proposed above was tried in run ``slice-r9`` and does not see these stops.

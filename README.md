@@ -50,7 +50,10 @@ the project needs and does not provide; only its SIGNOFF PASS signs a level off,
   87,422, and routes clean (run `slice-eco-raw-r1`). `signoff run signoff/rlog_slice_eco.toml` fails on setup,
   -96.3 ps at SS (76 endpoints, `u_encoder.measure_bytes` to `u_encoder.pack_length`, the new length compare), on
   25 pins over the slew limit, all at new cells, and on IR (0.548% and 0.713%). `make eco-raw-top` and
-  `signoff/rlog_top_eco.toml` have not run on a routed database, since the top's ECO script stops as above.
+  `signoff/rlog_top_eco.toml` have not run on a routed database, since the top's ECO script stops as above. On
+  the slice of run `slice-r9` (base variant) global routing's parasitics show that the placement estimate made
+  the gap: the new logic read -1.2 ps placed and -113.2 ps globally routed; a repair there in a session of its own
+  (`make eco-raw-grt-repair`) reached -65.1 ps and 6 slew misses, on a start that misses 58.5 ps of its own.
   `make handoff` has not been run on these databases. No `signoff run --release` reached a verdict: the slice's
   was ended by the memory guard beside the top's ECO router, and the top and the ECO pair have no routed final
   database to release.
