@@ -413,6 +413,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside the slice's ECO sign-off and release
        run and the top's ECO
      - exit 0 in 16 min 58 s; the same checks pass
+   * - ``ci-11``
+     - ``67c9d53``
+     - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside a diagnostic session of the slice's
+       ECO
+     - exit 0 in 12 min 43 s; the same checks pass
    * - ``ci-10``
      - ``bf251c2``
      - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside the slice's run ``slice-r9``

@@ -59,8 +59,8 @@ the project needs and does not provide; only its SIGNOFF PASS signs a level off,
   database to release.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
-review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 7 s in a fresh clone at commit
-`bf251c2` (run `ci-10`), beside the slice's placement.
+review findings on the clock plan in `doc/design_review.rst`. CI took 12 min 43 s in a fresh clone at commit
+`67c9d53` (run `ci-11`), beside a diagnostic session of the slice's ECO.
 
 ## Targets and results
 
