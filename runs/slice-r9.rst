@@ -36,6 +36,12 @@ timing), added one repair buffer and 128 hold buffers, 129 new or resized cells 
   ``u_link.g_line_slot[3].entry[30]``, ``u_staging.entry_word[726]``. These pins lie on scan enable nets of 36 to 58
   pins driven by placement's buffers (``net15899``, ``net15952``, ``net15738``). Moving the named register cleared
   each stop, and the next attempt met the next register.
+* A diagnostic session (the ECO script up to its routing, on the same base database, at commit ``1130d88``) listed
+  every net of the 129 changed cells: 90 of those nets reach a scan input (SI), the hold buffers of the shift paths
+  between registers, and none reaches a scan enable pin. The three stops were therefore on nets the ECO did not
+  touch (``net15899``, ``net15952``, ``net15738``), at registers whose scan input net it did, as the ECO notes of
+  ``signoff help closing`` describe. The next step is to remove, ahead of routing, the wires of the scan enable
+  nets (and the other signal nets) of every register on a changed net, not to wait for each stop.
 * A trial of the router's own pin access ahead of routing (the script of commit ``fc1393a``, withdrawn in
   ``14cf280``) found an access point for every pin of a standard cell (``#stdCellPinNoAp = 0``) and flagged 28 pins of
   unrouted nets that have no preferred access point in the database. None of their cells could be moved (the
