@@ -43,7 +43,7 @@ SLICE_CTS := $(call key,$(BACKEND_INPUTS),$(SLICE_PLACE))
 SLICE_GLOBAL_ROUTE := $(call key,$(ROUTE_INPUTS),$(SLICE_CTS))
 SLICE_ROUTE := $(SLICE_GLOBAL_ROUTE)
 SLICE_FINAL := $(SLICE_ROUTE)
-SLICE_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/vt_swap.tcl,$(SLICE_FINAL))
+SLICE_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_slice/eco_unroute.txt),$(SLICE_FINAL))
 SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_ECO))
 
 TOP_SYNTH := $(call key,$(RTL_FILES) constraints/rlog_top.sdc flow/rlog_top/config.mk flow/scripts/top_blackbox.tcl $(COMMON_INPUTS),$(DONT_USE))
@@ -54,7 +54,7 @@ TOP_CTS := $(call key,$(BACKEND_INPUTS),$(TOP_PLACE))
 TOP_GLOBAL_ROUTE := $(call key,$(ROUTE_INPUTS),$(TOP_CTS))
 TOP_ROUTE := $(TOP_GLOBAL_ROUTE)
 TOP_FINAL := $(TOP_ROUTE)
-TOP_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/vt_swap.tcl,$(TOP_FINAL))
+TOP_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_top/eco_unroute.txt),$(TOP_FINAL))
 
 .PHONY: help
 help:
@@ -171,18 +171,30 @@ $(foreach level,slice top,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backen
 
 # timing ECO on the routed database, written as the eco variant's fill stage; the variant's final report, netlist,
 # parasitics and GDS come from the flow's own stages, and sign-off reads that variant. The flow's own copy of the
-# constraints would look for a routing stage that the variant does not have, so the ECO's are taken. The top's ECO
-# routes every signal net afresh from the global routes (ECO_ROUTE=full): its incremental route stopped four times on
-# pins without access points in run top-r4, at about 30 minutes an attempt.
+# constraints would look for a routing stage that the variant does not have, so the ECO's are taken. eco.tcl repairs
+# and places; eco_route.tcl routes, one attempt a session, up to eight (from the seventh every signal net afresh), and
+# writes 'done' or 'retry' into 7_eco_route_status.txt. The top's ECO routes every signal net afresh from its first
+# attempt (ECO_ROUTE=full): its incremental route stopped four times on pins without access points in run top-r4, at
+# about 30 minutes an attempt.
 eco_route = $(if $(filter top,$(1)),full,incremental)
+# eco_route_loop level,variant,mode[,more variables]
+eco_route_loop = for attempt in 1 2 3 4 5 6 7 8; do \
+	  $(call orfs,$(1)) FLOW_VARIANT=$(2) ECO_ROUTE=$(3) ECO_ATTEMPT=$$attempt $(4) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$attempt; \
+	  status=$$(cat $(call results_variant,$(1),$(2))/7_eco_route_status.txt); \
+	  if [ "$$status" = done ]; then break; fi; \
+	  if [ "$$status" != retry ] || [ $$attempt = 8 ]; then echo "eco: routing not finished ($$status)" >&2; exit 1; fi; \
+	done
 define eco_stage
 .PHONY: eco-$(1)
 eco-$(1): $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco)
 
 $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco): | $(call stamps,rlog_$(1))/final-$(call level_key,$(1),final)
 	rm -f $$(@D)/eco-*
-	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(call results,rlog_$(1)) ECO_ROUTE=$(call eco_route,$(1)) run \
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(call results,rlog_$(1)) \
+	  ECO_UNROUTE_SEED=$(wildcard $(CURDIR)/flow/rlog_$(1)/eco_unroute.txt) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$$(call eco_route_loop,rlog_$(1),eco,$(call eco_route,$(1)))
 	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	touch $$@

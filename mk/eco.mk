@@ -139,6 +139,7 @@ eco-raw-top: eco-raw-views
 	$(call orfs,rlog_top) FLOW_VARIANT=eco_raw SLICE_VIEWS=$(ECO_RAW_VIEWS) SLICE_GDS=$(ECO_RAW_RESULTS)/6_final.gds \
 	  BASE_RESULTS=$(CURDIR)/$(call results_variant,rlog_top,eco) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_raw
+	$(call eco_route_loop,rlog_top,eco_raw,full,SLICE_VIEWS=$(ECO_RAW_VIEWS) SLICE_GDS=$(ECO_RAW_RESULTS)/6_final.gds)
 	cp $(ECO_RAW_TOP_RESULTS)/6_1_fill.sdc $(ECO_RAW_TOP_RESULTS)/6_final.sdc
 	$(call orfs,rlog_top) FLOW_VARIANT=eco_raw SLICE_VIEWS=$(ECO_RAW_VIEWS) SLICE_GDS=$(ECO_RAW_RESULTS)/6_final.gds \
 	  do-6_report do-gds
