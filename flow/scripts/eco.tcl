@@ -38,7 +38,14 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -verbose
+# Slew is repaired to 15% inside its limit (ECO_SLEW_MARGIN, percent), since the ECO's routing changes the slew of
+# nets that it does not route again: in run slice-r10 the port net med_in_data[173] kept its 134 um of wire and still
+# went from 279.7 to 345.1 ps at input105/A (limit 320), the only slew miss of that run. That the step comes from the
+# wires routed again beside it is inferred, not checked. On the base of run slice-r9, 226 pins read over 272 ps.
+if {![info exists ::env(ECO_SLEW_MARGIN)]} {
+  set ::env(ECO_SLEW_MARGIN) 15
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # Setup misses are mended by threshold swap ahead of hold repair. A swapped cell keeps its place and its wires, so it
 # counts as unchanged below. On the routed slice of run slice-r8, 226 cells took setup at SS from -29.6 to +1.1 ps.
