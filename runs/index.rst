@@ -346,6 +346,17 @@ have only a typical view, so every figure that passes through one is an estimate
      - not routed; 30 slew misses at global routing, 6 after the repair in a session of its own; inside the
        ECO's session the repair stopped with ``EST-0104``
      - 1.97% of the cells changed
+   * - ``slice-r10``
+     - ``bf4b409`` (ECO in sessions of its own), on the base variant of ``slice-r9``
+     - slice
+     - GDS of the ECO variant (three route attempts, the third clean); ``signoff --record``: SIGNOFF FAIL, failed
+       only on a pending row with nothing left to cover, open on one slew pin
+     - +10.5 at the ECO's timing; +9.7 routed, extracted (``signoff``)
+     - not read
+     - +5.2
+     - 0
+     - 0 routing violations; DRC and LVS pass; IR 0.400% (pass); 1 slew pin (0.345 ns)
+     - 54.7% (``signoff``)
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -458,5 +469,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.
