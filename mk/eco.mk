@@ -89,30 +89,25 @@ eco-raw-patch: eco-raw-synth
 	  --lef $(ECO_RAW_LEFS) --liberty $(ECO_RAW_LIBS) --out $(ECO_RAW)/patch.tcl --work $(ECO_RAW)/compare \
 	  | tee $(ECO_RAW)/patch.log
 
-# detailed routing of the whole slice needs several GB; ECO_RAW_ROUTE=0 stops after global routing
+# The ECO to global routing (apply.tcl), the repair of the new logic there in a session of its own (grt_repair.tcl),
+# then detailed routing one attempt a session (flow/scripts/eco_route.tcl) and the flow's final report and GDS.
+# Detailed routing of the whole slice needs about 35 GB; ECO_RAW_ROUTE=0 stops after the repair at global routing.
 eco-raw: eco-raw-patch
 	rm -rf $(ECO_RAW_RESULTS)
 	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw ECO_RAW_START=$(ECO_RAW_START) ECO_RAW_PATCH=$(ECO_RAW)/patch.tcl \
 	  ECO_RAW_SYNTH=$(ECO_RAW_SYNTH) ECO_RAW_SCRIPTS=$(CURDIR)/flow/eco_raw ECO_RAW_LEFS='$(ECO_RAW_LEFS)' \
-	  ECO_RAW_LIBS='$(ECO_RAW_LIBS)' ECO_RAW_WORK=$(ECO_RAW)/compare ECO_RAW_ROUTE=$(ECO_RAW_ROUTE) \
+	  ECO_RAW_LIBS='$(ECO_RAW_LIBS)' ECO_RAW_WORK=$(ECO_RAW)/compare \
 	  ECO_RAW_SETUP_MARGIN=$(ECO_RAW_SETUP_MARGIN) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_raw/apply.tcl RUN_LOG_NAME_STEM=7_eco_raw
-ifeq ($(ECO_RAW_ROUTE),1)
-	test -f $(ECO_RAW_RESULTS)/6_1_fill.odb
-	cp $(ECO_RAW_RESULTS)/6_1_fill.sdc $(ECO_RAW_RESULTS)/6_final.sdc
-	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw do-6_report do-gds
-else
-	test -f $(ECO_RAW_RESULTS)/7_eco_raw_global_route.odb
-endif
-
-# the repair at global routing in a session of its own, on the database of ECO_RAW_ROUTE=0 (not yet joined to the
-# routing of eco-raw)
-.PHONY: eco-raw-grt-repair
-eco-raw-grt-repair:
 	test -f $(ECO_RAW_RESULTS)/7_eco_raw_global_route.odb && test -f $(ECO_RAW_RESULTS)/eco_raw_new_cells.txt
 	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw ECO_RAW_SETUP_MARGIN=$(ECO_RAW_SETUP_MARGIN) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_raw/grt_repair.tcl RUN_LOG_NAME_STEM=7_eco_raw_grt_repair
-	test -f $(ECO_RAW_RESULTS)/7_eco_raw_grt_repaired.odb
+	test -f $(ECO_RAW_RESULTS)/7_eco_placed.odb
+ifeq ($(ECO_RAW_ROUTE),1)
+	$(call eco_route_loop,rlog_slice,eco_raw,incremental)
+	cp $(ECO_RAW_RESULTS)/6_1_fill.sdc $(ECO_RAW_RESULTS)/6_final.sdc
+	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw do-6_report do-gds
+endif
 
 # the [frozen] table's except list: the cells that the ECO removed from its start database
 eco-raw-except:

@@ -1,7 +1,8 @@
 # Repair of the raw record ECO's new logic with global routing's parasitics, in a session of its own: inside the
 # ECO's session the repair stops with EST-0104 (inconsistent parasitics state, run slice-eco-raw-x2). Reads the
-# database that flow/eco_raw/apply.tcl writes with ECO_RAW_ROUTE=0 and the list of new cells beside it; every other
-# cell, and every net that no new cell drives, is held. Writes 7_eco_raw_grt_repaired.odb.
+# database that flow/eco_raw/apply.tcl writes and the list of new cells beside it; every other cell, and every net
+# that no new cell drives, is held. Writes the placed database, the changed cells and the constraints that
+# flow/scripts/eco_route.tcl routes from (7_eco_placed.odb, 7_eco_changed.txt, 6_1_fill.sdc).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -111,4 +112,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_new "global route, repaired and legalized"
 utl::info FLW 974 "eco_raw: [llength $moving] new or repaired cells legalized, wires of $unrouted nets removed"
-write_db $::env(RESULTS_DIR)/7_eco_raw_grt_repaired.odb
+write_db $::env(RESULTS_DIR)/7_eco_placed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# the changed cells for the routing: every new cell and every cell that the repair here added or moved
+set changed [dict keys $new]
+foreach inst $moving {
+  lappend changed [$inst getName]
+}
+set file [open $::env(RESULTS_DIR)/7_eco_changed.txt w]
+foreach name [lsort -unique $changed] {
+  if {[$block findInst $name] ne "NULL"} {
+    puts $file $name
+  }
+}
+close $file
+foreach name {7_eco_unroute.txt 7_eco_repair_nets.txt 7_eco_start.txt 7_eco_routed.odb 6_1_fill.odb} {
+  file delete -force $::env(RESULTS_DIR)/$name
+}
