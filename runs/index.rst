@@ -357,6 +357,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 0 routing violations; DRC and LVS pass; IR 0.400% (pass); 1 slew pin (0.345 ns)
      - 54.7% (``signoff``)
+   * - ``top-r5``
+     - ``bf4b409`` (top flow of ``b0f032a``), views of ``slice-r10``
+     - top
+     - global routing, failed with overflow (``GRT-0116``)
+     - not read (repair after the tree worked to a 30 ps margin)
+     - not read
+     - -69.4 after the tree, before 4,374 hold buffers
+     - 359 (107 regions by the write ports' pins)
+     - not routed
+     - not read
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -469,5 +479,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``top-r5.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.
