@@ -24,16 +24,21 @@ again (run ``slice-r11``), so this top is a trial whose views are not the final 
        at the bottom edge by the write ports' pins (x = 358 to 364 um), among ``wr_addr``, ``wr_data`` and the hold
        buffers' nets; 26 min
 
-Why hold misses so widely: read at the fast corner on ``4_cts.odb`` (OpenSTA, placement parasitics), the SDC's
-reference register for the ``clk`` ports (``at_mean_arrival``: the register nearest the mean arrival) is
-``g_link[1].u_lane_select.sp_wr_data[389]`` in the spine group, clocked at 353.6 ps, while the port registers
-``u_ingress.line_lane`` of the ports group are clocked at 401 to 422 ps. The ports group reaches its root through
-the five shared and nine of its own delay stages, lightly loaded ``BUFx12f``, whose delay falls less from SS to FF
-than the spine's loaded tree stages, and the groups are matched at SS only. Every input of the write port then
-needs its data delayed by the 50 to 70 ps that the ports group lags at FF, which is the 4,374 buffers beside the
-pins. Whether ``top-r3`` had the same lag was not read (its logs are gone with the earlier machine); it routed
-globally without overflow.
+Why hold misses so widely. Read on ``4_cts.odb`` with placement parasitics (OpenSTA, one session a corner), the
+register groups are matched at both corners: mean clock arrival at SS 574.4 ps (spine), 563.6 (strip) and 569.6
+(ports), at FF 408.1, 403.4 and 398.9 ps; the slice pins read 324.3 to 325.0 ps at SS and 240.5 to 241.2 ps at FF.
+So the lag is not in the tree's matching. In the hold path of ``wr_data[10]`` into ``u_ingress.line_lane[10]`` at
+FF, the SDC's reference register for the ``clk`` ports (``at_mean_arrival``, the register nearest the mean:
+``g_link[1].u_lane_select.sp_wr_data[389]`` in the spine) launches the port's data at 353.6 ps, its early arrival,
+while the port register captures at 422.2 ps, its late arrival, with 8 ps of uncertainty and no reconvergence
+credit in the report (why none is given, though the two share the trunk, was not read). The timing derates (0.95 early, 1.05
+late on cells and nets) on about 400 ps of clock path give some 40 ps of that, the spread inside the groups
+(ports 390.4 to 422.2 ps at FF) the rest. Every input of the write port then needs 40 to 70 ps of data delay, which
+is the 4,374 buffers beside the pins. Whether ``top-r3`` had as many was not read (its logs went with the earlier
+machine); it routed globally without overflow.
 
-Next: match the groups at FF as well as at SS (fewer, loaded delay stages, or a target for the ports group taken
-from both corners), judged at the tree by the hold repair's endpoint count and at global routing by the overflow.
+Next: reduce the pessimism that the port paths carry, without changing the port budgets of the specification:
+find why the port paths get no reconvergence credit for the shared trunk, or give the registers that take input ports an earlier
+target than those that drive output ports; judge each at the tree by the hold repair's endpoint count and at
+global routing by the overflow.
 Not run: detailed routing, the top's ECO, ``signoff``.
