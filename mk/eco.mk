@@ -89,10 +89,17 @@ eco-raw-patch: eco-raw-synth
 	  --lef $(ECO_RAW_LEFS) --liberty $(ECO_RAW_LIBS) --out $(ECO_RAW)/patch.tcl --work $(ECO_RAW)/compare \
 	  | tee $(ECO_RAW)/patch.log
 
-# The ECO to global routing (apply.tcl), the repair of the new logic there in a session of its own (grt_repair.tcl),
-# then detailed routing one attempt a session (flow/scripts/eco_route.tcl) and the flow's final report and GDS.
-# Detailed routing of the whole slice needs about 35 GB; ECO_RAW_ROUTE=0 stops after the repair at global routing.
-eco-raw: eco-raw-patch
+# The ECO to global routing (apply.tcl) and the repair of the new logic there in a session of its own
+# (grt_repair.tcl), as eco-raw-place; then detailed routing one attempt a session (flow/scripts/eco_route.tcl) and
+# the flow's final report and GDS, as eco-raw-route. Detailed routing of the whole slice needs about 35 GB;
+# ECO_RAW_ROUTE=0 makes eco-raw stop after the repair at global routing.
+.PHONY: eco-raw-place eco-raw-route
+eco-raw: eco-raw-place
+ifeq ($(ECO_RAW_ROUTE),1)
+	$(MAKE) --no-print-directory eco-raw-route NUM_CORES=$(NUM_CORES)
+endif
+
+eco-raw-place: eco-raw-patch
 	rm -rf $(ECO_RAW_RESULTS)
 	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw ECO_RAW_START=$(ECO_RAW_START) ECO_RAW_PATCH=$(ECO_RAW)/patch.tcl \
 	  ECO_RAW_SYNTH=$(ECO_RAW_SYNTH) ECO_RAW_SCRIPTS=$(CURDIR)/flow/eco_raw ECO_RAW_LEFS='$(ECO_RAW_LEFS)' \
@@ -103,11 +110,15 @@ eco-raw: eco-raw-patch
 	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw ECO_RAW_SETUP_MARGIN=$(ECO_RAW_SETUP_MARGIN) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_raw/grt_repair.tcl RUN_LOG_NAME_STEM=7_eco_raw_grt_repair
 	test -f $(ECO_RAW_RESULTS)/7_eco_placed.odb
-ifeq ($(ECO_RAW_ROUTE),1)
+
+# routes the placed database of eco-raw-place from its first attempt
+eco-raw-route:
+	test -f $(ECO_RAW_RESULTS)/7_eco_placed.odb && test -f $(ECO_RAW_RESULTS)/7_eco_changed.txt
+	rm -f $(ECO_RAW_RESULTS)/7_eco_unroute.txt $(ECO_RAW_RESULTS)/7_eco_repair_nets.txt \
+	  $(ECO_RAW_RESULTS)/7_eco_start.txt $(ECO_RAW_RESULTS)/7_eco_routed.odb $(ECO_RAW_RESULTS)/6_1_fill.odb
 	$(call eco_route_loop,rlog_slice,eco_raw,incremental)
 	cp $(ECO_RAW_RESULTS)/6_1_fill.sdc $(ECO_RAW_RESULTS)/6_final.sdc
 	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw do-6_report do-gds
-endif
 
 # the [frozen] table's except list: the cells that the ECO removed from its start database
 eco-raw-except:

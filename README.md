@@ -105,7 +105,7 @@ and Rumur (Debian package `rumur`) for the protocol models.
 | `make eco-raw-sources`, `make eco-raw-bench`, `make eco-raw-bench-frozen-rtl`, `make eco-raw-faults`, `make eco-raw-function` | The raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` applied to copies under `build/eco_raw/`, every test on the patched RTL, the new tests on the frozen RTL (each must fail), planted faults, and `signoff`'s function checks of `eco/design.json` |
 | `make handoff`, `make handoff-selftest` | The hand-off views of both levels (GDS, abstract, netlist, scan chains, Liberty and SPEF at SS, TT and FF, SDC per mode) in `build/handoff/frozen`, or of another set with `HANDOFF_SET`, `SLICE_VARIANT` and `TOP_VARIANT` (`doc/integration.rst`); the file check on bad sets |
 | `make eco-raw-views`, `make eco-raw-top` | The ECO slice's views, and the top's timing ECO against them on its frozen final database (variant `eco_raw`, `signoff/rlog_top_eco.toml`) |
-| `make eco-raw`, `make eco-raw-except` | The raw record ECO on the slice's final database (`ECO_RAW_START`, by default the `eco` variant's): the patched RTL synthesized, the changed logic copied in and placed to global routing, its new logic repaired there with global routing's parasitics in a session of its own, then routed one attempt a session (`flow/scripts/eco_route.tcl`) as the `eco_raw` variant with its GDS (`doc/floorplan.rst`, Flow and checks); then the removed cells written into the `[frozen]` table of `signoff/rlog_slice_eco.toml`; with `ECO_RAW_ROUTE=0` it stops after the repair at global routing |
+| `make eco-raw`, `make eco-raw-route`, `make eco-raw-except` | The raw record ECO on the slice's final database (`ECO_RAW_START`, by default the `eco` variant's): the patched RTL synthesized, the changed logic copied in and placed to global routing, its new logic repaired there with global routing's parasitics in a session of its own, then routed one attempt a session (`flow/scripts/eco_route.tcl`) as the `eco_raw` variant with its GDS (`doc/floorplan.rst`, Flow and checks); then the removed cells written into the `[frozen]` table of `signoff/rlog_slice_eco.toml`; with `ECO_RAW_ROUTE=0` it stops after the repair at global routing, and `make eco-raw-route` routes that database |
 | `make ir-trial-slice IR_TRIAL=... IR_M5_PITCH=... IR_M6_PITCH=... IR_M7_PITCH=...` | A supply grid trial: the routed slice's grid drawn again on a copy with the pitches given and measured by `signoff`'s power and ir checks in `build/ir_trial/` (estimates for a new floorplan, `doc/floorplan.rst`) |
 | `signoff run signoff/rlog_top.toml --only bench` | The testbench alone |
 
