@@ -51,8 +51,13 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 # counts as unchanged below. On the routed slice of run slice-r8, 226 cells took setup at SS from -29.6 to +1.1 ps.
 # The margin of 10 ps covers the step between this timing and sign-off's.
 source [file join [file dirname [info script]] vt_swap.tcl]
+# A cell that repair_design added stays a new cell when the swap takes it: in run slice-r11 the swapped repair buffer
+# wire20243 counted as unchanged, was never legalized, and overlapped a register, whose two M1 spacing violations
+# then stayed through two routing attempts.
 foreach inst [vt_swap_setup 6 2000 10.0] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  if {[dict exists $old_masters [$inst getName]]} {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  }
 }
 # Setup that the swap leaves is repaired by sizing and buffering ahead of hold repair, under catch: on the routed
 # slice repair_timing once stopped with RSZ-0074 (no tree from global routes for a net of 39 pins that the repair had
