@@ -720,9 +720,16 @@ run ``slice-r7`` read its worst hold endpoint 12 ps worse than global routing di
 step, and the ``eco`` stage is relied on for the rest. The hold
 buffers are placed and routed with the rest, so that the ``eco`` stage mends only a residue. That stage
 (``flow/scripts/eco.tcl``) reads the routed database with its extracted parasitics, and only then the constraints,
-whose port budgets take their reference register from the arrivals of the moment. It repairs hold with every cell of
-the routed database locked, routes the nets of the new cells again and writes the ``eco`` variant, from which the
-flow's own report and GDS stages run. Sign-off reads that variant.
+whose port budgets take their reference register from the arrivals of the moment. It repairs slew to 15% inside
+the limit, swaps threshold on setup paths, and repairs hold, legalizing only new and resized cells with every other
+cell locked, and writes the placed database. ``flow/scripts/eco_route.tcl`` then routes it, one attempt a session,
+since a router that has stopped carries its violations into the next attempt of the same session (run
+``slice-r10``). Ahead of routing it removes the wires of the changed cells' nets and of every signal net but the
+clock of each unchanged cell on those nets, and of the cells listed in ``flow/LEVEL/eco_unroute.txt`` or named by an
+earlier stop (``DRT-1231``, a pin without an access point, which fell on unchanged registers in the router's first
+pass whatever the change). An attempt that ends with violations passes its routing on, and the next removes the
+nets that they name; from the seventh attempt every signal net is routed afresh from the global routes. The result
+is the ``eco`` variant, from which the flow's own report and GDS stages run. Sign-off reads that variant.
 
 The raw record change (specification, Raw records) is taken on the slice's final database by ``make eco-raw``, whose
 start is ``ECO_RAW_START`` (the ``eco`` variant's ``6_final.odb`` unless given, with its netlist beside it). The
@@ -738,7 +745,9 @@ chain just ahead of that register. Gates left without a load are removed back to
 then compared once more with the patched synthesis at every register, SRAM and port, and the stage stops on any
 difference. New cells are placed at the mean of their nets' centres and legalized with every other cell locked,
 repair works on the new logic alone (the old cells and nets are held), and the nets that reach a new cell or lost a
-pin are routed again, with the retries of the timing ECO. The result is the ``eco_raw`` variant's fill stage, from
+pin lose their wires. The new logic is then repaired with global routing's parasitics in a session of its own
+(``flow/eco_raw/grt_repair.tcl``), and ``flow/scripts/eco_route.tcl`` routes the result as it does the timing
+ECO's. The result is the ``eco_raw`` variant's fill stage, from
 which the flow's report and GDS stages run, and ``signoff/rlog_slice_eco.toml`` reads it. ``make eco-raw-except``
 writes the removed cells into that configuration's ``[frozen]`` table; the list belongs to one start database.
 
