@@ -44,7 +44,8 @@ SLICE_GLOBAL_ROUTE := $(call key,$(ROUTE_INPUTS),$(SLICE_CTS))
 SLICE_ROUTE := $(SLICE_GLOBAL_ROUTE)
 SLICE_FINAL := $(SLICE_ROUTE)
 SLICE_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_slice/eco_unroute.txt),$(SLICE_FINAL))
-SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_ECO))
+SLICE_SWAP := $(call key,flow/scripts/eco_swap.tcl flow/scripts/vt_swap.tcl,$(SLICE_ECO))
+SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_SWAP))
 
 TOP_SYNTH := $(call key,$(RTL_FILES) constraints/rlog_top.sdc flow/rlog_top/config.mk flow/scripts/top_blackbox.tcl $(COMMON_INPUTS),$(DONT_USE))
 TOP_FLOORPLAN := $(call key,$(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_lib.tcl,$(TOP_SYNTH) $(SLICE_VIEWS))
@@ -55,6 +56,7 @@ TOP_GLOBAL_ROUTE := $(call key,$(ROUTE_INPUTS),$(TOP_CTS))
 TOP_ROUTE := $(TOP_GLOBAL_ROUTE)
 TOP_FINAL := $(TOP_ROUTE)
 TOP_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_top/eco_unroute.txt),$(TOP_FINAL))
+TOP_SWAP := $(call key,flow/scripts/eco_swap.tcl flow/scripts/vt_swap.tcl,$(TOP_ECO))
 
 .PHONY: help
 help:
@@ -94,7 +96,7 @@ $(call stamps,rlog_slice)/place-$(SLICE_PLACE): | $(call stamps,rlog_slice)/glob
 	$(MAKE) --no-print-directory check-slice STAGE=3_place
 	touch $@
 
-$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/eco-$(SLICE_ECO)
+$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/swap-$(SLICE_SWAP)
 	rm -f $(@D)/views-*
 	for corner in slow fast typical; do \
 	  $(call orfs,rlog_slice) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
@@ -187,7 +189,15 @@ eco_route_loop = for attempt in 1 2 3 4 5 6 7 8; do \
 	done
 define eco_stage
 .PHONY: eco-$(1)
-eco-$(1): $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco)
+eco-$(1): $(call stamps,rlog_$(1))/swap-$(call level_key,$(1),swap)
+
+# the threshold swap on the routed, extracted ECO variant (flow/scripts/eco_swap.tcl), then the report and GDS again
+$(call stamps,rlog_$(1))/swap-$(call level_key,$(1),swap): | $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco)
+	rm -f $$(@D)/swap-*
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap
+	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	touch $$@
 
 $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco): | $(call stamps,rlog_$(1))/final-$(call level_key,$(1),final)
 	rm -f $$(@D)/eco-*

@@ -15,7 +15,7 @@ HANDOFF_TOP_RESULTS = $(HANDOFF_FROM)/rlog_top/results/asap7/rlog_top/$(TOP_VARI
 
 # In this checkout's own build folder the flow's stage that writes a variant comes first: final for base and the
 # timing ECO for eco. A variant of any other name is written by its own ECO script, which must have run.
-variant_stage = $(if $(filter base,$(1)),final,$(if $(filter eco,$(1)),eco))
+variant_stage = $(if $(filter base,$(1)),final,$(if $(filter eco,$(1)),swap))
 stage_stamp = $(if $(2),$(call stamps,rlog_$(1))/$(2)-$(call level_key,$(1),$(2)))
 variant_stamp = $(call stage_stamp,$(1),$(call variant_stage,$(2)))
 own_build = $(filter $(abspath $(BUILD_DIR)),$(abspath $(HANDOFF_FROM)))
