@@ -20,20 +20,20 @@ them, and the top's cells coloured by unit. The picture is drawn by `scripts/lay
 runs `slice-r8`, `slice-r9`, `top-r3`, `top-r4`, `slice-eco-raw-r1` and `slice-ir-trial-1`. `signoff` is a tool that
 the project needs and does not provide; only its SIGNOFF PASS signs a level off, and no level has it.
 
-* Slice (`rlog_slice`). The committed flow now draws the supply grid with M5 and M6 straps at 2.7 um (run
-  `slice-r9`, commit `b0f032a`). Its base variant routes clean and passes every check of `signoff` but setup
-  (-58.5 ps at SS, 144 endpoints), hold (-3.6 ps at FF, 8 endpoints) and one slew pin (0.325 ns); the static IR
-  drop is 0.400% on VDD and 0.31% on VSS, within 0.5%, so the grid closes the slice's last miss of run `slice-r8`.
-  The timing ECO that mends setup and hold (threshold swap to +10.5 ps, 128 hold buffers) did not route on this
-  slice: three stops on scan enable pins without access points, then a full route that held 13,968 violations
-  (`runs/slice-r9.rst`). So `make views-slice`, and every top stage after it, stop at the slice's ECO, and no
-  slice of the present flow has a sign-off run of its ECO variant.
-  The last full sign-off of the frozen slice is that of run `slice-r8` on the earlier grid (ECO variant): every
-  check passes except the static IR drop, 0.588% on VDD and 0.759% on VSS; setup +12.6 ps at SS, hold +5.8 ps
-  at FF, clock skew 60.3 ps, clock slew 48.4 ps, port-register skew 27.6 ps, 54.7% of a 37,283 um2 die. Its
-  `--record` run failed on `rtl` beside the top's router and passed alone (`runs/slice-r8-record.rst`); in run
-  `slice-r9` `rtl` passed beside a raw record ECO trial. The scan shift simulation passed through all four chains
-  on `slice-r8`.
+* Slice (`rlog_slice`). The timing ECO now places in one session and routes in sessions of its own
+  (`flow/scripts/eco_route.tcl`, commit `bf4b409`), and on the slice of run `slice-r9` it routes clean. Run
+  `slice-r10` (`signoff --record`): setup +9.7 ps at SS, hold +5.2 ps at FF, static IR 0.400%, clock skew 73.45 ps,
+  clock slew 53.1 ps, port-register skew 34.1 ps, 54.7% utilization; DRC, LVS, equivalence, `rtl`, gate-level
+  simulation and mutants pass; it stayed open on one slew pin (`input105`/A, 0.345 ns against 0.32) and failed on a
+  pending row with nothing left to cover (`runs/slice-r10.rst`). Run `slice-r11` (`make eco-slice` at `79067b0`,
+  repair of slew to 15% inside the limit, routed clean in one attempt) passes slew and hold but misses setup by
+  9.3 ps at SS on 5 endpoints; its sign-off run was ended after the timing checks, unrecorded, to make way for the
+  swap stage (`flow/scripts/eco_swap.tcl`, commit `957a047`), a threshold swap on the routed, extracted variant
+  that needs no routing. That stage and a sign-off run of its result had not finished when this was written, so
+  the slice is not signed off.
+* Top: run `top-r5` on the views of `slice-r10` stopped at global routing with an overflow of 359 by the write
+  ports' pins, where hold repair after the tree had put 4,374 buffers (`runs/top-r5.rst` gives the cause found).
+  The figures below are still those of `top-r3` on the views of `slice-r8`.
 * Top (`rlog_top`, run `top-r3`, base variant, on the views of `slice-r8`; no top has been built on the present
   slice): IR drop, port-register skew, clock slew,
   LVS, DRC (403 of 2,015 windows), equivalence and gate-level simulation pass; setup misses by 39.6 ps at SS
