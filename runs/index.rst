@@ -367,6 +367,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 359 (107 regions by the write ports' pins)
      - not routed
      - not read
+   * - ``slice-r11``
+     - ``79067b0`` (ECO with slew repaired to 15% inside the limit), on the base variant of ``slice-r9``
+     - slice
+     - GDS of the ECO variant, routed clean in one attempt; ``signoff`` ended after its timing checks, unrecorded
+     - +10.5 at the ECO's timing; -9.3 routed, extracted (``signoff``, 5 endpoints)
+     - not read
+     - passes (``signoff``)
+     - 0
+     - 0 routing violations; slew passes
+     - as ``slice-r10``
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -479,5 +489,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``top-r5.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.
