@@ -54,6 +54,9 @@ the project needs and does not provide; only its SIGNOFF PASS signs a level off,
   the slice of run `slice-r9` (base variant) global routing's parasitics show that the placement estimate made
   the gap: the new logic read -1.2 ps placed and -113.2 ps globally routed; a repair there in a session of its own
   (`make eco-raw-grt-repair`) reached -65.1 ps and 6 slew misses, on a start that misses 58.5 ps of its own.
+  On the slice of run `slice-r11` (ECO variant, before its swap stage), `make eco-raw-place` at `577ab93` added
+  1,292 cells and removed 423 (1.97% of 87,025) and read -124.7 ps at global routing, -83.4 ps and 16 slew misses
+  after its repair there (run `slice-eco-raw-x3`, not routed).
   `make handoff` has not been run on these databases. No `signoff run --release` reached a verdict: the slice's
   was ended by the memory guard beside the top's ECO router, and the top and the ECO pair have no routed final
   database to release.
