@@ -377,6 +377,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 0 routing violations; slew passes
      - as ``slice-r10``
+   * - ``slice-eco-raw-x3``
+     - ``577ab93``, on the ECO variant of ``slice-r11`` before its swap stage
+     - slice
+     - raw record ECO to global routing and its repair there (``make eco-raw-place``); not routed
+     - -0.3 with placement parasitics; -124.7 at global routing read fresh, -83.4 after the repair there
+     - not read
+     - -1.5 after the repair's legalization
+     - 0
+     - not routed; 16 slew misses at global routing
+     - 1.97% of the cells changed (1,292 added, 423 removed)
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
