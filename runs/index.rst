@@ -370,13 +370,14 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``slice-r11``
      - ``79067b0`` (ECO with slew repaired to 15% inside the limit), on the base variant of ``slice-r9``
      - slice
-     - GDS of the ECO variant, routed clean in one attempt; ``signoff`` ended after its timing checks, unrecorded
-     - +10.5 at the ECO's timing; -9.3 routed, extracted (``signoff``, 5 endpoints)
+     - GDS of the ECO variant, routed clean in one attempt, then the swap stage (86 cells); ``signoff --record``
+       at ``fda0ec0``: SIGNOFF PASS
+     - +10.5 at the ECO's timing; -9.3 routed, extracted; +10.6 after the swap stage (``signoff``)
      - not read
-     - passes (``signoff``)
+     - +5.0 (``signoff``)
      - 0
-     - 0 routing violations; slew passes
-     - as ``slice-r10``
+     - 0 routing violations; DRC, LVS, slew and IR (0.400%) pass
+     - 54.7% (``signoff``)
    * - ``slice-eco-raw-x3``
      - ``577ab93``, on the ECO variant of ``slice-r11`` before its swap stage
      - slice

@@ -3,18 +3,18 @@ rlog_slice,bench_cycles,5670
 rlog_slice,bench_window_end_ns,3456.5
 rlog_slice,bench_window_start_ns,1456.7
 rlog_slice,bench_write_lines_per_cycle,1.9991
-rlog_slice,cell_area_um2,13387.9
+rlog_slice,cell_area_um2,13393.2
 rlog_slice,core_area_um2,35509.9
 rlog_slice,die_area_um2,37282.8
 rlog_slice,excepted_endpoints,0
 rlog_slice,exceptions,2
-rlog_slice,hold_slack_ns,0.005243
+rlog_slice,hold_slack_ns,0.005037
 rlog_slice,period_ns,0.909
-rlog_slice,power_mw,60.5446
-rlog_slice,setup_slack_ns,0.009706
+rlog_slice,power_mw,60.5469
+rlog_slice,setup_slack_ns,0.01061
 rlog_slice,synth_cells,80858
 rlog_slice,timed_endpoints,76504
-rlog_slice,wire_length_um,893463
+rlog_slice,wire_length_um,893318
 rlog_top,bench_cycles,5670
 rlog_top,bench_window_end_ns,3456.5
 rlog_top,bench_window_start_ns,1456.7

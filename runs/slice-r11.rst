@@ -21,4 +21,34 @@ failed on setup, -9.3 ps at SS on 5 of 37,524 endpoints (``u_compactor.stage_pos
 ``u_staging.entry_word[508]``). The swap before routing read +10.5 ps on the base's parasitics, so routing the
 ECO (2,565 unchanged nets routed again) cost about 20 ps on those paths. Commit ``957a047`` adds a threshold swap
 on the routed variant's own extracted parasitics (``flow/scripts/eco_swap.tcl``), which moves no cell and needs no
-routing; its run and sign-off had not finished when this record was written.
+routing; its run is below.
+
+Swap stage and sign-off
+-----------------------
+
+``make views-slice NUM_CORES=8`` at ``957a047`` ran the new swap stage on the routed ECO variant: on its own
+extracted parasitics setup read -9.3 ps (as signoff did) and went to +10.2 ps with 86 cells to SLVT in one round,
+hold 5.0 ps before and after; the report and GDS stages ran again and the views were written from the result.
+
+``signoff run signoff/rlog_slice.toml -j 8 --record`` (alone on the machine, 25 min) at ``fda0ec0``: **SIGNOFF PASS rlog_slice**, 28 checks passed. A first run on the same database failed only
+on the pending row ``rlog_slice:slack``, which then had nothing left to cover and was taken out.
+
+.. list-table:: Figures of the signed-off slice
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS at SS, hold WNS at FF
+     - +10.6 ps, +5.0 ps
+   * - Pins over the slew limit
+     - 0
+   * - Static IR drop
+     - 0.400% (VDD)
+   * - Clock skew, clock slew at TT, port-register skew
+     - 72.3 ps, 53.0 ps, 34.0 ps
+   * - Utilization, die, power
+     - 54.7% of 37,283 um2, 60.5 mW
+   * - Cells after synthesis, throughput
+     - 80,858, 1.9991 lines a cycle
+   * - DRC, LVS
+     - pass (DRC on 82 of 406 windows; LVS by metal traced to the cells' pins)

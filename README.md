@@ -16,21 +16,17 @@ them, and the top's cells coloured by unit. The picture is drawn by `scripts/lay
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** Its figures come from commits `3c905cf` and `afecd77` (RTL frozen at `064d016`),
+**Release 1.0 is not signed off:** the slice is (run `slice-r11`), the top is not. Its figures come from commits `3c905cf` and `afecd77` (RTL frozen at `064d016`),
 runs `slice-r8`, `slice-r9`, `top-r3`, `top-r4`, `slice-eco-raw-r1` and `slice-ir-trial-1`. `signoff` is a tool that
 the project needs and does not provide; only its SIGNOFF PASS signs a level off, and no level has it.
 
-* Slice (`rlog_slice`). The timing ECO now places in one session and routes in sessions of its own
-  (`flow/scripts/eco_route.tcl`, commit `bf4b409`), and on the slice of run `slice-r9` it routes clean. Run
-  `slice-r10` (`signoff --record`): setup +9.7 ps at SS, hold +5.2 ps at FF, static IR 0.400%, clock skew 73.45 ps,
-  clock slew 53.1 ps, port-register skew 34.1 ps, 54.7% utilization; DRC, LVS, equivalence, `rtl`, gate-level
-  simulation and mutants pass; it stayed open on one slew pin (`input105`/A, 0.345 ns against 0.32) and failed on a
-  pending row with nothing left to cover (`runs/slice-r10.rst`). Run `slice-r11` (`make eco-slice` at `79067b0`,
-  repair of slew to 15% inside the limit, routed clean in one attempt) passes slew and hold but misses setup by
-  9.3 ps at SS on 5 endpoints; its sign-off run was ended after the timing checks, unrecorded, to make way for the
-  swap stage (`flow/scripts/eco_swap.tcl`, commit `957a047`), a threshold swap on the routed, extracted variant
-  that needs no routing. That stage and a sign-off run of its result had not finished when this was written, so
-  the slice is not signed off.
+* Slice (`rlog_slice`): **SIGNOFF PASS** (run `slice-r11`, `signoff run signoff/rlog_slice.toml --record` at
+  commit `fda0ec0`, 28 checks passed). The frozen RTL on the M5 and M6 grid at 2.7 um (run `slice-r9`), its timing
+  ECO by `make eco-slice`: slew repaired to 15% inside the limit, threshold swap, hold buffers, routing one attempt
+  a session (clean in one attempt), then a threshold swap on the routed variant's own parasitics (86 cells, no
+  routing). Setup +10.6 ps at SS, hold +5.0 ps at FF, no slew pin over, static IR 0.400%, clock skew 72.3 ps, clock
+  slew 53.0 ps, port-register skew 34.0 ps, 54.7% of a 37,283 um2 die, 60.5 mW (`runs/slice-r11.rst`). The scan
+  shift simulation was last run on `slice-r8`, not on this slice.
 * Top: run `top-r5` on the views of `slice-r10` stopped at global routing with an overflow of 359 by the write
   ports' pins, where hold repair after the tree had put 4,374 buffers (`runs/top-r5.rst` gives the cause found).
   The figures below are still those of `top-r3` on the views of `slice-r8`.
@@ -70,12 +66,12 @@ review findings on the clock plan in `doc/design_review.rst`. CI took 12 min 43 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 (frozen); 1.9982 with incompressible lines (ECO) | `signoff` run `slice-r8`; run `top-eco-function-1` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | present grid: setup -58.5 ps (144 endpoints), hold -3.6 ps (8 endpoints) on the base variant, ECO variant not routed; open. Earlier grid: setup +12.6 ps, hold +5.8 ps | `signoff` run `slice-r9`, base variant, commit `b0f032a`; run `slice-r8`, ECO variant, commit `070fb7b` |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +10.6 ps, hold +5.0 ps; pass | `signoff` run `slice-r11`, commit `fda0ec0` |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | setup -39.6 ps (456 endpoints), hold -3.8 ps (11 endpoints); open | `signoff` run `top-r3`, base variant, commit `0cf14fe` |
 | Cells, slice | 81,000 | 80,858 synthesized; pass | `signoff` runs `slice-r8` and `slice-r9` |
 | Slice utilization | 54%, die at most 37,300 um2 | 54.7% of 37,283 um2; pass | `signoff` runs `slice-r8` and `slice-r9` |
-| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 73.2 ps, 52.9 ps, 34.2 ps; pass | `signoff` run `slice-r9` (base variant) |
-| Slice IR drop | at most 0.5% | 0.400% VDD, 0.31% VSS with M5 and M6 at 2.7 um; pass on the base variant (0.588% and 0.759% on the earlier grid, run `slice-r8`) | `signoff` run `slice-r9` |
+| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 72.3 ps, 53.0 ps, 34.0 ps; pass | `signoff` run `slice-r11` |
+| Slice IR drop | at most 0.5% | 0.400% VDD with M5 and M6 at 2.7 um; pass | `signoff` run `slice-r11` |
 | Top IR drop | at most 2% | pass | `signoff` run `top-r3` |
 | Top clocks and slew | port skew 45.45 ps; slew 0.32 ns | clocks pass; 34 slew pins at SS; open | `signoff` run `top-r3` |
 | Insertion delay from the corner pin | at most 595 ps | 583.6 ps at SS over 82,824 sinks (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r3` and `slice-r8` |
