@@ -47,6 +47,9 @@ export SCAN_PIN_EDGE = south
 # extracted top of run top-r3 read -39.6 ps at SS where its repair after global routing had left +0.1 ps.
 export SETUP_SLACK_MARGIN = 30
 
+# hold repair may take the kit's delay cells, which DONT_USE bars elsewhere (flow/scripts/top_hold_cells.tcl)
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/upper_layer_rc.tcl
 
@@ -59,5 +62,5 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_cluster
 export PRE_CTS_TCL = flow/scripts/top_cts.tcl
 export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
 
-# global-route capacity of the top's own (grt_layers.tcl serves the slice)
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_grt_layers.tcl
+# global-route capacity of the top's own (grt_layers.tcl serves the slice), and the delay cells for hold repair there
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_grt.tcl

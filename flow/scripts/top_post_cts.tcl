@@ -115,4 +115,5 @@ foreach group [dict keys $::clock_groups] {
   }
 }
 
+source [file join [file dirname [info script]] top_hold_cells.tcl]
 source [file join [file dirname [info script]] post_cts.tcl]
