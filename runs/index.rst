@@ -491,6 +491,12 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``signoff/rlog_top_eco.toml --only design,bench,coverage,mutants,gatesim`` on the patched copies
      - design, bench (16 items), coverage and mutants pass, 1.9982 lines a cycle; gatesim could not run, since the
        top's netlist and the ECO top's database did not exist yet
+   * - ``scan-slice-r11``
+     - ``dbc3b54``
+     - ``make scan-shift-slice DB=.../rlog_slice/eco/6_final.odb SCAN_THREADS=4`` (the signed-off slice of
+       ``slice-r11``)
+     - pass: 4 chains of 4,468 or 4,469 flops (17,874 scan flops), each traced as in the stitch log; 9,354 shift
+       cycles, 119 s
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,

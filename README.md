@@ -26,7 +26,7 @@ the project needs and does not provide; only its SIGNOFF PASS signs a level off,
   a session (clean in one attempt), then a threshold swap on the routed variant's own parasitics (86 cells, no
   routing). Setup +10.6 ps at SS, hold +5.0 ps at FF, no slew pin over, static IR 0.400%, clock skew 72.3 ps, clock
   slew 53.0 ps, port-register skew 34.0 ps, 54.7% of a 37,283 um2 die, 60.5 mW (`runs/slice-r11.rst`). The scan
-  shift simulation was last run on `slice-r8`, not on this slice.
+  shift simulation passes through its 4 chains (run `scan-slice-r11`, on this database).
 * Top: run `top-r5` on the views of `slice-r10` stopped at global routing with an overflow of 359 by the write
   ports' pins, where hold repair after the tree had put 4,374 buffers (`runs/top-r5.rst` gives the cause found).
   The figures below are still those of `top-r3` on the views of `slice-r8`.
