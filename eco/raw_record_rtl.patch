@@ -1,11 +1,10 @@
 --- a/rtl/rlog_pkg.sv
 +++ b/rtl/rlog_pkg.sv
-@@ -12,6 +12,8 @@
+@@ -12,6 +12,7 @@
    // record format
    localparam int HEADER_WORDS = 2;
    localparam int MAX_RECORD_WORDS = 11;
 +  localparam int RAW_RECORD_WORDS = 10;
-+  localparam int RAW_DELTA_BYTES = 64;
    localparam int LENGTH_WIDTH = 4;
    localparam int HEADER_TAGS_LSB = 40;
    localparam int HEADER_LENGTH_LSB = 48;
@@ -19,27 +18,39 @@
  
    // An SRAM read is made only when the delta register is free in the next cycle, because the old
    // line is valid for one cycle only. The measure stage moves on only into an empty record stage.
-@@ -135,6 +136,7 @@
+@@ -129,12 +130,15 @@
+   end
+ 
+   // cycle 4: tags, kept counts and length
+-  logic [7:0]  tags;
+-  logic [31:0] kept;
++  // Synthesis keeps tags, kept and length_words as nets, so that the ECO's selects read the routed slice's own nets
++  // rather than new copies of their logic on the measure registers, whose extra load slows the length path.
++  (* keep *) logic [7:0]  tags;
++  (* keep *) logic [31:0] kept;
+   logic [4:0]  pair_sum [4];
    logic [5:0]  quad_sum [2];
    logic [6:0]  byte_sum;
-   logic [3:0]  length_words;
+-  logic [3:0]  length_words;
++  (* keep *) logic [3:0]  length_words;
 +  logic        raw;
    logic        measure_move;
  
    for (genvar word = 0; word < 8; word++) begin : g_word_kept
-@@ -152,6 +154,11 @@
+@@ -152,6 +156,12 @@
  
    // two header words plus the payload rounded up to whole words
    assign length_words = 4'((byte_sum + 7'd23) >> 3);
 +
-+  // Descriptors and kept bytes longer than the raw delta log the line raw. The compactor then gets no tags and
-+  // eight whole words, which it packs end to end as the raw payload.
-+  assign raw = (byte_sum > 7'(RAW_DELTA_BYTES));
++  // A record longer than the raw record logs the line raw. The compactor then gets no tags and eight whole words,
++  // which it packs end to end as the raw payload. The choice is read off the length rather than byte_sum, so that
++  // the ECO reuses the routed adder.
++  assign raw = (length_words > 4'(RAW_RECORD_WORDS));
 +
    assign measure_move = measure_valid && !record_full;
  
    always_ff @(posedge clk) begin
-@@ -179,9 +186,10 @@
+@@ -179,9 +189,12 @@
      record_txn_q <= measure_txn;
      record_seq <= measure_seq;
      record_delta <= measure_delta;
@@ -48,12 +59,14 @@
 -    record_length_q <= length_words;
 +    record_tags <= raw ? 8'd0 : tags;
 +    record_kept <= raw ? {8{4'd8}} : kept;
-+    record_length_q <= raw ? 4'(RAW_RECORD_WORDS) : length_words;
++    // A raw line always measures 11 words, so only bit 0 differs from RAW_RECORD_WORDS. The other bits keep the
++    // select off the slowest path of this stage.
++    record_length_q <= {length_words[3:1], length_words[0] && !raw};
 +    record_raw <= raw;
    end
  
    // cycle 5: allocation, and the record goes to the compactor with its position
-@@ -198,10 +206,11 @@
+@@ -198,10 +211,11 @@
    assign pack_length = record_length_q;
  
    assign pack_header[ADDR_WIDTH-1:0] = record_addr;
