@@ -388,6 +388,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - not routed; 16 slew misses at global routing
      - 1.97% of the cells changed (1,292 added, 423 removed)
+   * - ``slice-eco-raw-x4``
+     - ``67aadd6`` (raw choice read off the length adder), on the ECO variant of ``slice-r11`` after its swap stage
+     - slice
+     - raw record ECO to global routing and its repair there (``make eco-raw-place``); not routed
+     - -296.9 at global routing read fresh, -57.2 after the repair there (replay decoder)
+     - -932 after the repair
+     - -1.5 after the repair's legalization
+     - 0
+     - not routed; 3 slew misses after the repair
+     - 1.79% of the cells changed (1,170 added, 384 removed)
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -506,5 +516,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.
