@@ -90,7 +90,7 @@
    logic [SEQ_WIDTH-1:0]  record_seq;
    logic [TXN_WIDTH-1:0]  record_txn;
    logic [3:0]            nonzero_words;
-@@ -202,14 +203,19 @@
+@@ -202,15 +203,15 @@
    logic [3:0] head_length;
    logic [7:0] head_tags;
    logic       head_commit;
@@ -98,20 +98,44 @@
    logic       head_pad;
    logic       head_bad;
  
-+  // A raw record has eight nonzero words and a fixed length. A marker needs tags of zero, so a raw marker fails
-+  // one of the two checks.
    assign head_length = buffer_word[HEADER_LENGTH_LSB +: LENGTH_WIDTH];
    assign head_tags = buffer_word[HEADER_TAGS_LSB +: 8];
    assign head_commit = buffer_word[HEADER_COMMIT_BIT];
 +  assign head_raw = buffer_word[HEADER_RAW_BIT];
    assign head_pad = (buffer_word == '0);
 -  assign head_bad = (head_length < 4'd2) || (head_length > 4'(MAX_RECORD_WORDS)) || buffer_word[HEADER_RAW_BIT] ||
-+  assign head_bad = (head_length < 4'd2) || (head_length > 4'(MAX_RECORD_WORDS)) ||
-+                    (head_raw && ((head_tags != 8'hFF) || (head_length != 4'(RAW_RECORD_WORDS)))) ||
-                     (head_commit && ((head_tags != '0) || (head_length != 4'd2)));
+-                    (head_commit && ((head_tags != '0) || (head_length != 4'd2)));
  
    // expansion of one delta word per cycle
-@@ -385,7 +391,7 @@
+   logic [7:0]   word_select;
+@@ -325,6 +326,26 @@
+     end
+   end
+ 
++  // A raw record has eight nonzero words and a fixed length. A marker needs tags of zero, so a raw marker fails
++  // one of the two checks. The header is checked in both word registers, whose results synthesis keeps apart, and
++  // the read pointer picks one, so that the raw checks add no depth behind the pointer's select.
++  function automatic logic header_bad(input logic [63:0] word);
++    logic [3:0] length;
++    logic [7:0] tags;
++    length = word[HEADER_LENGTH_LSB +: LENGTH_WIDTH];
++    tags = word[HEADER_TAGS_LSB +: 8];
++    return (length < 4'd2) || (length > 4'(MAX_RECORD_WORDS)) ||
++           (word[HEADER_RAW_BIT] && ((tags != 8'hFF) || (length != 4'(RAW_RECORD_WORDS)))) ||
++           (word[HEADER_COMMIT_BIT] && ((tags != '0) || (length != 4'd2)));
++  endfunction
++
++  (* keep *) logic even_head_bad;
++  (* keep *) logic odd_head_bad;
++
++  assign even_head_bad = header_bad(word_even);
++  assign odd_head_bad = header_bad(word_odd);
++  assign head_bad = read_pointer[0] ? odd_head_bad : even_head_bad;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       parse_state <= PARSE_IDLE;
+@@ -385,7 +406,7 @@
          PARSE_HEAD1: begin
            if (stream_end) begin
              parse_state <= PARSE_STOP;
@@ -120,7 +144,7 @@
              parse_state <= PARSE_EXPAND;
            end else if (consume) begin
              parse_state <= PARSE_DESCRIPTORS;
-@@ -443,6 +449,7 @@
+@@ -443,6 +464,7 @@
        record_tags <= head_tags;
        record_length <= head_length;
        record_commit <= head_commit;
@@ -128,19 +152,66 @@
      end
      if (parse_state == PARSE_HEAD1) begin
        record_seq <= buffer_word[SEQ_WIDTH-1:0];
-@@ -469,9 +476,15 @@
-   end
- 
-   always_ff @(posedge clk) begin
-+    // a raw record expands as eight descriptors of eight kept bytes with no descriptor word ahead of them, so
-+    // that each step takes one whole payload word
-     if (parse_state == PARSE_HEAD1) begin
-       zero_run <= '0;
-       payload_left <= record_length - 4'd2;
-+      if (record_raw) begin
-+        descriptors <= {8{8'h07}};
-+        window_offset <= 4'd8;
-+      end
+@@ -475,23 +497,17 @@
      end
  
      if (parse_state == PARSE_DESCRIPTORS) begin
+-      descriptors <= buffer_word;
+       window_low <= buffer_word;
+-      window_offset <= nonzero_words;
+       payload_left <= record_length - 4'd3;
+     end
+ 
+     // a step found malformed ends the replay, so its state updates need not wait for the checks
+     if (expand_step) begin
+       if (expand_tag) begin
+-        descriptors <= descriptors >> 8;
+         zero_run <= '0;
+         if (need_word) begin
+           window_low <= buffer_word;
+-          window_offset <= 4'(span - 5'd8);
+           payload_left <= payload_left - 4'd1;
+-        end else begin
+-          window_offset <= span[3:0];
+         end
+       end else begin
+         zero_run <= zero_run + 1'b1;
+@@ -499,6 +515,38 @@
+     end
+   end
+ 
++  // descriptor and window offset steps
++  (* keep *) logic [63:0] descriptors_next;
++  (* keep *) logic [3:0]  window_offset_next;
++  logic                   raw_start;
++
++  always_comb begin
++    descriptors_next = descriptors;
++    window_offset_next = window_offset;
++    if (parse_state == PARSE_DESCRIPTORS) begin
++      descriptors_next = buffer_word;
++      window_offset_next = nonzero_words;
++    end
++    if (expand_step && expand_tag) begin
++      descriptors_next = descriptors >> 8;
++      if (need_word) begin
++        window_offset_next = 4'(span - 5'd8);
++      end else begin
++        window_offset_next = span[3:0];
++      end
++    end
++  end
++
++  // A raw record expands as eight descriptors of eight kept bytes with no descriptor word ahead of them, so that
++  // each step takes one whole payload word. Its values are set over the next state above, which synthesis keeps as
++  // nets, so that the ECO adds one gate ahead of each register rather than copying the routed step logic.
++  assign raw_start = (parse_state == PARSE_HEAD1) && record_raw;
++
++  always_ff @(posedge clk) begin
++    descriptors <= raw_start ? {8{8'h07}} : descriptors_next;
++    window_offset <= raw_start ? 4'd8 : window_offset_next;
++  end
++
+   // line assembly and replay beats
+   logic [LINE_BITS-1:0]  delta;
+   logic [ADDR_WIDTH-1:0] out_addr;
