@@ -90,13 +90,14 @@
    logic [SEQ_WIDTH-1:0]  record_seq;
    logic [TXN_WIDTH-1:0]  record_txn;
    logic [3:0]            nonzero_words;
-@@ -202,15 +203,15 @@
+@@ -202,14 +203,17 @@
    logic [3:0] head_length;
    logic [7:0] head_tags;
    logic       head_commit;
 +  logic       head_raw;
    logic       head_pad;
    logic       head_bad;
++  logic       head_raw_good;
  
    assign head_length = buffer_word[HEADER_LENGTH_LSB +: LENGTH_WIDTH];
    assign head_tags = buffer_word[HEADER_TAGS_LSB +: 8];
@@ -104,38 +105,89 @@
 +  assign head_raw = buffer_word[HEADER_RAW_BIT];
    assign head_pad = (buffer_word == '0);
 -  assign head_bad = (head_length < 4'd2) || (head_length > 4'(MAX_RECORD_WORDS)) || buffer_word[HEADER_RAW_BIT] ||
--                    (head_commit && ((head_tags != '0) || (head_length != 4'd2)));
++  assign head_bad = (head_length < 4'd2) || (head_length > 4'(MAX_RECORD_WORDS)) || head_raw ||
+                     (head_commit && ((head_tags != '0) || (head_length != 4'd2)));
  
    // expansion of one delta word per cycle
-   logic [7:0]   word_select;
-@@ -325,6 +326,26 @@
+@@ -257,35 +261,38 @@
+   logic consume;
+   logic expand_write;
+   logic malformed_found;
++  logic raw_taken;
++  (* keep *) logic coded_consume;
++  (* keep *) logic coded_malformed;
+ 
+   always_comb begin
+-    consume = 1'b0;
++    coded_consume = 1'b0;
+     expand_write = 1'b0;
+-    malformed_found = 1'b0;
++    coded_malformed = 1'b0;
+     case (parse_state)
+       PARSE_HEAD0: begin
+-        consume = word_available && !head_pad && !head_bad;
+-        malformed_found = word_available && !head_pad && head_bad;
++        coded_consume = word_available && !head_pad && !head_bad;
++        coded_malformed = word_available && !head_pad && head_bad;
+       end
+       PARSE_HEAD1: begin
+-        consume = word_available;
++        coded_consume = word_available;
+       end
+       PARSE_DESCRIPTORS: begin
+-        consume = word_available && (record_length != 4'd2);
+-        malformed_found = (record_length == 4'd2);
++        coded_consume = word_available && (record_length != 4'd2);
++        coded_malformed = (record_length == 4'd2);
+       end
+       PARSE_EXPAND: begin
+         if (expand_enable) begin
+           if (expand_tag && descriptor_bad) begin
+-            malformed_found = 1'b1;
++            coded_malformed = 1'b1;
+           end else if (expand_tag && need_word && payload_full) begin
+-            malformed_found = 1'b1;
++            coded_malformed = 1'b1;
+           end else if (expand_tag && need_word && !word_available) begin
+             // wait for the word
+           end else if (word_select[7] && (payload_left != 4'(expand_tag && need_word))) begin
+-            malformed_found = 1'b1;
++            coded_malformed = 1'b1;
+           end else begin
+-            consume = expand_tag && need_word;
++            coded_consume = expand_tag && need_word;
+             expand_write = 1'b1;
+           end
+         end
+@@ -325,6 +332,27 @@
      end
    end
  
-+  // A raw record has eight nonzero words and a fixed length. A marker needs tags of zero, so a raw marker fails
-+  // one of the two checks. The header is checked in both word registers, whose results synthesis keeps apart, and
-+  // the read pointer picks one, so that the raw checks add no depth behind the pointer's select.
-+  function automatic logic header_bad(input logic [63:0] word);
-+    logic [3:0] length;
-+    logic [7:0] tags;
-+    length = word[HEADER_LENGTH_LSB +: LENGTH_WIDTH];
-+    tags = word[HEADER_TAGS_LSB +: 8];
-+    return (length < 4'd2) || (length > 4'(MAX_RECORD_WORDS)) ||
-+           (word[HEADER_RAW_BIT] && ((tags != 8'hFF) || (length != 4'(RAW_RECORD_WORDS)))) ||
-+           (word[HEADER_COMMIT_BIT] && ((tags != '0) || (length != 4'd2)));
++  // A raw record has eight nonzero words and a fixed length, and is never a marker. Its header is checked in both
++  // word registers and the read pointer picks one result, so that the check adds no depth behind the select.
++  function automatic logic raw_header(input logic [63:0] word);
++    return word[HEADER_RAW_BIT] && !word[HEADER_COMMIT_BIT] && (word[HEADER_TAGS_LSB +: 8] == 8'hFF) &&
++           (word[HEADER_LENGTH_LSB +: LENGTH_WIDTH] == 4'(RAW_RECORD_WORDS));
 +  endfunction
 +
-+  (* keep *) logic even_head_bad;
-+  (* keep *) logic odd_head_bad;
++  (* keep *) logic even_raw_header;
++  (* keep *) logic odd_raw_header;
 +
-+  assign even_head_bad = header_bad(word_even);
-+  assign odd_head_bad = header_bad(word_odd);
-+  assign head_bad = read_pointer[0] ? odd_head_bad : even_head_bad;
++  assign even_raw_header = raw_header(word_even);
++  assign odd_raw_header = raw_header(word_odd);
++  assign head_raw_good = read_pointer[0] ? odd_raw_header : even_raw_header;
++
++  // The parser's own terms take every raw header as malformed, as the routed slice does, and a raw header that
++  // passes its checks is taken over them here. Synthesis keeps both terms as nets, so that the raw term joins them
++  // last and the logic that the ECO copies keeps the routed depth.
++  assign raw_taken = (parse_state == PARSE_HEAD0) && word_available && head_raw_good;
++  assign consume = coded_consume || raw_taken;
++  assign malformed_found = coded_malformed && !raw_taken;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        parse_state <= PARSE_IDLE;
-@@ -385,7 +406,7 @@
+@@ -385,7 +413,7 @@
          PARSE_HEAD1: begin
            if (stream_end) begin
              parse_state <= PARSE_STOP;
@@ -144,7 +196,7 @@
              parse_state <= PARSE_EXPAND;
            end else if (consume) begin
              parse_state <= PARSE_DESCRIPTORS;
-@@ -443,6 +464,7 @@
+@@ -443,6 +471,7 @@
        record_tags <= head_tags;
        record_length <= head_length;
        record_commit <= head_commit;
@@ -152,7 +204,7 @@
      end
      if (parse_state == PARSE_HEAD1) begin
        record_seq <= buffer_word[SEQ_WIDTH-1:0];
-@@ -475,23 +497,17 @@
+@@ -475,23 +504,17 @@
      end
  
      if (parse_state == PARSE_DESCRIPTORS) begin
@@ -176,13 +228,15 @@
          end
        end else begin
          zero_run <= zero_run + 1'b1;
-@@ -499,6 +515,38 @@
+@@ -499,6 +522,43 @@
      end
    end
  
 +  // descriptor and window offset steps
 +  (* keep *) logic [63:0] descriptors_next;
 +  (* keep *) logic [3:0]  window_offset_next;
++  logic [63:0]            raw_descriptors;
++  logic [3:0]             raw_window_offset;
 +  logic                   raw_start;
 +
 +  always_comb begin
@@ -203,13 +257,16 @@
 +  end
 +
 +  // A raw record expands as eight descriptors of eight kept bytes with no descriptor word ahead of them, so that
-+  // each step takes one whole payload word. Its values are set over the next state above, which synthesis keeps as
-+  // nets, so that the ECO adds one gate ahead of each register rather than copying the routed step logic.
++  // each step takes one whole payload word. Its values are forced over the kept next state with a mask, so that the
++  // ECO adds one gate behind each routed register input. Synthesis would fold a select into a synchronous set and
++  // an enable, and the ECO would then copy the step logic.
 +  assign raw_start = (parse_state == PARSE_HEAD1) && record_raw;
++  assign raw_descriptors = {8{8'h07}};
++  assign raw_window_offset = 4'd8;
 +
 +  always_ff @(posedge clk) begin
-+    descriptors <= raw_start ? {8{8'h07}} : descriptors_next;
-+    window_offset <= raw_start ? 4'd8 : window_offset_next;
++    descriptors <= (descriptors_next & ~{64{raw_start}}) | (raw_descriptors & {64{raw_start}});
++    window_offset <= (window_offset_next & ~{4{raw_start}}) | (raw_window_offset & {4{raw_start}});
 +  end
 +
    // line assembly and replay beats
