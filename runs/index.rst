@@ -398,6 +398,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - not routed; 3 slew misses after the repair
      - 1.79% of the cells changed (1,170 added, 384 removed)
+   * - ``slice-eco-raw-x5``
+     - ``491928e`` (decoder's raw checks in parallel), on the ECO variant of ``slice-r11`` after its swap stage
+     - slice
+     - raw record ECO to global routing and its repair there (``make eco-raw-place``); not routed
+     - -53.1 at global routing read fresh, -23.5 after the repair there (encoder side)
+     - -307 after the repair
+     - -1.5 after the repair's legalization
+     - 0
+     - not routed; 4 slew misses after legalization
+     - 1.40% of the cells changed (1,057 added, 162 removed)
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -516,5 +526,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

@@ -54,7 +54,9 @@ the project needs and does not provide; only its SIGNOFF PASS signs a level off,
   1,292 cells and removed 423 (1.97% of 87,025) and read -124.7 ps at global routing, -83.4 ps and 16 slew misses
   after its repair there (run `slice-eco-raw-x3`, not routed). With the raw choice read off the routed length adder
   (commit `67aadd6`), the same stage on the signed-off slice changed 1.79% of the cells and read -57.2 ps and 3 slew
-  misses after its repair, now in the replay decoder (run `slice-eco-raw-x4`, not routed).
+  misses after its repair, now in the replay decoder (run `slice-eco-raw-x4`, not routed). With the decoder's raw checks beside the frozen
+  header checks (commit `491928e`) it changed 1.40% and read -23.5 ps after the repair, on the encoder's side (run
+  `slice-eco-raw-x5`, not routed).
   `make handoff` has not been run on these databases. No `signoff run --release` reached a verdict: the slice's
   was ended by the memory guard beside the top's ECO router, and the top and the ECO pair have no routed final
   database to release.
