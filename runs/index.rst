@@ -378,6 +378,27 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 0 routing violations; DRC, LVS, slew and IR (0.400%) pass
      - 54.7% (``signoff``)
+   * - ``top-r6``
+     - ``dbc3b54`` (hold repair may take the delay cells), views of ``slice-r11``
+     - top
+     - GDS of the ECO variant (routed afresh, clean in one attempt), then the swap stage; ``signoff --record`` at
+       ``01dfaf3``: SIGNOFF OPEN, open on slack and electrical only
+     - -55.8 after the repair at global routing; -63.4 routed; -60.7 after the swap stage (``signoff``)
+     - -9,517 routed, -10,319 after the swap stage
+     - +4.5 (``signoff``)
+     - 0
+     - 0 routing violations; DRC, LVS and IR (0.925%) pass; 2 slew pins
+     - not read (cells 8,198 um2 in a die of 198,286 um2, ``signoff``)
+   * - ``top-x3``
+     - worktree at ``5524a80``, placement regions for two register groups (not committed)
+     - top
+     - detailed placement failed (``DPL-0008``, ``DPL-0033``: 73 registers outside their region), three box sizes
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
    * - ``slice-eco-raw-x3``
      - ``577ab93``, on the ECO variant of ``slice-r11`` before its swap stage
      - slice
@@ -517,6 +538,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
        ``slice-r11``)
      - pass: 4 chains of 4,468 or 4,469 flops (17,874 scan flops), each traced as in the stitch log; 9,354 shift
        cycles, 119 s
+   * - ``scan-top-r6``
+     - ``01dfaf3``
+     - ``make scan-shift-top DB=.../rlog_top/eco/6_final.odb SCAN_THREADS=3`` (the ECO variant of ``top-r6``, with
+       the slice of ``slice-r11``)
+     - pass: 20 chains, 0 to 15 through the slices, 16 to 18 of 3,759 flops, 19 of 79; 9,354 shift cycles, 448 s
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
@@ -526,5 +552,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

@@ -10,15 +10,16 @@ replay merge and the register port around four copies of the hardened slice `rlo
 
 ![Routed top](runs/rlog_top_route.png)
 
-The routed top of run `top-r3` (base variant): the four slices in dark grey around the spine, the bottom strip below
+The routed top of run `top-r6` (ECO variant): the four slices in dark grey around the spine, the bottom strip below
 them, and the top's cells coloured by unit. The picture is drawn by `scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`.
 
 ## Release 1.0
 
-**Release 1.0 is not signed off:** the slice is (run `slice-r11`), the top is not. Its figures come from commits `3c905cf` and `afecd77` (RTL frozen at `064d016`),
-runs `slice-r8`, `slice-r9`, `top-r3`, `top-r4`, `slice-eco-raw-r1` and `slice-ir-trial-1`. `signoff` is a tool that
-the project needs and does not provide; only its SIGNOFF PASS signs a level off, and no level has it.
+**Release 1.0 is not signed off:** the slice is (run `slice-r11`), the top is not (run `top-r6`, SIGNOFF OPEN on
+setup and two slew pins). Its figures come from commits `fda0ec0` (slice) and `01dfaf3` (top, flow of `dbc3b54`), RTL
+frozen at `064d016`, and for the raw record ECO from the runs named below. `signoff` is a tool that the project needs
+and does not provide; only its SIGNOFF PASS signs a level off.
 
 * Slice (`rlog_slice`): **SIGNOFF PASS** (run `slice-r11`, `signoff run signoff/rlog_slice.toml --record` at
   commit `fda0ec0`, 28 checks passed). The frozen RTL on the M5 and M6 grid at 2.7 um (run `slice-r9`), its timing
@@ -27,26 +28,23 @@ the project needs and does not provide; only its SIGNOFF PASS signs a level off,
   routing). Setup +10.6 ps at SS, hold +5.0 ps at FF, no slew pin over, static IR 0.400%, clock skew 72.3 ps, clock
   slew 53.0 ps, port-register skew 34.0 ps, 54.7% of a 37,283 um2 die, 60.5 mW (`runs/slice-r11.rst`). The scan
   shift simulation passes through its 4 chains (run `scan-slice-r11`, on this database).
-* Top: run `top-r5` on the views of `slice-r10` stopped at global routing with an overflow of 359 by the write
-  ports' pins, where hold repair after the tree had put 4,374 buffers (`runs/top-r5.rst` gives the cause found).
-  The figures below are still those of `top-r3` on the views of `slice-r8`.
-* Top (`rlog_top`, run `top-r3`, base variant, on the views of `slice-r8`; no top has been built on the present
-  slice): IR drop, port-register skew, clock slew,
-  LVS, DRC (403 of 2,015 windows), equivalence and gate-level simulation pass; setup misses by 39.6 ps at SS
-  (456 endpoints), hold by 3.8 ps at FF (11 endpoints), and 34 pins exceed the slew limit at SS. The timing ECO
-  (run `top-r4`: threshold swap of 1,269 cells, sizing to -3.2 ps at its own timing, 311 hold buffers) stopped
-  in detailed routing on pins without access points, so no routed ECO variant exists and the top has no sign-off
-  run of its own in this release. The levels check cannot pass while the slice is not PASS. The scan shift
-  simulation passes through all 20 chains (run `scan-top-1`, on the base variant).
-* Flat timing of the pair (`runs/top-r3-flat-timing-2.txt`): insertion 583.6 ps and skew 94.8 ps pass; setup
-  misses by 43.7 ps at func SS, 39.9 ps of it across the slice0 boundary into the replay merge, and hold by 6.0 ps
-  at func FF and 3.8 ps at shift FF. The summed IR drop is 1.430% on VDD and 1.790% on VSS, within 2.5%.
+* Top (`rlog_top`, run `top-r6`, ECO variant, on the views of `slice-r11`): **SIGNOFF OPEN** (`signoff run
+  signoff/rlog_top.toml --record` at `01dfaf3`, 27 checks passed). Hold repair now takes the kit's delay cells,
+  which cleared the overflow of run `top-r5`. DRC (0 violations), LVS, levels, IR drop (0.925%), clock skew
+  (50.4 ps), clock slew (32.6 ps), port-register skew (30.2 ps), equivalence and gate-level simulation pass; hold
+  is +4.5 ps at FF. Setup misses by 60.7 ps at SS, from two register groups placed midway up the spine that feed
+  the bottom strip and the bottom-edge ports (`runs/top-r6.rst`), and 2 output buffers exceed the slew limit at SS.
+  The scan shift simulation passes through all 20 chains (run `scan-top-r6`).
+* Flat timing of the pair (`runs/top-r6-flat-timing.txt`): insertion 562.7 ps and skew 82.6 ps pass; func FF,
+  shift SS and shift FF pass (hold +4.5 ps); setup misses by 66.6 ps at func SS, on the top's own paths, and by
+  2.5 and 3.2 ps across the boundaries into slice1 and slice3. The summed IR drop is 1.251% on VDD and 1.235% on
+  VSS, within 2.5%.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patched RTL passes the bench at both levels (1.9982 lines a
   cycle with incompressible lines). `make eco-raw` on the frozen slice adds 1,285 cells and removes 410, 1.94% of
   87,422, and routes clean (run `slice-eco-raw-r1`). `signoff run signoff/rlog_slice_eco.toml` fails on setup,
   -96.3 ps at SS (76 endpoints, `u_encoder.measure_bytes` to `u_encoder.pack_length`, the new length compare), on
   25 pins over the slew limit, all at new cells, and on IR (0.548% and 0.713%). `make eco-raw-top` and
-  `signoff/rlog_top_eco.toml` have not run on a routed database, since the top's ECO script stops as above. On
+  `signoff/rlog_top_eco.toml` have not run, since no ECO slice has been routed on the signed-off slice. On
   the slice of run `slice-r9` (base variant) global routing's parasitics show that the placement estimate made
   the gap: the new logic read -1.2 ps placed and -113.2 ps globally routed; a repair there in a session of its own
   (`make eco-raw-grt-repair`) reached -65.1 ps and 6 slew misses, on a start that misses 58.5 ps of its own.
@@ -57,9 +55,7 @@ the project needs and does not provide; only its SIGNOFF PASS signs a level off,
   misses after its repair, now in the replay decoder (run `slice-eco-raw-x4`, not routed). With the decoder's raw checks beside the frozen
   header checks (commit `491928e`) it changed 1.40% and read -23.5 ps after the repair, on the encoder's side (run
   `slice-eco-raw-x5`, not routed).
-  `make handoff` has not been run on these databases. No `signoff run --release` reached a verdict: the slice's
-  was ended by the memory guard beside the top's ECO router, and the top and the ECO pair have no routed final
-  database to release.
+  `make handoff` has not been run on these databases, and no `signoff run --release` has been run on them.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
 review findings on the clock plan in `doc/design_review.rst`. CI took 12 min 43 s in a fresh clone at commit
@@ -71,24 +67,24 @@ review findings on the clock plan in `doc/design_review.rst`. CI took 12 min 43 
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 (frozen); 1.9982 with incompressible lines (ECO) | `signoff` run `slice-r8`; run `top-eco-function-1` |
 | Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +10.6 ps, hold +5.0 ps; pass | `signoff` run `slice-r11`, commit `fda0ec0` |
-| Core clock, top routed | 0.909 ns at SS, hold at FF | setup -39.6 ps (456 endpoints), hold -3.8 ps (11 endpoints); open | `signoff` run `top-r3`, base variant, commit `0cf14fe` |
+| Core clock, top routed | 0.909 ns at SS, hold at FF | setup -60.7 ps; hold +4.5 ps; open | `signoff` run `top-r6`, ECO variant, commit `01dfaf3` |
 | Cells, slice | 81,000 | 80,858 synthesized; pass | `signoff` runs `slice-r8` and `slice-r9` |
 | Slice utilization | 54%, die at most 37,300 um2 | 54.7% of 37,283 um2; pass | `signoff` runs `slice-r8` and `slice-r9` |
 | Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 72.3 ps, 53.0 ps, 34.0 ps; pass | `signoff` run `slice-r11` |
 | Slice IR drop | at most 0.5% | 0.400% VDD with M5 and M6 at 2.7 um; pass | `signoff` run `slice-r11` |
-| Top IR drop | at most 2% | pass | `signoff` run `top-r3` |
-| Top clocks and slew | port skew 45.45 ps; slew 0.32 ns | clocks pass; 34 slew pins at SS; open | `signoff` run `top-r3` |
-| Insertion delay from the corner pin | at most 595 ps | 583.6 ps at SS over 82,824 sinks (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r3` and `slice-r8` |
-| Clock skew over the assembled design | at most 100 ps | 94.8 ps at SS (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r3` and `slice-r8` |
-| Flat timing across both levels | met at SS and FF in both modes | setup -43.7 ps at func SS (-39.9 ps out of slice0), hold -6.0 ps at func FF into slice0, -3.8 ps at shift FF; open (`runs/top-r3-flat-timing-2.txt`) | `scripts/flat_timing.tcl` of `a5f90cb`, runs `top-r3` and `slice-r8` |
+| Top IR drop | at most 2% | 0.925%; pass | `signoff` run `top-r6` |
+| Top clocks and slew | port skew 45.45 ps; slew 0.32 ns | skew 50.4 ps, clock slew 32.6 ps, port skew 30.2 ps, pass; 2 slew pins at SS, open | `signoff` run `top-r6` |
+| Insertion delay from the corner pin | at most 595 ps | 562.7 ps at SS over 82,824 sinks (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r6` and `slice-r11` |
+| Clock skew over the assembled design | at most 100 ps | 82.6 ps at SS (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r6` and `slice-r11` |
+| Flat timing across both levels | met at SS and FF in both modes | setup -66.6 ps at func SS (-2.5 and -3.2 ps into slice1 and slice3); func FF, shift SS and FF pass; open (`runs/top-r6-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r6` and `slice-r11`, commit `01dfaf3` |
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5% | `signoff` run `slice-r8` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18 (pass) | `signoff` run `slice-r8` |
-| SLVT share, channels | at most 32%; channels at most 12 um | slice 8.53%, top 4.86%, assembled 8.01%; channels 11.86 um; pass | own checks on runs `slice-r8` and `top-r3` |
-| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC on 403 of 2,015 windows) | `signoff` runs `slice-r8`, `slice-r9` (base variant) and `top-r3` |
-| Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops; top: 20 chains through the slices (9,354 shift cycles); pass | `make scan-shift-slice` on `slice-r8`; `make scan-shift-top` on `top-r3` base variant (run `scan-top-1`) |
+| SLVT share, channels | at most 32%; channels at most 12 um | slice 9.27%, top 9.16%, assembled 9.26%; channels 11.86 um; pass | own checks on runs `slice-r11` and `top-r6` |
+| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC 0 violations) | `signoff` runs `slice-r11` and `top-r6` |
+| Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops; top: 20 chains through the slices (9,354 shift cycles); pass | `make scan-shift-slice` on `slice-r11` (run `scan-slice-r11`); `make scan-shift-top` on `top-r6` (run `scan-top-r6`) |
 | Raw record ECO size | under 4% of the slice's cells | 1,695 of 87,422 (1.94%), routed clean | `make eco-raw` on `slice-r8` (run `slice-eco-raw-r1`) |
 | Raw record ECO, slice sign-off | as the slice | setup -96.3 ps at SS (76 endpoints), 25 slew pins, IR 0.548% and 0.713%; hold +2.8 ps, frozen table, goals (1.92% changed, 1.9982 lines a cycle), DRC, LVS, rtl pass; open | `signoff run signoff/rlog_slice_eco.toml`, run `slice-eco-raw-r1` |
-| Summed IR drop, slice and top | at most 2.5% | 1.430% VDD, 1.790% VSS; pass (the slice's own share is open) | `scripts/ir_sum.py`, runs `slice-r8` and `top-r3` |
+| Summed IR drop, slice and top | at most 2.5% | 1.251% VDD, 1.235% VSS; pass | `scripts/ir_sum.py`, runs `slice-r11` and `top-r6` |
 
 ## Using the repository
 
