@@ -710,7 +710,13 @@ Placement ends with the flow's timing repair at ideal clocks. The slice's clock 
 its clock tree. At the top the tree builder clusters the registers of each group below its root (at most 20 sinks within 30 um),
 and the trunk and the slices' clock pins are fed as described under the top's clock tree. After the tree the constraints are read again with ``clock_tree_built`` set, so
 that port delays count from the mean arrival, and repair runs setup, then hold at the fast corner with a margin of 6
-and up to 40% more buffers, then setup again.
+and up to 40% more buffers, then setup again. At the top, hold repair after the tree and after global routing may
+take the delay cells ``HB1xp67`` to ``HB4xp67`` (RVT, ``HOLD_DELAY_CELLS``), which are barred everywhere else. Almost
+every input port's path needs 40 to 70 ps more at FF, because the port's data counts from the reference register's
+early arrival and the capturing register's late arrival with no reconvergence credit for the shared trunk. ``HB4xp67``
+gives about 38 ps at FF where ``BUFx2`` gives 15, so the write port's pins get about half as many hold cells (run
+``top-r6``: 2,170 against 4,374 in ``top-r5``, whose global routing overflowed there). A delay cell cannot drive the
+24 fF of wire from a media input's buffer to the slice pin, so those few endpoints are left to the ``eco`` stage.
 
 Repair after global routing (``flow/scripts/grt_repair.tcl``) works with the global routes' parasitics on slew, load
 and setup, then on hold with a margin of 6 (``GRT_HOLD_MARGIN``; the trial record ``slice-x5`` gives the reason), then on setup again. The global routes place the
