@@ -553,6 +553,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``make scan-shift-top DB=.../rlog_top/eco/6_final.odb SCAN_THREADS=3`` (the ECO variant of ``top-r6``, with
        the slice of ``slice-r11``)
      - pass: 20 chains, 0 to 15 through the slices, 16 to 18 of 3,759 flops, 19 of 79; 9,354 shift cycles, 448 s
+   * - ``handoff-r6``
+     - ``d4c66e6`` (with uncommitted changes to the raw record ECO's patch only, which the set does not read)
+     - ``make handoff NUM_CORES=6``: the frozen set from the ECO variants of ``slice-r11`` and ``top-r6``
+     - pass: 24 files in ``build/handoff/frozen`` (GDS, LEF, netlist, scan chains, Liberty and SPEF at SS, TT and FF,
+       SDC of both modes, at both levels), file check PASS
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,

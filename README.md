@@ -55,7 +55,10 @@ and does not provide; only its SIGNOFF PASS signs a level off.
   misses after its repair, now in the replay decoder (run `slice-eco-raw-x4`, not routed). With the decoder's raw checks beside the frozen
   header checks (commit `491928e`) it changed 1.40% and read -23.5 ps after the repair, on the encoder's side (run
   `slice-eco-raw-x5`, not routed).
-  `make handoff` has not been run on these databases, and no `signoff run --release` has been run on them.
+  The decoder's kept nets do not hold the mapping when the patch is synthesized again: a further encoder change
+  closed the encoder and left the decoder at -109.7 ps (run `slice-eco-raw-x6`, not kept).
+* `make handoff` builds the frozen set from the ECO variants of `slice-r11` and `top-r6` (run `handoff-r6`, 24 files,
+  file check PASS). The ECO set has not been built, since no ECO slice is routed on the signed-off slice.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
 review findings on the clock plan in `doc/design_review.rst`. CI took 12 min 43 s in a fresh clone at commit
