@@ -5,10 +5,10 @@ Fumitory-RLOG is delivered as one hard macro, ``rlog_top``, which holds four pla
 ``rlog_slice`` around its spine. The chip places ``rlog_top`` as a block, connects its bottom-edge ports to the CXL
 transaction layer and the register bus, its side ports to the four media channel controllers, and its bumps to the
 supply. The slice is handed over as well, because the top's GDS and timing views are built from it and an ECO set
-replaces it. Figures below name the run that measured them. Runs ``slice-r8`` (ECO variant, scripts of ``070fb7b``,
-RTL of ``064d016``) and ``top-r3`` (commit ``0cf14fe``, base variant, built on the views of ``slice-r8``) are the
-latest routed databases of the frozen design; the top's timing ECO (run ``top-r4``) did not finish routing, and
-tables below that still name ``slice-r7`` and ``top-r2`` have not been measured again. The design is not signed off
+replaces it. Figures below name the run that measured them. Runs ``slice-r11`` (ECO variant, signed off, RTL of ``064d016``) and ``top-r6`` (ECO variant, commit ``01dfaf3``,
+built on the views of ``slice-r11``) are the routed databases of the frozen design, and the hand-off set of run
+``handoff-r6`` is made from them. Tables below that still name ``slice-r7``, ``slice-r8``, ``top-r2`` or ``top-r3``
+have not been measured again. The design is not signed off
 (README, release 1.0), and every figure that misses its limit is also
 listed under open items at the end.
 
@@ -253,7 +253,7 @@ Clock
 -----
 
 ``clk`` enters at the bottom edge, 2.5 um from the lower-left corner, on M5. A scripted trunk of three ``BUFx12f`` runs
-482 um to a fork at (321.0, 165.7) in the spine (``top-r3``), which feeds the four slice clock pins, and
+482 um to a fork at (321.0, 165.7) in the spine (``top-r6``), which feeds the four slice clock pins, and
 the top's own register groups (strip, spine, ports) each hang on a root of their own behind delay stages that align its registers with the slices' mean latency. ``reg_clk``
 enters at the bottom edge among the ``reg_*`` ports and clocks only the register front end. The two clocks are
 asynchronous, and every path between them is bounded by one core period.
@@ -265,37 +265,37 @@ asynchronous, and every path between them is bounded by one core period.
      - Value
      - Limit
      - Source
-   * - Slice clock pins after the trunk
-     - 318.1 to 318.6 ps
+   * - Slice clock pins after the trunk (placement estimate)
+     - 317.3 to 318.1 ps
      - 250 planned
-     - ``top-r3``
+     - ``top-r6``
    * - Slice's mean latency, clock pin to its registers, in its slow view
-     - 256.3 ps
+     - 241.6 ps
      - 300 planned
-     - ``slice-r7``
-   * - Mean arrival at the top's registers
-     - 562.6 ps (the groups matched to it)
+     - ``slice-r11``
+   * - Mean arrival at the top's registers (placement estimate)
+     - 559.3 ps (the groups matched to it)
      - 
-     - ``top-r3``
+     - ``top-r6``
    * - Arrival at the slices' flops and SRAMs, corner pin to sink
-     - 488.7 to 583.6 ps (``slice1`` and ``slice3`` 488.7 to 560.0, ``slice0`` and ``slice2`` 510.9 to 583.6)
+     - 480.1 to 562.7 ps (each slice within 80 ps)
      - 
-     - flat timing of ``top-r3`` with ``slice-r8``
+     - flat timing of ``top-r6`` with ``slice-r11``
    * - Arrival at the top's own flops
-     - 507.5 to 555.5 ps
+     - 493.9 to 550.2 ps
      - 
      - the same
    * - Insertion, the latest of 82,824 sinks
-     - 583.6 ps (``slice0/u_buffer.u_low.u_ram/clk``)
+     - 562.7 ps (``slice0/u_buffer.g_tag[37].stored[28]``)
      - 595
      - the same
    * - Skew over the same sinks
-     - 94.8 ps
+     - 82.6 ps
      - 100
      - the same
 
-The chip must treat ``rlog_top`` as a block whose registers take ``clk`` between 488.7 and 583.6 ps after the ``clk``
-pin at SS (flat timing of ``top-r3`` with ``slice-r8``). Insertion and skew are measured at SS only, and their FF figures are open. The top's timing views of ``top-r2`` stated
+The chip must treat ``rlog_top`` as a block whose registers take ``clk`` between 480.1 and 562.7 ps after the ``clk``
+pin at SS (flat timing of ``top-r6`` with ``slice-r11``). Insertion and skew are measured at SS only, and their FF figures are open. The top's timing views of ``top-r2`` stated
 its clock-tree path as the timing model computes it (344.0 ps shortest and 708.2 ps longest at SS, rising edge),
 which falls short of the flat arrivals, so clock balancing at the chip should take the flat figures.
 
@@ -344,17 +344,14 @@ under each bump's pad. Each SRAM is taken at 2 mW.
      - ``signoff``, run ``slice-r9``, base variant, M5 and M6 straps at 2.7 um (60.5 mW)
    * - top, from the bumps' source points
      - 2.0%
-     - 2.62%, at ``slice2``
-     - 2.31%
-     - ``signoff``, run ``top-r1`` (281 mW, the slices' 240 mW included)
+     - 0.851%
+     - 0.925%
+     - ``signoff``, run ``top-r6`` (284.9 mW, the slices' included)
    * - sum
      - 2.5%
-     - 3.18%
-     - 2.90%
-     - ``scripts/ir_sum.py``, runs ``slice-r6`` and ``top-r1``
-
-The top's grid was made stronger for ``top-r2`` (M8 and M9 straps of 2.0 um at 7.2 um, against 1.6 um at 21.6 um),
-but that run's drop was read without the slices' current, so the top's share on ``top-r2`` is open.
+     - 1.251%
+     - 1.235%
+     - ``scripts/ir_sum.py``, runs ``slice-r11`` and ``top-r6``
 
 Scan
 ----
@@ -472,24 +469,14 @@ Open items
 
    * - Item
      - Figure and source
-   * - Slice timing ECO
-     - on the grid of M5 and M6 straps at 2.7 um, which brings the static drop to 0.400% and 0.31% (``slice-r9``,
-       base variant), the slice's timing ECO did not route, so the slice misses setup by 58.5 ps and hold by 3.6 ps,
-       and its views and the top were not built on it; the last views were those of ``slice-r8`` on the earlier
-       grid (drop 0.588% and 0.759%), which the present flow no longer draws
-   * - Top setup at SS, hold at FF, slew
-     - -39.6 ps (456 endpoints), -3.8 ps (11 endpoints) and 34 pins over 0.32 ns at SS (``top-r3``, base variant);
-       the ECO of ``top-r4`` stopped in detailed routing
+   * - Top setup at SS, slew
+     - -60.7 ps at SS and 2 output buffers over 0.32 ns (``top-r6``, ECO variant, ``signoff`` OPEN); hold +4.5 ps
+       at FF passes
    * - Flat timing
-     - setup -43.7 ps at ``func`` SS (-39.9 ps from ``slice0``'s ``sp_rp_valid`` into the replay merge); hold
-       -6.0 ps at ``func`` FF into ``slice0`` and -3.8 ps at ``shift`` FF (``runs/top-r3-flat-timing-2.txt``);
-       insertion 583.6 ps and skew 94.8 ps pass at SS, FF not measured
-   * - Summed IR drop
-     - 1.430% on VDD and 1.790% on VSS (``slice-r8`` and ``top-r3``), within 2.5%; the slice's share is over
-   * - Views of the frozen set
-     - ``make handoff`` reads each level's ``eco`` variant by default; the top has none yet, so the set of the
-       frozen design has not been made from ``slice-r8`` and ``top-r3``
+     - setup -66.6 ps at ``func`` SS on the top's own paths, -2.5 and -3.2 ps into ``slice1`` and ``slice3``;
+       ``func`` FF and ``shift`` pass (``runs/top-r6-flat-timing.txt``); insertion and skew are measured at SS only
    * - Raw-record ECO set
-     - the ECO slice is routed (``slice-eco-raw-r1``) and misses setup by 96.3 ps at SS, slew on 25 pins and the IR
-       limit; the top has not been run on its views; ``make handoff HANDOFF_SET=eco`` takes its variants once
+     - the ECO slice routed on an earlier slice (``slice-eco-raw-r1``) missed setup by 96.3 ps at SS; on the
+       signed-off slice the ECO has reached only global routing (-23.5 ps, ``slice-eco-raw-x5``) and is not routed;
+       the top has not been run on its views; ``make handoff HANDOFF_SET=eco`` takes its variants once
        they exist
