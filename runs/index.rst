@@ -558,6 +558,12 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``make handoff NUM_CORES=6``: the frozen set from the ECO variants of ``slice-r11`` and ``top-r6``
      - pass: 24 files in ``build/handoff/frozen`` (GDS, LEF, netlist, scan chains, Liberty and SPEF at SS, TT and FF,
        SDC of both modes, at both levels), file check PASS
+   * - ``release-slice-1``
+     - ``773f4c7``
+     - ``signoff run signoff/rlog_slice.toml --release -j 6 --out build/signoff/release/rlog_slice`` on the ECO variant
+       of ``slice-r11``, beside the hand-off build
+     - **SIGNOFF PASS rlog_slice** with the release bars: 29 checks passed, ``record`` among them (figures within 2% of
+       ``runs/signoff.csv``); not applicable: frozen, antenna, rebuilt, levels, faults; 47 min
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,

@@ -19,7 +19,8 @@ them, and the top's cells coloured by unit. The picture is drawn by `scripts/lay
 **Release 1.0 is not signed off:** the slice is (run `slice-r11`), the top is not (run `top-r6`, SIGNOFF OPEN on
 setup and two slew pins). Its figures come from commits `fda0ec0` (slice) and `01dfaf3` (top, flow of `dbc3b54`), RTL
 frozen at `064d016`, and for the raw record ECO from the runs named below. `signoff` is a tool that the project needs
-and does not provide; only its SIGNOFF PASS signs a level off.
+and does not provide; only its SIGNOFF PASS signs a level off. The top has no `--release` run, since its open items
+fail the release bars; neither has the raw record ECO pair, which has no routed database on the signed-off slice.
 
 * Slice (`rlog_slice`): **SIGNOFF PASS** (run `slice-r11`, `signoff run signoff/rlog_slice.toml --record` at
   commit `fda0ec0`, 28 checks passed). The frozen RTL on the M5 and M6 grid at 2.7 um (run `slice-r9`), its timing
@@ -27,7 +28,8 @@ and does not provide; only its SIGNOFF PASS signs a level off.
   a session (clean in one attempt), then a threshold swap on the routed variant's own parasitics (86 cells, no
   routing). Setup +10.6 ps at SS, hold +5.0 ps at FF, no slew pin over, static IR 0.400%, clock skew 72.3 ps, clock
   slew 53.0 ps, port-register skew 34.0 ps, 54.7% of a 37,283 um2 die, 60.5 mW (`runs/slice-r11.rst`). The scan
-  shift simulation passes through its 4 chains (run `scan-slice-r11`, on this database).
+  shift simulation passes through its 4 chains (run `scan-slice-r11`, on this database). `signoff run --release` on
+  the same database also gives SIGNOFF PASS, 29 checks (run `release-slice-1`, commit `773f4c7`).
 * Top (`rlog_top`, run `top-r6`, ECO variant, on the views of `slice-r11`): **SIGNOFF OPEN** (`signoff run
   signoff/rlog_top.toml --record` at `01dfaf3`, 27 checks passed). Hold repair now takes the kit's delay cells,
   which cleared the overflow of run `top-r5`. DRC (0 violations), LVS, levels, IR drop (0.925%), clock skew
