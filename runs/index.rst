@@ -506,6 +506,10 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside the slice's ECO sign-off and release
        run and the top's ECO
      - exit 0 in 16 min 58 s; the same checks pass
+   * - ``ci-12``
+     - ``b25f3a5``
+     - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, alone on the machine
+     - exit 0 in 11 min 58 s; the same checks pass
    * - ``ci-11``
      - ``67c9d53``
      - ``.ci/run`` as in ``ci-6``, in a fresh clone with an empty home, beside a diagnostic session of the slice's

@@ -63,8 +63,8 @@ fail the release bars; neither has the raw record ECO pair, which has no routed 
   file check PASS). The ECO set has not been built, since no ECO slice is routed on the signed-off slice.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
-review findings on the clock plan in `doc/design_review.rst`. CI took 12 min 43 s in a fresh clone at commit
-`67c9d53` (run `ci-11`), beside a diagnostic session of the slice's ECO.
+review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 58 s in a fresh clone at commit
+`b25f3a5` (run `ci-12`), alone on the machine.
 
 ## Targets and results
 
