@@ -34,6 +34,11 @@ export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export DIE_EDGE_GAP = 5
 export MEDIA_GAP = 8
 
+# registers held beside their loads in global placement, and the scan chains stitched after it
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/top_anchors.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_global_place.tcl
+
 # pins and routing
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
