@@ -315,6 +315,31 @@ The bottom ports number about 1,700 in 120 um. Pins may stand one track apart (`
 places on M5 and 1,875 on M7. Each media port is placed once its slice is, straight across the side gap from the slice
 pin that it connects to, so its port buffer and wire stay beside the slice and the four contexts see the same wire.
 
+Placement
+~~~~~~~~~
+
+Two register groups are held in boxes beside their loads while global placement runs, and are free again for
+legalization and repair (``flow/scripts/top_anchors.tcl``). Both have hundreds of ps to spare on their inputs and
+none on their outputs, and a placer that weighs wire length alone leaves a register anywhere between its source and
+its load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Box (x, y)
+     - Loads
+   * - ``u_replay_spine`` (660: ``out_beat``, ``skid`` and control)
+     - 294 to 348, 31 to 61 (the spine's foot)
+     - ``rp_*`` ports, and the enables from ``rp_ready``
+   * - ``u_spine.return_data_out``, ``return_valid_out`` (100)
+     - 296 to 346, 17 to 26 (the strip below the spine)
+     - ``u_sequencer.outstanding``
+
+In run ``top-r6`` the output stage stood at y = 122 to 247 and the return stage midway up the spine, and setup after
+global routing read -123.9 ps before its repair and -55.8 ps after it. With the boxes (run ``top-r7``) it reads
+-37.7 ps and +8.7 ps, and the global routes are 916,495 um long against 977,404.
+
 Power and routing
 ~~~~~~~~~~~~~~~~~
 
@@ -689,8 +714,10 @@ step, ``flow/scripts/scan_swap.tcl`` replaces every ``DFFHQN`` with the ``SDFH``
 voltage and joins its ``SE`` to ``scan_en``. ``DFFHQx4`` and ``DFFLQx4``, which have no scan twin, are kept out of
 synthesis. The first stage of every synchronizer (a flop named ``stage1`` whose output feeds only the ``stage2`` beside
 it, as in ``sync_bit``) stays a plain flop, and the flops of ``reset_sync``, which have an asynchronous reset, have no
-scan twin. After global placement, ``flow/scripts/scan_stitch.tcl`` stitches every scan output that the RTL ties low
-to its scan input. The flops of each clock domain are split into bands across the scan pins' edge (by y in the slice,
+scan twin. ``flow/scripts/scan_stitch.tcl`` stitches every scan output that the RTL ties low to its scan input, in the
+slice after the placement without ports and at the top after the final global placement. Stitched before it, the top's
+chains tied each register to its neighbours of the placement without ports, which the final placement then kept
+(``u_replay_spine.out_beat`` at a median y of 232.8 without ports and 163.4 with them, run ``top-r6``). The flops of each clock domain are split into bands across the scan pins' edge (by y in the slice,
 by x at the top), and each chain runs away from the pins in one half of its band and back in the other. At the top the
 largest domain takes three chains and ``reg_clk`` one, so that no chain crosses clocks. ``SDFH`` has only ``QN``, so
 each chain inverts at every flop.
