@@ -109,60 +109,19 @@
                      (head_commit && ((head_tags != '0) || (head_length != 4'd2)));
  
    // expansion of one delta word per cycle
-@@ -257,35 +261,38 @@
+@@ -257,6 +261,7 @@
    logic consume;
    logic expand_write;
    logic malformed_found;
 +  logic raw_taken;
-+  (* keep *) logic coded_consume;
-+  (* keep *) logic coded_malformed;
  
    always_comb begin
--    consume = 1'b0;
-+    coded_consume = 1'b0;
-     expand_write = 1'b0;
--    malformed_found = 1'b0;
-+    coded_malformed = 1'b0;
-     case (parse_state)
-       PARSE_HEAD0: begin
--        consume = word_available && !head_pad && !head_bad;
--        malformed_found = word_available && !head_pad && head_bad;
-+        coded_consume = word_available && !head_pad && !head_bad;
-+        coded_malformed = word_available && !head_pad && head_bad;
-       end
-       PARSE_HEAD1: begin
--        consume = word_available;
-+        coded_consume = word_available;
-       end
-       PARSE_DESCRIPTORS: begin
--        consume = word_available && (record_length != 4'd2);
--        malformed_found = (record_length == 4'd2);
-+        coded_consume = word_available && (record_length != 4'd2);
-+        coded_malformed = (record_length == 4'd2);
-       end
-       PARSE_EXPAND: begin
-         if (expand_enable) begin
-           if (expand_tag && descriptor_bad) begin
--            malformed_found = 1'b1;
-+            coded_malformed = 1'b1;
-           end else if (expand_tag && need_word && payload_full) begin
--            malformed_found = 1'b1;
-+            coded_malformed = 1'b1;
-           end else if (expand_tag && need_word && !word_available) begin
-             // wait for the word
-           end else if (word_select[7] && (payload_left != 4'(expand_tag && need_word))) begin
--            malformed_found = 1'b1;
-+            coded_malformed = 1'b1;
-           end else begin
--            consume = expand_tag && need_word;
-+            coded_consume = expand_tag && need_word;
-             expand_write = 1'b1;
-           end
-         end
-@@ -325,6 +332,27 @@
+     consume = 1'b0;
+@@ -325,117 +330,177 @@
      end
    end
  
+-  always_ff @(posedge clk) begin
 +  // A raw record has eight nonzero words and a fixed length, and is never a marker. Its header is checked in both
 +  // word registers and the read pointer picks one result, so that the check adds no depth behind the select.
 +  function automatic logic raw_header(input logic [63:0] word);
@@ -177,26 +136,207 @@
 +  assign odd_raw_header = raw_header(word_odd);
 +  assign head_raw_good = read_pointer[0] ? odd_raw_header : even_raw_header;
 +
-+  // The parser's own terms take every raw header as malformed, as the routed slice does, and a raw header that
-+  // passes its checks is taken over them here. Synthesis keeps both terms as nets, so that the raw term joins them
-+  // last and the logic that the ECO copies keeps the routed depth.
 +  assign raw_taken = (parse_state == PARSE_HEAD0) && word_available && head_raw_good;
-+  assign consume = coded_consume || raw_taken;
-+  assign malformed_found = coded_malformed && !raw_taken;
 +
-   always_ff @(posedge clk) begin
++  // The coded parser's next state is kept as nets, stepped as in the routed slice, and the raw record's values are
++  // forced over it at the registers, so that the ECO adds one gate behind each routed register input rather than a
++  // copy of the pointer logic.
++  (* keep *) parse_state_t parse_state_next;
++  (* keep *) logic [4:0]   read_pointer_next;
++  (* keep *) logic [4:0]   next_pointer_next;
++  (* keep *) logic [3:0]   filled_next;
++  logic                    hint_pending_next;
++  logic                    replay_done_next;
++  (* keep *) logic         replay_malformed_next;
++
++  always_comb begin
++    parse_state_next = parse_state;
++    read_pointer_next = read_pointer;
++    next_pointer_next = next_pointer;
++    filled_next = filled;
++    hint_pending_next = hint_pending;
++    replay_done_next = replay_done;
++    replay_malformed_next = replay_malformed;
      if (!rst_n) begin
-       parse_state <= PARSE_IDLE;
-@@ -385,7 +413,7 @@
+-      parse_state <= PARSE_IDLE;
+-      read_pointer <= '0;
+-      next_pointer <= 5'd1;
+-      filled <= '0;
+-      hint_pending <= 1'b0;
+-      replay_done <= 1'b0;
+-      replay_malformed <= 1'b0;
++      parse_state_next = PARSE_IDLE;
++      read_pointer_next = '0;
++      next_pointer_next = 5'd1;
++      filled_next = '0;
++      hint_pending_next = 1'b0;
++      replay_done_next = 1'b0;
++      replay_malformed_next = 1'b0;
+     end else begin
+       if (consume) begin
+-        read_pointer <= next_pointer;
+-        next_pointer <= next_pointer + 1'b1;
++        read_pointer_next = next_pointer;
++        next_pointer_next = next_pointer + 1'b1;
+       end
+ 
+       if (start) begin
+-        filled <= '0;
++        filled_next = '0;
+       end else if (consume && (read_pointer == 5'd31)) begin
+-        filled <= '0;
++        filled_next = '0;
+       end else if ((parse_state == PARSE_SKIP) && (filled == 4'(BEATS))) begin
+-        filled <= '0;
++        filled_next = '0;
+       end else if (block_valid && (filled != 4'(BEATS))) begin
+-        filled <= filled + 1'b1;
++        filled_next = filled + 1'b1;
+       end
+ 
+       if ((hint_valid && hint_ready) || leaving) begin
+-        hint_pending <= 1'b0;
++        hint_pending_next = 1'b0;
+       end else if ((parse_state == PARSE_HEAD1) && word_available && !record_commit) begin
+-        hint_pending <= 1'b1;
++        hint_pending_next = 1'b1;
+       end
+ 
+       if (malformed_found) begin
+-        replay_malformed <= 1'b1;
++        replay_malformed_next = 1'b1;
+       end
+ 
+       case (parse_state)
+         PARSE_IDLE: begin
+           if (start) begin
+-            read_pointer <= '0;
+-            next_pointer <= 5'd1;
+-            replay_done <= 1'b0;
+-            replay_malformed <= 1'b0;
+-            parse_state <= PARSE_START;
++            read_pointer_next = '0;
++            next_pointer_next = 5'd1;
++            replay_done_next = 1'b0;
++            replay_malformed_next = 1'b0;
++            parse_state_next = PARSE_START;
+           end
+         end
+         PARSE_START: begin
+-          parse_state <= PARSE_HEAD0;
++          parse_state_next = PARSE_HEAD0;
+         end
+         PARSE_HEAD0: begin
+           if (malformed_found || (stream_end && !word_available)) begin
+-            parse_state <= PARSE_STOP;
++            parse_state_next = PARSE_STOP;
+           end else if (word_available && head_pad) begin
+-            parse_state <= PARSE_SKIP;
++            parse_state_next = PARSE_SKIP;
+           end else if (consume) begin
+-            parse_state <= PARSE_HEAD1;
++            parse_state_next = PARSE_HEAD1;
+           end
+         end
          PARSE_HEAD1: begin
            if (stream_end) begin
-             parse_state <= PARSE_STOP;
--          end else if (consume && ((record_tags == '0) || record_commit)) begin
-+          end else if (consume && ((record_tags == '0) || record_commit || record_raw)) begin
-             parse_state <= PARSE_EXPAND;
+-            parse_state <= PARSE_STOP;
++            parse_state_next = PARSE_STOP;
+           end else if (consume && ((record_tags == '0) || record_commit)) begin
+-            parse_state <= PARSE_EXPAND;
++            parse_state_next = PARSE_EXPAND;
            end else if (consume) begin
-             parse_state <= PARSE_DESCRIPTORS;
-@@ -443,6 +471,7 @@
+-            parse_state <= PARSE_DESCRIPTORS;
++            parse_state_next = PARSE_DESCRIPTORS;
+           end
+         end
+         PARSE_DESCRIPTORS: begin
+           if (malformed_found || stream_end) begin
+-            parse_state <= PARSE_STOP;
++            parse_state_next = PARSE_STOP;
+           end else if (consume) begin
+-            parse_state <= PARSE_EXPAND;
++            parse_state_next = PARSE_EXPAND;
+           end
+         end
+         PARSE_EXPAND: begin
+           if (malformed_found || (expand_enable && expand_tag && need_word && stream_end)) begin
+-            parse_state <= PARSE_STOP;
++            parse_state_next = PARSE_STOP;
+           end else if (expand_write && word_select[7]) begin
+-            parse_state <= PARSE_HEAD0;
++            parse_state_next = PARSE_HEAD0;
+           end
+         end
+         PARSE_SKIP: begin
+           if (filled == 4'(BEATS)) begin
+-            read_pointer <= '0;
+-            next_pointer <= 5'd1;
+-            parse_state <= PARSE_HEAD0;
++            read_pointer_next = '0;
++            next_pointer_next = 5'd1;
++            parse_state_next = PARSE_HEAD0;
+           end
+         end
+         PARSE_STOP: begin
+           if ((out_state == OUT_EMPTY) && !block_busy && !hint_pending) begin
+-            replay_done <= 1'b1;
+-            parse_state <= PARSE_DONE;
++            replay_done_next = 1'b1;
++            parse_state_next = PARSE_DONE;
+           end
+         end
+         PARSE_DONE: begin
+           if (mode != MODE_REPLAY) begin
+-            parse_state <= PARSE_IDLE;
++            parse_state_next = PARSE_IDLE;
+           end
+         end
+         default: begin
+-          parse_state <= PARSE_IDLE;
++          parse_state_next = PARSE_IDLE;
+         end
+       endcase
+ 
+       // the old-line buffer serves the decoder only in replay, so a mode change that races a starting replay
+       // stops the decoder, which still takes the beats of a block read already made
+       if (leaving && (parsing || (parse_state == PARSE_START))) begin
+-        parse_state <= PARSE_STOP;
++        parse_state_next = PARSE_STOP;
+       end
+     end
+   end
+ 
++  // A raw header that passes its checks is malformed to the coded parser, which then goes to PARSE_STOP where the
++  // raw record goes to PARSE_HEAD1, and from PARSE_HEAD1 a raw record goes to PARSE_EXPAND where a coded one goes to
++  // PARSE_DESCRIPTORS. Each pair of codes differs in one bit, so the raw case clears or sets that bit alone.
++  logic       raw_start;
++  logic       raw_step;
++  logic [3:0] raw_state_clear;
++  logic [3:0] raw_state_set;
++  logic [3:0] filled_clear;
++
++  assign raw_start = (parse_state == PARSE_HEAD1) && record_raw;
++  assign raw_step = raw_taken && rst_n;
++  assign raw_state_clear = {4{raw_taken && !leaving}} & 4'(PARSE_STOP & ~PARSE_HEAD1);
++  assign raw_state_set = {4{raw_start && rst_n}} & 4'(PARSE_EXPAND & ~PARSE_DESCRIPTORS);
++  assign filled_clear = {4{raw_taken && (read_pointer == 5'd31)}};
++
++  // raw values over the coded next state
++  always_ff @(posedge clk) begin
++    parse_state <= parse_state_t'((parse_state_next & ~raw_state_clear) | raw_state_set);
++    read_pointer <= (read_pointer_next & ~{5{raw_step}}) | (next_pointer & {5{raw_step}});
++    next_pointer <= (next_pointer_next & ~{5{raw_step}}) | (5'(next_pointer + 1'b1) & {5{raw_step}});
++    filled <= filled_next & ~filled_clear;
++    hint_pending <= hint_pending_next;
++    replay_done <= replay_done_next;
++    replay_malformed <= replay_malformed_next && (replay_malformed || !raw_taken);
++  end
++
+   // header fields, loaded in every cycle of their state and used once it is left
+   always_ff @(posedge clk) begin
+     if (parse_state == PARSE_HEAD0) begin
+@@ -443,6 +508,7 @@
        record_tags <= head_tags;
        record_length <= head_length;
        record_commit <= head_commit;
@@ -204,7 +344,7 @@
      end
      if (parse_state == PARSE_HEAD1) begin
        record_seq <= buffer_word[SEQ_WIDTH-1:0];
-@@ -475,23 +504,17 @@
+@@ -475,23 +541,17 @@
      end
  
      if (parse_state == PARSE_DESCRIPTORS) begin
@@ -228,7 +368,7 @@
          end
        end else begin
          zero_run <= zero_run + 1'b1;
-@@ -499,6 +522,43 @@
+@@ -499,6 +559,41 @@
      end
    end
  
@@ -237,7 +377,6 @@
 +  (* keep *) logic [3:0]  window_offset_next;
 +  logic [63:0]            raw_descriptors;
 +  logic [3:0]             raw_window_offset;
-+  logic                   raw_start;
 +
 +  always_comb begin
 +    descriptors_next = descriptors;
@@ -260,7 +399,6 @@
 +  // each step takes one whole payload word. Its values are forced over the kept next state with a mask, so that the
 +  // ECO adds one gate behind each routed register input. Synthesis would fold a select into a synchronous set and
 +  // an enable, and the ECO would then copy the step logic.
-+  assign raw_start = (parse_state == PARSE_HEAD1) && record_raw;
 +  assign raw_descriptors = {8{8'h07}};
 +  assign raw_window_offset = 4'd8;
 +

@@ -44,6 +44,23 @@ eco-raw-diff:
 	  diff -u --label a/$$file --label b/$$file $$file $(ECO_RAW)/edit/$$file || [ $$? -eq 1 ]; \
 	done > eco/raw_record_bench.patch
 
+# The patched decoder against the one of an earlier patch (ECO_RAW_EQUIV_BASE, a commit), every register and output
+# by induction in Yosys. ECO_RAW_EQUIV_RTL names the folder to prove, a planted fault's for instance.
+ECO_RAW_EQUIV_BASE ?= 491928e
+ECO_RAW_EQUIV_RTL ?= $(ECO_RAW)/rtl
+
+.PHONY: eco-raw-decoder-equiv
+
+eco-raw-decoder-equiv: eco-raw-sources
+	rm -rf $(ECO_RAW)/equiv
+	mkdir -p $(ECO_RAW)/equiv/base
+	cp -r rtl $(ECO_RAW)/equiv/base/
+	git show $(ECO_RAW_EQUIV_BASE):eco/raw_record_rtl.patch > $(ECO_RAW)/equiv/base.patch
+	cd $(ECO_RAW)/equiv/base && patch -p1 --forward --no-backup-if-mismatch --reject-file=- < ../base.patch
+	ECO_RAW_EQUIV_GOLD=$(ECO_RAW)/equiv/base/rtl ECO_RAW_EQUIV_GATE=$(ECO_RAW_EQUIV_RTL) \
+	  yosys -m slang -q -l $(ECO_RAW)/equiv/yosys.log -c flow/eco_raw/decoder_equiv.tcl
+	grep -A2 'Found .* \$$equiv cells in equiv:' $(ECO_RAW)/equiv/yosys.log
+
 # each planted fault in the patched RTL must fail the raw record run
 ECO_RAW_FAULTS = $(sort $(wildcard tests/cases/eco_raw_faults/*.patch))
 
