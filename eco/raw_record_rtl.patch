@@ -10,7 +10,21 @@
    localparam int HEADER_LENGTH_LSB = 48;
 --- a/rtl/delta_encoder.sv
 +++ b/rtl/delta_encoder.sv
-@@ -72,6 +72,7 @@
+@@ -48,6 +48,13 @@
+     end
+   endfunction
+ 
++  // sum of two shortfalls, 8 standing for 8 or more
++  function automatic logic [3:0] capped_sum(input logic [3:0] first, input logic [3:0] second);
++    logic [3:0] sum;
++    sum = 4'(first[2:0]) + 4'(second[2:0]);
++    capped_sum = (first[3] || second[3] || sum[3]) ? 4'd8 : sum;
++  endfunction
++
+   // line transferred in the previous cycle
+   logic                  xor_valid;
+   logic                  xor_kind;
+@@ -72,6 +79,7 @@
    logic [7:0]              record_tags;
    logic [31:0]             record_kept;
    logic [LENGTH_WIDTH-1:0] record_length_q;
@@ -18,7 +32,7 @@
  
    // An SRAM read is made only when the delta register is free in the next cycle, because the old
    // line is valid for one cycle only. The measure stage moves on only into an empty record stage.
-@@ -129,12 +130,15 @@
+@@ -129,12 +137,19 @@
    end
  
    // cycle 4: tags, kept counts and length
@@ -33,24 +47,40 @@
    logic [6:0]  byte_sum;
 -  logic [3:0]  length_words;
 +  (* keep *) logic [3:0]  length_words;
++  logic [3:0]  shortfall [8];
++  logic [3:0]  pair_shortfall [4];
++  logic [3:0]  quad_shortfall [2];
++  logic [3:0]  line_shortfall;
 +  logic        raw;
    logic        measure_move;
  
    for (genvar word = 0; word < 8; word++) begin : g_word_kept
-@@ -152,6 +156,12 @@
+@@ -152,6 +167,24 @@
  
    // two header words plus the payload rounded up to whole words
    assign length_words = 4'((byte_sum + 7'd23) >> 3);
 +
 +  // A record longer than the raw record logs the line raw. The compactor then gets no tags and eight whole words,
-+  // which it packs end to end as the raw payload. The choice is read off the length rather than byte_sum, so that
-+  // the ECO reuses the routed adder.
-+  assign raw = (length_words > 4'(RAW_RECORD_WORDS));
++  // which it packs end to end as the raw payload. The record is longer when byte_sum reaches 65, which leaves the
++  // words at most 7 bytes short of 9 each. That shortfall is summed beside the length adder and capped at 8, so that
++  // raw does not wait for the routed adder. A zero word falls 9 short and alone keeps a line from being raw.
++  for (genvar word = 0; word < 8; word++) begin : g_word_shortfall
++    assign shortfall[word] = 4'd9 - measure_bytes[4*word +: 4];
++  end
++
++  for (genvar pair = 0; pair < 4; pair++) begin : g_pair_shortfall
++    assign pair_shortfall[pair] = capped_sum(shortfall[2*pair], shortfall[2*pair+1]);
++  end
++
++  assign quad_shortfall[0] = capped_sum(pair_shortfall[0], pair_shortfall[1]);
++  assign quad_shortfall[1] = capped_sum(pair_shortfall[2], pair_shortfall[3]);
++  assign line_shortfall = capped_sum(quad_shortfall[0], quad_shortfall[1]);
++  assign raw = (line_shortfall <= 4'd7);
 +
    assign measure_move = measure_valid && !record_full;
  
    always_ff @(posedge clk) begin
-@@ -179,9 +189,12 @@
+@@ -179,9 +212,12 @@
      record_txn_q <= measure_txn;
      record_seq <= measure_seq;
      record_delta <= measure_delta;
@@ -66,7 +96,7 @@
    end
  
    // cycle 5: allocation, and the record goes to the compactor with its position
-@@ -198,10 +211,11 @@
+@@ -198,10 +234,11 @@
    assign pack_length = record_length_q;
  
    assign pack_header[ADDR_WIDTH-1:0] = record_addr;
