@@ -213,6 +213,38 @@ while {[llength $pending]} {
 }
 utl::info FLW 966 "eco_raw: [llength $removed] cells without a load removed"
 
+# A tap whose start net has lost every other load, to the removal above or to a moved sink, keeps no old gate's
+# load as it is, so it goes and its loads join the start net. Behind a moved register input it would only add its
+# own delay.
+set kept_taps {}
+set joined 0
+foreach buffer $::taps {
+  set net [[$buffer findITerm A] getNet]
+  set others [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      set others 1
+    }
+  }
+  if {$others} {
+    lappend kept_taps $buffer
+    continue
+  }
+  set output [[$buffer findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $output
+  set ::added [lsearch -all -inline -not -exact $::added $buffer]
+  lappend touched $net
+  incr joined
+}
+set ::taps $kept_taps
+utl::info FLW 958 "eco_raw: $joined taps taken out, their start nets left with no other load"
+
 # the edited netlist must equal the patched synthesis at every register, macro and port before anything is placed
 write_verilog $::env(RESULTS_DIR)/eco_raw_logic.v
 if {[catch {exec python3 $::env(ECO_RAW_SCRIPTS)/netlist_patch.py --check --patched $::env(ECO_RAW_SYNTH) \
@@ -340,6 +372,22 @@ proc slew_misses {} {
 # RSZ-3006 and leaves every later net unrepaired (eco_raw_net_246 to a held scan input, run slice-eco-raw-x1). Such a
 # net is held too and the repair runs again, up to eight times. Setup is repaired to ECO_RAW_SETUP_MARGIN ps inside
 # the clock.
+proc only_new_loads {net} {
+  if {[llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {![dict exists $::new_insts [[$iterm getInst] getName]]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 proc repair_new {} {
   set block [ord::get_db_block]
   set held_insts {}
@@ -350,8 +398,9 @@ proc repair_new {} {
       lappend held_insts $inst
     }
   }
+  # a start net that feeds new cells alone, once its tap is out, is the new logic's to buffer
   foreach net [$block getNets] {
-    if {[info exists ::net_of([plain [$net getName]])] && ![$net isDoNotTouch]} {
+    if {[info exists ::net_of([plain [$net getName]])] && ![$net isDoNotTouch] && ![only_new_loads $net]} {
       $net setDoNotTouch 1
       lappend held_nets $net
     }

@@ -46,13 +46,18 @@ foreach net [$block getNets] {
   if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
+  # a net that feeds new cells alone is the new logic's to buffer, whichever cell drives it
   set driven_by_new 0
+  set old_loads [expr {[llength [$net getBTerms]] > 0}]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [dict exists $new [[$iterm getInst] getName]]} {
       set driven_by_new 1
     }
+    if {[$iterm isInputSignal] && ![dict exists $new [[$iterm getInst] getName]]} {
+      set old_loads 1
+    }
   }
-  if {!$driven_by_new} {
+  if {!$driven_by_new && $old_loads} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
