@@ -147,7 +147,7 @@
  
    always_comb begin
      consume = 1'b0;
-@@ -325,117 +330,177 @@
+@@ -325,117 +330,176 @@
      end
    end
  
@@ -172,8 +172,6 @@
 +  // forced over it at the registers, so that the ECO adds one gate behind each routed register input rather than a
 +  // copy of the pointer logic.
 +  (* keep *) parse_state_t parse_state_next;
-+  (* keep *) logic [4:0]   read_pointer_next;
-+  (* keep *) logic [4:0]   next_pointer_next;
 +  (* keep *) logic [3:0]   filled_next;
 +  logic                    hint_pending_next;
 +  logic                    replay_done_next;
@@ -181,8 +179,6 @@
 +
 +  always_comb begin
 +    parse_state_next = parse_state;
-+    read_pointer_next = read_pointer;
-+    next_pointer_next = next_pointer;
 +    filled_next = filled;
 +    hint_pending_next = hint_pending;
 +    replay_done_next = replay_done;
@@ -196,20 +192,16 @@
 -      replay_done <= 1'b0;
 -      replay_malformed <= 1'b0;
 +      parse_state_next = PARSE_IDLE;
-+      read_pointer_next = '0;
-+      next_pointer_next = 5'd1;
 +      filled_next = '0;
 +      hint_pending_next = 1'b0;
 +      replay_done_next = 1'b0;
 +      replay_malformed_next = 1'b0;
      end else begin
-       if (consume) begin
+-      if (consume) begin
 -        read_pointer <= next_pointer;
 -        next_pointer <= next_pointer + 1'b1;
-+        read_pointer_next = next_pointer;
-+        next_pointer_next = next_pointer + 1'b1;
-       end
- 
+-      end
+-
        if (start) begin
 -        filled <= '0;
 +        filled_next = '0;
@@ -245,8 +237,6 @@
 -            replay_done <= 1'b0;
 -            replay_malformed <= 1'b0;
 -            parse_state <= PARSE_START;
-+            read_pointer_next = '0;
-+            next_pointer_next = 5'd1;
 +            replay_done_next = 1'b0;
 +            replay_malformed_next = 1'b0;
 +            parse_state_next = PARSE_START;
@@ -303,8 +293,6 @@
 -            read_pointer <= '0;
 -            next_pointer <= 5'd1;
 -            parse_state <= PARSE_HEAD0;
-+            read_pointer_next = '0;
-+            next_pointer_next = 5'd1;
 +            parse_state_next = PARSE_HEAD0;
            end
          end
@@ -352,11 +340,25 @@
 +  assign raw_state_set = {4{raw_start && rst_n}} & 4'(PARSE_EXPAND & ~PARSE_DESCRIPTORS);
 +  assign filled_clear = {4{raw_taken && (read_pointer == 5'd31)}};
 +
++  // The pointers' step is kept apart from their clears, which settle early, so that the clears and the raw values
++  // join the routed step in one gate. A second gate behind the step does not fit at next_pointer[3].
++  (* keep *) logic [4:0] read_pointer_step;
++  (* keep *) logic [4:0] next_pointer_step;
++  (* keep *) logic       pointer_hold;
++  (* keep *) logic [4:0] read_pointer_raw;
++  (* keep *) logic [4:0] next_pointer_raw;
++
++  assign read_pointer_step = consume ? next_pointer : read_pointer;
++  assign next_pointer_step = consume ? 5'(next_pointer + 1'b1) : next_pointer;
++  assign pointer_hold = rst_n && !start && !((parse_state == PARSE_SKIP) && (filled == 4'(BEATS))) && !raw_taken;
++  assign read_pointer_raw = next_pointer & {5{raw_step}};
++  assign next_pointer_raw = (5'(next_pointer + 1'b1) & {5{raw_step}}) | {4'd0, !pointer_hold && !raw_step};
++
 +  // raw values over the coded next state
 +  always_ff @(posedge clk) begin
 +    parse_state <= parse_state_t'((parse_state_next & ~raw_state_clear) | raw_state_set);
-+    read_pointer <= (read_pointer_next & ~{5{raw_step}}) | (next_pointer & {5{raw_step}});
-+    next_pointer <= (next_pointer_next & ~{5{raw_step}}) | (5'(next_pointer + 1'b1) & {5{raw_step}});
++    read_pointer <= (read_pointer_step & {5{pointer_hold}}) | read_pointer_raw;
++    next_pointer <= (next_pointer_step & {5{pointer_hold}}) | next_pointer_raw;
 +    filled <= filled_next & ~filled_clear;
 +    hint_pending <= hint_pending_next;
 +    replay_done <= replay_done_next;
@@ -366,7 +368,7 @@
    // header fields, loaded in every cycle of their state and used once it is left
    always_ff @(posedge clk) begin
      if (parse_state == PARSE_HEAD0) begin
-@@ -443,6 +508,7 @@
+@@ -443,6 +507,7 @@
        record_tags <= head_tags;
        record_length <= head_length;
        record_commit <= head_commit;
@@ -374,7 +376,7 @@
      end
      if (parse_state == PARSE_HEAD1) begin
        record_seq <= buffer_word[SEQ_WIDTH-1:0];
-@@ -475,23 +541,17 @@
+@@ -475,23 +540,17 @@
      end
  
      if (parse_state == PARSE_DESCRIPTORS) begin
@@ -398,7 +400,7 @@
          end
        end else begin
          zero_run <= zero_run + 1'b1;
-@@ -499,6 +559,41 @@
+@@ -499,6 +558,41 @@
      end
    end
  
