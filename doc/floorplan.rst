@@ -745,7 +745,9 @@ a register, SRAM and clock gate and every output port of the patched netlist is 
 routed netlist by a SAT sweep in ABC, over leaves matched by register and port name. Behind each input that differs,
 the patched netlist's gates are copied down to nets that a routed net repeats or inverts, each match being proved by
 ABC before it is used. ``flow/eco_raw/apply.tcl`` makes the copy in the database, feeding every routed net that the new
-logic reads through a buffer of its own at the net's driver, so that no old gate gains load. New registers are
+logic reads through a buffer of its own at the net's driver, so that no old gate gains load. Such a buffer is taken
+out again where its net keeps no other load once the old gates without a load are gone, which is the case behind
+most changed register inputs, and the repair may then buffer that net. New registers are
 ``SDFH`` flops on the leaf clock net of a register that shares their clock in the patched netlist, entered in the scan
 chain just ahead of that register. Gates left without a load are removed back to the registers. The edited netlist is
 then compared once more with the patched synthesis at every register, SRAM and port, and the stage stops on any

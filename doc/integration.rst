@@ -477,6 +477,6 @@ Open items
        ``func`` FF and ``shift`` pass (``runs/top-r6-flat-timing.txt``); insertion and skew are measured at SS only
    * - Raw-record ECO set
      - the ECO slice routed on an earlier slice (``slice-eco-raw-r1``) missed setup by 96.3 ps at SS; on the
-       signed-off slice the ECO has reached only global routing (-23.5 ps, ``slice-eco-raw-x5``) and is not routed;
+       signed-off slice the ECO has reached only global routing (-6.4 ps, ``slice-eco-raw-x7``) and is not routed;
        the top has not been run on its views; ``make handoff HANDOFF_SET=eco`` takes its variants once
        they exist

@@ -699,6 +699,10 @@ and four in the decoder, and ``+test=raw`` fails on each.
    * - ``raw_length_unchecked``: raw length not checked
      - ``raw_decode``: one hint left after the malformed record
 
+``make eco-raw-decoder-equiv`` proves with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``) that the
+patched decoder equals the one of the patch at ``491928e`` at every register and output bit, since the later patch
+only moved the raw case to the register inputs. It fails on each of the four planted decoder faults.
+
 ``signoff run signoff/rlog_slice_eco.toml --only lock,design,bench,coverage,mutants -j 4`` passes all five checks
 (lines 98.3%, branches 97.7%, mutants 28 of 30 and 18 of 20). Its mutant draw put no mutant on a changed line, which
 is why the planted faults above are kept. The figures are in the run record ``runs/eco-raw-bench.rst``.

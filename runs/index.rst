@@ -439,6 +439,18 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - not routed; 15 slew misses after legalization
      - 1.54% of the cells changed (1,177 added, 162 removed)
+   * - ``slice-eco-raw-x7``
+     - ``7de7667`` (decoder's raw case over the kept coded next state, encoder of ``slice-eco-raw-x6``, taps taken
+       out where their net keeps no other load), on the ECO variant of ``slice-r11`` after its swap stage
+     - slice
+     - raw record ECO to global routing and its repair there (``make eco-raw-place``); not routed
+     - -85.2 at global routing read fresh, -6.4 after the repair there (three staging endpoints with no new gate);
+       decoder +15.4, encoder outputs +13.0
+     - -17 after the repair
+     - -1.5 after the repair's legalization
+     - 0
+     - not routed; 0 slew misses after legalization
+     - 1.34% of the cells changed (1,019 added, 145 removed)
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -577,5 +589,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

@@ -58,7 +58,10 @@ fail the release bars; neither has the raw record ECO pair, which has no routed 
   header checks (commit `491928e`) it changed 1.40% and read -23.5 ps after the repair, on the encoder's side (run
   `slice-eco-raw-x5`, not routed).
   The decoder's kept nets do not hold the mapping when the patch is synthesized again: a further encoder change
-  closed the encoder and left the decoder at -109.7 ps (run `slice-eco-raw-x6`, not kept).
+  closed the encoder and left the decoder at -109.7 ps (run `slice-eco-raw-x6`, not kept). With the raw values
+  forced over the decoder's kept next state, that encoder change, and taps taken out where their net keeps no other
+  load (commit `7de7667`), the stage changed 1.34% of the cells and read -6.4 ps and no slew miss after its repair,
+  at three staging endpoints with no new gate on their path (run `slice-eco-raw-x7`, not routed).
 * `make handoff` builds the frozen set from the ECO variants of `slice-r11` and `top-r6` (run `handoff-r6`, 24 files,
   file check PASS). The ECO set has not been built, since no ECO slice is routed on the signed-off slice.
 
@@ -106,7 +109,7 @@ and Rumur (Debian package `rumur`) for the protocol models.
 | `make own-flat-excerpt FLAT_RUNS=...` | A short text of the last flat timing run for `runs/` |
 | `make scan-shift-slice`, `make scan-shift-selftest`, `make scan-strobe-selftest` | The scan shift simulation through every chain, on a netlist with broken chains, and its `scan_out` sampling rule on a tester that breaks it |
 | `make model` | The Murphi models of the ordering rules (outside CI, about two minutes) |
-| `make eco-raw-sources`, `make eco-raw-bench`, `make eco-raw-bench-frozen-rtl`, `make eco-raw-faults`, `make eco-raw-function` | The raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` applied to copies under `build/eco_raw/`, every test on the patched RTL, the new tests on the frozen RTL (each must fail), planted faults, and `signoff`'s function checks of `eco/design.json` |
+| `make eco-raw-sources`, `make eco-raw-bench`, `make eco-raw-bench-frozen-rtl`, `make eco-raw-faults`, `make eco-raw-function`, `make eco-raw-decoder-equiv` | The raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` applied to copies under `build/eco_raw/`, every test on the patched RTL, the new tests on the frozen RTL (each must fail), planted faults, `signoff`'s function checks of `eco/design.json`, and a Yosys induction proof that the patched decoder equals the one of an earlier patch (`ECO_RAW_EQUIV_BASE`, by default `491928e`) |
 | `make handoff`, `make handoff-selftest` | The hand-off views of both levels (GDS, abstract, netlist, scan chains, Liberty and SPEF at SS, TT and FF, SDC per mode) in `build/handoff/frozen`, or of another set with `HANDOFF_SET`, `SLICE_VARIANT` and `TOP_VARIANT` (`doc/integration.rst`); the file check on bad sets |
 | `make eco-raw-views`, `make eco-raw-top` | The ECO slice's views, and the top's timing ECO against them on its frozen final database (variant `eco_raw`, `signoff/rlog_top_eco.toml`) |
 | `make eco-raw`, `make eco-raw-route`, `make eco-raw-except` | The raw record ECO on the slice's final database (`ECO_RAW_START`, by default the `eco` variant's): the patched RTL synthesized, the changed logic copied in and placed to global routing, its new logic repaired there with global routing's parasitics in a session of its own, then routed one attempt a session (`flow/scripts/eco_route.tcl`) as the `eco_raw` variant with its GDS (`doc/floorplan.rst`, Flow and checks); then the removed cells written into the `[frozen]` table of `signoff/rlog_slice_eco.toml`; with `ECO_RAW_ROUTE=0` it stops after the repair at global routing, and `make eco-raw-route` routes that database |
