@@ -1,5 +1,3 @@
-# yosys -m slang -c flow/eco_raw/decoder_equiv.tcl, from the project root, with ECO_RAW_EQUIV_GOLD and
-# ECO_RAW_EQUIV_GATE naming the two patched rtl/ folders
 yosys -import
 
 # Each beat register's clock gate is taken out and its clock tied to clk, because the proof has no model of the
