@@ -94,5 +94,10 @@ others were written again only where their lines moved. The encoder's raw term w
 proof of the term alone against ``length_words > 10`` over every byte count the measure registers can hold, which
 fails against ``> 9``. That proof is not kept in the repository.
 
+``make eco-raw-function`` on the patch of ``7de7667`` passes design, bench, coverage (lines 98.4%, branches 97.8%) and
+mutants (29 of 30, 18 of 20), with lock not applicable in this checkout. The decoder's uncovered lines are all in
+logic that the patch did not change, and the draw put one mutant on a renamed line (``hint_pending_next``), which
+was caught.
+
 Not run: detailed routing (``make eco-raw-route``), the ECO slice's views, ``signoff`` on
 ``signoff/rlog_slice_eco.toml`` beyond its function checks, and the top with the ECO slice.
