@@ -1,5 +1,5 @@
 slice-eco-raw-x7: the decoder's raw case as one gate over the coded next state
-=============================================================================
+==============================================================================
 
 ``make eco-raw-place NUM_CORES=4`` on the ECO variant of run ``slice-r11`` after its swap stage, three times: with the
 patch of ``d7a76a3``, with the flow of ``ac8df56``, and with the patch of ``7de7667``. Not routed. The patch of
