@@ -368,10 +368,6 @@ proc changed_cells {} {
 proc slew_misses {} {
   return [sta::max_slew_violation_count]
 }
-# A new net whose only loads are held pins cannot take a buffer ahead of them, and repair_design then stops with
-# RSZ-3006 and leaves every later net unrepaired (eco_raw_net_246 to a held scan input, run slice-eco-raw-x1). Such a
-# net is held too and the repair runs again, up to eight times. Setup is repaired to ECO_RAW_SETUP_MARGIN ps inside
-# the clock.
 proc only_new_loads {net} {
   if {[llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND CLOCK}} {
     return 0
@@ -388,6 +384,10 @@ proc only_new_loads {net} {
   return [expr {$loads > 0}]
 }
 
+# A new net whose only loads are held pins cannot take a buffer ahead of them, and repair_design then stops with
+# RSZ-3006 and leaves every later net unrepaired (eco_raw_net_246 to a held scan input, run slice-eco-raw-x1). Such a
+# net is held too and the repair runs again, up to eight times. Setup is repaired to ECO_RAW_SETUP_MARGIN ps inside
+# the clock.
 proc repair_new {} {
   set block [ord::get_db_block]
   set held_insts {}
