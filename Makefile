@@ -179,10 +179,10 @@ $(foreach level,slice top,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backen
 # attempt (ECO_ROUTE=full): its incremental route stopped four times on pins without access points in run top-r4, at
 # about 30 minutes an attempt.
 eco_route = $(if $(filter top,$(1)),full,incremental)
-# eco_route_loop level,variant,mode[,more variables]
+# eco_route_loop level,variant,mode[,more variables[,log name]]
 eco_route_loop = for attempt in 1 2 3 4 5 6 7 8; do \
 	  $(call orfs,$(1)) FLOW_VARIANT=$(2) ECO_ROUTE=$(3) ECO_ATTEMPT=$$attempt $(4) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_$$attempt; \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(or $(5),7_eco_route)_$$attempt; \
 	  status=$$(cat $(call results_variant,$(1),$(2))/7_eco_route_status.txt); \
 	  if [ "$$status" = done ]; then break; fi; \
 	  if [ "$$status" != retry ] || [ $$attempt = 8 ]; then echo "eco: routing not finished ($$status)" >&2; exit 1; fi; \
@@ -211,6 +211,30 @@ $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco): | $(call stamps,rlog_$(
 endef
 
 $(foreach level,slice top,$(eval $(call eco_stage,$(level))))
+
+# The top's ECO routes every signal net afresh, which its own timing on the base's parasitics does not foresee: in run
+# top-r7 the ECO read +0.9 ps and the routed result -107.3 ps, -5.3 ps after the swap, with a hold miss of -6.8 ps at
+# FF and 6 slew misses. A second pass of eco.tcl therefore repairs the routed, swapped variant on its own parasitics,
+# routes only what it changed, and swaps again.
+TOP_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(TOP_SWAP))
+TOP_TOUCH_BASE = $(BUILD_DIR)/rlog_top/touch_base
+.PHONY: touch-top
+eco-top: touch-top
+touch-top: $(call stamps,rlog_top)/touch-$(TOP_TOUCH)
+
+$(call stamps,rlog_top)/touch-$(TOP_TOUCH): | $(call stamps,rlog_top)/swap-$(TOP_SWAP)
+	rm -f $(@D)/touch-*
+	rm -rf $(TOP_TOUCH_BASE) && mkdir -p $(TOP_TOUCH_BASE)
+	cp $(call results_variant,rlog_top,eco)/6_final.odb $(call results_variant,rlog_top,eco)/6_final.spef $(TOP_TOUCH_BASE)/
+	$(call orfs,rlog_top) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(TOP_TOUCH_BASE) ECO_UNROUTE_SEED= run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_touch
+	$(call eco_route_loop,rlog_top,eco,incremental,,8_touch_route)
+	cp $(call results_variant,rlog_top,eco)/6_1_fill.sdc $(call results_variant,rlog_top,eco)/6_final.sdc
+	$(call orfs,rlog_top) FLOW_VARIANT=eco do-6_report
+	$(call orfs,rlog_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=8_touch_swap
+	cp $(call results_variant,rlog_top,eco)/6_1_fill.sdc $(call results_variant,rlog_top,eco)/6_final.sdc
+	$(call orfs,rlog_top) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
 
 # continuous integration: the slice through global placement
 .PHONY: ci
