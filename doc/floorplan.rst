@@ -764,6 +764,14 @@ pass whatever the change). An attempt that ends with violations passes its routi
 nets that they name; from the seventh attempt every signal net is routed afresh from the global routes. The result
 is the ``eco`` variant, from which the flow's own report and GDS stages run. Sign-off reads that variant.
 
+The top's ECO routes every signal net afresh from its first attempt, since its incremental route stopped four times
+on pins without access points in run ``top-r4``. Both levels then swap threshold on the routed variant's own
+parasitics (``flow/scripts/eco_swap.tcl``), which moves no cell and needs no routing. The top's full route changes
+timing more than the ECO's estimate on the base's parasitics can foresee (run ``top-r7``: +0.9 ps in the ECO,
+-107.3 ps routed, -5.3 ps after the swap, one hold miss of -6.8 ps at FF and six slew misses). ``make touch-top``,
+which ``eco-top`` includes, therefore runs ``eco.tcl`` once more on a copy of the swapped variant, routes only the
+nets that it changed, and swaps again (run ``top-r7``: 26 cells, then +5.1 ps at SS and +6.1 ps at FF).
+
 The raw record change (specification, Raw records) is taken on the slice's final database by ``make eco-raw``, whose
 start is ``ECO_RAW_START`` (the ``eco`` variant's ``6_final.odb`` unless given, with its netlist beside it). The
 patched RTL is synthesized with the flow's own settings in ``build/eco_raw/flow``. Synthesis restructures unchanged

@@ -8,7 +8,11 @@ threads=${THREADS:-2}
 limit=${TIMEOUT:-1800}
 seed=${SEED:-1}
 here=scripts/scan_shift
-stitch_log=${STITCH_LOG:-$(dirname "$(echo "$db" | sed -e 's|/results/|/logs/|' -e 's|/eco/|/base/|')")/3_1_place_gp_skip_io.log}
+# the slice stitches after the placement without ports, the top after the final global placement
+logs=$(dirname "$(echo "$db" | sed -e 's|/results/|/logs/|' -e 's|/eco/|/base/|')")
+stitch_log=${STITCH_LOG:-$(grep -l "scan_stitch: chain" "$logs/3_1_place_gp_skip_io.log" "$logs/3_3_place_gp.log" 2>/dev/null \
+  | head -n 1)}
+stitch_log=${stitch_log:-$logs/3_1_place_gp_skip_io.log}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 start=$(date +%s)
 
