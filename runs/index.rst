@@ -399,6 +399,30 @@ have only a typical view, so every figure that passes through one is an estimate
      - not reached
      - not reached
      - not reached
+   * - ``top-x4``
+     - worktree at ``0eb79bd``, scan chains stitched after the final global placement (not committed alone)
+     - top
+     - global placement, then stopped: ``out_beat`` at a median y of 119.1 um, 81 of 88 return registers above
+       y = 100 um
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - ``top-r7``
+     - ``d939de0`` (register groups held in global placement, late stitch; stages to global routing as trial
+       ``top-x5``), ``e21fa81`` (second ECO pass), views of ``slice-r11``
+     - top
+     - GDS of the ECO variant after its second pass; ``signoff --record`` at ``cec41e3``: SIGNOFF FAIL, only on
+       electrical (``scan_out[19]`` without a port buffer)
+     - +8.7 after the repair at global routing; -107.3 routed afresh, -5.3 after the swap stage; +4.3 after the
+       second pass (``signoff``)
+     - not read
+     - +6.1 (``signoff``)
+     - 0
+     - 0 routing violations; DRC, LVS, slew and IR (0.923%) pass
+     - not read (cells 8,038 um2 in a die of 198,286 um2, ``signoff``)
    * - ``slice-eco-raw-x3``
      - ``577ab93``, on the ECO variant of ``slice-r11`` before its swap stage
      - slice
@@ -580,6 +604,19 @@ Function runs of ``signoff`` (``--only``) on the RTL:
        of ``slice-r11``, beside the hand-off build
      - **SIGNOFF PASS rlog_slice** with the release bars: 29 checks passed, ``record`` among them (figures within 2% of
        ``runs/signoff.csv``); not applicable: frozen, antenna, rebuilt, levels, faults; 47 min
+   * - ``scan-top-r7``
+     - ``5c88b67``
+     - ``make scan-shift-top DB=.../rlog_top/eco/6_final.odb SCAN_THREADS=3`` (the ECO variant of ``top-r7``, with
+       the slice of ``slice-r11``); the first attempt failed on the old stitch log path
+     - pass: 20 chains, 0 to 15 through the slices, 16 to 18 of 3,759 flops, 19 of 79; 9,354 shift cycles, 458 s
+   * - ``handoff-r7``
+     - ``5c88b67``
+     - ``make handoff NUM_CORES=3``: the frozen set from the ECO variants of ``slice-r11`` and ``top-r7``
+     - pass: 24 files in ``build/handoff/frozen``, file check PASS
+   * - ``ci-13``
+     - ``296ba99``
+     - ``.ci/run`` in a fresh clone, beside the top's sign-off run
+     - exit 0 in 16 min 38 s
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
@@ -589,5 +626,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

@@ -19,16 +19,16 @@ rlog_top,bench_cycles,5670
 rlog_top,bench_window_end_ns,3456.5
 rlog_top,bench_window_start_ns,1456.7
 rlog_top,bench_write_lines_per_cycle,1.9991
-rlog_top,cell_area_um2,8198.12
+rlog_top,cell_area_um2,8037.82
 rlog_top,core_area_um2,194197
 rlog_top,die_area_um2,198286
 rlog_top,excepted_endpoints,348
 rlog_top,exceptions,9
-rlog_top,hold_slack_ns,0.004463
+rlog_top,hold_slack_ns,0.006072
 rlog_top,max_delays_ns,0.909
 rlog_top,period_ns,0.909
-rlog_top,power_mw,284.877
-rlog_top,setup_slack_ns,-0.060726
+rlog_top,power_mw,284.702
+rlog_top,setup_slack_ns,0.004344
 rlog_top,synth_cells,42739
 rlog_top,timed_endpoints,56576
-rlog_top,wire_length_um,872071
+rlog_top,wire_length_um,814642
