@@ -10,17 +10,19 @@ replay merge and the register port around four copies of the hardened slice `rlo
 
 ![Routed top](runs/rlog_top_route.png)
 
-The routed top of run `top-r6` (ECO variant): the four slices in dark grey around the spine, the bottom strip below
+The routed top of run `top-r7` (ECO variant): the four slices in dark grey around the spine, the bottom strip below
 them, and the top's cells coloured by unit. The picture is drawn by `scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`.
 
 ## Release 1.0
 
-**Release 1.0 is not signed off:** the slice is (run `slice-r11`), the top is not (run `top-r6`, SIGNOFF OPEN on
-setup and two slew pins). Its figures come from commits `fda0ec0` (slice) and `01dfaf3` (top, flow of `dbc3b54`), RTL
-frozen at `064d016`, and for the raw record ECO from the runs named below. `signoff` is a tool that the project needs
-and does not provide; only its SIGNOFF PASS signs a level off. The top has no `--release` run, since its open items
-fail the release bars; neither has the raw record ECO pair, which has no routed database on the signed-off slice.
+**Release 1.0 is not signed off:** the slice is (run `slice-r11`), the top is not (run `top-r7`, SIGNOFF FAIL on one
+scan output without a port buffer, whose fix is committed but not yet built). Its figures come from commits `fda0ec0`
+(slice) and `cec41e3` (top, flow of `e21fa81`), RTL frozen at `064d016`, and for the raw record ECO from the runs
+named below. `signoff` is a tool that the project needs and does not provide; only its SIGNOFF PASS signs a level
+off. The top has no `--release` run, since its failing item would fail the release bars; neither has the raw record
+ECO pair, which has no routed database on the signed-off slice. The flow at the head of the repository (commit
+`296ba99` and later) buffers the scan ports and rebuilds the top from its floorplan; that build has not been run.
 
 * Slice (`rlog_slice`): **SIGNOFF PASS** (run `slice-r11`, `signoff run signoff/rlog_slice.toml --record` at
   commit `fda0ec0`, 28 checks passed). The frozen RTL on the M5 and M6 grid at 2.7 um (run `slice-r9`), its timing
@@ -30,17 +32,19 @@ fail the release bars; neither has the raw record ECO pair, which has no routed 
   slew 53.0 ps, port-register skew 34.0 ps, 54.7% of a 37,283 um2 die, 60.5 mW (`runs/slice-r11.rst`). The scan
   shift simulation passes through its 4 chains (run `scan-slice-r11`, on this database). `signoff run --release` on
   the same database also gives SIGNOFF PASS, 29 checks (run `release-slice-1`, commit `773f4c7`).
-* Top (`rlog_top`, run `top-r6`, ECO variant, on the views of `slice-r11`): **SIGNOFF OPEN** (`signoff run
-  signoff/rlog_top.toml --record` at `01dfaf3`, 27 checks passed). Hold repair now takes the kit's delay cells,
-  which cleared the overflow of run `top-r5`. DRC (0 violations), LVS, levels, IR drop (0.925%), clock skew
-  (50.4 ps), clock slew (32.6 ps), port-register skew (30.2 ps), equivalence and gate-level simulation pass; hold
-  is +4.5 ps at FF. Setup misses by 60.7 ps at SS, from two register groups placed midway up the spine that feed
-  the bottom strip and the bottom-edge ports (`runs/top-r6.rst`), and 2 output buffers exceed the slew limit at SS.
-  The scan shift simulation passes through all 20 chains (run `scan-top-r6`).
-* Flat timing of the pair (`runs/top-r6-flat-timing.txt`): insertion 562.7 ps and skew 82.6 ps pass; func FF,
-  shift SS and shift FF pass (hold +4.5 ps); setup misses by 66.6 ps at func SS, on the top's own paths, and by
-  2.5 and 3.2 ps across the boundaries into slice1 and slice3. The summed IR drop is 1.251% on VDD and 1.235% on
-  VSS, within 2.5%.
+* Top (`rlog_top`, run `top-r7`, ECO variant after its second pass, on the views of `slice-r11`): **SIGNOFF FAIL**
+  (`signoff run signoff/rlog_top.toml --record` at `cec41e3`, 28 checks passed), failed only on electrical:
+  `scan_out[19]` meets its chain's last register and logic with no port buffer, because the top's chains are now
+  stitched after global placement, which buffers the ports before. The replay output stage and the spine's last
+  return stage are held beside their loads during global placement, and a second ECO pass repairs the routed
+  result (`runs/top-r7.rst`). Setup is +4.3 ps at SS, hold +6.1 ps at FF, no pin exceeds the slew limit, and DRC
+  (0 violations), LVS, levels, IR drop (0.923%), clock skew (51.7 ps), clock slew (42.2 ps), port-register skew
+  (20.3 ps), equivalence and gate-level simulation pass. The scan shift simulation passes through all 20 chains
+  (run `scan-top-r7`).
+* Flat timing of the pair (`runs/top-r7-flat-timing.txt`): insertion 560.4 ps and skew 82.6 ps pass; the top's own
+  paths, func FF, shift SS and shift FF pass; setup misses by 41.0 ps at func SS (TNS -202.6 ps), all across the
+  boundary into slice3, where a weak top driver gives the slice pin 114.6 ps of slew that the slice's scalar
+  Liberty constraints do not see. The summed IR drop is 1.271% on VDD and 1.233% on VSS, within 2.5%.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patched RTL passes the bench at both levels (1.9982 lines a
   cycle with incompressible lines). `make eco-raw` on the frozen slice adds 1,285 cells and removes 410, 1.94% of
   87,422, and routes clean (run `slice-eco-raw-r1`). `signoff run signoff/rlog_slice_eco.toml` fails on setup,
@@ -62,12 +66,12 @@ fail the release bars; neither has the raw record ECO pair, which has no routed 
   forced over the decoder's kept next state, that encoder change, and taps taken out where their net keeps no other
   load (commit `7de7667`), the stage changed 1.34% of the cells and read -6.4 ps and no slew miss after its repair,
   at three staging endpoints with no new gate on their path (run `slice-eco-raw-x7`, not routed).
-* `make handoff` builds the frozen set from the ECO variants of `slice-r11` and `top-r6` (run `handoff-r6`, 24 files,
+* `make handoff` builds the frozen set from the ECO variants of `slice-r11` and `top-r7` (run `handoff-r7`, 24 files,
   file check PASS). The ECO set has not been built, since no ECO slice is routed on the signed-off slice.
 
 Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
-review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 58 s in a fresh clone at commit
-`b25f3a5` (run `ci-12`), alone on the machine.
+review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 38 s in a fresh clone at commit
+`296ba99` (run `ci-13`), beside the top's sign-off run.
 
 ## Targets and results
 
@@ -75,24 +79,24 @@ review findings on the clock plan in `doc/design_review.rst`. CI took 11 min 58 
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 (frozen); 1.9982 with incompressible lines (ECO) | `signoff` run `slice-r8`; run `top-eco-function-1` |
 | Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +10.6 ps, hold +5.0 ps; pass | `signoff` run `slice-r11`, commit `fda0ec0` |
-| Core clock, top routed | 0.909 ns at SS, hold at FF | setup -60.7 ps; hold +4.5 ps; open | `signoff` run `top-r6`, ECO variant, commit `01dfaf3` |
+| Core clock, top routed | 0.909 ns at SS, hold at FF | setup +4.3 ps; hold +6.1 ps; pass (the level fails on one port buffer) | `signoff` run `top-r7`, ECO variant, commit `cec41e3` |
 | Cells, slice | 81,000 | 80,858 synthesized; pass | `signoff` runs `slice-r8` and `slice-r9` |
 | Slice utilization | 54%, die at most 37,300 um2 | 54.7% of 37,283 um2; pass | `signoff` runs `slice-r8` and `slice-r9` |
 | Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 72.3 ps, 53.0 ps, 34.0 ps; pass | `signoff` run `slice-r11` |
 | Slice IR drop | at most 0.5% | 0.400% VDD with M5 and M6 at 2.7 um; pass | `signoff` run `slice-r11` |
-| Top IR drop | at most 2% | 0.925%; pass | `signoff` run `top-r6` |
-| Top clocks and slew | port skew 45.45 ps; slew 0.32 ns | skew 50.4 ps, clock slew 32.6 ps, port skew 30.2 ps, pass; 2 slew pins at SS, open | `signoff` run `top-r6` |
-| Insertion delay from the corner pin | at most 595 ps | 562.7 ps at SS over 82,824 sinks (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r6` and `slice-r11` |
-| Clock skew over the assembled design | at most 100 ps | 82.6 ps at SS (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r6` and `slice-r11` |
-| Flat timing across both levels | met at SS and FF in both modes | setup -66.6 ps at func SS (-2.5 and -3.2 ps into slice1 and slice3); func FF, shift SS and FF pass; open (`runs/top-r6-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r6` and `slice-r11`, commit `01dfaf3` |
+| Top IR drop | at most 2% | 0.923%; pass | `signoff` run `top-r7` |
+| Top clocks and slew | port skew 45.45 ps; slew 0.32 ns | skew 51.7 ps, clock slew 42.2 ps, port skew 20.3 ps, no slew pin over, pass; `scan_out[19]` without a port buffer, open | `signoff` run `top-r7` |
+| Insertion delay from the corner pin | at most 595 ps | 560.4 ps at SS over 82,824 sinks (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
+| Clock skew over the assembled design | at most 100 ps | 82.6 ps at SS (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
+| Flat timing across both levels | met at SS and FF in both modes | setup -41.0 ps at func SS, all into slice3; the top's own paths, func FF, shift SS and FF pass; open (`runs/top-r7-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11`, commit `5c88b67` |
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5% | `signoff` run `slice-r8` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18 (pass) | `signoff` run `slice-r8` |
-| SLVT share, channels | at most 32%; channels at most 12 um | slice 9.27%, top 9.16%, assembled 9.26%; channels 11.86 um; pass | own checks on runs `slice-r11` and `top-r6` |
-| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC 0 violations) | `signoff` runs `slice-r11` and `top-r6` |
-| Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops; top: 20 chains through the slices (9,354 shift cycles); pass | `make scan-shift-slice` on `slice-r11` (run `scan-slice-r11`); `make scan-shift-top` on `top-r6` (run `scan-top-r6`) |
+| SLVT share, channels | at most 32%; channels at most 12 um | slice 9.27%, top 6.69%, assembled 8.93%; channels 11.86 um; pass | own checks on runs `slice-r11` and `top-r7` |
+| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC 0 violations) | `signoff` runs `slice-r11` and `top-r7` |
+| Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops; top: 20 chains through the slices (9,354 shift cycles); pass | `make scan-shift-slice` on `slice-r11` (run `scan-slice-r11`); `make scan-shift-top` on `top-r7` (run `scan-top-r7`) |
 | Raw record ECO size | under 4% of the slice's cells | 1,695 of 87,422 (1.94%), routed clean | `make eco-raw` on `slice-r8` (run `slice-eco-raw-r1`) |
 | Raw record ECO, slice sign-off | as the slice | setup -96.3 ps at SS (76 endpoints), 25 slew pins, IR 0.548% and 0.713%; hold +2.8 ps, frozen table, goals (1.92% changed, 1.9982 lines a cycle), DRC, LVS, rtl pass; open | `signoff run signoff/rlog_slice_eco.toml`, run `slice-eco-raw-r1` |
-| Summed IR drop, slice and top | at most 2.5% | 1.251% VDD, 1.235% VSS; pass | `scripts/ir_sum.py`, runs `slice-r11` and `top-r6` |
+| Summed IR drop, slice and top | at most 2.5% | 1.271% VDD, 1.233% VSS; pass | `scripts/ir_sum.py`, runs `slice-r11` and `top-r7` |
 
 ## Using the repository
 
@@ -104,7 +108,7 @@ and Rumur (Debian package `rumur`) for the protocol models.
 |---|---|
 | `make ci` | The test command that CI runs (`.ci/run`, 15 to 23 minutes): `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, and the four-state simulation |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at each, the own checks and the scan shift simulation |
-| `make eco-slice`, `make views-slice`, `make eco-top` | The flow of one level through its stages to the timing ECO (`synth`, `floorplan`, `gp`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, each a target of its own), and the slice's abstract views |
+| `make eco-slice`, `make views-slice`, `make eco-top` | The flow of one level through its stages to the timing ECO (`synth`, `floorplan`, `gp`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, each a target of its own; the top's `eco-top` includes `touch-top`, a second ECO pass on its routed result), and the slice's abstract views |
 | `make own-checks`, `make own-checks-selftest` | The own checks on final results (flat timing, insertion and skew, utilization, channels, SLVT share, IR sum), and each on a bad input (`doc/own_checks.rst`) |
 | `make own-flat-excerpt FLAT_RUNS=...` | A short text of the last flat timing run for `runs/` |
 | `make scan-shift-slice`, `make scan-shift-selftest`, `make scan-strobe-selftest` | The scan shift simulation through every chain, on a netlist with broken chains, and its `scan_out` sampling rule on a tester that breaks it |
