@@ -5,9 +5,9 @@ Fumitory-RLOG is delivered as one hard macro, ``rlog_top``, which holds four pla
 ``rlog_slice`` around its spine. The chip places ``rlog_top`` as a block, connects its bottom-edge ports to the CXL
 transaction layer and the register bus, its side ports to the four media channel controllers, and its bumps to the
 supply. The slice is handed over as well, because the top's GDS and timing views are built from it and an ECO set
-replaces it. Figures below name the run that measured them. Runs ``slice-r11`` (ECO variant, signed off, RTL of ``064d016``) and ``top-r6`` (ECO variant, commit ``01dfaf3``,
+replaces it. Figures below name the run that measured them. Runs ``slice-r11`` (ECO variant, signed off, RTL of ``064d016``) and ``top-r7`` (ECO variant, commit ``cec41e3``,
 built on the views of ``slice-r11``) are the routed databases of the frozen design, and the hand-off set of run
-``handoff-r6`` is made from them. Tables below that still name ``slice-r7``, ``slice-r8``, ``top-r2`` or ``top-r3``
+``handoff-r7`` is made from them. Tables below that still name ``slice-r7``, ``slice-r8``, ``top-r2`` or ``top-r3``
 have not been measured again. The design is not signed off
 (README, release 1.0), and every figure that misses its limit is also
 listed under open items at the end.
@@ -249,11 +249,18 @@ The lower slices take the clock about 23 ps later than the upper ones, so their 
 ``into`` setup miss runs from a ``lane_select`` flop to the old-line buffer's tag compare (``compared_match``), the
 slice's tightest input path, and every ``out of`` setup miss from ``sp_rp_valid`` into the replay merge.
 
+The slice's Liberty views give each input pin one setup and one hold value, with no dependence on the input slew,
+so a parent's own timing cannot see what a slow edge at a slice pin costs inside the slice. In the flat timing of
+``top-r7`` with ``slice-r11`` the only miss (-41.0 ps at ``func`` SS) is of this kind: ``g_link[3].u_lane_select``
+drives ``slice3``'s ``sp_wr_addr[38]`` through an ``INVx1`` at 114.6 ps of slew, and the path ends at
+``u_buffer.compared_match``. A parent that uses these views must keep the slew at the slice's inputs near that of a
+strong buffer, or check the crossing flat, as ``scripts/flat_timing.tcl`` does.
+
 Clock
 -----
 
 ``clk`` enters at the bottom edge, 2.5 um from the lower-left corner, on M5. A scripted trunk of three ``BUFx12f`` runs
-482 um to a fork at (321.0, 165.7) in the spine (``top-r6``), which feeds the four slice clock pins, and
+482 um to a fork at (321.0, 165.7) in the spine (``top-r7``), which feeds the four slice clock pins, and
 the top's own register groups (strip, spine, ports) each hang on a root of their own behind delay stages that align its registers with the slices' mean latency. ``reg_clk``
 enters at the bottom edge among the ``reg_*`` ports and clocks only the register front end. The two clocks are
 asynchronous, and every path between them is bounded by one core period.
@@ -266,27 +273,27 @@ asynchronous, and every path between them is bounded by one core period.
      - Limit
      - Source
    * - Slice clock pins after the trunk (placement estimate)
-     - 317.3 to 318.1 ps
+     - 317.5 to 318.2 ps
      - 250 planned
-     - ``top-r6``
+     - ``top-r7``
    * - Slice's mean latency, clock pin to its registers, in its slow view
      - 241.6 ps
      - 300 planned
      - ``slice-r11``
    * - Mean arrival at the top's registers (placement estimate)
-     - 559.3 ps (the groups matched to it)
+     - 559.5 ps (the groups matched to it)
      - 
-     - ``top-r6``
+     - ``top-r7``
    * - Arrival at the slices' flops and SRAMs, corner pin to sink
-     - 480.1 to 562.7 ps (each slice within 80 ps)
+     - 477.8 to 560.4 ps (each slice within 80 ps)
      - 
-     - flat timing of ``top-r6`` with ``slice-r11``
+     - flat timing of ``top-r7`` with ``slice-r11``
    * - Arrival at the top's own flops
-     - 493.9 to 550.2 ps
+     - 495.5 to 552.6 ps
      - 
      - the same
    * - Insertion, the latest of 82,824 sinks
-     - 562.7 ps (``slice0/u_buffer.g_tag[37].stored[28]``)
+     - 560.4 ps (``slice0/u_buffer.g_tag[37].stored[28]``)
      - 595
      - the same
    * - Skew over the same sinks
@@ -294,8 +301,8 @@ asynchronous, and every path between them is bounded by one core period.
      - 100
      - the same
 
-The chip must treat ``rlog_top`` as a block whose registers take ``clk`` between 480.1 and 562.7 ps after the ``clk``
-pin at SS (flat timing of ``top-r6`` with ``slice-r11``). Insertion and skew are measured at SS only, and their FF figures are open. The top's timing views of ``top-r2`` stated
+The chip must treat ``rlog_top`` as a block whose registers take ``clk`` between 477.8 and 560.4 ps after the ``clk``
+pin at SS (flat timing of ``top-r7`` with ``slice-r11``). Insertion and skew are measured at SS only, and their FF figures are open. The top's timing views of ``top-r2`` stated
 its clock-tree path as the timing model computes it (344.0 ps shortest and 708.2 ps longest at SS, rising edge),
 which falls short of the flat arrivals, so clock balancing at the chip should take the flat figures.
 
@@ -344,14 +351,14 @@ under each bump's pad. Each SRAM is taken at 2 mW.
      - ``signoff``, run ``slice-r9``, base variant, M5 and M6 straps at 2.7 um (60.5 mW)
    * - top, from the bumps' source points
      - 2.0%
-     - 0.851%
-     - 0.925%
-     - ``signoff``, run ``top-r6`` (284.9 mW, the slices' included)
+     - 0.871%
+     - 0.923%
+     - ``signoff``, run ``top-r7`` (284.7 mW, the slices' included)
    * - sum
      - 2.5%
-     - 1.251%
-     - 1.235%
-     - ``scripts/ir_sum.py``, runs ``slice-r11`` and ``top-r6``
+     - 1.271%
+     - 1.233%
+     - ``scripts/ir_sum.py``, runs ``slice-r11`` and ``top-r7``
 
 Scan
 ----
@@ -469,12 +476,13 @@ Open items
 
    * - Item
      - Figure and source
-   * - Top setup at SS, slew
-     - -60.7 ps at SS and 2 output buffers over 0.32 ns (``top-r6``, ECO variant, ``signoff`` OPEN); hold +4.5 ps
-       at FF passes
+   * - Top port buffers
+     - ``scan_out[19]`` has no port buffer (``top-r7``, ECO variant, ``signoff`` FAIL on that item alone); setup
+       +4.3 ps at SS and hold +6.1 ps at FF pass; the flow's fix is committed and not yet built
    * - Flat timing
-     - setup -66.6 ps at ``func`` SS on the top's own paths, -2.5 and -3.2 ps into ``slice1`` and ``slice3``;
-       ``func`` FF and ``shift`` pass (``runs/top-r6-flat-timing.txt``); insertion and skew are measured at SS only
+     - setup -41.0 ps at ``func`` SS, all into ``slice3`` behind a weak top driver (see slice inputs below);
+       the top's own paths, ``func`` FF and ``shift`` pass (``runs/top-r7-flat-timing.txt``); insertion and skew
+       are measured at SS only
    * - Raw-record ECO set
      - the ECO slice routed on an earlier slice (``slice-eco-raw-r1``) missed setup by 96.3 ps at SS; on the
        signed-off slice the ECO has reached only global routing (-6.4 ps, ``slice-eco-raw-x7``) and is not routed;
