@@ -185,14 +185,18 @@ slice. A commit request for a transaction with no such line is acknowledged with
 its sequence number appears nowhere in the log. The acknowledgement closes ``T``. A transaction is open while a line
 of it has been taken since its last commit request, or while a commit of it is pending.
 
-The markers of one request use the write lanes in cycles in which no write beat is held, two slices a cycle, so
-``wr_ready`` is low for 1 cycle for a commit to 1 or 2 slices and for 2 cycles for a commit to 3 or 4.
+The markers of one request use the write lanes in cycles in which no write beat is held, two slices a cycle. They
+hold ``wr_ready`` low only while beats are offered behind the request, for 1 cycle for a commit to 1 or 2 slices and
+for 2 cycles for a commit to 3 or 4 while the slices' line queues have room. With no beat offered, ``wr_ready`` stays
+high while the markers are sent.
 
 A line of ``T`` taken while a commit of ``T`` is pending is a protocol error. It is logged normally and counted in
-``PROTOCOL_ERRORS``. It belongs to the next commit of ``T``. It is counted like any other line from the cycle
-in which it leaves the spine's first stage, so an acknowledgement of the pending commit given after that cycle waits
-for it, and one given in the two cycles before does not. Either order is correct, because the line follows the
-pending commit's markers in sequence order and replay gives it to the next commit.
+``PROTOCOL_ERRORS``. It belongs to the next commit of ``T``. It is counted like any other line once the ingress has
+sent it toward its slice, which happens in the cycle after it is taken at the earliest, and later while that slice's
+line queue is full. An acknowledgement of the pending commit set three or more cycles after the ingress sends the line
+waits for it, and an earlier one does not, so an acknowledgement up to three cycles after the line is taken never
+waits for it. Either order is correct, because the line follows the pending commit's markers in sequence order and
+replay gives it to the next commit.
 
 Replay port
 -----------
@@ -608,6 +612,8 @@ Requests that meet
      - Not taken until they are sent.
    * - Line of ``T`` taken in the same cycle as a commit request of ``T``
      - The line belongs to that commit and is not a protocol error.
+   * - Line of ``T`` taken in the cycle in which bit ``T`` of ``cm_ack_mask`` is set
+     - Not a protocol error. The line belongs to the next commit of ``T``.
    * - Protocol error counted in the cycle in which ``PROTOCOL_ERRORS`` is cleared
      - The error is lost.
    * - ``HINT_DISCARD`` with hints of the slice still queued

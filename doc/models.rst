@@ -383,8 +383,9 @@ Durability and commit:
    the transaction's previous commit request, whatever its count.
 #. The marker travels the line path (ingress, spine stages, line queue) behind every line taken before the request.
 #. ``sp_flush`` is a level, held to each slice while a commit is pending and that slice's count is not zero.
-#. A line taken while its transaction's commit is pending is counted like any other, so the acknowledgement waits
-   for it.
+#. A line taken while its transaction's commit is pending is counted like any other once the ingress has sent it
+   toward its slice, so an acknowledgement made after that waits for it. A line that the ingress still holds because
+   its slice's line queue is full is not waited for.
 #. The mask is cleared when the request sends its markers, not at the acknowledgement. A line taken while the
    commit is pending sets it again, so the next commit writes a marker behind that line.
 #. A commit whose mask is empty is acknowledged without markers once every count is zero.

@@ -583,6 +583,10 @@ Known weaknesses
   not act on the short resets.
 * A pulse between two edges while the core is still in reset is not made (see Runs), so the asynchronous clear of
   the first synchronizer flop by such a pulse is never observed.
+* The acknowledge check expects an acknowledgement to wait for every line of its transaction taken more than three
+  cycles before it. A line that the ingress holds while its slice's line queue is full is not waited for (interface
+  document, commit port), and a scratch run that took such a protocol error behind a full queue failed the check on
+  a correct acknowledgement. No run of the bench makes one.
 
 Raw records (ECO build)
 -----------------------
