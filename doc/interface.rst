@@ -562,6 +562,10 @@ has at most one block read outstanding. While ``med_reset`` is high the channel 
 and answer outstanding for the slice and grants no credit. No answer to a request made before a reset reaches the
 slice after it.
 
+The eight beats of a block write leave as the block's rows are written, so idle cycles can separate them for as long
+as the block takes to fill or to reach its close by a commit's flush or ``FLUSH_TIMEOUT``. A channel controller must
+not expect them back to back.
+
 Rules for chain integration
 ---------------------------
 

@@ -169,7 +169,7 @@ left a transaction's count in the commit sequencer at 127).
    * - ``sp_dur_count``
      - out
      - 6
-     - How many (1 to ``RECORDS_IN_FLIGHT``).
+     - How many (1 to 8).
    * - ``sp_flush``
      - in
      - 1
@@ -207,7 +207,8 @@ left a transaction's count in the commit sequencer at 127).
    * - ``sp_reg_ack``
      - out
      - 1
-     - The access is done, one cycle, exactly 2 cycles after ``sp_reg_valid``.
+     - The access is done, one cycle, exactly 2 cycles after ``sp_reg_valid``. A write of 1 to ``HINT_DISCARD`` is
+       acknowledged instead in the cycle after the discard has run, 3 or more cycles after ``sp_reg_valid``.
    * - ``sp_reg_rdata``, ``sp_reg_error``
      - out
      - 32, 1
@@ -424,9 +425,9 @@ are enough. A record is durable when ``durable_block`` has passed its last block
 block a cycle, and ``DURABLE`` follows it as a block index.
 
 Durable records retire one a cycle, in log order. Consecutive records of one transaction are reported as one count on
-``sp_dur_*``, and the run is reported when the next head belongs to another transaction or is not yet durable. The
-record count held against ``RECORDS_IN_FLIGHT`` drops in the cycle in which the allocator's report register holds the
-report, and ``slice_link`` passes the report through one more register to the pins.
+``sp_dur_*``, and the run is reported once it holds 8 records, or when the next head belongs to another transaction or
+is not yet durable. The record count held against ``RECORDS_IN_FLIGHT`` drops in the cycle in which the allocator's
+report register holds the report, and ``slice_link`` passes the report through one more register to the pins.
 
 A unit-level simulation of the log path at a 32-byte average record gave 97.5% to 99.0% of the slice's full rate at
 ``RECORDS_IN_FLIGHT`` of 32, depending on the spread of record sizes, and 99.5% to 99.7% at 48. Records waited about 55
@@ -440,11 +441,12 @@ every cycle in which it holds four or more, so an 11-word record always fits (9 
 are never written to the banks. The banks write a group of four words when the buffer holds four or more, and a
 partial group when the packer does not read in that cycle.
 
-The packer reads a block only once all 32 words are written, or once the block is closed and its words up to the
-close are written. Rows that hold only pad are never read, and pad words in a partial row are masked to zero. Two
-output registers and the read in flight keep one row a cycle going. Write tags are the block sequence number modulo
-16, and a block starts only when it is fewer than 16 blocks after ``durable_block``, so no two blocks in flight share a
-tag. Write-done sets a bit for its tag, and ``durable_block`` advances over the bits in order.
+The packer reads each row of a block as soon as its four words are written, so the first beats of a block leave while it
+fills. The rest of a closed block is read once every word before the close is written. Rows that hold only pad are never
+read, and pad words in a partial row are masked to zero. Two output registers and the read in flight keep one row a
+cycle going. Write tags are the block sequence number modulo 16, and a block starts only when it is fewer than 16 blocks
+after ``durable_block``, so no two blocks in flight share a tag. Write-done sets a bit for its tag, and
+``durable_block`` advances over the bits in order.
 
 Old-line buffer
 ---------------

@@ -532,10 +532,10 @@ define.
        comes from the state before the reset. Like the flag above, that report reaches the top's return registers
        by edge 5 and is dropped there. It was caught while a core reset could last two edges.
    * - ``tail_allocator.sv``, ``run_count != RUN_LIMIT - 1`` stuck at 1
-     - Removes the limit of eight records per durable report. The specification reports a run when the next head
-       belongs to another transaction or is not yet durable and sets no limit, so the acknowledge timing is the
-       same and only the record count held against ``RECORDS_IN_FLIGHT`` drops later. The workload still gives 1.990
-       lines a cycle with the limit removed in one slice.
+     - Removes the limit of eight records per durable report. The limit shows only on the slice's ``sp_dur_count``
+       inside the top, and the acknowledge timing is the same, so only the record count held against
+       ``RECORDS_IN_FLIGHT`` drops later. The workload still gives 1.990 lines a cycle with the limit removed in one
+       slice.
    * - ``replay_merge.sv``, ``full || taken`` stuck at 1 in ``output_enable`` (top, spine merge)
      - Equivalent at the ports. The output register then also loads when nothing is waiting, but only in a cycle
        whose ``out_valid`` falls to 0, so the beat it takes is never presented; the next beat to arrive loads it
