@@ -138,9 +138,14 @@ than two of its slice's 64 entries are free, or when it would join an entry held
 entry is free. Several hints and writes of one line may be in flight in any order, and every write of the line is
 encoded against the same home copy.
 
-A buffered line whose hints no write claims is dropped and counted in ``HINTS_EXPIRED`` between ``HINT_TIMEOUT + 1`` and
-``5 x ceil(HINT_TIMEOUT/4) + 1`` cycles after its last hint or write, or after its fill if that is later. The bounds
-follow from the time-out tick every ``ceil(HINT_TIMEOUT/4)`` cycles, which drops the line at its fifth tick.
+A buffered line whose hints no write claims is dropped and counted in ``HINTS_EXPIRED`` at the fifth tick of a
+time-out that ticks every ``ceil(HINT_TIMEOUT/4)`` cycles. The window is counted at the slice's pins from the later of
+the last beat of the line's fill on ``med_in_*`` and the cycle after its last hint on ``sp_hint_*``. A write that
+reaches ``sp_wr_*`` up to ``4 x ceil(HINT_TIMEOUT/4) + 1`` cycles after that cycle finds the line, and one that
+reaches them ``5 x ceil(HINT_TIMEOUT/4) + 3`` or more cycles after it fetches the line again, unless another write of
+the line has held it in the meantime. At the top's ports ``medN_in_*`` are the slice's own pins, and a hint or write
+reaches the pins of slices 0 and 2 three cycles after it is taken and those of slices 1 and 3 five cycles after it,
+while the slice's queue has a free entry.
 
 Commit port
 -----------
@@ -413,12 +418,15 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
      - ``HINT_TIMEOUT``
      - RW
      - 1024
-     - Time-out of an unclaimed hinted line (see the hint port). A write outside 16 to 65535 gives ``reg_error``.
+     - Time-out of an unclaimed hinted line, counted at the slice's pins (see the hint port). A write outside 16 to
+       65535 gives ``reg_error``. A new value takes effect when the tick interval under way ends, up to
+       ``ceil(old value/4)`` cycles after the write.
    * - 0x09
      - ``HINTS_EXPIRED``
      - RW
      - 0
-     - 16 bits. Hinted lines dropped unclaimed, by time-out or discard, and hints dropped for want of a free entry.
+     - 16 bits. Hinted lines dropped by time-out or by a mode change, entries whose hints a discard drops (once for
+       each entry, including one that a waiting write holds), and hints dropped for want of a free entry.
        Saturates at 0xFFFF. Lags the drops by 3 cycles. A write of any value clears it, and drops not yet counted are
        counted after the clear.
    * - 0x0A

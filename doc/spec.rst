@@ -531,7 +531,10 @@ exist before the read goes out. A second read would need a second buffer, or els
 would be held back, and a block answer could then take the inbound credits that the old-line fills need.
 
 The decoder sends a record's hint when it reads header word 1, and looks the line up after the expansion, so the next
-record's hint overlaps the current record's fetch. A record that is malformed or cut off leaves one hint in the buffer,
+record's hint overlaps the current record's fetch. The ``HINT_TIMEOUT`` window applies to these hints as to those of the
+hint port. The expansion waits while the output stage is full, so under a short ``HINT_TIMEOUT`` with ``rp_ready`` held
+low a good record's hint can expire before its lookup. The hint is then counted in ``HINTS_EXPIRED``, and the lookup
+fetches the line again. A record that is malformed or cut off leaves one hint in the buffer,
 which expires through ``HINT_TIMEOUT``. A record is malformed when its length is outside 2 to 11 or its raw flag is
 set, when a marker has nonzero tags or a length other than 2, when a descriptor has bit 3 or 7 set or a run field
 that disagrees with the tags, or when its length is not ``2 + ceil((n + sum k_i) / 8)``. Pad bytes and the zero high

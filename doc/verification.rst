@@ -466,9 +466,6 @@ Questions for the specification
   live, so software needs a second ``HINT_DISCARD`` once the write has read its line.
 * The reset value of ``STATUS`` and ``SLICE_STATUS``: bit 0 (empty) reads 1 after reset, while the table gives 0.
 * The slice's latency from write-done to its durable report, which the bench bounds at 5 cycles.
-* When a new ``HINT_TIMEOUT`` takes effect. The tick counter reloads only when it reaches zero, so after a write
-  of a smaller value a hint can wait out the rest of the old tick interval (up to 16,384 cycles after 65,535) before
-  its age starts to count. The ``+test=hints`` sections that check the bounds closely run at the reset value.
 * When the slices enter reset. The specification says three or four edges after the top, but the three registers
   that carry the reset to the slices are cleared by the core reset, so a slice's ``rst_n`` falls after the first
   edge and ``medN_reset`` rises at the third in every slice. The bench holds the RTL to the latter.
@@ -587,6 +584,12 @@ Known weaknesses
   cycles before it. A line that the ingress holds while its slice's line queue is full is not waited for (interface
   document, commit port), and a scratch run that took such a protocol error behind a full queue failed the check on
   a correct acknowledgement. No run of the bench makes one.
+* The check of hints after a replay holds only while every record's lookup comes within ``HINT_TIMEOUT`` of its
+  hint. A scratch replay with ``HINT_TIMEOUT`` at 16 and ``rp_ready`` low in 96% of cycles let 35 to 43 hints a
+  slice expire, each counted in ``HINTS_EXPIRED`` and its line fetched again, and every replay beat was correct. No
+  run replays under a short ``HINT_TIMEOUT``.
+* No run checks when a mode change drops filled hinted entries. The specification drops them when the change starts,
+  and in a scratch run the RTL dropped them when the slices switched mode, 4 cycles after the engine's mode changed.
 
 Raw records (ECO build)
 -----------------------
