@@ -290,7 +290,7 @@ every access is made once. A ``reg_req`` still high when a register reset ends i
    * - ``reg_ack``
      - out
      - 1
-     - Acknowledge level.
+     - Acknowledge level. Low while ``reg_rst_n`` is low.
    * - ``reg_rdata``
      - out
      - 32
@@ -298,8 +298,8 @@ every access is made once. A ``reg_req`` still high when a register reset ends i
    * - ``reg_error``
      - out
      - 1
-     - The access named no register, wrote a read-only register, or wrote a value or at a time that the register's
-       row excludes. Such a write changes nothing.
+     - The access named no register, wrote a read-only register, or made a write that the register's description
+       says gives ``reg_error``. Such a write changes nothing.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -323,9 +323,9 @@ Addresses 0x000 to 0x0FF. Undecoded addresses in this range give ``reg_error``.
      - ``MODE``
      - RW
      - 0
-     - Bits 1:0 are the requested mode: 0 idle, 1 logging, 2 replay. Writing 3, or 1 while any slice's
-       ``LOG_BLOCKS`` is below 2, gives ``reg_error``. Reads return the requested mode in bits 1:0, the current mode in
-       bits 5:4, and in bit 8 whether a change is pending.
+     - Bits 1:0 are the requested mode: 0 idle, 1 logging, 2 replay. Bits 31:2 of a write are ignored. Writing 3,
+       or 1 while any slice's ``LOG_BLOCKS`` is below 2, gives ``reg_error``. Reads return the requested mode in bits
+       1:0, the current mode in bits 5:4, and in bit 8 whether a change is pending.
    * - 0x002
      - ``STATUS``
      - RO
@@ -360,6 +360,9 @@ addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks fro
 register marked "RW in idle" can be written only while the slice's own copy of the mode is idle, which follows the
 current mode of ``MODE`` 4 cycles later. A write to it at other times, and a write to a read-only register, gives
 ``reg_error``.
+
+``TAIL``, ``OLDEST`` and ``REPLAY_START`` must be below ``LOG_BLOCKS``, and software must keep them so. The engine does
+not check them and takes any value without ``reg_error``, and its behaviour with a value out of range is undefined.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +404,7 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
      - ``REPLAY_START``
      - RW in idle
      - 0
-     - Index of the first block to replay. Must be below ``LOG_BLOCKS``.
+     - Index of the first block to replay.
    * - 0x06
      - ``REPLAY_BLOCKS``
      - RW in idle
