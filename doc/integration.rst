@@ -433,11 +433,12 @@ Resets
 
 Either reset may be asserted alone at any time. While the core is in reset ``wr_ready``, ``wr_hint_ready`` and
 ``cm_req_ready`` are low and the register port does not acknowledge. An access that was under way then completes
-exactly once after the reset. Every ``medN_reset`` is high from the first edge that samples the slice's reset until
-the first edge after its release, and the channel controller must drop everything outstanding for that slice and
-grant no credit while it is high. After a core reset the write, hint and commit ports stay closed until software has
-programmed every slice's log registers and set ``MODE`` to logging. The interface document (clocks, resets and modes)
-gives the outcome of each reset in full.
+exactly once after the reset. Every ``medN_reset`` rises at the third ``clk`` edge of a core reset and falls at the
+fifth edge after the core reset ends. At a slice's own pins ``med_reset`` rises at the second edge that samples its
+``rst_n`` low and falls at the second edge after ``rst_n`` rises. The channel controller must drop everything
+outstanding for that slice and grant no credit while it is high. After a core reset the write, hint and commit ports
+stay closed until software has programmed every slice's log registers and set ``MODE`` to logging. The interface
+document (clocks, resets and modes) gives the outcome of each reset in full.
 
 Rules for software and the media controller
 -------------------------------------------

@@ -563,8 +563,10 @@ beat leaves the pin the cycle after the slice accepts it internally.
    * - ``med_reset``
      - out
      - 1
-     - A register, high from the first edge that samples the slice's reset low until the first edge after the reset
-       is released.
+     - A register. At the slice it rises at the second edge that samples ``rst_n`` low at the pin, because the pin is
+       registered first, and falls at the second edge after the pin rises. At the top ``medN_reset`` rises at edge 3
+       of a core reset, edge 1 being the first ``clk`` edge at which ``rst_n`` is low or has fallen since the edge
+       before, and falls at the fifth edge after the last edge of the core reset.
 
 The beats of one read answer arrive in address order with no beat of another answer between them. Idle cycles between
 them are allowed. Answers to different requests may arrive in any order, and write-done messages may arrive in any
