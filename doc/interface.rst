@@ -103,6 +103,13 @@ first, then lane 1, then a commit request taken in that cycle.
 ``wr_ready`` and ``wr_hint_ready`` are registers. Their inputs include the credits and the lane valid bits and
 ``addr[1:0]`` of the beat offered in the cycle before.
 
+The write port sustains at least 1.98 lines a cycle while the records of the four slices average at most 32 bytes,
+each line is hinted 56 write beats ahead of it, every line read is answered within 48 cycles (from the request on
+``medN_req_*`` to the answer's last beat on ``medN_in_*``), and every write-done arrives within 12 cycles of its
+block's last beat on ``medN_out_*``. The write-done bound comes from ``RECORDS_IN_FLIGHT``, which holds a slice's
+records from their allocation until they are durable, so smaller records, more of which fill a block, need a faster
+write-done. With 32-byte records alone the rate holds up to 27 cycles and is 1.64 lines a cycle at 41.
+
 Hint port
 ---------
 
@@ -669,8 +676,8 @@ layout and its replay are in the specification (Raw records, ECO build). At the 
   malformed. It stops the slice's replay with ``SLICE_STATUS`` bits 1 and 2, and every record before it is emitted.
 * The ECO build replays logs written by the frozen build, whose 11-word coded records it still accepts. The frozen
   build stops at the first raw record of an ECO log as malformed.
-* The write port sustains two lines a cycle while the records of the four slices average at most 32 bytes, where a
-  raw record counts as 80 bytes.
+* The write port sustains the rate given under the write port on the same conditions, where a raw record counts as
+  80 bytes.
 
 A raw record's payload carries no check, so a replay range must end at blocks that are known to be written. A raw
 record that runs from the last written block into one that a power loss left unwritten is cut off by such a range and

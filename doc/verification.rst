@@ -584,6 +584,12 @@ Known weaknesses
   cycles before it. A line that the ingress holds while its slice's line queue is full is not waited for (interface
   document, commit port), and a scratch run that took such a protocol error behind a full queue failed the check on
   a correct acknowledgement. No run of the bench makes one.
+* The workload runs only at the media model's own latencies and with its own record mix. Scratch runs of the same
+  generator with fixed latencies gave at least 1.98 lines a cycle with write-dones 12 cycles after a block's last
+  beat and line reads answered 48 cycles after their request, for records of 16, 24 or 32 bytes alone and for the
+  mix. With write-dones at 13 cycles, 16-byte records alone gave 1.939 lines a cycle, and at the media model's own
+  latencies 1.9445, so a workload of all-zero deltas would fail the throughput goal. 32-byte records alone held the
+  rate up to 27 cycles and gave 1.6391 at 41. The ECO build's raw workload gave 1.9991 at 12 and 48 cycles.
 * The check of hints after a replay holds only while every record's lookup comes within ``HINT_TIMEOUT`` of its
   hint. A scratch replay with ``HINT_TIMEOUT`` at 16 and ``rp_ready`` low in 96% of cycles let 35 to 43 hints a
   slice expire, each counted in ``HINTS_EXPIRED`` and its line fetched again, and every replay beat was correct. No

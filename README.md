@@ -77,7 +77,7 @@ review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 38 
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Write throughput, sustained | at least 1.98 lines a cycle | 1.9991 (frozen); 1.9982 with incompressible lines (ECO) | `signoff` run `slice-r8`; run `top-eco-function-1` |
+| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | 1.9991 (frozen); 1.9982 with incompressible lines (ECO); both with the bench's media model (write-dones within 16 cycles) and records of 16 to 48 bytes | `signoff` run `slice-r8`; run `top-eco-function-1` |
 | Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +10.6 ps, hold +5.0 ps; pass | `signoff` run `slice-r11`, commit `fda0ec0` |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | setup +4.3 ps; hold +6.1 ps; pass (the level fails on one port buffer) | `signoff` run `top-r7`, ECO variant, commit `cec41e3` |
 | Cells, slice | 81,000 | 80,858 synthesized; pass | `signoff` runs `slice-r8` and `slice-r9` |
