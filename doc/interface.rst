@@ -103,6 +103,13 @@ first, then lane 1, then a commit request taken in that cycle.
 ``wr_ready`` and ``wr_hint_ready`` are registers. Their inputs include the credits and the lane valid bits and
 ``addr[1:0]`` of the beat offered in the cycle before.
 
+The write port sustains at least 1.98 lines a cycle while the records of the four slices average at most 32 bytes,
+each line is hinted 56 write beats ahead of it, every line read is answered within 48 cycles (from the request on
+``medN_req_*`` to the answer's last beat on ``medN_in_*``), and every write-done arrives within 12 cycles of its
+block's last beat on ``medN_out_*``. The write-done bound comes from ``RECORDS_IN_FLIGHT``, which holds a slice's
+records from their allocation until they are durable, so smaller records, more of which fill a block, need a faster
+write-done. With 32-byte records alone the rate holds up to 27 cycles and is 1.64 lines a cycle at 41.
+
 Hint port
 ---------
 
@@ -138,9 +145,14 @@ than two of its slice's 64 entries are free, or when it would join an entry held
 entry is free. Several hints and writes of one line may be in flight in any order, and every write of the line is
 encoded against the same home copy.
 
-A buffered line whose hints no write claims is dropped and counted in ``HINTS_EXPIRED`` between ``HINT_TIMEOUT + 1`` and
-``5 x ceil(HINT_TIMEOUT/4) + 1`` cycles after its last hint or write, or after its fill if that is later. The bounds
-follow from the time-out tick every ``ceil(HINT_TIMEOUT/4)`` cycles, which drops the line at its fifth tick.
+A buffered line whose hints no write claims is dropped and counted in ``HINTS_EXPIRED`` at the fifth tick of a
+time-out that ticks every ``ceil(HINT_TIMEOUT/4)`` cycles. The window is counted at the slice's pins from the later of
+the last beat of the line's fill on ``med_in_*`` and the cycle after its last hint on ``sp_hint_*``. A write that
+reaches ``sp_wr_*`` up to ``4 x ceil(HINT_TIMEOUT/4) + 1`` cycles after that cycle finds the line, and one that
+reaches them ``5 x ceil(HINT_TIMEOUT/4) + 3`` or more cycles after it fetches the line again, unless another write of
+the line has held it in the meantime. At the top's ports ``medN_in_*`` are the slice's own pins, and a hint or write
+reaches the pins of slices 0 and 2 three cycles after it is taken and those of slices 1 and 3 five cycles after it,
+while the slice's queue has a free entry.
 
 Commit port
 -----------
@@ -185,14 +197,18 @@ slice. A commit request for a transaction with no such line is acknowledged with
 its sequence number appears nowhere in the log. The acknowledgement closes ``T``. A transaction is open while a line
 of it has been taken since its last commit request, or while a commit of it is pending.
 
-The markers of one request use the write lanes in cycles in which no write beat is held, two slices a cycle, so
-``wr_ready`` is low for 1 cycle for a commit to 1 or 2 slices and for 2 cycles for a commit to 3 or 4.
+The markers of one request use the write lanes in cycles in which no write beat is held, two slices a cycle. They
+hold ``wr_ready`` low only while beats are offered behind the request, for 1 cycle for a commit to 1 or 2 slices and
+for 2 cycles for a commit to 3 or 4 while the slices' line queues have room. With no beat offered, ``wr_ready`` stays
+high while the markers are sent.
 
 A line of ``T`` taken while a commit of ``T`` is pending is a protocol error. It is logged normally and counted in
-``PROTOCOL_ERRORS``. It belongs to the next commit of ``T``. It is counted like any other line from the cycle
-in which it leaves the spine's first stage, so an acknowledgement of the pending commit given after that cycle waits
-for it, and one given in the two cycles before does not. Either order is correct, because the line follows the
-pending commit's markers in sequence order and replay gives it to the next commit.
+``PROTOCOL_ERRORS``. It belongs to the next commit of ``T``. It is counted like any other line once the ingress has
+sent it toward its slice, which happens in the cycle after it is taken at the earliest, and later while that slice's
+line queue is full. An acknowledgement of the pending commit set three or more cycles after the ingress sends the line
+waits for it, and an earlier one does not, so an acknowledgement up to three cycles after the line is taken never
+waits for it. Either order is correct, because the line follows the pending commit's markers in sequence order and
+replay gives it to the next commit.
 
 Replay port
 -----------
@@ -281,7 +297,7 @@ every access is made once. A ``reg_req`` still high when a register reset ends i
    * - ``reg_ack``
      - out
      - 1
-     - Acknowledge level.
+     - Acknowledge level. Low while ``reg_rst_n`` is low.
    * - ``reg_rdata``
      - out
      - 32
@@ -289,8 +305,8 @@ every access is made once. A ``reg_req`` still high when a register reset ends i
    * - ``reg_error``
      - out
      - 1
-     - The access named no register, wrote a read-only register, or wrote a value or at a time that the register's
-       row excludes. Such a write changes nothing.
+     - The access named no register, wrote a read-only register, or made a write that the register's description
+       says gives ``reg_error``. Such a write changes nothing.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -314,9 +330,9 @@ Addresses 0x000 to 0x0FF. Undecoded addresses in this range give ``reg_error``.
      - ``MODE``
      - RW
      - 0
-     - Bits 1:0 are the requested mode: 0 idle, 1 logging, 2 replay. Writing 3, or 1 while any slice's
-       ``LOG_BLOCKS`` is below 2, gives ``reg_error``. Reads return the requested mode in bits 1:0, the current mode in
-       bits 5:4, and in bit 8 whether a change is pending.
+     - Bits 1:0 are the requested mode: 0 idle, 1 logging, 2 replay. Bits 31:2 of a write are ignored. Writing 3,
+       or 1 while any slice's ``LOG_BLOCKS`` is below 2, gives ``reg_error``. Reads return the requested mode in bits
+       1:0, the current mode in bits 5:4, and in bit 8 whether a change is pending.
    * - 0x002
      - ``STATUS``
      - RO
@@ -351,6 +367,9 @@ addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks fro
 register marked "RW in idle" can be written only while the slice's own copy of the mode is idle, which follows the
 current mode of ``MODE`` 4 cycles later. A write to it at other times, and a write to a read-only register, gives
 ``reg_error``.
+
+``TAIL``, ``OLDEST`` and ``REPLAY_START`` must be below ``LOG_BLOCKS``, and software must keep them so. The engine does
+not check them and takes any value without ``reg_error``, and its behaviour with a value out of range is undefined.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +411,7 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
      - ``REPLAY_START``
      - RW in idle
      - 0
-     - Index of the first block to replay. Must be below ``LOG_BLOCKS``.
+     - Index of the first block to replay.
    * - 0x06
      - ``REPLAY_BLOCKS``
      - RW in idle
@@ -409,12 +428,15 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
      - ``HINT_TIMEOUT``
      - RW
      - 1024
-     - Time-out of an unclaimed hinted line (see the hint port). A write outside 16 to 65535 gives ``reg_error``.
+     - Time-out of an unclaimed hinted line, counted at the slice's pins (see the hint port). A write outside 16 to
+       65535 gives ``reg_error``. A new value takes effect when the tick interval under way ends, up to
+       ``ceil(old value/4)`` cycles after the write.
    * - 0x09
      - ``HINTS_EXPIRED``
      - RW
      - 0
-     - 16 bits. Hinted lines dropped unclaimed, by time-out or discard, and hints dropped for want of a free entry.
+     - 16 bits. Hinted lines dropped by time-out or by a mode change, entries whose hints a discard drops (once for
+       each entry, including one that a waiting write holds), and hints dropped for want of a free entry.
        Saturates at 0xFFFF. Lags the drops by 3 cycles. A write of any value clears it, and drops not yet counted are
        counted after the clear.
    * - 0x0A
@@ -548,8 +570,10 @@ beat leaves the pin the cycle after the slice accepts it internally.
    * - ``med_reset``
      - out
      - 1
-     - A register, high from the first edge that samples the slice's reset low until the first edge after the reset
-       is released.
+     - A register. At the slice it rises at the second edge that samples ``rst_n`` low at the pin, because the pin is
+       registered first, and falls at the second edge after the pin rises. At the top ``medN_reset`` rises at edge 3
+       of a core reset, edge 1 being the first ``clk`` edge at which ``rst_n`` is low or has fallen since the edge
+       before, and falls at the fifth edge after the last edge of the core reset.
 
 The beats of one read answer arrive in address order with no beat of another answer between them. Idle cycles between
 them are allowed. Answers to different requests may arrive in any order, and write-done messages may arrive in any
@@ -557,6 +581,10 @@ order. The slice takes every inbound beat in the cycle it arrives, never asks fo
 has at most one block read outstanding. While ``med_reset`` is high the channel controller drops every request, write
 and answer outstanding for the slice and grants no credit. No answer to a request made before a reset reaches the
 slice after it.
+
+The eight beats of a block write leave as the block's rows are written, so idle cycles can separate them for as long
+as the block takes to fill or to reach its close by a commit's flush or ``FLUSH_TIMEOUT``. A channel controller must
+not expect them back to back.
 
 Rules for chain integration
 ---------------------------
@@ -608,6 +636,8 @@ Requests that meet
      - Not taken until they are sent.
    * - Line of ``T`` taken in the same cycle as a commit request of ``T``
      - The line belongs to that commit and is not a protocol error.
+   * - Line of ``T`` taken in the cycle in which bit ``T`` of ``cm_ack_mask`` is set
+     - Not a protocol error. The line belongs to the next commit of ``T``.
    * - Protocol error counted in the cycle in which ``PROTOCOL_ERRORS`` is cleared
      - The error is lost.
    * - ``HINT_DISCARD`` with hints of the slice still queued
@@ -646,8 +676,8 @@ layout and its replay are in the specification (Raw records, ECO build). At the 
   malformed. It stops the slice's replay with ``SLICE_STATUS`` bits 1 and 2, and every record before it is emitted.
 * The ECO build replays logs written by the frozen build, whose 11-word coded records it still accepts. The frozen
   build stops at the first raw record of an ECO log as malformed.
-* The write port sustains two lines a cycle while the records of the four slices average at most 32 bytes, where a
-  raw record counts as 80 bytes.
+* The write port sustains the rate given under the write port on the same conditions, where a raw record counts as
+  80 bytes.
 
 A raw record's payload carries no check, so a replay range must end at blocks that are known to be written. A raw
 record that runs from the last written block into one that a power loss left unwritten is cut off by such a range and

@@ -466,9 +466,6 @@ Questions for the specification
   live, so software needs a second ``HINT_DISCARD`` once the write has read its line.
 * The reset value of ``STATUS`` and ``SLICE_STATUS``: bit 0 (empty) reads 1 after reset, while the table gives 0.
 * The slice's latency from write-done to its durable report, which the bench bounds at 5 cycles.
-* When a new ``HINT_TIMEOUT`` takes effect. The tick counter reloads only when it reaches zero, so after a write
-  of a smaller value a hint can wait out the rest of the old tick interval (up to 16,384 cycles after 65,535) before
-  its age starts to count. The ``+test=hints`` sections that check the bounds closely run at the reset value.
 * When the slices enter reset. The specification says three or four edges after the top, but the three registers
   that carry the reset to the slices are cleared by the core reset, so a slice's ``rst_n`` falls after the first
   edge and ``medN_reset`` rises at the third in every slice. The bench holds the RTL to the latter.
@@ -532,10 +529,10 @@ define.
        comes from the state before the reset. Like the flag above, that report reaches the top's return registers
        by edge 5 and is dropped there. It was caught while a core reset could last two edges.
    * - ``tail_allocator.sv``, ``run_count != RUN_LIMIT - 1`` stuck at 1
-     - Removes the limit of eight records per durable report. The specification reports a run when the next head
-       belongs to another transaction or is not yet durable and sets no limit, so the acknowledge timing is the
-       same and only the record count held against ``RECORDS_IN_FLIGHT`` drops later. The workload still gives 1.990
-       lines a cycle with the limit removed in one slice.
+     - Removes the limit of eight records per durable report. The limit shows only on the slice's ``sp_dur_count``
+       inside the top, and the acknowledge timing is the same, so only the record count held against
+       ``RECORDS_IN_FLIGHT`` drops later. The workload still gives 1.990 lines a cycle with the limit removed in one
+       slice.
    * - ``replay_merge.sv``, ``full || taken`` stuck at 1 in ``output_enable`` (top, spine merge)
      - Equivalent at the ports. The output register then also loads when nothing is waiting, but only in a cycle
        whose ``out_valid`` falls to 0, so the beat it takes is never presented; the next beat to arrive loads it
@@ -583,6 +580,22 @@ Known weaknesses
   not act on the short resets.
 * A pulse between two edges while the core is still in reset is not made (see Runs), so the asynchronous clear of
   the first synchronizer flop by such a pulse is never observed.
+* The acknowledge check expects an acknowledgement to wait for every line of its transaction taken more than three
+  cycles before it. A line that the ingress holds while its slice's line queue is full is not waited for (interface
+  document, commit port), and a scratch run that took such a protocol error behind a full queue failed the check on
+  a correct acknowledgement. No run of the bench makes one.
+* The workload runs only at the media model's own latencies and with its own record mix. Scratch runs of the same
+  generator with fixed latencies gave at least 1.98 lines a cycle with write-dones 12 cycles after a block's last
+  beat and line reads answered 48 cycles after their request, for records of 16, 24 or 32 bytes alone and for the
+  mix. With write-dones at 13 cycles, 16-byte records alone gave 1.939 lines a cycle, and at the media model's own
+  latencies 1.9445, so a workload of all-zero deltas would fail the throughput goal. 32-byte records alone held the
+  rate up to 27 cycles and gave 1.6391 at 41. The ECO build's raw workload gave 1.9991 at 12 and 48 cycles.
+* The check of hints after a replay holds only while every record's lookup comes within ``HINT_TIMEOUT`` of its
+  hint. A scratch replay with ``HINT_TIMEOUT`` at 16 and ``rp_ready`` low in 96% of cycles let 35 to 43 hints a
+  slice expire, each counted in ``HINTS_EXPIRED`` and its line fetched again, and every replay beat was correct. No
+  run replays under a short ``HINT_TIMEOUT``.
+* No run checks when a mode change drops filled hinted entries. The specification drops them when the change starts,
+  and in a scratch run the RTL dropped them when the slices switched mode, 4 cycles after the engine's mode changed.
 
 Raw records (ECO build)
 -----------------------
