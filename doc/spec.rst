@@ -506,8 +506,10 @@ lines that are protocol errors, can reach the slice ahead of it.
 
 A line of a transaction whose commit is pending is a protocol error. It is counted like any other line from the cycle
 in which it leaves the bottom strip, so an acknowledgement after that waits for it, and it sets its slice in the mask
-of the next commit. The error is counted in ``PROTOCOL_ERRORS`` in the cycle after the line is taken. A transaction is
-open while its mask is not zero or a commit is pending.
+of the next commit. The error is counted in ``PROTOCOL_ERRORS`` in the cycle after the line is taken, against the
+commit-pending bit as it was in the cycle in which the line was taken. A line taken in the cycle before the
+acknowledgement is therefore counted, and one taken in the cycle of the acknowledgement is not. A transaction is open
+while its mask is not zero or a commit is pending.
 
 The durable report path gives the third timing requirement. A report from an upper slice is in the slice's report
 register in cycle 1, crosses the two spine registers in cycles 2 and 3, updates the counts in cycle 4, and

@@ -189,15 +189,21 @@ module commit_sequencer
   end
 
   // protocol errors
-  logic [1:0]  error_lines;
-  logic [32:0] error_sum;
+  // A line is reported here one cycle after its port transfer, when a commit completed in the transfer cycle has
+  // already left pending. Its acknowledge bit is set in exactly that cycle, so OR-ing the mask back in gives the
+  // pending state of the transfer cycle.
+  logic [TRANSACTIONS-1:0] pending_at_transfer;
+  logic [1:0]              error_lines;
+  logic [32:0]             error_sum;
+
+  assign pending_at_transfer = pending | cm_ack_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_lines <= 2'b00;
     end else begin
-      error_lines[0] <= taken_valid[0] && pending[taken_txn[0]];
-      error_lines[1] <= taken_valid[1] && pending[taken_txn[1]];
+      error_lines[0] <= taken_valid[0] && pending_at_transfer[taken_txn[0]];
+      error_lines[1] <= taken_valid[1] && pending_at_transfer[taken_txn[1]];
     end
   end
 
