@@ -34,9 +34,9 @@ error, a violated property or a cover not reached, and when a run reaches the li
    * - ``oldline.m``
      - 2 entries, 2 lines, 2 hints, 2 writes, 1 discard, time-out 2 cycles
      - 98 bits
-     - 132,744
-     - 540,480
-     - 33 s
+     - 131,664
+     - 537,976
+     - 24 s (3 threads)
    * - ``durability.m``
      - 2 slices, 2 transactions, 3 lines of 4 units, 3 commits, blocks of 2 units
      - 258 bits
@@ -64,7 +64,7 @@ the log. Free entries, empty queue slots and idle registers are undefined, so th
 
 Writes read the SRAMs in even cycles and fills are written in odd cycles. A write looks up the tag array in the even
 cycle in which it could read, and a hint looks it up in an odd cycle. A hint that matches an entry adds a reference,
-otherwise it takes a free entry and sends a line read. A write that matches takes one reference and reads the entry
+otherwise it takes a free entry and sends a line read. A write that matches takes every reference and reads the entry
 once both halves are filled. A write that misses takes the free entry kept for it, sends a line read and stalls the
 write path until the fill. The entry is freed when the last referencing write has read it, when it stays filled and
 unclaimed for the time-out, or by the discard command. The media channel answers reads in any order, as late as it
@@ -221,6 +221,11 @@ Every copy failed, and the failing trace became a test case. The traces are reco
      - No write-back into the entry
      - replay base differs from the home copy
      - ``murphi_no_writeback``
+   * - oldline
+     - A write takes every hint reference on its entry (one reference instead)
+     - replay base differs from the home copy: two hints and one write left one reference, the write's record retired
+       both hints, and a write after the home write read the old line
+     - ``murphi_two_hints_one_write``
    * - durability
      - Durable reports in log order, from the first block not written
      - commit acknowledged before replay can reach it
@@ -367,6 +372,8 @@ Old-line buffer:
    completes.
 #. The discard drops every hint reference, including those on an entry that a waiting write holds. That entry is
    freed after the write reads it.
+#. A write that matches takes every hint reference on its entry. Each hint taken before the write is retired once the
+   write's record is, so a reference left behind would keep the old line past a home write that the rules allow.
 #. The engine never writes a new line into an entry.
 #. Software may write a line's home copy once no write of it is in flight, no record of it is live, and each of its
    hints is retired. A hint is retired when the next write of its line taken after it (the same cycle counts as

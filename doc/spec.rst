@@ -461,11 +461,11 @@ write fetches on demand. A hint waits while the two-entry line read queue is ful
 for a write that misses.
 
 A write looks up only after every hint taken before it, or in the same cycle, has looked up. Writes are looked up and
-read in port order. At its first lookup a write that matches takes one hint from the count, if any, and holds the
-entry's claim until its read. A write that misses takes a free entry, sends a line read and holds the claim. It stalls
-only the write path, and hint lookups, fills and time-outs go on. The write reads both SRAMs in the first even cycle in
-which the entry is filled and the encoder is ready. An entry is freed at the clock edge that ends its read when no
-hint remains.
+read in port order. At its first lookup a write that matches takes every hint from the count, since every hint taken
+before it is retired with its record, and holds the entry's claim until its read. A write that misses takes a free
+entry, sends a line read and holds the claim. It stalls only the write path, and hint lookups, fills and time-outs go
+on. The write reads both SRAMs in the first even cycle in which the entry is filled and the encoder is ready. An entry
+is freed at the clock edge that ends its read when no hint remains.
 
 Fill beats need no ready, and the buffer takes one beat every cycle. Each half of a fill is written in the first odd
 cycle at or after its beat arrives. A beat that arrives in an odd cycle is written at once, and one that arrives in an
@@ -531,12 +531,13 @@ exist before the read goes out. A second read would need a second buffer, or els
 would be held back, and a block answer could then take the inbound credits that the old-line fills need.
 
 The decoder sends a record's hint when it reads header word 1, and looks the line up after the expansion, so the next
-record's hint overlaps the current record's fetch. A record that is malformed or cut off leaves one hint in the buffer,
-which expires through ``HINT_TIMEOUT``. A record is malformed when its length is outside 2 to 11 or its raw flag is
-set, when a marker has nonzero tags or a length other than 2, when a descriptor has bit 3 or 7 set or a run field
-that disagrees with the tags, or when its length is not ``2 + ceil((n + sum k_i) / 8)``. Pad bytes and the zero high
-header bits are not checked. Every record before a malformed one is emitted, and the malformed record emits nothing.
-A record cut off by the end of the range is dropped, and the decoder stops as done. If the mode leaves replay early,
+record's hint overlaps the current record's fetch. A record that is malformed or cut off leaves its hint in the buffer,
+where it expires through ``HINT_TIMEOUT``, unless the lookup of an earlier record of the same line has taken it. A
+record is malformed when its length is outside 2 to 11 or its raw flag is set, when a marker has nonzero tags or a
+length other than 2, when a descriptor has bit 3 or 7 set or a run field that disagrees with the tags, or when its
+length is not ``2 + ceil((n + sum k_i) / 8)``. Pad bytes and the zero high header bits are not checked. Every
+record before a malformed one is emitted, and the malformed record emits nothing. A record cut off by the end of the
+range is dropped, and the decoder stops as done. If the mode leaves replay early,
 the decoder stops, absorbs any block read already made, and finishes a line pair already started.
 
 The replay output register in ``slice_link`` loads only when empty, so that ``sp_rp_ready`` feeds a flop only, and one

@@ -462,8 +462,9 @@ Questions for the specification
 * Whether a line taken while an empty commit of its transaction is pending holds that acknowledgement back. The
   6-cycle rule for empty commits says no, the rule that every line of the transaction be durable says yes, and the
   late-line counterexample chose yes.
-* Whether a write claims a hint of its line taken in the same cycle or just after it. The RTL leaves such a hint
-  live, so software needs a second ``HINT_DISCARD`` once the write has read its line.
+* Whether a write claims a hint of its line taken just after it. A write takes every hint that has looked up
+  before it, those of its own cycle included, but a hint taken after it that looks up later stays live, so software
+  needs a second ``HINT_DISCARD`` once the write has read its line.
 * The reset value of ``STATUS`` and ``SLICE_STATUS``: bit 0 (empty) reads 1 after reset, while the table gives 0.
 * The slice's latency from write-done to its durable report, which the bench bounds at 5 cycles.
 * When a new ``HINT_TIMEOUT`` takes effect. The tick counter reloads only when it reaches zero, so after a write

@@ -499,12 +499,12 @@ module oldline_buffer
     assign drop[entry] = (discard && live[entry]) || expire;
     assign unhinted = discard || expire;
 
+    // A write takes every hint on the entry. Each hint taken before the write is retired with the write's record,
+    // after which software may rewrite the home copy, so none of them may keep the line.
     always_comb begin
       hints_kept = hints[entry];
-      if (unhinted) begin
+      if (unhinted || taken) begin
         hints_kept = 4'd0;
-      end else if (taken && live[entry]) begin
-        hints_kept = hints[entry] - 4'd1;
       end
     end
 
@@ -519,9 +519,8 @@ module oldline_buffer
       end
     end
 
-    // A read takes the last hint of an entry that it hits fresh, and a claimed entry is read with none.
-    assign read_frees = head_claim ? (claim[entry] && hints[entry] == 4'd0) :
-                                     (hit_onehot[entry] && hints[entry] <= 4'd1);
+    // a fresh hit frees its entry, a claimed one is kept for hints that joined while its write waited
+    assign read_frees = head_claim ? (claim[entry] && hints[entry] == 4'd0) : hit_onehot[entry];
 
     // freed after its last read, when dropped once filled, and when a marked entry's fill lands
     assign release_entry = (read_go && read_frees) ||

@@ -237,16 +237,14 @@ begin
   end;
 end;
 
--- the write pairs with the oldest hint of its line accepted before it
+-- the write retires every hint of its line accepted before it
 procedure push_write(l: line_t);
 begin
   write_queue[write_count].line := l;
   write_queue[write_count].hints_ahead := hint_count;
   write_count := write_count + 1;
   writes_left := writes_left - 1;
-  if unpaired_hints[l] > 0 then
-    unpaired_hints[l] := unpaired_hints[l] - 1;
-  end;
+  unpaired_hints[l] := 0;
 end;
 
 startstate
@@ -342,9 +340,7 @@ begin
           e := live_match(l);
           if e != ENTRIES then
             entry[e].bound := true;
-            if entry[e].refs > 0 then
-              entry[e].refs := entry[e].refs - 1;
-            end;
+            entry[e].refs := 0;
             touched[e] := true;
           else
             e := first_free();
