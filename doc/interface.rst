@@ -338,10 +338,11 @@ Addresses 0x000 to 0x0FF. Undecoded addresses in this range give ``reg_error``.
 A write to ``MODE`` that changes the requested mode starts a change. The write, hint and commit ports close from the
 next cycle, and a transfer offered later waits until logging resumes. The change flushes every slice, drops every
 buffered line that holds only unclaimed hints, and waits until the ingress, the spine and every slice are empty, every
-record is durable and every pending commit acknowledged. It then switches all four slices in the same cycle, and the
-current mode follows. The ports open one cycle after the current mode becomes logging. Open transactions with no
-commit request are not waited for. They stay open, replay treats them as not committed, and they can be committed
-after logging resumes.
+record is durable and every pending commit acknowledged. A change requested during replay ends the replay early. Each
+slice then makes no further block read, emits no record beyond the one that it has begun to output, and sets
+``SLICE_STATUS`` bit 1. The change then switches all four slices in the same cycle, and the current mode follows.
+The ports open one cycle after the current mode becomes logging. Open transactions with no commit request are not
+waited for. They stay open, replay treats them as not committed, and they can be committed after logging resumes.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -402,9 +403,9 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
      - ``SLICE_STATUS``
      - RO
      - 0x1
-     - Bit 0: slice empty (``sp_idle``). Bit 1: replay stopped, at the end of the range or at a malformed record.
-       Bit 2: replay found a malformed record. Bits 1 and 2 stay set until the next replay starts. Bit 3: logging is
-       stalled on ``OLDEST``.
+     - Bit 0: slice empty (``sp_idle``). Bit 1: replay stopped, at the end of the range, at a malformed record or by
+       a mode change. Bit 2: replay found a malformed record. Bits 1 and 2 stay set until the next replay starts.
+       Bit 3: logging is stalled on ``OLDEST``.
    * - 0x08
      - ``HINT_TIMEOUT``
      - RW

@@ -173,7 +173,7 @@ left a transaction's count in the commit sequencer at 127).
    * - ``sp_flush``
      - in
      - 1
-     - Close and write the partial block. A level.
+     - In logging, close and write the partial block. In replay, stop the decoder. A level.
    * - ``sp_mode``
      - in
      - 2
@@ -537,8 +537,14 @@ record is malformed when its length is outside 2 to 11 or its raw flag is set, w
 length other than 2, when a descriptor has bit 3 or 7 set or a run field that disagrees with the tags, or when its
 length is not ``2 + ceil((n + sum k_i) / 8)``. Pad bytes and the zero high header bits are not checked. Every
 record before a malformed one is emitted, and the malformed record emits nothing. A record cut off by the end of the
-range is dropped, and the decoder stops as done. If the mode leaves replay early,
-the decoder stops, absorbs any block read already made, and finishes a line pair already started.
+range is dropped, and the decoder stops as done.
+
+A mode change requested during replay holds ``sp_flush`` high to every slice, and the flush, registered in the decoder,
+stops a decoder that is still parsing. The decoder then sends no further block read, absorbs any block read already
+made, drops the record being parsed and its hint if not yet sent, and finishes the record already handed to its output
+stage (the old line lookup of a line record, then its beats). It then reports done and idle, so the change can
+complete. A change that is cancelled after that leaves the replay stopped. The next replay starts from
+``REPLAY_START`` with an empty block buffer.
 
 The replay output register in ``slice_link`` loads only when empty, so that ``sp_rp_ready`` feeds a flop only, and one
 slice gives at most one beat every two cycles. The top merges each pair of slices beside them and then the two pairs

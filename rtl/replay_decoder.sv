@@ -5,6 +5,7 @@ module replay_decoder
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic [1:0]            mode,
+  input  logic                  flush,
 
   // slice registers
   input  logic [31:0]           log_base,
@@ -110,6 +111,8 @@ module replay_decoder
   logic                         stream_end;
   logic                         parsing;
   logic                         start;
+  logic                         mode_left;
+  logic                         stop_request;
   logic                         leaving;
 
   assign block_busy = block_req_valid || block_inflight;
@@ -117,7 +120,19 @@ module replay_decoder
   assign parsing = (parse_state != PARSE_IDLE) && (parse_state != PARSE_START) && (parse_state != PARSE_STOP) &&
                    (parse_state != PARSE_DONE);
   assign start = (parse_state == PARSE_IDLE) && (mode == MODE_REPLAY);
-  assign leaving = (mode != MODE_REPLAY);
+  assign mode_left = (mode != MODE_REPLAY);
+  assign leaving = mode_left || stop_request;
+
+  // The top holds sp_flush while a mode change is pending, and the change waits for this slice to go idle, so in
+  // replay the flush stops the parser. It is taken only once parsing has begun, because the flush of the change
+  // that started this replay is still high at an upper slice's pin for a cycle after the new mode arrives.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_request <= 1'b0;
+    end else begin
+      stop_request <= flush && parsing;
+    end
+  end
   assign block_req_addr = {(ADDR_WIDTH - MEDIA_BLOCK_WIDTH - 2)'(0), media_block, 2'b00};
   assign block_req_tag = '0;
 
@@ -169,7 +184,7 @@ module replay_decoder
 
       if (block_req_valid && block_req_ready) begin
         block_req_valid <= 1'b0;
-      end else if (parsing && (filled == '0) && !block_busy && !blocks_done) begin
+      end else if (parsing && !leaving && (filled == '0) && !block_busy && !blocks_done) begin
         block_req_valid <= 1'b1;
       end
 
@@ -519,8 +534,9 @@ module replay_decoder
             out_state <= OUT_LOOKUP;
           end
         end
+        // a stop in replay lets the lookup finish, because the old-line buffer may already hold a claim for it
         OUT_LOOKUP: begin
-          if (leaving) begin
+          if (mode_left) begin
             out_state <= OUT_EMPTY;
           end else if (line_ready) begin
             out_state <= OUT_XOR;

@@ -532,6 +532,7 @@ module rlog_slice
     .rst_n            (reset_n),
     .scan_en          (scan_en),
     .mode             (mode),
+    .flush            (sp_flush),
     .log_base         (reg_log_base),
     .log_blocks       (reg_log_blocks),
     .replay_start     (reg_replay_start),
