@@ -33,7 +33,8 @@ Clocks, resets and modes
      - Register clock, 5.0 ns, asynchronous to ``clk``.
    * - ``reg_rst_n``
      - in
-     - Register reset, active low, for the register front end alone.
+     - Register reset, active low, for the register front end alone. ``reg_ack`` and ``reg_error`` are low from its
+       assertion.
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in the functional mode.
@@ -52,10 +53,11 @@ because at the functional period the wire from an upper slice's chain end to the
 period. The slice's ``scan_out`` is defined in the same way, and the top passes each one to its own port through
 buffers only.
 
-A core reset alone returns every core register to its reset value, closes the write, hint and commit ports (their
-ready outputs are low while the core is in reset and after it, until software sets the mode to logging), drops every
-line, record and commit that was in flight, and asserts ``medN_reset`` on every media channel. The register port does
-not acknowledge during a core reset. An access that was under way completes exactly once after the core leaves reset,
+A core reset alone returns every core register to its reset value, closes the write, hint and commit ports, drops
+every line, record and commit that was in flight, and asserts ``medN_reset`` on every media channel. The ready
+outputs, ``cm_ack_valid``, ``cm_ack_mask`` and ``rp_valid`` are low from the assertion of ``rst_n``, and the ready
+outputs stay low after the reset until software sets the mode to logging. The register port does not acknowledge
+during a core reset. An access that was under way completes exactly once after the core leaves reset,
 and a write made then is applied to the reset register values. A register reset alone withdraws the register front
 end's request and leaves every core register and all traffic unchanged.
 
@@ -100,8 +102,9 @@ A line taken by the write port opens its transaction if it was not open. The eng
 on every line and every commit request, counting up from 0 after a core reset and wrapping. In one cycle lane 0 comes
 first, then lane 1, then a commit request taken in that cycle.
 
-``wr_ready`` and ``wr_hint_ready`` are registers. Their inputs include the credits and the lane valid bits and
-``addr[1:0]`` of the beat offered in the cycle before.
+``wr_ready`` and ``wr_hint_ready`` are registers, ANDed with the core reset so that they fall as soon as ``rst_n`` is
+asserted. Their inputs include the credits and the lane valid bits and ``addr[1:0]`` of the beat offered in the cycle
+before.
 
 Hint port
 ---------

@@ -554,6 +554,8 @@ Not covered
 * The order of markers of different commits within a slice.
 * ``RECORDS_IN_FLIGHT`` other than its default.
 * Murphi counterexamples added after these runs.
+* The ready, valid and acknowledge outputs between the fall of ``rst_n`` or ``reg_rst_n`` and the next edge, and a
+  line taken in the cycle before the acknowledgement of its transaction's commit.
 * Code that no run reaches: the decoder's upper block-count borrow (ranges of 65,536 blocks or more), its checks for a
   payload that runs out or a length that disagrees only at the last delta word, a beat arriving for the word at the
   read pointer, leaving replay before the range ends, the default arms of its state machines, the compactor's

@@ -222,6 +222,26 @@ module rlog_top
     .rst_n_sync (register_rst_n)
   );
 
+  // Each handshake output is gated with its domain's reset, whose synchronizer clears asynchronously, because the
+  // output registers reset synchronously and would otherwise stay high until the first edge after the reset pin falls.
+  logic                    ingress_wr_ready;
+  logic                    ingress_hint_ready;
+  logic                    ingress_commit_ready;
+  logic                    sequencer_ack_valid;
+  logic [TRANSACTIONS-1:0] sequencer_ack_mask;
+  logic                    merge_rp_valid;
+  logic                    port_reg_ack;
+  logic                    port_reg_error;
+
+  assign wr_ready = ingress_wr_ready && core_rst_n;
+  assign wr_hint_ready = ingress_hint_ready && core_rst_n;
+  assign cm_req_ready = ingress_commit_ready && core_rst_n;
+  assign cm_ack_valid = sequencer_ack_valid && core_rst_n;
+  assign cm_ack_mask = sequencer_ack_mask & {TRANSACTIONS{core_rst_n}};
+  assign rp_valid = merge_rp_valid && core_rst_n;
+  assign reg_ack = port_reg_ack && register_rst_n;
+  assign reg_error = port_reg_error && register_rst_n;
+
   // write ingress
   logic [1:0]                       ingress_line_valid;
   spine_line_t [1:0]                ingress_line_lane;
@@ -257,17 +277,17 @@ module rlog_top
     .clk                (clk),
     .rst_n              (core_rst_n),
     .wr_valid           (wr_valid),
-    .wr_ready           (wr_ready),
+    .wr_ready           (ingress_wr_ready),
     .wr_lane_valid      (wr_lane_valid),
     .wr_addr            (wr_addr),
     .wr_txn             (wr_txn),
     .wr_data            (wr_data),
     .wr_hint_valid      (wr_hint_valid),
-    .wr_hint_ready      (wr_hint_ready),
+    .wr_hint_ready      (ingress_hint_ready),
     .wr_hint_lane_valid (wr_hint_lane_valid),
     .wr_hint_addr       (wr_hint_addr),
     .cm_req_valid       (cm_req_valid),
-    .cm_req_ready       (cm_req_ready),
+    .cm_req_ready       (ingress_commit_ready),
     .cm_req_txn         (cm_req_txn),
     .ports_open         (ports_open),
     .commit_pending     (commit_pending),
@@ -338,8 +358,8 @@ module rlog_top
     .durable_count   (durable_count),
     .flush_all       (flush_all),
     .slice_flush     (slice_flush),
-    .cm_ack_valid    (cm_ack_valid),
-    .cm_ack_mask     (cm_ack_mask),
+    .cm_ack_valid    (sequencer_ack_valid),
+    .cm_ack_mask     (sequencer_ack_mask),
     .commit_pending  (commit_pending),
     .error_clear     (error_clear),
     .protocol_errors (protocol_errors),
@@ -379,9 +399,9 @@ module rlog_top
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
+    .reg_ack         (port_reg_ack),
     .reg_rdata       (reg_rdata),
-    .reg_error       (reg_error),
+    .reg_error       (port_reg_error),
     .slice_reg_valid (reg_valid),
     .slice_reg_write (slice_reg_write),
     .slice_reg_addr  (slice_reg_addr),
@@ -516,7 +536,7 @@ module rlog_top
     .in_valid  (pair_valid),
     .in_ready  (pair_ready),
     .in_beat   (pair_beat),
-    .out_valid (rp_valid),
+    .out_valid (merge_rp_valid),
     .out_ready (rp_ready),
     .out_beat  (replay_beat)
   );
