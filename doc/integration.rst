@@ -423,8 +423,9 @@ Resets
      - Rule
    * - ``rst_n``
      - ``clk``
-     - Asserted asynchronously, released through ``reset_sync`` on ``clk``. A pulse of any width resets the core,
-       which stays in reset for at least eight edges. The slices take it through three registers each and leave
+     - Asserted asynchronously, released through an eight-stage ``reset_sync`` on ``clk``. A pulse of any width
+       resets the core, which stays in reset until the eighth edge that finds ``rst_n`` high, so for at least eight
+       edges. The slices take it through three registers each and leave
        reset together, 3 cycles after the top's core logic.
    * - ``reg_rst_n``
      - ``reg_clk``

@@ -26,8 +26,10 @@ Clocks, resets and modes
      - Core clock, 0.909 ns (1.1 GHz).
    * - ``rst_n``
      - in
-     - Core reset, active low. Asserted asynchronously, released inside through a synchronizer. A pulse of any width,
-       even one between two clock edges, resets the core, which then stays in reset for at least eight edges.
+     - Core reset, active low. Asserted asynchronously, released inside through a synchronizer of eight stages, so
+       the core leaves reset after the eighth rising edge of ``clk`` that finds ``rst_n`` high. A pulse of any width,
+       even one between two clock edges, therefore resets the core for at least eight edges, and a pulse during a
+       reset starts the eight edges again.
    * - ``reg_clk``
      - in
      - Register clock, 5.0 ns, asynchronous to ``clk``.

@@ -234,6 +234,47 @@ The good inputs must pass, and each bad input must fail with the line given belo
      - A slice report whose ``drop/VDD`` has no value
      - unparsed line
 
+Core reset stretch
+------------------
+
+The interface document requires the core to stay in reset for at least eight edges after any pulse of ``rst_n``,
+even one between two edges, from any state and whatever the skew of the reset nets. A zero-delay simulation cannot
+show skew, so ``scripts/reset_stretch/run.sh`` proves the rule on the RTL with Yosys. It reads ``rlog_top`` with
+every module but ``reset_sync`` as a black box, cuts out the logic that drives ``core_rst_n``, maps it to gate-level
+flops and replaces each flop with a stand-in (``scripts/reset_stretch/cells.sv``) that sees its data and its
+asynchronous input through delays of its own, of zero to two steps. The harness (``scripts/reset_stretch/check.sv``)
+runs the clock with a period of eight steps from any phase, starts every flop in any state, and drives ``rst_n``
+freely after three steps high, in pulses of at least five steps.
+
+The pulse width is the proof's one assumption. A pulse narrower than the skew of the clears between two stages plus
+the delay of the data between them can release a stage before the cleared output of the stage ahead of it arrives,
+and no synchronizer whose stages feed only the next one, as the crossing check requires, is safe from that.
+
+``sat -seq 90`` then proves that each pulse shows in the sampled core reset by the second edge after it falls, and
+that every reset shown after a pulse lasts at least eight edges. A reset that breaks the rule ends within nine edges
+of the pulse that starts it, and the start state is free, so 90 steps (eleven periods and two steps) leave no such
+counterexample out. Two more solver runs must each find a reset that ends, one of them after a pulse with no edge inside it, to
+show that the constraints leave room for both. On a failure the script prints the counterexample step by step with
+every flop of the extracted logic. A missing tool, a Yosys error, a time-out of 600 s and constraints that allow no
+complete reset are failures too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - The RTL
+     - Pass, in about 8 s
+   * - ``tests/cases/reset_stretch/plain_hold.patch``: a two-stage synchronizer and an eight-edge count in plain
+       flops that sample the core reset
+     - Fail: a reset of 6 edges, from a start state with ``core_running`` at 0 and part of ``core_reset_hold`` set
+   * - ``tests/cases/reset_stretch/two_stages.patch``: a two-stage synchronizer alone
+     - Fail: a reset of 4 edges
+
+``make reset-stretch`` runs the proof on ``rtl`` (also in CI as ``ci-reset-stretch``), and
+``make reset-stretch-selftest`` runs it on ``rtl``, which must pass, and on a copy with each case of
+``tests/cases/reset_stretch`` applied, which must fail with a short reset.
+
 Status
 ------
 

@@ -98,7 +98,8 @@ Slice ports
 The media port ``med_*`` is as given in the interface document. The slice's other ports face the spine. All are on
 ``clk``. The slice's ``rst_n`` is a synchronous reset, driven from the top level's reset synchronizer through three
 registers for every slice, so the four slices leave reset 3 cycles after the top's core reset and in the same cycle.
-The top's core reset is the synchronizer's output, held low for at least eight edges in all. A slice's registers
+The top's core reset comes from a reset synchronizer of eight stages, which ``rst_n`` clears asynchronously, so every
+pulse starts it again and the core leaves reset after the eighth edge that finds ``rst_n`` high. A slice's registers
 take the reset two edges after the top's (the spine's reset registers, then the slice's pin register), and a report
 that a slice sends before then would otherwise meet top registers already out of reset (a pulse between two edges
 left a transaction's count in the commit sequencer at 127).

@@ -473,12 +473,6 @@ Questions for the specification
 * When the slices enter reset. The specification says three or four edges after the top, but the three registers
   that carry the reset to the slices are cleared by the core reset, so a slice's ``rst_n`` falls after the first
   edge and ``medN_reset`` rises at the third in every slice. The bench holds the RTL to the latter.
-* Whether the eight edges of a core reset start again with a pulse that comes while the core is still in reset. The
-  RTL does not restart them, and the slices stay in reset throughout, so nothing from before the first pulse can
-  reach the top.
-* Whether replay can be left before its range ends. The specification describes the decoder stopping early, but
-  the mode change waits for ``sp_idle``, which a replaying slice holds low until its range is done. A range of
-  513 blocks over a 40-block region ran to its end (about 22,000 cycles) before ``MODE`` reached idle.
 
 Known mutant survivors
 ----------------------
@@ -586,6 +580,14 @@ Known weaknesses
   not act on the short resets.
 * A pulse between two edges while the core is still in reset is not made (see Runs), so the asynchronous clear of
   the first synchronizer flop by such a pulse is never observed.
+* Four expectations of the bench describe behaviour that the RTL no longer has, so every run fails on it. The bench
+  releases the core reset at the later of edge 8 and the synchronizer's release two edges after ``rst_n`` rises (see
+  "Core reset and ``medN_reset``"), while the RTL releases it after the eighth edge that finds ``rst_n`` high. Every
+  run therefore stops at its first core reset (``med0_reset is 1 at edge 41 of a core reset, expected 0`` for a
+  reset with ``rst_n`` low at 33 edges). ``+test=hints`` expects ``HINTS_LIVE`` to keep a line hinted 17 times after
+  its first write, and the ``same_line_hhww`` and ``both_lanes`` cases of ``+test=murphi`` expect one line read. A
+  write now takes every hint of its entry and frees the line at its read, so the next write of the line fetches it
+  again. With these four expectations changed in a copy of the bench, the twelve runs pass on the RTL.
 
 Raw records (ECO build)
 -----------------------

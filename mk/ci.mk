@@ -2,9 +2,9 @@
 SIGNOFF_CORES ?= 6
 CI_OUT = build/signoff/ci
 
-.PHONY: ci-function ci-function-top ci-function-slice ci-early ci-four-state
+.PHONY: ci-function ci-function-top ci-function-slice ci-early ci-four-state ci-reset-stretch
 
-ci: ci-function ci-four-state ci-early
+ci: ci-function ci-four-state ci-reset-stretch ci-early
 
 ci-function: ci-function-top ci-function-slice
 
@@ -16,6 +16,9 @@ ci-function-slice:
 
 ci-four-state:
 	sh scripts/four_state_sim.sh
+
+ci-reset-stretch:
+	sh scripts/reset_stretch/run.sh rtl build/reset_stretch
 
 # constraints and taps on the placed slice, and on the top's synthesized netlist
 ci-early: gp-slice synth-top

@@ -181,40 +181,21 @@ module rlog_top
   } spine_payload_t;
 
   // resets
-  logic core_sync_rst_n;
   logic core_rst_n;
   logic register_rst_n;
 
-  reset_sync u_core_reset (
+  // A core reset lasts at least eight edges, however short the pin's pulse. A slice's registers take the reset two
+  // edges after the top's, through the spine's reset registers and the slice's pin register, and a report that a
+  // slice sends before then must meet top registers that are still in reset. The edges are counted in the
+  // synchronizer's own stages, which rst_n clears asynchronously, so every pulse starts the count again whatever
+  // state the stages held.
+  reset_sync #(
+    .STAGES (8)
+  ) u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (core_sync_rst_n)
+    .rst_n_sync (core_rst_n)
   );
-
-  // A core reset lasts at least eight cycles, however short the pin's pulse, and a longer one ends when the
-  // synchronizer releases it. A slice's registers take the reset two edges after the top's, through the spine's
-  // reset registers and the slice's pin register, and a report that a slice sends before then must meet top
-  // registers that are still in reset. The hold fills with ones during a reset and stays full while the core runs,
-  // so it reaches a known state in any reset of eight edges whatever it powers up with; core_running follows the
-  // reset within one edge.
-  logic       core_running;
-  logic [7:0] core_reset_hold;
-  logic       core_reset_done;
-
-  always_ff @(posedge clk) begin
-    core_running <= core_rst_n;
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_running && !core_rst_n) begin
-      core_reset_hold <= 8'd1;
-    end else if (!core_rst_n) begin
-      core_reset_hold <= {core_reset_hold[6:0], 1'b1};
-    end
-  end
-
-  assign core_reset_done = core_reset_hold[7];
-  assign core_rst_n = core_sync_rst_n && core_reset_done;
 
   reset_sync u_register_reset (
     .clk        (reg_clk),

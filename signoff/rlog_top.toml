@@ -50,8 +50,7 @@ lib = { slow = "$flow/rlog_slice/views/rlog_slice_slow.lib", typical = "$flow/rl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request_level"]
-gated_by = ["core_reset_hold"]
-reason = "the register side's request level, taken into clk by the two flops of u_request_sync; both stages are cleared by the core's synchronous reset, which the reset hold (core_reset_hold[7]) extends after rst_n until eight edges have passed"
+reason = "the register side's request level, taken into clk by the two flops of u_request_sync; both stages are cleared by the core's synchronous reset, the output of the eight-stage u_core_reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -73,7 +72,7 @@ reason = "held while the acknowledge level is up, and loaded into reg_rdata and 
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset port reaches only the two flops of its reset_sync (u_core_reset, u_register_reset), which release it on their own clock"
+reason = "each reset port reaches only the flops of its reset_sync (eight in u_core_reset, two in u_register_reset), which release it on their own clock"
 
 # bumps: five source points along the own net's M9 strap under each 16 um pad, written by flow/scripts/top_bumps.tcl
 # from the layout and written again whenever the outline changes
