@@ -26,7 +26,7 @@ for step in steps:
     row = values[step]
     if row.get("pulse_missed") == "1":
         failed = step
-        reason = f"reset_stretch: at step {step} the core reset still shows no sign of the pulse, two edges after it fell"
+        reason = f"reset_stretch: at step {step}, two edges after the pulse fell, the core reset shows no sign of it"
         break
     if row.get("reset_ends") == "1" and int(row.get("low_run", "0"), 2) < 8:
         failed = step
