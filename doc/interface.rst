@@ -26,14 +26,17 @@ Clocks, resets and modes
      - Core clock, 0.909 ns (1.1 GHz).
    * - ``rst_n``
      - in
-     - Core reset, active low. Asserted asynchronously, released inside through a synchronizer. A pulse of any width,
-       even one between two clock edges, resets the core, which then stays in reset for at least eight edges.
+     - Core reset, active low. Asserted asynchronously, released inside through a synchronizer of eight stages, so
+       the core leaves reset after the eighth rising edge of ``clk`` that finds ``rst_n`` high. A pulse of any width,
+       even one between two clock edges, therefore resets the core for at least eight edges, and a pulse during a
+       reset starts the eight edges again.
    * - ``reg_clk``
      - in
      - Register clock, 5.0 ns, asynchronous to ``clk``.
    * - ``reg_rst_n``
      - in
-     - Register reset, active low, for the register front end alone.
+     - Register reset, active low, for the register front end alone. ``reg_ack`` and ``reg_error`` are low from its
+       assertion.
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in the functional mode.
@@ -52,10 +55,11 @@ because at the functional period the wire from an upper slice's chain end to the
 period. The slice's ``scan_out`` is defined in the same way, and the top passes each one to its own port through
 buffers only.
 
-A core reset alone returns every core register to its reset value, closes the write, hint and commit ports (their
-ready outputs are low while the core is in reset and after it, until software sets the mode to logging), drops every
-line, record and commit that was in flight, and asserts ``medN_reset`` on every media channel. The register port does
-not acknowledge during a core reset. An access that was under way completes exactly once after the core leaves reset,
+A core reset alone returns every core register to its reset value, closes the write, hint and commit ports, drops
+every line, record and commit that was in flight, and asserts ``medN_reset`` on every media channel. The ready
+outputs, ``cm_ack_valid``, ``cm_ack_mask`` and ``rp_valid`` are low from the assertion of ``rst_n``, and the ready
+outputs stay low after the reset until software sets the mode to logging. The register port does not acknowledge
+during a core reset. An access that was under way completes exactly once after the core leaves reset,
 and a write made then is applied to the reset register values. A register reset alone withdraws the register front
 end's request and leaves every core register and all traffic unchanged.
 
@@ -100,8 +104,9 @@ A line taken by the write port opens its transaction if it was not open. The eng
 on every line and every commit request, counting up from 0 after a core reset and wrapping. In one cycle lane 0 comes
 first, then lane 1, then a commit request taken in that cycle.
 
-``wr_ready`` and ``wr_hint_ready`` are registers. Their inputs include the credits and the lane valid bits and
-``addr[1:0]`` of the beat offered in the cycle before.
+``wr_ready`` and ``wr_hint_ready`` are registers, ANDed with the core reset so that they fall as soon as ``rst_n`` is
+asserted. Their inputs include the credits and the lane valid bits and ``addr[1:0]`` of the beat offered in the cycle
+before.
 
 The write port sustains at least 1.98 lines a cycle while the records of the four slices average at most 32 bytes,
 each line is hinted 56 write beats ahead of it, every line read is answered within 48 cycles (from the request on
@@ -354,10 +359,11 @@ Addresses 0x000 to 0x0FF. Undecoded addresses in this range give ``reg_error``.
 A write to ``MODE`` that changes the requested mode starts a change. The write, hint and commit ports close from the
 next cycle, and a transfer offered later waits until logging resumes. The change flushes every slice, drops every
 buffered line that holds only unclaimed hints, and waits until the ingress, the spine and every slice are empty, every
-record is durable and every pending commit acknowledged. It then switches all four slices in the same cycle, and the
-current mode follows. The ports open one cycle after the current mode becomes logging. Open transactions with no
-commit request are not waited for. They stay open, replay treats them as not committed, and they can be committed
-after logging resumes.
+record is durable and every pending commit acknowledged. A change requested during replay ends the replay early. Each
+slice then makes no further block read, emits no record beyond the one that it has begun to output, and sets
+``SLICE_STATUS`` bit 1. The change then switches all four slices in the same cycle, and the current mode follows.
+The ports open one cycle after the current mode becomes logging. Open transactions with no commit request are not
+waited for. They stay open, replay treats them as not committed, and they can be committed after logging resumes.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -421,9 +427,9 @@ not check them and takes any value without ``reg_error``, and its behaviour with
      - ``SLICE_STATUS``
      - RO
      - 0x1
-     - Bit 0: slice empty (``sp_idle``). Bit 1: replay stopped, at the end of the range or at a malformed record.
-       Bit 2: replay found a malformed record. Bits 1 and 2 stay set until the next replay starts. Bit 3: logging is
-       stalled on ``OLDEST``.
+     - Bit 0: slice empty (``sp_idle``). Bit 1: replay stopped, at the end of the range, at a malformed record or by
+       a mode change. Bit 2: replay found a malformed record. Bits 1 and 2 stay set until the next replay starts.
+       Bit 3: logging is stalled on ``OLDEST``.
    * - 0x08
      - ``HINT_TIMEOUT``
      - RW

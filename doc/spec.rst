@@ -98,7 +98,8 @@ Slice ports
 The media port ``med_*`` is as given in the interface document. The slice's other ports face the spine. All are on
 ``clk``. The slice's ``rst_n`` is a synchronous reset, driven from the top level's reset synchronizer through three
 registers for every slice, so the four slices leave reset 3 cycles after the top's core reset and in the same cycle.
-The top's core reset is the synchronizer's output, held low for at least eight edges in all. A slice's registers
+The top's core reset comes from a reset synchronizer of eight stages, which ``rst_n`` clears asynchronously, so every
+pulse starts it again and the core leaves reset after the eighth edge that finds ``rst_n`` high. A slice's registers
 take the reset two edges after the top's (the spine's reset registers, then the slice's pin register), and a report
 that a slice sends before then would otherwise meet top registers already out of reset (a pulse between two edges
 left a transaction's count in the commit sequencer at 127).
@@ -173,7 +174,7 @@ left a transaction's count in the commit sequencer at 127).
    * - ``sp_flush``
      - in
      - 1
-     - Close and write the partial block. A level.
+     - In logging, close and write the partial block. In replay, stop the decoder. A level.
    * - ``sp_mode``
      - in
      - 2
@@ -463,11 +464,11 @@ write fetches on demand. A hint waits while the two-entry line read queue is ful
 for a write that misses.
 
 A write looks up only after every hint taken before it, or in the same cycle, has looked up. Writes are looked up and
-read in port order. At its first lookup a write that matches takes one hint from the count, if any, and holds the
-entry's claim until its read. A write that misses takes a free entry, sends a line read and holds the claim. It stalls
-only the write path, and hint lookups, fills and time-outs go on. The write reads both SRAMs in the first even cycle in
-which the entry is filled and the encoder is ready. An entry is freed at the clock edge that ends its read when no
-hint remains.
+read in port order. At its first lookup a write that matches takes every hint from the count, since every hint taken
+before it is retired with its record, and holds the entry's claim until its read. A write that misses takes a free
+entry, sends a line read and holds the claim. It stalls only the write path, and hint lookups, fills and time-outs go
+on. The write reads both SRAMs in the first even cycle in which the entry is filled and the encoder is ready. An entry
+is freed at the clock edge that ends its read when no hint remains.
 
 Fill beats need no ready, and the buffer takes one beat every cycle. Each half of a fill is written in the first odd
 cycle at or after its beat arrives. A beat that arrives in an odd cycle is written at once, and one that arrives in an
@@ -508,8 +509,10 @@ lines that are protocol errors, can reach the slice ahead of it.
 
 A line of a transaction whose commit is pending is a protocol error. It is counted like any other line from the cycle
 in which it leaves the bottom strip, so an acknowledgement after that waits for it, and it sets its slice in the mask
-of the next commit. The error is counted in ``PROTOCOL_ERRORS`` in the cycle after the line is taken. A transaction is
-open while its mask is not zero or a commit is pending.
+of the next commit. The error is counted in ``PROTOCOL_ERRORS`` in the cycle after the line is taken, against the
+commit-pending bit as it was in the cycle in which the line was taken. A line taken in the cycle before the
+acknowledgement is therefore counted, and one taken in the cycle of the acknowledgement is not. A transaction is open
+while its mask is not zero or a commit is pending.
 
 The durable report path gives the third timing requirement. A report from an upper slice is in the slice's report
 register in cycle 1, crosses the two spine registers in cycles 2 and 3, updates the counts in cycle 4, and
@@ -534,13 +537,20 @@ The decoder sends a record's hint when it reads header word 1, and looks the lin
 record's hint overlaps the current record's fetch. The ``HINT_TIMEOUT`` window applies to these hints as to those of the
 hint port. The expansion waits while the output stage is full, so under a short ``HINT_TIMEOUT`` with ``rp_ready`` held
 low a good record's hint can expire before its lookup. The hint is then counted in ``HINTS_EXPIRED``, and the lookup
-fetches the line again. A record that is malformed or cut off leaves one hint in the buffer,
-which expires through ``HINT_TIMEOUT``. A record is malformed when its length is outside 2 to 11 or its raw flag is
-set, when a marker has nonzero tags or a length other than 2, when a descriptor has bit 3 or 7 set or a run field
-that disagrees with the tags, or when its length is not ``2 + ceil((n + sum k_i) / 8)``. Pad bytes and the zero high
-header bits are not checked. Every record before a malformed one is emitted, and the malformed record emits nothing.
-A record cut off by the end of the range is dropped, and the decoder stops as done. If the mode leaves replay early,
-the decoder stops, absorbs any block read already made, and finishes a line pair already started.
+fetches the line again. A record that is malformed or cut off leaves its hint in the buffer, where it expires through
+``HINT_TIMEOUT``, unless the lookup of an earlier record of the same line has taken it. A record is malformed when its
+length is outside 2 to 11 or its raw flag is set, when a marker has nonzero tags or a length other than 2, when a
+descriptor has bit 3 or 7 set or a run field that disagrees with the tags, or when its length is not
+``2 + ceil((n + sum k_i) / 8)``. Pad bytes and the zero high header bits are not checked. Every record before a
+malformed one is emitted, and the malformed record emits nothing. A record cut off by the end of the range is dropped,
+and the decoder stops as done.
+
+A mode change requested during replay holds ``sp_flush`` high to every slice, and the flush, registered in the decoder,
+stops a decoder that is still parsing. The decoder then sends no further block read, absorbs any block read already
+made, drops the record being parsed and its hint if not yet sent, and finishes the record already handed to its output
+stage (the old line lookup of a line record, then its beats). It then reports done and idle, so the change can
+complete. A change that is cancelled after that leaves the replay stopped. The next replay starts from
+``REPLAY_START`` with an empty block buffer.
 
 The replay output register in ``slice_link`` loads only when empty, so that ``sp_rp_ready`` feeds a flop only, and one
 slice gives at most one beat every two cycles. The top merges each pair of slices beside them and then the two pairs

@@ -462,19 +462,14 @@ Questions for the specification
 * Whether a line taken while an empty commit of its transaction is pending holds that acknowledgement back. The
   6-cycle rule for empty commits says no, the rule that every line of the transaction be durable says yes, and the
   late-line counterexample chose yes.
-* Whether a write claims a hint of its line taken in the same cycle or just after it. The RTL leaves such a hint
-  live, so software needs a second ``HINT_DISCARD`` once the write has read its line.
+* Whether a write claims a hint of its line taken just after it. A write takes every hint that has looked up
+  before it, those of its own cycle included, but a hint taken after it that looks up later stays live, so software
+  needs a second ``HINT_DISCARD`` once the write has read its line.
 * The reset value of ``STATUS`` and ``SLICE_STATUS``: bit 0 (empty) reads 1 after reset, while the table gives 0.
 * The slice's latency from write-done to its durable report, which the bench bounds at 5 cycles.
 * When the slices enter reset. The specification says three or four edges after the top, but the three registers
   that carry the reset to the slices are cleared by the core reset, so a slice's ``rst_n`` falls after the first
   edge and ``medN_reset`` rises at the third in every slice. The bench holds the RTL to the latter.
-* Whether the eight edges of a core reset start again with a pulse that comes while the core is still in reset. The
-  RTL does not restart them, and the slices stay in reset throughout, so nothing from before the first pulse can
-  reach the top.
-* Whether replay can be left before its range ends. The specification describes the decoder stopping early, but
-  the mode change waits for ``sp_idle``, which a replaying slice holds low until its range is done. A range of
-  513 blocks over a 40-block region ran to its end (about 22,000 cycles) before ``MODE`` reached idle.
 
 Known mutant survivors
 ----------------------
@@ -550,6 +545,8 @@ Not covered
 * The order of markers of different commits within a slice.
 * ``RECORDS_IN_FLIGHT`` other than its default.
 * Murphi counterexamples added after these runs.
+* The ready, valid and acknowledge outputs between the fall of ``rst_n`` or ``reg_rst_n`` and the next edge, and a
+  line taken in the cycle before the acknowledgement of its transaction's commit.
 * Code that no run reaches: the decoder's upper block-count borrow (ranges of 65,536 blocks or more), its checks for a
   payload that runs out or a length that disagrees only at the last delta word, a beat arriving for the word at the
   read pointer, leaving replay before the range ends, the default arms of its state machines, the compactor's
@@ -596,6 +593,14 @@ Known weaknesses
   run replays under a short ``HINT_TIMEOUT``.
 * No run checks when a mode change drops filled hinted entries. The specification drops them when the change starts,
   and in a scratch run the RTL dropped them when the slices switched mode, 4 cycles after the engine's mode changed.
+* Four expectations of the bench describe behaviour that the RTL no longer has, so every run fails on it. The bench
+  releases the core reset at the later of edge 8 and the synchronizer's release two edges after ``rst_n`` rises (see
+  "Core reset and ``medN_reset``"), while the RTL releases it after the eighth edge that finds ``rst_n`` high. Every
+  run therefore stops at its first core reset (``med0_reset is 1 at edge 41 of a core reset, expected 0`` for a
+  reset with ``rst_n`` low at 33 edges). ``+test=hints`` expects ``HINTS_LIVE`` to keep a line hinted 17 times after
+  its first write, and the ``same_line_hhww`` and ``both_lanes`` cases of ``+test=murphi`` expect one line read. A
+  write now takes every hint of its entry and frees the line at its read, so the next write of the line fetches it
+  again. With these four expectations changed in a copy of the bench, the twelve runs pass on the RTL.
 
 Raw records (ECO build)
 -----------------------
