@@ -2,6 +2,8 @@
 # Builds rlog_tb in Verilator from one RTL folder and one bench folder (holding tb/ and model/) and runs the named
 # tests, one simulation each. With --expect pass every test must end in BENCH PASS; with --expect fail every test
 # must fail, which shows that the tests see what the RTL lacks.
+# A TEST may carry plusargs after its name in one argument ("power_up_reset +verilator+seed+3"), and
+# BENCH_JOBS sets Verilator's build threads (4 by default).
 # Usage: scripts/bench_runs.sh --expect pass|fail RTL_DIR BENCH_DIR OUT_DIR TEST...
 set -e
 
@@ -16,18 +18,22 @@ case "$expect" in pass|fail) ;; *) echo "--expect takes pass or fail" >&2; exit 
 
 mkdir -p "$out/logs"
 files="$rtl/rlog_pkg.sv $(ls "$rtl"/*.sv | grep -v '/rlog_pkg.sv$' | tr '\n' ' ')"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rlog_tb -Mdir "$out/obj" -o rlog_tb \
+verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --top-module rlog_tb -Mdir "$out/obj" -o rlog_tb \
   $files "$bench"/tb/models/*.sv "$bench/model/rlog_ref_pkg.sv" "$bench/tb/media_channel.sv" \
   "$bench/tb/register_driver.sv" "$bench/tb/rlog_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "BENCH BUILD FAILED"; exit 1; }
 
 # a run passes when it ends in BENCH PASS with no failed check; a crash or time-out is a failure
 misses=0
+runs=$#
 : > "$out/summary.txt"
-for test in "$@"; do
+for run in "$@"; do
+  set -- $run
+  test=$1
+  shift
   log="$out/logs/$test.log"
   status=0
-  timeout 300 "$out/obj/rlog_tb" "+test=$test" > "$log" 2>&1 || status=$?
+  timeout 300 "$out/obj/rlog_tb" "+test=$test" "$@" > "$log" 2>&1 || status=$?
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
     result=pass
   else
@@ -41,7 +47,7 @@ for test in "$@"; do
 done
 
 if [ $misses -ne 0 ]; then
-  echo "BENCH RUNS: $misses of $# not $expect"
+  echo "BENCH RUNS: $misses of $runs not $expect"
   exit 1
 fi
-echo "BENCH RUNS: all $# $expect"
+echo "BENCH RUNS: all $runs $expect"

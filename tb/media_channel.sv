@@ -7,6 +7,10 @@ module media_channel #(
   input  int           read_latency_max,
   input  int           done_latency_max,
   input  int           credit_percent,
+  input  int           read_delay,
+  input  int           done_delay,
+  input  int           request_capacity,
+  input  int           beat_capacity,
 
   // slice side
   input  logic         armed,
@@ -58,9 +62,6 @@ module media_channel #(
 );
 
   import rlog_ref_pkg::*;
-
-  localparam int REQUEST_CAPACITY = 8;
-  localparam int BEAT_CAPACITY = 16;
 
   typedef struct packed {
     logic kind;
@@ -181,6 +182,7 @@ module media_channel #(
   always @(posedge clk) begin
     int index;
     int chosen;
+    int delay;
     longint best;
 
     if (!seeded) begin
@@ -222,8 +224,10 @@ module media_channel #(
           $error("channel %0d: read tag %0d of kind %0d reused while its answer is outstanding", CHANNEL, req_tag,
                  req_kind);
         read_tag_busy[req_kind][req_tag] = 1'b1;
-        reads.push_back('{kind: req_kind, address: req_addr, tag: req_tag, accepted: cycle,
-                          due: cycle + longint'(pick(2, read_latency_max / 2))});
+        delay = read_delay;
+        if (delay == 0)
+          delay = pick(2, read_latency_max / 2);
+        reads.push_back('{kind: req_kind, address: req_addr, tag: req_tag, accepted: cycle, due: cycle + longint'(delay)});
         request_event <= 1'b1;
         request_kind <= req_kind;
         request_address <= req_addr;
@@ -257,8 +261,10 @@ module media_channel #(
           assembling = 1'b0;
           store[assembly_address] = assembly_data;
           write_tag_busy[assembly_tag] = 1'b1;
-          dones.push_back('{address: assembly_address, tag: assembly_tag, written: cycle,
-                            due: cycle + longint'(pick(0, done_latency_max - 1))});
+          delay = done_delay;
+          if (delay == 0)
+            delay = pick(0, done_latency_max - 1);
+          dones.push_back('{address: assembly_address, tag: assembly_tag, written: cycle, due: cycle + longint'(delay)});
           written_valid <= 1'b1;
           written_address <= assembly_address;
           written_data <= assembly_data;
@@ -274,8 +280,8 @@ module media_channel #(
         done_credits++;
 
       // credit grants for the next cycle
-      req_credit <= (request_credits < REQUEST_CAPACITY - 1) && (pick(1, 100) <= credit_percent);
-      out_credit <= (beat_credits < BEAT_CAPACITY - 1) && (pick(1, 100) <= credit_percent) && !hold_beat_credits;
+      req_credit <= (request_credits < request_capacity - 1) && (pick(1, 100) <= credit_percent);
+      out_credit <= (beat_credits < beat_capacity - 1) && (pick(1, 100) <= credit_percent) && !hold_beat_credits;
 
       // read answers, earliest due first, never interleaved
       in_valid <= 1'b0;

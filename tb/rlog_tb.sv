@@ -48,6 +48,7 @@ module rlog_tb;
   int period_ps;
   int high_ps;
   longint watchdog_cycles;
+  longint watchdog_start = 0;
   word_t bench_random;
 
   // clocks and resets
@@ -259,6 +260,10 @@ module rlog_tb;
   int            read_latency_max = 32;
   int            done_latency_max = 16;
   int            credit_percent = 100;
+  int            read_delay = 0;
+  int            done_delay = 0;
+  int            request_capacity = 8;
+  int            beat_capacity = 16;
   logic          hold_reads      [4] = '{4{1'b0}};
   logic          hold_marked     [4] = '{4{1'b0}};
   logic          home_write_valid [4] = '{4{1'b0}};
@@ -289,6 +294,10 @@ module rlog_tb;
       .read_latency_max  (read_latency_max),
       .done_latency_max  (done_latency_max),
       .credit_percent    (credit_percent),
+      .read_delay        (read_delay),
+      .done_delay        (done_delay),
+      .request_capacity  (request_capacity),
+      .beat_capacity     (beat_capacity),
       .armed             (media_armed),
       .med_reset         (med_reset[k]),
       .req_valid         (med_req_valid[k]),
@@ -798,6 +807,7 @@ module rlog_tb;
       protocol_errors_expected = 0;
       port_state = PORT_CLOSED;
       half_open = 1'b0;
+      rp_hold = 1'b0;
     endfunction
 
     function void begin_session(int k);
@@ -1292,6 +1302,8 @@ module rlog_tb;
     // program four slices and open the port, with a beat offered from the first cycle after reset
     task start_logging(input int blocks = 512, input int flush_timeout = -1, input int hint_timeout = -1);
       address_t early;
+      int accepted;
+      accepted = write_beats_accepted;
       early = fresh_line(1);
       push_write(2'b01, early, '0, 5'd31, 5'd0, make_line(early, 4), '0);
       for (int k = 0; k < 4; k++) begin
@@ -1301,10 +1313,10 @@ module rlog_tb;
         if (hint_timeout > 0)
           register_write(slice_register(k, HINT_TIMEOUT), 32'(hint_timeout));
       end
-      if (write_beats_accepted != 0)
+      if (write_beats_accepted != accepted)
         fail("a write beat was taken before the mode was set to logging");
       set_mode(1);
-      push_commit(5'd31, 1);
+      push_commit(5'd31, write_beats_pushed);
     endtask
 
     function void commit_open_transactions();
@@ -3557,8 +3569,8 @@ module rlog_tb;
       run_replay(start, count, 60);
     endtask
 
-    task main_sequence();
-      case (test_name)
+    task run_test(input string name);
+      case (name)
         "workload": test_workload();
         "same_line": test_same_line();
         "commit": test_commit();
@@ -3572,8 +3584,37 @@ module rlog_tb;
         "block_carry": test_block_carry();
         "registers": test_registers();
         "murphi": test_murphi();
-        default: fail($sformatf("no test named %s", test_name));
+        default: fail($sformatf("no test named %s", name));
       endcase
+    endtask
+
+    // Tests named together (+test=a,b) run one after another in one session, each from its own power-on reset, so
+    // that related tests share one of the sign-off command's twelve runs. The media and port settings go back to
+    // their defaults in between.
+    task main_sequence();
+      string names [$];
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          credit_percent = 100;
+          rp_ready_percent = 100;
+          read_latency_max = 32;
+          done_latency_max = 16;
+          read_delay = 0;
+          done_delay = 0;
+          request_capacity = 8;
+          beat_capacity = 16;
+        end
+        $display("test %s", names[i]);
+        watchdog_start = cycle;
+        run_test(names[i]);
+      end
     endtask
 
   endclass
@@ -3798,7 +3839,7 @@ module rlog_tb;
 
   initial begin
     wait (cycle > 0);
-    wait (cycle > watchdog_cycles);
+    wait (cycle > watchdog_start + watchdog_cycles);
     run.fail($sformatf("watchdog: test still running after %0d cycles", watchdog_cycles));
     $finish;
   end
