@@ -35,6 +35,9 @@ module rlog_tb;
   // the core reset lasts at least this many edges, and its synchronizer releases on the second edge with rst_n high
   localparam int CORE_RESET_EDGES = 8;
   localparam int SYNC_RELEASE_EDGES = 2;
+  // the interface sets no upper bound; this one admits eight edges counted after rst_n rises or after the
+  // synchronizer releases
+  localparam int LATEST_RELEASE_EDGES = CORE_RESET_EDGES + SYNC_RELEASE_EDGES;
   // short resets from this many cycles after a write-done to that many
   localparam int SHORT_RESET_FIRST = 2;
   localparam int SHORT_RESET_LAST = 6;
@@ -482,6 +485,11 @@ module rlog_tb;
   bit [2:0] spine_reset_model = '0;
   bit slice_pin_model = 1'b0;
   bit med_reset_model = 1'b1;
+  bit [2:0] spine_reset_late = '0;
+  bit slice_pin_late = 1'b0;
+  bit med_reset_late = 1'b1;
+  bit med_reset_rose = 1'b0;
+  bit med_reset_fell = 1'b0;
   int model_edges = 0;
 
   logic [23:0] seq_counter = '0;
@@ -869,6 +877,20 @@ module rlog_tb;
       for (int i = 0; i < sent.size(); i++)
         if (parser.records[i] != sent[i])
           fail($sformatf("reference parser: record %0d differs", i));
+    endfunction
+
+    function string med_reset_expected();
+      if (med_reset_model)
+        return "1";
+      if (!med_reset_late)
+        return "0";
+      return "the same in every slice";
+    endfunction
+
+    function string reset_progress();
+      if (in_reset)
+        return "core still in reset";
+      return $sformatf("core in reset for at least %0d edges", core_reset_length);
     endfunction
 
     function string describe(record_t record);
@@ -3682,9 +3704,11 @@ module rlog_tb;
   // the core-domain monitor, in a fixed order within each edge
   always @(posedge clk) begin
     bit core_low;
+    bit core_may_be_low;
 
-    // core reset from the first edge that finds rst_n low or fallen, for at least CORE_RESET_EDGES edges and
-    // until the synchronizer releases it
+    // Core reset from the first edge that finds rst_n low or fallen, for at least CORE_RESET_EDGES edges and
+    // until the synchronizer releases it. It may last until the LATEST_RELEASE_EDGES-th edge with rst_n high
+    // after the last pulse.
     if (!rst_n)
       pin_high_run = 0;
     else if (rst_n_fell)
@@ -3696,6 +3720,8 @@ module rlog_tb;
       reset_edge = 0;
       pin_low_edges = 0;
       core_reset_length = 0;
+      med_reset_rose = 1'b0;
+      med_reset_fell = 1'b0;
       run.core_reset_scoreboard();
     end
     rst_n_fell = 1'b0;
@@ -3703,22 +3729,36 @@ module rlog_tb;
     if (!rst_n)
       pin_low_edges++;
     core_low = in_reset && (reset_edge <= CORE_RESET_EDGES || pin_high_run <= SYNC_RELEASE_EDGES);
+    core_may_be_low = core_low || pin_high_run <= LATEST_RELEASE_EDGES;
     if (in_reset && !core_low) begin
       in_reset = 1'b0;
       core_reset_length = reset_edge - 1;
     end
 
     // The slice's rst_n comes through three registers that the core reset clears, then the slice's pin
-    // register and the med_reset register. The bench sees each register's value from the edge before.
+    // register and the med_reset register. The bench sees each register's value from the edge before, and
+    // follows the shortest and the longest core reset through them. medN_reset must be high while the shortest
+    // keeps it high, low once the longest has let it fall, the same in all four slices, and must not rise again
+    // before the next reset.
     for (int k = 0; k < 4; k++)
-      if (model_edges >= 3 && med_reset[k] !== med_reset_model)
-        run.fail($sformatf("med%0d_reset is %b at edge %0d of a core reset, expected %b (rst_n low at %0d edges, %s)",
-                           k, med_reset[k], reset_edge, med_reset_model, pin_low_edges,
-                           in_reset ? "core still in reset" : $sformatf("core in reset for %0d edges",
-                                                                        core_reset_length)));
+      if (model_edges >= 3 && (med_reset[k] !== med_reset[0] || (med_reset_model && med_reset[k] !== 1'b1)
+                               || (!med_reset_late && med_reset[k] !== 1'b0)))
+        run.fail($sformatf("med%0d_reset is %b at edge %0d of a core reset, expected %s (rst_n low at %0d edges, %s)",
+                           k, med_reset[k], reset_edge, run.med_reset_expected(), pin_low_edges, run.reset_progress()));
+    if (model_edges >= 3) begin
+      if (med_reset[0] === 1'b1 && med_reset_fell)
+        run.fail($sformatf("med0_reset rose again at edge %0d of a core reset", reset_edge));
+      if (med_reset[0] === 1'b1)
+        med_reset_rose = 1'b1;
+      else if (med_reset_rose)
+        med_reset_fell = 1'b1;
+    end
     med_reset_model = !slice_pin_model;
     slice_pin_model = spine_reset_model[2];
     spine_reset_model = core_low ? 3'b000 : {spine_reset_model[1:0], 1'b1};
+    med_reset_late = !slice_pin_late;
+    slice_pin_late = spine_reset_late[2];
+    spine_reset_late = core_may_be_low ? 3'b000 : {spine_reset_late[1:0], 1'b1};
     if (model_edges < 3)
       model_edges++;
 
