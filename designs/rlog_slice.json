@@ -54,13 +54,13 @@
     "instance": "dut.slice0",
     "plusargs": [
       "+test=workload",
-      "+test=same_line",
-      "+test=commit",
+      "+test=same_line,hint_retire",
+      "+test=commit,protocol_errors",
       "+test=light_commit",
       "+test=reorder",
-      "+test=replay",
+      "+test=replay,record_start",
       "+test=resets",
-      "+test=mode_change",
+      "+test=mode_change,replay_exit",
       "+test=hints",
       "+test=log_full",
       "+test=registers",

@@ -24,6 +24,7 @@ module rlog_tb;
   localparam int FLUSH_TIMEOUT = 12;
   localparam int LINES_LOGGED = 13;
   localparam int WORDS_LOGGED = 14;
+  localparam int RECORD_START = 15;
   localparam logic [31:0] ENGINE_ID = 32'h524C_4F47;
 
   // bounds
@@ -497,6 +498,7 @@ module rlog_tb;
   logic [23:0] seq_every = '0;
   numbering_t numbering = NUMBERING_OPEN;
   longint lines_accepted = 0;
+  longint line_taken_cycle = -1;
 
   // transactions
   int txn_epoch [32];
@@ -540,6 +542,7 @@ module rlog_tb;
   longint words_logged_expected [4];
   longint blocks_written_count [4];
   longint last_block_write_cycle [4];
+  bit header_blocks [4][int];
   longint record_start_block [4][address_t];
   longint record_end_block [4][address_t];
   request_seen_t requests_seen [4][$];
@@ -561,6 +564,11 @@ module rlog_tb;
   // register port during a core reset
   int core_reset_register_cycles = 0;
   logic previous_ack = 1'b0;
+
+  // replay beats that follow an early MODE write
+  bit exit_watch = 1'b0;
+  int exit_beats = 0;
+  int exit_beat_bound = 0;
 
   // replay expectations taken at the first block read, and the counterexample cases
   bit replay_lazy = 1'b0;
@@ -794,6 +802,7 @@ module rlog_tb;
       done_cycle_of[k].delete();
       address_sequence[k].delete();
       parsers[k] = new();
+      header_blocks[k].delete();
       expected_lines[k].delete();
       expected_markers[k].delete();
       lines_logged_expected[k] = 0;
@@ -823,6 +832,7 @@ module rlog_tb;
       frontier[k] = 0;
       report_free[k] = 0;
       parsers[k] = new();
+      header_blocks[k].delete();
       block_written[k].delete();
       block_done[k].delete();
       address_sequence[k].delete();
@@ -1049,6 +1059,8 @@ module rlog_tb;
       block_done[k][block_number] = 1'b1;
       done_cycle_of[k][block_number] = cycle;
       while (block_done[k].exists(frontier[k])) begin
+        if (!parsers[k].busy() && block_written[k][frontier[k]][63:0] != 0)
+          header_blocks[k][wrap(session_start[k] + frontier[k], log_blocks[k])] = 1'b1;
         parsers[k].add_block(block_written[k][frontier[k]]);
         if (parsers[k].error != "")
           fail($sformatf("slice %0d block %0d: %s", k, wrap(session_start[k] + frontier[k], log_blocks[k]),
@@ -1095,6 +1107,7 @@ module rlog_tb;
           add_count(lines_expected, key3(txn, line.epoch, k), 1);
           lines_logged_expected[k]++;
           words_logged_expected[k] += longint'(line.record.length);
+          line_taken_cycle = cycle;
           seq_counter++;
           seq_shared++;
           seq_every++;
@@ -1175,6 +1188,12 @@ module rlog_tb;
                                  rp_txn, rp_seq, rp_data == beat.data ? "equal" : "differs")));
       if (half_open && (rp_commit || rp_half != 1'b1 || {rp_addr[23:0], rp_seq} != 48'(half_key)))
         fail("the two halves of a replayed line are not consecutive beats");
+      if (exit_watch) begin
+        exit_beats++;
+        if (exit_beats > exit_beat_bound)
+          fail($sformatf("replay beat %0d after MODE was written to 0 and rp_ready released, at most %0d may follow",
+                         exit_beats, exit_beat_bound));
+      end
       half_open = !rp_commit && rp_half == 1'b0;
       half_key = {16'h0, rp_addr[23:0], rp_seq};
     endfunction
@@ -3591,6 +3610,395 @@ module rlog_tb;
       run_replay(start, count, 60);
     endtask
 
+    // A write claims every hint of its line taken before it or in its own cycle. Once the write's record is
+    // retired by OLDEST, software may write the line home without a discard, and the next write of the line is
+    // encoded against the new home copy.
+    task test_hint_retire();
+      address_t line [4];
+      int id;
+      longint paired;
+      int start [4];
+      int count [4];
+
+      watchdog_cycles = 20000;
+      power_on();
+      start_logging(256, -1, 65535);
+      wait_durable(2000, "first commit");
+
+      // two hints of each line, looked up and filled long before the first write (three in slice 3, both lanes
+      // of one beat in slice 1)
+      for (int k = 0; k < 4; k++)
+        line[k] = fresh_line(k);
+      void'(push_hint(2'b01, line[0], '0));
+      void'(push_hint(2'b11, line[1], line[1]));
+      void'(push_hint(2'b01, line[2], '0));
+      void'(push_hint(2'b01, line[3], '0));
+      void'(push_hint(2'b01, line[0], '0, -1, cycle + 30));
+      void'(push_hint(2'b01, line[3], '0, -1, cycle + 30));
+      void'(push_hint(2'b01, line[3], '0, -1, cycle + 40));
+      wait_hints();
+      wait_cycles(100);
+
+      // in slice 2 the second hint is taken in the same cycle as the first write
+      paired = cycle + 4;
+      id = push_hint(2'b01, line[2], '0, -1, paired);
+      push_write(2'b01, line[2], '0, 5'd7, 5'd0, make_line(line[2], 6), '0, -1, 0, paired);
+      wait_written();
+      if (hint_accept_cycle[id] != line_taken_cycle)
+        fail($sformatf("bench: hint taken in cycle %0d and write in cycle %0d, planned together",
+                       hint_accept_cycle[id], line_taken_cycle));
+      for (int k = 0; k < 4; k++)
+        if (k != 2)
+          push_write(2'b01, line[k], '0, 5'd7, 5'd0, make_line(line[k], 3 + k), '0);
+      commit_and_wait(5'd7);
+
+      // retiring every record so far retires each hint with its write, so the home copies may change
+      for (int k = 0; k < 4; k++) begin
+        oldest[k] = wrap(session_start[k] + frontier[k], log_blocks[k]);
+        register_write(slice_register(k, OLDEST), 32'(oldest[k]));
+      end
+      for (int k = 0; k < 4; k++)
+        write_home(line[k]);
+
+      // second writes, the one in slice 1 behind a hint of its own
+      id = push_hint(2'b01, line[1], '0);
+      push_write(2'b01, line[1], '0, 5'd8, 5'd0, make_line(line[1], 3), '0, id, 40);
+      for (int k = 0; k < 4; k++)
+        if (k != 1)
+          push_write(2'b01, line[k], '0, 5'd8, 5'd0, make_line(line[k], 3 + k % 2), '0);
+      commit_and_wait(5'd8);
+      drain_and_check();
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_LIVE), 32'd0, 32'hFFFF_FFFF, "HINTS_LIVE after the second writes");
+
+      // the log from OLDEST replays the second writes against the new home copies
+      for (int k = 0; k < 4; k++) begin
+        start[k] = oldest[k];
+        count[k] = wrap(session_start[k] + frontier[k] - oldest[k], log_blocks[k]);
+      end
+      set_mode(0);
+      run_replay(start, count, 60);
+    endtask
+
+    // Record lengths for one slice that straddle every block boundary but the one at block exact, which a record
+    // ends exactly.
+    function void plan_straddles(ref int sizes [$], input int exact, input int words);
+      int position;
+      int remaining;
+      int size;
+      position = 0;
+      while (position < words) begin
+        remaining = exact * BLOCK_WORDS - position;
+        if (remaining >= 2 && remaining <= MAX_RECORD_WORDS) begin
+          size = remaining;
+        end else if (remaining > MAX_RECORD_WORDS && remaining <= MAX_RECORD_WORDS + 2) begin
+          size = 6;
+        end else begin
+          do
+            size = 2 + below(MAX_RECORD_WORDS - 1);
+          while ((position + size) % BLOCK_WORDS == 0 || remaining - size == 1);
+        end
+        sizes.push_back(size);
+        position += size;
+      end
+    endfunction
+
+    // the planned lengths of each slice from first[k] up to last[k], one line of each slice in turn
+    task send_in_parts(ref int sizes [4][$], ref address_t lines [4][$], input int first [4], input int last [4]);
+      address_t line;
+      int most;
+      most = 0;
+      for (int k = 0; k < 4; k++)
+        if (last[k] - first[k] > most)
+          most = last[k] - first[k];
+      for (int i = 0; i < most; i++)
+        for (int k = 0; k < 4; k++)
+          if (first[k] + i < last[k]) begin
+            line = fresh_line(k);
+            lines[k].push_back(line);
+            send_line(line, 5'd3, make_line(line, sizes[k][first[k] + i]), 40);
+          end
+    endtask
+
+    task check_record_start(input int expected [4], input string what);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, RECORD_START), 32'(expected[k]), 32'hFFFF_FFFF, what);
+    endtask
+
+    // RECORD_START names the latest block known to begin with a record header. Each slice logs records that
+    // straddle every block boundary but one, which a record ends exactly, and replay from the block after it
+    // (OLDEST and REPLAY_START both set there) must give exactly the lines whose records start there or later.
+    task test_record_start();
+      int exact [4] = '{2, 3, 2, 3};
+      int first [4];
+      int sizes [4][$];
+      address_t lines [4][$];
+      int none [4];
+      int crossed [4];
+      int ended [4];
+      int all [4];
+      int position;
+      int expected [4];
+      int start [4];
+      int count [4];
+      address_t planned [$];
+      address_t parsed [$];
+
+      watchdog_cycles = 30000;
+      power_on();
+
+      // decoded, read-only, and the offsets above it undecoded
+      for (int k = 0; k < 4; k++) begin
+        register_error_read(slice_register(k, 16));
+        register_error_read(slice_register(k, 63));
+        register_write(slice_register(k, RECORD_START), 32'd1, 1'b1);
+      end
+
+      // a write of TAIL in idle sets it, and logging starts at a block's first word
+      for (int k = 0; k < 4; k++) begin
+        first[k] = 10 + 7 * k;
+        configure_slice(k, 64'h0800_0000 + 64'h0001_0000 * k, 64, first[k], first[k]);
+        register_write(slice_register(k, FLUSH_TIMEOUT), 32'd65535);
+      end
+      check_record_start(first, "RECORD_START after a write of TAIL in idle");
+      set_mode(1);
+      check_record_start(first, "RECORD_START when logging starts");
+
+      // the lines in three parts: past the first boundary, up to the exact block end, and the rest
+      for (int k = 0; k < 4; k++) begin
+        plan_straddles(sizes[k], exact[k], 5 * BLOCK_WORDS + 12);
+        none[k] = 0;
+        crossed[k] = -1;
+        ended[k] = -1;
+        all[k] = sizes[k].size();
+        position = 0;
+        foreach (sizes[k][i]) begin
+          position += sizes[k][i];
+          if (crossed[k] < 0 && position > BLOCK_WORDS)
+            crossed[k] = i + 1;
+          if (position == exact[k] * BLOCK_WORDS)
+            ended[k] = i + 1;
+        end
+        if (ended[k] < 0 || crossed[k] >= ended[k])
+          fail($sformatf("bench: slice %0d's plan has no exact block end after its first boundary", k));
+      end
+
+      // A record across a boundary leaves it where logging started, and one that ends exactly at a block's end
+      // moves it to the next block. Reads while later lines are still being encoded must find that block too.
+      send_in_parts(sizes, lines, none, crossed);
+      wait_writes();
+      wait_cycles(40);
+      check_record_start(first, "RECORD_START after records across a block boundary");
+      send_in_parts(sizes, lines, crossed, ended);
+      wait_writes();
+      wait_cycles(40);
+      for (int k = 0; k < 4; k++)
+        expected[k] = wrap(first[k] + exact[k], log_blocks[k]);
+      check_record_start(expected, "RECORD_START after a record that ends exactly at a block's end");
+      send_in_parts(sizes, lines, ended, all);
+      check_record_start(expected, "RECORD_START while later records are encoded");
+      wait_writes();
+      wait_cycles(40);
+      check_record_start(expected, "RECORD_START after later records across block boundaries");
+
+      // the commit's flush closes the last block, and the tail's next block then begins with a header
+      push_commit(5'd3);
+      wait_commits();
+      while (commit_pending[3])
+        @(posedge clk);
+      for (int k = 0; k < 4; k++)
+        expected[k] = wrap(session_start[k] + frontier[k], log_blocks[k]);
+      check_record_start(expected, "RECORD_START after a close");
+      set_mode(0);
+      check_record_start(expected, "RECORD_START kept in idle");
+
+      // the log as planned, every header block found by the bench
+      for (int k = 0; k < 4; k++) begin
+        position = 0;
+        foreach (lines[k][i]) begin
+          if (!record_start_block[k].exists(lines[k][i]))
+            fail($sformatf("bench: slice %0d's line %0d has no record", k, i));
+          else if (record_start_block[k][lines[k][i]] != position / BLOCK_WORDS)
+            fail($sformatf("bench: slice %0d's line %0d does not start in block %0d as planned", k, i,
+                           position / BLOCK_WORDS));
+          position += sizes[k][i];
+        end
+        if (!header_blocks[k].exists(wrap(first[k] + exact[k], log_blocks[k])))
+          fail($sformatf("bench: slice %0d's block %0d does not begin with a header", k, first[k] + exact[k]));
+      end
+
+      // software retires the records before the returned block and replays from it to TAIL
+      for (int k = 0; k < 4; k++) begin
+        start[k] = wrap(first[k] + exact[k], log_blocks[k]);
+        count[k] = wrap(expected[k] - start[k], log_blocks[k]);
+        oldest[k] = start[k];
+        register_write(slice_register(k, OLDEST), 32'(start[k]));
+        planned.delete();
+        parsed.delete();
+        foreach (lines[k][i])
+          if (record_start_block[k][lines[k][i]] >= exact[k])
+            planned.push_back(lines[k][i]);
+        expect_replay(k, start[k], count[k]);
+        foreach (replay_expected[k][j])
+          if (!replay_expected[k][j].commit && !replay_expected[k][j].half)
+            parsed.push_back(replay_expected[k][j].address);
+        if (parsed.size() != planned.size())
+          fail($sformatf("slice %0d: %0d lines from block %0d on, %0d parsed from the log", k, planned.size(),
+                         start[k], parsed.size()));
+        foreach (planned[i])
+          if (parsed[i] != planned[i])
+            fail($sformatf("slice %0d: replay line %0d from block %0d is %h, logged %h", k, i, start[k], parsed[i],
+                           planned[i]));
+        $display("record start: slice %0d replays %0d of its %0d lines from block %0d", k, planned.size(),
+                 lines[k].size(), start[k]);
+      end
+      run_replay(start, count, 60);
+
+      // a write of TAIL in idle sets it again
+      for (int k = 0; k < 4; k++) begin
+        expected[k] = 40 + k;
+        register_write(slice_register(k, TAIL), 32'(expected[k]));
+      end
+      check_record_start(expected, "RECORD_START after a write of TAIL in idle");
+    endtask
+
+    // Replay left early. rp_ready is held low, MODE is written to 0 and must read 0x120, and rp_ready is released.
+    // Each slice may still send the line pair under way and the beat in its output register, and each of the three
+    // merges its two entries, while block reads already made are absorbed. MODE must then reach 0, and a second
+    // replay of the same range must give all of it.
+    task test_replay_exit();
+      localparam int EXIT_BOUND = 4 * (2 + 1) + 3 * 2;
+      localparam int EXIT_CYCLES = 300;
+      log_writer logs [4];
+      int start [4];
+      int count [4];
+      logic [23:0] seq;
+      logic [31:0] data;
+      longint beats_before;
+      longint released;
+      int hold_at;
+
+      watchdog_cycles = 40000;
+      power_on();
+      seq = 24'h000100;
+      for (int k = 0; k < 4; k++) begin
+        configure_slice(k, 64'h0900_0000 + 64'h0001_0000 * k, 64, 0, 0);
+        logs[k] = new();
+        build_log(logs[k], k, 110, 0, seq);
+        start[k] = 4 + 3 * k;
+        count[k] = logs[k].block_count();
+        for (int b = 0; b < count[k]; b++)
+          preload_block(k, start[k] + b, logs[k].block(b));
+      end
+
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          register_write(slice_register(k, REPLAY_START), 32'(start[k]));
+          register_write(slice_register(k, REPLAY_BLOCKS), 32'(count[k]));
+          expect_replay(k, start[k], count[k]);
+        end
+        hold_at = i == 0 ? 40 + below(20) : 95 + below(20);
+        beats_before = replay_beats_seen;
+        set_mode(2);
+        while (replay_beats_seen - beats_before < hold_at)
+          @(posedge clk);
+        rp_ready_percent = 0;
+        wait_cycles(30);
+        register_write(REG_MODE, 32'd0);
+        register_check(REG_MODE, 32'h120, 32'hFFFF_FFFF, "MODE after a write of 0 during replay");
+
+        exit_beats = 0;
+        exit_beat_bound = EXIT_BOUND;
+        exit_watch = 1'b1;
+        released = cycle;
+        rp_ready_percent = 100;
+        do
+          register_read(REG_MODE, data);
+        while (data != 0 && cycle < released + EXIT_CYCLES);
+        if (data != 0)
+          fail($sformatf("MODE reads %h %0d cycles after rp_ready was released, expected 0", data, cycle - released));
+        wait_cycles(20);
+        exit_watch = 1'b0;
+        if (half_open)
+          fail("replay left early between the two halves of a line");
+        $display("replay exit: held after %0d beats, %0d beats after the release, MODE 0 after %0d cycles",
+                 replay_beats_seen - beats_before - exit_beats, exit_beats, cycle - released);
+        for (int k = 0; k < 4; k++)
+          replay_expected[k].delete();
+      end
+
+      for (int k = 0; k < 4; k++)
+        discard(k);
+      rp_ready_percent = 80;
+      run_replay(start, count, 60);
+      rp_ready_percent = 100;
+    endtask
+
+    // An empty commit of T, then a line of T taken d cycles after the commit's transfer, for d from 1 to 10, which
+    // takes in the cycle of the acknowledgement. The line is a protocol error exactly when it is taken while the
+    // commit is pending, and it belongs to T's next commit either way.
+    task test_protocol_errors();
+      longint planned;
+      int commit_delay;
+      int write_delay;
+      int latency;
+      int offset;
+      bit ack_cycle_seen;
+      address_t line;
+      logic [4:0] t;
+
+      watchdog_cycles = 30000;
+      power_on();
+      start_logging(256);
+      wait_durable(2000, "first commit");
+      register_write(REG_PROTOCOL_ERRORS, 32'd0);
+      protocol_errors_expected = 0;
+
+      // the drivers' delays from a request's earliest cycle to its transfer, and an empty commit's latency
+      planned = cycle + 10;
+      push_commit(5'd4, -1, planned);
+      wait_commits();
+      while (commit_pending[4])
+        @(posedge clk);
+      commit_delay = int'(commit_accept_cycle[4] - planned);
+      latency = int'(last_ack_cycle[4] - commit_accept_cycle[4]);
+      planned = cycle + 10;
+      line = fresh_line(0);
+      push_write(2'b01, line, '0, 5'd4, 5'd0, make_line(line, 4), '0, -1, 0, planned);
+      wait_writes();
+      write_delay = int'(line_taken_cycle - planned);
+      commit_and_wait(5'd4);
+      $display("protocol errors: commit taken %0d and write %0d cycles after their earliest cycle, empty commit acknowledged %0d cycles after it was taken",
+               commit_delay, write_delay, latency);
+
+      ack_cycle_seen = 1'b0;
+      for (int d = 1; d <= 10; d++) begin
+        t = 5'(5 + d);
+        planned = cycle + 10;
+        push_commit(t, -1, planned);
+        line = fresh_line(d % 4);
+        push_write(2'b01, line, '0, t, 5'd0, make_line(line, 3), '0, -1, 0, planned + commit_delay + d - write_delay);
+        wait_writes();
+        wait_commits();
+        while (commit_pending[t])
+          @(posedge clk);
+        offset = int'(line_taken_cycle - commit_accept_cycle[t]);
+        if (offset != d)
+          fail($sformatf("bench: line taken %0d cycles after the commit, planned %0d", offset, d));
+        if (line_taken_cycle == last_ack_cycle[t])
+          ack_cycle_seen = 1'b1;
+        $display("protocol errors: line %0d cycles after the empty commit of %0d, acknowledged after %0d, %0d errors",
+                 d, t, last_ack_cycle[t] - commit_accept_cycle[t], protocol_errors_expected);
+        wait_cycles(4);
+        register_check(REG_PROTOCOL_ERRORS, 32'(protocol_errors_expected), 32'hFFFF_FFFF,
+                       $sformatf("PROTOCOL_ERRORS after a line %0d cycles after an empty commit", d));
+        commit_and_wait(t);
+      end
+      if (!ack_cycle_seen)
+        fail("bench: no line fell in the cycle of its acknowledgement");
+      drain_and_check();
+    endtask
+
     task run_test(input string name);
       case (name)
         "workload": test_workload();
@@ -3606,6 +4014,10 @@ module rlog_tb;
         "block_carry": test_block_carry();
         "registers": test_registers();
         "murphi": test_murphi();
+        "hint_retire": test_hint_retire();
+        "record_start": test_record_start();
+        "replay_exit": test_replay_exit();
+        "protocol_errors": test_protocol_errors();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
