@@ -565,6 +565,11 @@ module rlog_tb;
   int core_reset_register_cycles = 0;
   logic previous_ack = 1'b0;
 
+  // handshake outputs held low from the first edge of their own domain's reset
+  bit core_outputs_strict = 1'b0;
+  bit register_outputs_strict = 1'b0;
+  bit reg_rst_n_fell = 1'b0;
+
   // replay beats that follow an early MODE write
   bit exit_watch = 1'b0;
   int exit_beats = 0;
@@ -901,6 +906,31 @@ module rlog_tb;
       if (in_reset)
         return "core still in reset";
       return $sformatf("core in reset for at least %0d edges", core_reset_length);
+    endfunction
+
+    // the core domain's handshake outputs that are high, with the transfers that they would complete
+    function string handshake_outputs();
+      string text;
+      text = "high:";
+      if (wr_ready)
+        text = {text, " wr_ready"};
+      if (wr_ready && wr_valid)
+        text = {text, " with a beat offered"};
+      if (wr_hint_ready)
+        text = {text, " wr_hint_ready"};
+      if (wr_hint_ready && wr_hint_valid)
+        text = {text, " with a hint offered"};
+      if (cm_req_ready)
+        text = {text, " cm_req_ready"};
+      if (cm_req_ready && cm_req_valid)
+        text = {text, " with a commit offered"};
+      if (cm_ack_valid)
+        text = {text, $sformatf(" cm_ack_valid with mask %h", cm_ack_mask)};
+      if (rp_valid)
+        text = {text, " rp_valid"};
+      if (rp_valid && rp_ready)
+        text = {text, " with rp_ready"};
+      return text;
     endfunction
 
     function string describe(record_t record);
@@ -3862,6 +3892,225 @@ module rlog_tb;
       check_record_start(expected, "RECORD_START after a write of TAIL in idle");
     endtask
 
+    // a pulse between two clk edges, starting offset_ps after the edge just passed
+    task pulse_core_reset(input int offset_ps, input int width_ps);
+      #(real'(offset_ps) / 1000.0) rst_n = 1'b0;
+      #(real'(width_ps) / 1000.0) rst_n = 1'b1;
+    endtask
+
+    // the edge after which the given condition holds, with that edge's updates made
+    task wait_offered(input int what, input int limit);
+      bit found;
+      found = 1'b0;
+      for (int i = 0; i < limit && !found; i++) begin
+        @(posedge clk);
+        #0.05;
+        case (what)
+          0: found = wr_valid && wr_hint_valid;
+          1: found = cm_req_valid;
+          default: found = rp_valid;
+        endcase
+      end
+      if (!found)
+        fail($sformatf("bench: nothing offered for reset case %0d within %0d cycles", what, limit));
+    endtask
+
+    task reconfigure_after_reset(input int tail [4]);
+      wait_cycles(12);
+      register_check(REG_STATUS, 32'h1, 32'h0000_FF01, "STATUS after a core reset");
+      for (int k = 0; k < 4; k++)
+        configure_slice(k, log_base[k], log_blocks[k], tail[k], tail[k]);
+    endtask
+
+    // Core reset pulses of 50 to 350 ps between two clk edges: with write and hint beats offered, with a commit
+    // request whose ready would rise at the next edge, just before an acknowledgement, and in mid-replay with a beat
+    // offered. Every ready, valid and acknowledge output of the core domain must be low from the first edge that
+    // sees the reset, so no transfer is taken as the reset drops it.
+    task test_core_reset_outputs();
+      int start [4];
+      int count [4];
+      longint committed;
+      int latency;
+
+      watchdog_cycles = 40000;
+      power_on();
+      start_logging(512);
+      wait_durable(2000, "first commit");
+      core_outputs_strict = 1'b1;
+
+      // beats on both ports at the first edge of the reset
+      traffic_on = 1'b1;
+      fork
+        traffic(70);
+      join_none
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(150 + below(150));
+        wait_offered(0, 4000);
+        pulse_core_reset(60 + 70 * i, 50 + 60 * i);
+        reconfigure_after_reset(resume_tail);
+        set_mode(1);
+      end
+      traffic_on = 1'b0;
+      drain_and_check();
+
+      // a commit request offered in the cycle before the reset, so that its ready would be computed at the edge
+      push_commit(5'd25);
+      wait_offered(1, 100);
+      @(posedge clk);
+      pulse_core_reset(200, 300);
+      reconfigure_after_reset(resume_tail);
+      set_mode(1);
+      wait_commits();
+      while (commit_pending[25])
+        @(posedge clk);
+
+      // an empty commit's acknowledgement would fall on the first edge of the reset
+      push_commit(5'd26);
+      wait_commits();
+      while (commit_pending[26])
+        @(posedge clk);
+      latency = int'(last_ack_cycle[26] - commit_accept_cycle[26]);
+      committed = commits_taken;
+      push_commit(5'd27);
+      while (commits_taken == committed) begin
+        @(posedge clk);
+        #0.05;
+      end
+      repeat (latency - 1) @(posedge clk);
+      pulse_core_reset(150, 250);
+      reconfigure_after_reset(resume_tail);
+      set_mode(1);
+
+      // replay beats offered at the first edge of the reset, twice, then the whole replay
+      for (int i = 0; i < 120; i++) begin
+        address_t line;
+        line = fresh_line(i % 4);
+        send_line(line, 5'd28, make_line(line, 2 + below(10)), 40);
+      end
+      drain_and_check();
+      for (int k = 0; k < 4; k++) begin
+        start[k] = session_start[k];
+        count[k] = int'(frontier[k]);
+      end
+      set_mode(0);
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          register_write(slice_register(k, REPLAY_START), 32'(start[k]));
+          register_write(slice_register(k, REPLAY_BLOCKS), 32'(count[k]));
+          expect_replay(k, start[k], count[k]);
+        end
+        rp_ready_percent = 40;
+        set_mode(2);
+        wait_cycles(20 + 80 * i);
+        wait_offered(2, 1000);
+        pulse_core_reset(100 + 300 * i, 350 - 250 * i);
+        reconfigure_after_reset(start);
+      end
+      rp_ready_percent = 100;
+      run_replay(start, count, 60);
+      core_outputs_strict = 1'b0;
+    endtask
+
+    // One register access with a register reset pulse between two reg_clk edges: just after reg_ack rose (phase 0),
+    // while the request waits (1), or after the request fell with reg_ack still high (2). The requester samples
+    // reg_rst_n only on its clock edges, so it never sees the pulse and holds its request over it.
+    task pulsed_access(input bit write, input logic [9:0] address, input logic [31:0] wdata, input int phase,
+                       input real offset_ns, input real width_ns, output logic [31:0] rdata, output logic error);
+      int waited;
+      launch_command(write, address, wdata);
+      @(posedge reg_req);
+      command_valid = 1'b0;
+      case (phase)
+        0: @(posedge reg_ack);
+        1: @(posedge reg_clk);
+        default: @(negedge reg_req);
+      endcase
+      #(offset_ns) reg_rst_n = 1'b0;
+      #(width_ns) reg_rst_n = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (!command_done && !command_aborted && waited < 200);
+      if (!command_done)
+        fail($sformatf("register access to %h not completed after a register reset pulse in phase %0d", address,
+                       phase));
+      rdata = command_rdata;
+      error = command_error;
+    endtask
+
+    // Register reset pulses of 0.2 to 4.2 ns between two reg_clk edges while an access is acknowledged or about to
+    // be, with traffic running. reg_ack and reg_error must be low at the first reg_clk edge that sees the reset, and
+    // a request held over it is made again.
+    task test_register_reset_outputs();
+      logic [31:0] data;
+      logic error;
+
+      watchdog_cycles = 30000;
+      power_on();
+      start_logging(512);
+      register_write(slice_register(1, HINT_TIMEOUT), 32'd700);
+      traffic_on = 1'b1;
+      fork
+        traffic(50);
+      join_none
+      wait_cycles(200);
+      register_outputs_strict = 1'b1;
+
+      for (int i = 0; i < 3; i++) begin
+        pulsed_access(1'b0, slice_register(1, HINT_TIMEOUT), '0, 0, 0.3 + 0.9 * i, 4.2 - 1.6 * i, data, error);
+        if (error || data != 32'd700)
+          fail($sformatf("HINT_TIMEOUT read over a register reset gave %h (error %b)", data, error));
+      end
+      pulsed_access(1'b0, 10'h005, '0, 0, 0.4, 2.0, data, error);
+      if (!error)
+        fail("read of an undecoded address over a register reset gave no reg_error");
+      pulsed_access(1'b1, slice_register(2, FLUSH_TIMEOUT), 32'd333, 0, 0.2, 3.0, data, error);
+      if (error)
+        fail("write of FLUSH_TIMEOUT over a register reset gave reg_error");
+      register_check(slice_register(2, FLUSH_TIMEOUT), 32'd333, 32'hFFFF_FFFF, "FLUSH_TIMEOUT written over a register reset");
+      for (int i = 0; i < 2; i++) begin
+        pulsed_access(1'b0, slice_register(1, HINT_TIMEOUT), '0, 1, 0.5 + 2.0 * i, 0.2 + 2.0 * i, data, error);
+        if (error || data != 32'd700)
+          fail($sformatf("HINT_TIMEOUT read over a register reset gave %h (error %b)", data, error));
+        pulsed_access(1'b0, 10'h0FF, '0, 2, 0.3 + 2.5 * i, 1.0 + 0.5 * i, data, error);
+        if (!error)
+          fail("read of an undecoded address over a register reset gave no reg_error");
+      end
+      register_outputs_strict = 1'b0;
+
+      wait_cycles(300);
+      traffic_on = 1'b0;
+      drain_and_check();
+    endtask
+
+    // The simulator's random start (+verilator+rand+reset+2 and a seed) leaves the reset stretch in an unknown
+    // state, and the first rst_n pulse falls and rises before the first clk edge. The core must stay in reset for
+    // eight edges all the same, which the medN_reset check at every edge follows.
+    task test_power_up_reset();
+      watchdog_cycles = 20000;
+      if (cycle != 0)
+        fail("power_up_reset must be the first test of its run");
+      #0.1 reg_rst_n = 1'b0;
+      #0.1 rst_n = 1'b0;
+      #0.15 rst_n = 1'b1;
+      if (cycle != 0)
+        fail("bench: the first clk edge came before the end of the first rst_n pulse");
+      wait_cycles(10);
+      media_armed = 1'b1;
+      wait_cycles(20);
+      #0.3 reg_rst_n = 1'b1;
+      wait_cycles(7);
+      register_check(REG_STATUS, 32'h1, 32'h0000_FF01, "STATUS after the first core reset");
+      start_logging(256);
+      for (int k = 0; k < 4; k++) begin
+        address_t line;
+        line = fresh_line(k);
+        send_line(line, 5'd2, make_line(line, 2 + 3 * k), 40);
+      end
+      drain_and_check();
+    endtask
+
     // Replay left early. rp_ready is held low, MODE is written to 0 and must read 0x120, and rp_ready is released.
     // Each slice may still send the line pair under way and the beat in its output register, and each of the three
     // merges its two entries, while block reads already made are absorbed. MODE must then reach 0, and a second
@@ -4016,6 +4265,9 @@ module rlog_tb;
         "murphi": test_murphi();
         "hint_retire": test_hint_retire();
         "record_start": test_record_start();
+        "core_reset_outputs": test_core_reset_outputs();
+        "register_reset_outputs": test_register_reset_outputs();
+        "power_up_reset": test_power_up_reset();
         "replay_exit": test_replay_exit();
         "protocol_errors": test_protocol_errors();
         default: fail($sformatf("no test named %s", name));
@@ -4177,6 +4429,8 @@ module rlog_tb;
     if (core_low) begin
       if (reset_edge >= 2 && (wr_ready || wr_hint_ready || cm_req_ready))
         run.fail("a write, hint or commit port is ready while the core is in reset");
+      if (core_outputs_strict && (wr_ready || wr_hint_ready || cm_req_ready || cm_ack_valid || rp_valid))
+        run.fail($sformatf("at edge %0d of a core reset: %s", reset_edge, run.handshake_outputs()));
 
       // blocks that reach the media while the slices still run are kept for replay
       for (int k = 0; k < 4; k++)
@@ -4220,6 +4474,10 @@ module rlog_tb;
     end
   end
 
+  // a pulse between two register clock edges is seen by no edge either
+  always @(negedge reg_rst_n)
+    reg_rst_n_fell = 1'b1;
+
   always @(posedge reg_clk) begin
     if (in_reset)
       core_reset_register_cycles++;
@@ -4227,6 +4485,10 @@ module rlog_tb;
       core_reset_register_cycles = 0;
     if (reg_ack && !previous_ack && core_reset_register_cycles >= 3)
       run.fail("reg_ack rose while the core was in reset");
+    if (register_outputs_strict && (!reg_rst_n || reg_rst_n_fell) && (reg_ack || reg_error))
+      run.fail($sformatf("reg_ack %b and reg_error %b at a register clock edge in a register reset (reg_req %b)",
+                         reg_ack, reg_error, reg_req));
+    reg_rst_n_fell = 1'b0;
     previous_ack = reg_ack;
   end
 
