@@ -498,6 +498,7 @@ module rlog_tb;
   logic [23:0] seq_every = '0;
   numbering_t numbering = NUMBERING_OPEN;
   longint lines_accepted = 0;
+  longint words_accepted = 0;
   longint line_taken_cycle = -1;
 
   // transactions
@@ -1137,6 +1138,7 @@ module rlog_tb;
           add_count(lines_expected, key3(txn, line.epoch, k), 1);
           lines_logged_expected[k]++;
           words_logged_expected[k] += longint'(line.record.length);
+          words_accepted += longint'(line.record.length);
           line_taken_cycle = cycle;
           seq_counter++;
           seq_shared++;
@@ -1613,7 +1615,7 @@ module rlog_tb;
       for (int i = 0; i < TOTAL_BEATS; i++) begin
         for (int lane = 0; lane < 2; lane++) begin
           address[lane] = fresh_line((2 * i + lane) % 4);
-          data[lane] = make_line(address[lane], next_size((2 * i + lane) % 4));
+          data[lane] = make_line(address[lane], 2 + below(5));
         end
         txn = 5'((i / 64) % 16);
         id = push_hint(2'b11, address[0], address[1], i - LEAD_BEATS);
@@ -4248,6 +4250,92 @@ module rlog_tb;
       drain_and_check();
     endtask
 
+    // record lengths of one mix, each line drawn on its own
+    function int mix_size(int mix);
+      int pick;
+      if (mix == 0)
+        return below(5) == 0 ? 10 : 2;
+
+      // 2 to 10 words in weights 9, 7, 5, 3, 2, 1, 1, 1, 1 of 30, which average four words
+      pick = below(30);
+      if (pick < 9)
+        return 2;
+      if (pick < 16)
+        return 3;
+      if (pick < 21)
+        return 4;
+      if (pick < 24)
+        return 5;
+      if (pick < 26)
+        return 6;
+      return 7 + pick - 26;
+    endfunction
+
+    task rate_window(input string name, input int mix, output real rate);
+      localparam int WARM_BEATS = 400;
+      localparam int WINDOW_CYCLES = 6000;
+      localparam int TOTAL_BEATS = 6700;
+      localparam int LEAD_BEATS = 24;
+      address_t address [2];
+      line_t data [2];
+      logic [4:0] txn;
+      int first;
+      int id;
+      longint window_start;
+      longint lines_start;
+      longint words_start;
+      longint stall_start;
+      real bytes;
+
+      first = write_beats_pushed;
+      for (int i = 0; i < TOTAL_BEATS; i++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          address[lane] = fresh_line((2 * i + lane) % 4);
+          data[lane] = make_line(address[lane], mix_size(mix));
+        end
+        txn = 5'((i / 64) % 16);
+        id = push_hint(2'b11, address[0], address[1], first + i - LEAD_BEATS);
+        push_write(2'b11, address[0], address[1], txn, txn, data[0], data[1], id, 0);
+      end
+
+      wait (write_beats_taken >= first + WARM_BEATS);
+      window_start = cycle;
+      lines_start = lines_accepted;
+      words_start = words_accepted;
+      stall_start = port_stall_cycles;
+      wait_cycles(WINDOW_CYCLES);
+      if (write_beats_pushed - write_beats_taken == 0)
+        fail($sformatf("rate %s ran out of beats inside the measuring window", name));
+      rate = real'(lines_accepted - lines_start) / real'(cycle - window_start);
+      bytes = 8.0 * real'(words_accepted - words_start) / real'(lines_accepted - lines_start);
+      $display("FIGURE %s_lines_per_cycle %0.4f", name, rate);
+      $display("rate %s: %0d lines in %0d cycles, %0.1f bytes a record on average, write port not ready in %0d",
+               name, lines_accepted - lines_start, cycle - window_start, bytes, port_stall_cycles - stall_start);
+    endtask
+
+    // Sustained rate with each line's record length drawn on its own: a fifth ten-word records and the rest
+    // all-zero deltas, then lengths of 2 to 10 words. Hints run 48 lines ahead of their writes, and the media
+    // answers a line read 8 cycles after its request and sends write-done 8 cycles after a block's last beat, with
+    // 64 request and beat credits.
+    task test_rate_mixes();
+      real rate [2];
+
+      watchdog_cycles = 30000;
+      read_delay = 8;
+      done_delay = 8;
+      request_capacity = 64;
+      beat_capacity = 64;
+      power_on();
+      start_logging(1024);
+      rate_window("ten_word", 0, rate[0]);
+      rate_window("two_to_ten", 1, rate[1]);
+      if (rate[0] < MIN_LINES_PER_CYCLE)
+        fail($sformatf("rate ten_word: %0.4f lines a cycle, below %0.2f", rate[0], MIN_LINES_PER_CYCLE));
+      if (rate[1] < MIN_LINES_PER_CYCLE)
+        fail($sformatf("rate two_to_ten: %0.4f lines a cycle, below %0.2f", rate[1], MIN_LINES_PER_CYCLE));
+      drain_and_check(6000);
+    endtask
+
     task run_test(input string name);
       case (name)
         "workload": test_workload();
@@ -4270,6 +4358,7 @@ module rlog_tb;
         "power_up_reset": test_power_up_reset();
         "replay_exit": test_replay_exit();
         "protocol_errors": test_protocol_errors();
+        "rate_mixes": test_rate_mixes();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
