@@ -65,17 +65,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=raw",
-      "+test=same_line",
-      "+test=commit",
-      "+test=light_commit",
-      "+test=reorder",
-      "+test=replay",
-      "+test=resets",
-      "+test=mode_change",
+      "+test=same_line,hint_retire",
+      "+test=commit,protocol_errors",
+      "+test=light_commit,reorder",
+      "+test=replay,record_start",
+      "+test=resets,core_reset_outputs,register_reset_outputs",
+      "+test=mode_change,replay_exit",
       "+test=hints",
-      "+test=log_full",
+      "+test=log_full,rate_mixes",
       "+test=registers",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=power_up_reset +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/spec.rst",

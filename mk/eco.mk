@@ -5,7 +5,10 @@ ECO_RAW_RTL_FILES = rtl/rlog_pkg.sv rtl/delta_encoder.sv rtl/replay_decoder.sv
 ECO_RAW_BENCH_FILES = model/rlog_ref_pkg.sv tb/rlog_tb.sv
 
 FROZEN_TESTS = workload same_line commit light_commit reorder replay resets mode_change hints log_full block_carry \
-  registers murphi
+  registers murphi hint_retire record_start core_reset_outputs register_reset_outputs replay_exit protocol_errors \
+  rate_mixes
+# the power-up reset run needs the simulator's random start
+POWER_UP_RUN = "power_up_reset +verilator+rand+reset+2 +verilator+seed+3"
 RAW_TESTS = raw_workload raw_lengths raw_straddle raw_power_loss raw_decode raw
 
 .PHONY: eco-raw-sources eco-raw-bench eco-raw-bench-frozen-rtl eco-raw-function eco-raw-edit eco-raw-diff
@@ -20,7 +23,8 @@ eco-raw-sources:
 
 # every test on the patched RTL
 eco-raw-bench: eco-raw-sources
-	sh scripts/bench_runs.sh --expect pass $(ECO_RAW)/rtl $(ECO_RAW) $(ECO_RAW)/bench $(FROZEN_TESTS) $(RAW_TESTS)
+	sh scripts/bench_runs.sh --expect pass $(ECO_RAW)/rtl $(ECO_RAW) $(ECO_RAW)/bench $(FROZEN_TESTS) $(POWER_UP_RUN) \
+	  $(RAW_TESTS)
 
 # the new tests on the frozen RTL, each of which must fail
 eco-raw-bench-frozen-rtl: eco-raw-sources
