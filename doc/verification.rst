@@ -6,6 +6,11 @@ result against a reference model written from the interface document and the spe
 with ``--binary --timing``, one run per plusargs entry, and ends each run with ``BENCH PASS`` or a failed check. A
 short four-state simulation in Icarus checks the control outputs after reset.
 
+``+test=`` names one test or several joined by commas. Tests named together run one after another in one
+simulation, each from its own power-on reset, with the media and replay port settings back at their defaults in
+between and the watchdog counted from each test's start. The sign-off command takes at most twelve runs, so each new
+test shares a run with an older one on the same subject (see Runs).
+
 Testbench
 ---------
 
@@ -47,15 +52,16 @@ The model follows the media port rules of the interface document and fails with 
 one.
 
 * Request and write-beat credits start at zero and are granted by the model, up to 8 requests and 16 beats
-  outstanding. Inbound-beat and write-done credits are counted as the slice grants them. A request or beat sent
-  without a credit, or while ``medN_reset`` is high, is an error.
+  outstanding (64 of each in ``+test=rate_mixes``). Inbound-beat and write-done credits are counted as the slice
+  grants them. A request or beat sent without a credit, or while ``medN_reset`` is high, is an error.
 * Line reads are answered with the home copy, low half first. Block reads are answered with the last block written
-  at that address, or zeros. Each answer starts at a random point between 2 and 16 cycles after its request and
-  answers are served earliest first, so they arrive out of request order. The beats of one answer are never
-  interleaved with another. The longest answer seen in the workload is 29 cycles.
+  at that address, or zeros. Each answer starts at a random point between 2 and 16 cycles after its request (8
+  cycles exactly in ``+test=rate_mixes``) and answers are served earliest first, so they arrive out of request
+  order. The beats of one answer are never interleaved with another. The longest answer seen in the workload is 29
+  cycles.
 * A block write must keep its address and tag on all eight beats with ``med_out_last`` on the eighth. Its write-done
-  follows within 16 cycles (96 in ``+test=resets``), in random order between blocks. A read or write tag reused while outstanding is an
-  error (read tags per kind).
+  follows within 16 cycles (96 in ``+test=resets``, 8 exactly in ``+test=rate_mixes``), in random order between
+  blocks. A read or write tag reused while outstanding is an error (read tags per kind).
 * While ``medN_reset`` is high everything outstanding is dropped, every credit count returns to zero and nothing is
   granted.
 * The bench can hold all write-done messages, or that of one block, hold read answers (all of them, or those of
@@ -71,7 +77,8 @@ slice that holds a line of the transaction since it was opened. The scoreboard f
 order: a block counts only when it and every earlier block of the slice have had their write-done. The parser then
 cuts the records out of it, skipping pad, and each record must equal the next predicted line record word for word
 and decode back to the written line. A marker must carry the right transaction and slice mask and must follow every
-line of its transaction in that slice.
+line of its transaction in that slice. The scoreboard also notes each block of a slice's log that begins with a
+record header, that is, one that no earlier record runs into.
 
 The checks that run in every test are these.
 
@@ -93,9 +100,10 @@ The checks that run in every test are these.
        cycles of the request for a transaction with no line.
    * - Ports in reset and closed
      - ``wr_ready``, ``wr_hint_ready`` and ``cm_req_ready`` low from the second cycle of a core reset and whenever the
-       mode is not logging. ``medN_reset`` in every slice exactly as given under "Core reset and ``medN_reset``",
-       at every edge of every run. ``reg_ack`` never rises during a core reset or while no request is up, and
-       ``reg_rdata`` is stable while ``reg_ack`` is high and zero for a write.
+       mode is not logging. ``medN_reset`` in every slice as given under "Core reset and ``medN_reset``", at every
+       edge of every run. ``reg_ack`` never rises during a core reset or while no request is up, and ``reg_rdata`` is
+       stable while ``reg_ack`` is high and zero for a write. The two reset output tests hold the handshake outputs
+       low from the first edge of each reset (see Runs).
    * - Replay
      - Each beat matches the next expected beat of its slice (line halves, markers with their mask), the two halves
        of a line are consecutive on the port, and a beat is never withdrawn or changed before it is taken.
@@ -130,12 +138,27 @@ Bounds
      - 6 cycles
      - Interface document.
    * - Core reset, and ``medN_reset`` after it
-     - Core reset at edges 1 to L, with L at least 8, and ``medN_reset`` high after edges 3 to L + 4
+     - Core reset at edges 1 to L, with L from the later of 8 and the synchronizer's release up to the 10th edge with
+       ``rst_n`` high after the last pulse, and ``medN_reset`` high after edges 3 to L + 4
      - See "Core reset and ``medN_reset``" below.
    * - Lines a cycle in ``+test=workload``
      - At least 1.98
      - The four slices sustain two lines a cycle at a 32-byte average record. The window is 2,200 cycles, so 1% is
        about 44 lines.
+   * - Lines a cycle in ``+test=rate_mixes``
+     - At least 1.98 for each mix
+     - As for the workload, for every mix of lengths that averages 32 bytes or less. Each window is 6,000 cycles, so
+       1% is about 120 lines.
+   * - Replay beats after ``MODE`` leaves replay with ``rp_ready`` low
+     - 18
+     - The specification lets each slice finish the line pair under way (2 beats) and leaves the beat in its replay
+       output register (1), and each of the three merges holds two entries (6). Blocks already read are absorbed, not
+       sent. 4 x 3 + 6 is 18.
+   * - ``MODE`` reading 0 after ``rp_ready`` is released
+     - 300 cycles
+     - The 18 beats at one a cycle, a block read still out answered within the media model's 16 cycles and eight
+       beats, ``sp_idle`` through its register and the mode through three registers to the slices come to about
+       60 cycles. Each ``MODE`` read takes about 22 cycles, and 300 leaves room for the polling.
    * - Commit under light traffic
      - 80 cycles
      - From the commit being taken: marker through the ingress and spine into the slice queue 5, encode pipeline to
@@ -153,24 +176,28 @@ Core reset and ``medN_reset``
 
 The bench follows the core reset at every ``clk`` edge. Edge 1 is the first edge at which ``rst_n`` is low or has
 fallen since the edge before, so a pulse between two edges starts the count at the next edge. The core reset is low
-at edges 1 to L, where L is the later of edge 8 and the second edge that sees ``rst_n`` high after its last fall,
-after which the synchronizer releases. For a pulse with n edges inside it L is the larger of 8 and n + 2, so every pulse of up
-to six edges gives L = 8 and longer ones end as they did before the eight-edge minimum.
+at edges 1 to L. L is at least the later of edge 8 and the second edge that sees ``rst_n`` high after its last fall,
+after which the synchronizer releases, and at most the 10th edge that sees ``rst_n`` high after the last pulse. For a
+pulse with n edges inside it L therefore lies between the larger of 8 and n + 2 and n + 10. The present RTL gives
+the lower end. A stretch counted in flops that ``rst_n`` clears asynchronously stands still while ``rst_n`` is low
+and gives about n + 8.
 
 The three registers from the core reset to a slice's ``rst_n`` are core registers and are cleared by it, so the
 slice's ``rst_n`` is low after edges 1 to L + 2. The slice's own pin register follows one edge later, and
 ``med_reset`` is the register after that. ``medN_reset`` is therefore high after edges 3 to L + 4 and falls at edge
-L + 5, in all four slices at once. The bench compares every slice's ``medN_reset`` with this at every edge.
+L + 5, in all four slices at once. The bench runs the shortest and the longest reset through these registers at every
+edge. Every slice's ``medN_reset`` must be high where the shortest holds it high, low where the longest has let it
+fall, the same in all four slices, and, once fallen, low until the next reset.
 
 The documents leave three points open, and the bench reads them as follows.
 
-* The interface gives the eight edges as a minimum. The bench holds the RTL to exactly the later of edge 8 and the
-  synchronizer's release, since longer resets are to end as they did before.
+* The interface gives the eight edges as a minimum and no maximum. The bench allows eight edges counted after
+  ``rst_n`` rises or after the synchronizer releases, and no more.
 * The spine registers reset with the core, because every register except the synchronizers resets synchronously.
   The slices therefore enter reset after edge 1, and ``medN_reset`` is high after edge 3, not three edges later.
-* The eight edges count from edge 1 of a reset that finds the core out of reset. A pulse that falls while the core
-  is still in reset, or after edge L but before any edge has seen the core released, continues that reset, which
-  then ends at the later of edge 8 and the synchronizer's release after the last pulse. The count is not restarted.
+* A pulse that falls while the core is still in reset may continue that reset or start the count again. The
+  shortest reset then ends at the later of the first pulse's edge 8 and the synchronizer's release after the last
+  pulse, and the longest at the 10th edge with ``rst_n`` high after the last pulse.
 
 Runs
 ----
@@ -184,12 +211,12 @@ Runs
      - Covers
      - Cycles
    * - ``+test=workload``
-     - Two lines a cycle with both lanes on different slices, addresses spread evenly, hints 56 beats ahead, record
-       sizes of 16, 24, 32, 40 and 48 bytes equally often (32-byte average). Lines per cycle over a steady window of
-       2,200 cycles with no commits in it, printed as ``FIGURE write_lines_per_cycle`` with the window's bounds as
-       ``window_start_ns`` and ``window_end_ns``, which must be at least 1.98. The power workload.
+     - Two lines a cycle with both lanes on different slices, addresses spread evenly, hints 56 beats ahead, and each
+       line's record drawn on its own from 16, 24, 32, 40 and 48 bytes (32-byte average). Lines per cycle over a
+       steady window of 2,200 cycles with no commits in it, printed as ``FIGURE write_lines_per_cycle`` with the
+       window's bounds as ``window_start_ns`` and ``window_end_ns``, which must be at least 1.98. The power workload.
      - R1, R2, throughput
-     - 5,670
+     - 5,681
    * - ``+test=same_line``
      - H1 W1 H2 W2 spaced and back to back, H1 H2 W1 W2 spaced and back to back, both lanes of one beat on one line
        with and without hints, four writes of one line. Then the whole log is replayed. Media credits are granted
@@ -281,10 +308,109 @@ Runs
        ``+case=NAME`` runs one case alone.
      - R3, R4, R7, S1, S4
      - 22,837
+   * - ``+test=hint_retire``
+     - In every slice two hints of one line (both lanes of one beat in slice 1, three hints in slice 3), looked up
+       and filled, then the first write of the line, in slice 2 taken in the same cycle as the second hint. Once the
+       write is committed, software advances ``OLDEST`` past its block and writes the line home with no discard. The
+       second write (behind a hint of its own in slice 1) must be encoded against the new home copy, ``HINTS_LIVE``
+       must read 0, and the log from ``OLDEST`` is replayed against the new copies.
+     - hint retirement
+     - 5,615
+   * - ``+test=record_start``
+     - ``RECORD_START`` (offset 0x0F) read-only, 0x10 and 0x3F undecoded. In every slice records straddle every block
+       boundary but one, which a record ends exactly, at block 2 or 3 of the session. ``RECORD_START`` must follow a
+       write of ``TAIL`` in idle, give the first block when logging starts and after records across a boundary, the
+       block after the exact end from then on (read also while later records are encoded), and the tail's block
+       after the commit's close and in idle. With ``OLDEST`` and ``REPLAY_START`` at the block after the exact end,
+       the replay to ``TAIL`` must give exactly the lines whose records start there or later, in log order.
+     - replay start
+     - 8,035
+   * - ``+test=core_reset_outputs``
+     - Core reset pulses of 50 to 350 ps between two ``clk`` edges: six in traffic with write and hint beats offered
+       at the next edge, one with a commit request whose ready would be computed at that edge, one on the edge
+       before an empty commit's acknowledgement, and two in mid-replay with ``rp_valid`` high. ``wr_ready``,
+       ``wr_hint_ready``, ``cm_req_ready``, ``cm_ack_valid`` and ``rp_valid`` must be low at every edge of the
+       reset, the first included. Logging resumes after each, and the whole log of the last session is replayed.
+     - R6, resets
+     - 21,242
+   * - ``+test=register_reset_outputs``
+     - Register reset pulses of 0.2 to 4.2 ns between two ``reg_clk`` edges, with traffic running: just after
+       ``reg_ack`` rose (three reads, a read of an undecoded address and a write), while a request waits, and after
+       the request fell with ``reg_ack`` high. The requester samples its reset only on its clock edges and holds
+       its request over the pulse. ``reg_ack`` and ``reg_error`` must be low at the first ``reg_clk`` edge that sees
+       the reset, and every access must then complete with the right data, error and effect.
+     - R6, resets
+     - 3,827
+   * - ``+test=power_up_reset``
+     - Run with ``+verilator+rand+reset+2 +verilator+seed+3``, so every register starts at a random value. The first
+       ``rst_n`` pulse falls and rises before the first ``clk`` edge, and the ``medN_reset`` check needs eight edges
+       of core reset. Logging then runs. It must be the first test of its run.
+     - S5
+     - 2,457
+   * - ``+test=replay_exit``
+     - Preloaded logs of about 20 blocks a slice. Twice, after 40 to 59 and 95 to 114 beats, ``rp_ready`` is held
+       low, ``MODE`` is written to 0 and must read 0x120, and ``rp_ready`` is released. At most 18 beats may follow,
+       each the next of its slice's log with the two halves of a line together, and ``MODE`` must read 0 within 300
+       cycles. The range is then replayed in full with ``rp_ready`` low in 20% of cycles.
+     - replay exit
+     - 7,507
+   * - ``+test=protocol_errors``
+     - An empty commit of T and a line of T taken 1 to 10 cycles after the commit's transfer, one case a
+       transaction. ``PROTOCOL_ERRORS`` must count the line exactly when it was taken while the commit was pending,
+       including the cycle before the acknowledgement, and not in the acknowledgement's own cycle, which one case
+       must hit. The line then belongs to T's next commit.
+     - protocol errors
+     - 3,734
+   * - ``+test=rate_mixes``
+     - The workload's lanes and transactions with hints 48 lines ahead of their writes, line reads answered and
+       write-done sent 8 cycles after the request or the block's last beat, and 64 request and beat credits. Two
+       mixes back to back, each line's length drawn on its own: a fifth ten-word records and the rest all-zero deltas
+       (28.8 bytes on average), then 2 to 10 words weighted 9, 7, 5, 3, 2, 1, 1, 1 and 1 (four words on average).
+       Each is measured over 6,000 cycles after 400 beats, printed as ``FIGURE ten_word_lines_per_cycle`` and
+       ``FIGURE two_to_ten_lines_per_cycle``, and both must be at least 1.98. The frozen build has no raw record, and
+       a raw record would be as long as a ten-word one, so the first mix stands for the raw one as well.
+     - throughput
+     - 14,300
 
 Every run ends with the drain: all transactions committed, every record durable, and ``LINES_LOGGED``,
-``WORDS_LOGGED``, ``DURABLE``, ``TAIL``, ``OPEN_TXNS`` and ``PROTOCOL_ERRORS`` as predicted. The twelve runs take
-about 9 s of CPU time together.
+``WORDS_LOGGED``, ``DURABLE``, ``TAIL``, ``OPEN_TXNS`` and ``PROTOCOL_ERRORS`` as predicted. On the present RTL the
+workload and the eight new tests stop at their first failed check (see Results), so their cycle counts are from the
+trial copy of the RTL described there, where all but ``rate_mixes`` run to the end. The count of ``rate_mixes`` is
+to its rate check.
+
+``design.json`` and ``designs/rlog_slice.json`` give the sign-off command these twelve runs, each new test after an
+older one on the same subject. The older runs took about 9.5 s together, and the new tests add about 4.5 s when
+they run to the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tests
+   * - ``+test=workload``
+     - workload
+   * - ``+test=same_line,hint_retire``
+     - same_line, hint_retire
+   * - ``+test=commit,protocol_errors``
+     - commit, protocol_errors
+   * - ``+test=light_commit,reorder``
+     - light_commit, reorder
+   * - ``+test=replay,record_start``
+     - replay, record_start
+   * - ``+test=resets,core_reset_outputs,register_reset_outputs``
+     - resets, core_reset_outputs, register_reset_outputs
+   * - ``+test=mode_change,replay_exit``
+     - mode_change, replay_exit
+   * - ``+test=hints``
+     - hints
+   * - ``+test=log_full,rate_mixes``
+     - log_full, rate_mixes
+   * - ``+test=registers``
+     - registers
+   * - ``+test=murphi``
+     - murphi
+   * - ``+test=power_up_reset +verilator+rand+reset+2 +verilator+seed+3``
+     - power_up_reset
 
 The second pulse of the last ``+test=resets`` cases spans an edge. A second pulse between two edges there would
 show only through the first synchronizer flop's asynchronous clear. In the netlist that the sign-off mutant check
@@ -348,17 +474,60 @@ Results on the RTL
      - Result
      - First failing check
    * - ``test=workload``
-     - pass
-     - 1.999 lines a cycle
+     - fail
+     - ``workload: 1.9382 lines a cycle, below 1.98`` (1.905 to 1.947 over seeds 1 to 5)
    * - ``test=same_line``, ``test=commit``, ``test=light_commit``, ``test=reorder``
      - pass
      - Commit alone 9 to 11 cycles after write-done, together no later, longest light commit 53 cycles
-   * - ``test=resets``, ``test=hints``, ``test=log_full``, ``test=registers``
+   * - ``test=resets``, ``test=hints``, ``test=log_full``, ``test=block_carry``, ``test=registers``
      - pass
      -
    * - ``test=replay``, ``test=mode_change``, ``test=murphi``
      - pass
      -
+   * - ``test=hint_retire``
+     - fail
+     - ``slice 2 block 2: record differs``, expected a 3-word record against the new home copy, got an 11-word one
+       against the old
+   * - ``test=record_start``
+     - fail
+     - ``read of register 10f gave reg_error``
+   * - ``test=core_reset_outputs``
+     - fail
+     - ``at edge 1 of a core reset: high: wr_hint_ready with a hint offered``
+   * - ``test=register_reset_outputs``
+     - fail
+     - ``reg_ack 1 and reg_error 0 at a register clock edge in a register reset (reg_req 1)``
+   * - ``test=power_up_reset`` with seed 3
+     - fail
+     - ``med0_reset is 0 at edge 8 of a core reset, expected 1``. Seeds 1 to 6 fail, 7, 8 and the default pass.
+   * - ``test=replay_exit``
+     - fail
+     - ``replay beat 19 after MODE was written to 0 and rp_ready released, at most 18 may follow``
+   * - ``test=protocol_errors``
+     - fail
+     - ``PROTOCOL_ERRORS after a line 2 cycles after an empty commit reads 00000001, expected 00000002``. The empty
+       commit is acknowledged 3 cycles after it is taken, and the line 1 cycle after it is counted.
+   * - ``test=rate_mixes``
+     - fail
+     - ``rate ten_word: 1.9197 lines a cycle, below 1.98``, with 1.9090 for the second mix. Over seeds 1 to 5 the
+       mixes read 1.914 to 1.946 and 1.883 to 1.916.
+
+Run with the sign-off list's plusargs (by the testbench binary, not through the command), 8 of the 12 runs fail on
+the present RTL. ``light_commit,reorder``, ``hints``, ``registers`` and ``murphi`` pass, and each combined run
+passes its older test before it reaches the new one.
+
+The new tests were also run on a trial copy of the RTL, kept out of the tree, with one change for each rule: a write
+takes every hint of its line in the count at its first lookup, the slice keeps ``RECORD_START`` from the tail's block
+whenever the tail is at a block's first word and from a write of ``TAIL``, the handshake outputs are ANDed with the
+asynchronously asserted reset of their domain, the reset stretch counts in flops that ``rst_n`` clears, the slices
+leave replay as soon as a change away from it is requested, a line counts as a protocol error also when
+``cm_ack_mask`` holds its transaction, and ``RECORDS_IN_FLIGHT`` is 48. There every new test passes except
+``rate_mixes`` (1.9893 and 1.9590 with seed 1, the second mix 1.929 to 1.965 over seeds 1 to 5), and the workload
+gives 1.9836. Two older checks then fail, because they count hints the old way: ``hints`` expects a write of a line
+hinted 2 to 17 times to leave one hint live (``HINTS_LIVE ... reads 0000002d, expected 0000002e``), and the
+``same_line_hhww`` case of ``murphi`` expects one line read for H1 H2 W1 W2, where the second write now fetches its
+line again.
 
 A copy of the RTL whose ``rlog_top`` ties bit 34 of every ``med*_out_addr`` to zero fails ``test=log_full`` and
 ``test=block_carry`` at the first block write above media block 0xFFFFFFFF. That is slice 0's block 9 (media block
@@ -369,6 +538,7 @@ The sign-off command ran the bench, mutant and coverage checks at both levels, a
 signoff/rlog_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/h_bench2/top_cov`` and the same
 with ``signoff/rlog_slice.toml`` and ``--out build/h_bench2/slice_cov``. The bench alone was also run with ``--only
 lock,design,bench`` into ``build/h_bench2/top_bench``, where the twelve runs took 9.5 s of simulation together.
+These figures predate the eight new tests, and the mutant and coverage checks have not been run with them.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +632,21 @@ Questions for the specification
 * Whether a line taken while an empty commit of its transaction is pending holds that acknowledgement back. The
   6-cycle rule for empty commits says no, the rule that every line of the transaction be durable says yes, and the
   late-line counterexample chose yes.
-* Whether a write claims a hint of its line taken in the same cycle or just after it. The RTL leaves such a hint
-  live, so software needs a second ``HINT_DISCARD`` once the write has read its line.
+* How many hints a write claims. The interface retires a hint with the next write of its line taken after it, the
+  same cycle counting as after, so a write must claim every hint of its line taken before it or in its own cycle,
+  and ``+test=hint_retire`` holds the RTL to that. The specification has a write take one hint, the present RTL
+  does so, and ``+test=hints`` and the ``same_line_hhww`` case still count hints that way. Under the interface's
+  rule the second write of H1 H2 W1 W2 cannot use the first write's entry once that write has read it, unless the
+  buffer keeps the entry for a write of the line already taken, which the rules allow because no home write can
+  come while a write of the line is in flight.
+* Where replay may start. The interface gives offset 0x0F ``reg_error``, while ``+test=record_start`` reads
+  ``RECORD_START`` there. The bench takes it as the latest block known to begin with a record header, which is the
+  tail's block whenever the tail stands at a block's first word, kept in idle and set by a write of ``TAIL`` in
+  idle. Software advances ``OLDEST``, and sets ``REPLAY_START``, only to a block that ``RECORD_START`` or ``TAIL``
+  in idle has returned, once every record in the blocks before it is retired.
+* Which outputs a reset must hold low from its first edge. The two reset output tests take ``wr_ready``,
+  ``wr_hint_ready``, ``cm_req_ready``, ``cm_ack_valid``, ``rp_valid``, ``reg_ack`` and ``reg_error``. The media
+  port's valid and credit outputs are left to ``medN_reset``, under which the channel controller drops everything.
 * The reset value of ``STATUS`` and ``SLICE_STATUS``: bit 0 (empty) reads 1 after reset, while the table gives 0.
 * The slice's latency from write-done to its durable report, which the bench bounds at 5 cycles.
 * When a new ``HINT_TIMEOUT`` takes effect. The tick counter reloads only when it reaches zero, so after a write
@@ -473,11 +656,14 @@ Questions for the specification
   that carry the reset to the slices are cleared by the core reset, so a slice's ``rst_n`` falls after the first
   edge and ``medN_reset`` rises at the third in every slice. The bench holds the RTL to the latter.
 * Whether the eight edges of a core reset start again with a pulse that comes while the core is still in reset. The
-  RTL does not restart them, and the slices stay in reset throughout, so nothing from before the first pulse can
-  reach the top.
-* Whether replay can be left before its range ends. The specification describes the decoder stopping early, but
-  the mode change waits for ``sp_idle``, which a replaying slice holds low until its range is done. A range of
-  513 blocks over a 40-block region ran to its end (about 22,000 cycles) before ``MODE`` reached idle.
+  present RTL does not restart them, and the slices stay in reset throughout, so nothing from before the first pulse
+  can reach the top. The bench accepts either.
+* How long a core reset may last. The interface gives a minimum only, and the bench allows up to the 10th edge with
+  ``rst_n`` high after the last pulse.
+* Whether replay can be left before its range ends. The specification describes the decoder stopping early, and
+  ``+test=replay_exit`` requires it, but the present RTL changes the mode only when every slice reports ``sp_idle``,
+  which a replaying slice holds low until its range is done. A range of 513 blocks over a 40-block region ran to its
+  end (about 22,000 cycles) before ``MODE`` reached idle.
 
 Known mutant survivors
 ----------------------
@@ -546,7 +732,8 @@ Not covered
 -----------
 
 * Any run of the testbench on a netlist, and the scan shift on a final database or a placed top.
-* A core reset during replay, and a write to ``MODE`` while a change is pending.
+* A core reset during replay other than the two pulses of ``+test=core_reset_outputs``, and a write to ``MODE``
+  while a change is pending.
 * Out-of-range ``HINT_TIMEOUT`` and ``FLUSH_TIMEOUT`` values, which the interface does not rule on.
 * A commit taken in the same cycle as a line of any transaction, since the bench never offers the two together.
 * Wrap of the 24-bit sequence number and of the 32-bit block sequence.
@@ -555,7 +742,8 @@ Not covered
 * Murphi counterexamples added after these runs.
 * Code that no run reaches: the decoder's upper block-count borrow (ranges of 65,536 blocks or more), its checks for a
   payload that runs out or a length that disagrees only at the last delta word, a beat arriving for the word at the
-  read pointer, leaving replay before the range ends, the default arms of its state machines, the compactor's
+  read pointer, leaving replay before the range ends (which ``+test=replay_exit`` asks for and the present RTL does
+  not do), the default arms of its state machines, the compactor's
   ``pair_open`` arm, a ``HINT_DISCARD`` waiting behind queued hints, saturation of ``HINTS_EXPIRED``,
   ``PROTOCOL_ERRORS`` and the flush quiet counter, and two lines and a commit stamped in one cycle.
 
@@ -583,6 +771,29 @@ Known weaknesses
   not act on the short resets.
 * A pulse between two edges while the core is still in reset is not made (see Runs), so the asynchronous clear of
   the first synchronizer flop by such a pulse is never observed.
+* The core reset's upper bound of ten edges with ``rst_n`` high is the bench's own, and a longer reset is seen
+  through ``medN_reset`` alone.
+* ``hint_retire`` checks the second write's record, its replay and ``HINTS_LIVE``, not the number of line reads.
+  Only slice 2 takes a hint in the same cycle as the write, and no hint is taken between the two writes, which
+  the next write would retire.
+* ``record_start`` reads ``RECORD_START`` at quiet points, where the expected block is exact, and once while records
+  are still being encoded. It does not make a close by ``FLUSH_TIMEOUT``, a log that wraps, or a read during replay,
+  and its set of blocks that begin with a header comes from the bench's own parser. Replay from a block that begins
+  inside a record, which the software rule now forbids, is no longer made.
+* The reset output tests check the handshake outputs only. ``reg_rdata`` and the media port's valids and credits are
+  not checked at the first edge, and the pulses land at fixed offsets from the edge. The acknowledge case places its
+  pulse from the latency of an empty commit measured just before it, and ``power_up_reset``'s failing start on the
+  present RTL comes from the simulator's seed, not from a start state that the bench sets. The case of skew between
+  the reset stretch's flops is not made by any run.
+* ``replay_exit`` bounds the beats after ``MODE`` leaves replay from above and checks that no line is split. It does
+  not count how many beats the stop should leave, and sees a block read that is absorbed only through ``MODE``
+  reaching 0 and a clean second replay. The exit is made only with ``rp_ready`` held low.
+* ``protocol_errors`` uses single-lane lines and empty commits. A line in the acknowledgement's own cycle is made
+  from the empty commit's latency, so a commit with markers is not tried there.
+* The rate figures vary with the seed by about 0.03 for each mix, and windows of 12,000 cycles gave the same spread,
+  so a design within 0.03 of 1.98 can pass with one seed and fail with another. The workload's figure varies by about
+  0.04 over seeds 1 to 5. The mixes run with one set of media delays and hints 48 lines ahead, and in the frozen
+  build only.
 
 Raw records (ECO build)
 -----------------------
@@ -670,8 +881,10 @@ come from ``+test=raw``, and ``+test=workload`` itself runs in ``make eco-raw-be
 Results on the ECO build
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-raw-bench`` runs every existing test and the six new ones on the patched RTL, and all 19 pass. The
-sustained workload gives 1.9991 lines a cycle without incompressible lines and 1.9982 with one in eight.
+``make eco-raw-bench`` runs every frozen test and the six raw record tests on the patched RTL. The raw record tests
+and every frozen test that passes on the frozen RTL pass, with 1.9964 lines a cycle for ``+test=raw``, and the
+workload (1.9245) and the eight tests added for the frozen build fail at the same checks as there. The ECO bench
+patch keeps ``record_start``'s records at 10 words or fewer, since an 11-word coded line is logged raw.
 ``make eco-raw-bench-frozen-rtl`` runs the six new tests on the frozen RTL, and all six fail, the encoder tests at the
 first raw line (``record differs``) and ``raw_decode`` at its first raw record (``slice 0 reports a malformed
 record in a well-formed log``). ``make eco-raw-faults`` plants eight faults in the patched RTL, four in the encoder
