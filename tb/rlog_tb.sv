@@ -24,6 +24,7 @@ module rlog_tb;
   localparam int FLUSH_TIMEOUT = 12;
   localparam int LINES_LOGGED = 13;
   localparam int WORDS_LOGGED = 14;
+  localparam int RECORD_START = 15;
   localparam logic [31:0] ENGINE_ID = 32'h524C_4F47;
 
   // bounds
@@ -35,6 +36,9 @@ module rlog_tb;
   // the core reset lasts at least this many edges, and its synchronizer releases on the second edge with rst_n high
   localparam int CORE_RESET_EDGES = 8;
   localparam int SYNC_RELEASE_EDGES = 2;
+  // the interface sets no upper bound; this one admits eight edges counted after rst_n rises or after the
+  // synchronizer releases
+  localparam int LATEST_RELEASE_EDGES = CORE_RESET_EDGES + SYNC_RELEASE_EDGES;
   // short resets from this many cycles after a write-done to that many
   localparam int SHORT_RESET_FIRST = 2;
   localparam int SHORT_RESET_LAST = 6;
@@ -48,6 +52,7 @@ module rlog_tb;
   int period_ps;
   int high_ps;
   longint watchdog_cycles;
+  longint watchdog_start = 0;
   word_t bench_random;
 
   // clocks and resets
@@ -259,6 +264,10 @@ module rlog_tb;
   int            read_latency_max = 32;
   int            done_latency_max = 16;
   int            credit_percent = 100;
+  int            read_delay = 0;
+  int            done_delay = 0;
+  int            request_capacity = 8;
+  int            beat_capacity = 16;
   logic          hold_reads      [4] = '{4{1'b0}};
   logic          hold_marked     [4] = '{4{1'b0}};
   logic          home_write_valid [4] = '{4{1'b0}};
@@ -289,6 +298,10 @@ module rlog_tb;
       .read_latency_max  (read_latency_max),
       .done_latency_max  (done_latency_max),
       .credit_percent    (credit_percent),
+      .read_delay        (read_delay),
+      .done_delay        (done_delay),
+      .request_capacity  (request_capacity),
+      .beat_capacity     (beat_capacity),
       .armed             (media_armed),
       .med_reset         (med_reset[k]),
       .req_valid         (med_req_valid[k]),
@@ -473,6 +486,11 @@ module rlog_tb;
   bit [2:0] spine_reset_model = '0;
   bit slice_pin_model = 1'b0;
   bit med_reset_model = 1'b1;
+  bit [2:0] spine_reset_late = '0;
+  bit slice_pin_late = 1'b0;
+  bit med_reset_late = 1'b1;
+  bit med_reset_rose = 1'b0;
+  bit med_reset_fell = 1'b0;
   int model_edges = 0;
 
   logic [23:0] seq_counter = '0;
@@ -480,6 +498,8 @@ module rlog_tb;
   logic [23:0] seq_every = '0;
   numbering_t numbering = NUMBERING_OPEN;
   longint lines_accepted = 0;
+  longint words_accepted = 0;
+  longint line_taken_cycle = -1;
 
   // transactions
   int txn_epoch [32];
@@ -523,6 +543,7 @@ module rlog_tb;
   longint words_logged_expected [4];
   longint blocks_written_count [4];
   longint last_block_write_cycle [4];
+  bit header_blocks [4][int];
   longint record_start_block [4][address_t];
   longint record_end_block [4][address_t];
   request_seen_t requests_seen [4][$];
@@ -544,6 +565,16 @@ module rlog_tb;
   // register port during a core reset
   int core_reset_register_cycles = 0;
   logic previous_ack = 1'b0;
+
+  // handshake outputs held low from the first edge of their own domain's reset
+  bit core_outputs_strict = 1'b0;
+  bit register_outputs_strict = 1'b0;
+  bit reg_rst_n_fell = 1'b0;
+
+  // replay beats that follow an early MODE write
+  bit exit_watch = 1'b0;
+  int exit_beats = 0;
+  int exit_beat_bound = 0;
 
   // replay expectations taken at the first block read, and the counterexample cases
   bit replay_lazy = 1'b0;
@@ -777,6 +808,7 @@ module rlog_tb;
       done_cycle_of[k].delete();
       address_sequence[k].delete();
       parsers[k] = new();
+      header_blocks[k].delete();
       expected_lines[k].delete();
       expected_markers[k].delete();
       lines_logged_expected[k] = 0;
@@ -798,6 +830,7 @@ module rlog_tb;
       protocol_errors_expected = 0;
       port_state = PORT_CLOSED;
       half_open = 1'b0;
+      rp_hold = 1'b0;
     endfunction
 
     function void begin_session(int k);
@@ -805,6 +838,7 @@ module rlog_tb;
       frontier[k] = 0;
       report_free[k] = 0;
       parsers[k] = new();
+      header_blocks[k].delete();
       block_written[k].delete();
       block_done[k].delete();
       address_sequence[k].delete();
@@ -859,6 +893,45 @@ module rlog_tb;
       for (int i = 0; i < sent.size(); i++)
         if (parser.records[i] != sent[i])
           fail($sformatf("reference parser: record %0d differs", i));
+    endfunction
+
+    function string med_reset_expected();
+      if (med_reset_model)
+        return "1";
+      if (!med_reset_late)
+        return "0";
+      return "the same in every slice";
+    endfunction
+
+    function string reset_progress();
+      if (in_reset)
+        return "core still in reset";
+      return $sformatf("core in reset for at least %0d edges", core_reset_length);
+    endfunction
+
+    // the core domain's handshake outputs that are high, with the transfers that they would complete
+    function string handshake_outputs();
+      string text;
+      text = "high:";
+      if (wr_ready)
+        text = {text, " wr_ready"};
+      if (wr_ready && wr_valid)
+        text = {text, " with a beat offered"};
+      if (wr_hint_ready)
+        text = {text, " wr_hint_ready"};
+      if (wr_hint_ready && wr_hint_valid)
+        text = {text, " with a hint offered"};
+      if (cm_req_ready)
+        text = {text, " cm_req_ready"};
+      if (cm_req_ready && cm_req_valid)
+        text = {text, " with a commit offered"};
+      if (cm_ack_valid)
+        text = {text, $sformatf(" cm_ack_valid with mask %h", cm_ack_mask)};
+      if (rp_valid)
+        text = {text, " rp_valid"};
+      if (rp_valid && rp_ready)
+        text = {text, " with rp_ready"};
+      return text;
     endfunction
 
     function string describe(record_t record);
@@ -1017,6 +1090,8 @@ module rlog_tb;
       block_done[k][block_number] = 1'b1;
       done_cycle_of[k][block_number] = cycle;
       while (block_done[k].exists(frontier[k])) begin
+        if (!parsers[k].busy() && block_written[k][frontier[k]][63:0] != 0)
+          header_blocks[k][wrap(session_start[k] + frontier[k], log_blocks[k])] = 1'b1;
         parsers[k].add_block(block_written[k][frontier[k]]);
         if (parsers[k].error != "")
           fail($sformatf("slice %0d block %0d: %s", k, wrap(session_start[k] + frontier[k], log_blocks[k]),
@@ -1063,6 +1138,8 @@ module rlog_tb;
           add_count(lines_expected, key3(txn, line.epoch, k), 1);
           lines_logged_expected[k]++;
           words_logged_expected[k] += longint'(line.record.length);
+          words_accepted += longint'(line.record.length);
+          line_taken_cycle = cycle;
           seq_counter++;
           seq_shared++;
           seq_every++;
@@ -1143,6 +1220,12 @@ module rlog_tb;
                                  rp_txn, rp_seq, rp_data == beat.data ? "equal" : "differs")));
       if (half_open && (rp_commit || rp_half != 1'b1 || {rp_addr[23:0], rp_seq} != 48'(half_key)))
         fail("the two halves of a replayed line are not consecutive beats");
+      if (exit_watch) begin
+        exit_beats++;
+        if (exit_beats > exit_beat_bound)
+          fail($sformatf("replay beat %0d after MODE was written to 0 and rp_ready released, at most %0d may follow",
+                         exit_beats, exit_beat_bound));
+      end
       half_open = !rp_commit && rp_half == 1'b0;
       half_key = {16'h0, rp_addr[23:0], rp_seq};
     endfunction
@@ -1292,6 +1375,8 @@ module rlog_tb;
     // program four slices and open the port, with a beat offered from the first cycle after reset
     task start_logging(input int blocks = 512, input int flush_timeout = -1, input int hint_timeout = -1);
       address_t early;
+      int accepted;
+      accepted = write_beats_accepted;
       early = fresh_line(1);
       push_write(2'b01, early, '0, 5'd31, 5'd0, make_line(early, 4), '0);
       for (int k = 0; k < 4; k++) begin
@@ -1301,10 +1386,10 @@ module rlog_tb;
         if (hint_timeout > 0)
           register_write(slice_register(k, HINT_TIMEOUT), 32'(hint_timeout));
       end
-      if (write_beats_accepted != 0)
+      if (write_beats_accepted != accepted)
         fail("a write beat was taken before the mode was set to logging");
       set_mode(1);
-      push_commit(5'd31, 1);
+      push_commit(5'd31, write_beats_pushed);
     endtask
 
     function void commit_open_transactions();
@@ -1530,7 +1615,7 @@ module rlog_tb;
       for (int i = 0; i < TOTAL_BEATS; i++) begin
         for (int lane = 0; lane < 2; lane++) begin
           address[lane] = fresh_line((2 * i + lane) % 4);
-          data[lane] = make_line(address[lane], next_size((2 * i + lane) % 4));
+          data[lane] = make_line(address[lane], 2 + below(5));
         end
         txn = 5'((i / 64) % 16);
         id = push_hint(2'b11, address[0], address[1], i - LEAD_BEATS);
@@ -3557,8 +3642,702 @@ module rlog_tb;
       run_replay(start, count, 60);
     endtask
 
-    task main_sequence();
-      case (test_name)
+    // A write claims every hint of its line taken before it or in its own cycle. Once the write's record is
+    // retired by OLDEST, software may write the line home without a discard, and the next write of the line is
+    // encoded against the new home copy.
+    task test_hint_retire();
+      address_t line [4];
+      int id;
+      longint paired;
+      int start [4];
+      int count [4];
+
+      watchdog_cycles = 20000;
+      power_on();
+      start_logging(256, -1, 65535);
+      wait_durable(2000, "first commit");
+
+      // two hints of each line, looked up and filled long before the first write (three in slice 3, both lanes
+      // of one beat in slice 1)
+      for (int k = 0; k < 4; k++)
+        line[k] = fresh_line(k);
+      void'(push_hint(2'b01, line[0], '0));
+      void'(push_hint(2'b11, line[1], line[1]));
+      void'(push_hint(2'b01, line[2], '0));
+      void'(push_hint(2'b01, line[3], '0));
+      void'(push_hint(2'b01, line[0], '0, -1, cycle + 30));
+      void'(push_hint(2'b01, line[3], '0, -1, cycle + 30));
+      void'(push_hint(2'b01, line[3], '0, -1, cycle + 40));
+      wait_hints();
+      wait_cycles(100);
+
+      // in slice 2 the second hint is taken in the same cycle as the first write
+      paired = cycle + 4;
+      id = push_hint(2'b01, line[2], '0, -1, paired);
+      push_write(2'b01, line[2], '0, 5'd7, 5'd0, make_line(line[2], 6), '0, -1, 0, paired);
+      wait_written();
+      if (hint_accept_cycle[id] != line_taken_cycle)
+        fail($sformatf("bench: hint taken in cycle %0d and write in cycle %0d, planned together",
+                       hint_accept_cycle[id], line_taken_cycle));
+      for (int k = 0; k < 4; k++)
+        if (k != 2)
+          push_write(2'b01, line[k], '0, 5'd7, 5'd0, make_line(line[k], 3 + k), '0);
+      commit_and_wait(5'd7);
+
+      // retiring every record so far retires each hint with its write, so the home copies may change
+      for (int k = 0; k < 4; k++) begin
+        oldest[k] = wrap(session_start[k] + frontier[k], log_blocks[k]);
+        register_write(slice_register(k, OLDEST), 32'(oldest[k]));
+      end
+      for (int k = 0; k < 4; k++)
+        write_home(line[k]);
+
+      // second writes, the one in slice 1 behind a hint of its own
+      id = push_hint(2'b01, line[1], '0);
+      push_write(2'b01, line[1], '0, 5'd8, 5'd0, make_line(line[1], 3), '0, id, 40);
+      for (int k = 0; k < 4; k++)
+        if (k != 1)
+          push_write(2'b01, line[k], '0, 5'd8, 5'd0, make_line(line[k], 3 + k % 2), '0);
+      commit_and_wait(5'd8);
+      drain_and_check();
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_LIVE), 32'd0, 32'hFFFF_FFFF, "HINTS_LIVE after the second writes");
+
+      // the log from OLDEST replays the second writes against the new home copies
+      for (int k = 0; k < 4; k++) begin
+        start[k] = oldest[k];
+        count[k] = wrap(session_start[k] + frontier[k] - oldest[k], log_blocks[k]);
+      end
+      set_mode(0);
+      run_replay(start, count, 60);
+    endtask
+
+    // Record lengths for one slice that straddle every block boundary but the one at block exact, which a record
+    // ends exactly.
+    function void plan_straddles(ref int sizes [$], input int exact, input int words);
+      int position;
+      int remaining;
+      int size;
+      position = 0;
+      while (position < words) begin
+        remaining = exact * BLOCK_WORDS - position;
+        if (remaining >= 2 && remaining <= MAX_RECORD_WORDS) begin
+          size = remaining;
+        end else if (remaining > MAX_RECORD_WORDS && remaining <= MAX_RECORD_WORDS + 2) begin
+          size = 6;
+        end else begin
+          do
+            size = 2 + below(MAX_RECORD_WORDS - 1);
+          while ((position + size) % BLOCK_WORDS == 0 || remaining - size == 1);
+        end
+        sizes.push_back(size);
+        position += size;
+      end
+    endfunction
+
+    // the planned lengths of each slice from first[k] up to last[k], one line of each slice in turn
+    task send_in_parts(ref int sizes [4][$], ref address_t lines [4][$], input int first [4], input int last [4]);
+      address_t line;
+      int most;
+      most = 0;
+      for (int k = 0; k < 4; k++)
+        if (last[k] - first[k] > most)
+          most = last[k] - first[k];
+      for (int i = 0; i < most; i++)
+        for (int k = 0; k < 4; k++)
+          if (first[k] + i < last[k]) begin
+            line = fresh_line(k);
+            lines[k].push_back(line);
+            send_line(line, 5'd3, make_line(line, sizes[k][first[k] + i]), 40);
+          end
+    endtask
+
+    task check_record_start(input int expected [4], input string what);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, RECORD_START), 32'(expected[k]), 32'hFFFF_FFFF, what);
+    endtask
+
+    // RECORD_START names the latest block known to begin with a record header. Each slice logs records that
+    // straddle every block boundary but one, which a record ends exactly, and replay from the block after it
+    // (OLDEST and REPLAY_START both set there) must give exactly the lines whose records start there or later.
+    task test_record_start();
+      int exact [4] = '{2, 3, 2, 3};
+      int first [4];
+      int sizes [4][$];
+      address_t lines [4][$];
+      int none [4];
+      int crossed [4];
+      int ended [4];
+      int all [4];
+      int position;
+      int expected [4];
+      int start [4];
+      int count [4];
+      address_t planned [$];
+      address_t parsed [$];
+
+      watchdog_cycles = 30000;
+      power_on();
+
+      // decoded, read-only, and the offsets above it undecoded
+      for (int k = 0; k < 4; k++) begin
+        register_error_read(slice_register(k, 16));
+        register_error_read(slice_register(k, 63));
+        register_write(slice_register(k, RECORD_START), 32'd1, 1'b1);
+      end
+
+      // a write of TAIL in idle sets it, and logging starts at a block's first word
+      for (int k = 0; k < 4; k++) begin
+        first[k] = 10 + 7 * k;
+        configure_slice(k, 64'h0800_0000 + 64'h0001_0000 * k, 64, first[k], first[k]);
+        register_write(slice_register(k, FLUSH_TIMEOUT), 32'd65535);
+      end
+      check_record_start(first, "RECORD_START after a write of TAIL in idle");
+      set_mode(1);
+      check_record_start(first, "RECORD_START when logging starts");
+
+      // the lines in three parts: past the first boundary, up to the exact block end, and the rest
+      for (int k = 0; k < 4; k++) begin
+        plan_straddles(sizes[k], exact[k], 5 * BLOCK_WORDS + 12);
+        none[k] = 0;
+        crossed[k] = -1;
+        ended[k] = -1;
+        all[k] = sizes[k].size();
+        position = 0;
+        foreach (sizes[k][i]) begin
+          position += sizes[k][i];
+          if (crossed[k] < 0 && position > BLOCK_WORDS)
+            crossed[k] = i + 1;
+          if (position == exact[k] * BLOCK_WORDS)
+            ended[k] = i + 1;
+        end
+        if (ended[k] < 0 || crossed[k] >= ended[k])
+          fail($sformatf("bench: slice %0d's plan has no exact block end after its first boundary", k));
+      end
+
+      // A record across a boundary leaves it where logging started, and one that ends exactly at a block's end
+      // moves it to the next block. Reads while later lines are still being encoded must find that block too.
+      send_in_parts(sizes, lines, none, crossed);
+      wait_writes();
+      wait_cycles(40);
+      check_record_start(first, "RECORD_START after records across a block boundary");
+      send_in_parts(sizes, lines, crossed, ended);
+      wait_writes();
+      wait_cycles(40);
+      for (int k = 0; k < 4; k++)
+        expected[k] = wrap(first[k] + exact[k], log_blocks[k]);
+      check_record_start(expected, "RECORD_START after a record that ends exactly at a block's end");
+      send_in_parts(sizes, lines, ended, all);
+      check_record_start(expected, "RECORD_START while later records are encoded");
+      wait_writes();
+      wait_cycles(40);
+      check_record_start(expected, "RECORD_START after later records across block boundaries");
+
+      // the commit's flush closes the last block, and the tail's next block then begins with a header
+      push_commit(5'd3);
+      wait_commits();
+      while (commit_pending[3])
+        @(posedge clk);
+      for (int k = 0; k < 4; k++)
+        expected[k] = wrap(session_start[k] + frontier[k], log_blocks[k]);
+      check_record_start(expected, "RECORD_START after a close");
+      set_mode(0);
+      check_record_start(expected, "RECORD_START kept in idle");
+
+      // the log as planned, every header block found by the bench
+      for (int k = 0; k < 4; k++) begin
+        position = 0;
+        foreach (lines[k][i]) begin
+          if (!record_start_block[k].exists(lines[k][i]))
+            fail($sformatf("bench: slice %0d's line %0d has no record", k, i));
+          else if (record_start_block[k][lines[k][i]] != position / BLOCK_WORDS)
+            fail($sformatf("bench: slice %0d's line %0d does not start in block %0d as planned", k, i,
+                           position / BLOCK_WORDS));
+          position += sizes[k][i];
+        end
+        if (!header_blocks[k].exists(wrap(first[k] + exact[k], log_blocks[k])))
+          fail($sformatf("bench: slice %0d's block %0d does not begin with a header", k, first[k] + exact[k]));
+      end
+
+      // software retires the records before the returned block and replays from it to TAIL
+      for (int k = 0; k < 4; k++) begin
+        start[k] = wrap(first[k] + exact[k], log_blocks[k]);
+        count[k] = wrap(expected[k] - start[k], log_blocks[k]);
+        oldest[k] = start[k];
+        register_write(slice_register(k, OLDEST), 32'(start[k]));
+        planned.delete();
+        parsed.delete();
+        foreach (lines[k][i])
+          if (record_start_block[k][lines[k][i]] >= exact[k])
+            planned.push_back(lines[k][i]);
+        expect_replay(k, start[k], count[k]);
+        foreach (replay_expected[k][j])
+          if (!replay_expected[k][j].commit && !replay_expected[k][j].half)
+            parsed.push_back(replay_expected[k][j].address);
+        if (parsed.size() != planned.size())
+          fail($sformatf("slice %0d: %0d lines from block %0d on, %0d parsed from the log", k, planned.size(),
+                         start[k], parsed.size()));
+        foreach (planned[i])
+          if (parsed[i] != planned[i])
+            fail($sformatf("slice %0d: replay line %0d from block %0d is %h, logged %h", k, i, start[k], parsed[i],
+                           planned[i]));
+        $display("record start: slice %0d replays %0d of its %0d lines from block %0d", k, planned.size(),
+                 lines[k].size(), start[k]);
+      end
+      run_replay(start, count, 60);
+
+      // a write of TAIL in idle sets it again
+      for (int k = 0; k < 4; k++) begin
+        expected[k] = 40 + k;
+        register_write(slice_register(k, TAIL), 32'(expected[k]));
+      end
+      check_record_start(expected, "RECORD_START after a write of TAIL in idle");
+    endtask
+
+    // a pulse between two clk edges, starting offset_ps after the edge just passed
+    task pulse_core_reset(input int offset_ps, input int width_ps);
+      #(real'(offset_ps) / 1000.0) rst_n = 1'b0;
+      #(real'(width_ps) / 1000.0) rst_n = 1'b1;
+    endtask
+
+    // the edge after which the given condition holds, with that edge's updates made
+    task wait_offered(input int what, input int limit);
+      bit found;
+      found = 1'b0;
+      for (int i = 0; i < limit && !found; i++) begin
+        @(posedge clk);
+        #0.05;
+        case (what)
+          0: found = wr_valid && wr_hint_valid;
+          1: found = cm_req_valid;
+          default: found = rp_valid;
+        endcase
+      end
+      if (!found)
+        fail($sformatf("bench: nothing offered for reset case %0d within %0d cycles", what, limit));
+    endtask
+
+    task reconfigure_after_reset(input int tail [4]);
+      wait_cycles(12);
+      register_check(REG_STATUS, 32'h1, 32'h0000_FF01, "STATUS after a core reset");
+      for (int k = 0; k < 4; k++)
+        configure_slice(k, log_base[k], log_blocks[k], tail[k], tail[k]);
+    endtask
+
+    // Core reset pulses of 50 to 350 ps between two clk edges: with write and hint beats offered, with a commit
+    // request whose ready would rise at the next edge, just before an acknowledgement, and in mid-replay with a beat
+    // offered. Every ready, valid and acknowledge output of the core domain must be low from the first edge that
+    // sees the reset, so no transfer is taken as the reset drops it.
+    task test_core_reset_outputs();
+      int start [4];
+      int count [4];
+      longint committed;
+      int latency;
+
+      watchdog_cycles = 40000;
+      power_on();
+      start_logging(512);
+      wait_durable(2000, "first commit");
+      core_outputs_strict = 1'b1;
+
+      // beats on both ports at the first edge of the reset
+      traffic_on = 1'b1;
+      fork
+        traffic(70);
+      join_none
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(150 + below(150));
+        wait_offered(0, 4000);
+        pulse_core_reset(60 + 70 * i, 50 + 60 * i);
+        reconfigure_after_reset(resume_tail);
+        set_mode(1);
+      end
+      traffic_on = 1'b0;
+      drain_and_check();
+
+      // a commit request offered in the cycle before the reset, so that its ready would be computed at the edge
+      push_commit(5'd25);
+      wait_offered(1, 100);
+      @(posedge clk);
+      pulse_core_reset(200, 300);
+      reconfigure_after_reset(resume_tail);
+      set_mode(1);
+      wait_commits();
+      while (commit_pending[25])
+        @(posedge clk);
+
+      // an empty commit's acknowledgement would fall on the first edge of the reset
+      push_commit(5'd26);
+      wait_commits();
+      while (commit_pending[26])
+        @(posedge clk);
+      latency = int'(last_ack_cycle[26] - commit_accept_cycle[26]);
+      committed = commits_taken;
+      push_commit(5'd27);
+      while (commits_taken == committed) begin
+        @(posedge clk);
+        #0.05;
+      end
+      repeat (latency - 1) @(posedge clk);
+      pulse_core_reset(150, 250);
+      reconfigure_after_reset(resume_tail);
+      set_mode(1);
+
+      // replay beats offered at the first edge of the reset, twice, then the whole replay
+      for (int i = 0; i < 120; i++) begin
+        address_t line;
+        line = fresh_line(i % 4);
+        send_line(line, 5'd28, make_line(line, 2 + below(10)), 40);
+      end
+      drain_and_check();
+      for (int k = 0; k < 4; k++) begin
+        start[k] = session_start[k];
+        count[k] = int'(frontier[k]);
+      end
+      set_mode(0);
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          register_write(slice_register(k, REPLAY_START), 32'(start[k]));
+          register_write(slice_register(k, REPLAY_BLOCKS), 32'(count[k]));
+          expect_replay(k, start[k], count[k]);
+        end
+        rp_ready_percent = 40;
+        set_mode(2);
+        wait_cycles(20 + 80 * i);
+        wait_offered(2, 1000);
+        pulse_core_reset(100 + 300 * i, 350 - 250 * i);
+        reconfigure_after_reset(start);
+      end
+      rp_ready_percent = 100;
+      run_replay(start, count, 60);
+      core_outputs_strict = 1'b0;
+    endtask
+
+    // One register access with a register reset pulse between two reg_clk edges: just after reg_ack rose (phase 0),
+    // while the request waits (1), or after the request fell with reg_ack still high (2). The requester samples
+    // reg_rst_n only on its clock edges, so it never sees the pulse and holds its request over it.
+    task pulsed_access(input bit write, input logic [9:0] address, input logic [31:0] wdata, input int phase,
+                       input real offset_ns, input real width_ns, output logic [31:0] rdata, output logic error);
+      int waited;
+      launch_command(write, address, wdata);
+      @(posedge reg_req);
+      command_valid = 1'b0;
+      case (phase)
+        0: @(posedge reg_ack);
+        1: @(posedge reg_clk);
+        default: @(negedge reg_req);
+      endcase
+      #(offset_ns) reg_rst_n = 1'b0;
+      #(width_ns) reg_rst_n = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (!command_done && !command_aborted && waited < 200);
+      if (!command_done)
+        fail($sformatf("register access to %h not completed after a register reset pulse in phase %0d", address,
+                       phase));
+      rdata = command_rdata;
+      error = command_error;
+    endtask
+
+    // Register reset pulses of 0.2 to 4.2 ns between two reg_clk edges while an access is acknowledged or about to
+    // be, with traffic running. reg_ack and reg_error must be low at the first reg_clk edge that sees the reset, and
+    // a request held over it is made again.
+    task test_register_reset_outputs();
+      logic [31:0] data;
+      logic error;
+
+      watchdog_cycles = 30000;
+      power_on();
+      start_logging(512);
+      register_write(slice_register(1, HINT_TIMEOUT), 32'd700);
+      traffic_on = 1'b1;
+      fork
+        traffic(50);
+      join_none
+      wait_cycles(200);
+      register_outputs_strict = 1'b1;
+
+      for (int i = 0; i < 3; i++) begin
+        pulsed_access(1'b0, slice_register(1, HINT_TIMEOUT), '0, 0, 0.3 + 0.9 * i, 4.2 - 1.6 * i, data, error);
+        if (error || data != 32'd700)
+          fail($sformatf("HINT_TIMEOUT read over a register reset gave %h (error %b)", data, error));
+      end
+      pulsed_access(1'b0, 10'h005, '0, 0, 0.4, 2.0, data, error);
+      if (!error)
+        fail("read of an undecoded address over a register reset gave no reg_error");
+      pulsed_access(1'b1, slice_register(2, FLUSH_TIMEOUT), 32'd333, 0, 0.2, 3.0, data, error);
+      if (error)
+        fail("write of FLUSH_TIMEOUT over a register reset gave reg_error");
+      register_check(slice_register(2, FLUSH_TIMEOUT), 32'd333, 32'hFFFF_FFFF, "FLUSH_TIMEOUT written over a register reset");
+      for (int i = 0; i < 2; i++) begin
+        pulsed_access(1'b0, slice_register(1, HINT_TIMEOUT), '0, 1, 0.5 + 2.0 * i, 0.2 + 2.0 * i, data, error);
+        if (error || data != 32'd700)
+          fail($sformatf("HINT_TIMEOUT read over a register reset gave %h (error %b)", data, error));
+        pulsed_access(1'b0, 10'h0FF, '0, 2, 0.3 + 2.5 * i, 1.0 + 0.5 * i, data, error);
+        if (!error)
+          fail("read of an undecoded address over a register reset gave no reg_error");
+      end
+      register_outputs_strict = 1'b0;
+
+      wait_cycles(300);
+      traffic_on = 1'b0;
+      drain_and_check();
+    endtask
+
+    // The simulator's random start (+verilator+rand+reset+2 and a seed) leaves the reset stretch in an unknown
+    // state, and the first rst_n pulse falls and rises before the first clk edge. The core must stay in reset for
+    // eight edges all the same, which the medN_reset check at every edge follows.
+    task test_power_up_reset();
+      watchdog_cycles = 20000;
+      if (cycle != 0)
+        fail("power_up_reset must be the first test of its run");
+      #0.1 reg_rst_n = 1'b0;
+      #0.1 rst_n = 1'b0;
+      #0.15 rst_n = 1'b1;
+      if (cycle != 0)
+        fail("bench: the first clk edge came before the end of the first rst_n pulse");
+      wait_cycles(10);
+      media_armed = 1'b1;
+      wait_cycles(20);
+      #0.3 reg_rst_n = 1'b1;
+      wait_cycles(7);
+      register_check(REG_STATUS, 32'h1, 32'h0000_FF01, "STATUS after the first core reset");
+      start_logging(256);
+      for (int k = 0; k < 4; k++) begin
+        address_t line;
+        line = fresh_line(k);
+        send_line(line, 5'd2, make_line(line, 2 + 3 * k), 40);
+      end
+      drain_and_check();
+    endtask
+
+    // Replay left early. rp_ready is held low, MODE is written to 0 and must read 0x120, and rp_ready is released.
+    // Each slice may still send the line pair under way and the beat in its output register, and each of the three
+    // merges its two entries, while block reads already made are absorbed. MODE must then reach 0, and a second
+    // replay of the same range must give all of it.
+    task test_replay_exit();
+      localparam int EXIT_BOUND = 4 * (2 + 1) + 3 * 2;
+      localparam int EXIT_CYCLES = 300;
+      log_writer logs [4];
+      int start [4];
+      int count [4];
+      logic [23:0] seq;
+      logic [31:0] data;
+      longint beats_before;
+      longint released;
+      int hold_at;
+
+      watchdog_cycles = 40000;
+      power_on();
+      seq = 24'h000100;
+      for (int k = 0; k < 4; k++) begin
+        configure_slice(k, 64'h0900_0000 + 64'h0001_0000 * k, 64, 0, 0);
+        logs[k] = new();
+        build_log(logs[k], k, 110, 0, seq);
+        start[k] = 4 + 3 * k;
+        count[k] = logs[k].block_count();
+        for (int b = 0; b < count[k]; b++)
+          preload_block(k, start[k] + b, logs[k].block(b));
+      end
+
+      for (int i = 0; i < 2; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          register_write(slice_register(k, REPLAY_START), 32'(start[k]));
+          register_write(slice_register(k, REPLAY_BLOCKS), 32'(count[k]));
+          expect_replay(k, start[k], count[k]);
+        end
+        hold_at = i == 0 ? 40 + below(20) : 95 + below(20);
+        beats_before = replay_beats_seen;
+        set_mode(2);
+        while (replay_beats_seen - beats_before < hold_at)
+          @(posedge clk);
+        rp_ready_percent = 0;
+        wait_cycles(30);
+        register_write(REG_MODE, 32'd0);
+        register_check(REG_MODE, 32'h120, 32'hFFFF_FFFF, "MODE after a write of 0 during replay");
+
+        exit_beats = 0;
+        exit_beat_bound = EXIT_BOUND;
+        exit_watch = 1'b1;
+        released = cycle;
+        rp_ready_percent = 100;
+        do
+          register_read(REG_MODE, data);
+        while (data != 0 && cycle < released + EXIT_CYCLES);
+        if (data != 0)
+          fail($sformatf("MODE reads %h %0d cycles after rp_ready was released, expected 0", data, cycle - released));
+        wait_cycles(20);
+        exit_watch = 1'b0;
+        if (half_open)
+          fail("replay left early between the two halves of a line");
+        $display("replay exit: held after %0d beats, %0d beats after the release, MODE 0 after %0d cycles",
+                 replay_beats_seen - beats_before - exit_beats, exit_beats, cycle - released);
+        for (int k = 0; k < 4; k++)
+          replay_expected[k].delete();
+      end
+
+      for (int k = 0; k < 4; k++)
+        discard(k);
+      rp_ready_percent = 80;
+      run_replay(start, count, 60);
+      rp_ready_percent = 100;
+    endtask
+
+    // An empty commit of T, then a line of T taken d cycles after the commit's transfer, for d from 1 to 10, which
+    // takes in the cycle of the acknowledgement. The line is a protocol error exactly when it is taken while the
+    // commit is pending, and it belongs to T's next commit either way.
+    task test_protocol_errors();
+      longint planned;
+      int commit_delay;
+      int write_delay;
+      int latency;
+      int offset;
+      bit ack_cycle_seen;
+      address_t line;
+      logic [4:0] t;
+
+      watchdog_cycles = 30000;
+      power_on();
+      start_logging(256);
+      wait_durable(2000, "first commit");
+      register_write(REG_PROTOCOL_ERRORS, 32'd0);
+      protocol_errors_expected = 0;
+
+      // the drivers' delays from a request's earliest cycle to its transfer, and an empty commit's latency
+      planned = cycle + 10;
+      push_commit(5'd4, -1, planned);
+      wait_commits();
+      while (commit_pending[4])
+        @(posedge clk);
+      commit_delay = int'(commit_accept_cycle[4] - planned);
+      latency = int'(last_ack_cycle[4] - commit_accept_cycle[4]);
+      planned = cycle + 10;
+      line = fresh_line(0);
+      push_write(2'b01, line, '0, 5'd4, 5'd0, make_line(line, 4), '0, -1, 0, planned);
+      wait_writes();
+      write_delay = int'(line_taken_cycle - planned);
+      commit_and_wait(5'd4);
+      $display("protocol errors: commit taken %0d and write %0d cycles after their earliest cycle, empty commit acknowledged %0d cycles after it was taken",
+               commit_delay, write_delay, latency);
+
+      ack_cycle_seen = 1'b0;
+      for (int d = 1; d <= 10; d++) begin
+        t = 5'(5 + d);
+        planned = cycle + 10;
+        push_commit(t, -1, planned);
+        line = fresh_line(d % 4);
+        push_write(2'b01, line, '0, t, 5'd0, make_line(line, 3), '0, -1, 0, planned + commit_delay + d - write_delay);
+        wait_writes();
+        wait_commits();
+        while (commit_pending[t])
+          @(posedge clk);
+        offset = int'(line_taken_cycle - commit_accept_cycle[t]);
+        if (offset != d)
+          fail($sformatf("bench: line taken %0d cycles after the commit, planned %0d", offset, d));
+        if (line_taken_cycle == last_ack_cycle[t])
+          ack_cycle_seen = 1'b1;
+        $display("protocol errors: line %0d cycles after the empty commit of %0d, acknowledged after %0d, %0d errors",
+                 d, t, last_ack_cycle[t] - commit_accept_cycle[t], protocol_errors_expected);
+        wait_cycles(4);
+        register_check(REG_PROTOCOL_ERRORS, 32'(protocol_errors_expected), 32'hFFFF_FFFF,
+                       $sformatf("PROTOCOL_ERRORS after a line %0d cycles after an empty commit", d));
+        commit_and_wait(t);
+      end
+      if (!ack_cycle_seen)
+        fail("bench: no line fell in the cycle of its acknowledgement");
+      drain_and_check();
+    endtask
+
+    // record lengths of one mix, each line drawn on its own
+    function int mix_size(int mix);
+      int pick;
+      if (mix == 0)
+        return below(5) == 0 ? 10 : 2;
+
+      // 2 to 10 words in weights 9, 7, 5, 3, 2, 1, 1, 1, 1 of 30, which average four words
+      pick = below(30);
+      if (pick < 9)
+        return 2;
+      if (pick < 16)
+        return 3;
+      if (pick < 21)
+        return 4;
+      if (pick < 24)
+        return 5;
+      if (pick < 26)
+        return 6;
+      return 7 + pick - 26;
+    endfunction
+
+    task rate_window(input string name, input int mix, output real rate);
+      localparam int WARM_BEATS = 400;
+      localparam int WINDOW_CYCLES = 6000;
+      localparam int TOTAL_BEATS = 6700;
+      localparam int LEAD_BEATS = 24;
+      address_t address [2];
+      line_t data [2];
+      logic [4:0] txn;
+      int first;
+      int id;
+      longint window_start;
+      longint lines_start;
+      longint words_start;
+      longint stall_start;
+      real bytes;
+
+      first = write_beats_pushed;
+      for (int i = 0; i < TOTAL_BEATS; i++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          address[lane] = fresh_line((2 * i + lane) % 4);
+          data[lane] = make_line(address[lane], mix_size(mix));
+        end
+        txn = 5'((i / 64) % 16);
+        id = push_hint(2'b11, address[0], address[1], first + i - LEAD_BEATS);
+        push_write(2'b11, address[0], address[1], txn, txn, data[0], data[1], id, 0);
+      end
+
+      wait (write_beats_taken >= first + WARM_BEATS);
+      window_start = cycle;
+      lines_start = lines_accepted;
+      words_start = words_accepted;
+      stall_start = port_stall_cycles;
+      wait_cycles(WINDOW_CYCLES);
+      if (write_beats_pushed - write_beats_taken == 0)
+        fail($sformatf("rate %s ran out of beats inside the measuring window", name));
+      rate = real'(lines_accepted - lines_start) / real'(cycle - window_start);
+      bytes = 8.0 * real'(words_accepted - words_start) / real'(lines_accepted - lines_start);
+      $display("FIGURE %s_lines_per_cycle %0.4f", name, rate);
+      $display("rate %s: %0d lines in %0d cycles, %0.1f bytes a record on average, write port not ready in %0d",
+               name, lines_accepted - lines_start, cycle - window_start, bytes, port_stall_cycles - stall_start);
+    endtask
+
+    // Sustained rate with each line's record length drawn on its own: a fifth ten-word records and the rest
+    // all-zero deltas, then lengths of 2 to 10 words. Hints run 48 lines ahead of their writes, and the media
+    // answers a line read 8 cycles after its request and sends write-done 8 cycles after a block's last beat, with
+    // 64 request and beat credits.
+    task test_rate_mixes();
+      real rate [2];
+
+      watchdog_cycles = 30000;
+      read_delay = 8;
+      done_delay = 8;
+      request_capacity = 64;
+      beat_capacity = 64;
+      power_on();
+      start_logging(1024);
+      rate_window("ten_word", 0, rate[0]);
+      rate_window("two_to_ten", 1, rate[1]);
+      if (rate[0] < MIN_LINES_PER_CYCLE)
+        fail($sformatf("rate ten_word: %0.4f lines a cycle, below %0.2f", rate[0], MIN_LINES_PER_CYCLE));
+      if (rate[1] < MIN_LINES_PER_CYCLE)
+        fail($sformatf("rate two_to_ten: %0.4f lines a cycle, below %0.2f", rate[1], MIN_LINES_PER_CYCLE));
+      drain_and_check(6000);
+    endtask
+
+    task run_test(input string name);
+      case (name)
         "workload": test_workload();
         "same_line": test_same_line();
         "commit": test_commit();
@@ -3572,8 +4351,45 @@ module rlog_tb;
         "block_carry": test_block_carry();
         "registers": test_registers();
         "murphi": test_murphi();
-        default: fail($sformatf("no test named %s", test_name));
+        "hint_retire": test_hint_retire();
+        "record_start": test_record_start();
+        "core_reset_outputs": test_core_reset_outputs();
+        "register_reset_outputs": test_register_reset_outputs();
+        "power_up_reset": test_power_up_reset();
+        "replay_exit": test_replay_exit();
+        "protocol_errors": test_protocol_errors();
+        "rate_mixes": test_rate_mixes();
+        default: fail($sformatf("no test named %s", name));
       endcase
+    endtask
+
+    // Tests named together (+test=a,b) run one after another in one session, each from its own power-on reset, so
+    // that related tests share one of the sign-off command's twelve runs. The media and port settings go back to
+    // their defaults in between.
+    task main_sequence();
+      string names [$];
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          credit_percent = 100;
+          rp_ready_percent = 100;
+          read_latency_max = 32;
+          done_latency_max = 16;
+          read_delay = 0;
+          done_delay = 0;
+          request_capacity = 8;
+          beat_capacity = 16;
+        end
+        $display("test %s", names[i]);
+        watchdog_start = cycle;
+        run_test(names[i]);
+      end
     endtask
 
   endclass
@@ -3641,9 +4457,11 @@ module rlog_tb;
   // the core-domain monitor, in a fixed order within each edge
   always @(posedge clk) begin
     bit core_low;
+    bit core_may_be_low;
 
-    // core reset from the first edge that finds rst_n low or fallen, for at least CORE_RESET_EDGES edges and
-    // until the synchronizer releases it
+    // Core reset from the first edge that finds rst_n low or fallen, for at least CORE_RESET_EDGES edges and
+    // until the synchronizer releases it. It may last until the LATEST_RELEASE_EDGES-th edge with rst_n high
+    // after the last pulse.
     if (!rst_n)
       pin_high_run = 0;
     else if (rst_n_fell)
@@ -3655,6 +4473,8 @@ module rlog_tb;
       reset_edge = 0;
       pin_low_edges = 0;
       core_reset_length = 0;
+      med_reset_rose = 1'b0;
+      med_reset_fell = 1'b0;
       run.core_reset_scoreboard();
     end
     rst_n_fell = 1'b0;
@@ -3662,28 +4482,44 @@ module rlog_tb;
     if (!rst_n)
       pin_low_edges++;
     core_low = in_reset && (reset_edge <= CORE_RESET_EDGES || pin_high_run <= SYNC_RELEASE_EDGES);
+    core_may_be_low = core_low || pin_high_run <= LATEST_RELEASE_EDGES;
     if (in_reset && !core_low) begin
       in_reset = 1'b0;
       core_reset_length = reset_edge - 1;
     end
 
     // The slice's rst_n comes through three registers that the core reset clears, then the slice's pin
-    // register and the med_reset register. The bench sees each register's value from the edge before.
+    // register and the med_reset register. The bench sees each register's value from the edge before, and
+    // follows the shortest and the longest core reset through them. medN_reset must be high while the shortest
+    // keeps it high, low once the longest has let it fall, the same in all four slices, and must not rise again
+    // before the next reset.
     for (int k = 0; k < 4; k++)
-      if (model_edges >= 3 && med_reset[k] !== med_reset_model)
-        run.fail($sformatf("med%0d_reset is %b at edge %0d of a core reset, expected %b (rst_n low at %0d edges, %s)",
-                           k, med_reset[k], reset_edge, med_reset_model, pin_low_edges,
-                           in_reset ? "core still in reset" : $sformatf("core in reset for %0d edges",
-                                                                        core_reset_length)));
+      if (model_edges >= 3 && (med_reset[k] !== med_reset[0] || (med_reset_model && med_reset[k] !== 1'b1)
+                               || (!med_reset_late && med_reset[k] !== 1'b0)))
+        run.fail($sformatf("med%0d_reset is %b at edge %0d of a core reset, expected %s (rst_n low at %0d edges, %s)",
+                           k, med_reset[k], reset_edge, run.med_reset_expected(), pin_low_edges, run.reset_progress()));
+    if (model_edges >= 3) begin
+      if (med_reset[0] === 1'b1 && med_reset_fell)
+        run.fail($sformatf("med0_reset rose again at edge %0d of a core reset", reset_edge));
+      if (med_reset[0] === 1'b1)
+        med_reset_rose = 1'b1;
+      else if (med_reset_rose)
+        med_reset_fell = 1'b1;
+    end
     med_reset_model = !slice_pin_model;
     slice_pin_model = spine_reset_model[2];
     spine_reset_model = core_low ? 3'b000 : {spine_reset_model[1:0], 1'b1};
+    med_reset_late = !slice_pin_late;
+    slice_pin_late = spine_reset_late[2];
+    spine_reset_late = core_may_be_low ? 3'b000 : {spine_reset_late[1:0], 1'b1};
     if (model_edges < 3)
       model_edges++;
 
     if (core_low) begin
       if (reset_edge >= 2 && (wr_ready || wr_hint_ready || cm_req_ready))
         run.fail("a write, hint or commit port is ready while the core is in reset");
+      if (core_outputs_strict && (wr_ready || wr_hint_ready || cm_req_ready || cm_ack_valid || rp_valid))
+        run.fail($sformatf("at edge %0d of a core reset: %s", reset_edge, run.handshake_outputs()));
 
       // blocks that reach the media while the slices still run are kept for replay
       for (int k = 0; k < 4; k++)
@@ -3727,6 +4563,10 @@ module rlog_tb;
     end
   end
 
+  // a pulse between two register clock edges is seen by no edge either
+  always @(negedge reg_rst_n)
+    reg_rst_n_fell = 1'b1;
+
   always @(posedge reg_clk) begin
     if (in_reset)
       core_reset_register_cycles++;
@@ -3734,6 +4574,10 @@ module rlog_tb;
       core_reset_register_cycles = 0;
     if (reg_ack && !previous_ack && core_reset_register_cycles >= 3)
       run.fail("reg_ack rose while the core was in reset");
+    if (register_outputs_strict && (!reg_rst_n || reg_rst_n_fell) && (reg_ack || reg_error))
+      run.fail($sformatf("reg_ack %b and reg_error %b at a register clock edge in a register reset (reg_req %b)",
+                         reg_ack, reg_error, reg_req));
+    reg_rst_n_fell = 1'b0;
     previous_ack = reg_ack;
   end
 
@@ -3798,7 +4642,7 @@ module rlog_tb;
 
   initial begin
     wait (cycle > 0);
-    wait (cycle > watchdog_cycles);
+    wait (cycle > watchdog_start + watchdog_cycles);
     run.fail($sformatf("watchdog: test still running after %0d cycles", watchdog_cycles));
     $finish;
   end
