@@ -760,7 +760,8 @@ since a router that has stopped carries its violations into the next attempt of 
 ``slice-r10``). Ahead of routing it removes the wires of the changed cells' nets and of every signal net but the
 clock of each unchanged cell on those nets, and of the cells listed in ``flow/LEVEL/eco_unroute.txt`` or named by an
 earlier stop (``DRT-1231``, a pin without an access point, which fell on unchanged registers in the router's first
-pass whatever the change). An attempt that ends with violations passes its routing on, and the next removes the
+pass whatever the change). Such a list names cells of one layout. The list of runs ``slice-r9`` to ``slice-r11``
+is kept as ``flow/retired/slice_r11_eco_unroute.txt``, which the build no longer reads. An attempt that ends with violations passes its routing on, and the next removes the
 nets that they name; from the seventh attempt every signal net is routed afresh from the global routes. The result
 is the ``eco`` variant, from which the flow's own report and GDS stages run. Sign-off reads that variant.
 
