@@ -18,6 +18,9 @@ module block_packer
   output logic [7:0]                 row_address,
   input  logic                       row_grant,
   input  logic [HALF_BITS-1:0]       row_data,
+  output logic                       row_waiting,
+  output logic                       bypass_ready,
+  input  logic                       row_bypass,
 
   // tail allocator
   input  logic                       close_request,
@@ -163,7 +166,15 @@ module block_packer
   assign slot_free = (places_used <= 2'd1) || beat_send;
   assign row_wanted = block_ready && tag_free && slot_free;
   assign row_read = row_wanted && !pad_row;
-  assign row_advance = row_wanted && (pad_row || row_grant);
+  assign row_advance = (row_wanted && (pad_row || row_grant)) || row_bypass;
+
+  // The packer is caught up when its next row is the one at the staging write head, which it can then take
+  // from the write buffer. The write head stays within 32 blocks of the read position, so 8 row bits tell.
+  logic caught_up;
+
+  assign caught_up = (written_position[9:2] == {read_block[4:0], read_row});
+  assign row_waiting = logging && caught_up && !close_request;
+  assign bypass_ready = logging && caught_up && !block_ready && tag_free && slot_free;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin

@@ -172,6 +172,9 @@ module rlog_slice
   logic [7:0]                            row_address;
   logic                                  row_grant;
   logic [HALF_BITS-1:0]                  row_data;
+  logic                                  row_waiting;
+  logic                                  bypass_ready;
+  logic                                  row_bypass;
 
   // blocks
   logic                       close_request;
@@ -448,6 +451,9 @@ module rlog_slice
     .row_address      (row_address),
     .row_grant        (row_grant),
     .row_data         (row_data),
+    .row_waiting      (row_waiting),
+    .bypass_ready     (bypass_ready),
+    .row_bypass       (row_bypass),
     .idle             (staging_idle)
   );
 
@@ -463,6 +469,9 @@ module rlog_slice
     .row_address      (row_address),
     .row_grant        (row_grant),
     .row_data         (row_data),
+    .row_waiting      (row_waiting),
+    .bypass_ready     (bypass_ready),
+    .row_bypass       (row_bypass),
     .close_request    (close_request),
     .close_position   (close_position),
     .close_done       (close_done),

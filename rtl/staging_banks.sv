@@ -18,6 +18,9 @@ module staging_banks
   input  logic [7:0]                           row_address,
   output logic                                 row_grant,
   output logic [HALF_BITS-1:0]                 row_data,
+  input  logic                                 row_waiting,
+  input  logic                                 bypass_ready,
+  output logic                                 row_bypass,
 
   output logic                                 idle
 );
@@ -62,13 +65,29 @@ module staging_banks
 
   // bank arbitration
   logic       group_ready;
+  logic       aligned;
+  logic [2:0] row_rest;
+  logic       hold;
   logic       write_now;
   logic [2:0] write_count;
+  logic [2:0] leaving;
 
   assign group_ready = (level >= 5'd4);
-  assign write_now = group_ready || ((level != 5'd0) && (!row_read || (stage_valid && after_close)));
+  assign aligned = (write_head[1:0] == 2'd0);
+  assign row_rest = 3'd4 - 3'(write_head[1:0]);
+
+  // While the packer waits for the row at the write head, that row goes to it straight from the buffer and
+  // takes no bank cycle. The buffer holds up to 5 words for it, because at 5 words it still takes an 11-word
+  // record without a group leaving.
+  assign row_bypass = bypass_ready && aligned && group_ready;
+  assign hold = row_waiting && aligned && (level <= 5'd5);
+  assign write_now = !row_bypass && !hold &&
+                     (group_ready || ((level != 5'd0) && (!row_read || (stage_valid && after_close))));
   assign row_grant = row_read && !write_now;
-  assign write_count = group_ready ? 3'd4 : level[2:0];
+
+  // a partial group ends at its row's end, so that the rows after it can still bypass the banks
+  assign write_count = group_ready ? 3'd4 : ((level[2:0] < row_rest) ? level[2:0] : row_rest);
+  assign leaving = write_now ? write_count : (row_bypass ? 3'd4 : 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,15 +101,13 @@ module staging_banks
     end else begin
       if (accept && after_close) begin
         write_head <= stage_position;
-      end else if (write_now) begin
-        write_head <= write_head + POSITION_WIDTH'(write_count);
+      end else begin
+        write_head <= write_head + POSITION_WIDTH'(leaving);
       end
       if (accept) begin
         end_offset <= stage_position[4:0] + 5'(stage_length);
       end
-      level <= level
-             - (write_now ? 5'(write_count) : 5'd0)
-             + (accept ? 5'(stage_length) : 5'd0);
+      level <= level - 5'(leaving) + (accept ? 5'(stage_length) : 5'd0);
     end
   end
 
@@ -162,7 +179,26 @@ module staging_banks
     );
   end
 
-  assign row_data = bank_read;
+  // The row at the write head is registered in every cycle, so that a bypassed row reaches the packer in
+  // the cycle after, as a bank read would.
+  logic                 bypass_taken;
+  logic [HALF_BITS-1:0] bypass_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_taken <= 1'b0;
+    end else begin
+      bypass_taken <= row_bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      bypass_row[WORD_BITS*j +: WORD_BITS] <= entry_word[j][write_head[3:2]];
+    end
+  end
+
+  assign row_data = bypass_taken ? bypass_row : bank_read;
   assign idle = (level == 5'd0);
 
 endmodule
