@@ -254,11 +254,10 @@ module tail_allocator
   logic [SLOT_WIDTH-1:0] table_head;
   logic [SLOT_WIDTH-1:0] table_tail;
   logic [COUNT_WIDTH-1:0] table_used;
-  logic [COUNT_WIDTH-1:0] in_flight;
   logic [BLOCK_LOW-1:0] last_block;
 
   assign last_block = tail_seq[BLOCK_LOW-1:0] + BLOCK_LOW'(crosses);
-  assign table_full = (in_flight == TABLE_SIZE);
+  assign table_full = (table_used == TABLE_SIZE);
 
   always_ff @(posedge clk) begin
     if (transfer) begin
@@ -284,7 +283,7 @@ module tail_allocator
   assign head_age = durable_block[BLOCK_LOW-1:0] - table_block[table_head];
   assign retire = (table_used != '0) && (head_age != '0) && !head_age[BLOCK_LOW-1];
   // A run is reported after at most RUN_LIMIT records. Blocks that become durable back to back would otherwise
-  // keep one run going, and its records would hold places in the in-flight count until it ends.
+  // keep one run going and hold back its report.
   assign run_continues = run_valid && run_room && (run_txn == head_txn);
   assign emit = run_valid && !(retire && run_continues);
 
@@ -293,7 +292,6 @@ module tail_allocator
       table_head <= '0;
       table_tail <= '0;
       table_used <= '0;
-      in_flight <= '0;
     end else begin
       if (transfer) begin
         table_tail <= (table_tail == LAST_SLOT) ? '0 : table_tail + 1'b1;
@@ -302,7 +300,6 @@ module tail_allocator
         table_head <= (table_head == LAST_SLOT) ? '0 : table_head + 1'b1;
       end
       table_used <= table_used + COUNT_WIDTH'(transfer) - COUNT_WIDTH'(retire);
-      in_flight <= in_flight + COUNT_WIDTH'(transfer) - (sp_dur_valid ? COUNT_WIDTH'(sp_dur_count) : '0);
     end
   end
 
@@ -346,6 +343,6 @@ module tail_allocator
     end
   end
 
-  assign idle = (in_flight == '0) && !close_request && !run_valid && !sp_dur_valid;
+  assign idle = (table_used == '0) && !close_request && !run_valid && !sp_dur_valid;
 
 endmodule
