@@ -101,6 +101,7 @@ module rlog_slice
 
   // status sources
   logic [31:0] tail_index;
+  logic        tail_at_block_start;
   logic [31:0] durable_index;
   logic [31:0] words_logged;
   logic        oldest_stall;
@@ -294,6 +295,7 @@ module rlog_slice
     .hint_discard      (hint_discard),
     .discard_done      (discard_done),
     .tail_index        (tail_index),
+    .tail_at_block_start (tail_at_block_start),
     .durable_index     (durable_index),
     .words_logged      (words_logged),
     .oldest_stall      (oldest_stall),
@@ -417,6 +419,7 @@ module rlog_slice
     .reg_oldest        (reg_oldest),
     .reg_flush_timeout (reg_flush_timeout),
     .tail_index        (tail_index),
+    .tail_at_block_start (tail_at_block_start),
     .durable_index     (durable_index),
     .words_logged      (words_logged),
     .oldest_stall      (oldest_stall),

@@ -96,6 +96,7 @@ module slice_link
 
   // register sources in other units
   input  logic [31:0]                     tail_index,
+  input  logic                            tail_at_block_start,
   input  logic [31:0]                     durable_index,
   input  logic [31:0]                     words_logged,
   input  logic                            oldest_stall,
@@ -140,6 +141,7 @@ module slice_link
   localparam logic [5:0] OFFSET_FLUSH_TIMEOUT = 6'h0C;
   localparam logic [5:0] OFFSET_LINES_LOGGED = 6'h0D;
   localparam logic [5:0] OFFSET_WORDS_LOGGED = 6'h0E;
+  localparam logic [5:0] OFFSET_RECORD_START = 6'h0F;
 
   // mode, with the decodes that the old-line buffer needs from flops
   always_ff @(posedge clk) begin
@@ -470,6 +472,7 @@ module slice_link
   logic [15:0] hints_expired;
   logic [31:0] lines_logged;
   logic [31:0] status_value;
+  logic [31:0] record_start;
 
   assign idle_mode = (mode == MODE_IDLE);
   assign timeout_in_range = (access_data[31:16] == 16'd0) && (access_data[15:4] != 12'd0);
@@ -534,6 +537,9 @@ module slice_link
       OFFSET_WORDS_LOGGED: begin
         read_value = words_logged;
       end
+      OFFSET_RECORD_START: begin
+        read_value = record_start;
+      end
       default: begin
         decoded = 1'b0;
       end
@@ -590,6 +596,17 @@ module slice_link
       end else if (mode == MODE_LOG) begin
         reg_tail <= tail_index;
       end
+    end
+  end
+
+  // latest block known to start with a record header
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_start <= 32'd0;
+    end else if (write_done && access_offset == OFFSET_TAIL) begin
+      record_start <= access_data;
+    end else if (tail_at_block_start) begin
+      record_start <= tail_index;
     end
   end
 

@@ -15,6 +15,7 @@ module tail_allocator
   input  logic [31:0]                reg_oldest,
   input  logic [15:0]                reg_flush_timeout,
   output logic [31:0]                tail_index,
+  output logic                       tail_at_block_start,
   output logic [31:0]                durable_index,
   output logic [31:0]                words_logged,
   output logic                       oldest_stall,
@@ -107,6 +108,7 @@ module tail_allocator
   logic                       transfer;
 
   assign record_position = {tail_seq, tail_offset};
+  assign tail_at_block_start = running && (tail_offset == 5'd0);
   assign offset_sum = {1'b0, tail_offset} + {2'b00, record_length};
   assign carry = offset_sum[5];
   assign crosses = offset_sum[5] && (offset_sum[4:0] != 5'd0);
