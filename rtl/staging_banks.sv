@@ -155,17 +155,20 @@ module staging_banks
 
   // banks
   logic [HALF_BITS-1:0] bank_read;
+  logic [HALF_BITS-1:0] bypass_row;
 
   for (genvar j = 0; j < LANES; j++) begin : g_bank
     logic [1:0]           lag;
     logic                 lane_writes;
     logic [7:0]           lane_row;
+    logic [WORD_BITS-1:0] lane_data;
     logic                 bank_enable;
     logic [7:0]           bank_address;
 
     assign lag = 2'(j) - write_head[1:0];
     assign lane_writes = write_now && ({1'b0, lag} < write_count);
     assign lane_row = write_head[9:2] + 8'(1'(({1'b0, write_head[1:0]} + {1'b0, lag}) >> 2));
+    assign lane_data = entry_word[j][lane_row[1:0]];
     assign bank_enable = lane_writes || row_grant;
     assign bank_address = row_grant ? row_address : lane_row;
 
@@ -174,27 +177,24 @@ module staging_banks
       .enable     (bank_enable),
       .write      (lane_writes),
       .address    (bank_address),
-      .write_data (entry_word[j][lane_row[1:0]]),
+      .write_data (lane_data),
       .read_data  (bank_read[WORD_BITS*j +: WORD_BITS])
     );
+
+    // The write data is registered in every cycle. With the write head aligned it is the row at the head,
+    // so a bypassed row reaches the packer in the cycle after, as a bank read would.
+    always_ff @(posedge clk) begin
+      bypass_row[WORD_BITS*j +: WORD_BITS] <= lane_data;
+    end
   end
 
-  // The row at the write head is registered in every cycle, so that a bypassed row reaches the packer in
-  // the cycle after, as a bank read would.
-  logic                 bypass_taken;
-  logic [HALF_BITS-1:0] bypass_row;
+  logic bypass_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bypass_taken <= 1'b0;
     end else begin
       bypass_taken <= row_bypass;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      bypass_row[WORD_BITS*j +: WORD_BITS] <= entry_word[j][write_head[3:2]];
     end
   end
 
