@@ -59,12 +59,13 @@ module staging_banks
   // buffer is empty, because the pad between them is never written and the lanes are indexed by position.
   assign after_close = (stage_position[4:0] == 5'd0) && end_inside_block;
 
-  // At 6 to 9 words a full group leaves in this cycle, so 11 words fit.
+  // At 6 to 9 words four words leave in this cycle, to the banks or the packer, so 11 words fit.
   assign stage_ready = (level <= 5'd9) && (!after_close || (level == 5'd0));
   assign accept = stage_valid && stage_ready;
 
   // bank arbitration
   logic       group_ready;
+  logic       filling;
   logic       aligned;
   logic [2:0] row_rest;
   logic       hold;
@@ -73,16 +74,17 @@ module staging_banks
   logic [2:0] leaving;
 
   assign group_ready = (level >= 5'd4);
+  assign filling = (level >= 5'd6);
   assign aligned = (write_head[1:0] == 2'd0);
   assign row_rest = 3'd4 - 3'(write_head[1:0]);
 
   // While the packer waits for the row at the write head, that row goes to it straight from the buffer and
-  // takes no bank cycle. The buffer holds up to 5 words for it, because at 5 words it still takes an 11-word
-  // record without a group leaving.
+  // takes no bank cycle. Otherwise a packer read goes ahead of a bank write until the buffer holds 6 words,
+  // so that a packer that has fallen behind catches up sooner. From 6 words four leave in every cycle.
   assign row_bypass = bypass_ready && aligned && group_ready;
-  assign hold = row_waiting && aligned && (level <= 5'd5);
+  assign hold = row_waiting && aligned && !filling;
   assign write_now = !row_bypass && !hold &&
-                     (group_ready || ((level != 5'd0) && (!row_read || (stage_valid && after_close))));
+                     (filling || ((level != 5'd0) && (!row_read || (stage_valid && after_close))));
   assign row_grant = row_read && !write_now;
 
   // a partial group ends at its row's end, so that the rows after it can still bypass the banks
