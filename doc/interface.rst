@@ -346,7 +346,7 @@ after logging resumes.
 Slice registers
 ~~~~~~~~~~~~~~~
 
-Slice ``k`` (0 to 3) has its registers at 0x100 + 0x40 times ``k`` plus the offset below. Offsets 0x0F to 0x3F and
+Slice ``k`` (0 to 3) has its registers at 0x100 + 0x40 times ``k`` plus the offset below. Offsets 0x10 to 0x3F and
 addresses from 0x200 give ``reg_error``. Block indices count 256-byte blocks from the start of the log region. A
 register marked "RW in idle" can be written only while the slice's own copy of the mode is idle, which follows the
 current mode of ``MODE`` 4 cycles later. A write to it at other times, and a write to a read-only register, gives
@@ -381,7 +381,8 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
      - RW
      - 0
      - Index of the oldest block that software still needs. Logging stalls rather than write into the block before
-       it. Setting it equal to ``TAIL`` in idle marks the region empty.
+       it. Setting it equal to ``TAIL`` in idle marks the region empty. Software moves it only to a block at which a
+       record begins (see the rules for chain integration).
    * - 0x04
      - ``DURABLE``
      - RO
@@ -392,7 +393,8 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
      - ``REPLAY_START``
      - RW in idle
      - 0
-     - Index of the first block to replay. Must be below ``LOG_BLOCKS``.
+     - Index of the first block to replay. Must be below ``LOG_BLOCKS`` and a block at which a record begins (see
+       the rules for chain integration), because the decoder takes word 0 of it as a record header.
    * - 0x06
      - ``REPLAY_BLOCKS``
      - RW in idle
@@ -445,6 +447,14 @@ current mode of ``MODE`` 4 cycles later. A write to it at other times, and a wri
      - RO
      - 0
      - 8-byte record words allocated since reset, headers and commit markers included, wrapping.
+   * - 0x0F
+     - ``RECORD_START``
+     - RO
+     - 0
+     - Index of the latest block known to begin with a record header. While logging it follows the tail in every
+       cycle in which the tail stands at the first word of its block: where logging starts, after a close, and after
+       a record that ends exactly at a block's end. It is kept while the slice is not logging, and a write of
+       ``TAIL`` sets it to the value written.
 
 Media port
 ----------
@@ -572,7 +582,12 @@ The log is correct only if software and the media controller keep these rules.
 * A checkpoint moves committed lines home in this order: replay or collect the whole new lines, save them durably in
   a separate area, retire their records by advancing ``OLDEST``, then write them home. After a power loss during a
   checkpoint, the saved area is copied home again before the log is replayed.
-* Software advances ``OLDEST`` only over blocks whose records it has retired. Logging stalls rather than write into
+* Software advances ``OLDEST``, and sets ``REPLAY_START``, only to a block that ``RECORD_START`` has returned or that
+  ``TAIL`` returned while the slice was idle, and it advances ``OLDEST`` only after retiring every record in the blocks
+  before the new value. Such a block begins with a record header and every earlier record lies wholly in earlier
+  blocks, so a replay from it recovers every live record. While a commit is pending, every slice that holds its
+  records is flushed, which closes a partly filled tail block, so by the commit's acknowledgement ``RECORD_START`` of
+  each such slice has passed them. Logging stalls rather than write into
   the block just before ``OLDEST``, so at most ``LOG_BLOCKS`` minus one blocks hold live records and ``TAIL`` equal to
   ``OLDEST`` always means an empty region.
 * After a core reset, software programs ``LOG_BASE``, ``LOG_BLOCKS``, ``TAIL`` and ``OLDEST`` for every slice from its

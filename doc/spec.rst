@@ -213,8 +213,8 @@ left a transaction's count in the commit sequencer at 127).
      - 32, 1
      - Valid with ``sp_reg_ack``. Read data is 0 for a write and for an error.
 
-The slice registers ``sp_reg_*`` at its pins and answers from a register. It decodes offsets 0x00 to 0x0E and answers
-every other offset, 0x10 to 0x3F included, with ``sp_reg_error``.
+The slice registers ``sp_reg_*`` at its pins and answers from a register. It decodes offsets 0x00 to 0x0F and answers
+offsets 0x10 to 0x3F with ``sp_reg_error``.
 
 Spine and credits
 -----------------
@@ -257,7 +257,8 @@ Slice units
      - Tail pointer, log-full check against ``OLDEST``, staging-space check, record table of ``RECORDS_IN_FLIGHT``
        entries, durable reports, flush and ``FLUSH_TIMEOUT`` closes.
    * - ``staging_banks``
-     - Four ``sram_256x64`` with an address per bank, a 16-word write buffer, read and write arbitration.
+     - Four ``sram_256x64`` with an address per bank, a 16-word write buffer, read and write arbitration, the row
+       bypass to the packer.
    * - ``block_packer``
      - Block reads from the banks, pad words, block writes, write-done in log order.
    * - ``media_port``
@@ -267,33 +268,30 @@ Slice units
      - Block reads, record parsing across blocks, expansion to a full delta, XOR onto the old line, replay beats.
 
 ``RECORDS_IN_FLIGHT`` is a parameter of ``rlog_slice`` (default 32, allowed 16 to 48). It bounds the records that are
-allocated and not yet reported durable. The default is the smallest value tried that meets the sustained rate of 1.98
-lines a cycle in the testbench's workload (``+test=workload``, Verilator, the RTL of commit ``064d016`` with only the
-default changed; cells from the flow's synthesis of the slice, SRAMs included in the area):
+allocated and not yet retired. A record holds its table entry from its allocation until the block that holds its last
+word is durable, about 32 cycles at full rate with write-done 8 cycles after a block's last beat, so a slice holds
+about 16 records on average. The other entries cover blocks of short records, whose first record waits for the block
+to fill, and slower write-done messages. The sustained rate in the testbench's workload (``+test=workload``) and with
+random record sizes (the lowest of three runs of the mixes under `Tail allocator`_), with only the default changed:
 
 .. list-table::
    :header-rows: 1
 
    * - ``RECORDS_IN_FLIGHT``
-     - Lines a cycle
-     - Cells
-     - Area (um2)
+     - ``+test=workload``
+     - Random sizes
    * - 16
-     - 1.1282
-     - 79,726
-     - 16,836
+     - 1.2427
+     - 1.4724
    * - 24
-     - 1.8055
-     - 80,045
-     - 16,902
+     - 1.9991
+     - 1.9886
    * - 32
      - 1.9991
-     - 80,864
-     - 16,975
+     - 1.9998
 
-At half a line a cycle for each slice and about 55 cycles from allocation to the durable report (below), a slice
-holds about 28 records in flight, so a table of 16 or 24 fills and stalls the write port. Each step of 8 costs about
-70 um2, 0.4% of the slice's synthesized area.
+The default of 32 keeps the random sizes at full rate, where 24 loses up to 0.6%. Each step of 8 costs about 70 um2,
+0.4% of the slice's synthesized area (the flow's synthesis of the RTL of commit ``064d016`` at 16, 24 and 32).
 
 Encode pipeline
 ---------------
@@ -372,9 +370,11 @@ Every handshake below transfers in a cycle in which valid and ready are both hig
      - ``stage_valid``, ``stage_ready``, ``stage_position``, ``stage_length[3:0]``, ``stage_words[703:0]``
      - Word ``i`` of the record in bits ``64i+63:64i``, words from ``stage_length`` up zero.
    * - ``staging_banks`` to ``block_packer``
-     - ``written_position``, ``row_read``, ``row_address[7:0]``, ``row_grant``, ``row_data[255:0]``
-     - Every word before ``written_position`` is in the banks. A row read is granted in a cycle without a bank write.
-       ``row_data`` is valid the cycle after a granted read.
+     - ``written_position``, ``row_read``, ``row_address[7:0]``, ``row_grant``, ``row_data[255:0]``, ``row_waiting``,
+       ``bypass_ready``, ``row_bypass``
+     - Every word before ``written_position`` has left the write buffer, to the banks or to the packer. A row read is
+       granted in a cycle without a bank write. ``row_bypass`` hands the row at ``written_position`` to the packer
+       instead. ``row_data`` is valid the cycle after a granted read or a bypass.
    * - ``tail_allocator`` to ``block_packer``
      - ``close_request``, ``close_position``
      - A close pads from ``close_position`` to the end of its block. One close is outstanding at a time.
@@ -410,7 +410,9 @@ Tail allocator
 
 When the slice's mode becomes logging, the allocator loads its block index from ``TAIL`` and takes its first record
 three cycles later. ``slice_link`` copies the allocator's ``tail_index`` into its ``TAIL`` storage in every logging
-cycle, so the next start continues from where logging stopped.
+cycle, so the next start continues from where logging stopped. It also copies ``tail_index`` into ``RECORD_START`` in
+every cycle in which the allocator runs with its tail at a block's first word, so ``RECORD_START`` always names a
+block whose word 0 is, or will be, a record header.
 
 The allocator stalls a record when the record table is full, when its last word would fall 32 or more blocks after
 ``read_block`` (the 1024 words of the banks), or when its last word would fall in the block before ``OLDEST``. A
@@ -423,22 +425,50 @@ packer starts a block only when it is fewer than 16 blocks after ``durable_block
 are enough. A record is durable when ``durable_block`` has passed its last block. ``durable_block`` advances at most one
 block a cycle, and ``DURABLE`` follows it as a block index.
 
-Durable records retire one a cycle, in log order. Consecutive records of one transaction are reported as one count on
-``sp_dur_*``, and the run is reported when the next head belongs to another transaction or is not yet durable. The
-record count held against ``RECORDS_IN_FLIGHT`` drops in the cycle in which the allocator's report register holds the
-report, and ``slice_link`` passes the report through one more register to the pins.
+Durable records retire one a cycle, in log order, and each frees its table entry as it retires. Consecutive records of
+one transaction are reported as one count on ``sp_dur_*``, and the run is reported when the next head belongs to
+another transaction or is not yet durable, or after eight records. The allocator's report register holds the report,
+and ``slice_link`` passes it through one more register to the pins.
 
-A unit-level simulation of the log path at a 32-byte average record gave 97.5% to 99.0% of the slice's full rate at
-``RECORDS_IN_FLIGHT`` of 32, depending on the spread of record sizes, and 99.5% to 99.7% at 48. Records waited about 55
-cycles from allocation to their durable report.
+The sustained rate was measured with a copy of the testbench that draws each line's record size independently, with
+hints 48 lines ahead, line reads answered 8 cycles after the request, write-done 8 cycles after a block's last beat and
+64 credits, over 10,000 cycles after the first 400 beats. A 10-word record stands for the raw record of the ECO build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record sizes
+     - Average
+     - Seeds
+     - Lines a cycle
+   * - A fifth 10 words, the rest 2 words
+     - 28.5 to 29.0 bytes
+     - 6
+     - 1.9998
+   * - 2 to 10 words (37, 19, 13, 9, 7, 5, 4, 3 and 3%)
+     - 31.2 to 31.4 bytes
+     - 3
+     - 1.9998
+
+No bank cycle was used in the measuring windows, and at most 24 table entries were in use. The ECO build, with raw
+records in place of the 10-word ones, gave the same rate.
 
 Staging and packing
 -------------------
 
-The staging write buffer holds 16 words and takes a record while it holds at most 9. A group of four words leaves in
-every cycle in which it holds four or more, so an 11-word record always fits (9 - 4 + 11 = 16). A record that starts a block after a close waits until the buffer is empty, because the pad words between them
-are never written to the banks. The banks write a group of four words when the buffer holds four or more, and a
-partial group when the packer does not read in that cycle.
+The staging write buffer holds 16 words and takes a record while it holds at most 9. Four words leave in every cycle
+in which it holds 6 or more, so an 11-word record always fits (9 - 4 + 11 = 16, and 5 + 11 = 16 when none leave). A
+record that starts a block after a close waits until the buffer is empty, because the pad words between them are never
+written to the banks.
+
+The packer is caught up while its next row is the row at the write head. Once that row is whole in the buffer it
+goes to the packer straight from the buffer (``row_bypass``), registered as a bank read would be, and while no close
+is outstanding the buffer writes nothing to the banks until it holds 6 words, so a packer that keeps up uses no bank
+cycle. Otherwise the banks write four words when the buffer holds 6 or more, or 4 or more when the packer does not
+read in that cycle, and a partial group, which ends at its row's end, when the packer does not read. A packer that has
+fallen behind, for want of beat credits for example, reads its rows from the banks ahead of the writes and takes the
+bypass again once it has caught up. At a 32-byte average the bank reads and writes of a packer that stays behind fill
+every cycle.
 
 The packer reads a block only once all 32 words are written, or once the block is closed and its words up to the
 close are written. Rows that hold only pad are never read, and pad words in a partial row are masked to zero. Two
@@ -584,6 +614,9 @@ The first synthesis gives these sizes. The planned size is corrected here to the
    * - ``rlog_top`` own logic, ASAP7 cells in a Yosys mapping
      - 16,000 estimated
      - about 31,300
+
+The staging bypass and ``RECORD_START`` add 598 cells, 121 um2 and 283 flip-flops to the slice in the flow's synthesis
+(81,462 cells and 17,096 um2 against 80,864 cells and 16,975 um2 for the RTL of commit ``064d016``).
 
 .. list-table:: Slice units, Yosys generic cells
    :header-rows: 1
