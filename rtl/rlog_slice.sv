@@ -101,6 +101,7 @@ module rlog_slice
 
   // status sources
   logic [31:0] tail_index;
+  logic        tail_at_block_start;
   logic [31:0] durable_index;
   logic [31:0] words_logged;
   logic        oldest_stall;
@@ -172,6 +173,9 @@ module rlog_slice
   logic [7:0]                            row_address;
   logic                                  row_grant;
   logic [HALF_BITS-1:0]                  row_data;
+  logic                                  row_waiting;
+  logic                                  bypass_ready;
+  logic                                  row_bypass;
 
   // blocks
   logic                       close_request;
@@ -291,6 +295,7 @@ module rlog_slice
     .hint_discard      (hint_discard),
     .discard_done      (discard_done),
     .tail_index        (tail_index),
+    .tail_at_block_start (tail_at_block_start),
     .durable_index     (durable_index),
     .words_logged      (words_logged),
     .oldest_stall      (oldest_stall),
@@ -414,6 +419,7 @@ module rlog_slice
     .reg_oldest        (reg_oldest),
     .reg_flush_timeout (reg_flush_timeout),
     .tail_index        (tail_index),
+    .tail_at_block_start (tail_at_block_start),
     .durable_index     (durable_index),
     .words_logged      (words_logged),
     .oldest_stall      (oldest_stall),
@@ -448,6 +454,9 @@ module rlog_slice
     .row_address      (row_address),
     .row_grant        (row_grant),
     .row_data         (row_data),
+    .row_waiting      (row_waiting),
+    .bypass_ready     (bypass_ready),
+    .row_bypass       (row_bypass),
     .idle             (staging_idle)
   );
 
@@ -463,6 +472,9 @@ module rlog_slice
     .row_address      (row_address),
     .row_grant        (row_grant),
     .row_data         (row_data),
+    .row_waiting      (row_waiting),
+    .bypass_ready     (bypass_ready),
+    .row_bypass       (row_bypass),
     .close_request    (close_request),
     .close_position   (close_position),
     .close_done       (close_done),

@@ -18,6 +18,9 @@ module staging_banks
   input  logic [7:0]                           row_address,
   output logic                                 row_grant,
   output logic [HALF_BITS-1:0]                 row_data,
+  input  logic                                 row_waiting,
+  input  logic                                 bypass_ready,
+  output logic                                 row_bypass,
 
   output logic                                 idle
 );
@@ -56,19 +59,37 @@ module staging_banks
   // buffer is empty, because the pad between them is never written and the lanes are indexed by position.
   assign after_close = (stage_position[4:0] == 5'd0) && end_inside_block;
 
-  // At 6 to 9 words a full group leaves in this cycle, so 11 words fit.
+  // At 6 to 9 words four words leave in this cycle, to the banks or the packer, so 11 words fit.
   assign stage_ready = (level <= 5'd9) && (!after_close || (level == 5'd0));
   assign accept = stage_valid && stage_ready;
 
   // bank arbitration
   logic       group_ready;
+  logic       filling;
+  logic       aligned;
+  logic [2:0] row_rest;
+  logic       hold;
   logic       write_now;
   logic [2:0] write_count;
+  logic [2:0] leaving;
 
   assign group_ready = (level >= 5'd4);
-  assign write_now = group_ready || ((level != 5'd0) && (!row_read || (stage_valid && after_close)));
+  assign filling = (level >= 5'd6);
+  assign aligned = (write_head[1:0] == 2'd0);
+  assign row_rest = 3'd4 - 3'(write_head[1:0]);
+
+  // While the packer waits for the row at the write head, that row goes to it straight from the buffer and
+  // takes no bank cycle. Otherwise a packer read goes ahead of a bank write until the buffer holds 6 words,
+  // so that a packer that has fallen behind catches up sooner. From 6 words four leave in every cycle.
+  assign row_bypass = bypass_ready && aligned && group_ready;
+  assign hold = row_waiting && aligned && !filling;
+  assign write_now = !row_bypass && !hold &&
+                     (filling || ((level != 5'd0) && (!row_read || (stage_valid && after_close))));
   assign row_grant = row_read && !write_now;
-  assign write_count = group_ready ? 3'd4 : level[2:0];
+
+  // a partial group ends at its row's end, so that the rows after it can still bypass the banks
+  assign write_count = group_ready ? 3'd4 : ((level[2:0] < row_rest) ? level[2:0] : row_rest);
+  assign leaving = write_now ? write_count : (row_bypass ? 3'd4 : 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,15 +103,13 @@ module staging_banks
     end else begin
       if (accept && after_close) begin
         write_head <= stage_position;
-      end else if (write_now) begin
-        write_head <= write_head + POSITION_WIDTH'(write_count);
+      end else begin
+        write_head <= write_head + POSITION_WIDTH'(leaving);
       end
       if (accept) begin
         end_offset <= stage_position[4:0] + 5'(stage_length);
       end
-      level <= level
-             - (write_now ? 5'(write_count) : 5'd0)
-             + (accept ? 5'(stage_length) : 5'd0);
+      level <= level - 5'(leaving) + (accept ? 5'(stage_length) : 5'd0);
     end
   end
 
@@ -138,17 +157,20 @@ module staging_banks
 
   // banks
   logic [HALF_BITS-1:0] bank_read;
+  logic [HALF_BITS-1:0] bypass_row;
 
   for (genvar j = 0; j < LANES; j++) begin : g_bank
     logic [1:0]           lag;
     logic                 lane_writes;
     logic [7:0]           lane_row;
+    logic [WORD_BITS-1:0] lane_data;
     logic                 bank_enable;
     logic [7:0]           bank_address;
 
     assign lag = 2'(j) - write_head[1:0];
     assign lane_writes = write_now && ({1'b0, lag} < write_count);
     assign lane_row = write_head[9:2] + 8'(1'(({1'b0, write_head[1:0]} + {1'b0, lag}) >> 2));
+    assign lane_data = entry_word[j][lane_row[1:0]];
     assign bank_enable = lane_writes || row_grant;
     assign bank_address = row_grant ? row_address : lane_row;
 
@@ -157,12 +179,28 @@ module staging_banks
       .enable     (bank_enable),
       .write      (lane_writes),
       .address    (bank_address),
-      .write_data (entry_word[j][lane_row[1:0]]),
+      .write_data (lane_data),
       .read_data  (bank_read[WORD_BITS*j +: WORD_BITS])
     );
+
+    // The write data is registered in every cycle. With the write head aligned it is the row at the head,
+    // so a bypassed row reaches the packer in the cycle after, as a bank read would.
+    always_ff @(posedge clk) begin
+      bypass_row[WORD_BITS*j +: WORD_BITS] <= lane_data;
+    end
   end
 
-  assign row_data = bank_read;
+  logic bypass_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_taken <= 1'b0;
+    end else begin
+      bypass_taken <= row_bypass;
+    end
+  end
+
+  assign row_data = bypass_taken ? bypass_row : bank_read;
   assign idle = (level == 5'd0);
 
 endmodule

@@ -15,6 +15,7 @@ module tail_allocator
   input  logic [31:0]                reg_oldest,
   input  logic [15:0]                reg_flush_timeout,
   output logic [31:0]                tail_index,
+  output logic                       tail_at_block_start,
   output logic [31:0]                durable_index,
   output logic [31:0]                words_logged,
   output logic                       oldest_stall,
@@ -107,6 +108,7 @@ module tail_allocator
   logic                       transfer;
 
   assign record_position = {tail_seq, tail_offset};
+  assign tail_at_block_start = running && (tail_offset == 5'd0);
   assign offset_sum = {1'b0, tail_offset} + {2'b00, record_length};
   assign carry = offset_sum[5];
   assign crosses = offset_sum[5] && (offset_sum[4:0] != 5'd0);
@@ -254,11 +256,10 @@ module tail_allocator
   logic [SLOT_WIDTH-1:0] table_head;
   logic [SLOT_WIDTH-1:0] table_tail;
   logic [COUNT_WIDTH-1:0] table_used;
-  logic [COUNT_WIDTH-1:0] in_flight;
   logic [BLOCK_LOW-1:0] last_block;
 
   assign last_block = tail_seq[BLOCK_LOW-1:0] + BLOCK_LOW'(crosses);
-  assign table_full = (in_flight == TABLE_SIZE);
+  assign table_full = (table_used == TABLE_SIZE);
 
   always_ff @(posedge clk) begin
     if (transfer) begin
@@ -284,7 +285,7 @@ module tail_allocator
   assign head_age = durable_block[BLOCK_LOW-1:0] - table_block[table_head];
   assign retire = (table_used != '0) && (head_age != '0) && !head_age[BLOCK_LOW-1];
   // A run is reported after at most RUN_LIMIT records. Blocks that become durable back to back would otherwise
-  // keep one run going, and its records would hold places in the in-flight count until it ends.
+  // keep one run going and hold back its report.
   assign run_continues = run_valid && run_room && (run_txn == head_txn);
   assign emit = run_valid && !(retire && run_continues);
 
@@ -293,7 +294,6 @@ module tail_allocator
       table_head <= '0;
       table_tail <= '0;
       table_used <= '0;
-      in_flight <= '0;
     end else begin
       if (transfer) begin
         table_tail <= (table_tail == LAST_SLOT) ? '0 : table_tail + 1'b1;
@@ -302,7 +302,6 @@ module tail_allocator
         table_head <= (table_head == LAST_SLOT) ? '0 : table_head + 1'b1;
       end
       table_used <= table_used + COUNT_WIDTH'(transfer) - COUNT_WIDTH'(retire);
-      in_flight <= in_flight + COUNT_WIDTH'(transfer) - (sp_dur_valid ? COUNT_WIDTH'(sp_dur_count) : '0);
     end
   end
 
@@ -346,6 +345,6 @@ module tail_allocator
     end
   end
 
-  assign idle = (in_flight == '0) && !close_request && !run_valid && !sp_dur_valid;
+  assign idle = (table_used == '0) && !close_request && !run_valid && !sp_dur_valid;
 
 endmodule
