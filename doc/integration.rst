@@ -12,6 +12,12 @@ have not been measured again. The design is not signed off
 (README, release 1.0), and every figure that misses its limit is also
 listed under open items at the end.
 
+The views of ``handoff-r7`` come from the RTL of commit ``064d016``. The RTL in ``rtl/`` has since gained the core
+reset synchronizer of eight stages, the handshake outputs gated with their reset, ``RECORD_START``, the staging
+bypass, record table entries freed at retirement, a write that takes every hint of its line, the stop of replay by a
+mode change and the protocol-error count in the cycle before an acknowledgement, and those views contain none of
+them.
+
 Hand-off views
 --------------
 
@@ -423,18 +429,21 @@ Resets
      - Rule
    * - ``rst_n``
      - ``clk``
-     - Asserted asynchronously, released through an eight-stage ``reset_sync`` on ``clk``. A pulse of any width
-       resets the core, which stays in reset until the eighth edge that finds ``rst_n`` high, so for at least eight
-       edges. The slices take it through three registers each and leave
-       reset together, 3 cycles after the top's core logic.
+     - Asserted asynchronously, released through an eight-stage ``reset_sync`` on ``clk``, which ``rst_n`` clears.
+       A pulse of any width resets the core, which stays in reset until the eighth edge that finds ``rst_n`` high,
+       so for at least eight edges, and a pulse during a reset starts the eight edges again. The slices take it
+       through three registers each and leave reset together, 3 cycles after the top's core logic.
    * - ``reg_rst_n``
      - ``reg_clk``
      - Asserted asynchronously, released through ``reset_sync`` on ``reg_clk``. It resets the register front end
        alone and withdraws a request in progress.
 
-Either reset may be asserted alone at any time. While the core is in reset ``wr_ready``, ``wr_hint_ready`` and
-``cm_req_ready`` are low and the register port does not acknowledge. An access that was under way then completes
-exactly once after the reset. Every ``medN_reset`` rises at the third ``clk`` edge of a core reset and falls at the
+Either reset may be asserted alone at any time. ``wr_ready``, ``wr_hint_ready``, ``cm_req_ready``,
+``cm_ack_valid``, ``cm_ack_mask`` and ``rp_valid`` are ANDed with the synchronized core reset, and ``reg_ack`` and
+``reg_error`` with the synchronized register reset, so each falls as soon as its reset pin is asserted, without a
+clock edge. The top's constraints bound every path from ``rst_n`` and ``reg_rst_n`` at 909 ps. While the core is in
+reset the register port does not acknowledge, and an access that was under way completes exactly once after the
+reset. Every ``medN_reset`` rises at the third ``clk`` edge of a core reset and falls at the
 fifth edge after the core reset ends. At a slice's own pins ``med_reset`` rises at the second edge that samples its
 ``rst_n`` low and falls at the second edge after ``rst_n`` rises. The channel controller must drop everything
 outstanding for that slice and grant no credit while it is high. After a core reset the write, hint and commit ports
@@ -447,12 +456,16 @@ Rules for software and the media controller
 The log replays correctly only if software and the media controller keep the rules of the interface document (rules
 for chain integration). In short:
 
-* The home copy of a line is not written while a hint, write or live record of that line exists in the engine.
-  ``HINT_DISCARD`` and ``HINTS_LIVE`` let software retire abandoned hints before it writes home copies.
+* The home copy of a line is not written while a write or live record of that line, or a hint of it that is not
+  retired, exists in the engine. A hint is retired when the next write of its line taken after it (the same cycle
+  counts) has its record retired, when a later ``HINT_DISCARD`` has been acknowledged, or when ``HINTS_LIVE`` reads
+  0, so ``HINT_DISCARD`` and ``HINTS_LIVE`` let software retire abandoned hints before it writes home copies.
 * A checkpoint saves the committed new lines durably in a separate area, then retires their records by advancing
   ``OLDEST``, and only then writes them home. After a power loss during a checkpoint the saved area is copied home
   again before the log is replayed.
-* ``OLDEST`` is advanced only over blocks whose records are retired.
+* ``OLDEST`` is advanced only over blocks whose records are retired, and ``OLDEST`` and ``REPLAY_START`` are set
+  only to a block that ``RECORD_START`` has returned, or that ``TAIL`` returned while the slice was idle, so that
+  the block begins with a record header.
 * After a core reset software restores ``LOG_BASE``, ``LOG_BLOCKS``, ``TAIL`` and ``OLDEST`` of every slice from its
   own record before it starts logging.
 * Replay reads the same home copies that the records were encoded against.
