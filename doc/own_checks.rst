@@ -256,12 +256,14 @@ of the pulse that starts it, and the start state is free, so 90 steps (eleven pe
 counterexample out. Two more solver runs must each find a reset that ends, one of them after a pulse with no edge inside it, to
 show that the constraints leave room for both. On a failure the script prints the counterexample step by step with
 every flop of the extracted logic. A missing tool, a Yosys error, a time-out of 600 s and constraints that allow no
-complete reset are failures too.
+complete reset are failures too. The proof gives the lower bound alone. That the core leaves reset after exactly the
+eighth edge with ``rst_n`` high is not proved, and the testbench accepts a wider range (verification document,
+core reset and ``medN_reset``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Input
+   * - Input (``make reset-stretch-selftest`` at commit ``db4df12``)
      - Result
    * - The RTL
      - Pass, in about 8 s
