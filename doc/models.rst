@@ -66,9 +66,10 @@ Writes read the SRAMs in even cycles and fills are written in odd cycles. A writ
 cycle in which it could read, and a hint looks it up in an odd cycle. A hint that matches an entry adds a reference,
 otherwise it takes a free entry and sends a line read. A write that matches takes every reference and reads the entry
 once both halves are filled. A write that misses takes the free entry kept for it, sends a line read and stalls the
-write path until the fill. The entry is freed when the last referencing write has read it, when it stays filled and
-unclaimed for the time-out, or by the discard command. The media channel answers reads in any order, as late as it
-likes, with two beats and any number of idle cycles between them, and samples the home copy when the answer starts.
+write path until the fill. The entry is freed when its write reads it with no hint joined since the write's lookup,
+when it stays filled and unclaimed for the time-out, or by the discard command. The media channel answers reads in
+any order, as late as it likes, with two beats and any number of idle cycles between them, and samples the home copy
+when the answer starts.
 
 The host writes a line's home copy only when no write of it is in flight, no record of it is live, and its hints are
 retired as the decisions below define. It retires the oldest record at any time.
@@ -172,7 +173,9 @@ read and for a pending commit, an open transaction carried into replay, and logg
 
 Left out: replay's own traffic, which is a busy bit per slice; the register clock crossing; a MODE write during a
 pending change; the idle mode; more than one record in flight per slice; commit markers, which the change waits for
-through the counts as for lines; and separate hint and write offers (the host offers one transfer at a time).
+through the counts as for lines; and separate hint and write offers (the host offers one transfer at a time). The
+busy bit may clear in any cycle, so the model does not show that a change requested during replay ends the replay.
+The RTL stops the decoder on the change's flush (specification, replay), and ``+test=replay_exit`` checks it.
 
 Counterexamples
 ---------------
@@ -307,7 +310,8 @@ Each ``tests/cases/murphi_*.txt`` file starts with one comment line that names t
 show. The other lines are events in the order in which the bench applies them, then the outcomes it checks. In the
 old-line and mode cases the number in front of an event is the model's cycle, and even cycles are the slice's SRAM
 read cycles. The bench keeps the order and may add idle cycles, except where a ``set`` line pins a time-out. A and B
-are two lines of one slice.
+are two lines of one slice. ``murphi_two_hints_one_write`` is not a case of ``+test=murphi``, and its events are
+made in every slice by ``+test=hint_retire``.
 
 .. list-table:: Events
    :header-rows: 1
