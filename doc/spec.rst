@@ -370,13 +370,15 @@ Every handshake below transfers in a cycle in which valid and ready are both hig
      - Issued on the allocation, with its position.
    * - ``byte_compactor`` to ``staging_banks``
      - ``stage_valid``, ``stage_ready``, ``stage_position``, ``stage_length[3:0]``, ``stage_words[703:0]``
-     - Word ``i`` of the record in bits ``64i+63:64i``, words from ``stage_length`` up zero.
+     - Word ``i`` of the record in bits ``64i+63:64i``, words from ``stage_length`` up zero. ``stage_ready`` depends
+       on ``stage_length`` through a 5-bit add and on the packer's ``row_read``.
    * - ``staging_banks`` to ``block_packer``
-     - ``written_position``, ``row_read``, ``row_address[7:0]``, ``row_grant``, ``row_data[255:0]``, ``row_waiting``,
+     - ``written_position``, ``row_read``, ``row_address[7:0]``, ``row_data[255:0]``, ``close_waiting``,
        ``bypass_ready``, ``row_bypass``
-     - Every word before ``written_position`` has left the write buffer, to the banks or to the packer. A row read is
-       granted in a cycle without a bank write. ``row_bypass`` hands the row at ``written_position`` to the packer
-       instead. ``row_data`` is valid the cycle after a granted read or a bypass.
+     - Every word before ``written_position`` has left the write buffer, to the banks or to the packer. A row read
+       always has the banks in its cycle. ``close_waiting`` asks for the words of the row that holds a close.
+       ``row_bypass`` hands the row at ``written_position`` to the packer instead of a read. ``row_data`` is valid the
+       cycle after a read or a bypass.
    * - ``tail_allocator`` to ``block_packer``
      - ``close_request``, ``close_position``
      - A close pads from ``close_position`` to the end of its block. One close is outstanding at a time.
@@ -458,19 +460,21 @@ records in place of the 10-word ones, gave the same rate.
 Staging and packing
 -------------------
 
-The staging write buffer holds 16 words and takes a record while it holds at most 9. Four words leave in every cycle
-in which it holds 6 or more, so an 11-word record always fits (9 - 4 + 11 = 16, and 5 + 11 = 16 when none leave). A
-record that starts a block after a close waits until the buffer is empty, because the pad words between them are never
-written to the banks.
+The staging write buffer holds 16 words. It takes a record that fits beside the words it holds, or one that fits once
+four words have left, in a cycle without a packer read, because four words then leave to the banks or to the packer.
+So an 11-word record is taken at 5 words or fewer, or at 9 or fewer in a cycle without a read. A record that starts a
+block after a close waits until the buffer is empty, because the pad words between them are never written to the
+banks.
 
 The packer is caught up while its next row is the row at the write head. Once that row is whole in the buffer it
-goes to the packer straight from the buffer (``row_bypass``), registered as a bank read would be, and while no close
-is outstanding the buffer writes nothing to the banks until it holds 6 words, so a packer that keeps up uses no bank
-cycle. Otherwise the banks write four words when the buffer holds 6 or more, or 4 or more when the packer does not
-read in that cycle, and a partial group, which ends at its row's end, when the packer does not read. A packer that has
-fallen behind, for want of beat credits for example, reads its rows from the banks ahead of the writes and takes the
-bypass again once it has caught up. At a 32-byte average the bank reads and writes of a packer that stays behind fill
-every cycle.
+goes to the packer straight from the buffer (``row_bypass``), registered as a bank read would be, and takes no bank
+cycle. A packer read from the banks always goes first. The buffer writes to the banks only four words at a time to
+make room for a record, and the words of the row that holds a close once the packer waits at that row or the record
+after the close waits. The write head therefore stays on a row boundary outside a closed block's last row. A packer
+that has fallen behind, after the pad rows of a close or for want of beat credits for example, reads the banks while
+the buffer keeps up to four rows, and then takes those rows by the bypass at one a cycle, twice the rate at which they
+arrive. A row that goes through the banks costs a bank write and a bank read, so at a 32-byte average a packer that
+took every row from the banks would use every bank cycle and never catch up.
 
 The packer reads each row of a block as soon as its four words are written, so the first beats of a block leave while it
 fills. The rest of a closed block is read once every word before the close is written. Rows that hold only pad are never

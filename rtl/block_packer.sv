@@ -16,9 +16,8 @@ module block_packer
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                       row_read,
   output logic [7:0]                 row_address,
-  input  logic                       row_grant,
   input  logic [HALF_BITS-1:0]       row_data,
-  output logic                       row_waiting,
+  output logic                       close_waiting,
   output logic                       bypass_ready,
   input  logic                       row_bypass,
 
@@ -166,14 +165,16 @@ module block_packer
   assign slot_free = (places_used <= 2'd1) || beat_send;
   assign row_wanted = block_ready && tag_free && slot_free;
   assign row_read = row_wanted && !pad_row;
-  assign row_advance = (row_wanted && (pad_row || row_grant)) || row_bypass;
+  assign row_advance = row_wanted || row_bypass;
 
   // The packer is caught up when its next row is the one at the staging write head, which it can then take
   // from the write buffer. The write head stays within 32 blocks of the read position, so 8 row bits tell.
+  // Only the row that holds a close needs its words written to the banks.
   logic caught_up;
 
   assign caught_up = (written_position[9:2] == {read_block[4:0], read_row});
-  assign row_waiting = logging && caught_up && !close_request;
+  assign close_waiting = logging && caught_up && close_request &&
+                         (close_position[2 +: BLOCK_LOW+3] == {read_block[BLOCK_LOW-1:0], read_row});
   assign bypass_ready = logging && caught_up && !block_ready && tag_free && slot_free;
 
   always_comb begin

@@ -171,9 +171,8 @@ module rlog_slice
   logic [POSITION_WIDTH-1:0]             written_position;
   logic                                  row_read;
   logic [7:0]                            row_address;
-  logic                                  row_grant;
   logic [HALF_BITS-1:0]                  row_data;
-  logic                                  row_waiting;
+  logic                                  close_waiting;
   logic                                  bypass_ready;
   logic                                  row_bypass;
 
@@ -452,9 +451,8 @@ module rlog_slice
     .written_position (written_position),
     .row_read         (row_read),
     .row_address      (row_address),
-    .row_grant        (row_grant),
     .row_data         (row_data),
-    .row_waiting      (row_waiting),
+    .close_waiting    (close_waiting),
     .bypass_ready     (bypass_ready),
     .row_bypass       (row_bypass),
     .idle             (staging_idle)
@@ -470,9 +468,8 @@ module rlog_slice
     .written_position (written_position),
     .row_read         (row_read),
     .row_address      (row_address),
-    .row_grant        (row_grant),
     .row_data         (row_data),
-    .row_waiting      (row_waiting),
+    .close_waiting    (close_waiting),
     .bypass_ready     (bypass_ready),
     .row_bypass       (row_bypass),
     .close_request    (close_request),

@@ -16,9 +16,8 @@ module staging_banks
   output logic [POSITION_WIDTH-1:0]            written_position,
   input  logic                                 row_read,
   input  logic [7:0]                           row_address,
-  output logic                                 row_grant,
   output logic [HALF_BITS-1:0]                 row_data,
-  input  logic                                 row_waiting,
+  input  logic                                 close_waiting,
   input  logic                                 bypass_ready,
   output logic                                 row_bypass,
 
@@ -50,6 +49,8 @@ module staging_banks
   logic [4:0]                level;
   logic                      end_inside_block;
   logic                      after_close;
+  logic [4:0]                stage_sum;
+  logic                      make_room;
   logic                      accept;
 
   assign written_position = write_head;
@@ -59,33 +60,35 @@ module staging_banks
   // buffer is empty, because the pad between them is never written and the lanes are indexed by position.
   assign after_close = (stage_position[4:0] == 5'd0) && end_inside_block;
 
-  // At 6 to 9 words four words leave in this cycle, to the banks or the packer, so 11 words fit.
-  assign stage_ready = (level <= 5'd9) && (!after_close || (level == 5'd0));
+  // A record that would overfill the buffer is taken only in a cycle in which four words leave, to the banks
+  // or to the packer, which is every cycle without a packer read. An 11-word record is taken at 9 words or fewer.
+  assign stage_sum = level + 5'(stage_length);
+  assign make_room = stage_valid && (stage_sum > 5'd16);
+  assign stage_ready = ((stage_sum <= 5'd16) || ((stage_sum <= 5'd20) && !row_read)) &&
+                       (!after_close || (level == 5'd0));
   assign accept = stage_valid && stage_ready;
 
   // bank arbitration
   logic       group_ready;
-  logic       filling;
   logic       aligned;
   logic [2:0] row_rest;
-  logic       hold;
+  logic       flush;
   logic       write_now;
   logic [2:0] write_count;
   logic [2:0] leaving;
 
   assign group_ready = (level >= 5'd4);
-  assign filling = (level >= 5'd6);
   assign aligned = (write_head[1:0] == 2'd0);
   assign row_rest = 3'd4 - 3'(write_head[1:0]);
 
   // While the packer waits for the row at the write head, that row goes to it straight from the buffer and
-  // takes no bank cycle. Otherwise a packer read goes ahead of a bank write until the buffer holds 6 words,
-  // so that a packer that has fallen behind catches up sooner. From 6 words four leave in every cycle.
+  // takes no bank cycle. A packer read always goes first, and words are written to the banks only to make
+  // room for a record or to end a closed block. A packer that has fallen behind thus reads the banks while up
+  // to four rows wait here, and then takes them by the bypass. A partial group is written only at a close,
+  // because a write head off a row boundary would send every later row through a bank write and a read.
   assign row_bypass = bypass_ready && aligned && group_ready;
-  assign hold = row_waiting && aligned && !filling;
-  assign write_now = !row_bypass && !hold &&
-                     (filling || ((level != 5'd0) && (!row_read || (stage_valid && after_close))));
-  assign row_grant = row_read && !write_now;
+  assign flush = (level != 5'd0) && ((stage_valid && after_close) || close_waiting);
+  assign write_now = !row_bypass && !row_read && (make_room || flush);
 
   // a partial group ends at its row's end, so that the rows after it can still bypass the banks
   assign write_count = group_ready ? 3'd4 : ((level[2:0] < row_rest) ? level[2:0] : row_rest);
@@ -171,8 +174,8 @@ module staging_banks
     assign lane_writes = write_now && ({1'b0, lag} < write_count);
     assign lane_row = write_head[9:2] + 8'(1'(({1'b0, write_head[1:0]} + {1'b0, lag}) >> 2));
     assign lane_data = entry_word[j][lane_row[1:0]];
-    assign bank_enable = lane_writes || row_grant;
-    assign bank_address = row_grant ? row_address : lane_row;
+    assign bank_enable = lane_writes || row_read;
+    assign bank_address = row_read ? row_address : lane_row;
 
     sram_256x64 u_bank (
       .clk        (clk),
