@@ -816,10 +816,14 @@ Known weaknesses
   reaching 0 and a clean second replay. The exit is made only with ``rp_ready`` held low.
 * ``protocol_errors`` uses single-lane lines and empty commits. A line in the acknowledgement's own cycle is made
   from the empty commit's latency, so a commit with markers is not tried there.
-* The rate figures vary with the seed by about 0.03 for each mix, and windows of 12,000 cycles gave the same spread,
-  so a design within 0.03 of 1.98 can pass with one seed and fail with another. The workload's figure varies by about
-  0.04 over seeds 1 to 5. The mixes run with one set of media delays and hints 48 lines ahead, and in the frozen
-  build only.
+* Each run uses one seed. On the present RTL the workload gives 1.9991 for each of seeds 1 to 20 and both mixes
+  1.9997 for each of seeds 1 to 5, but a design whose packer falls behind the staging write head gives figures that
+  spread over the seeds by 0.03 to 0.04, and can then pass with one seed and fail with another. The mixes run with
+  one set of media delays and hints 48 lines ahead, and in the frozen build only.
+* No run measures the rate while commits force closes. The workload's commits come before its window, so a packer
+  that falls behind at the closes lowers the figure only if it is still behind in the window, and no check looks at
+  the packer's distance from the staging write head. In probes of seeds 3 and 14 on the present RTL, slice 2's packer
+  fell at most 6 rows behind during the commits, for 33 and 35 cycles in all, and caught up after each close.
 
 Raw records (ECO build)
 -----------------------
