@@ -358,12 +358,14 @@ Runs
      - 3,745
    * - ``+test=rate_mixes``
      - The workload's lanes and transactions with hints 48 lines ahead of their writes, line reads answered and
-       write-done sent 8 cycles after the request or the block's last beat, and 64 request and beat credits. Two
-       mixes back to back, each line's length drawn on its own: a fifth ten-word records and the rest all-zero deltas
-       (28.8 bytes on average), then 2 to 10 words weighted 9, 7, 5, 3, 2, 1, 1, 1 and 1 (four words on average).
-       Each is measured over 6,000 cycles after 400 beats, printed as ``FIGURE ten_word_lines_per_cycle`` and
-       ``FIGURE two_to_ten_lines_per_cycle``, and both must be at least 1.98. The frozen build has no raw record, and
-       a raw record would be as long as a ten-word one, so the first mix stands for the raw one as well.
+       write-done sent 8 cycles after the request or the block's last beat, 64 request and beat credits, and a log
+       region of 4,096 blocks. Three mixes back to back, each line's length drawn on its own: a fifth ten-word
+       records and the rest all-zero deltas (28.8 bytes on average), then 2 to 10 words weighted 9, 7, 5, 3, 2, 1, 1,
+       1 and 1 (four words on average), then 2 to 6 words (four words on average) with a commit every 1,024 beats,
+       whose closes must not leave a packer behind. Each is measured over 6,000 cycles after 400 beats, printed as
+       ``FIGURE ten_word_lines_per_cycle``, ``FIGURE two_to_ten_lines_per_cycle`` and ``FIGURE
+       closes_lines_per_cycle``, and each must be at least 1.98. The frozen build has no raw record, and a raw record
+       would be as long as a ten-word one, so the first mix stands for the raw one as well.
      - throughput
      - 15,835
 
@@ -504,7 +506,8 @@ Results on the RTL
      -
    * - ``log_full,rate_mixes``
      - pass
-     - 1.9997 lines a cycle for each mix, the same for ``+seed=1`` to ``+seed=5``
+     - 1.9997, 1.9997 and 1.9917 lines a cycle, the same for ``+seed=1`` to ``+seed=5``; the closes mix gives 1.9767
+       on the RTL of commit ``e1240f9`` (``rate closes: 1.9767 lines a cycle, below 1.98``)
    * - ``registers``
      - pass
      -
@@ -697,12 +700,9 @@ Not covered
 Known weaknesses
 ----------------
 
-* The workload's figure depends on the seed. Run alone with ``+seed=1`` to ``+seed=5`` on the RTL of commit
-  ``db4df12`` it gives 1.9864, 1.9991, 1.9609, 1.9791 and 1.9909 lines a cycle, so seeds 3 and 4 fail the check
-  (``workload: 1.9609 lines a cycle, below 1.98``), and the sign-off list runs seed 1 alone. The workload's media
-  model sends write-done up to 16 cycles after a block's last beat, while the interface promises the rate only for
-  write-done within 12 cycles, so the check asks more than the interface does. The two mixes of ``rate_mixes``,
-  at fixed delays of 8 cycles, give 1.9997 for each of the five seeds.
+* The sign-off list runs each rate test with one seed. The workload's media model sends write-done up to 16 cycles
+  after a block's last beat, while the interface promises the rate only for write-done within 12 cycles, so the
+  check asks more than the interface does.
 * Scratch runs with fixed media latencies on the RTL of commit ``92d5481``, whose record table held an entry until
   its durable report, gave at least 1.98 lines a cycle with write-dones 12 cycles after a block's last beat and line
   reads answered 48 cycles after their request, for records of 16, 24 or 32 bytes alone and for the workload's mix.
@@ -764,14 +764,15 @@ Known weaknesses
   reaching 0 and a clean second replay. The exit is made only with ``rp_ready`` held low.
 * ``protocol_errors`` uses single-lane lines and empty commits. A line in the acknowledgement's own cycle is made
   from the empty commit's latency, so a commit with markers is not tried there.
-* Each run uses one seed. On the present RTL the workload gives 1.9991 for each of seeds 1 to 20 and both mixes
-  1.9997 for each of seeds 1 to 5, but a design whose packer falls behind the staging write head gives figures that
-  spread over the seeds by 0.03 to 0.04, and can then pass with one seed and fail with another. The mixes run with
-  one set of media delays and hints 48 lines ahead, and in the frozen build only.
-* No run measures the rate while commits force closes. The workload's commits come before its window, so a packer
-  that falls behind at the closes lowers the figure only if it is still behind in the window, and no check looks at
-  the packer's distance from the staging write head. In probes of seeds 3 and 14 on the present RTL, slice 2's packer
-  fell at most 6 rows behind during the commits, for 33 and 35 cycles in all, and caught up after each close.
+* Each run uses one seed. On the RTL of commit ``f606b1d`` the workload gives 1.9991 for each of seeds 1 to 20, the
+  first two mixes 1.9997 and the closes mix 1.9917 for each of seeds 1 to 5. On the RTL of commit ``e1240f9``, whose
+  packer could stay behind the staging write head once it had lost it, the workload gave 1.9518 to 1.9991 over
+  seeds 1 to 20. The mixes run with one set of media delays and hints 48 lines ahead, and in the frozen build only.
+* The rate falls when commits come often, and no check asks for it. Scratch copies of the closes mix with a commit
+  every 256 beats gave 1.9677 lines a cycle, and with a commit after every 64 beats 1.8817, on the RTL of commit
+  ``f606b1d`` (1.9317 and 1.8283 on that of ``e1240f9``). Each commit closes a partial block in every slice, and a
+  record that starts the block after a close waits until the staging write buffer is empty. No check looks at the
+  packer's distance from the staging write head.
 
 Raw records (ECO build)
 -----------------------

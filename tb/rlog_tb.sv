@@ -4256,6 +4256,8 @@ module rlog_tb;
       int pick;
       if (mix == 0)
         return below(5) == 0 ? 10 : 2;
+      if (mix == 2)
+        return 2 + below(5);
 
       // 2 to 10 words in weights 9, 7, 5, 3, 2, 1, 1, 1, 1 of 30, which average four words
       pick = below(30);
@@ -4297,6 +4299,11 @@ module rlog_tb;
         txn = 5'((i / 64) % 16);
         id = push_hint(2'b11, address[0], address[1], first + i - LEAD_BEATS);
         push_write(2'b11, address[0], address[1], txn, txn, data[0], data[1], id, 0);
+
+        // the closes mix commits a transaction after its last beat once every 1024 beats, so every slice closes
+        // a block each time
+        if (mix == 2 && i % 1024 == 1023)
+          push_commit(txn, first + i + 1);
       end
 
       wait (write_beats_taken >= first + WARM_BEATS);
@@ -4315,11 +4322,12 @@ module rlog_tb;
     endtask
 
     // Sustained rate with each line's record length drawn on its own: a fifth ten-word records and the rest
-    // all-zero deltas, then lengths of 2 to 10 words. Hints run 48 lines ahead of their writes, and the media
-    // answers a line read 8 cycles after its request and sends write-done 8 cycles after a block's last beat, with
-    // 64 request and beat credits.
+    // all-zero deltas, then lengths of 2 to 10 words, then lengths of 2 to 6 words (32 bytes on average) with a
+    // commit every 1024 beats. Hints run 48 lines ahead of their writes, and the media answers a line read 8
+    // cycles after its request and sends write-done 8 cycles after a block's last beat, with 64 request and beat
+    // credits.
     task test_rate_mixes();
-      real rate [2];
+      real rate [3];
 
       watchdog_cycles = 30000;
       read_delay = 8;
@@ -4327,13 +4335,16 @@ module rlog_tb;
       request_capacity = 64;
       beat_capacity = 64;
       power_on();
-      start_logging(1024);
+      start_logging(4096);
       rate_window("ten_word", 0, rate[0]);
       rate_window("two_to_ten", 1, rate[1]);
+      rate_window("closes", 2, rate[2]);
       if (rate[0] < MIN_LINES_PER_CYCLE)
         fail($sformatf("rate ten_word: %0.4f lines a cycle, below %0.2f", rate[0], MIN_LINES_PER_CYCLE));
       if (rate[1] < MIN_LINES_PER_CYCLE)
         fail($sformatf("rate two_to_ten: %0.4f lines a cycle, below %0.2f", rate[1], MIN_LINES_PER_CYCLE));
+      if (rate[2] < MIN_LINES_PER_CYCLE)
+        fail($sformatf("rate closes: %0.4f lines a cycle, below %0.2f", rate[2], MIN_LINES_PER_CYCLE));
       drain_and_check(6000);
     endtask
 
