@@ -667,12 +667,12 @@ crossbar and the decoder's block buffer carry most of the area.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``064d016``. Both levels were routed from it: the slice's final netlist matches the RTL
-in the sign-off comparison (run ``slice-r7``), and the top's structure check finds no unlisted constant output (run
-``top-r2``). The last changes before the freeze came from those checks. The slice's register arrays are packed, so
-that synthesis keeps each flip-flop by name, and the top's ``med*_out_addr[34]`` carries the carry of
-``LOG_BASE + b``. From here on an RTL change needs a reason from a report, a review or a failing test, given in its
-commit message and its run record.
+The RTL is frozen at commit ``f606b1d``. It was first frozen at ``064d016``, after the slice's final netlist matched
+the RTL in the sign-off comparison (run ``slice-r7``) and the top's structure check found no unlisted constant output
+(run ``top-r2``). The slice's register arrays are packed, so that synthesis keeps each flip-flop by name, and the
+top's ``med*_out_addr[34]`` carries the carry of ``LOG_BASE + b``. The changes from ``064d016`` to ``f606b1d`` mend
+seven faults that verification found, each with a test that fails on the old RTL (run record ``rtl-r2``). An RTL
+change needs a reason from a report, a review or a failing test, given in its commit message and its run record.
 
 Raw records (ECO build)
 -----------------------
