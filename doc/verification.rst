@@ -703,12 +703,15 @@ Known weaknesses
 * The sign-off list runs each rate test with one seed. The workload's media model sends write-done up to 16 cycles
   after a block's last beat, while the interface promises the rate only for write-done within 12 cycles, so the
   check asks more than the interface does.
-* Scratch runs with fixed media latencies on the RTL of commit ``92d5481``, whose record table held an entry until
-  its durable report, gave at least 1.98 lines a cycle with write-dones 12 cycles after a block's last beat and line
-  reads answered 48 cycles after their request, for records of 16, 24 or 32 bytes alone and for the workload's mix.
-  With write-dones at 13 cycles, 16-byte records alone gave 1.939 lines a cycle. 32-byte records alone held the rate
-  up to 27 cycles and gave 1.6391 at 41, and the ECO build's raw workload gave 1.9991 at 12 and 48 cycles. These
-  runs have not been repeated on the present RTL, which frees a table entry when its record retires.
+* The rate at the interface's media latencies is measured only by scratch runs outside the bench, on the RTL of
+  commit ``f606b1d``. A copy of the bench answered every line read and sent every write-done after a fixed delay,
+  counted as the interface counts it (request to the answer's last beat, last block beat to write-done). With reads
+  at 48 cycles and write-dones at 12, and again at 50 and 13, the workload's mix and records of 16, 24 or 32 bytes
+  alone each gave 1.9991 lines a cycle. With reads at 50, the workload held 1.9991 with write-dones up to 28 cycles
+  and gave 1.7636 at 42, and 32-byte records alone gave 1.8791 at 42. The three mixes of ``+test=rate_mixes`` gave 1.1197, 1.1197 and 1.1163 at reads
+  of 50 cycles, because that test hints only 24 beats ahead, and 1.9997, 1.9997 and 1.9917 with hints 56 beats
+  ahead as the interface assumes. The bench's own runs keep reads short, so no check of the sign-off list holds the
+  rate at the longest latencies that the interface allows.
 * The bench sees the core reset only through ``medN_reset`` and the closed ports, and accepts a release from the
   later of edge 8 and the second edge with ``rst_n`` high after the last fall up to the 10th such edge (see "Core
   reset and ``medN_reset``"). A release two edges after a long pulse, or a count that does not start again for a
