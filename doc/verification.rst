@@ -28,6 +28,8 @@ Testbench
      - One media channel controller, instanced four times.
    * - ``tb/register_driver.sv``
      - The requester side of the four-phase register handshake on ``reg_clk``.
+   * - ``tb/durable_report_check.sv``
+     - The durable report check, bound into every ``rlog_slice`` (see below). It is not in the sign-off bench list.
    * - ``tb/models/ICGx1_ASAP7_75t_R.sv``
      - Behavioural model of the clock gate cell: a latch transparent while ``CLK`` is low on ``ENA`` or ``SE``,
        ANDed with ``CLK``.
@@ -113,6 +115,14 @@ The checks that run in every test are these.
        check failed, or the range cut it off), and 0 otherwise.
    * - Media port
      - The channel rules above.
+
+``make ci-durable-reports`` adds a check at the pins of every slice: whenever ``sp_dur_valid`` is high after the
+slice's first reset, ``sp_dur_count`` must be 1 to 8. It runs the twelve sign-off runs with
+``tb/durable_report_check.sv`` bound into ``rlog_slice``, and then ``+test=workload`` on a copy of the RTL with the
+planted fault ``tests/cases/durable_report_faults/run_limit.patch``, which must fail. The file stays out of the
+sign-off bench list because the sign-off command does not let the bench reach inside the design. On the RTL of commit
+``d346acd`` the twelve runs pass, and the planted fault fails at cycle 1256 with 9 records of transaction 0 in one
+report of slice 0.
 
 Each run starts with a known-answer record worked by hand from the record format, a marker, and 200 random lines
 taken through encode, block packing, parsing and decode.
@@ -666,11 +676,12 @@ documents define.
        comes from the state before the reset. Like the flag above, that report reaches the top's return registers
        by edge 5 and is dropped there.
    * - ``tail_allocator.sv``, ``run_count != RUN_LIMIT - 1`` stuck at 1
-     - Removes the limit of eight records per durable report. A record's table entry is freed when it retires, so
-       the limit bears neither on ``RECORDS_IN_FLIGHT`` nor on the rate. Without it a run of one transaction's
-       records that retire back to back is reported only when the run ends, which delays the report of its first
-       records and any acknowledgement that waits for them. Whether a run of the present bench sees that delay has
-       not been checked.
+     - Removes the limit of eight records per durable report. The sign-off runs retire 20 to 24 records of one
+       transaction back to back in each slice (``workload``, ``log_full,rate_mixes``), and with this mutant those
+       runs are reported as one count. An acknowledgement still waits for the last record of the run, which is
+       reported in the same cycle either way, and a scratch build of the mutant gave the same acknowledgements,
+       cycle and mask, in all twelve runs. Only a run of 64 records, twice the record table, would wrap the count.
+       The pin check of ``make ci-durable-reports`` catches it in ``+test=workload``.
    * - ``replay_merge.sv``, ``full || taken`` stuck at 1 in ``output_enable`` (top, spine merge)
      - Equivalent at the ports. The output register then also loads when nothing is waiting, but only in a cycle
        whose ``out_valid`` falls to 0, so the beat it takes is never presented; the next beat to arrive loads it

@@ -2,9 +2,9 @@
 SIGNOFF_CORES ?= 6
 CI_OUT = build/signoff/ci
 
-.PHONY: ci-function ci-function-top ci-function-slice ci-early ci-four-state ci-reset-stretch
+.PHONY: ci-function ci-function-top ci-function-slice ci-early ci-four-state ci-reset-stretch ci-durable-reports
 
-ci: ci-function ci-four-state ci-reset-stretch ci-early
+ci: ci-function ci-four-state ci-reset-stretch ci-durable-reports ci-early
 
 ci-function: ci-function-top ci-function-slice
 
@@ -19,6 +19,24 @@ ci-four-state:
 
 ci-reset-stretch:
 	sh scripts/reset_stretch/run.sh rtl build/reset_stretch
+
+# The slices' durable reports checked at their pins over the sign-off runs, then the planted fault that lifts the
+# limit of eight records a report, which the workload must fail. The check stays out of the sign-off bench because
+# it reaches inside the top.
+DURABLE_OUT ?= $(BUILD_DIR)/durable_reports
+DURABLE_RUNS = workload same_line,hint_retire commit,protocol_errors light_commit,reorder replay,record_start \
+  resets,core_reset_outputs,register_reset_outputs mode_change,replay_exit hints log_full,rate_mixes registers murphi \
+  "power_up_reset +verilator+rand+reset+2 +verilator+seed+3"
+
+ci-durable-reports:
+	rm -rf $(DURABLE_OUT)
+	mkdir -p $(DURABLE_OUT)/fault
+	BENCH_EXTRA=tb/durable_report_check.sv sh scripts/bench_runs.sh --expect pass rtl . $(DURABLE_OUT)/rtl $(DURABLE_RUNS)
+	cp -r rtl $(DURABLE_OUT)/fault/
+	cd $(DURABLE_OUT)/fault && patch -p1 --forward --no-backup-if-mismatch --reject-file=- \
+	  < $(CURDIR)/tests/cases/durable_report_faults/run_limit.patch
+	BENCH_EXTRA=tb/durable_report_check.sv sh scripts/bench_runs.sh --expect fail $(DURABLE_OUT)/fault/rtl . \
+	  $(DURABLE_OUT)/fault/bench workload
 
 # constraints and taps on the placed slice, and on the top's synthesized netlist
 ci-early: gp-slice synth-top
