@@ -631,7 +631,8 @@ Known mutant survivors
 
 The slice-level mutant check draws each mutant in the ``rlog_slice`` module, so all four slice instances carry it.
 These are the survivors of the draws at commit ``61602c5`` whose lines are still in the RTL, with the reason argued
-on the present RTL. They change nothing at the top's ports in a run of reasonable length, or nothing that the
+on the present RTL. The draws on the RTL of commit ``f606b1d`` (runs ``fn-slice-m3`` and ``fn-top-m3``) left no
+other survivor. They change nothing at the top's ports in a run of reasonable length, or nothing that the
 documents define.
 
 .. list-table::
@@ -701,12 +702,13 @@ Not covered
 * ``RECORDS_IN_FLIGHT`` other than its default.
 * The handshake outputs between the fall of ``rst_n`` or ``reg_rst_n`` and the next edge of its clock, where the
   bench does not sample them.
-* Code that no run reached in the coverage check at commit ``61602c5``: the decoder's upper block-count borrow
-  (ranges of 65,536 blocks or more), its checks for a payload that runs out or a length that disagrees only at the
-  last delta word, a beat arriving for the word at the read pointer, the default arms of its state machines, the
-  compactor's ``pair_open`` arm, a ``HINT_DISCARD`` waiting behind queued hints, saturation of ``HINTS_EXPIRED``,
-  ``PROTOCOL_ERRORS`` and the flush quiet counter, and two lines and a commit stamped in one cycle. Coverage has not
-  been measured on the present RTL and bench.
+* Code that no run reached in the coverage checks on the RTL of commit ``f606b1d`` (runs ``fn-slice-m3`` and
+  ``fn-top-m3``: 98.9% of lines and 98.1% of branches at the slice, 99.0% and 98.3% at the top): the decoder's upper
+  block-count borrow (ranges of 65,536 blocks or more), its checks for a payload that runs out or a length that
+  disagrees only at the last delta word, a beat arriving for the word at the read pointer, one arm of its output's
+  wait for a lookup, ``rp_ready`` low while the low half of a line is offered, the default arm of its output
+  state machine, saturation of ``HINTS_EXPIRED``, ``PROTOCOL_ERRORS`` and the flush quiet counter, the staging
+  banks' write count for a partial group, and the ingress's default arm of the sequence step.
 
 Known weaknesses
 ----------------
