@@ -175,10 +175,10 @@ $(foreach level,slice top,$(foreach stage,$(BACKEND_STAGES),$(eval $(call backen
 # parasitics and GDS come from the flow's own stages, and sign-off reads that variant. The flow's own copy of the
 # constraints would look for a routing stage that the variant does not have, so the ECO's are taken. eco.tcl repairs
 # and places; eco_route.tcl routes, one attempt a session, up to eight (from the seventh every signal net afresh), and
-# writes 'done' or 'retry' into 7_eco_route_status.txt. The top's ECO routes every signal net afresh from its first
-# attempt (ECO_ROUTE=full): its incremental route stopped four times on pins without access points in run top-r4, at
-# about 30 minutes an attempt.
-eco_route = $(if $(filter top,$(1)),full,incremental)
+# writes 'done' or 'retry' into 7_eco_route_status.txt. Both levels' ECOs route every signal net afresh from the first
+# attempt (ECO_ROUTE=full), the global routes kept. Incremental routes stopped on pins without access points four times
+# in run top-r4 and three times in run slice-r12, at 13 to 30 minutes an attempt.
+eco_route = full
 # eco_route_loop level,variant,mode[,more variables[,log name]]
 eco_route_loop = for attempt in 1 2 3 4 5 6 7 8; do \
 	  $(call orfs,$(1)) FLOW_VARIANT=$(2) ECO_ROUTE=$(3) ECO_ATTEMPT=$$attempt $(4) run \
