@@ -716,8 +716,8 @@ Known weaknesses
 * The sign-off list runs each rate test with one seed. The workload's media model sends write-done up to 16 cycles
   after a block's last beat, while the interface promises the rate only for write-done within 12 cycles, so the
   check asks more than the interface does.
-* The rate at the interface's media latencies is measured only by scratch runs outside the bench, on the RTL of
-  commit ``f606b1d``. A copy of the bench answered every line read and sent every write-done after a fixed delay,
+* The rate at the interface's media latencies is measured only by scratch runs outside the bench (run
+  ``rate-latency-2``), on the RTL of commit ``f606b1d``. A copy of the bench answered every line read and sent every write-done after a fixed delay,
   counted as the interface counts it (request to the answer's last beat, last block beat to write-done). With reads
   at 48 cycles and write-dones at 12, and again at 50 and 13, the workload's mix and records of 16, 24 or 32 bytes
   alone each gave 1.9991 lines a cycle. With reads at 50, the workload held 1.9991 with write-dones up to 28 cycles

@@ -627,6 +627,26 @@ Function runs of ``signoff`` (``--only``) on the RTL:
        ``make eco-raw-bench``, ``make reset-stretch``
      - every new test fails on the RTL of ``6078a31`` and passes on ``f606b1d``; workload 1.9991, rate mixes 1.9997,
        1.9997, 1.9917; ECO bench 27 of 27; ``rtl-r2.rst``
+   * - ``fn-slice-m3``, ``fn-top-m3``
+     - ``d346acd`` (RTL of ``f606b1d``)
+     - lock, design, bench (12 runs), coverage, mutants at each level, ``-j 4``
+     - all pass; slice lines 98.9%, branches 98.1%, mutants 29 of 30 and 18 of 20 control (survivors 26, 92, 96);
+       top lines 99.0%, branches 98.3%, mutants 26 of 30 and 19 of 20 (survivors 2, 4, 13, 28, 105); bench 7.7 s of
+       simulation; workload 1.9991, rate mixes 1.9997, 1.9997, 1.991
+   * - ``rate-latency-2``
+     - ``d346acd`` (RTL of ``f606b1d``)
+     - a scratch copy of the bench with fixed media delays, outside ``signoff`` (``doc/verification.rst``, Known
+       weaknesses)
+     - workload and 16-, 24- and 32-byte records alone 1.9991 at reads of 48 and write-dones of 12; rate mixes
+       1.1197, 1.1197, 1.1163 with hints 24 beats ahead, 1.9997, 1.9997, 1.9917 with 56
+   * - ``fn-top-d1``, ``fn-slice-d1``
+     - ``5cfa541``
+     - ``signoff --only lock,design,bench,coverage,mutants -j 3`` with the durable report check in ``make ci``
+     - all pass; survivor 105 stays (26 of 30, 19 of 20); the check fails the planted fault at cycle 1256
+   * - ``ci-15``
+     - ``be07860``
+     - ``.ci/run`` in a fresh clone, beside the slice's detailed routing
+     - exit 0 in 19 min 38 s
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
