@@ -757,17 +757,17 @@ whose port budgets take their reference register from the arrivals of the moment
 the limit, swaps threshold on setup paths, and repairs hold, legalizing only new and resized cells with every other
 cell locked, and writes the placed database. ``flow/scripts/eco_route.tcl`` then routes it, one attempt a session,
 since a router that has stopped carries its violations into the next attempt of the same session (run
-``slice-r10``). Ahead of routing it removes the wires of the changed cells' nets and of every signal net but the
-clock of each unchanged cell on those nets, and of the cells listed in ``flow/LEVEL/eco_unroute.txt`` or named by an
-earlier stop (``DRT-1231``, a pin without an access point, which fell on unchanged registers in the router's first
-pass whatever the change). Such a list names cells of one layout. The list of runs ``slice-r9`` to ``slice-r11``
-is kept as ``flow/retired/slice_r11_eco_unroute.txt``, which the build no longer reads. An attempt that ends with violations passes its routing on, and the next removes the
-nets that they name; from the seventh attempt every signal net is routed afresh from the global routes. The result
-is the ``eco`` variant, from which the flow's own report and GDS stages run. Sign-off reads that variant.
+``slice-r10``). Both levels route every signal net afresh from the global routes, because incremental routes stopped
+on pins without access points (``DRT-1231``) four times in run ``top-r4`` and three times in run ``slice-r12``, at
+13 to 30 minutes an attempt, on unchanged registers whatever the change. The script's incremental mode, which
+removes only the wires of the changed cells' nets, of the nets of their unchanged neighbours and of the cells named
+by an earlier stop, stays for the raw record ECO. The list of stop cells of runs ``slice-r9`` to ``slice-r11`` is
+kept as ``flow/retired/slice_r11_eco_unroute.txt``, which the build no longer reads (it runs at commit
+``fda0ec0``). An attempt that ends with violations passes its routing on, and the next removes the nets that they
+name. The result is the ``eco`` variant, from which the flow's own report and GDS stages run. Sign-off reads that
+variant.
 
-The top's ECO routes every signal net afresh from its first attempt, since its incremental route stopped four times
-on pins without access points in run ``top-r4``. Both levels then swap threshold on the routed variant's own
-parasitics (``flow/scripts/eco_swap.tcl``), which moves no cell and needs no routing. The top's full route changes
+Both levels then swap threshold on the routed variant's own parasitics (``flow/scripts/eco_swap.tcl``), which moves no cell and needs no routing. The top's full route changes
 timing more than the ECO's estimate on the base's parasitics can foresee (run ``top-r7``: +0.9 ps in the ECO,
 -107.3 ps routed, -5.3 ps after the swap, one hold miss of -6.8 ps at FF and six slew misses). ``make touch-top``,
 which ``eco-top`` includes, therefore runs ``eco.tcl`` once more on a copy of the swapped variant, routes only the
