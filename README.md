@@ -10,93 +10,69 @@ replay merge and the register port around four copies of the hardened slice `rlo
 
 ![Routed top](runs/rlog_top_route.png)
 
-The routed top of run `top-r7` (ECO variant): the four slices in dark grey around the spine, the bottom strip below
+The routed top of run `top-r7` (ECO variant, RTL of `064d016`): the four slices in dark grey around the spine, the bottom strip below
 them, and the top's cells coloured by unit. The picture is drawn by `scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`.
 
 ## Release 1.0
 
-**Release 1.0 is not signed off:** the slice is (run `slice-r11`), the top is not (run `top-r7`, SIGNOFF FAIL on one
-scan output without a port buffer, whose fix is committed but not yet built). Its figures come from commits `fda0ec0`
-(slice) and `cec41e3` (top, flow of `e21fa81`), RTL frozen at `064d016`, and for the raw record ECO from the runs
-named below. `signoff` is a tool that the project needs and does not provide; only its SIGNOFF PASS signs a level
-off. The top has no `--release` run, since its failing item would fail the release bars; neither has the raw record
-ECO pair, which has no routed database on the signed-off slice. The flow at the head of the repository (commit
-`296ba99` and later) buffers the scan ports and rebuilds the top from its floorplan; that build has not been run.
+**Release 1.0 is not signed off.** Verification found seven faults in the RTL frozen at `064d016`. They are mended,
+each with a bench test that fails before the mend and passes after it, and the RTL is frozen again at `f606b1d`
+(`runs/rtl-r2.rst`). Every layout made before then (the slice of run `slice-r11`, the top of run `top-r7`, the raw
+record ECO of run `slice-eco-raw-r1` and its trials, and the hand-off set `handoff-r7`) is of the old RTL and no
+longer stands for the design. Their figures stay in their run records. `signoff` is a tool that the project needs
+and does not provide, and only its SIGNOFF PASS signs a level off.
 
-* Slice (`rlog_slice`): **SIGNOFF PASS** (run `slice-r11`, `signoff run signoff/rlog_slice.toml --record` at
-  commit `fda0ec0`, 28 checks passed). The frozen RTL on the M5 and M6 grid at 2.7 um (run `slice-r9`), its timing
-  ECO by `make eco-slice`: slew repaired to 15% inside the limit, threshold swap, hold buffers, routing one attempt
-  a session (clean in one attempt), then a threshold swap on the routed variant's own parasitics (86 cells, no
-  routing). Setup +10.6 ps at SS, hold +5.0 ps at FF, no slew pin over, static IR 0.400%, clock skew 72.3 ps, clock
-  slew 53.0 ps, port-register skew 34.0 ps, 54.7% of a 37,283 um2 die, 60.5 mW (`runs/slice-r11.rst`). The scan
-  shift simulation passes through its 4 chains (run `scan-slice-r11`, on this database). `signoff run --release` on
-  the same database also gives SIGNOFF PASS, 29 checks (run `release-slice-1`, commit `773f4c7`).
-* Top (`rlog_top`, run `top-r7`, ECO variant after its second pass, on the views of `slice-r11`): **SIGNOFF FAIL**
-  (`signoff run signoff/rlog_top.toml --record` at `cec41e3`, 28 checks passed), failed only on electrical:
-  `scan_out[19]` meets its chain's last register and logic with no port buffer, because the top's chains are now
-  stitched after global placement, which buffers the ports before. The replay output stage and the spine's last
-  return stage are held beside their loads during global placement, and a second ECO pass repairs the routed
-  result (`runs/top-r7.rst`). Setup is +4.3 ps at SS, hold +6.1 ps at FF, no pin exceeds the slew limit, and DRC
-  (0 violations), LVS, levels, IR drop (0.923%), clock skew (51.7 ps), clock slew (42.2 ps), port-register skew
-  (20.3 ps), equivalence and gate-level simulation pass. The scan shift simulation passes through all 20 chains
-  (run `scan-top-r7`).
-* Flat timing of the pair (`runs/top-r7-flat-timing.txt`): insertion 560.4 ps and skew 82.6 ps pass; the top's own
-  paths, func FF, shift SS and shift FF pass; setup misses by 41.0 ps at func SS (TNS -202.6 ps), all across the
-  boundary into slice3, where a weak top driver gives the slice pin 114.6 ps of slew that the slice's scalar
-  Liberty constraints do not see. The summed IR drop is 1.271% on VDD and 1.233% on VSS, within 2.5%.
-* Raw record ECO (`doc/spec.rst`, Raw records): the patched RTL passes the bench at both levels (1.9982 lines a
-  cycle with incompressible lines). `make eco-raw` on the frozen slice adds 1,285 cells and removes 410, 1.94% of
-  87,422, and routes clean (run `slice-eco-raw-r1`). `signoff run signoff/rlog_slice_eco.toml` fails on setup,
-  -96.3 ps at SS (76 endpoints, `u_encoder.measure_bytes` to `u_encoder.pack_length`, the new length compare), on
-  25 pins over the slew limit, all at new cells, and on IR (0.548% and 0.713%). `make eco-raw-top` and
-  `signoff/rlog_top_eco.toml` have not run, since no ECO slice has been routed on the signed-off slice. On
-  the slice of run `slice-r9` (base variant) global routing's parasitics show that the placement estimate made
-  the gap: the new logic read -1.2 ps placed and -113.2 ps globally routed; a repair there in a session of its own
-  (`make eco-raw-grt-repair`) reached -65.1 ps and 6 slew misses, on a start that misses 58.5 ps of its own.
-  On the slice of run `slice-r11` (ECO variant, before its swap stage), `make eco-raw-place` at `577ab93` added
-  1,292 cells and removed 423 (1.97% of 87,025) and read -124.7 ps at global routing, -83.4 ps and 16 slew misses
-  after its repair there (run `slice-eco-raw-x3`, not routed). With the raw choice read off the routed length adder
-  (commit `67aadd6`), the same stage on the signed-off slice changed 1.79% of the cells and read -57.2 ps and 3 slew
-  misses after its repair, now in the replay decoder (run `slice-eco-raw-x4`, not routed). With the decoder's raw checks beside the frozen
-  header checks (commit `491928e`) it changed 1.40% and read -23.5 ps after the repair, on the encoder's side (run
-  `slice-eco-raw-x5`, not routed).
-  The decoder's kept nets do not hold the mapping when the patch is synthesized again: a further encoder change
-  closed the encoder and left the decoder at -109.7 ps (run `slice-eco-raw-x6`, not kept). With the raw values
-  forced over the decoder's kept next state, that encoder change, and taps taken out where their net keeps no other
-  load (commit `7de7667`), the stage changed 1.34% of the cells and read -6.4 ps and no slew miss after its repair,
-  at three staging endpoints with no new gate on their path (run `slice-eco-raw-x7`, not routed).
-* `make handoff` builds the frozen set from the ECO variants of `slice-r11` and `top-r7` (run `handoff-r7`, 24 files,
-  file check PASS). The ECO set has not been built, since no ECO slice is routed on the signed-off slice.
+* Slice (`rlog_slice`, run `slice-r12`): laid out again from synthesis on the new RTL. The base variant routes
+  clean and reads -42.4 ps of setup at SS and +2.1 ps of hold at FF on its own parasitics. Its timing ECO (103 new
+  or resized cells) is being routed, every signal net afresh, and the slice has no `signoff` run yet
+  (`runs/slice-r12.rst`). The scan shift simulation has not run on it.
+* Top (`rlog_top`): not yet laid out on the RTL of `f606b1d`. The flow at the head of the repository buffers the
+  scan ports after the chains are stitched (the port buffer that `top-r7` lacked on `scan_out[19]`), and the
+  slice's timing views carry a slew limit of 50 ps on every data input, so that the top's repair keeps the slice
+  pins' slew within what the views were timed at (the cause of `top-r7`'s flat setup miss into slice3). Neither
+  change has been built into a top layout.
+* Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the new RTL, and the patched RTL
+  passes every test of the bench (27 of 27, `make eco-raw-bench`, run `rtl-r2`). It has not been laid out on the
+  new slice, and `signoff/rlog_slice_eco.toml` and `signoff/rlog_top_eco.toml` have not run on it.
+* Function at both levels (RTL of `f606b1d`): lock, design, bench, coverage and mutants pass at each level (runs
+  `fn-slice-m3` and `fn-top-m3`). The workload gives 1.9991 lines a cycle, and the rate mixes with ten-word records,
+  records of 2 to 10 words and frequent closes give 1.9997, 1.9997 and 1.991. The durable report check at the slice
+  pins runs in `make ci` (`doc/verification.rst`).
+* No hand-off set has been built from layouts of the new RTL.
 
-Open items are listed in `signoff/pending`, known weaknesses of the testbench in `doc/verification.rst`, and the
-review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 38 s in a fresh clone at commit
-`296ba99` (run `ci-13`), beside the top's sign-off run.
+Scripts that only the old layouts needed stay in the tree outside the build and CI: the list of cells that stopped
+the slice's ECO routing in runs `slice-r9` to `slice-r11` is `flow/retired/slice_r11_eco_unroute.txt`, and it runs
+at commit `fda0ec0`. Open items are listed in `signoff/pending`, known weaknesses of the testbench in
+`doc/verification.rst`, and the review findings on the clock plan in `doc/design_review.rst`. CI took 19 min 38 s
+in a fresh clone at commit `be07860` (run `ci-15`), beside the slice's detailed routing.
 
 ## Targets and results
 
+Figures are of the RTL frozen at `f606b1d` unless the row says otherwise. A row whose figure comes only from a layout
+of the old RTL (`064d016`) is open, since that layout no longer stands for the design.
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | 1.9991 (frozen); 1.9982 with incompressible lines (ECO); both with the bench's media model (write-dones within 16 cycles) and records of 16 to 48 bytes | `signoff` run `slice-r8`; run `top-eco-function-1` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +10.6 ps, hold +5.0 ps; pass | `signoff` run `slice-r11`, commit `fda0ec0` |
-| Core clock, top routed | 0.909 ns at SS, hold at FF | setup +4.3 ps; hold +6.1 ps; pass (the level fails on one port buffer) | `signoff` run `top-r7`, ECO variant, commit `cec41e3` |
-| Cells, slice | 81,000 | 80,858 synthesized; pass | `signoff` runs `slice-r8` and `slice-r9` |
-| Slice utilization | 54%, die at most 37,300 um2 | 54.7% of 37,283 um2; pass | `signoff` runs `slice-r8` and `slice-r9` |
-| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 72.3 ps, 53.0 ps, 34.0 ps; pass | `signoff` run `slice-r11` |
-| Slice IR drop | at most 0.5% | 0.400% VDD with M5 and M6 at 2.7 um; pass | `signoff` run `slice-r11` |
-| Top IR drop | at most 2% | 0.923%; pass | `signoff` run `top-r7` |
-| Top clocks and slew | port skew 45.45 ps; slew 0.32 ns | skew 51.7 ps, clock slew 42.2 ps, port skew 20.3 ps, no slew pin over, pass; `scan_out[19]` without a port buffer, open | `signoff` run `top-r7` |
-| Insertion delay from the corner pin | at most 595 ps | 560.4 ps at SS over 82,824 sinks (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
-| Clock skew over the assembled design | at most 100 ps | 82.6 ps at SS (flat, extracted); pass | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
-| Flat timing across both levels | met at SS and FF in both modes | setup -41.0 ps at func SS, all into slice3; the top's own paths, func FF, shift SS and FF pass; open (`runs/top-r7-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11`, commit `5c88b67` |
-| Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.3% and 97.5% | `signoff` run `slice-r8` |
-| Mutants | 26 of 30, 14 of 20 control | slice 29 and 18 (pass) | `signoff` run `slice-r8` |
-| SLVT share, channels | at most 32%; channels at most 12 um | slice 9.27%, top 6.69%, assembled 8.93%; channels 11.86 um; pass | own checks on runs `slice-r11` and `top-r7` |
-| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: pass (DRC 0 violations) | `signoff` runs `slice-r11` and `top-r7` |
-| Scan shift through every chain | every chain shifts | slice: four chains of 4,468 to 4,469 flops; top: 20 chains through the slices (9,354 shift cycles); pass | `make scan-shift-slice` on `slice-r11` (run `scan-slice-r11`); `make scan-shift-top` on `top-r7` (run `scan-top-r7`) |
-| Raw record ECO size | under 4% of the slice's cells | 1,695 of 87,422 (1.94%), routed clean | `make eco-raw` on `slice-r8` (run `slice-eco-raw-r1`) |
-| Raw record ECO, slice sign-off | as the slice | setup -96.3 ps at SS (76 endpoints), 25 slew pins, IR 0.548% and 0.713%; hold +2.8 ps, frozen table, goals (1.92% changed, 1.9982 lines a cycle), DRC, LVS, rtl pass; open | `signoff run signoff/rlog_slice_eco.toml`, run `slice-eco-raw-r1` |
-| Summed IR drop, slice and top | at most 2.5% | 1.271% VDD, 1.233% VSS; pass | `scripts/ir_sum.py`, runs `slice-r11` and `top-r7` |
+| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | 1.9991 with the bench's media model (write-dones within 16 cycles) and records of 16 to 48 bytes; 1.9991 with reads at 48 cycles and write-dones at 12 (scratch bench); pass | `signoff` run `fn-top-m3`; run `rate-latency-2` |
+| Rate with varied record lengths | as above | ten-word mix 1.9997, 2 to 10 words 1.9997, frequent closes 1.991; pass | `signoff` run `fn-top-m3` |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | routed base -42.4 ps at SS, +2.1 ps at FF before its ECO; not signed off; open | `signoff` run `slice-r12` |
+| Core clock, top routed | 0.909 ns at SS, hold at FF | not laid out on the new RTL; open (old RTL: +4.3 ps, +6.1 ps, run `top-r7`) | none |
+| Cells, slice | 81,000 | 80,785 synthesized (flow report, not yet judged by `signoff`) | `signoff` run `slice-r12` |
+| Slice utilization | 54%, die at most 37,300 um2 | not yet judged by `signoff` (old RTL: 54.7% of 37,283 um2) | `signoff` run `slice-r12` |
+| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | not yet judged by `signoff` (old RTL: 72.3 ps, 53.0 ps, 34.0 ps) | `signoff` run `slice-r12` |
+| Slice IR drop | at most 0.5% | not yet judged by `signoff` (old RTL: 0.400%) | `signoff` run `slice-r12` |
+| Top IR drop, clocks and slew | IR at most 2%; port skew 45.45 ps; slew 0.32 ns | not laid out on the new RTL; open | none |
+| Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | not measured on the new RTL; open (old RTL: 560.4 ps and 82.6 ps) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
+| Flat timing across both levels | met at SS and FF in both modes | not measured on the new RTL; open (old RTL: -41.0 ps at func SS into slice3, `runs/top-r7-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
+| Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.9% and 98.1%, top 99.0% and 98.3% | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
+| Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 26 and 19; pass | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
+| SLVT share, channels | at most 32%; channels at most 12 um | not measured on the new RTL; open | own checks on run `slice-r12` |
+| DRC, LVS, routing | clean | slice base routed with 0 router violations; no `signoff` DRC or LVS yet; open | `signoff` run `slice-r12` |
+| Scan shift through every chain | every chain shifts | not run on the new RTL; open | `make scan-shift-slice` on `slice-r12` |
+| Raw record ECO size | under 4% of the slice's cells | not laid out on the new RTL; open (old RTL: 1.94%, run `slice-eco-raw-r1`) | none |
+| Raw record ECO, sign-off at both levels | as the frozen levels | not laid out on the new RTL; open (old RTL: slice setup -96.3 ps, run `slice-eco-raw-r1`) | none |
+| Summed IR drop, slice and top | at most 2.5% | not measured on the new RTL; open | none |
 
 ## Using the repository
 
@@ -106,7 +82,7 @@ and Rumur (Debian package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`, 15 to 23 minutes): `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, and the four-state simulation |
+| `make ci` | The test command that CI runs (`.ci/run`, 13 to 20 minutes): `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, the four-state simulation, the reset stretch proof, and the durable report check at the slice pins with its planted fault |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at each, the own checks and the scan shift simulation |
 | `make eco-slice`, `make views-slice`, `make eco-top` | The flow of one level through its stages to the timing ECO (`synth`, `floorplan`, `gp`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, each a target of its own; the top's `eco-top` includes `touch-top`, a second ECO pass on its routed result), and the slice's abstract views |
 | `make own-checks`, `make own-checks-selftest` | The own checks on final results (flat timing, insertion and skew, utilization, channels, SLVT share, IR sum), and each on a bad input (`doc/own_checks.rst`) |
