@@ -46,3 +46,7 @@ stopped on a pin of an unchanged register without an access point (``DRT-1231``)
 (D) after 13 minutes, ``u_link.g_line_slot[1].entry[78]`` (SE) after 24 and ``u_link.sp_reg_rdata[22]`` (SI) after
 30, in its third pass. Commit ``231fbf5`` makes the slice's ECO route every signal net afresh from the global routes
 from its first attempt, as the top's has since run ``top-r4``, and the stage was run again from ``eco.tcl``.
+
+The full route ended clean in one attempt (about 100 minutes). On its own extracted parasitics the ECO variant read
+-5.3 ps of setup at SS and +3.4 ps of hold at FF, and the swap stage took setup to +10.5 ps with 61 cells to SLVT,
+hold unchanged. The views were written one corner a session, with the 50 ps slew limit on all 946 data inputs.

@@ -25,8 +25,9 @@ and does not provide, and only its SIGNOFF PASS signs a level off.
 
 * Slice (`rlog_slice`, run `slice-r12`): laid out again from synthesis on the new RTL. The base variant routes
   clean and reads -42.4 ps of setup at SS and +2.1 ps of hold at FF on its own parasitics. Its timing ECO (103 new
-  or resized cells) is being routed, every signal net afresh, and the slice has no `signoff` run yet
-  (`runs/slice-r12.rst`). The scan shift simulation has not run on it.
+  or resized cells) routes clean with every signal net routed afresh, and reads -5.3 ps and +3.4 ps on its own
+  parasitics, +10.5 ps of setup after the threshold swap (61 cells). Its `signoff` run had not ended when this was
+  written (`runs/slice-r12.rst`). The scan shift simulation has not run on it.
 * Top (`rlog_top`): not yet laid out on the RTL of `f606b1d`. The flow at the head of the repository buffers the
   scan ports after the chains are stitched (the port buffer that `top-r7` lacked on `scan_out[19]`), and the
   slice's timing views carry a slew limit of 50 ps on every data input, so that the top's repair keeps the slice
@@ -56,7 +57,7 @@ of the old RTL (`064d016`) is open, since that layout no longer stands for the d
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | 1.9991 with the bench's media model (write-dones within 16 cycles) and records of 16 to 48 bytes; 1.9991 with reads at 48 cycles and write-dones at 12 (scratch bench); pass | `signoff` run `fn-top-m3`; run `rate-latency-2` |
 | Rate with varied record lengths | as above | ten-word mix 1.9997, 2 to 10 words 1.9997, frequent closes 1.991; pass | `signoff` run `fn-top-m3` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | routed base -42.4 ps at SS, +2.1 ps at FF before its ECO; not signed off; open | `signoff` run `slice-r12` |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | +10.5 ps at SS, +3.4 ps at FF on the ECO variant's own parasitics (flow); not signed off; open | `signoff` run `slice-r12` |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | not laid out on the new RTL; open (old RTL: +4.3 ps, +6.1 ps, run `top-r7`) | none |
 | Cells, slice | 81,000 | 80,785 synthesized (flow report, not yet judged by `signoff`) | `signoff` run `slice-r12` |
 | Slice utilization | 54%, die at most 37,300 um2 | not yet judged by `signoff` (old RTL: 54.7% of 37,283 um2) | `signoff` run `slice-r12` |
