@@ -19,26 +19,30 @@ hold buffers and the clock tree, adds the SRAMs and divides by the target utiliz
 over the core). The allowance is what the routed slice of run ``slice-r7`` held over its scan netlist. The core keeps
 an aspect ratio of 2.2, its height is a whole number of 2.16 um steps (eight rows, and a multiple of the 48 nm M4
 pitch of the SRAM pins) and its width a whole number of 0.432 um steps (eight sites). The die is the core with a
-2.16 um margin on every side, which keeps the outer rails' vias. The die must not exceed 37,300 um2, the outline that
-54% gives for what the routed slice holds.
+2.16 um margin on every side, which keeps the outer rails' vias. The die must not exceed 37,300 um2
+(``SLICE_DIE_LIMIT``), so where the netlist has grown since that limit was set, the core keeps its height and gives up
+width in 0.432 um steps until the die fits, and utilization runs over 54% by as much.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - Item
      - Value
-   * - Scan netlist (synthesis of the frozen RTL, flops at their scan twins' size)
-     - 12,491 um2
+   * - Scan netlist (synthesis of the RTL of ``f606b1d``, flops at their scan twins' size)
+     - 12,550 um2
    * - Cells with the 6% allowance
-     - 13,240 um2
+     - 13,303 um2
    * - SRAMs (2 of 33.25 x 46.80, 4 of 16.72 x 42.00)
      - 5,921 um2
    * - Core at 54%
-     - 35,510 um2, 278.64 x 127.44
+     - 279.504 x 127.44 um, a die of 37,397 um2
+   * - Core held to the die limit
+     - 278.64 x 127.44 um, 35,510 um2 (54.1% with the allowance)
    * - Die
      - 282.96 x 131.76, 37,283 um2
 
-The script is ``flow/scripts/slice_outline.tcl`` (variables ``SLICE_UTILIZATION`` and ``SLICE_ASPECT``). Its log line
+The script is ``flow/scripts/slice_outline.tcl`` (variables ``SLICE_UTILIZATION``, ``SLICE_ASPECT`` and
+``SLICE_DIE_LIMIT``). Its log line
 ``slice outline`` gives the figures of each run.
 
 SRAM row

@@ -22,6 +22,7 @@ export IO_CONSTRAINTS = flow/scripts/slice_pins.tcl
 export PDN_TCL = flow/scripts/slice_pdn.tcl
 export SLICE_UTILIZATION = 0.54
 export SLICE_ASPECT = 2.2
+export SLICE_DIE_LIMIT = 37300
 
 # pins and routing
 export IO_PLACER_H = M4 M6

@@ -33,7 +33,14 @@ set width [expr {0.432 * ceil($core_area / $height / 0.432)}]
 
 # the core sits one 2.16 um step inside the die, so that the outer rails keep their vias
 set margin 2.16
+
+# The die may not exceed the specification's limit, so a netlist that has grown since the limit was set gives up
+# width and runs a little over the target utilization.
+set die_limit $::env(SLICE_DIE_LIMIT)
+while {($width + 2 * $margin) * ($height + 2 * $margin) > $die_limit} {
+  set width [expr {$width - 0.432}]
+}
 set ::env(DIE_AREA) [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
 set ::env(CORE_AREA) [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
-utl::info FLW 911 [format "slice outline %.3f x %.3f um from %.0f um2 of cells and %.0f um2 of SRAM at %.0f%%" \
-  $width $height $cell_area $macro_area [expr {100 * $target}]]
+utl::info FLW 911 [format "slice outline %.3f x %.3f um from %.0f um2 of cells and %.0f um2 of SRAM at %.1f%%" \
+  $width $height $cell_area $macro_area [expr {100 * ($cell_area * $growth + $macro_area) / ($width * $height)}]]
