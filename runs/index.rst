@@ -486,6 +486,27 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 0 routing violations (base)
      - 17,013.2 after synthesis, 80,785 cells
+   * - ``slice-r12`` sign-off
+     - ``0bad83d``
+     - slice
+     - ECO routed clean with every net afresh, swap stage (61 cells); ``signoff --record``: SIGNOFF FAIL on the die
+       area goal alone (37,397 um2, at most 37,300)
+     - -5.3 routed, extracted; +10.5 after the swap; +10.3 (``signoff``)
+     - not read
+     - +3.4 (``signoff``)
+     - 0
+     - 0 routing violations; DRC, LVS, slew and IR (0.323%) pass
+     - 54.8% of 37,397 um2 (``signoff``)
+   * - ``slice-r13``
+     - ``d3ba8ef`` (outline held to the die limit)
+     - slice
+     - started from synthesis; not routed when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 

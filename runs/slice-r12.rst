@@ -50,3 +50,42 @@ from its first attempt, as the top's has since run ``top-r4``, and the stage was
 The full route ended clean in one attempt (about 100 minutes). On its own extracted parasitics the ECO variant read
 -5.3 ps of setup at SS and +3.4 ps of hold at FF, and the swap stage took setup to +10.5 ps with 61 cells to SLVT,
 hold unchanged. The views were written one corner a session, with the 50 ps slew limit on all 946 data inputs.
+
+Sign-off
+--------
+
+``signoff run signoff/rlog_slice.toml -j 7 --record`` at ``0bad83d`` (29 minutes, beside the top's floorplan):
+**SIGNOFF FAIL rlog_slice**, 27 checks passed, failed on ``goals`` alone::
+
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 37397 (at most 37300)
+
+The outline script sizes the core from the synthesized area at 54%, and the new RTL's scan netlist is 12,550 um2
+against 12,491 um2, which took the core one 0.432 um step wider (279.504 um) and the die 97 um2 over the
+specification's limit. Commit ``d3ba8ef`` holds the outline to the limit: the core keeps its height and gives up width
+until the die fits, which gives back the outline of ``slice-r11`` (278.64 x 127.44 um core, 37,283 um2 die). That
+layout is run ``slice-r13``.
+
+.. list-table:: Figures of ``signoff`` on ``slice-r12``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS at SS, hold WNS at FF
+     - +10.3 ps, +3.4 ps
+   * - Pins over the slew limit
+     - 0
+   * - Static IR drop
+     - 0.323%
+   * - Clock skew, clock slew at TT, port-register skew
+     - 43.2 ps, 46.9 ps, 21.0 ps
+   * - Utilization, die, power
+     - 54.8% of 37,397 um2 (over the limit of 37,300), 61.8 mW
+   * - Cells after synthesis, throughput
+     - 80,779, 1.9991 lines a cycle
+   * - Mutants, coverage
+     - 29 of 30 and 18 of 20 control; 98.9% of lines, 98.1% of branches
+   * - DRC, LVS
+     - pass (DRC on 82 of 406 windows; LVS by metal traced to the cells' pins)
+
+The scan shift simulation was not run on this database, since the layout is to be replaced.

@@ -23,11 +23,15 @@ record ECO of run `slice-eco-raw-r1` and its trials, and the hand-off set `hando
 longer stands for the design. Their figures stay in their run records. `signoff` is a tool that the project needs
 and does not provide, and only its SIGNOFF PASS signs a level off.
 
-* Slice (`rlog_slice`, run `slice-r12`): laid out again from synthesis on the new RTL. The base variant routes
-  clean and reads -42.4 ps of setup at SS and +2.1 ps of hold at FF on its own parasitics. Its timing ECO (103 new
-  or resized cells) routes clean with every signal net routed afresh, and reads -5.3 ps and +3.4 ps on its own
-  parasitics, +10.5 ps of setup after the threshold swap (61 cells). Its `signoff` run had not ended when this was
-  written (`runs/slice-r12.rst`). The scan shift simulation has not run on it.
+* Slice (`rlog_slice`, run `slice-r12`): laid out again from synthesis on the new RTL, its timing ECO routed with
+  every signal net afresh. `signoff run signoff/rlog_slice.toml --record` at commit `0bad83d` gives **SIGNOFF FAIL**
+  on one goal: the die is 37,397 um2 against the specification's 37,300, because the outline script sized the core
+  from the larger netlist at 54%. Every other check passes (27 checks): setup +10.3 ps at SS, hold +3.4 ps at FF, no
+  slew pin over, static IR 0.323%, clock skew 43.2 ps, clock slew 46.9 ps, port-register skew 21.0 ps, DRC, LVS,
+  gate-level simulation, equivalence, bench, coverage and mutants (`runs/slice-r12.rst`). Commit `d3ba8ef` holds the
+  outline to the die limit (the core of `slice-r11`, 278.64 x 127.44 um). The slice is being laid out again on that
+  outline (run `slice-r13`), which had not reached routing when this was written. The scan shift simulation has not
+  run on the new RTL.
 * Top (`rlog_top`): not yet laid out on the RTL of `f606b1d`. The flow at the head of the repository buffers the
   scan ports after the chains are stitched (the port buffer that `top-r7` lacked on `scan_out[19]`), and the
   slice's timing views carry a slew limit of 50 ps on every data input, so that the top's repair keeps the slice
@@ -57,20 +61,20 @@ of the old RTL (`064d016`) is open, since that layout no longer stands for the d
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | 1.9991 with the bench's media model (write-dones within 16 cycles) and records of 16 to 48 bytes; 1.9991 with reads at 48 cycles and write-dones at 12 (scratch bench); pass | `signoff` run `fn-top-m3`; run `rate-latency-2` |
 | Rate with varied record lengths | as above | ten-word mix 1.9997, 2 to 10 words 1.9997, frequent closes 1.991; pass | `signoff` run `fn-top-m3` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | +10.5 ps at SS, +3.4 ps at FF on the ECO variant's own parasitics (flow); not signed off; open | `signoff` run `slice-r12` |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +10.3 ps, hold +3.4 ps; pass (the level fails on its die area) | `signoff` run `slice-r12`, commit `0bad83d` |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | not laid out on the new RTL; open (old RTL: +4.3 ps, +6.1 ps, run `top-r7`) | none |
-| Cells, slice | 81,000 | 80,785 synthesized (flow report, not yet judged by `signoff`) | `signoff` run `slice-r12` |
-| Slice utilization | 54%, die at most 37,300 um2 | not yet judged by `signoff` (old RTL: 54.7% of 37,283 um2) | `signoff` run `slice-r12` |
-| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | not yet judged by `signoff` (old RTL: 72.3 ps, 53.0 ps, 34.0 ps) | `signoff` run `slice-r12` |
-| Slice IR drop | at most 0.5% | not yet judged by `signoff` (old RTL: 0.400%) | `signoff` run `slice-r12` |
+| Cells, slice | 81,000 | 80,779 synthesized; pass | `signoff` run `slice-r12`, commit `0bad83d` |
+| Slice utilization | 54%, die at most 37,300 um2 | 54.8% of 37,397 um2; the die is over the limit, open; the outline of `d3ba8ef` gives 37,283 um2 (run `slice-r13`, not yet routed) | `signoff` run `slice-r12`, commit `0bad83d` |
+| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 43.2 ps, 46.9 ps, 21.0 ps; pass | `signoff` run `slice-r12`, commit `0bad83d` |
+| Slice IR drop | at most 0.5% | 0.323% VDD; pass | `signoff` run `slice-r12`, commit `0bad83d` |
 | Top IR drop, clocks and slew | IR at most 2%; port skew 45.45 ps; slew 0.32 ns | not laid out on the new RTL; open | none |
 | Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | not measured on the new RTL; open (old RTL: 560.4 ps and 82.6 ps) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
 | Flat timing across both levels | met at SS and FF in both modes | not measured on the new RTL; open (old RTL: -41.0 ps at func SS into slice3, `runs/top-r7-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.9% and 98.1%, top 99.0% and 98.3% | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 26 and 19; pass | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
-| SLVT share, channels | at most 32%; channels at most 12 um | not measured on the new RTL; open | own checks on run `slice-r12` |
-| DRC, LVS, routing | clean | slice base routed with 0 router violations; no `signoff` DRC or LVS yet; open | `signoff` run `slice-r12` |
-| Scan shift through every chain | every chain shifts | not run on the new RTL; open | `make scan-shift-slice` on `slice-r12` |
+| SLVT share, channels | at most 32%; channels at most 12 um | not measured on the new RTL; open | none |
+| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: not laid out, open | `signoff` run `slice-r12`, commit `0bad83d` |
+| Scan shift through every chain | every chain shifts | not run on the new RTL; open | none |
 | Raw record ECO size | under 4% of the slice's cells | not laid out on the new RTL; open (old RTL: 1.94%, run `slice-eco-raw-r1`) | none |
 | Raw record ECO, sign-off at both levels | as the frozen levels | not laid out on the new RTL; open (old RTL: slice setup -96.3 ps, run `slice-eco-raw-r1`) | none |
 | Summed IR drop, slice and top | at most 2.5% | not measured on the new RTL; open | none |
