@@ -500,13 +500,15 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``slice-r13``
      - ``d3ba8ef`` (outline held to the die limit)
      - slice
-     - started from synthesis; not routed when recorded
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - global routing (floorplan check passed at global placement); detailed routing had started when the session
+       ended, and the run was lost with it unless its build folder survives
+     - -0.3 placed; +0.03 after the tree's repair (2,824 hold buffers); +0.07 at global routing after repair (752
+       more)
+     - not read
+     - 6.0 (the repair's margin)
+     - 0
+     - not routed
+     - core 278.64 x 127.44 um, die 37,283 um2; 80,779 cells
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 

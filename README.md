@@ -30,7 +30,7 @@ and does not provide, and only its SIGNOFF PASS signs a level off.
   slew pin over, static IR 0.323%, clock skew 43.2 ps, clock slew 46.9 ps, port-register skew 21.0 ps, DRC, LVS,
   gate-level simulation, equivalence, bench, coverage and mutants (`runs/slice-r12.rst`). Commit `d3ba8ef` holds the
   outline to the die limit (the core of `slice-r11`, 278.64 x 127.44 um). The slice is being laid out again on that
-  outline (run `slice-r13`), which had not reached routing when this was written. The scan shift simulation has not
+  outline (run `slice-r13`: overflow 0 and +0.07 ps of setup at global routing after its repair, not yet routed). The scan shift simulation has not
   run on the new RTL.
 * Top (`rlog_top`): not yet laid out on the RTL of `f606b1d`. The flow at the head of the repository buffers the
   scan ports after the chains are stitched (the port buffer that `top-r7` lacked on `scan_out[19]`), and the
