@@ -509,6 +509,17 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - not routed
      - core 278.64 x 127.44 um, die 37,283 um2; 80,779 cells
+   * - ``slice-eco-raw-x8``
+     - ``7478894`` (patches of ``7de7667``), on a copy of the ECO variant of ``slice-r12`` after its swap stage
+     - slice
+     - raw record ECO to global routing and its repair there (``make eco-raw-place``), to see the patches on the RTL
+       of ``f606b1d``; not routed
+     - -64.6 at global routing read fresh, -1.6 after the repair there (``u_decoder.delta[28]``)
+     - -0.002 after the repair
+     - -2.0 after the repair (``u_link.g_line_slot[4].entry[554]``, a start register whose path the ECO holds)
+     - 0
+     - not routed; 0 slew misses after legalization
+     - 1.34% of the cells changed (1,037 added, 133 removed, 429 taps)
 
 Function runs of ``signoff`` (``--only``) on the RTL:
 
@@ -681,6 +692,10 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``be07860``
      - ``.ci/run`` in a fresh clone, beside the slice's detailed routing
      - exit 0 in 19 min 38 s
+   * - ``ci-16``
+     - ``7478894``
+     - ``.ci/run`` in a fresh clone, beside the slice's detailed routing
+     - exit 0 in 14 min 19 s
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
