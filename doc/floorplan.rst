@@ -251,13 +251,20 @@ Outline and slices
 
 The top's outline follows the slice's die, which the floorplan step reads from the slice view:
 
-* width = 2 x (8 + slice width) + 60, for a gap at each side edge where the media port buffers stand, and a 60 um
-  spine,
-* height = 28 + 2 x slice height + 12 + 5, for the bottom strip, the channel between the two rows of slices and a 5 um
-  gap at the top,
+* width = 2 x (8 + slice width) + 67.2, for a gap at each side edge where the media port buffers stand, and a
+  67.2 um spine,
+* height = 35.2 + 2 x slice height + 12 + 5, for the bottom strip, the channel between the two rows of slices and a
+  5 um gap at the top,
 
-each rounded up to the same steps as the slice. The core has a 2.16 um margin. At the slice's outline of 282.96 x
-131.76 this gives about 642 x 309. The side gap (``MEDIA_GAP``) must hold a port buffer for every media pin, level with its pin, or the
+each rounded up to the same steps as the slice. The core has a 2.16 um margin. At the slice's outline of 283.39 x
+131.56 this gives about 651 x 318.
+
+The spine and the strip were planned at 60 and 28 um. On the RTL of ``f606b1d`` the global router left 14,491
+overflows after 20 extra rounds at that outline (run ``top-r8``), and 5,217 with the slices' input slew limit taken
+out (trial ``top-x6``), nearly all on M3 along the lower spine and the strip, where every wire to the four slices
+rises from the bottom-edge ports. Cell padding made it worse (trial ``top-x7``). Both were widened by one 7.2 um pitch
+of the M8 and M9 straps, which gives the top 17% more routing resources outside the slices, and a quick global route
+of five rounds fell from 43,024 to 4,398 overflows (trial ``top-x8``). The side gap (``MEDIA_GAP``) must hold a port buffer for every media pin, level with its pin, or the
 placer spreads the buffers along the gap and their wires run back along it, where there are few vertical tracks. The
 slice's densest run of media pins is about 17 a um of edge, so each 0.27 um row beside it takes 4.5 buffers of 0.27 um,
 which need 3.3 um of row at the placer's target density of about 0.37. With the core margin at the die edge and the
@@ -334,10 +341,10 @@ its load.
      - Box (x, y)
      - Loads
    * - ``u_replay_spine`` (660: ``out_beat``, ``skid`` and control)
-     - 294 to 348, 31 to 61 (the spine's foot)
+     - 294 to 355, 38 to 68 (the spine's foot)
      - ``rp_*`` ports, and the enables from ``rp_ready``
    * - ``u_spine.return_data_out``, ``return_valid_out`` (100)
-     - 296 to 346, 17 to 26 (the strip below the spine)
+     - 296 to 353, 24 to 33 (the strip below the spine)
      - ``u_sequencer.outstanding``
 
 In run ``top-r6`` the output stage stood at y = 122 to 247 and the return stage midway up the spine, and setup after

@@ -92,8 +92,8 @@ Channels
 The slices are found by master and named ``slice0`` (lower left), ``slice1`` (upper left), ``slice2`` (lower right)
 and ``slice3`` (upper right). The channels are the gaps between the two slices of each column, and the spine is the
 gap between the two slices of each row, from the placed instance boxes. A channel may be narrower than 12 um but not
-negative. The spine is planned at 60 um, and the slices sit on 0.192 um steps in a die rounded to 0.432 um steps, so
-a spine built to plan lies within 1 um of 60.
+negative. The spine is planned at 67.2 um (``doc/floorplan.rst``), and the slices sit on 0.192 um steps in a die
+rounded to 0.432 um steps, so a spine built to plan lies within 1 um of 67.2.
 
 SLVT share
 ----------

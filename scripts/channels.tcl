@@ -37,16 +37,16 @@ set gaps [list \
   spine_lower [expr {[lindex $slice(slice2) 0] - [lindex $slice(slice0) 2]}] \
   spine_upper [expr {[lindex $slice(slice3) 0] - [lindex $slice(slice1) 2]}]]
 
-# the spine may move off 60 um only by the 0.192 um slice steps and the 0.432 um die steps, so a spine more than
-# 1 um off was not built to plan
+# the spine may move off its planned 67.2 um only by the 0.192 um slice steps and the 0.432 um die steps, so a spine
+# more than 1 um off was not built to plan
 set failures 0
 foreach {figure gap} $gaps {
   if {[string match channel* $figure]} {
     set holds [expr {$gap >= 0 && $gap <= 12.0}]
     set limit "0 to 12"
   } else {
-    set holds [expr {$gap >= 59.0 && $gap <= 61.0}]
-    set limit "59 to 61"
+    set holds [expr {$gap >= 66.2 && $gap <= 68.2}]
+    set limit "66.2 to 68.2"
   }
   set verdict [expr {$holds ? "PASS" : "FAIL"}]
   incr failures [expr {!$holds}]

@@ -25,9 +25,9 @@ export PRE_FLOORPLAN_TCL = flow/scripts/top_outline.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
 export IO_CONSTRAINTS = flow/scripts/top_pins.tcl
 export PDN_TCL = flow/scripts/top_pdn.tcl
-export SPINE_WIDTH = 60
+export SPINE_WIDTH = 67.2
 export SLICE_CHANNEL = 12
-export BOTTOM_STRIP = 28
+export BOTTOM_STRIP = 35.2
 # clock trunk: buffer spacing in um and cell (doc/floorplan.rst, clock tree)
 export TRUNK_STEP = 170
 export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL

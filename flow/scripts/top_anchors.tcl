@@ -6,8 +6,8 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set anchor_groups {
-  {u_replay_spine.*          {294 31 348 61}}
-  {u_spine.return_*_out*     {296 17 346 26}}
+  {u_replay_spine.*          {294 38 355 68}}
+  {u_spine.return_*_out*     {296 24 353 33}}
 }
 set pitch_x [expr {round(2.7 * $units)}]
 

@@ -1,9 +1,9 @@
 set case $::env(DATABASE_CASE)
-set planned {slice0 5 28 R0 slice1 5 143.68 R0 slice2 291.8 28 MY slice3 291.8 143.68 MY}
-set wide {slice0 5 28 R0 slice1 5 151.68 R0 slice2 291.8 28 MY slice3 291.8 151.68 MY}
+set planned {slice0 5 28 R0 slice1 5 143.68 R0 slice2 299 28 MY slice3 299 143.68 MY}
+set wide {slice0 5 28 R0 slice1 5 151.68 R0 slice2 299 28 MY slice3 299 151.68 MY}
 
 # slices: 54% of a 48.6 x 27 core, the same cells over twice the core, and most of the cells SLVT; tops: the planned
-# 12 um channel and 60 um spine, and a 20 um channel
+# 12 um channel and 67.2 um spine, and a 20 um channel
 switch $case {
   slice_good {
     lassign {own_db_slice.v rlog_slice {0 0 52.92 31.32} {2.16 2.16 50.76 29.16} {}} netlist top die core places
@@ -15,10 +15,10 @@ switch $case {
     lassign {own_db_slice_slvt.v rlog_slice {0 0 52.92 31.32} {2.16 2.16 50.76 29.16} {}} netlist top die core places
   }
   top_good {
-    lassign [list own_db_top.v rlog_top {0 0 524 252.7} {2.16 2.16 521.84 250.54} $planned] netlist top die core places
+    lassign [list own_db_top.v rlog_top {0 0 531.2 252.7} {2.16 2.16 529.04 250.54} $planned] netlist top die core places
   }
   top_wide {
-    lassign [list own_db_top.v rlog_top {0 0 524 260.7} {2.16 2.16 521.84 258.54} $wide] netlist top die core places
+    lassign [list own_db_top.v rlog_top {0 0 531.2 260.7} {2.16 2.16 529.04 258.54} $wide] netlist top die core places
   }
   default {
     error "no database case $case"
