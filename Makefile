@@ -45,17 +45,21 @@ SLICE_ROUTE := $(SLICE_GLOBAL_ROUTE)
 SLICE_FINAL := $(SLICE_ROUTE)
 SLICE_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_slice/eco_unroute.txt),$(SLICE_FINAL))
 SLICE_SWAP := $(call key,flow/scripts/eco_swap.tcl flow/scripts/vt_swap.tcl,$(SLICE_ECO))
-SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_SWAP))
+SLICE_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(SLICE_SWAP))
+SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_TOUCH))
 
 TOP_SYNTH := $(call key,$(RTL_FILES) constraints/rlog_top.sdc flow/rlog_top/config.mk flow/scripts/top_blackbox.tcl $(COMMON_INPUTS),$(DONT_USE))
-TOP_FLOORPLAN := $(call key,$(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_lib.tcl,$(TOP_SYNTH) $(SLICE_VIEWS))
+# The top's layout stages follow the slice's abstract, whose outline and pins are set by the slice's stages up to
+# its routed base, and its timing ECO follows the slice's final views; a change in the slice's own ECO redoes only
+# the top's ECO.
+TOP_FLOORPLAN := $(call key,$(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/scan_lib.tcl,$(TOP_SYNTH) $(SLICE_FINAL))
 TOP_GLOBAL_PLACE := $(call key,flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl flow/scripts/supply_connect.tcl,$(TOP_FLOORPLAN)$(gp_quick))
 TOP_PLACE := $(call key,flow/backend.mk flow/scripts/layer_rc.tcl,$(TOP_GLOBAL_PLACE))
 TOP_CTS := $(call key,$(BACKEND_INPUTS),$(TOP_PLACE))
 TOP_GLOBAL_ROUTE := $(call key,$(ROUTE_INPUTS),$(TOP_CTS))
 TOP_ROUTE := $(TOP_GLOBAL_ROUTE)
 TOP_FINAL := $(TOP_ROUTE)
-TOP_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_top/eco_unroute.txt),$(TOP_FINAL))
+TOP_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_top/eco_unroute.txt),$(TOP_FINAL) $(SLICE_VIEWS))
 TOP_SWAP := $(call key,flow/scripts/eco_swap.tcl flow/scripts/vt_swap.tcl,$(TOP_ECO))
 
 .PHONY: help
@@ -96,7 +100,7 @@ $(call stamps,rlog_slice)/place-$(SLICE_PLACE): | $(call stamps,rlog_slice)/glob
 	$(MAKE) --no-print-directory check-slice STAGE=3_place
 	touch $@
 
-$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/swap-$(SLICE_SWAP)
+$(call stamps,rlog_slice)/views-$(SLICE_VIEWS): | $(call stamps,rlog_slice)/touch-$(SLICE_TOUCH)
 	rm -f $(@D)/views-*
 	for corner in slow fast typical; do \
 	  $(call orfs,rlog_slice) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
@@ -212,29 +216,40 @@ endef
 
 $(foreach level,slice top,$(eval $(call eco_stage,$(level))))
 
-# The top's ECO routes every signal net afresh, which its own timing on the base's parasitics does not foresee: in run
-# top-r7 the ECO read +0.9 ps and the routed result -107.3 ps, -5.3 ps after the swap, with a hold miss of -6.8 ps at
-# FF and 6 slew misses. A second pass of eco.tcl therefore repairs the routed, swapped variant on its own parasitics,
+# Both levels' ECOs route every signal net afresh, which their own timing on the base's parasitics does not foresee:
+# in run top-r7 the ECO read +0.9 ps and the routed result -107.3 ps, -5.3 ps after the swap, with a hold miss of
+# -6.8 ps at FF and 6 slew misses, and in run slice-r13 13 scan enable pins of leaf clock gates went from inside the
+# slew limit to 347 ps. A second pass of eco.tcl therefore repairs the routed, swapped variant on its own parasitics,
 # routes only what it changed, and swaps again.
 TOP_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(TOP_SWAP))
-TOP_TOUCH_BASE = $(BUILD_DIR)/rlog_top/touch_base
-.PHONY: touch-top
 eco-top: touch-top
-touch-top: $(call stamps,rlog_top)/touch-$(TOP_TOUCH)
+eco-slice: touch-slice
 
-$(call stamps,rlog_top)/touch-$(TOP_TOUCH): | $(call stamps,rlog_top)/swap-$(TOP_SWAP)
-	rm -f $(@D)/touch-*
-	rm -rf $(TOP_TOUCH_BASE) && mkdir -p $(TOP_TOUCH_BASE)
-	cp $(call results_variant,rlog_top,eco)/6_final.odb $(call results_variant,rlog_top,eco)/6_final.spef $(TOP_TOUCH_BASE)/
-	$(call orfs,rlog_top) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(TOP_TOUCH_BASE) ECO_UNROUTE_SEED= run \
+# touch_stage level
+define touch_stage
+.PHONY: touch-$(1)
+touch-$(1): $(call stamps,rlog_$(1))/touch-$(call level_key,$(1),touch)
+
+$(call stamps,rlog_$(1))/touch-$(call level_key,$(1),touch): | $(call stamps,rlog_$(1))/swap-$(call level_key,$(1),swap)
+	rm -f $$(@D)/touch-*
+	rm -rf $(BUILD_DIR)/rlog_$(1)/touch_base && mkdir -p $(BUILD_DIR)/rlog_$(1)/touch_base
+	cp $(call results_variant,rlog_$(1),eco)/6_final.odb $(call results_variant,rlog_$(1),eco)/6_final.spef \
+	  $(BUILD_DIR)/rlog_$(1)/touch_base/
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(BUILD_DIR)/rlog_$(1)/touch_base ECO_UNROUTE_SEED= run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_touch
-	$(call eco_route_loop,rlog_top,eco,incremental,,8_touch_route)
-	cp $(call results_variant,rlog_top,eco)/6_1_fill.sdc $(call results_variant,rlog_top,eco)/6_final.sdc
-	$(call orfs,rlog_top) FLOW_VARIANT=eco do-6_report
-	$(call orfs,rlog_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=8_touch_swap
-	cp $(call results_variant,rlog_top,eco)/6_1_fill.sdc $(call results_variant,rlog_top,eco)/6_final.sdc
-	$(call orfs,rlog_top) FLOW_VARIANT=eco do-6_report do-gds
-	touch $@
+	$$(call eco_route_loop,rlog_$(1),eco,incremental,,8_touch_route)
+	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=8_touch_swap
+	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	touch $$@
+endef
+
+$(foreach level,slice top,$(eval $(call touch_stage,$(level))))
+
+# the top's timing ECO waits for the slice's final views
+$(call stamps,rlog_top)/eco-$(TOP_ECO): | $(call stamps,rlog_slice)/views-$(SLICE_VIEWS)
 
 # continuous integration: the slice through global placement
 .PHONY: ci

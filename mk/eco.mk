@@ -140,6 +140,18 @@ eco-raw-route:
 	$(call eco_route_loop,rlog_slice,eco_raw,incremental)
 	cp $(ECO_RAW_RESULTS)/6_1_fill.sdc $(ECO_RAW_RESULTS)/6_final.sdc
 	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw do-6_report do-gds
+	$(MAKE) --no-print-directory eco-raw-swap NUM_CORES=$(NUM_CORES)
+
+# Setup of the routed ECO slice, on its own extracted parasitics, by threshold swap alone (flow/scripts/eco_swap.tcl),
+# which moves no start cell and changes no wire; then the report and GDS again. The repair at global routing does not
+# foresee the routed result: in run slice-eco-raw-r1 it read +3.5 ps and the routed slice -96.3 ps.
+.PHONY: eco-raw-swap
+eco-raw-swap:
+	test -f $(ECO_RAW_RESULTS)/6_final.odb && test -f $(ECO_RAW_RESULTS)/6_final.spef
+	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_raw_swap
+	cp $(ECO_RAW_RESULTS)/6_1_fill.sdc $(ECO_RAW_RESULTS)/6_final.sdc
+	$(call orfs,rlog_slice) FLOW_VARIANT=eco_raw do-6_report do-gds
 
 # the [frozen] table's except list: the cells that the ECO removed from its start database
 eco-raw-except:
