@@ -1,0 +1,85 @@
+slice-r13: the slice on the outline held to the die limit
+=========================================================
+
+``make views-slice NUM_CORES=8`` from synthesis at ``d3ba8ef``, the RTL of ``f606b1d`` on the outline of run
+``slice-r11`` (278.64 x 127.44 um core, 37,283 um2 die). The stages to global routing ran in one session and the rest,
+from detailed routing on, in the next, from the same build folder.
+
+Base variant
+------------
+
+Synthesis gave the netlist of ``slice-r12`` (80,785 cells). The floorplan check passed at global placement, and the
+stages read as below. Detailed routing ended with no violation after 70 minutes at 35.2 GB, with 1,052,008 um of
+global route. On the routed base's own parasitics the ECO stage read -50.9 ps of setup at SS and -2.0 ps of hold at
+FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Note
+   * - Placement, after repair
+     - -0.3
+     - not read
+     - ideal clocks, placement parasitics
+   * - Clock tree, after repair
+     - +0.03
+     - 6.0 (the repair's margin)
+     - 2,824 hold buffers
+   * - Global routing, after repair
+     - +0.07
+     - 6.0 (the repair's margin)
+     - 752 hold buffers, overflow 0
+   * - Routed (base variant)
+     - -50.9
+     - -2.0
+     - 0 violations
+
+ECO
+---
+
+``flow/scripts/eco.tcl`` inserted 40 slew buffers on 42 nets, swapped 449 cells to SLVT in three rounds (-18.2,
+-3.1, then +11.1 ps on the base's parasitics) and added 100 hold buffers, 140 new or resized cells in all. The route
+of every signal net afresh ended clean on its first attempt after 61 minutes at 33.7 GB. On its own parasitics the
+ECO variant read +0.6 ps of setup at SS and +3.6 ps of hold at FF, and the swap stage took setup to +10.2 ps with 12
+cells to SLVT. The views were written one corner a session, with the 50 ps slew limit on all 946 data inputs.
+
+Sign-off
+--------
+
+``signoff run signoff/rlog_slice.toml -j 5 --record`` at ``7fc5fa5`` (35 minutes, beside trials of the top):
+**SIGNOFF FAIL rlog_slice**, 26 checks passed, failed on ``electrical`` and ``goals``::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 13 pins over; worst leafgate_739/SE 0.3474 ns (at most 0.32), leafgate_660/SE 0.3473 ns
+    FAIL  goals        1 of 2 items passed
+            fail pending/*: nothing fails under the pending row rlog_slice:goals: remove the row
+
+The die goal passes at 37,283 um2, so the pending row for it goes. The slew misses are the scan enable pins of
+leaf clock gates on one net (``net16074``, 53 loads behind the repair buffer ``wire16075``, a ``BUFx16f``). The ECO
+repairs slew 15% inside the limit on the base's parasitics, and routing every net afresh took these pins from inside
+that margin to 347 ps. The top had the same step in run ``top-r7`` and closes it with a second ECO pass on the routed
+variant's own parasitics (``touch-top``). The slice now takes the same pass (``touch-slice``, part of ``eco-slice``
+and ahead of the views), and its result is run ``slice-r13`` continued.
+
+.. list-table:: Figures of ``signoff`` on ``slice-r13`` before the second pass
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS at SS, hold WNS at FF
+     - +10.8 ps, +3.6 ps
+   * - Pins over the slew limit
+     - 13 (fail)
+   * - Static IR drop
+     - 0.308%
+   * - Clock skew, clock slew at TT, port-register skew
+     - 62.7 ps, 47.5 ps, 33.5 ps
+   * - Utilization, die, power
+     - 55.1% of 37,283 um2, 61.6 mW
+   * - Cells after synthesis, throughput
+     - 80,779, 1.9991 lines a cycle
+   * - DRC, LVS, equivalence, gate simulation, coverage, mutants
+     - pass
