@@ -778,11 +778,16 @@ kept as ``flow/retired/slice_r11_eco_unroute.txt``, which the build no longer re
 name. The result is the ``eco`` variant, from which the flow's own report and GDS stages run. Sign-off reads that
 variant.
 
-Both levels then swap threshold on the routed variant's own parasitics (``flow/scripts/eco_swap.tcl``), which moves no cell and needs no routing. The top's full route changes
-timing more than the ECO's estimate on the base's parasitics can foresee (run ``top-r7``: +0.9 ps in the ECO,
--107.3 ps routed, -5.3 ps after the swap, one hold miss of -6.8 ps at FF and six slew misses). ``make touch-top``,
-which ``eco-top`` includes, therefore runs ``eco.tcl`` once more on a copy of the swapped variant, routes only the
-nets that it changed, and swaps again (run ``top-r7``: 26 cells, then +5.1 ps at SS and +6.1 ps at FF).
+Both levels then swap threshold on the routed variant's own parasitics (``flow/scripts/eco_swap.tcl``), which
+moves no cell and needs no routing. A full route changes timing and slew more than the ECO's estimate on the base's
+parasitics can foresee (run ``top-r7``: +0.9 ps in the ECO, -107.3 ps routed, -5.3 ps after the swap, one hold miss
+of -6.8 ps at FF and six slew misses; run ``slice-r13``: 13 scan enable pins of leaf clock gates at 347 ps against
+320). ``make touch-top`` and ``make touch-slice``, which ``eco-top`` and ``eco-slice`` include, therefore run
+``eco.tcl`` once more on a copy of the swapped variant, route only the nets that it changed, and swap again (run
+``top-r7``: 26 cells, then +5.1 ps at SS and +6.1 ps at FF). The slice's views are written after this pass. The
+top's stages up to its routed base follow the slice's stages up to its routed base, which fix the slice's outline
+and pins, and only the top's ECO follows the slice's views, so a change in the slice's ECO redoes the top's ECO
+alone.
 
 The raw record change (specification, Raw records) is taken on the slice's final database by ``make eco-raw``, whose
 start is ``ECO_RAW_START`` (the ``eco`` variant's ``6_final.odb`` unless given, with its netlist beside it). The

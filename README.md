@@ -89,7 +89,7 @@ and Rumur (Debian package `rumur`) for the protocol models.
 |---|---|
 | `make ci` | The test command that CI runs (`.ci/run`, 13 to 20 minutes): `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, the four-state simulation, the reset stretch proof, and the durable report check at the slice pins with its planted fault |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` at each, the own checks and the scan shift simulation |
-| `make eco-slice`, `make views-slice`, `make eco-top` | The flow of one level through its stages to the timing ECO (`synth`, `floorplan`, `gp`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, each a target of its own; the top's `eco-top` includes `touch-top`, a second ECO pass on its routed result), and the slice's abstract views |
+| `make eco-slice`, `make views-slice`, `make eco-top` | The flow of one level through its stages to the timing ECO (`synth`, `floorplan`, `gp`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, each a target of its own; `eco-top` and `eco-slice` include `touch-top` and `touch-slice`, a second ECO pass on the routed result), and the slice's abstract views |
 | `make own-checks`, `make own-checks-selftest` | The own checks on final results (flat timing, insertion and skew, utilization, channels, SLVT share, IR sum), and each on a bad input (`doc/own_checks.rst`) |
 | `make own-flat-excerpt FLAT_RUNS=...` | A short text of the last flat timing run for `runs/` |
 | `make scan-shift-slice`, `make scan-shift-selftest`, `make scan-strobe-selftest` | The scan shift simulation through every chain, on a netlist with broken chains, and its `scan_out` sampling rule on a tester that breaks it |
