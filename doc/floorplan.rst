@@ -256,8 +256,8 @@ The top's outline follows the slice's die, which the floorplan step reads from t
 * height = 35.2 + 2 x slice height + 12 + 5, for the bottom strip, the channel between the two rows of slices and a
   5 um gap at the top,
 
-each rounded up to the same steps as the slice. The core has a 2.16 um margin. At the slice's outline of 283.39 x
-131.56 this gives about 651 x 318.
+each rounded up to the same steps as the slice. The core has a 2.16 um margin. At the slice's outline of 282.96 x
+131.76 this gives 649.3 x 317.5, with the spine's centre at 324.6.
 
 The spine and the strip were planned at 60 and 28 um. On the RTL of ``f606b1d`` the global router left 14,491
 overflows after 20 extra rounds at that outline (run ``top-r8``), and 5,217 with the slices' input slew limit taken

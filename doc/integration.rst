@@ -124,7 +124,7 @@ Pins
      - M9 straps
      - 
 
-The bottom-edge ports stand within 60 um of the spine's centre (332.2 um). The top routes signals on M2 to M7 and
+The bottom-edge ports stand within 60 um of the spine's centre (324.6 um in run ``top-r9``). The top routes signals on M2 to M7 and
 blocks M1 to M9 over its whole area in the abstract.
 
 .. list-table:: Slice pins (``rlog_slice`` abstract of run ``slice-r7``, 294.2 x 133.9 um, R0)
@@ -210,7 +210,8 @@ Port delays count from the mean clock arrival at the registers of their own leve
      - 454.5
 
 The slice's budgets are derived for all four contexts in the floorplan document (port budgets). A context differs
-only in its geometry: the spine flops stand within 30 um of every slice's inner edge, mirroring keeps the pin order,
+only in its geometry: the spine flops stand within 34 um of every slice's inner edge (a flop shared by the two slices
+of a row stands mid-spine, 33.5 um from each), mirroring keeps the pin order,
 and the trunk holds the four slice clock pins within 20 ps of each other. The flat run of ``slice-r7`` in ``top-r2``
 measures each context across its boundary:
 
