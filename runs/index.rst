@@ -498,17 +498,67 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0 routing violations; DRC, LVS, slew and IR (0.323%) pass
      - 54.8% of 37,397 um2 (``signoff``)
    * - ``slice-r13``
-     - ``d3ba8ef`` (outline held to the die limit)
+     - ``d3ba8ef`` (outline held to the die limit); second ECO pass from ``54348a6``
      - slice
-     - global routing (floorplan check passed at global placement); detailed routing had started when the session
-       ended, and the run was lost with it unless its build folder survives
-     - -0.3 placed; +0.03 after the tree's repair (2,824 hold buffers); +0.07 at global routing after repair (752
-       more)
+     - views of the ECO variant after its swap; ``signoff --record`` at ``7fc5fa5``: SIGNOFF FAIL on 13 slew pins
+       (scan enable of leaf clock gates, 347 ps) and a stale pending row; second ECO pass being laid out
+     - -0.3 placed; +0.07 at global routing after repair; -50.9 routed; +0.6 after the ECO's full route, +10.2 after
+       the swap; +10.8 (``signoff``)
      - not read
-     - 6.0 (the repair's margin)
+     - -2.0 routed; +3.6 (``signoff``)
      - 0
+     - 0 routing violations; DRC, LVS and IR (0.308%) pass; 13 slew pins
+     - 55.1% of 37,283 um2 (``signoff``)
+   * - ``top-r8``
+     - ``0bad83d``, views of ``slice-r12``
+     - top
+     - global routing, stopped after 20 extra rounds (the slice outline had changed)
+     - not read
+     - not read
+     - -15.0 after the tree's repair (77 endpoints, media inputs)
+     - 14,491 after 20 rounds
      - not routed
-     - core 278.64 x 127.44 um, die 37,283 um2; 80,779 cells
+     - die 643.68 x 308.88 um
+   * - ``top-x6``
+     - ``7fc5fa5``, views of ``slice-r12`` without the input slew limit
+     - top
+     - global routing, stopped in its second series of rounds
+     - not read
+     - not read
+     - not read
+     - 5,217 after 25 rounds
+     - not routed
+     - as ``top-r8``
+   * - ``top-x7``
+     - ``7fc5fa5`` with cell padding (2 sites global, 1 detailed), views of ``slice-r12``
+     - top
+     - clock tree (floorplan check stepped over by hand); quick route of five rounds only
+     - not read
+     - not read
+     - not read
+     - 66,339 in the quick route
+     - not routed
+     - as ``top-r8``
+   * - ``top-x8``
+     - ``7fc5fa5`` with spine 67.2 and strip 35.2 um, views of ``slice-r12``
+     - top
+     - global routing
+     - not read
+     - not read
+     - not read
+     - 4,398 in the quick route; 0 in the stage, 939,492 um
+     - not routed
+     - die 651.02 x 317.52 um
+   * - ``top-r9``
+     - ``e02c263`` (spine 67.2, strip 35.2 um), views of ``slice-r13`` before its second ECO pass
+     - top
+     - global routing; detailed routing next
+     - 4 endpoints inside the 30 ps margin after the repair at global routing
+     - not read
+     - 6.0 (the repair's margin, 173 buffers)
+     - 0, 924,176 um
+     - not routed
+     - die 649.296 x 317.52 um (206,164 um2)
    * - ``slice-eco-raw-x8``
      - ``7478894`` (patches of ``7de7667``), on a copy of the ECO variant of ``slice-r12`` after its swap stage
      - slice
@@ -705,5 +755,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``, ``slice-r13.rst``, ``top-r9.rst`` (with ``top-r8`` and the trials ``top-x6`` to ``top-x8``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.
