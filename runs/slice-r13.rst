@@ -83,3 +83,13 @@ and ahead of the views), and its result is run ``slice-r13`` continued.
      - 80,779, 1.9991 lines a cycle
    * - DRC, LVS, equivalence, gate simulation, coverage, mutants
      - pass
+
+Second ECO pass
+---------------
+
+``make views-slice NUM_CORES=8`` at ``54348a6`` runs ``touch-slice`` on the swapped variant and writes the views
+again. On the routed variant's own parasitics ``eco.tcl`` read +10.2 ps of setup and +3.6 ps of hold, found the 13
+slew misses and mended them with 9 buffers, and added 26 hold buffers (35 cells). Its incremental route stopped once
+on a pin without an access point (``DRT-1231`` on ``u_link.g_hint_slot[3].entry[23]``/SE, after 10 minutes) and ended
+clean on its second attempt, which routed that register's nets again too. The swap then read +10.4 ps of setup and
++6.0 ps of hold and swapped nothing.
