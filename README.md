@@ -88,7 +88,7 @@ and Rumur (Debian package `rumur`) for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs (`.ci/run`, 13 to 20 minutes): `signoff` function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through global placement with its gate and floorplan check, `signoff --early` on the placed slice and the top's netlist, the four-state simulation, the reset stretch proof, and the durable report check at the slice pins with its planted fault |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff` at each, the own checks and the scan shift simulation |
+| `make signoff` | Both levels and the raw record ECO on both from a clean checkout to GDS, `signoff` for each of the four configurations, the own checks and the scan shift simulation |
 | `make eco-slice`, `make views-slice`, `make eco-top` | The flow of one level through its stages to the timing ECO (`synth`, `floorplan`, `gp`, `place`, `cts`, `global_route`, `route`, `final`, `eco`, each a target of its own; `eco-top` and `eco-slice` include `touch-top` and `touch-slice`, a second ECO pass on the routed result), and the slice's abstract views |
 | `make own-checks`, `make own-checks-selftest` | The own checks on final results (flat timing, insertion and skew, utilization, channels, SLVT share, IR sum), and each on a bad input (`doc/own_checks.rst`) |
 | `make own-flat-excerpt FLAT_RUNS=...` | A short text of the last flat timing run for `runs/` |
@@ -97,7 +97,7 @@ and Rumur (Debian package `rumur`) for the protocol models.
 | `make eco-raw-sources`, `make eco-raw-bench`, `make eco-raw-bench-frozen-rtl`, `make eco-raw-faults`, `make eco-raw-function`, `make eco-raw-decoder-equiv` | The raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` applied to copies under `build/eco_raw/`, every test on the patched RTL, the new tests on the frozen RTL (each must fail), planted faults, `signoff`'s function checks of `eco/design.json`, and a Yosys induction proof that the patched decoder equals the one of an earlier patch (`ECO_RAW_EQUIV_BASE`, by default `491928e`) |
 | `make handoff`, `make handoff-selftest` | The hand-off views of both levels (GDS, abstract, netlist, scan chains, Liberty and SPEF at SS, TT and FF, SDC per mode) in `build/handoff/frozen`, or of another set with `HANDOFF_SET`, `SLICE_VARIANT` and `TOP_VARIANT` (`doc/integration.rst`); the file check on bad sets |
 | `make eco-raw-views`, `make eco-raw-top` | The ECO slice's views, and the top's timing ECO against them on its frozen final database (variant `eco_raw`, `signoff/rlog_top_eco.toml`) |
-| `make eco-raw`, `make eco-raw-route`, `make eco-raw-except` | The raw record ECO on the slice's final database (`ECO_RAW_START`, by default the `eco` variant's): the patched RTL synthesized, the changed logic copied in and placed to global routing, its new logic repaired there with global routing's parasitics in a session of its own, then routed one attempt a session (`flow/scripts/eco_route.tcl`) as the `eco_raw` variant with its GDS (`doc/floorplan.rst`, Flow and checks); then the removed cells written into the `[frozen]` table of `signoff/rlog_slice_eco.toml`; with `ECO_RAW_ROUTE=0` it stops after the repair at global routing, and `make eco-raw-route` routes that database |
+| `make eco-raw`, `make eco-raw-route`, `make eco-raw-swap`, `make eco-raw-except` | The raw record ECO on the slice's final database (`ECO_RAW_START`, by default the `eco` variant's): the patched RTL synthesized, the changed logic copied in and placed to global routing, its new logic repaired there with global routing's parasitics in a session of its own, then routed one attempt a session (`flow/scripts/eco_route.tcl`) as the `eco_raw` variant with its GDS, and its setup mended by threshold swap on its own parasitics (`make eco-raw-swap`, `doc/floorplan.rst`, Flow and checks); then the removed cells written into the `[frozen]` table of `signoff/rlog_slice_eco.toml`; with `ECO_RAW_ROUTE=0` it stops after the repair at global routing, and `make eco-raw-route` routes that database |
 | `make ir-trial-slice IR_TRIAL=... IR_M5_PITCH=... IR_M6_PITCH=... IR_M7_PITCH=...` | A supply grid trial: the routed slice's grid drawn again on a copy with the pitches given and measured by `signoff`'s power and ir checks in `build/ir_trial/` (estimates for a new floorplan, `doc/floorplan.rst`) |
 | `signoff run signoff/rlog_top.toml --only bench` | The testbench alone |
 
