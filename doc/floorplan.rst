@@ -806,9 +806,12 @@ then compared once more with the patched synthesis at every register, SRAM and p
 difference. New cells are placed at the mean of their nets' centres and legalized with every other cell locked,
 repair works on the new logic alone (the old cells and nets are held), and the nets that reach a new cell or lost a
 pin lose their wires. The new logic is then repaired with global routing's parasitics in a session of its own
-(``flow/eco_raw/grt_repair.tcl``), and ``flow/scripts/eco_route.tcl`` routes the result as it does the timing
-ECO's. The result is the ``eco_raw`` variant's fill stage, from
-which the flow's report and GDS stages run, and ``signoff/rlog_slice_eco.toml`` reads it. ``make eco-raw-except``
+(``flow/eco_raw/grt_repair.tcl``), and ``flow/scripts/eco_route.tcl`` routes the result incrementally, so that the
+start database's other wires stay. The result is the ``eco_raw`` variant's fill stage, from which the flow's report
+and GDS stages run. Its setup is then mended on its own parasitics by threshold swap alone
+(``flow/scripts/eco_swap.tcl``, ``make eco-raw-swap``), which moves no start cell, because the estimate at global
+routing does not foresee the routed result (run ``slice-eco-raw-r1``: +3.5 ps at global routing, -96.3 ps routed).
+``signoff/rlog_slice_eco.toml`` reads the swapped result. ``make eco-raw-except``
 writes the removed cells into that configuration's ``[frozen]`` table; the list belongs to one start database.
 
 Every placed stage runs two checks. ``scripts/check_placement.tcl`` reads the constraints afresh in the flow's mode
