@@ -552,7 +552,7 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``top-r9``
      - ``e02c263`` (spine 67.2, strip 35.2 um), views of ``slice-r13`` before its second ECO pass
      - top
-     - global routing; detailed routing next
+     - global routing; detailed routing killed at 38 minutes (out of memory beside sign-off and CI)
      - 4 endpoints inside the 30 ps margin after the repair at global routing
      - not read
      - 6.0 (the repair's margin, 173 buffers)

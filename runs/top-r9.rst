@@ -85,4 +85,10 @@ The top's keys changed while this run was in its placement (``54348a6``: the lay
 base, not its views). Its stamps were renamed to the new keys by hand, since the slice's routed base, outline and
 pins are those it was built on.
 
-Not yet run: detailed routing, the ECO and its second pass, ``signoff``, flat timing, the scan shift simulation.
+Detailed routing started from the routed slice's second ECO pass (``do-5_2_route``, 8 threads) and was killed by the
+kernel after 38 minutes, in its second pass (2,542 violations after the first), at 26.5 GB: the slice's sign-off
+run (4 jobs) and CI in a fresh clone ran beside it, and the three together overran the machine's 47 GB. Detailed
+routing is to run again with nothing else of that size beside it.
+
+Not yet run: detailed routing to its end, the ECO and its second pass, ``signoff``, flat timing, the scan shift
+simulation.
