@@ -559,6 +559,19 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0, 924,176 um
      - not routed
      - die 649.296 x 317.52 um (206,164 um2)
+   * - ``slice-eco-raw-r2``
+     - ``2fd572f`` (patches of ``7de7667``), on the ECO variant of ``slice-r13`` after its second pass
+     - slice
+     - raw record ECO to global routing and its repair there (``make eco-raw-place``); not routed (an earlier pass on
+       the variant before the second ECO pass read the same figures)
+     - -38.6 at global routing read fresh, -28.3 after the repair there (``u_decoder.parse_state[2]``, 112 endpoints
+       inside the 20 ps margin)
+     - -0.082 after the repair
+     - -20.6 after the repair (2,844 endpoints at scan inputs of start registers, whose paths the ECO holds; the
+       frozen slice reads +6.0 on its extracted parasitics)
+     - 0
+     - not routed; 0 slew misses after legalization
+     - 1.33% of the cells changed (1,034 added, 135 removed, 429 taps)
    * - ``slice-eco-raw-x8``
      - ``7478894`` (patches of ``7de7667``), on a copy of the ECO variant of ``slice-r12`` after its swap stage
      - slice
@@ -746,6 +759,10 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``7478894``
      - ``.ci/run`` in a fresh clone, beside the slice's detailed routing
      - exit 0 in 14 min 19 s
+   * - ``ci-17``
+     - ``c6a0ac9``
+     - ``.ci/run`` in a fresh clone, beside the slice's sign-off run and the top's detailed routing
+     - exit 0 in 14 min 2 s
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
