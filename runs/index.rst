@@ -563,7 +563,7 @@ have only a typical view, so every figure that passes through one is an estimate
      - ``2fd572f`` (patches of ``7de7667``), on the ECO variant of ``slice-r13`` after its second pass
      - slice
      - raw record ECO to global routing and its repair there (``make eco-raw-place``); not routed (an earlier pass on
-       the variant before the second ECO pass read the same figures)
+       the variant before the second ECO pass read -37.7 fresh and the same figures after its repair)
      - -38.6 at global routing read fresh, -28.3 after the repair there (``u_decoder.parse_state[2]``, 112 endpoints
        inside the 20 ps margin)
      - -0.082 after the repair
