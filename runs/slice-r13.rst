@@ -88,8 +88,21 @@ Second ECO pass
 ---------------
 
 ``make views-slice NUM_CORES=8`` at ``54348a6`` runs ``touch-slice`` on the swapped variant and writes the views
-again. On the routed variant's own parasitics ``eco.tcl`` read +10.2 ps of setup and +3.6 ps of hold, found the 13
-slew misses and mended them with 9 buffers, and added 26 hold buffers (35 cells). Its incremental route stopped once
+again. On the routed variant's own parasitics ``eco.tcl`` read +10.2 ps of setup and +3.6 ps of hold, found 13 pins
+over its slew target (15% inside the limit) and buffered their 13 nets with 9 buffers, and added 26 hold buffers (35
+cells). Its incremental route stopped once
 on a pin without an access point (``DRT-1231`` on ``u_link.g_hint_slot[3].entry[23]``/SE, after 10 minutes) and ended
 clean on its second attempt, which routed that register's nets again too. The swap then read +10.4 ps of setup and
 +6.0 ps of hold and swapped nothing.
+
+``signoff run signoff/rlog_slice.toml -j 4 --record`` at ``c6a0ac9`` (54 minutes, beside the top's detailed routing
+and CI): **SIGNOFF OPEN rlog_slice**, 27 checks passed, open on ``electrical`` under its pending row::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 12 pins over; worst leafgate_739/SE 0.347 ns (at most 0.32), leafgate_660/SE 0.347 ns
+
+The pass left ``net16074`` as it was (53 loads behind ``wire16075``, a ``BUFx16f``), so its own repair did not count
+these pins among its 13, although both read the same extracted parasitics. Why the two timings differ on this net was
+not found in this session; the driver's own input slew, which buffering the net does not change, is the first thing to
+read. Setup +9.8 ps at SS and hold +5.8 ps at FF, IR 0.308%, clock skew 62.7 ps, port skew 33.5 ps, utilization 55.1%
+of 37,283 um2 and 61.6 mW; every other check passes. ``runs/signoff.csv`` holds this run's figures.
