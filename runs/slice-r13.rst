@@ -102,7 +102,10 @@ and CI): **SIGNOFF OPEN rlog_slice**, 27 checks passed, open on ``electrical`` u
             fail slew/func/SS: 12 pins over; worst leafgate_739/SE 0.347 ns (at most 0.32), leafgate_660/SE 0.347 ns
 
 The pass left ``net16074`` as it was (53 loads behind ``wire16075``, a ``BUFx16f``), so its own repair did not count
-these pins among its 13, although both read the same extracted parasitics. Why the two timings differ on this net was
-not found in this session; the driver's own input slew, which buffering the net does not change, is the first thing to
-read. Setup +9.8 ps at SS and hold +5.8 ps at FF, IR 0.308%, clock skew 62.7 ps, port skew 33.5 ps, utilization 55.1%
+these pins among its 13. The flow's own timing on the same database and parasitics reads the same misses
+(``report_check_types -max_slew`` at SS: ``leafgate_739/SE`` 347.0 ps), with 39.3 ps at the driver's output and
+35.7 fF of wire on the net, so the slew builds along the wire. ``eco.tcl`` logs ``EST-0027 no estimated parasitics.
+Using wire load models`` after its ``repair_design``: the repair judges nets by estimated parasitics, not by the
+extracted ones that the script reads, and without an estimate it sees this net's wire as nearly free. The likely fix is
+to estimate parasitics from the placement ahead of the repair; it was not tried in this session. Setup +9.8 ps at SS and hold +5.8 ps at FF, IR 0.308%, clock skew 62.7 ps, port skew 33.5 ps, utilization 55.1%
 of 37,283 um2 and 61.6 mW; every other check passes. ``runs/signoff.csv`` holds this run's figures.
