@@ -106,6 +106,9 @@ these pins among its 13. The flow's own timing on the same database and parasiti
 (``report_check_types -max_slew`` at SS: ``leafgate_739/SE`` 347.0 ps), with 39.3 ps at the driver's output and
 35.7 fF of wire on the net, so the slew builds along the wire. ``eco.tcl`` logs ``EST-0027 no estimated parasitics.
 Using wire load models`` after its ``repair_design``: the repair judges nets by estimated parasitics, not by the
-extracted ones that the script reads, and without an estimate it sees this net's wire as nearly free. The likely fix is
-to estimate parasitics from the placement ahead of the repair; it was not tried in this session. Setup +9.8 ps at SS and hold +5.8 ps at FF, IR 0.308%, clock skew 62.7 ps, port skew 33.5 ps, utilization 55.1%
+extracted ones that the script reads, and without an estimate it sees this net's wire as nearly free. A trial of
+``repair_design`` alone on a copy in memory of the final database (nothing written) found 5 slew misses on wire load
+models and none with ``estimate_parasitics -placement`` ahead of it, and left ``net16074`` as it was in both, so a
+placement estimate does not see the routed wire either. The repair needs the routed wire's own figures, or an
+estimate from global routes, to find this net. Setup +9.8 ps at SS and hold +5.8 ps at FF, IR 0.308%, clock skew 62.7 ps, port skew 33.5 ps, utilization 55.1%
 of 37,283 um2 and 61.6 mW; every other check passes. ``runs/signoff.csv`` holds this run's figures.
