@@ -45,7 +45,7 @@ SLICE_ROUTE := $(SLICE_GLOBAL_ROUTE)
 SLICE_FINAL := $(SLICE_ROUTE)
 SLICE_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_slice/eco_unroute.txt),$(SLICE_FINAL))
 SLICE_SWAP := $(call key,flow/scripts/eco_swap.tcl flow/scripts/vt_swap.tcl,$(SLICE_ECO))
-SLICE_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(SLICE_SWAP))
+SLICE_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(SLICE_SWAP))
 SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_TOUCH))
 
 TOP_SYNTH := $(call key,$(RTL_FILES) constraints/rlog_top.sdc flow/rlog_top/config.mk flow/scripts/top_blackbox.tcl $(COMMON_INPUTS),$(DONT_USE))
@@ -201,6 +201,9 @@ $(call stamps,rlog_$(1))/swap-$(call level_key,$(1),swap): | $(call stamps,rlog_
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=7_eco_swap
 	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	rm -rf $(BUILD_DIR)/rlog_$(1)/touch_base && mkdir -p $(BUILD_DIR)/rlog_$(1)/touch_base
+	cp $(call results_variant,rlog_$(1),eco)/6_final.odb $(call results_variant,rlog_$(1),eco)/6_final.spef \
+	  $(BUILD_DIR)/rlog_$(1)/touch_base/
 	touch $$@
 
 $(call stamps,rlog_$(1))/eco-$(call level_key,$(1),eco): | $(call stamps,rlog_$(1))/final-$(call level_key,$(1),final)
@@ -220,8 +223,10 @@ $(foreach level,slice top,$(eval $(call eco_stage,$(level))))
 # in run top-r7 the ECO read +0.9 ps and the routed result -107.3 ps, -5.3 ps after the swap, with a hold miss of
 # -6.8 ps at FF and 6 slew misses, and in run slice-r13 13 scan enable pins of leaf clock gates went from inside the
 # slew limit to 347 ps. A second pass of eco.tcl therefore repairs the routed, swapped variant on its own parasitics,
-# routes only what it changed, and swaps again.
-TOP_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(TOP_SWAP))
+# routes only what it changed, and swaps again. Its slew misses on routed wire are mended by eco_slew.tcl, which
+# reads them from the extracted parasitics; eco.tcl's repair_design does not see them (run slice-r13). The pass starts
+# from the swapped variant as the swap stage saved it (touch_base), so that a pass run again starts where the first did.
+TOP_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(TOP_SWAP))
 eco-top: touch-top
 eco-slice: touch-slice
 
@@ -232,11 +237,11 @@ touch-$(1): $(call stamps,rlog_$(1))/touch-$(call level_key,$(1),touch)
 
 $(call stamps,rlog_$(1))/touch-$(call level_key,$(1),touch): | $(call stamps,rlog_$(1))/swap-$(call level_key,$(1),swap)
 	rm -f $$(@D)/touch-*
-	rm -rf $(BUILD_DIR)/rlog_$(1)/touch_base && mkdir -p $(BUILD_DIR)/rlog_$(1)/touch_base
-	cp $(call results_variant,rlog_$(1),eco)/6_final.odb $(call results_variant,rlog_$(1),eco)/6_final.spef \
-	  $(BUILD_DIR)/rlog_$(1)/touch_base/
+	test -s $(BUILD_DIR)/rlog_$(1)/touch_base/6_final.odb -a -s $(BUILD_DIR)/rlog_$(1)/touch_base/6_final.spef
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(BUILD_DIR)/rlog_$(1)/touch_base ECO_UNROUTE_SEED= run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_touch
+	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(BUILD_DIR)/rlog_$(1)/touch_base run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=8_touch_slew
 	$$(call eco_route_loop,rlog_$(1),eco,incremental,,8_touch_route)
 	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report

@@ -784,7 +784,18 @@ parasitics can foresee (run ``top-r7``: +0.9 ps in the ECO, -107.3 ps routed, -5
 of -6.8 ps at FF and six slew misses; run ``slice-r13``: 13 scan enable pins of leaf clock gates at 347 ps against
 320). ``make touch-top`` and ``make touch-slice``, which ``eco-top`` and ``eco-slice`` include, therefore run
 ``eco.tcl`` once more on a copy of the swapped variant, route only the nets that it changed, and swap again (run
-``top-r7``: 26 cells, then +5.1 ps at SS and +6.1 ps at FF). The slice's views are written after this pass. The
+``top-r7``: 26 cells, then +5.1 ps at SS and +6.1 ps at FF). The pass starts from the swapped variant as the swap
+stage saved it (``build/LEVEL/touch_base``), so that a pass run again starts where the first one did.
+``eco.tcl``'s ``repair_design`` times the nets that it considers on wire load models (``EST-0027``), not on the
+extracted parasitics that the session has read, so slew that the routed wire builds goes unseen: in run
+``slice-r13`` the second pass left 12 scan enable pins on net ``net16074`` (53 leaf clock
+gates, its driver's own output slew 39 ps) at 347 ps, and neither wire load models nor a placement estimate ahead
+of the repair found the net. ``flow/scripts/eco_slew.tcl`` therefore runs after ``eco.tcl`` in this pass, reads the
+misses from the routed base's extracted parasitics as sign-off does, and splits each missing net: its loads over
+the largest missing pin's limit less ``ECO_SLEW_MARGIN`` (15%), or over their own limit where that is lower, go behind a new ``BUFx12f`` at their centroid (at the midpoint to the
+driver for a single load), which is legalized with every other cell locked and routed with the rest of the pass. A
+clock net is left to the tree, and a miss at a driver pin alone is reported and not mended there. The slice's views
+are written after this pass. The
 top's stages up to its routed base follow the slice's stages up to its routed base, which fix the slice's outline
 and pins, and only the top's ECO follows the slice's views, so a change in the slice's ECO redoes the top's ECO
 alone.
