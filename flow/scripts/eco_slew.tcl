@@ -96,7 +96,8 @@ proc pin_location {pin} {
   set name [get_full_name $pin]
   set term [$block findITerm $name]
   if {$term ne "NULL"} {
-    set box [[$term getInst] getBBox]
+    # the pin's own shapes, which on a hardened block lie far from the cell's centre
+    set box [$term getBBox]
   } else {
     set term [$block findBTerm $name]
     if {$term eq "NULL"} {
