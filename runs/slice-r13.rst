@@ -112,3 +112,20 @@ models and none with ``estimate_parasitics -placement`` ahead of it, and left ``
 placement estimate does not see the routed wire either. The repair needs the routed wire's own figures, or an
 estimate from global routes, to find this net. Setup +9.8 ps at SS and hold +5.8 ps at FF, IR 0.308%, clock skew 62.7 ps, port skew 33.5 ps, utilization 55.1%
 of 37,283 um2 and 61.6 mW; every other check passes. ``runs/signoff.csv`` holds this run's figures.
+
+Second ECO pass again, with the slew split
+------------------------------------------
+
+``flow/scripts/eco_slew.tcl`` (``1648218``, ``f0849d1``) now runs in this pass after ``eco.tcl``, and the pass starts
+from the swap stage's copy of the swapped variant (``build/rlog_slice/touch_base``, which held that copy from the
+pass above). ``make views-slice NUM_CORES=8`` at ``f0849d1`` (82 minutes) ran the pass again from that copy:
+``eco.tcl`` did as above (+10.2 ps of setup and +3.6 ps of hold at its start, 9 slew buffers on 13 nets, 26 hold
+buffers, 35 cells), and ``eco_slew.tcl`` read the 12 pins over 320 ps on the routed parasitics, all on
+``net16074``, and moved that net's 24 loads over 272 ps (15% inside the limit) behind ``eco_slew21052``, a
+``BUFx12f`` at their centroid (270.1, 27.9 um). The incremental route stopped once on the same pin as before
+(``DRT-1231`` on ``u_link.g_hint_slot[3].entry[23]``/SE) and ended clean on its second attempt. The swap read
++10.5 ps of setup and +6.0 ps of hold and swapped nothing.
+
+On the routed result the flow's own timing (``report_check_types -max_slew -max_capacitance -violators`` at both
+corners, extracted parasitics) reports no pin over its limit: ``leafgate_739/SE`` 57.7 ps (was 347), the new
+buffer's input 142.6 ps, ``leafgate_766/SE`` (left on the old net) 142.3 ps.

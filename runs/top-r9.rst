@@ -90,5 +90,5 @@ kernel after 38 minutes, in its second pass (2,542 violations after the first), 
 run (4 jobs) and CI in a fresh clone ran beside it, and the three together overran the machine's 47 GB. Detailed
 routing is to run again with nothing else of that size beside it.
 
-Not yet run: detailed routing to its end, the ECO and its second pass, ``signoff``, flat timing, the scan shift
-simulation.
+``make route-top NUM_CORES=8`` at ``f3004cc`` then ran detailed routing alone on the machine, from the same global
+routes: 0 violations after 18 passes (13,946 after the first), 60 minutes, a peak of 26.5 GB.
