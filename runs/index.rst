@@ -498,16 +498,17 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0 routing violations; DRC, LVS, slew and IR (0.323%) pass
      - 54.8% of 37,397 um2 (``signoff``)
    * - ``slice-r13``
-     - ``d3ba8ef`` (outline held to the die limit); second ECO pass from ``54348a6``
+     - ``d3ba8ef`` (outline held to the die limit); second ECO pass from ``54348a6``, again with
+       ``eco_slew.tcl`` at ``f0849d1``
      - slice
-     - views of the ECO variant after its swap; ``signoff --record`` at ``7fc5fa5``: SIGNOFF FAIL on 13 slew pins
-       (scan enable of leaf clock gates, 347 ps) and a stale pending row; second ECO pass being laid out
+     - views of the ECO variant after its second pass; ``signoff --record`` at ``a0bc1c8``: **SIGNOFF PASS**
+       (28 checks); earlier: FAIL at ``7fc5fa5`` (13 slew pins), OPEN at ``c6a0ac9`` (12 slew pins)
      - -0.3 placed; +0.07 at global routing after repair; -50.9 routed; +0.6 after the ECO's full route, +10.2 after
-       the swap; +10.8 (``signoff``)
+       the swap; +10.4 (``signoff``)
      - not read
-     - -2.0 routed; +3.6 (``signoff``)
+     - -2.0 routed; +6.0 (``signoff``)
      - 0
-     - 0 routing violations; DRC, LVS and IR (0.308%) pass; 13 slew pins
+     - 0 routing violations; DRC, LVS, slew (worst 298 ps) and IR (0.308%) pass
      - 55.1% of 37,283 um2 (``signoff``)
    * - ``top-r8``
      - ``0bad83d``, views of ``slice-r12``
@@ -763,6 +764,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``c6a0ac9``
      - ``.ci/run`` in a fresh clone, beside the slice's sign-off run and the top's detailed routing
      - exit 0 in 14 min 2 s
+   * - ``scan-slice-r13``
+     - ``a0bc1c8``
+     - ``make scan-shift-slice DB=.../rlog_slice/eco/6_final.odb SCAN_THREADS=2`` (the ECO variant of ``slice-r13``
+       after its second pass with ``eco_slew.tcl``)
+     - pass: 4 chains of 4,539 and 4,540 flops, 9,496 shift cycles, 216 s
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,

@@ -6,18 +6,18 @@ rlog_slice,bench_two_to_ten_lines_per_cycle,1.9997
 rlog_slice,bench_window_end_ns,3450.1
 rlog_slice,bench_window_start_ns,1450.3
 rlog_slice,bench_write_lines_per_cycle,1.9991
-rlog_slice,cell_area_um2,13519.8
+rlog_slice,cell_area_um2,13520.1
 rlog_slice,core_area_um2,35509.9
 rlog_slice,die_area_um2,37282.8
 rlog_slice,excepted_endpoints,0
 rlog_slice,exceptions,2
-rlog_slice,hold_slack_ns,0.005789
+rlog_slice,hold_slack_ns,0.006
 rlog_slice,period_ns,0.909
-rlog_slice,power_mw,61.5858
-rlog_slice,setup_slack_ns,0.009819
+rlog_slice,power_mw,61.5856
+rlog_slice,setup_slack_ns,0.010443
 rlog_slice,synth_cells,80779
 rlog_slice,timed_endpoints,77520
-rlog_slice,wire_length_um,878072
+rlog_slice,wire_length_um,878086
 rlog_top,bench_cycles,5670
 rlog_top,bench_window_end_ns,3456.5
 rlog_top,bench_window_start_ns,1456.7

@@ -129,3 +129,18 @@ buffers, 35 cells), and ``eco_slew.tcl`` read the 12 pins over 320 ps on the rou
 On the routed result the flow's own timing (``report_check_types -max_slew -max_capacitance -violators`` at both
 corners, extracted parasitics) reports no pin over its limit: ``leafgate_739/SE`` 57.7 ps (was 347), the new
 buffer's input 142.6 ps, ``leafgate_766/SE`` (left on the old net) 142.3 ps.
+
+``signoff run signoff/rlog_slice.toml -j 4 --record`` at ``a0bc1c8`` (59 minutes, beside the top's ECO), with the
+slew row taken out of ``signoff/pending``: **SIGNOFF PASS rlog_slice**, 28 checks passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record. An earlier run at ``f0849d1`` on the same layout, with the row still in,
+failed ``electrical`` only on the stale row ("nothing fails under the pending row") and was stopped after 32
+minutes. Figures of the run (``runs/signoff.csv`` holds them)::
+
+    setup +10.4 ps (SS), hold +6.0 ps (FF), 77,520 timed endpoints
+    slew: 0 pins over; worst input277/A 0.2979 ns at SS (at most 0.32)
+    capacitance: worst _108760_/Y 14.56 fF at FF (at most 23.04)
+    clock skew 62.7 ps, clock slew 47.5 ps, port skew 33.5 ps; static IR 0.308% (2.16 mV)
+    utilization 55.1% of 37,283 um2, 80,779 synthesized cells, 61.6 mW, wire 878,086 um
+    DRC on 82 of 406 windows; LVS by metal traced to pins; gatesim, equiv, bench, coverage, mutants pass
+
+``make scan-shift-slice`` on the same database (run ``scan-slice-r13``) shifts all 4 chains (9,496 shift cycles).
