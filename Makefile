@@ -45,7 +45,10 @@ SLICE_ROUTE := $(SLICE_GLOBAL_ROUTE)
 SLICE_FINAL := $(SLICE_ROUTE)
 SLICE_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_slice/eco_unroute.txt),$(SLICE_FINAL))
 SLICE_SWAP := $(call key,flow/scripts/eco_swap.tcl flow/scripts/vt_swap.tcl,$(SLICE_ECO))
-SLICE_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(SLICE_SWAP))
+# the scripts that the second ECO pass runs after eco.tcl, by level (see the touch stage below)
+touch_scripts_slice = flow/scripts/eco_slew.tcl
+touch_scripts_top = flow/scripts/eco_slew.tcl flow/scripts/eco_wire.tcl
+SLICE_TOUCH := $(call key,flow/scripts/eco.tcl $(touch_scripts_slice) flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(SLICE_SWAP))
 SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_TOUCH))
 
 TOP_SYNTH := $(call key,$(RTL_FILES) constraints/rlog_top.sdc flow/rlog_top/config.mk flow/scripts/top_blackbox.tcl $(COMMON_INPUTS),$(DONT_USE))
@@ -224,9 +227,11 @@ $(foreach level,slice top,$(eval $(call eco_stage,$(level))))
 # -6.8 ps at FF and 6 slew misses, and in run slice-r13 13 scan enable pins of leaf clock gates went from inside the
 # slew limit to 347 ps. A second pass of eco.tcl therefore repairs the routed, swapped variant on its own parasitics,
 # routes only what it changed, and swaps again. Its slew misses on routed wire are mended by eco_slew.tcl, which
-# reads them from the extracted parasitics; eco.tcl's repair_design does not see them (run slice-r13). The pass starts
+# reads them from the extracted parasitics; eco.tcl's repair_design does not see them (run slice-r13). At the top,
+# eco_wire.tcl also cuts long wires on paths that miss setup, which eco.tcl's repair_timing does not see either (run
+# top-r9); the slice met setup without it. The pass starts
 # from the swapped variant as the swap stage saved it (touch_base), so that a pass run again starts where the first did.
-TOP_TOUCH := $(call key,flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(TOP_SWAP))
+TOP_TOUCH := $(call key,flow/scripts/eco.tcl $(touch_scripts_top) flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(TOP_SWAP))
 eco-top: touch-top
 eco-slice: touch-slice
 
@@ -240,8 +245,9 @@ $(call stamps,rlog_$(1))/touch-$(call level_key,$(1),touch): | $(call stamps,rlo
 	test -s $(BUILD_DIR)/rlog_$(1)/touch_base/6_final.odb -a -s $(BUILD_DIR)/rlog_$(1)/touch_base/6_final.spef
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(BUILD_DIR)/rlog_$(1)/touch_base ECO_UNROUTE_SEED= run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=8_touch
-	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco BASE_RESULTS=$(CURDIR)/$(BUILD_DIR)/rlog_$(1)/touch_base run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=8_touch_slew
+	$(foreach script,$(touch_scripts_$(1)),$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco \
+	  BASE_RESULTS=$(CURDIR)/$(BUILD_DIR)/rlog_$(1)/touch_base run RUN_SCRIPT=$(CURDIR)/$(script) \
+	  RUN_LOG_NAME_STEM=8_touch_$(subst eco_,,$(basename $(notdir $(script)))) && ) true
 	$$(call eco_route_loop,rlog_$(1),eco,incremental,,8_touch_route)
 	cp $(call results_variant,rlog_$(1),eco)/6_1_fill.sdc $(call results_variant,rlog_$(1),eco)/6_final.sdc
 	$$(call orfs,rlog_$(1)) FLOW_VARIANT=eco do-6_report

@@ -764,6 +764,10 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``c6a0ac9``
      - ``.ci/run`` in a fresh clone, beside the slice's sign-off run and the top's detailed routing
      - exit 0 in 14 min 2 s
+   * - ``ci-18``
+     - ``41017c2``
+     - ``.ci/run`` in a fresh clone with an empty environment, beside the top's ECO route
+     - exit 0 in 17 min 28 s
    * - ``scan-slice-r13``
      - ``a0bc1c8``
      - ``make scan-shift-slice DB=.../rlog_slice/eco/6_final.odb SCAN_THREADS=2`` (the ECO variant of ``slice-r13``
