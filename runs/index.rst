@@ -551,14 +551,17 @@ have only a typical view, so every figure that passes through one is an estimate
      - not routed
      - die 651.02 x 317.52 um
    * - ``top-r9``
-     - ``e02c263`` (spine 67.2, strip 35.2 um), views of ``slice-r13`` before its second ECO pass
+     - ``e02c263`` (spine 67.2, strip 35.2 um); route at ``f3004cc``; ECO at ``f0849d1`` on the views of
+       ``slice-r13`` after its second pass with ``eco_slew.tcl``
      - top
-     - global routing; detailed routing killed at 38 minutes (out of memory beside sign-off and CI)
-     - 4 endpoints inside the 30 ps margin after the repair at global routing
+     - ECO variant after its second pass; not run through ``signoff`` (the first detailed routing was killed at 38
+       minutes, out of memory beside sign-off and CI, and ran again alone)
+     - 4 endpoints inside the 30 ps margin at global routing; -21.2 routed (flow's mode); -16.2 after the ECO and
+       swap; -9.3 after the second pass (``slice3/scan_in[3]``); flat func SS +7.5
      - not read
-     - 6.0 (the repair's margin, 173 buffers)
+     - -3.5 routed; +3.6 after the ECO; +6.3 after the second pass (flow's mode)
      - 0, 924,176 um
-     - not routed
+     - 0 routing violations (base, ECO, second pass); not run through ``signoff``
      - die 649.296 x 317.52 um (206,164 um2)
    * - ``slice-eco-raw-r2``
      - ``2fd572f`` (patches of ``7de7667``), on the ECO variant of ``slice-r13`` after its second pass
@@ -768,6 +771,12 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``41017c2``
      - ``.ci/run`` in a fresh clone with an empty environment, beside the top's ECO route
      - exit 0 in 17 min 28 s
+   * - ``scan-top-r9``
+     - ``1805d8c``
+     - ``make scan-shift-top DB=.../rlog_top/eco/6_final.odb SCAN_THREADS=3`` (the ECO variant of ``top-r9`` after
+       its second pass, with the slice of ``slice-r13``)
+     - pass: 20 chains, 0 to 15 through the slices, 16 to 18 of 3,756 and 3,757 flops, 19 of 79; 9,496 shift
+       cycles, 590 s
    * - ``scan-slice-r13``
      - ``a0bc1c8``
      - ``make scan-shift-slice DB=.../rlog_slice/eco/6_final.odb SCAN_THREADS=2`` (the ECO variant of ``slice-r13``

@@ -92,3 +92,47 @@ routing is to run again with nothing else of that size beside it.
 
 ``make route-top NUM_CORES=8`` at ``f3004cc`` then ran detailed routing alone on the machine, from the same global
 routes: 0 violations after 18 passes (13,946 after the first), 60 minutes, a peak of 26.5 GB.
+
+Timing ECO
+----------
+
+``make eco-top NUM_CORES=8`` (started by ``make`` at ``f0849d1`` once the slice's views of its second pass with
+``eco_slew.tcl`` were written; the final stage's report and GDS first). ``eco.tcl`` on the routed base read -21.2 ps
+of setup and -3.5 ps of hold in the flow's mode (scan free), buffered 89 slew misses with 92 buffers, swapped 6 cells,
+left -21.2 ps on one endpoint (``slice3/scan_in[3]``, where ``repair_timing`` made no move), and added 59 hold
+buffers (151 new or resized cells). The full route from the global routes ended clean on its first attempt. The swap
+on the routed variant read -16.2 ps of setup and +3.6 ps of hold and took 84 cells to SLVT, without a change of the
+worst setup endpoint.
+
+Read on that variant with the sign-off modes (``SIGNOFF_MODE``, flow's own timing on its extracted parasitics,
+``report_checks`` and ``report_check_types``; not a sign-off run):
+
+.. code-block:: text
+
+   func:  setup -16.2 ps at slice3/scan_in[3] (from the port scan_in[15], 131.6 ps in the stage behind
+          wire8783, a BUFx12f driving 41 fF); next slice3/scan_in[2] +6.2 ps; hold +3.6 ps
+   shift: setup met; hold +3.6 ps
+   slew:  15 pins over their limit, 14 of them slice data inputs over the views' 50 ps
+          (worst slice2/sp_hint_addr[0] 100.5 ps) and u_spine.forward_data[2518]/D at 375.1 ps against 320
+
+The second pass (``touch-top``, ``eco.tcl``, then ``eco_slew.tcl``): ``eco.tcl`` buffered 44 slew misses with 45
+buffers and added 13 hold buffers (58 cells); ``eco_slew.tcl`` then read no pin over its limit, since the nets that
+``eco.tcl`` had just changed read their pass-old parasitics there. The setup miss on ``slice3/scan_in[3]`` stays
+for this pass: ``flow/scripts/eco_wire.tcl`` (``1805d8c``), written for it after the pass had started, cuts that
+path's 79.5 ps wire to ``place22484/A`` with a buffer at its midpoint in a trial on a copy of the pass's placed
+database (not routed), and joins the top's pass from the next run of ``make eco-top``.
+
+The second pass then routed clean on its first incremental attempt (58 changed cells, 174 unchanged neighbours), and
+its swap read -9.3 ps of setup and +6.3 ps of hold in the flow's mode, swapping nothing. ``signoff`` has not run on
+this variant.
+
+Measured on the variant after the second pass:
+
+- ``signoff run signoff/rlog_top.toml --only parasitics -j 6 --out build/signoff/rlog_top_flat`` (3 minutes,
+  SIGNOFF PARTIAL, the extraction only) wrote the top's netlist and parasitics for the flat timing.
+- ``make own-flat-timing TOP_OUT=build/signoff/rlog_top_flat`` with the slice's sign-off folder of ``a0bc1c8``
+  (both netlists, both levels' extracted parasitics): func SS passes, setup +7.5 ps, hold +22.2 ps, insertion
+  delay 558.5 ps from the corner pin (at most 595) over 83,959 sinks, skew 70.5 ps over the assembled design (at most
+  100). The other sessions are in ``runs/top-r9-flat-timing.txt``.
+- ``make scan-shift-top DB=.../rlog_top/eco/6_final.odb SCAN_THREADS=3`` (run ``scan-top-r9``, with the slice's
+  final netlist): 20 chains shift, 9,496 shift cycles, 590 s.

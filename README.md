@@ -32,10 +32,13 @@ and does not provide, and only its SIGNOFF PASS signs a level off.
   shifts all four chains of its final netlist (run `scan-slice-r13`).
 * Top (`rlog_top`, run `top-r9`): global routing at the old outline did not converge (14,491 overflows after 20
   rounds, run `top-r8`), so the spine and the bottom strip were widened to 67.2 and 35.2 um (die 649.3 x 317.5 um,
-  `runs/top-r9.rst`, reviewed in `doc/design_review.rst`). On that outline global routing ends with no overflow, and
-  detailed routing, run alone on the machine, ends with no violation. Its timing ECO is being laid out; the top has
-  not run `signoff` on the new RTL. The clock tree's estimate of the slowest slice sink is 609.8 ps against the
-  595 ps insertion target, which the flat timing has yet to measure.
+  `runs/top-r9.rst`, reviewed in `doc/design_review.rst`). On that outline the top routes clean, and its timing ECO
+  and second ECO pass route clean too. The flat timing of both levels passes at func SS (setup +7.5 ps, insertion
+  delay 558.5 ps against 595, skew 70.5 ps over the assembled design; `runs/top-r9-flat-timing.txt`), and every
+  scan chain shifts (run `scan-top-r9`). The top has not run `signoff`: in the flow's own timing with the slice
+  views, one path (port `scan_in[15]` to `slice3/scan_in[3]`) misses setup by 9.3 ps on a long wire that the ECO's
+  repair does not see, and `flow/scripts/eco_wire.tcl`, which cuts such wires, joins the top's second pass from
+  its next run.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the new RTL, and the patched RTL
   passes every test of the bench (27 of 27, `make eco-raw-bench`, run `rtl-r2`). On the final slice of `slice-r13` it
   changes 1.33% of the cells and reads -28.3 ps of setup at global routing after its repair (run
@@ -64,20 +67,20 @@ of the old RTL (`064d016`) is open, since that layout no longer stands for the d
 | Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | 1.9991 with the bench's media model (write-dones within 16 cycles) and records of 16 to 48 bytes; 1.9991 with reads at 48 cycles and write-dones at 12 (scratch bench); pass | `signoff` run `fn-top-m3`; run `rate-latency-2` |
 | Rate with varied record lengths | as above | ten-word mix 1.9997, 2 to 10 words 1.9997, frequent closes 1.991; pass | `signoff` run `fn-top-m3` |
 | Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +10.4 ps, hold +6.0 ps; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
-| Core clock, top routed | 0.909 ns at SS, hold at FF | routed (run `top-r9`), its ECO being laid out, not signed off; open (old RTL: +4.3 ps, +6.1 ps, run `top-r7`) | none |
+| Core clock, top routed | 0.909 ns at SS, hold at FF | routed with its ECO (run `top-r9`), not run through `signoff`; the flow reads -9.3 ps of setup on one scan input path and +6.3 ps of hold; open (old RTL: +4.3 ps, +6.1 ps, run `top-r7`) | flow report, run `top-r9` |
 | Cells, slice | 81,000 | 80,779 synthesized; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
 | Slice utilization | 54%, die at most 37,300 um2 | 55.1% of 37,283 um2; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
 | Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 62.7 ps, 47.5 ps, 33.5 ps; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
 | Slice IR drop | at most 0.5% | 0.308% VDD; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
 | Slice slew | at most 0.32 ns | worst 0.298 ns at SS; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
 | Top IR drop, clocks and slew | IR at most 2%; port skew 45.45 ps; slew 0.32 ns | not laid out on the new RTL; open | none |
-| Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | not measured on the new RTL; open (old RTL: 560.4 ps and 82.6 ps) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
+| Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | 558.5 ps and 70.5 ps; pass (the top not yet signed off) | `scripts/flat_timing.tcl`, runs `top-r9` and `slice-r13`, commit `1805d8c` |
 | Flat timing across both levels | met at SS and FF in both modes | not measured on the new RTL; open (old RTL: -41.0 ps at func SS into slice3, `runs/top-r7-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.9% and 98.1%, top 99.0% and 98.3% | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 26 and 19; pass | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
 | SLVT share, channels | at most 32%; channels at most 12 um | not measured on the new RTL; open | none |
 | DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: detailed routing clean (run `top-r9`), not signed off; open | `signoff` run `slice-r13`, commit `a0bc1c8`; run `top-r9` |
-| Scan shift through every chain | every chain shifts | slice: 4 chains shift (run `scan-slice-r13`); top: not run on the new RTL; open | `make scan-shift-slice`, run `scan-slice-r13` |
+| Scan shift through every chain | every chain shifts | slice: 4 chains (run `scan-slice-r13`); top: 20 chains, 0 to 15 through the slices (run `scan-top-r9`); pass | `make scan-shift-slice`, `make scan-shift-top` |
 | Raw record ECO size | under 4% of the slice's cells | 1.33% at global routing, not routed; open (old RTL: 1.94%, run `slice-eco-raw-r1`) | `make eco-raw-place`, run `slice-eco-raw-r2` |
 | Raw record ECO, sign-off at both levels | as the frozen levels | not laid out on the new RTL; open (old RTL: slice setup -96.3 ps, run `slice-eco-raw-r1`) | none |
 | Summed IR drop, slice and top | at most 2.5% | not measured on the new RTL; open | none |
