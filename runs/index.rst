@@ -791,5 +791,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``, ``slice-r13.rst``, ``top-r9.rst`` (with ``top-r8`` and the trials ``top-x6`` to ``top-x8``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``, ``slice-r13.rst``, ``top-r9.rst`` (with ``top-r8`` and the trials ``top-x6`` to ``top-x8``, flat timing in ``top-r9-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

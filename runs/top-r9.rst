@@ -133,6 +133,7 @@ Measured on the variant after the second pass:
 - ``make own-flat-timing TOP_OUT=build/signoff/rlog_top_flat`` with the slice's sign-off folder of ``a0bc1c8``
   (both netlists, both levels' extracted parasitics): func SS passes, setup +7.5 ps, hold +22.2 ps, insertion
   delay 558.5 ps from the corner pin (at most 595) over 83,959 sinks, skew 70.5 ps over the assembled design (at most
-  100). The other sessions are in ``runs/top-r9-flat-timing.txt``.
+  100); shift SS and FF pass, func FF hold +6.0 ps (``runs/top-r9-flat-timing.txt``, 21 minutes for the four
+  sessions).
 - ``make scan-shift-top DB=.../rlog_top/eco/6_final.odb SCAN_THREADS=3`` (run ``scan-top-r9``, with the slice's
   final netlist): 20 chains shift, 9,496 shift cycles, 590 s.

@@ -40,9 +40,10 @@ and does not provide, and only its SIGNOFF PASS signs a level off.
   repair does not see, and `flow/scripts/eco_wire.tcl`, which cuts such wires, joins the top's second pass from
   its next run.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the new RTL, and the patched RTL
-  passes every test of the bench (27 of 27, `make eco-raw-bench`, run `rtl-r2`). On the final slice of `slice-r13` it
-  changes 1.33% of the cells and reads -28.3 ps of setup at global routing after its repair (run
-  `slice-eco-raw-r2`). It has not been routed, and `signoff/rlog_slice_eco.toml` and `signoff/rlog_top_eco.toml` have
+  passes every test of the bench (27 of 27, `make eco-raw-bench`, run `rtl-r2`). On the slice of `slice-r13` as it stood
+  before its second ECO pass ran again with `eco_slew.tcl`, it changes 1.33% of the cells and reads -28.3 ps of setup
+  at global routing after its repair (run `slice-eco-raw-r2`); it is to be placed again on the final slice. It has
+  not been routed, and `signoff/rlog_slice_eco.toml` and `signoff/rlog_top_eco.toml` have
   not run on it.
 * Function at both levels (RTL of `f606b1d`): lock, design, bench, coverage and mutants pass at each level (runs
   `fn-slice-m3` and `fn-top-m3`). The workload gives 1.9991 lines a cycle, and the rate mixes with ten-word records,
@@ -54,8 +55,8 @@ Scripts that only the old layouts needed stay in the tree outside the build and 
 the slice's ECO routing in runs `slice-r9` to `slice-r11` is `flow/retired/slice_r11_eco_unroute.txt`, and it runs
 at commit `fda0ec0`. Open items are listed in `signoff/pending`, known weaknesses of the testbench in
 `doc/verification.rst`, and the review findings on the clock plan in `doc/design_review.rst`. CI took 19 min 38 s
-in a fresh clone at commit `be07860` (run `ci-15`), beside the slice's detailed routing, and 14 min 2 s at commit
-`c6a0ac9` (run `ci-17`).
+in a fresh clone at commit `be07860` (run `ci-15`), beside the slice's detailed routing, 14 min 2 s at commit
+`c6a0ac9` (run `ci-17`), and 17 min 28 s at commit `41017c2` (run `ci-18`), beside the top's ECO route.
 
 ## Targets and results
 
@@ -75,7 +76,7 @@ of the old RTL (`064d016`) is open, since that layout no longer stands for the d
 | Slice slew | at most 0.32 ns | worst 0.298 ns at SS; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
 | Top IR drop, clocks and slew | IR at most 2%; port skew 45.45 ps; slew 0.32 ns | not laid out on the new RTL; open | none |
 | Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | 558.5 ps and 70.5 ps; pass (the top not yet signed off) | `scripts/flat_timing.tcl`, runs `top-r9` and `slice-r13`, commit `1805d8c` |
-| Flat timing across both levels | met at SS and FF in both modes | not measured on the new RTL; open (old RTL: -41.0 ps at func SS into slice3, `runs/top-r7-flat-timing.txt`) | `scripts/flat_timing.tcl`, runs `top-r7` and `slice-r11` |
+| Flat timing across both levels | met at SS and FF in both modes | func SS setup +7.5 ps, hold +22.2; func FF hold +6.0; shift SS and FF met; pass on the top after its second pass (to run again after the pass with `eco_wire.tcl`) | `scripts/flat_timing.tcl`, runs `top-r9` and `slice-r13`, `runs/top-r9-flat-timing.txt` |
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.9% and 98.1%, top 99.0% and 98.3% | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 26 and 19; pass | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
 | SLVT share, channels | at most 32%; channels at most 12 um | not measured on the new RTL; open | none |
