@@ -10,8 +10,8 @@ replay merge and the register port around four copies of the hardened slice `rlo
 
 ![Routed top](runs/rlog_top_route.png)
 
-The routed top of run `top-r7` (ECO variant, RTL of `064d016`): the four slices in dark grey around the spine, the bottom strip below
-them, and the top's cells coloured by unit. The picture is drawn by `scripts/layout_boxes.tcl` and
+The routed top of run `top-r9` (ECO variant after its second pass, RTL of `f606b1d`, spine 67.2 um): the four slices in
+dark grey around the spine, the bottom strip below them, and the top's cells coloured by unit. The picture is drawn by `scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py`.
 
 ## Release 1.0
