@@ -10,6 +10,7 @@ module oldline_buffer
   input  logic [15:0]           reg_hint_timeout,
   input  logic                  hint_discard,
   output logic                  discard_done,
+  input  logic                  oldest_written,
   output logic [6:0]            hints_live,
   output logic [6:0]            hints_dropped,
   output logic                  idle,
@@ -482,7 +483,10 @@ module oldline_buffer
     logic       waiting;
     logic       expire;
     logic       discard;
+    logic       served;
+    logic       retire;
     logic       unhinted;
+    logic       read_here;
     logic       read_frees;
     logic [3:0] hints_kept;
     logic [3:0] hints_next;
@@ -496,15 +500,22 @@ module oldline_buffer
     assign waiting = filled[entry] && !claim[entry] && live[entry];
     assign expire = waiting && !looked_up && (age[entry] == AGE_LIMIT || mode_change);
     assign discard = discard_now && busy[entry] && !marked[entry];
-    assign drop[entry] = (discard && live[entry]) || expire;
-    assign unhinted = discard || expire;
 
-    // A write takes every hint on the entry. Each hint taken before the write is retired with the write's record,
-    // after which software may rewrite the home copy, so none of them may keep the line.
+    // An entry that a write has read keeps its line for the hints left on it until the next write of OLDEST,
+    // which may retire that write's record and so every hint taken before it. A lookup in the same cycle
+    // holds the line: a hint that joins is not retired by any record yet, and a write that takes the entry
+    // has a live record, so each keeps the home copy in place until a later write of OLDEST.
+    assign retire = oldest_written && served && !looked_up;
+    assign drop[entry] = ((discard || retire) && live[entry]) || expire;
+    assign unhinted = discard || expire || retire;
+
+    // A write takes one hint from the count.
     always_comb begin
       hints_kept = hints[entry];
-      if (unhinted || taken) begin
+      if (unhinted) begin
         hints_kept = 4'd0;
+      end else if (taken && live[entry]) begin
+        hints_kept = hints[entry] - 4'd1;
       end
     end
 
@@ -519,8 +530,10 @@ module oldline_buffer
       end
     end
 
-    // a fresh hit frees its entry, a claimed one is kept for hints that joined while its write waited
-    assign read_frees = head_claim ? (claim[entry] && hints[entry] == 4'd0) : hit_onehot[entry];
+    // A read takes the last hint of an entry that it hits fresh, and a claimed entry is read with none.
+    assign read_here = head_claim ? claim[entry] : hit_onehot[entry];
+    assign read_frees = head_claim ? (claim[entry] && hints[entry] == 4'd0) :
+                                     (hit_onehot[entry] && hints[entry] <= 4'd1);
 
     // freed after its last read, when dropped once filled, and when a marked entry's fill lands
     assign release_entry = (read_go && read_frees) ||
@@ -532,6 +545,7 @@ module oldline_buffer
         busy[entry] <= 1'b0;
         marked[entry] <= 1'b0;
         filled[entry] <= 1'b0;
+        served <= 1'b0;
         hints[entry] <= 4'd0;
         age[entry] <= 3'd0;
       end else begin
@@ -540,16 +554,21 @@ module oldline_buffer
           busy[entry] <= 1'b1;
           marked[entry] <= 1'b0;
           filled[entry] <= 1'b0;
+          served <= 1'b0;
         end else if (release_entry) begin
           busy[entry] <= 1'b0;
           marked[entry] <= 1'b0;
           filled[entry] <= 1'b0;
+          served <= 1'b0;
         end else begin
           if (discard && !filled[entry] && !claim[entry]) begin
             marked[entry] <= 1'b1;
           end
           if (fill_done[entry]) begin
             filled[entry] <= 1'b1;
+          end
+          if (read_go && read_here) begin
+            served <= 1'b1;
           end
         end
         if (alloc_onehot[entry] || looked_up || !waiting) begin

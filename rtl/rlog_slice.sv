@@ -89,6 +89,7 @@ module rlog_slice
   logic        replay_mode;
   logic        mode_change;
   logic        discard_done;
+  logic        oldest_written;
   logic [31:0] reg_log_base;
   logic [31:0] reg_log_blocks;
   logic [31:0] reg_tail;
@@ -293,6 +294,7 @@ module rlog_slice
     .reg_flush_timeout (reg_flush_timeout),
     .hint_discard      (hint_discard),
     .discard_done      (discard_done),
+    .oldest_written    (oldest_written),
     .tail_index        (tail_index),
     .tail_at_block_start (tail_at_block_start),
     .durable_index     (durable_index),
@@ -324,6 +326,7 @@ module rlog_slice
     .reg_hint_timeout  (reg_hint_timeout),
     .hint_discard      (hint_discard),
     .discard_done      (discard_done),
+    .oldest_written    (oldest_written),
     .hints_live        (hints_live),
     .hints_dropped     (hints_dropped),
     .idle              (buffer_idle),

@@ -93,6 +93,7 @@ module slice_link
   output logic [15:0]                     reg_flush_timeout,
   output logic                            hint_discard,
   input  logic                            discard_done,
+  output logic                            oldest_written,
 
   // register sources in other units
   input  logic [31:0]                     tail_index,
@@ -633,6 +634,17 @@ module slice_link
   end
 
   assign hint_discard = discard_pending && discard_ahead == 3'd0;
+
+  // A write of OLDEST may retire the records of writes that read a buffered line, and with them the hints taken
+  // before those writes. The buffer drops such lines in the cycle after this register, before the acknowledgement
+  // leaves the slice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_written <= 1'b0;
+    end else begin
+      oldest_written <= write_done && access_offset == OFFSET_OLDEST;
+    end
+  end
 
   // hint drop counter
   logic [16:0] expired_sum;

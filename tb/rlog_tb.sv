@@ -2595,8 +2595,7 @@ module rlog_tb;
       wait_writes();
       wait_cycles(60);
       for (int k = 0; k < 4; k++) begin
-        // the write takes every hint taken before it, so none of the line's hints stays live
-        crowded_live[k] = 0;
+        crowded_live[k] = repeats[k] > 1 ? 1 : 0;
         if (line_reads(crowded[k], since) != 0)
           fail($sformatf("slice %0d: a line hinted %0d times was fetched again by its write", k, repeats[k]));
         register_check(slice_register(k, HINTS_LIVE), 32'(depth[k] + crowded_live[k]), 32'hFFFF_FFFF,
@@ -3203,7 +3202,7 @@ module rlog_tb;
       id = push_hint(2'b11, a, a);
       push_write(2'b11, a, a, 5'd1, 5'd1, make_line(a, 5), make_line(a, 7), id, 40);
       commit_and_wait(5'd1);
-      expect_line_reads(a, 2, "both_lanes");
+      expect_line_reads(a, 1, "both_lanes");
     endtask
 
     task case_discard_after_hint();
@@ -3551,7 +3550,7 @@ module rlog_tb;
       push_write(2'b01, a, '0, 5'd18, 5'd0, make_line(a, 4), '0, hints_pushed - 1, 1);
       push_write(2'b01, a, '0, 5'd18, 5'd0, make_line(a, 10), '0, hints_pushed - 1, 3);
       commit_and_wait(5'd18);
-      expect_line_reads(a, 2, "same_line_hhww");
+      expect_line_reads(a, 1, "same_line_hhww");
     endtask
 
     task case_same_line_hwhw();
