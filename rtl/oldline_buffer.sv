@@ -502,10 +502,10 @@ module oldline_buffer
     assign discard = discard_now && busy[entry] && !marked[entry];
 
     // An entry that a write has read keeps its line for the hints left on it until the next write of OLDEST,
-    // which may retire that write's record and so every hint taken before it. A lookup in the same cycle
-    // holds the line: a hint that joins is not retired by any record yet, and a write that takes the entry
-    // has a live record, so each keeps the home copy in place until a later write of OLDEST.
-    assign retire = oldest_written && served && !looked_up;
+    // which may retire that write's record and so every hint taken before it. A lookup in the same cycle, or a
+    // write that holds the claim, keeps the line: a hint that joins is not retired by any record yet, and a
+    // write that takes the entry has a live record, so each keeps the home copy in place until a later write.
+    assign retire = oldest_written && served && !looked_up && !claim[entry];
     assign drop[entry] = ((discard || retire) && live[entry]) || expire;
     assign unhinted = discard || expire || retire;
 

@@ -635,14 +635,14 @@ module slice_link
 
   assign hint_discard = discard_pending && discard_ahead == 3'd0;
 
-  // A write of OLDEST may retire the records of writes that read a buffered line, and with them the hints taken
-  // before those writes. The buffer drops such lines in the cycle after this register, before the acknowledgement
-  // leaves the slice.
+  // A write that moves OLDEST may retire the records of writes that read a buffered line, and with them the hints
+  // taken before those writes. The buffer drops such lines in the cycle after this register, before the
+  // acknowledgement leaves the slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest_written <= 1'b0;
     end else begin
-      oldest_written <= write_done && access_offset == OFFSET_OLDEST;
+      oldest_written <= write_done && access_offset == OFFSET_OLDEST && access_data != reg_oldest;
     end
   end
 

@@ -2,10 +2,10 @@ const
   ENTRIES: 2;
   LINES: 2;
   QUEUE_DEPTH: 2;
-  HINT_BUDGET: 2;
+  HINT_BUDGET: 3;
   WRITE_BUDGET: 2;
   DISCARD_BUDGET: 1;
-  TIMEOUT: 2;
+  TIMEOUT: 4;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -23,6 +23,7 @@ type
     line: line_t;
     refs: refs_t;
     bound: boolean;
+    served: boolean;
     requested: boolean;
     low_valid: boolean;
     high_valid: boolean;
@@ -74,6 +75,8 @@ var
   writes_left: 0..WRITE_BUDGET;
   discards_left: 0..DISCARD_BUDGET;
   discard_pending: boolean;
+  oldest_written: boolean;
+  oldest_met_lookup: boolean;
 
 function filled(e: entry_t): boolean;
 begin
@@ -99,6 +102,7 @@ begin
   undefine entry[e].line;
   undefine entry[e].refs;
   undefine entry[e].bound;
+  undefine entry[e].served;
   undefine entry[e].requested;
   undefine entry[e].low_valid;
   undefine entry[e].high_valid;
@@ -113,6 +117,7 @@ begin
   entry[e].line := l;
   entry[e].refs := refs;
   entry[e].bound := bound;
+  entry[e].served := false;
   entry[e].requested := true;
   entry[e].low_valid := false;
   entry[e].high_valid := false;
@@ -275,6 +280,8 @@ begin
   writes_left := WRITE_BUDGET;
   discards_left := DISCARD_BUDGET;
   discard_pending := false;
+  oldest_written := false;
+  oldest_met_lookup := false;
 end;
 
 -- one clock cycle of the buffer, with this cycle's port and media inputs
@@ -293,11 +300,13 @@ rule "cycle"
 var
   beat: beat_r;
   touched: array[entry_t] of boolean;
+  looked_up: array[entry_t] of boolean;
   e: 0..ENTRIES;
   l: line_t;
 begin
   for i: entry_t do
     touched[i] := false;
+    looked_up[i] := false;
   end;
 
   -- media beat, the home copy is sampled when the answer starts
@@ -340,8 +349,11 @@ begin
           e := live_match(l);
           if e != ENTRIES then
             entry[e].bound := true;
-            entry[e].refs := 0;
+            if entry[e].refs > 0 then
+              entry[e].refs := entry[e].refs - 1;
+            end;
             touched[e] := true;
+            looked_up[e] := true;
           else
             e := first_free();
             if e = ENTRIES then
@@ -361,6 +373,7 @@ begin
           if entry[e].refs = 0 then
             release(e);
           else
+            entry[e].served := true;
             entry[e].timer := 0;
             touched[e] := true;
           end;
@@ -412,6 +425,7 @@ begin
           entry[e].refs := 1;
           touched[e] := true;
         end;
+        looked_up[e] := true;
         if touched[e] & filled(e) & !entry[e].bound then
           entry[e].timer := 0;
         end;
@@ -441,6 +455,23 @@ begin
       end;
     end;
 
+  end;
+
+  -- the write of OLDEST drops every served entry that no lookup or waiting write holds in this cycle
+  if oldest_written then
+    for i: entry_t do
+      if entry[i].status = LIVE then
+        if entry[i].served & !looked_up[i] & !entry[i].bound then
+          entry[i].refs := 0;
+          if !entry[i].bound then
+            release(i);
+          end;
+        elsif entry[i].served then
+          oldest_met_lookup := true;
+        end;
+      end;
+    end;
+    oldest_written := false;
   end;
 
   -- unclaimed hinted entries time out
@@ -475,10 +506,12 @@ end;
 end;
 
 -- host actions between cycles
+-- the OLDEST write reaches the buffer in the next cycle, before its acknowledgement
 rule "retire oldest record"
-  log_count > 0
+  log_count > 0 & !oldest_written
 ==>
 begin
+  oldest_written := true;
   if log_count = 2 then
     log[0] := log[1];
   end;
@@ -496,7 +529,7 @@ end;
 
 ruleset l: line_t do
 rule "write home copy"
-  (unpaired_hints[l] = 0 | !hints_live()) & !write_pending(l) & !logged(l)
+  (unpaired_hints[l] = 0 | !hints_live()) & !write_pending(l) & !logged(l) & !oldest_written
 ==>
 begin
   home[l] := 1 - home[l];
@@ -544,6 +577,15 @@ cover "second beat in the holding register"
 
 cover "two records of one line"
   log_count = 2 & log[0].line = log[1].line;
+
+cover "served entry kept for a later hint"
+  exists e: entry_t do entry[e].status = LIVE & entry[e].served & entry[e].refs > 0 end;
+
+cover "write of OLDEST with a served entry"
+  oldest_written & exists e: entry_t do entry[e].status = LIVE & entry[e].served end;
+
+cover "served entry looked up in the cycle of a write of OLDEST"
+  oldest_met_lookup;
 
 cover "home copy rewritten with both lines hinted"
   home[0] = 1 & hints_left = 0;
