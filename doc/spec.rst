@@ -498,11 +498,25 @@ write fetches on demand. A hint waits while the two-entry line read queue is ful
 for a write that misses.
 
 A write looks up only after every hint taken before it, or in the same cycle, has looked up. Writes are looked up and
-read in port order. At its first lookup a write that matches takes every hint from the count, since every hint taken
-before it is retired with its record, and holds the entry's claim until its read. A write that misses takes a free
-entry, sends a line read and holds the claim. It stalls only the write path, and hint lookups, fills and time-outs go
-on. The write reads both SRAMs in the first even cycle in which the entry is filled and the encoder is ready. An entry
-is freed at the clock edge that ends its read when no hint remains.
+read in port order. At its first lookup a write that matches takes one hint from the count, if any, and holds the
+entry's claim until its read. A write that misses takes a free entry, sends a line read and holds the claim. It stalls
+only the write path, and hint lookups, fills and time-outs go on. The write reads both SRAMs in the first even cycle in
+which the entry is filled and the encoder is ready. An entry is freed at the clock edge that ends its read when no
+hint remains. Otherwise it is kept as served, so that a line written again while an earlier write of it is in flight
+reads the same home copy.
+
+Every hint taken before a write is retired with the write's record, and a record is retired only by a write that
+moves ``OLDEST``. Such a write drops a served entry when the record of the write that first read the entry may lie
+before the new ``OLDEST``. The buffer dates each served entry by the epoch of 16 tail blocks in which it was first
+read (2 bits, the epoch counted from the allocator's block steps), and an entry first read four epochs back, which
+such a date can no longer tell apart, is marked undated. The link writes the distance from the new ``OLDEST`` to the
+tail (64 standing for 64 or more) two cycles after the register is written. In the next cycle the buffer sets a drop
+for each epoch that began more than that distance back, and in the cycle after that it drops every served entry of
+such an epoch and every undated one. The entries are free at its end, before the acknowledgement, which crosses
+the spine and the register clock's synchronizer, reaches the register port. A write of ``OLDEST`` with its present value drops nothing. The drops are counted in
+``HINTS_EXPIRED``. An entry that a hint or write looks up in the cycle of the drop, or that a waiting write holds, is
+kept, since the hint that joins it is retired only by a later write's record and the write that holds it has a live
+record.
 
 Fill beats need no ready, and the buffer takes one beat every cycle. Each half of a fill is written in the first odd
 cycle at or after its beat arrives. A beat that arrives in an odd cycle is written at once, and one that arrives in an
@@ -571,8 +585,8 @@ The decoder sends a record's hint when it reads header word 1, and looks the lin
 record's hint overlaps the current record's fetch. The ``HINT_TIMEOUT`` window applies to these hints as to those of the
 hint port. The expansion waits while the output stage is full, so under a short ``HINT_TIMEOUT`` with ``rp_ready`` held
 low a good record's hint can expire before its lookup. The hint is then counted in ``HINTS_EXPIRED``, and the lookup
-fetches the line again. A record that is malformed or cut off leaves its hint in the buffer, where it expires through
-``HINT_TIMEOUT``, unless the lookup of an earlier record of the same line has taken it. A record is malformed when its
+fetches the line again. A record that is malformed or cut off leaves one hint in the buffer, which expires through
+``HINT_TIMEOUT``. A record is malformed when its
 length is outside 2 to 11 or its raw flag is set, when a marker has nonzero tags or a length other than 2, when a
 descriptor has bit 3 or 7 set or a run field that disagrees with the tags, or when its length is not
 ``2 + ceil((n + sum k_i) / 8)``. Pad bytes and the zero high header bits are not checked. Every record before a
@@ -667,12 +681,10 @@ crossbar and the decoder's block buffer carry most of the area.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f606b1d``. It was first frozen at ``064d016``, after the slice's final netlist matched
-the RTL in the sign-off comparison (run ``slice-r7``) and the top's structure check found no unlisted constant output
-(run ``top-r2``). The slice's register arrays are packed, so that synthesis keeps each flip-flop by name, and the
-top's ``med*_out_addr[34]`` carries the carry of ``LOG_BASE + b``. The changes from ``064d016`` to ``f606b1d`` mend
-seven faults that verification found, each with a test that fails on the old RTL (run record ``rtl-r2``). An RTL
-change needs a reason from a report, a review or a failing test, given in its commit message and its run record.
+The RTL is frozen at commit ``e9b1556``. The layouts of both levels, their views, the hand-off set and the raw record
+ECO's patches in ``eco/`` are built on it, and ``runs/index.rst`` names the runs. An RTL change needs a reason from a
+report, a review or a failing test, given in its commit message and its run record (``runs/rtl-r3.rst`` for the
+present freeze).
 
 Raw records (ECO build)
 -----------------------

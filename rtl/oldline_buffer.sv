@@ -11,6 +11,8 @@ module oldline_buffer
   input  logic                  hint_discard,
   output logic                  discard_done,
   input  logic                  oldest_written,
+  input  logic [6:0]            oldest_distance,
+  input  logic                  tail_step,
   output logic [6:0]            hints_live,
   output logic [6:0]            hints_dropped,
   output logic                  idle,
@@ -473,6 +475,40 @@ module oldline_buffer
     end
   end
 
+  // Epochs of 16 tail blocks date the writes that read an entry. A write of OLDEST that lies d blocks behind the
+  // tail drops the entries first read in an epoch that began more than d blocks back, since that write's record
+  // may lie before the new OLDEST. An entry first read four epochs back has no date and any write of OLDEST drops it.
+  logic       step_seen;
+  logic [3:0] epoch_blocks;
+  logic [1:0] epoch;
+  logic       epoch_wrap;
+  logic [3:0] epoch_drop;
+  logic       undated_drop;
+
+  assign epoch_wrap = step_seen && epoch_blocks == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_seen <= 1'b0;
+      epoch_blocks <= 4'd0;
+      epoch <= 2'd0;
+      epoch_drop <= 4'd0;
+      undated_drop <= 1'b0;
+    end else begin
+      step_seen <= tail_step;
+      if (step_seen) begin
+        epoch_blocks <= epoch_blocks + 4'd1;
+      end
+      if (epoch_wrap) begin
+        epoch <= epoch + 2'd1;
+      end
+      for (int dated = 0; dated < 4; dated++) begin
+        epoch_drop[dated] <= oldest_written && 7'({epoch - 2'(dated), epoch_blocks}) > oldest_distance;
+      end
+      undated_drop <= oldest_written;
+    end
+  end
+
   // entry state
   logic [ENTRIES-1:0] drop;
 
@@ -484,6 +520,8 @@ module oldline_buffer
     logic       expire;
     logic       discard;
     logic       served;
+    logic [1:0] served_epoch;
+    logic       undated;
     logic       retire;
     logic       unhinted;
     logic       read_here;
@@ -501,11 +539,11 @@ module oldline_buffer
     assign expire = waiting && !looked_up && (age[entry] == AGE_LIMIT || mode_change);
     assign discard = discard_now && busy[entry] && !marked[entry];
 
-    // An entry that a write has read keeps its line for the hints left on it until the next write of OLDEST,
-    // which may retire that write's record and so every hint taken before it. A lookup in the same cycle, or a
-    // write that holds the claim, keeps the line: a hint that joins is not retired by any record yet, and a
+    // An entry that a write has read keeps its line for the hints left on it until a write of OLDEST that may
+    // retire that write's record, and with it every hint taken before the write. A lookup in the same cycle, or
+    // a write that holds the claim, keeps the line: a hint that joins is not retired by any record yet, and a
     // write that takes the entry has a live record, so each keeps the home copy in place until a later write.
-    assign retire = oldest_written && served && !looked_up && !claim[entry];
+    assign retire = served && (undated ? undated_drop : epoch_drop[served_epoch]) && !looked_up && !claim[entry];
     assign drop[entry] = ((discard || retire) && live[entry]) || expire;
     assign unhinted = discard || expire || retire;
 
@@ -546,6 +584,8 @@ module oldline_buffer
         marked[entry] <= 1'b0;
         filled[entry] <= 1'b0;
         served <= 1'b0;
+        served_epoch <= 2'd0;
+        undated <= 1'b0;
         hints[entry] <= 4'd0;
         age[entry] <= 3'd0;
       end else begin
@@ -567,8 +607,12 @@ module oldline_buffer
           if (fill_done[entry]) begin
             filled[entry] <= 1'b1;
           end
-          if (read_go && read_here) begin
+          if (read_go && read_here && !served) begin
             served <= 1'b1;
+            served_epoch <= epoch;
+            undated <= 1'b0;
+          end else if (epoch_wrap && served_epoch == epoch + 2'd1) begin
+            undated <= 1'b1;
           end
         end
         if (alloc_onehot[entry] || looked_up || !waiting) begin

@@ -90,6 +90,8 @@ module rlog_slice
   logic        mode_change;
   logic        discard_done;
   logic        oldest_written;
+  logic [6:0]  oldest_distance;
+  logic        tail_step;
   logic [31:0] reg_log_base;
   logic [31:0] reg_log_blocks;
   logic [31:0] reg_tail;
@@ -295,6 +297,7 @@ module rlog_slice
     .hint_discard      (hint_discard),
     .discard_done      (discard_done),
     .oldest_written    (oldest_written),
+    .oldest_distance   (oldest_distance),
     .tail_index        (tail_index),
     .tail_at_block_start (tail_at_block_start),
     .durable_index     (durable_index),
@@ -327,6 +330,8 @@ module rlog_slice
     .hint_discard      (hint_discard),
     .discard_done      (discard_done),
     .oldest_written    (oldest_written),
+    .oldest_distance   (oldest_distance),
+    .tail_step         (tail_step),
     .hints_live        (hints_live),
     .hints_dropped     (hints_dropped),
     .idle              (buffer_idle),
@@ -422,6 +427,7 @@ module rlog_slice
     .reg_flush_timeout (reg_flush_timeout),
     .tail_index        (tail_index),
     .tail_at_block_start (tail_at_block_start),
+    .tail_step         (tail_step),
     .durable_index     (durable_index),
     .words_logged      (words_logged),
     .oldest_stall      (oldest_stall),

@@ -94,6 +94,7 @@ module slice_link
   output logic                            hint_discard,
   input  logic                            discard_done,
   output logic                            oldest_written,
+  output logic [6:0]                      oldest_distance,
 
   // register sources in other units
   input  logic [31:0]                     tail_index,
@@ -636,14 +637,33 @@ module slice_link
   assign hint_discard = discard_pending && discard_ahead == 3'd0;
 
   // A write that moves OLDEST may retire the records of writes that read a buffered line, and with them the hints
-  // taken before those writes. The buffer drops such lines in the cycle after this register, before the
-  // acknowledgement leaves the slice.
+  // taken before those writes. The buffer is told how far the new value lies behind the tail two cycles after the
+  // write and drops such lines in the cycle after that, long before the acknowledgement reaches the register port.
+  logic        oldest_moved;
+  logic [31:0] oldest_new;
+  logic [31:0] tail_ahead;
+  logic [31:0] oldest_gap;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      oldest_moved <= 1'b0;
       oldest_written <= 1'b0;
     end else begin
-      oldest_written <= write_done && access_offset == OFFSET_OLDEST && access_data != reg_oldest;
+      oldest_moved <= write_done && access_offset == OFFSET_OLDEST && access_data != reg_oldest;
+      oldest_written <= oldest_moved;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_new <= access_data;
+  end
+
+  // blocks from the new OLDEST up to the tail, 64 standing for 64 or more
+  assign tail_ahead = tail_index - oldest_new;
+  assign oldest_gap = (tail_index >= oldest_new) ? tail_ahead : tail_ahead + reg_log_blocks;
+
+  always_ff @(posedge clk) begin
+    oldest_distance <= (oldest_gap > 32'd63) ? 7'd64 : oldest_gap[6:0];
   end
 
   // hint drop counter

@@ -16,6 +16,7 @@ module tail_allocator
   input  logic [15:0]                reg_flush_timeout,
   output logic [31:0]                tail_index,
   output logic                       tail_at_block_start,
+  output logic                       tail_step,
   output logic [31:0]                durable_index,
   output logic [31:0]                words_logged,
   output logic                       oldest_stall,
@@ -191,6 +192,7 @@ module tail_allocator
 
   assign index_wrapped = (index_after == last_index) ? '0 : index_after + 32'd1;
   assign index_shift = block_step || warm_shift;
+  assign tail_step = index_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
