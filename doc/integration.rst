@@ -5,18 +5,12 @@ Fumitory-RLOG is delivered as one hard macro, ``rlog_top``, which holds four pla
 ``rlog_slice`` around its spine. The chip places ``rlog_top`` as a block, connects its bottom-edge ports to the CXL
 transaction layer and the register bus, its side ports to the four media channel controllers, and its bumps to the
 supply. The slice is handed over as well, because the top's GDS and timing views are built from it and an ECO set
-replaces it. Figures below name the run that measured them. Runs ``slice-r11`` (ECO variant, signed off) and
-``top-r7`` (ECO variant, commit ``cec41e3``, built on the views of ``slice-r11``) are the last routed databases of
-both levels, and the hand-off set of run ``handoff-r7`` is made from them. Tables below that still name
-``slice-r7``, ``slice-r8``, ``top-r2`` or ``top-r3`` have not been measured again. The design is not signed off
-(README, release 1.0), and every figure that misses its limit is also listed under open items at the end.
+replaces it. Figures below name the run that measured them.
 
-All of those runs and views come from the RTL of commit ``064d016``. The RTL in ``rtl/``, frozen again at
-``f606b1d``, has since gained the core reset synchronizer of eight stages, the handshake outputs gated with their
-reset, ``RECORD_START``, the staging bypass, record table entries freed at retirement, a write that takes every hint
-of its line, the stop of replay by a mode change and the protocol-error count in the cycle before an
-acknowledgement, and those views contain none of them. The slice is being laid out again on the new RTL (run
-``slice-r12``), and the top and a new hand-off set will follow, so every layout figure below is of the old RTL.
+The RTL is frozen at commit ``e9b1556`` (``doc/spec.rst``, RTL freeze). The layouts of that RTL (runs ``slice-r14``
+and ``top-r10``) are in progress and no hand-off set has been built from them, so every layout figure below comes from
+the runs it names, which are of earlier RTL, and stands until those runs replace it. The design is not signed off
+(README, release 1.0), and every figure that misses its limit is also listed under open items at the end.
 
 Hand-off views
 --------------
@@ -492,9 +486,9 @@ Open items
 
    * - Item
      - Figure and source
-   * - Layouts of the RTL of ``f606b1d``
-     - the slice is routed (run ``slice-r12``, base variant) and not yet signed off; the top, the raw-record ECO
-       and the hand-off set are not yet built on it, so every row below is of the old RTL
+   * - Layouts of the frozen RTL
+     - the slice (run ``slice-r14``) and the top (run ``top-r10``) are being laid out, and the raw-record ECO and the
+       hand-off set follow them, so every row below is of an earlier RTL
    * - Top port buffers
      - ``scan_out[19]`` has no port buffer (``top-r7``, ECO variant, ``signoff`` FAIL on that item alone); setup
        +4.3 ps at SS and hold +6.1 ps at FF pass; the flow's fix is committed and not yet built

@@ -444,7 +444,8 @@ not check them and takes any value without ``reg_error``, and its behaviour with
      - RW
      - 0
      - 16 bits. Hinted lines dropped by time-out or by a mode change, entries whose hints a discard drops (once for
-       each entry, including one that a waiting write holds), and hints dropped for want of a free entry.
+       each entry, including one that a waiting write holds), lines that a write has read and that a write of
+       ``OLDEST`` drops with their other hints, and hints dropped for want of a free entry.
        Saturates at 0xFFFF. Lags the drops by 3 cycles. A write of any value clears it, and drops not yet counted are
        counted after the clear.
    * - 0x0A
@@ -609,7 +610,8 @@ The log is correct only if software and the media controller keep these rules.
 
 * The home copy of a line must not be written from the time a hint or write of the line is taken until no write of
   the line is in flight, no record of it is live, and each of its hints is retired. A hint is retired when the next
-  write of its line taken after it (the same cycle counts as after) has its record retired, when a write of 1 to
+  write of its line taken after it (the same cycle counts as after, and lane 1 of a beat whose two lanes name one
+  slice counts as taken in the next cycle) has its record retired, when a write of 1 to
   ``HINT_DISCARD`` made after the hint was taken has been acknowledged, or when ``HINTS_LIVE`` reads 0. A home write
   counts from its completion at the media. ``HINT_DISCARD`` and ``HINTS_LIVE`` let software clear abandoned hints
   before a checkpoint.
@@ -640,9 +642,17 @@ Requests that meet
    * - Both lanes of one beat on one line
      - Both writes are encoded against the same home copy, lane 0 first. Replay emits lane 0's line, then lane 1's.
    * - Both lanes of one beat (lines or hints) for one slice
-     - Lane 0 goes first and lane 1 in the next cycle, in which the port is not ready.
+     - Lane 0 goes first and lane 1 in the next cycle, in which the port is not ready. For the order of lookups and
+       for hint retirement, lane 1 counts as taken in that next cycle, so a write taken in the beat's cycle does not
+       retire a hint in lane 1 of a hint beat whose two hints name one slice.
    * - Hint and write of one line, in either order, or two hints then two writes
-     - Every write is encoded against the home copy. A write that finds no buffered line fetches it on demand.
+     - Every write is encoded against the home copy. A write that finds no buffered line fetches it on demand. After
+       two hints the second write reads the line that the first one read.
+   * - Write of ``OLDEST`` between two writes of one line that were both hinted before the first
+     - When the new value may lie after the first write's record, the buffered line is dropped and the second write
+       fetches the line on demand, so it is encoded against the home copy as it is then. The slice judges this in
+       epochs of 16 tail blocks, so a new value 64 or more blocks behind the tail drops only a line first read 64 or
+       more blocks back, and one closer can drop a line first read up to 16 blocks after the record it retires.
    * - Two writes of one line in one transaction
      - Both are logged, in port order. Replay emits both, the later last.
    * - Lines of one transaction in several slices

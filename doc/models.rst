@@ -32,17 +32,17 @@ error, a violated property or a cover not reached, and when a run reaches the li
      - Rules fired
      - Run time
    * - ``oldline.m``
-     - 2 entries, 2 lines, 2 hints, 2 writes, 1 discard, time-out 2 cycles
-     - 98 bits
-     - 131,664
-     - 537,976
-     - 24 s (3 threads)
+     - 2 entries, 2 lines, 3 hints, 2 writes, 1 discard, time-out 4 cycles
+     - 113 bits
+     - 751,776
+     - 3,009,592
+     - 111 s
    * - ``durability.m``
      - 2 slices, 2 transactions, 3 lines of 4 units, 3 commits, blocks of 2 units
      - 258 bits
      - 2,657,066
      - 9,522,966
-     - 79 s to 95 s
+     - 76 s to 95 s
    * - ``mode.m``
      - 2 slices, 2 spine stages, 1 transaction, 3 lines, 1 hint, 2 changes
      - 90 bits
@@ -50,8 +50,8 @@ error, a violated property or a cover not reached, and when a run reaches the li
      - 330,364
      - 3 s
 
-Most of each run is Rumur's liveness pass. All three together take a little over two minutes of wall time, so no
-model had to be cut down to meet the five-minute limit.
+Most of each run is Rumur's liveness pass. All three together take about three and a half minutes of wall time, and
+no model had to be cut down to meet the five-minute limit.
 
 Old-line buffer
 ---------------
@@ -64,15 +64,18 @@ the log. Free entries, empty queue slots and idle registers are undefined, so th
 
 Writes read the SRAMs in even cycles and fills are written in odd cycles. A write looks up the tag array in the even
 cycle in which it could read, and a hint looks it up in an odd cycle. A hint that matches an entry adds a reference,
-otherwise it takes a free entry and sends a line read. A write that matches takes every reference and reads the entry
+otherwise it takes a free entry and sends a line read. A write that matches takes one reference and reads the entry
 once both halves are filled. A write that misses takes the free entry kept for it, sends a line read and stalls the
-write path until the fill. The entry is freed when its write reads it with no hint joined since the write's lookup,
-when it stays filled and unclaimed for the time-out, or by the discard command. The media channel answers reads in
+write path until the fill. The entry is freed when its write reads it with no reference left, when it stays filled
+and unclaimed for the time-out, or by the discard command. An entry that a write has read and that keeps a reference
+is served, and the write of ``OLDEST`` that retires a record reaches the buffer in the next cycle and drops every
+served entry that no lookup holds in that cycle. The media channel answers reads in
 any order, as late as it likes, with two beats and any number of idle cycles between them, and samples the home copy
 when the answer starts.
 
 The host writes a line's home copy only when no write of it is in flight, no record of it is live, and its hints are
-retired as the decisions below define. It retires the oldest record at any time.
+retired as the decisions below define. It retires the oldest record at any time by a write of ``OLDEST``, and writes
+no home copy until that write has reached the buffer.
 
 .. list-table:: Properties of ``oldline.m``
    :header-rows: 1
@@ -96,13 +99,16 @@ retired as the decisions below define. It retires the oldest record at any time.
 
 The covers reach a write waiting for a demand fetch, a hint joining a demand entry, an entry shared by two hints, a
 discarded entry waiting for its fill, a hinted entry about to time out, a write waiting for an earlier hint, the high
-beat in the holding register, two records of one line in the log, and a home copy rewritten after hints of both
-lines. The orders H1 W1 H2 W2 and H1 H2 W1 W2 of one line and both lanes of one beat on one line are among the
+beat in the holding register, two records of one line in the log, a home copy rewritten after hints of both
+lines, a served entry kept for a later hint, a write of ``OLDEST`` with a served entry, and a served entry looked up
+in the cycle of a write of ``OLDEST``. The orders H1 W1 H2 W2 and H1 H2 W1 W2 of one line and both lanes of one beat on one line are among the
 explored paths, and a trace of each was drawn from a copy with a reachability goal (see `Test cases`_).
 
-Left out: one slice only, 2 of 64 entries, a time-out of 2 cycles against ``HINT_TIMEOUT`` of 16 or more, media
-request credits (always granted), resets, replay's use of the buffer, the encoder after the SRAM read, and the
-write port's credit loop (a queue slot is enough). A home write is taken to be complete at the media in one step.
+Left out: one slice only, 2 of 64 entries, a time-out of 4 cycles against ``HINT_TIMEOUT`` of 16 or more, media
+request credits (always granted), resets, replay's use of the buffer, the encoder after the SRAM read and its ready
+(so a filled entry is never held by a waiting write), the write port's credit loop (a queue slot is enough), the
+one-cycle lag of lane 1 when both lanes of a beat name one slice, hint-count saturation, and writes of ``OLDEST``
+that retire no record. A home write is taken to be complete at the media in one step.
 
 Durability and commit
 ---------------------
@@ -225,7 +231,7 @@ Every copy failed, and the failing trace became a test case. The traces are reco
      - replay base differs from the home copy
      - ``murphi_no_writeback``
    * - oldline
-     - A write takes every hint reference on its entry (one reference instead)
+     - A write of ``OLDEST`` drops every served entry (no drop)
      - replay base differs from the home copy: two hints and one write left one reference, the write's record retired
        both hints, and a write after the home write read the old line
      - ``murphi_two_hints_one_write``
@@ -376,8 +382,12 @@ Old-line buffer:
    completes.
 #. The discard drops every hint reference, including those on an entry that a waiting write holds. That entry is
    freed after the write reads it.
-#. A write that matches takes every hint reference on its entry. Each hint taken before the write is retired once the
-   write's record is, so a reference left behind would keep the old line past a home write that the rules allow.
+#. A write that matches takes one hint reference, and an entry that keeps references after the read keeps its line
+   for later writes of the line. Each hint taken before the write is retired once the write's record is, so such an
+   entry is dropped by the next write of ``OLDEST``, which reaches the buffer before its acknowledgement. A lookup in
+   the same cycle keeps the entry, since a hint that joins it or a write that takes it is retired only by a later
+   record. With the drop left out, the model fails with time-outs of 4 cycles or more. At 2 cycles the time-out
+   always freed the entry before the home write, which is why the model now runs at 4.
 #. The engine never writes a new line into an entry.
 #. Software may write a line's home copy once no write of it is in flight, no record of it is live, and each of its
    hints is retired. A hint is retired when the next write of its line taken after it (the same cycle counts as

@@ -214,7 +214,9 @@ Runs
      - Cycles
    * - ``+test=workload``
      - Two lines a cycle with both lanes on different slices, addresses spread evenly, hints 56 beats ahead, and each
-       line's record drawn on its own from 16, 24, 32, 40 and 48 bytes (32-byte average). Lines per cycle over a
+       line's record drawn on its own from 16, 24, 32, 40 and 48 bytes (32-byte average). A fifth of each slice's
+       lines repeat one of that slice's lines written 4 to 40 of its lines before, so some are hinted again before
+       their first write. Lines per cycle over a
        steady window of 2,200 cycles with no commits in it, printed as ``FIGURE write_lines_per_cycle`` with the
        window's bounds as ``window_start_ns`` and ``window_end_ns``, which must be at least 1.98. The power workload.
      - R1, R2, throughput
@@ -367,7 +369,8 @@ Runs
      - protocol errors
      - 3,745
    * - ``+test=rate_mixes``
-     - The workload's lanes and transactions with hints 48 lines ahead of their writes, line reads answered and
+     - The workload's lanes and transactions with hints 48 lines ahead of their writes (each window's first write
+       waits for its lead), a fifth of the lines written again as in the workload, line reads answered and
        write-done sent 8 cycles after the request or the block's last beat, 64 request and beat credits, and a log
        region of 4,096 blocks. Three mixes back to back, each line's length drawn on its own: a fifth ten-word
        records and the rest all-zero deltas (28.8 bytes on average), then 2 to 10 words weighted 9, 7, 5, 3, 2, 1, 1,
@@ -377,7 +380,26 @@ Runs
        closes_lines_per_cycle``, and each must be at least 1.98. The frozen build has no raw record, and a raw record
        would be as long as a ten-word one, so the first mix stands for the raw one as well.
      - throughput
-     - 15,835
+     - 21,753
+   * - ``+test=rewrite_rate``
+     - Four-word records while 5% and then 20% of each slice's lines repeat one of that slice's lines written 4 to 40
+       of its lines before, every line hinted ahead. Two windows run at the settings of ``+test=rate_mixes``, two at
+       the interface's bounds (hints 56 beats ahead, a line read's last beat 47 cycles after its request, write-done
+       11 cycles after a block's last beat). In the bound windows a checkpointing host advances ``OLDEST`` in every
+       slice every 500 cycles to the latest block that begins with a record header at least 40 blocks behind the
+       tail. Each window is 4,000 cycles after 400 beats and must reach 1.98 lines a cycle. ``HINTS_EXPIRED`` must stay
+       0, and the last 12 blocks of each slice's log are replayed.
+     - lines written again, throughput
+     - 26,583
+   * - ``+test=oldest_epochs``
+     - In each slice an entry that one write has read keeps a hint for a second write of its line. ``OLDEST`` is then
+       written at least 16 blocks before that write's record (slice 0), past it at fewer than 64 blocks behind the
+       tail (slice 1) and at 64 or more (slice 2), and with its present value (slice 3). The second write must read
+       the buffered line where the entry is kept and, after a home write, fetch the new home copy where it is
+       dropped, checked through line reads, ``HINTS_LIVE``, ``HINTS_EXPIRED``, the record and a replay from
+       ``OLDEST``.
+     - served entries and ``OLDEST``
+     - 13,910
 
 Every run ends with the drain: all transactions committed, every record durable, and ``LINES_LOGGED``,
 ``WORDS_LOGGED``, ``DURABLE``, ``TAIL``, ``OPEN_TXNS`` and ``PROTOCOL_ERRORS`` as predicted. The cycle counts are
@@ -393,8 +415,8 @@ those of each test run alone with seed 1 on the RTL and bench of commit ``db4df1
      - Tests
    * - ``+test=workload``
      - workload
-   * - ``+test=same_line,hint_retire``
-     - same_line, hint_retire
+   * - ``+test=same_line,hint_retire,oldest_epochs``
+     - same_line, hint_retire, oldest_epochs
    * - ``+test=commit,protocol_errors``
      - commit, protocol_errors
    * - ``+test=light_commit,reorder``
@@ -407,8 +429,8 @@ those of each test run alone with seed 1 on the RTL and bench of commit ``db4df1
      - mode_change, replay_exit
    * - ``+test=hints``
      - hints
-   * - ``+test=log_full,rate_mixes``
-     - log_full, rate_mixes
+   * - ``+test=log_full,rate_mixes,rewrite_rate``
+     - log_full, rate_mixes, rewrite_rate
    * - ``+test=registers``
      - registers
    * - ``+test=murphi``
@@ -768,6 +790,20 @@ Known weaknesses
 * No run checks when a mode change drops filled hinted entries. The specification drops them when the change starts,
   and in a scratch run at commit ``a73d758`` the RTL dropped them when the slices switched mode, 4 cycles after the
   engine's mode changed.
+* The rate holds when a write of ``OLDEST`` lies far enough behind the tail. An entry is dated by the epoch of 16
+  tail blocks in which a write first read it, so a new ``OLDEST`` that passes the start of that epoch drops it even
+  when the write's record lies after the new value. In scratch copies of ``+test=rewrite_rate`` on the RTL of commit
+  ``1ab6aa1`` that advanced ``OLDEST`` every 500 and every 2,000 cycles to a header block 2 to 19 blocks behind
+  the tail, the bound window with a fifth of the lines written again gave 0.8845 and 1.7970 lines a cycle, against
+  2.0000 at 40 blocks and more (the test's own setting). Records lie within about 5 blocks of the tail while their
+  lines can be written again, so a host that retires that close to the tail costs demand fetches in any design.
+* Only ``+test=rewrite_rate``, ``+test=oldest_epochs`` and ``+test=hint_retire`` write ``OLDEST`` while lines are kept
+  for a later write.
+  Replay hints one record at a time, so no run replays with an entry kept for a later record.
+* When both lanes of a hint beat name one slice, lane 1 reaches the slice a cycle after lane 0 and counts as taken
+  then (interface document, Requests that meet). No test takes a write of lane 1's line in the beat's own cycle.
+  A scratch test at commit ``e9b1556`` did so with the line hinted before, and with a home write after the write's
+  record was retired, which the rule now forbids, the next write read the old copy.
 * ``hint_retire`` checks the second write's record, its replay and ``HINTS_LIVE``, not the number of line reads.
   Only slice 2 takes a hint in the same cycle as the write, and no hint is taken between the two writes, which
   the next write would retire.

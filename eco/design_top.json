@@ -65,14 +65,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=raw",
-      "+test=same_line,hint_retire",
+      "+test=same_line,hint_retire,oldest_epochs",
       "+test=commit,protocol_errors",
       "+test=light_commit,reorder",
       "+test=replay,record_start",
       "+test=resets,core_reset_outputs,register_reset_outputs",
       "+test=mode_change,replay_exit",
       "+test=hints",
-      "+test=log_full,rate_mixes",
+      "+test=log_full,rate_mixes,rewrite_rate",
       "+test=registers",
       "+test=murphi",
       "+test=power_up_reset +verilator+rand+reset+2 +verilator+seed+3"

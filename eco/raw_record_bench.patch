@@ -78,7 +78,7 @@
        payload[j] = 8'h00;
 --- a/tb/rlog_tb.sv
 +++ b/tb/rlog_tb.sv
-@@ -389,6 +389,22 @@
+@@ -394,6 +394,22 @@
    int size_group [4][5];
    int size_index [4] = '{5, 5, 5, 5};
  
@@ -101,7 +101,7 @@
    // write, hint and commit queues
  
    typedef struct packed {
-@@ -639,7 +655,8 @@
+@@ -664,7 +680,8 @@
        return address;
      endfunction
  
@@ -111,7 +111,7 @@
      function line_t make_line(address_t address, int words);
        line_t home;
        line_t delta;
-@@ -701,12 +718,35 @@
+@@ -726,12 +743,35 @@
              word[8*(kept[i]-1) +: 8] = 8'h5A;
            delta[64*i +: 64] = word;
          end
@@ -148,7 +148,7 @@
      function int next_size(int k);
        int pick;
        int swap;
-@@ -1038,6 +1078,8 @@
+@@ -1063,6 +1103,8 @@
            fail($sformatf("slice %0d: record for line %h seq %h in block %0d with no line taken for it", k,
                           header[39:0], record.words[87:64], end_block));
          line = expected_lines[k].pop_front();
@@ -157,7 +157,7 @@
          check_numbering(record.words[87:64], line.seq, line.seq_counted, line.seq_every,
                          $sformatf("slice %0d: line %h", k, line.address));
          line.record.words[87:64] = record.words[87:64];
-@@ -1491,7 +1533,8 @@
+@@ -1516,7 +1558,8 @@
      // The decoder sends a line record's hint on reading header word 1, so a record that fails only a later
      // check leaves that hint unclaimed in the old-line buffer.
      function bit hint_sent(word_t header);
@@ -167,9 +167,9 @@
      endfunction
  
      function string replay_progress();
-@@ -1590,8 +1633,8 @@
-       end
-     endtask
+@@ -1658,8 +1701,8 @@
+       return $sformatf("%0d lines written again, %0d of them hinted again before their first write", count, early);
+     endfunction
  
 -    // throughput workload
 -    task test_workload();
@@ -178,10 +178,10 @@
        localparam int WARM_BEATS = 400;
        localparam int WINDOW_CYCLES = 2200;
        localparam int TOTAL_BEATS = 2900;
-@@ -1615,7 +1658,10 @@
+@@ -1685,7 +1728,10 @@
        for (int i = 0; i < TOTAL_BEATS; i++) begin
          for (int lane = 0; lane < 2; lane++) begin
-           address[lane] = fresh_line((2 * i + lane) % 4);
+           address[lane] = workload_line((2 * i + lane) % 4, REWRITE_PERCENT);
 -          data[lane] = make_line(address[lane], 2 + below(5));
 +          if (incompressible)
 +            data[lane] = make_line(address[lane], next_mixed_size((2 * i + lane) % 4));
@@ -190,7 +190,7 @@
          end
          txn = 5'((i / 64) % 16);
          id = push_hint(2'b11, address[0], address[1], i - LEAD_BEATS);
-@@ -1926,11 +1972,12 @@
+@@ -1998,11 +2044,12 @@
          size = 2 + below(10);
          line = fresh_line(0);
          send_line(line, 5'd1, make_line(line, size), 40, 40);
@@ -205,7 +205,7 @@
          line = fresh_line(0);
          send_line(line, 5'd1, make_line(line, size), 40, 40);
          position += size;
-@@ -2000,7 +2047,7 @@
+@@ -2072,7 +2119,7 @@
        int words;
        gap = wrap(offset - log.word_count(), BLOCK_WORDS);
        while (gap != 0) begin
@@ -214,7 +214,7 @@
          line = fresh_line(k);
          log.add_record(encode_line(line, seq, 5'(below(32)), make_line(line, words), home_of(line)));
          seq++;
-@@ -2852,7 +2899,7 @@
+@@ -2924,7 +2971,7 @@
              size = 2 + below(10);
              line = fresh_line(k);
              send_line(line, 5'(8 + k), make_line(line, size), 40);
@@ -223,7 +223,7 @@
              more = 1'b1;
            end
        end while (more);
-@@ -3463,7 +3510,7 @@
+@@ -3535,7 +3582,7 @@
  
      // the last of the first transaction's records runs from the current block into the next, where the second
      // transaction follows, and the current block's write-done is held
@@ -232,7 +232,7 @@
                                           input bit commit_first);
        address_t a;
        int block;
-@@ -3473,7 +3520,7 @@
+@@ -3545,7 +3592,7 @@
        held = 40'((log_base[0] + block) * 4);
        hold_address[0] <= held;
        hold_block[0] <= 1'b1;
@@ -241,7 +241,7 @@
          a = fresh_line(0);
          send_line(a, txns[i], make_line(a, sizes[i]), 40);
        end
-@@ -3482,13 +3529,13 @@
+@@ -3554,13 +3601,13 @@
        wait_cycles(30);
        if (commit_first)
          push_commit(txns[0]);
@@ -258,7 +258,7 @@
          @(posedge clk);
        commit_open_transactions();
      endtask
-@@ -3596,9 +3643,10 @@
+@@ -3668,9 +3715,10 @@
          "marker_behind_lines": case_marker_behind_lines();
          "marker_every_slice": case_marker_every_slice();
          "reorder_straddle":
@@ -271,7 +271,7 @@
          "mode_flush": case_mode_flush();
          "mode_line_in_ingress": case_mode_line_in_ingress();
          "mode_line_on_spine": case_mode_line_on_spine();
-@@ -3721,13 +3769,13 @@
+@@ -3967,13 +4015,13 @@
        position = 0;
        while (position < words) begin
          remaining = exact * BLOCK_WORDS - position;
@@ -288,8 +288,8 @@
            while ((position + size) % BLOCK_WORDS == 0 || remaining - size == 1);
          end
          sizes.push_back(size);
-@@ -4336,9 +4384,408 @@
-       drain_and_check(6000);
+@@ -4722,9 +4770,408 @@
+       run_replay(start, count, 60);
      endtask
  
 +    // raw records

@@ -1,12 +1,12 @@
-# raw record ECO: rtl/, tb/ and model/ stay as frozen at 064d016, and the ECO build patches copies of them
+# raw record ECO: rtl/, tb/ and model/ stay as frozen, and the ECO build patches copies of them
 ECO_RAW = $(BUILD_DIR)/eco_raw
 ECO_RAW_PATCHES = eco/raw_record_rtl.patch eco/raw_record_bench.patch
 ECO_RAW_RTL_FILES = rtl/rlog_pkg.sv rtl/delta_encoder.sv rtl/replay_decoder.sv
 ECO_RAW_BENCH_FILES = model/rlog_ref_pkg.sv tb/rlog_tb.sv
 
 FROZEN_TESTS = workload same_line commit light_commit reorder replay resets mode_change hints log_full block_carry \
-  registers murphi hint_retire record_start core_reset_outputs register_reset_outputs replay_exit protocol_errors \
-  rate_mixes
+  registers murphi hint_retire oldest_epochs record_start core_reset_outputs register_reset_outputs replay_exit \
+  protocol_errors rate_mixes rewrite_rate
 # the power-up reset run needs the simulator's random start
 POWER_UP_RUN = "power_up_reset +verilator+rand+reset+2 +verilator+seed+3"
 RAW_TESTS = raw_workload raw_lengths raw_straddle raw_power_loss raw_decode raw

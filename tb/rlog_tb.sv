@@ -33,6 +33,11 @@ module rlog_tb;
   localparam int REPORT_ALLOWANCE = 5;
   localparam int LIGHT_COMMIT_BOUND = 80;
   localparam real MIN_LINES_PER_CYCLE = 1.98;
+  // a line written again repeats one of its slice's lines 4 to 40 of the slice's lines back, and the workload and
+  // the rate mixes write a fifth of their lines again
+  localparam int REWRITE_NEAREST = 4;
+  localparam int REWRITE_FARTHEST = 40;
+  localparam int REWRITE_PERCENT = 20;
   // the core reset lasts at least this many edges, and its synchronizer releases on the second edge with rst_n high
   localparam int CORE_RESET_EDGES = 8;
   localparam int SYNC_RELEASE_EDGES = 2;
@@ -474,6 +479,17 @@ module rlog_tb;
 
   typedef enum int {PORT_CLOSED, PORT_OPENING, PORT_OPEN, PORT_CLOSING} port_state_t;
 
+  typedef struct packed {
+    address_t address;
+    int beat;
+  } written_line_t;
+
+  typedef struct packed {
+    int first_beat;
+    int second_beat;
+    int second_hint;
+  } rewrite_t;
+
   port_state_t port_state = PORT_CLOSED;
 
   // core reset as the documents give it, stepped at every clk edge
@@ -557,6 +573,15 @@ module rlog_tb;
   bit rp_hold = 1'b0;
   logic [326:0] rp_held;
   longint replay_beats_seen = 0;
+
+  // lines written again, from each slice's latest lines
+  written_line_t slice_history [4][$];
+  rewrite_t rewrites [$];
+  longint write_accept_cycle [int];
+
+  // hint leads in the rate windows, in write beats
+  int hint_of_beat [int];
+  int hint_accept_beats [int];
 
   // background traffic
   bit traffic_on = 1'b0;
@@ -1590,6 +1615,49 @@ module rlog_tb;
       end
     endtask
 
+    function void clear_rewrites();
+      for (int k = 0; k < 4; k++)
+        slice_history[k].delete();
+      rewrites.delete();
+    endfunction
+
+    // A line of slice k for the rate runs, in the given share of lines a repeat of one of the slice's lines 4 to 40
+    // of its lines back and otherwise a fresh line. The caller pushes the line's hint and write next, since the
+    // repeat is noted by their numbers.
+    function address_t workload_line(int k, int rewrite_percent);
+      written_line_t earlier;
+      address_t address;
+      int size;
+      size = slice_history[k].size();
+      if (size >= REWRITE_FARTHEST && below(100) < rewrite_percent) begin
+        earlier = slice_history[k][size - REWRITE_NEAREST - below(REWRITE_FARTHEST - REWRITE_NEAREST + 1)];
+        address = earlier.address;
+        rewrites.push_back('{first_beat: earlier.beat, second_beat: write_beats_pushed, second_hint: hints_pushed});
+      end else begin
+        address = fresh_line(k);
+      end
+      slice_history[k].push_back('{address: address, beat: write_beats_pushed});
+      if (slice_history[k].size() > REWRITE_FARTHEST)
+        void'(slice_history[k].pop_front());
+      return address;
+    endfunction
+
+    // lines written again among the beats taken from first_beat up to end_beat
+    function string rewrite_summary(int first_beat, int end_beat);
+      int count;
+      int early;
+      count = 0;
+      early = 0;
+      foreach (rewrites[i])
+        if (rewrites[i].second_beat >= first_beat && rewrites[i].second_beat < end_beat) begin
+          count++;
+          if (hint_accept_cycle.exists(rewrites[i].second_hint) && write_accept_cycle.exists(rewrites[i].first_beat)
+              && hint_accept_cycle[rewrites[i].second_hint] < write_accept_cycle[rewrites[i].first_beat])
+            early++;
+        end
+      return $sformatf("%0d lines written again, %0d of them hinted again before their first write", count, early);
+    endfunction
+
     // throughput workload
     task test_workload();
       localparam int WARM_BEATS = 400;
@@ -1608,13 +1676,15 @@ module rlog_tb;
       longint idle_start;
       longint stall_start;
       longint hint_stall_start;
+      int beats_start;
 
       watchdog_cycles = 30000;
       power_on();
       start_logging(1024);
+      clear_rewrites();
       for (int i = 0; i < TOTAL_BEATS; i++) begin
         for (int lane = 0; lane < 2; lane++) begin
-          address[lane] = fresh_line((2 * i + lane) % 4);
+          address[lane] = workload_line((2 * i + lane) % 4, REWRITE_PERCENT);
           data[lane] = make_line(address[lane], 2 + below(5));
         end
         txn = 5'((i / 64) % 16);
@@ -1630,12 +1700,14 @@ module rlog_tb;
       idle_start = port_idle_cycles;
       stall_start = port_stall_cycles;
       hint_stall_start = hint_stall_cycles;
+      beats_start = write_beats_taken;
       start_ns = $realtime;
       wait_cycles(WINDOW_CYCLES);
       if (write_queue.size() == 0)
         fail("workload ran out of beats inside the measuring window");
       rate = real'(lines_accepted - lines_start) / real'(cycle - window_start);
       $display("FIGURE write_lines_per_cycle %0.4f", rate);
+      $display("workload: %s", rewrite_summary(beats_start, write_beats_taken));
       if (rate < MIN_LINES_PER_CYCLE)
         fail($sformatf("workload: %0.4f lines a cycle, below %0.2f", rate, MIN_LINES_PER_CYCLE));
       $display("FIGURE window_start_ns %0.1f", start_ns);
@@ -3712,6 +3784,180 @@ module rlog_tb;
       run_replay(start, count, 60);
     endtask
 
+    // ten-word lines of slice k, each behind a hint of its own, for about the given number of blocks, committed
+    task fill_blocks(input int k, input int blocks, input logic [4:0] txn);
+      address_t line;
+      for (int i = 0; i < (blocks * BLOCK_WORDS + 9) / 10; i++) begin
+        line = fresh_line(k);
+        send_line(line, txn, make_line(line, 10), 40);
+      end
+      commit_and_wait(txn);
+    endtask
+
+    // two hints of a line, looked up and filled, then its first write, committed, which leaves one hint on the entry
+    task serve_line(input address_t line, input logic [4:0] txn, output line_t data);
+      void'(push_hint(2'b01, line, '0));
+      void'(push_hint(2'b01, line, '0, -1, cycle + 30));
+      wait_hints();
+      wait_cycles(100);
+      data = make_line(line, 4);
+      push_write(2'b01, line, '0, txn, 5'd0, data, '0);
+      commit_and_wait(txn);
+    endtask
+
+    function int tail_block(int k);
+      return wrap(session_start[k] + frontier[k], log_blocks[k]);
+    endfunction
+
+    // the block in which the line's latest durable record begins
+    function int record_block(int k, address_t line);
+      if (!record_start_block[k].exists(line))
+        return -1;
+      return wrap(session_start[k] + record_start_block[k][line], log_blocks[k]);
+    endfunction
+
+    function int blocks_between(int k, int from, int to);
+      return wrap(to - from, log_blocks[k]);
+    endfunction
+
+    // RECORD_START after a commit, which closed the tail block, names the next one
+    task read_record_start(input int k, output int block);
+      logic [31:0] data;
+      register_read(slice_register(k, RECORD_START), data);
+      block = int'(data);
+      if (block != tail_block(k))
+        fail($sformatf("slice %0d: RECORD_START reads %0d after a commit, expected the tail's block %0d", k, block,
+                       tail_block(k)));
+    endtask
+
+    task check_hint_counts(input int k, input int live, input int expired, input string what);
+      register_check(slice_register(k, HINTS_LIVE), 32'(live), 32'hFFFF_FFFF, {what, ", HINTS_LIVE"});
+      register_check(slice_register(k, HINTS_EXPIRED), 32'(expired), 32'hFFFF_FFFF, {what, ", HINTS_EXPIRED"});
+    endtask
+
+    // whether a replay of the range gives the line, its record decoded against the present home copy
+    function bit replay_gives(int k, int start, int count, address_t address, line_t data);
+      expect_replay(k, start, count);
+      for (int i = 0; i + 1 < replay_expected[k].size(); i++)
+        if (!replay_expected[k][i].commit && replay_expected[k][i].address == address && !replay_expected[k][i].half
+            && {replay_expected[k][i + 1].data, replay_expected[k][i].data} == data)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A served entry of slice k, then traffic, then OLDEST moved to the block after the first write's record,
+    // which retires that record and both hints. Software writes the line home, and the second write must fetch
+    // the new home copy.
+    task dropped_case(input string name, input int k, input int traffic_blocks, output address_t line,
+                      output line_t second);
+      line_t first;
+      int target;
+      int behind;
+      $display("case %s", name);
+      case_start = cycle;
+      line = fresh_line(k);
+      serve_line(line, 5'(2 * k + 1), first);
+      read_record_start(k, target);
+      fill_blocks(k, traffic_blocks, 5'(2 * k + 2));
+      behind = blocks_between(k, target, tail_block(k));
+      $display("case %s: OLDEST to block %0d, %0d blocks behind the tail, %0d after the first write's record", name,
+               target, behind, blocks_between(k, record_block(k, line), target));
+      if (blocks_between(k, record_block(k, line), target) == 0)
+        fail($sformatf("bench: %s: OLDEST planned at the first write's record", name));
+      if ((behind >= 64) != (traffic_blocks >= 64))
+        fail($sformatf("bench: %s: OLDEST planned at %0d blocks behind the tail", name, behind));
+      check_hint_counts(k, 1, 0, {name, ", before OLDEST"});
+      oldest[k] = target;
+      register_write(slice_register(k, OLDEST), 32'(target));
+      check_hint_counts(k, 0, 1, {name, ", after OLDEST"});
+      write_home(line);
+      second = make_line(line, 5);
+      push_write(2'b01, line, '0, 5'(2 * k + 1), 5'd0, second, '0);
+      commit_and_wait(5'(2 * k + 1));
+      expect_line_reads(line, 2, {name, ": the two writes"});
+    endtask
+
+    // How a write of OLDEST treats an entry that a write has read and that keeps a hint for a later write of the
+    // line, one slice for each case. A new value at least 16 blocks before the first write's record keeps the
+    // line. A new value past that record drops it, fewer than 64 blocks behind the tail (dated) and 64 or more,
+    // with the entry first read four epochs back (undated). A write of the present value keeps an undated line.
+    task test_oldest_epochs();
+      address_t line [4];
+      line_t first [4];
+      line_t second [4];
+      int target;
+      int start [4];
+      int count [4];
+
+      watchdog_cycles = 40000;
+      power_on();
+      start_logging(512, -1, 65535);
+      wait_durable(2000, "first commit");
+
+      // kept, in slice 0
+      $display("case kept");
+      case_start = cycle;
+      fill_blocks(0, 4, 5'd1);
+      read_record_start(0, target);
+      fill_blocks(0, 24, 5'd1);
+      line[0] = fresh_line(0);
+      serve_line(line[0], 5'd2, first[0]);
+      $display("case kept: OLDEST to block %0d, %0d blocks behind the tail, %0d before the first write's record",
+               target, blocks_between(0, target, tail_block(0)), blocks_between(0, target, record_block(0, line[0])));
+      if (blocks_between(0, target, record_block(0, line[0])) < 20 || blocks_between(0, target, tail_block(0)) >= 64)
+        fail("bench: kept: OLDEST not planned 20 blocks before the record and fewer than 64 behind the tail");
+      check_hint_counts(0, 1, 0, "kept, before OLDEST");
+      oldest[0] = target;
+      register_write(slice_register(0, OLDEST), 32'(target));
+      check_hint_counts(0, 1, 0, "kept, after OLDEST");
+      second[0] = make_line(line[0], 5);
+      push_write(2'b01, line[0], '0, 5'd2, 5'd0, second[0], '0);
+      commit_and_wait(5'd2);
+      expect_line_reads(line[0], 1, "kept: the two writes");
+
+      // dropped, in slices 1 and 2
+      dropped_case("dated", 1, 20, line[1], second[1]);
+      dropped_case("undated", 2, 68, line[2], second[2]);
+
+      // unchanged value, in slice 3, with OLDEST still where logging started
+      $display("case unchanged");
+      case_start = cycle;
+      line[3] = fresh_line(3);
+      serve_line(line[3], 5'd7, first[3]);
+      fill_blocks(3, 68, 5'd8);
+      $display("case unchanged: OLDEST at block %0d, %0d blocks behind the tail, first write's record %0d behind",
+               oldest[3], blocks_between(3, oldest[3], tail_block(3)),
+               blocks_between(3, record_block(3, line[3]), tail_block(3)));
+      if (blocks_between(3, record_block(3, line[3]), tail_block(3)) < 66)
+        fail("bench: unchanged: the first write's record is not 66 blocks behind the tail");
+      check_hint_counts(3, 1, 0, "unchanged, before OLDEST");
+      register_write(slice_register(3, OLDEST), 32'(oldest[3]));
+      check_hint_counts(3, 1, 0, "unchanged, after OLDEST");
+      second[3] = make_line(line[3], 5);
+      push_write(2'b01, line[3], '0, 5'd7, 5'd0, second[3], '0);
+      commit_and_wait(5'd7);
+      expect_line_reads(line[3], 1, "unchanged: the two writes");
+
+      drain_and_check();
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_LIVE), 32'd0, 32'hFFFF_FFFF, "HINTS_LIVE after the second writes");
+
+      // The log from OLDEST gives every second write, and the first writes of slices 0 and 3, against the home
+      // copies in place now, which are those their records were encoded against.
+      for (int k = 0; k < 4; k++) begin
+        start[k] = oldest[k];
+        count[k] = blocks_between(k, oldest[k], tail_block(k));
+        if (!replay_gives(k, start[k], count[k], line[k], second[k]))
+          fail($sformatf("slice %0d: the log from OLDEST does not give the second write of %h", k, line[k]));
+      end
+      if (!replay_gives(0, start[0], count[0], line[0], first[0]))
+        fail("kept: the log from OLDEST does not give the first write");
+      if (!replay_gives(3, start[3], count[3], line[3], first[3]))
+        fail("unchanged: the log from OLDEST does not give the first write");
+      set_mode(0);
+      run_replay(start, count, 100);
+    endtask
+
     // Record lengths for one slice that straddle every block boundary but the one at block exact, which a record
     // ends exactly.
     function void plan_straddles(ref int sizes [$], input int exact, input int words);
@@ -4257,6 +4503,8 @@ module rlog_tb;
         return below(5) == 0 ? 10 : 2;
       if (mix == 2)
         return 2 + below(5);
+      if (mix == 3)
+        return 4;
 
       // 2 to 10 words in weights 9, 7, 5, 3, 2, 1, 1, 1, 1 of 30, which average four words
       pick = below(30);
@@ -4273,58 +4521,91 @@ module rlog_tb;
       return 7 + pick - 26;
     endfunction
 
-    task rate_window(input string name, input int mix, output real rate);
-      localparam int WARM_BEATS = 400;
-      localparam int WINDOW_CYCLES = 6000;
-      localparam int TOTAL_BEATS = 6700;
-      localparam int LEAD_BEATS = 24;
+    // one beat of a rate window, its two lanes on two slices and its hint lead_beats beats ahead
+    function void push_rate_beat(int first, int i, int mix, int rewrite_percent, int lead_beats);
       address_t address [2];
       line_t data [2];
       logic [4:0] txn;
-      int first;
       int id;
+      for (int lane = 0; lane < 2; lane++) begin
+        address[lane] = workload_line((2 * i + lane) % 4, rewrite_percent);
+        data[lane] = make_line(address[lane], mix_size(mix));
+      end
+      txn = 5'((i / 64) % 16);
+      id = push_hint(2'b11, address[0], address[1], first + i - lead_beats);
+      hint_of_beat[write_beats_pushed] = id;
+
+      // The window's first write waits while the hints get ahead, since the two ports take one beat a cycle
+      // each and the lead would otherwise stay at what the start left it.
+      push_write(2'b11, address[0], address[1], txn, txn, data[0], data[1], id, i == 0 ? lead_beats : 0);
+
+      // the closes mix commits a transaction after its last beat once every 1024 beats, so every slice closes
+      // a block each time
+      if (mix == 2 && i % 1024 == 1023)
+        push_commit(txn, first + i + 1);
+    endfunction
+
+    // Beats are made only a little ahead of their hints, so a window that runs slow leaves few beats behind
+    // for the next one.
+    task feed_rate_beats(input int first, ref int next, input int mix, input int rewrite_percent,
+                         input int lead_beats);
+      localparam int QUEUED_BEATS = 16;
+      while (write_beats_pushed < write_beats_taken + lead_beats + QUEUED_BEATS) begin
+        push_rate_beat(first, next, mix, rewrite_percent, lead_beats);
+        next++;
+      end
+      @(posedge clk);
+    endtask
+
+    task rate_window(input string name, input int mix, input int rewrite_percent, input int lead_beats,
+                     input int window_cycles, output real rate);
+      localparam int WARM_BEATS = 400;
+      int first;
+      int next;
+      int beats_start;
       longint window_start;
       longint lines_start;
       longint words_start;
       longint stall_start;
       real bytes;
+      int lead;
+      int lead_least;
+      int lead_most;
 
       first = write_beats_pushed;
-      for (int i = 0; i < TOTAL_BEATS; i++) begin
-        for (int lane = 0; lane < 2; lane++) begin
-          address[lane] = fresh_line((2 * i + lane) % 4);
-          data[lane] = make_line(address[lane], mix_size(mix));
-        end
-        txn = 5'((i / 64) % 16);
-        id = push_hint(2'b11, address[0], address[1], first + i - LEAD_BEATS);
-        push_write(2'b11, address[0], address[1], txn, txn, data[0], data[1], id, 0);
-
-        // the closes mix commits a transaction after its last beat once every 1024 beats, so every slice closes
-        // a block each time
-        if (mix == 2 && i % 1024 == 1023)
-          push_commit(txn, first + i + 1);
-      end
-
-      wait (write_beats_taken >= first + WARM_BEATS);
+      next = 0;
+      while (write_beats_taken < first + WARM_BEATS)
+        feed_rate_beats(first, next, mix, rewrite_percent, lead_beats);
       window_start = cycle;
       lines_start = lines_accepted;
       words_start = words_accepted;
       stall_start = port_stall_cycles;
-      wait_cycles(WINDOW_CYCLES);
-      if (write_beats_pushed - write_beats_taken == 0)
-        fail($sformatf("rate %s ran out of beats inside the measuring window", name));
+      beats_start = write_beats_taken;
+      repeat (window_cycles)
+        feed_rate_beats(first, next, mix, rewrite_percent, lead_beats);
       rate = real'(lines_accepted - lines_start) / real'(cycle - window_start);
       bytes = 8.0 * real'(words_accepted - words_start) / real'(lines_accepted - lines_start);
       $display("FIGURE %s_lines_per_cycle %0.4f", name, rate);
       $display("rate %s: %0d lines in %0d cycles, %0.1f bytes a record on average, write port not ready in %0d",
                name, lines_accepted - lines_start, cycle - window_start, bytes, port_stall_cycles - stall_start);
+      lead_least = lead_beats;
+      lead_most = 0;
+      for (int b = beats_start; b < write_beats_taken; b++) begin
+        lead = b - hint_accept_beats[hint_of_beat[b]];
+        if (lead < lead_least)
+          lead_least = lead;
+        if (lead > lead_most)
+          lead_most = lead;
+      end
+      $display("rate %s: hints %0d to %0d beats ahead, %s", name, lead_least, lead_most,
+               rewrite_summary(beats_start, write_beats_taken));
     endtask
 
     // Sustained rate with each line's record length drawn on its own: a fifth ten-word records and the rest
     // all-zero deltas, then lengths of 2 to 10 words, then lengths of 2 to 6 words (32 bytes on average) with a
-    // commit every 1024 beats. Hints run 48 lines ahead of their writes, and the media answers a line read 8
-    // cycles after its request and sends write-done 8 cycles after a block's last beat, with 64 request and beat
-    // credits.
+    // commit every 1024 beats. A fifth of each slice's lines are written again. Hints run 48 lines ahead of their
+    // writes, and the media answers a line read 8 cycles after its request and sends write-done 8 cycles after a
+    // block's last beat, with 64 request and beat credits.
     task test_rate_mixes();
       real rate [3];
 
@@ -4335,9 +4616,10 @@ module rlog_tb;
       beat_capacity = 64;
       power_on();
       start_logging(4096);
-      rate_window("ten_word", 0, rate[0]);
-      rate_window("two_to_ten", 1, rate[1]);
-      rate_window("closes", 2, rate[2]);
+      clear_rewrites();
+      rate_window("ten_word", 0, REWRITE_PERCENT, 24, 6000, rate[0]);
+      rate_window("two_to_ten", 1, REWRITE_PERCENT, 24, 6000, rate[1]);
+      rate_window("closes", 2, REWRITE_PERCENT, 24, 6000, rate[2]);
       if (rate[0] < MIN_LINES_PER_CYCLE)
         fail($sformatf("rate ten_word: %0.4f lines a cycle, below %0.2f", rate[0], MIN_LINES_PER_CYCLE));
       if (rate[1] < MIN_LINES_PER_CYCLE)
@@ -4345,6 +4627,99 @@ module rlog_tb;
       if (rate[2] < MIN_LINES_PER_CYCLE)
         fail($sformatf("rate closes: %0.4f lines a cycle, below %0.2f", rate[2], MIN_LINES_PER_CYCLE));
       drain_and_check(6000);
+    endtask
+
+    // Sustained rate with four-word records while 5% and then 20% of each slice's lines repeat one of its lines
+    // 4 to 40 lines back, first at the rate mixes' settings and then at the interface's bounds: hints 56 beats
+    // ahead, line reads answered 47 cycles after the request and write-done 11 cycles after the block's last
+    // beat. During the bound windows a checkpointing host advances OLDEST in every slice every 500 cycles to the
+    // latest block that begins with a record header at least 40 blocks behind the tail. The blocks of each
+    // slice's log that were durable last in the last window are then replayed.
+    task test_rewrite_rate();
+      localparam int WINDOW_CYCLES = 4000;
+      localparam int REPLAY_BLOCKS = 12;
+      localparam int OLDEST_EVERY = 500;
+      localparam int OLDEST_LAG = 40;
+      string names [4] = '{"rewrite_5", "rewrite_20", "rewrite_bound_5", "rewrite_bound_20"};
+      real rate [4];
+      longint replay_end [4];
+      int start [4];
+      int count [4];
+      bit advancing;
+      int oldest_writes;
+
+      watchdog_cycles = 40000;
+      read_delay = 8;
+      done_delay = 8;
+      request_capacity = 64;
+      beat_capacity = 64;
+      power_on();
+      start_logging(4096);
+      clear_rewrites();
+      rate_window(names[0], 3, 5, 24, WINDOW_CYCLES, rate[0]);
+      rate_window(names[1], 3, 20, 24, WINDOW_CYCLES, rate[1]);
+
+      // the last beat of a line read 47 cycles after its request, write-done 11 cycles after a block's last beat
+      read_delay = 45;
+      done_delay = 10;
+      advancing = 1'b1;
+      oldest_writes = 0;
+      fork
+        while (advancing) begin
+          wait_cycles(OLDEST_EVERY);
+          for (int k = 0; k < 4 && advancing; k++) begin
+            int target;
+            target = -1;
+            for (int back = OLDEST_LAG; back < OLDEST_LAG + 20 && target < 0; back++)
+              if (header_blocks[k].exists(wrap(session_start[k] + frontier[k] - back, log_blocks[k])))
+                target = wrap(session_start[k] + frontier[k] - back, log_blocks[k]);
+            if (target >= 0 && target != oldest[k]) begin
+              oldest[k] = target;
+              register_write(slice_register(k, OLDEST), 32'(target));
+              oldest_writes++;
+            end
+          end
+        end
+      join_none
+      rate_window(names[2], 3, 5, 56, WINDOW_CYCLES, rate[2]);
+      rate_window(names[3], 3, 20, 56, WINDOW_CYCLES, rate[3]);
+      advancing = 1'b0;
+      wait_registers(4);
+      $display("rate rewrite_bound: %0d writes of OLDEST, each at least %0d blocks behind the tail", oldest_writes,
+               OLDEST_LAG);
+      for (int k = 0; k < 4; k++)
+        replay_end[k] = frontier[k];
+      for (int k = 0; k < 4; k++)
+        $display("channel %0d: longest read answer %0d cycles, longest write-done %0d cycles", k,
+                 max_read_latency[k], max_done_latency[k]);
+      foreach (rate[i])
+        if (rate[i] < MIN_LINES_PER_CYCLE)
+          fail($sformatf("rate %s: %0.4f lines a cycle, below %0.2f", names[i], rate[i], MIN_LINES_PER_CYCLE));
+
+      // a register access takes about 60 cycles, so a round of four slices comes every 750 cycles or so
+      if (oldest_writes < 32)
+        fail($sformatf("bench: only %0d writes of OLDEST in the bound windows", oldest_writes));
+
+      // The rate rule holds only within the interface's bounds, which the model can pass by up to two cycles when
+      // two line reads are asked for a cycle apart, because their answers share the inbound channel. A slice that
+      // stalls asks for reads in bursts, so the rates are checked first.
+      for (int k = 0; k < 4; k++)
+        if (max_read_latency[k] > 48 || max_done_latency[k] > 12)
+          fail($sformatf("bench: channel %0d answered beyond the interface's bounds of the rate", k));
+      drain_and_check(6000);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_EXPIRED), 32'h0, 32'hFFFF_FFFF, "HINTS_EXPIRED");
+
+      // from the latest block that begins with a record header at least REPLAY_BLOCKS blocks before the end
+      for (int k = 0; k < 4; k++) begin
+        count[k] = REPLAY_BLOCKS;
+        while (count[k] < replay_end[k]
+               && !header_blocks[k].exists(wrap(session_start[k] + replay_end[k] - count[k], log_blocks[k])))
+          count[k]++;
+        start[k] = wrap(session_start[k] + replay_end[k] - count[k], log_blocks[k]);
+      end
+      set_mode(0);
+      run_replay(start, count, 60);
     endtask
 
     task run_test(input string name);
@@ -4370,6 +4745,8 @@ module rlog_tb;
         "replay_exit": test_replay_exit();
         "protocol_errors": test_protocol_errors();
         "rate_mixes": test_rate_mixes();
+        "rewrite_rate": test_rewrite_rate();
+        "oldest_epochs": test_oldest_epochs();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
@@ -4412,8 +4789,12 @@ module rlog_tb;
 
   // a commit is never offered beside a write beat, so the order of the two within a cycle never matters
   always @(posedge clk) begin
-    if (wr_valid && wr_ready)
+    if (wr_hint_valid && wr_hint_ready)
+      hint_accept_beats[hint_beats_taken] = write_beats_taken;
+    if (wr_valid && wr_ready) begin
+      write_accept_cycle[write_beats_taken] = cycle;
       write_beats_taken++;
+    end
     if (cm_req_valid && cm_req_ready)
       commits_taken++;
     if (wr_hint_valid && wr_hint_ready) begin
