@@ -61,7 +61,7 @@
       "+test=resets,core_reset_outputs,register_reset_outputs",
       "+test=mode_change,replay_exit",
       "+test=hints",
-      "+test=log_full,rate_mixes,rewrite_rate",
+      "+test=rewrite_rate,log_full,rate_mixes",
       "+test=registers",
       "+test=murphi",
       "+test=power_up_reset +verilator+rand+reset+2 +verilator+seed+3"

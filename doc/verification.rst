@@ -429,8 +429,9 @@ those of each test run alone with seed 1 on the RTL and bench of commit ``db4df1
      - mode_change, replay_exit
    * - ``+test=hints``
      - hints
-   * - ``+test=log_full,rate_mixes,rewrite_rate``
-     - log_full, rate_mixes, rewrite_rate
+   * - ``+test=rewrite_rate,log_full,rate_mixes``
+     - rewrite_rate, log_full, rate_mixes (rewrite_rate first, since its check of the media model's longest answers
+       counts from the session's start)
    * - ``+test=registers``
      - registers
    * - ``+test=murphi``

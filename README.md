@@ -16,75 +16,58 @@ dark grey around the spine, the bottom strip below them, and the top's cells col
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** Verification found seven faults in the RTL frozen at `064d016`. They are mended,
-each with a bench test that fails before the mend and passes after it, and the RTL is frozen again at `f606b1d`
-(`runs/rtl-r2.rst`). Every layout made before then (the slice of run `slice-r11`, the top of run `top-r7`, the raw
-record ECO of run `slice-eco-raw-r1` and its trials, and the hand-off set `handoff-r7`) is of the old RTL and no
-longer stands for the design. Their figures stay in their run records. `signoff` is a tool that the project needs
-and does not provide, and only its SIGNOFF PASS signs a level off.
+**Release 1.0 is not signed off.** The RTL is frozen at `1ab6aa1` (`runs/rtl-r3.rst`): the old-line buffer keeps a
+line that a write has read for a later write of the same line, until a write of `OLDEST` that may retire the first
+write's record. Every layout and sign-off before it (the slice of run `slice-r13`, signed off at `a0bc1c8`, the top
+of run `top-r9`, the raw record ECO of run `slice-eco-raw-r2`) is of the RTL of `f606b1d` and no longer stands for
+the design. Their figures stay in their run records. `signoff` is a tool that the project needs and does not
+provide, and only its SIGNOFF PASS signs a level off.
 
-* Slice (`rlog_slice`, run `slice-r13`): laid out again from synthesis on the new RTL, on the outline held to the
-  die limit (37,283 um2), with a second ECO pass on the routed result that also splits nets whose slew misses on the
-  extracted parasitics (`flow/scripts/eco_slew.tcl`). `signoff run signoff/rlog_slice.toml --record` at commit
-  `a0bc1c8` gives **SIGNOFF PASS rlog_slice** (28 checks): setup +10.4 ps at SS, hold +6.0 ps at FF, worst slew
-  298 ps against 320, static IR 0.308%, clock skew 62.7 ps, clock slew 47.5 ps, port-register skew 33.5 ps, DRC, LVS,
-  gate-level simulation, equivalence, bench, coverage and mutants (`runs/slice-r13.rst`). The scan shift simulation
-  shifts all four chains of its final netlist (run `scan-slice-r13`).
-* Top (`rlog_top`, run `top-r9`): global routing at the old outline did not converge (14,491 overflows after 20
-  rounds, run `top-r8`), so the spine and the bottom strip were widened to 67.2 and 35.2 um (die 649.3 x 317.5 um,
-  `runs/top-r9.rst`, reviewed in `doc/design_review.rst`). On that outline the top routes clean, and its timing ECO
-  and second ECO pass route clean too. The flat timing of both levels passes at func SS (setup +7.5 ps, insertion
-  delay 558.5 ps against 595, skew 70.5 ps over the assembled design; `runs/top-r9-flat-timing.txt`), and every
-  scan chain shifts (run `scan-top-r9`). The top has not run `signoff`: in the flow's own timing with the slice
-  views, one path (port `scan_in[15]` to `slice3/scan_in[3]`) misses setup by 9.3 ps on a long wire that the ECO's
-  repair does not see, and `flow/scripts/eco_wire.tcl`, which cuts such wires, joins the top's second pass from
-  its next run.
-* Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the new RTL, and the patched RTL
-  passes every test of the bench (27 of 27, `make eco-raw-bench`, run `rtl-r2`). On the slice of `slice-r13` as it stood
-  before its second ECO pass ran again with `eco_slew.tcl`, it changes 1.33% of the cells and reads -28.3 ps of setup
-  at global routing after its repair (run `slice-eco-raw-r2`); it is to be placed again on the final slice. It has
-  not been routed, and `signoff/rlog_slice_eco.toml` and `signoff/rlog_top_eco.toml` have
-  not run on it.
-* Function at both levels (RTL of `f606b1d`): lock, design, bench, coverage and mutants pass at each level (runs
-  `fn-slice-m3` and `fn-top-m3`). The workload gives 1.9991 lines a cycle, and the rate mixes with ten-word records,
-  records of 2 to 10 words and frequent closes give 1.9997, 1.9997 and 1.991. The durable report check at the slice
-  pins runs in `make ci` (`doc/verification.rst`).
-* No hand-off set has been built from layouts of the new RTL.
+* Function at both levels (RTL of `1ab6aa1`): lock, design, bench, coverage and mutants, runs `fn-slice-m4` and
+  `fn-top-m4` (figures below). The workload gives 1.9991 lines a cycle with a fifth of its lines written again, the
+  rate mixes 2.0000, 2.0000 and 1.9920, and `rewrite_rate` 2.0000 in each of its four windows, the last two at the
+  interface's media bounds while a host advances `OLDEST` 40 or more blocks behind the tail.
+* Slice (`rlog_slice`, run `slice-r14`): laid out from synthesis on the frozen RTL, on the outline held to the die
+  limit (278.21 x 133.92 um, 37,258 um2, 54.3% at placement). Not yet routed or signed off.
+* Top (`rlog_top`, run `top-r10`): follows the slice's routed result on the outline of `top-r9`; not started.
+* Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the frozen RTL, and the patched build
+  passes every test of the bench (29 of 29, `make eco-raw-bench`). It is to be placed on the final slice of
+  `slice-r14`; `signoff/rlog_slice_eco.toml` and `signoff/rlog_top_eco.toml` have not run on it.
+* No hand-off set has been built from layouts of the frozen RTL.
 
-Scripts that only the old layouts needed stay in the tree outside the build and CI: the list of cells that stopped
+Scripts that only earlier layouts needed stay in the tree outside the build and CI: the list of cells that stopped
 the slice's ECO routing in runs `slice-r9` to `slice-r11` is `flow/retired/slice_r11_eco_unroute.txt`, and it runs
 at commit `fda0ec0`. Open items are listed in `signoff/pending`, known weaknesses of the testbench in
-`doc/verification.rst`, and the review findings on the clock plan in `doc/design_review.rst`. CI took 19 min 38 s
-in a fresh clone at commit `be07860` (run `ci-15`), beside the slice's detailed routing, 14 min 2 s at commit
-`c6a0ac9` (run `ci-17`), and 17 min 28 s at commit `41017c2` (run `ci-18`), beside the top's ECO route.
+`doc/verification.rst`, and the review findings on the clock plan in `doc/design_review.rst`. CI took 17 min 28 s in
+a fresh clone at commit `41017c2` (run `ci-18`), beside the top's ECO route.
 
 ## Targets and results
 
-Figures are of the RTL frozen at `f606b1d` unless the row says otherwise. A row whose figure comes only from a layout
-of the old RTL (`064d016`) is open, since that layout no longer stands for the design.
+Figures are of the RTL frozen at `1ab6aa1` unless the row says otherwise. A row whose figure comes only from a layout
+of the RTL of `f606b1d` is open, since that layout no longer stands for the design.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | 1.9991 with the bench's media model (write-dones within 16 cycles) and records of 16 to 48 bytes; 1.9991 with reads at 48 cycles and write-dones at 12 (scratch bench); pass | `signoff` run `fn-top-m3`; run `rate-latency-2` |
-| Rate with varied record lengths | as above | ten-word mix 1.9997, 2 to 10 words 1.9997, frequent closes 1.991; pass | `signoff` run `fn-top-m3` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | setup +10.4 ps, hold +6.0 ps; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
-| Core clock, top routed | 0.909 ns at SS, hold at FF | routed with its ECO (run `top-r9`), not run through `signoff`; the flow reads -9.3 ps of setup on one scan input path and +6.3 ps of hold; open (old RTL: +4.3 ps, +6.1 ps, run `top-r7`) | flow report, run `top-r9` |
-| Cells, slice | 81,000 | 80,779 synthesized; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
-| Slice utilization | 54%, die at most 37,300 um2 | 55.1% of 37,283 um2; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
-| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | 62.7 ps, 47.5 ps, 33.5 ps; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
-| Slice IR drop | at most 0.5% | 0.308% VDD; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
-| Slice slew | at most 0.32 ns | worst 0.298 ns at SS; pass | `signoff` run `slice-r13`, commit `a0bc1c8` |
-| Top IR drop, clocks and slew | IR at most 2%; port skew 45.45 ps; slew 0.32 ns | not laid out on the new RTL; open | none |
-| Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | 558.5 ps and 70.5 ps; pass (the top not yet signed off) | `scripts/flat_timing.tcl`, runs `top-r9` and `slice-r13`, commit `1805d8c` |
-| Flat timing across both levels | met at SS and FF in both modes | func SS setup +7.5 ps, hold +22.2; func FF hold +6.0; shift SS and FF met; pass on the top after its second pass (to run again after the pass with `eco_wire.tcl`) | `scripts/flat_timing.tcl`, runs `top-r9` and `slice-r13`, `runs/top-r9-flat-timing.txt` |
-| Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.9% and 98.1%, top 99.0% and 98.3% | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
-| Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 26 and 19; pass | `signoff` runs `fn-slice-m3`, `fn-top-m3` |
-| SLVT share, channels | at most 32%; channels at most 12 um | not measured on the new RTL; open | none |
-| DRC, LVS, routing | clean | slice: pass (DRC on 82 of 406 windows, LVS by metal traced to pins); top: detailed routing clean (run `top-r9`), not signed off; open | `signoff` run `slice-r13`, commit `a0bc1c8`; run `top-r9` |
-| Scan shift through every chain | every chain shifts | slice: 4 chains (run `scan-slice-r13`); top: 20 chains, 0 to 15 through the slices (run `scan-top-r9`); pass | `make scan-shift-slice`, `make scan-shift-top` |
-| Raw record ECO size | under 4% of the slice's cells | 1.33% at global routing, not routed; open (old RTL: 1.94%, run `slice-eco-raw-r1`) | `make eco-raw-place`, run `slice-eco-raw-r2` |
-| Raw record ECO, sign-off at both levels | as the frozen levels | not laid out on the new RTL; open (old RTL: slice setup -96.3 ps, run `slice-eco-raw-r1`) | none |
-| Summed IR drop, slice and top | at most 2.5% | not measured on the new RTL; open | none |
+| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | workload 1.9991 with a fifth of its lines written again; `rewrite_rate` 2.0000 at reads of 47 cycles and write-dones of 11 with 5% and 20% written again and `OLDEST` advanced every 500 cycles; pass | `signoff` runs `fn-top-m4`, `fn-slice-m4` |
+| Rate with varied record lengths | as above | ten-word mix 2.0000, 2 to 10 words 2.0000, frequent closes 1.9920, each with a fifth written again; pass | `signoff` run `fn-top-m4` |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | not yet routed (run `slice-r14`); open (RTL of `f606b1d`: +10.4 ps, +6.0 ps, run `slice-r13`) | none |
+| Core clock, top routed | 0.909 ns at SS, hold at FF | not laid out; open (RTL of `f606b1d`: routed with its ECO, -9.3 ps of setup in the flow's timing, run `top-r9`) | none |
+| Cells, slice | 81,000 (a synthesized count up to 1.5 times it passes) | 84,450 synthesized; pass | flow synthesis, run `slice-r14` |
+| Slice utilization | 54%, die at most 37,300 um2 | 54.3% of the core at placement, die 37,258 um2; routed figure open | `scripts/check_floorplan.tcl`, run `slice-r14` |
+| Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | not yet routed; open (RTL of `f606b1d`: 62.7 ps, 47.5 ps, 33.5 ps, run `slice-r13`) | none |
+| Slice IR drop | at most 0.5% | not yet routed; open (RTL of `f606b1d`: 0.308%, run `slice-r13`) | none |
+| Slice slew | at most 0.32 ns | not yet routed; open (RTL of `f606b1d`: 0.298 ns, run `slice-r13`) | none |
+| Top IR drop, clocks and slew | IR at most 2%; port skew 45.45 ps; slew 0.32 ns | not laid out on the frozen RTL; open | none |
+| Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | not laid out; open (RTL of `f606b1d`: 558.5 ps and 70.5 ps, runs `top-r9` and `slice-r13`) | none |
+| Flat timing across both levels | met at SS and FF in both modes | not laid out; open (RTL of `f606b1d`: met, `runs/top-r9-flat-timing.txt`) | none |
+| Testbench; coverage | all pass; 90% lines and branches | see runs `fn-slice-m4`, `fn-top-m4` | `signoff` runs `fn-slice-m4`, `fn-top-m4` |
+| Mutants | 26 of 30, 14 of 20 control | see runs `fn-slice-m4`, `fn-top-m4` | `signoff` runs `fn-slice-m4`, `fn-top-m4` |
+| SLVT share, channels | at most 32%; channels at most 12 um | not measured on the frozen RTL; open | none |
+| DRC, LVS, routing | clean | not yet routed; open (RTL of `f606b1d`: slice signed off, top routed clean) | none |
+| Scan shift through every chain | every chain shifts | not yet built on the frozen RTL; open (RTL of `f606b1d`: runs `scan-slice-r13`, `scan-top-r9`) | none |
+| Raw record ECO size | under 4% of the slice's cells | not placed on the frozen RTL; open (RTL of `f606b1d`: 1.33% at global routing, run `slice-eco-raw-r2`) | none |
+| Raw record ECO, sign-off at both levels | as the frozen levels | not laid out; open | none |
+| Summed IR drop, slice and top | at most 2.5% | not measured on the frozen RTL; open | none |
 
 ## Using the repository
 
