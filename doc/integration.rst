@@ -453,14 +453,18 @@ for chain integration). In short:
 
 * The home copy of a line is not written while a write or live record of that line, or a hint of it that is not
   retired, exists in the engine. A hint is retired when the next write of its line taken after it (the same cycle
-  counts) has its record retired, when a later ``HINT_DISCARD`` has been acknowledged, or when ``HINTS_LIVE`` reads
-  0, so ``HINT_DISCARD`` and ``HINTS_LIVE`` let software retire abandoned hints before it writes home copies.
+  counts, and lane 1 of a hint beat whose two hints name one slice counts as taken in the next cycle) has its record
+  retired, when a later ``HINT_DISCARD`` has been acknowledged, or when ``HINTS_LIVE`` reads 0, so ``HINT_DISCARD``
+  and ``HINTS_LIVE`` let software retire abandoned hints before it writes home copies.
 * A checkpoint saves the committed new lines durably in a separate area, then retires their records by advancing
   ``OLDEST``, and only then writes them home. After a power loss during a checkpoint the saved area is copied home
   again before the log is replayed.
 * ``OLDEST`` is advanced only over blocks whose records are retired, and ``OLDEST`` and ``REPLAY_START`` are set
   only to a block that ``RECORD_START`` has returned, or that ``TAIL`` returned while the slice was idle, so that
   the block begins with a record header.
+* A line written again while an earlier write of it is in flight reads the line that the earlier write read. A
+  write of ``OLDEST`` that lies close behind the tail can drop such lines, so a checkpoint that keeps ``OLDEST`` 40
+  or more blocks behind the tail keeps the full write rate (``+test=rewrite_rate``).
 * After a core reset software restores ``LOG_BASE``, ``LOG_BLOCKS``, ``TAIL`` and ``OLDEST`` of every slice from its
   own record before it starts logging.
 * Replay reads the same home copies that the records were encoded against.

@@ -508,7 +508,8 @@ reads the same home copy.
 Every hint taken before a write is retired with the write's record, and a record is retired only by a write that
 moves ``OLDEST``. Such a write drops a served entry when the record of the write that first read the entry may lie
 before the new ``OLDEST``. The buffer dates each served entry by the epoch of 16 tail blocks in which it was first
-read (2 bits, the epoch counted from the allocator's block steps), and an entry first read four epochs back, which
+read (2 bits, the epoch counted from every step of the allocator's tail index, the two at the start of logging
+included), and an entry first read four epochs back, which
 such a date can no longer tell apart, is marked undated. The link writes the distance from the new ``OLDEST`` to the
 tail (64 standing for 64 or more) two cycles after the register is written. In the next cycle the buffer sets a drop
 for each epoch that began more than that distance back, and in the cycle after that it drops every served entry of

@@ -400,6 +400,14 @@ Runs
        ``OLDEST``.
      - served entries and ``OLDEST``
      - 13,910
+   * - ``+test=served_entries``
+     - Every entry of every slice's buffer as a served entry: 63 entries served through hints, and entry 63 reached
+       by a write that misses while its fill is held, with a hint joining after a write of ``OLDEST`` has freed the
+       others. Writes of ``OLDEST`` must keep or drop the entries as their first reads are dated, in kept, dated,
+       undated and split-epoch rounds, checked through line reads, ``HINTS_LIVE``, ``HINTS_EXPIRED``, the records
+       and a replay from ``OLDEST``.
+     - served entries and ``OLDEST``
+     - 50,527
 
 Every run ends with the drain: all transactions committed, every record durable, and ``LINES_LOGGED``,
 ``WORDS_LOGGED``, ``DURABLE``, ``TAIL``, ``OPEN_TXNS`` and ``PROTOCOL_ERRORS`` as predicted. The cycle counts are
@@ -427,8 +435,8 @@ those of each test run alone with seed 1 on the RTL and bench of commit ``db4df1
      - resets, core_reset_outputs, register_reset_outputs
    * - ``+test=mode_change,replay_exit``
      - mode_change, replay_exit
-   * - ``+test=hints``
-     - hints
+   * - ``+test=served_entries,hints``
+     - served_entries, hints
    * - ``+test=rewrite_rate,log_full,rate_mixes``
      - rewrite_rate, log_full, rate_mixes (rewrite_rate first, since its check of the media model's longest answers
        counts from the session's start)

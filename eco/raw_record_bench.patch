@@ -271,7 +271,7 @@
          "mode_flush": case_mode_flush();
          "mode_line_in_ingress": case_mode_line_in_ingress();
          "mode_line_on_spine": case_mode_line_on_spine();
-@@ -3967,13 +4015,13 @@
+@@ -4299,13 +4347,13 @@
        position = 0;
        while (position < words) begin
          remaining = exact * BLOCK_WORDS - position;
@@ -288,7 +288,7 @@
            while ((position + size) % BLOCK_WORDS == 0 || remaining - size == 1);
          end
          sizes.push_back(size);
-@@ -4722,9 +4770,408 @@
+@@ -5054,9 +5102,408 @@
        run_replay(start, count, 60);
      endtask
  

@@ -3958,6 +3958,338 @@ module rlog_tb;
       run_replay(start, count, 100);
     endtask
 
+    // latest data written to each line of the served-entry test
+    line_t served_data [address_t];
+
+    task served_begin(input string name);
+      wait_durable(4000, name);
+      for (int k = 0; k < 4; k++)
+        register_write(slice_register(k, HINTS_EXPIRED), 32'd0);
+      for (int k = 0; k < 4; k++)
+        check_hint_counts(k, 0, 0, {name, ", at the start"});
+      $display("case %s", name);
+      case_start = cycle;
+    endtask
+
+    task served_counts(input int live, input int expired, input string what);
+      for (int k = 0; k < 4; k++)
+        check_hint_counts(k, live, expired, what);
+    endtask
+
+    function void new_lines(ref address_t lines [4][$], input int count);
+      for (int k = 0; k < 4; k++) begin
+        lines[k].delete();
+        for (int i = 0; i < count; i++)
+          lines[k].push_back(fresh_line(k));
+      end
+    endfunction
+
+    // ten-word lines in every slice, hinted only while the buffers hold no served entry
+    task plain_lines(input int count [4], input bit hinted, input logic [4:0] txn);
+      address_t line;
+      int most;
+      most = 0;
+      for (int k = 0; k < 4; k++)
+        if (count[k] > most)
+          most = count[k];
+      for (int i = 0; i < most; i++)
+        for (int k = 0; k < 4; k++)
+          if (i < count[k]) begin
+            line = fresh_line(k);
+            if (hinted)
+              send_line(line, txn, make_line(line, 10), 40);
+            else
+              push_write(2'b01, line, '0, txn, 5'd0, make_line(line, 10), '0);
+          end
+      commit_and_wait(txn);
+    endtask
+
+    task plain_blocks(input int blocks, input bit hinted);
+      int count [4];
+      for (int k = 0; k < 4; k++)
+        count[k] = (blocks * BLOCK_WORDS + 9) / 10;
+      plain_lines(count, hinted, 5'd4);
+    endtask
+
+    // Hinted traffic that brings each slice's tail exactly the given number of blocks past start. A line may
+    // take a block of its own while the commit's flush is held, so each step writes fewer lines than blocks.
+    task pad_to(input int start [4], input int offset);
+      int remaining [4];
+      int count [4];
+      bit done;
+      for (int round = 0; round < 40; round++) begin
+        done = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          remaining[k] = offset - blocks_between(k, start[k], tail_block(k));
+          if (remaining[k] < 0 || remaining[k] > offset)
+            fail($sformatf("bench: slice %0d tail already %0d blocks past %0d", k, offset - remaining[k], start[k]));
+          count[k] = remaining[k] > 1 ? remaining[k] - 1 : remaining[k];
+          if (count[k] != 0)
+            done = 1'b0;
+        end
+        if (done)
+          break;
+        plain_lines(count, 1'b1, 5'd4);
+      end
+    endtask
+
+    // two hints of each line, the first of every line ahead of the second, all looked up and filled
+    task hint_lines(ref address_t lines [4][$], input int first, input int last);
+      for (int pass = 0; pass < 2; pass++)
+        for (int i = first; i < last; i++)
+          for (int k = 0; k < 4; k++)
+            void'(push_hint(2'b01, lines[k][i], '0));
+      wait_hints();
+      for (int k = 0; k < 4; k++)
+        for (int i = first; i < last; i++)
+          wait_request(lines[k][i]);
+      wait_cycles(100);
+    endtask
+
+    // one write of each line, or of group 0 or 1 only (lines whose index plus the slice number is even or odd)
+    task write_lines(ref address_t lines [4][$], input int first, input int last, input int words, input int group);
+      for (int i = first; i < last; i++)
+        for (int k = 0; k < 4; k++)
+          if (group < 0 || (i + k) % 2 == group) begin
+            served_data[lines[k][i]] = make_line(lines[k][i], words);
+            push_write(2'b01, lines[k][i], '0, 5'd3, 5'd0, served_data[lines[k][i]], '0);
+          end
+      commit_and_wait(5'd3);
+    endtask
+
+    task expect_group_reads(ref address_t lines [4][$], input int group, input int count, input string what);
+      for (int k = 0; k < 4; k++)
+        foreach (lines[k][i])
+          if (group < 0 || (i + k) % 2 == group)
+            expect_line_reads(lines[k][i], count, $sformatf("%s, slice %0d line %0d", what, k, i));
+    endtask
+
+    task move_oldest(input int k, input int target);
+      oldest[k] = target;
+      register_write(slice_register(k, OLDEST), 32'(target));
+    endtask
+
+    // Entries 0 to 62 hold served lines of every slice. A write that misses takes entry 63 and waits for its
+    // held fill, and a hint of its line is dropped, since no other entry is free. The write of OLDEST to target
+    // drops the 63 served entries and keeps the waiting write's, and a second hint then joins it, so entry 63
+    // is served after the read. In the slices of drop_second a write of OLDEST past that read drops it and the
+    // next write fetches the line; in the others that write takes the last hint and frees the entry, and the
+    // write after it fetches the line.
+    task held_entry(input string name, input int target [4], input bit drop_second [4]);
+      address_t held [4];
+      int second;
+      for (int k = 0; k < 4; k++) begin
+        held[k] = marked_line(k);
+        hold_marked[k] <= 1'b1;
+        push_write(2'b01, held[k], '0, 5'd5, 5'd0, make_line(held[k], 5), '0);
+      end
+      wait_writes();
+      for (int k = 0; k < 4; k++)
+        wait_request(held[k]);
+      for (int k = 0; k < 4; k++)
+        void'(push_hint(2'b01, held[k], '0));
+      wait_hints();
+      wait_cycles(20);
+      served_counts(63, 1, {name, ", hint of a waiting write in entry 63"});
+      for (int k = 0; k < 4; k++)
+        move_oldest(k, target[k]);
+      served_counts(0, 64, {name, ", after OLDEST with a write waiting"});
+      for (int k = 0; k < 4; k++)
+        void'(push_hint(2'b01, held[k], '0));
+      wait_hints();
+      wait_cycles(20);
+      served_counts(1, 64, {name, ", hint joined the waiting write"});
+      for (int k = 0; k < 4; k++)
+        hold_marked[k] <= 1'b0;
+      wait_cycles(100);
+      commit_and_wait(5'd5);
+      served_counts(1, 64, {name, ", entry 63 served"});
+      for (int k = 0; k < 4; k++)
+        if (drop_second[k]) begin
+          read_record_start(k, second);
+          move_oldest(k, second);
+        end
+      for (int k = 0; k < 4; k++)
+        check_hint_counts(k, drop_second[k] ? 0 : 1, drop_second[k] ? 65 : 64,
+                          {name, drop_second[k] ? ", entry 63 after OLDEST" : ", entry 63 kept"});
+      for (int k = 0; k < 4; k++) begin
+        push_write(2'b01, held[k], '0, 5'd5, 5'd0, make_line(held[k], 6), '0);
+        if (!drop_second[k])
+          push_write(2'b01, held[k], '0, 5'd5, 5'd0, make_line(held[k], 7), '0);
+      end
+      commit_and_wait(5'd5);
+      for (int k = 0; k < 4; k++)
+        expect_line_reads(held[k], 2, $sformatf("%s, slice %0d: writes of the line in entry 63", name, k));
+      for (int k = 0; k < 4; k++)
+        check_hint_counts(k, 0, drop_second[k] ? 65 : 64, {name, ", after the writes of entry 63"});
+    endtask
+
+    // 63 served lines per slice, then a write of OLDEST at least 15 blocks before the block in which the tail
+    // stood at their first writes and fewer than 48 blocks behind it, which keeps every one
+    task kept_round(input string name, input int target [4], output int start [4]);
+      address_t lines [4][$];
+      served_begin(name);
+      for (int k = 0; k < 4; k++) begin
+        start[k] = tail_block(k);
+        if (blocks_between(k, target[k], start[k]) < 15)
+          fail($sformatf("bench: %s: OLDEST planned %0d blocks before the first writes", name,
+                         blocks_between(k, target[k], start[k])));
+      end
+      new_lines(lines, 63);
+      hint_lines(lines, 0, 63);
+      write_lines(lines, 0, 63, 3, -1);
+      served_counts(63, 0, {name, ", served"});
+      plain_blocks(16, 1'b0);
+      for (int k = 0; k < 4; k++)
+        if (blocks_between(k, start[k], tail_block(k)) >= 48)
+          fail($sformatf("bench: %s: first writes %0d blocks behind the tail", name,
+                         blocks_between(k, start[k], tail_block(k))));
+      $display("case %s: first writes from block %0d, OLDEST to block %0d, tail at %0d (slice 0)", name, start[0],
+               target[0], tail_block(0));
+      for (int k = 0; k < 4; k++)
+        move_oldest(k, target[k]);
+      served_counts(63, 0, {name, ", after OLDEST"});
+      write_lines(lines, 0, 63, 3, -1);
+      expect_group_reads(lines, -1, 1, {name, ": two writes"});
+      served_counts(0, 0, {name, ", after the second writes"});
+    endtask
+
+    // every entry of every slice served, kept or dropped by writes of OLDEST as their first reads are dated
+    task test_served_entries();
+      address_t lines [4][$];
+      int target [4];
+      int start [4];
+      int group_a [4];
+
+      watchdog_cycles = 150000;
+      power_on();
+      start_logging(512, -1, 65535);
+      wait_durable(2000, "first commit");
+
+      // kept twice, the second round's first reads 80 blocks after the first's, five epochs on
+      plain_blocks(4, 1'b1);
+      for (int k = 0; k < 4; k++)
+        read_record_start(k, target[k]);
+      plain_blocks(20, 1'b1);
+      kept_round("kept", target, start);
+      for (int k = 0; k < 4; k++)
+        read_record_start(k, target[k]);
+      pad_to(start, 80);
+      kept_round("kept again", target, start);
+
+      // dated drop, with entries 62 and 63 reached by writes that miss
+      served_begin("dated");
+      new_lines(lines, 63);
+      hint_lines(lines, 0, 62);
+      write_lines(lines, 0, 62, 4, -1);
+      begin
+        address_t claimed [4];
+        for (int k = 0; k < 4; k++) begin
+          claimed[k] = marked_line(k);
+          hold_marked[k] <= 1'b1;
+          push_write(2'b01, claimed[k], '0, 5'd5, 5'd0, make_line(claimed[k], 5), '0);
+        end
+        wait_writes();
+        for (int k = 0; k < 4; k++)
+          wait_request(claimed[k]);
+        for (int k = 0; k < 4; k++)
+          void'(push_hint(2'b01, claimed[k], '0));
+        wait_hints();
+        wait_cycles(20);
+        for (int k = 0; k < 4; k++)
+          hold_marked[k] <= 1'b0;
+        wait_cycles(100);
+        commit_and_wait(5'd5);
+        served_counts(63, 0, "dated, hint joined the write in entry 62");
+        for (int k = 0; k < 4; k++) begin
+          push_write(2'b01, claimed[k], '0, 5'd5, 5'd0, make_line(claimed[k], 6), '0);
+          push_write(2'b01, claimed[k], '0, 5'd5, 5'd0, make_line(claimed[k], 7), '0);
+        end
+        commit_and_wait(5'd5);
+        for (int k = 0; k < 4; k++)
+          expect_line_reads(claimed[k], 2, $sformatf("dated, slice %0d: writes of the line in entry 62", k));
+        served_counts(62, 0, "dated, entry 62 freed");
+      end
+      hint_lines(lines, 62, 63);
+      write_lines(lines, 62, 63, 4, -1);
+      served_counts(63, 0, "dated, served");
+      for (int k = 0; k < 4; k++)
+        read_record_start(k, target[k]);
+      held_entry("dated", target, '{1'b0, 1'b0, 1'b1, 1'b1});
+      foreach (lines[k])
+        foreach (lines[k][i])
+          write_home(lines[k][i]);
+      write_lines(lines, 0, 63, 5, -1);
+      expect_group_reads(lines, -1, 2, "dated: two writes with a home write between");
+
+      // first reads of the two groups in different epochs, and OLDEST between them drops only the earlier group
+      served_begin("epochs");
+      new_lines(lines, 63);
+      hint_lines(lines, 0, 63);
+      write_lines(lines, 0, 63, 4, 0);
+      for (int k = 0; k < 4; k++)
+        read_record_start(k, target[k]);
+      plain_blocks(16, 1'b0);
+      for (int k = 0; k < 4; k++) begin
+        start[k] = tail_block(k);
+        if (blocks_between(k, target[k], start[k]) < 15)
+          fail($sformatf("bench: epochs: OLDEST planned %0d blocks before the later group", blocks_between(k,
+                         target[k], start[k])));
+      end
+      write_lines(lines, 0, 63, 4, 1);
+      plain_blocks(16, 1'b0);
+      served_counts(63, 0, "epochs, before OLDEST");
+      for (int k = 0; k < 4; k++)
+        move_oldest(k, target[k]);
+      for (int k = 0; k < 4; k++) begin
+        group_a[k] = k % 2 == 0 ? 32 : 31;
+        check_hint_counts(k, 63 - group_a[k], group_a[k], "epochs, after OLDEST");
+      end
+      for (int k = 0; k < 4; k++)
+        foreach (lines[k][i])
+          if ((i + k) % 2 == 0)
+            write_home(lines[k][i]);
+      write_lines(lines, 0, 63, 5, -1);
+      expect_group_reads(lines, 0, 2, "epochs: earlier group, two writes with a home write between");
+      expect_group_reads(lines, 1, 1, "epochs: later group, two writes");
+      for (int k = 0; k < 4; k++)
+        check_hint_counts(k, 0, group_a[k], "epochs, after the second writes");
+
+      // undated, OLDEST 64 or more blocks behind the tail
+      served_begin("undated");
+      new_lines(lines, 63);
+      hint_lines(lines, 0, 63);
+      write_lines(lines, 0, 63, 4, -1);
+      for (int k = 0; k < 4; k++)
+        read_record_start(k, target[k]);
+      plain_blocks(68, 1'b0);
+      for (int k = 0; k < 4; k++)
+        if (blocks_between(k, target[k], tail_block(k)) < 64)
+          fail($sformatf("bench: undated: OLDEST planned %0d blocks behind the tail",
+                         blocks_between(k, target[k], tail_block(k))));
+      held_entry("undated", target, '{1'b1, 1'b1, 1'b0, 1'b0});
+      foreach (lines[k])
+        foreach (lines[k][i])
+          write_home(lines[k][i]);
+      write_lines(lines, 0, 63, 5, -1);
+      expect_group_reads(lines, -1, 2, "undated: two writes with a home write between");
+
+      drain_and_check();
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_LIVE), 32'd0, 32'hFFFF_FFFF, "HINTS_LIVE at the end");
+
+      // the log from OLDEST gives the second writes against the new home copies
+      for (int k = 0; k < 4; k++) begin
+        start[k] = oldest[k];
+        target[k] = blocks_between(k, oldest[k], tail_block(k));
+        foreach (lines[k][i])
+          if (!replay_gives(k, start[k], target[k], lines[k][i], served_data[lines[k][i]]))
+            fail($sformatf("slice %0d: the log from OLDEST does not give the second write of %h", k, lines[k][i]));
+      end
+      set_mode(0);
+      run_replay(start, target, 400);
+    endtask
+
     // Record lengths for one slice that straddle every block boundary but the one at block exact, which a record
     // ends exactly.
     function void plan_straddles(ref int sizes [$], input int exact, input int words);
@@ -4747,6 +5079,7 @@ module rlog_tb;
         "rate_mixes": test_rate_mixes();
         "rewrite_rate": test_rewrite_rate();
         "oldest_epochs": test_oldest_epochs();
+        "served_entries": test_served_entries();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
