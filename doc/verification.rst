@@ -813,9 +813,11 @@ Known weaknesses
   then (interface document, Requests that meet). No test takes a write of lane 1's line in the beat's own cycle.
   A scratch test at commit ``e9b1556`` did so with the line hinted before, and with a home write after the write's
   record was retired, which the rule now forbids, the next write read the old copy.
-* ``+test=hints,served_entries`` fails: after ``hints`` in one session, ``served_entries`` reports ``transaction 3
-  durable in cycle 35793 but not acknowledged by cycle 35805``. Each test passes alone, after ``registers`` and
-  before ``hints``, so the sign-off run lists ``served_entries`` first. The cause is not yet known.
+* Verilator 5.046 compiled ``match_record`` so that the commit's latest durable report was lost, which only ever
+  brought an acknowledgement deadline forward. It showed as ``transaction 3 durable in cycle 35793 but not
+  acknowledged by cycle 35805`` in ``+test=hints,served_entries``. The update now sits in each branch
+  (``note_report``), and that order passes. The bench has no check that the generated code keeps such reads, so a
+  similar fault elsewhere would show only as a false failure or a weaker check.
 * ``hint_retire`` checks the second write's record, its replay and ``HINTS_LIVE``, not the number of line reads.
   Only slice 2 takes a hint in the same cycle as the write, and no hint is taken between the two writes, which
   the next write would retire.

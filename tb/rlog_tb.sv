@@ -1058,6 +1058,7 @@ module rlog_tb;
           fail($sformatf("slice %0d: marker of transaction %0d precedes %0d of its lines in the log", k, t,
                          get_count(lines_expected, key3(t, e, k)) - get_count(lines_matched, key3(t, e, k))));
         add_count(undurable, key3(t, e, k), -1);
+        note_report(t, e, report_time);
       end else begin
         if (expected_lines[k].size() == 0)
           fail($sformatf("slice %0d: record for line %h seq %h in block %0d with no line taken for it", k,
@@ -1078,7 +1079,13 @@ module rlog_tb;
         add_count(undurable, key3(t, e, k), -1);
         record_start_block[k][line.address] = start_block;
         record_end_block[k][line.address] = end_block;
+        note_report(t, e, report_time);
       end
+    endfunction
+
+    // Called from each branch of match_record: with the update after that if-else, Verilator 5.046 read t and e
+    // there as their initial zero, so the latest report of a commit was lost and its deadline came early.
+    function void note_report(int t, int e, longint report_time);
       if (!max_report.exists(key2(t, e)) || max_report[key2(t, e)] < report_time)
         max_report[key2(t, e)] = report_time;
       check_commit_durable(t);
