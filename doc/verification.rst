@@ -662,8 +662,9 @@ Known mutant survivors
 
 The slice-level mutant check draws each mutant in the ``rlog_slice`` module, so all four slice instances carry it.
 These are the survivors of the draws at commit ``61602c5`` whose lines are still in the RTL, with the reason argued
-on the present RTL. The draws on the RTL of commit ``f606b1d`` (runs ``fn-slice-m3`` and ``fn-top-m3``) left no
-other survivor. They change nothing at the top's ports in a run of reasonable length, or nothing that the
+on the present RTL. The draws on the frozen RTL of commit ``1ab6aa1`` with the bench of ``54efecb`` (runs
+``fn-slice-m4`` and ``fn-top-m4``) left no other survivor. An earlier draw on that RTL, before
+``+test=served_entries``, left seven in the per-entry served logic of ``oldline_buffer``, and that test kills each. They change nothing at the top's ports in a run of reasonable length, or nothing that the
 documents define.
 
 .. list-table::

@@ -510,6 +510,16 @@ have only a typical view, so every figure that passes through one is an estimate
      - 0
      - 0 routing violations; DRC, LVS, slew (worst 298 ps) and IR (0.308%) pass
      - 55.1% of 37,283 um2 (``signoff``)
+   * - ``slice-r14``
+     - ``1ab6aa1`` (the frozen RTL)
+     - slice
+     - detailed routing (in progress at this record)
+     - +0.06 placed; +0.12 after the tree; +0.01 at global routing after repair
+     - not read
+     - 6.0 after each repair (the margin)
+     - 0, 1,213,264 um
+     - not routed yet
+     - 54.3% of the core at placement, die 278.21 x 133.92 um (37,258 um2)
    * - ``top-r8``
      - ``0bad83d``, views of ``slice-r12``
      - top
@@ -782,6 +792,19 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``make scan-shift-slice DB=.../rlog_slice/eco/6_final.odb SCAN_THREADS=2`` (the ECO variant of ``slice-r13``
        after its second pass with ``eco_slew.tcl``)
      - pass: 4 chains of 4,539 and 4,540 flops, 9,496 shift cycles, 216 s
+   * - ``rtl-r3``
+     - ``1ab6aa1`` (bench of ``54efecb``)
+     - ``scripts/bench_runs.sh`` on the RTL before, the two intermediate forms and the frozen RTL with each new test,
+       ``make eco-raw-bench``, ``make model``
+     - every new test fails on the RTL of ``e9b1556^``; ``rewrite_rate`` 2.0000 in all four windows, 0.6290 and
+       0.2690 at the bounds before; ECO bench 30 of 30; ``oldline.m`` 751,776 states; ``rtl-r3.rst``
+   * - ``fn-slice-m4``, ``fn-top-m4``
+     - ``54efecb`` (RTL of ``1ab6aa1``)
+     - ``signoff --only lock,design,bench,coverage,mutants -j 3`` at each level, beside the slice's detailed routing
+     - all pass; slice lines 98.8%, branches 98.0%, mutants 29 of 30 and 18 of 20 control (survivors 29, 92, 96);
+       top lines 98.9%, branches 98.2%, mutants 27 of 30 and 19 of 20 (survivors 2, 4, 13, 108); workload 1.9991,
+       rate mixes 2.0000, 2.0000, 1.992, ``rewrite_rate`` 2.0000 in each window. An earlier draw at ``ef28a19`` gave
+       top mutants 24 of 30 (FAIL), seven survivors in the served logic, which ``served_entries`` kills
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
@@ -791,5 +814,5 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``, ``slice-r13.rst``, ``top-r9.rst`` (with ``top-r8`` and the trials ``top-x6`` to ``top-x8``, flat timing in ``top-r9-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``, ``slice-r13.rst``, ``top-r9.rst``, ``rtl-r3.rst``, ``slice-r14.rst`` (with ``top-r8`` and the trials ``top-x6`` to ``top-x8``, flat timing in ``top-r9-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

@@ -48,8 +48,8 @@ of the RTL of `f606b1d` is open, since that layout no longer stands for the desi
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | workload 1.9991 with a fifth of its lines written again; `rewrite_rate` 2.0000 at reads of 47 cycles and write-dones of 11 with 5% and 20% written again and `OLDEST` advanced every 500 cycles; pass | `signoff` runs `fn-top-m4`, `fn-slice-m4` |
-| Rate with varied record lengths | as above | ten-word mix 2.0000, 2 to 10 words 2.0000, frequent closes 1.9920, each with a fifth written again; pass | `signoff` run `fn-top-m4` |
+| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | workload 1.9991 with a fifth of its lines written again; `rewrite_rate` 2.0000 at reads of 47 cycles and write-dones of 11 with 5% and 20% written again and `OLDEST` advanced every 500 cycles; pass | `signoff` runs `fn-top-m4`, `fn-slice-m4`, commit `54efecb` |
+| Rate with varied record lengths | as above | ten-word mix 2.0000, 2 to 10 words 2.0000, frequent closes 1.9920, each with a fifth written again; pass | `signoff` run `fn-top-m4`, commit `54efecb` |
 | Core clock, slice routed | 0.909 ns at SS, hold at FF | not yet routed (run `slice-r14`); open (RTL of `f606b1d`: +10.4 ps, +6.0 ps, run `slice-r13`) | none |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | not laid out; open (RTL of `f606b1d`: routed with its ECO, -9.3 ps of setup in the flow's timing, run `top-r9`) | none |
 | Cells, slice | 81,000 (a synthesized count up to 1.5 times it passes) | 84,450 synthesized; pass | flow synthesis, run `slice-r14` |
@@ -60,8 +60,8 @@ of the RTL of `f606b1d` is open, since that layout no longer stands for the desi
 | Top IR drop, clocks and slew | IR at most 2%; port skew 45.45 ps; slew 0.32 ns | not laid out on the frozen RTL; open | none |
 | Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | not laid out; open (RTL of `f606b1d`: 558.5 ps and 70.5 ps, runs `top-r9` and `slice-r13`) | none |
 | Flat timing across both levels | met at SS and FF in both modes | not laid out; open (RTL of `f606b1d`: met, `runs/top-r9-flat-timing.txt`) | none |
-| Testbench; coverage | all pass; 90% lines and branches | see runs `fn-slice-m4`, `fn-top-m4` | `signoff` runs `fn-slice-m4`, `fn-top-m4` |
-| Mutants | 26 of 30, 14 of 20 control | see runs `fn-slice-m4`, `fn-top-m4` | `signoff` runs `fn-slice-m4`, `fn-top-m4` |
+| Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.8% and 98.0%, top 98.9% and 98.2% | `signoff` runs `fn-slice-m4`, `fn-top-m4`, commit `54efecb` |
+| Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 27 and 19; pass | `signoff` runs `fn-slice-m4`, `fn-top-m4`, commit `54efecb` |
 | SLVT share, channels | at most 32%; channels at most 12 um | not measured on the frozen RTL; open | none |
 | DRC, LVS, routing | clean | not yet routed; open (RTL of `f606b1d`: slice signed off, top routed clean) | none |
 | Scan shift through every chain | every chain shifts | not yet built on the frozen RTL; open (RTL of `f606b1d`: runs `scan-slice-r13`, `scan-top-r9`) | none |
