@@ -28,18 +28,16 @@ width in 0.432 um steps until the die fits, and utilization runs over 54% by as 
 
    * - Item
      - Value
-   * - Scan netlist (synthesis of the RTL of ``f606b1d``, flops at their scan twins' size)
-     - 12,550 um2
+   * - Scan netlist (synthesis of the RTL of ``1ab6aa1``, flops at their scan twins' size)
+     - 13,014 um2
    * - Cells with the 6% allowance
-     - 13,303 um2
+     - 13,795 um2
    * - SRAMs (2 of 33.25 x 46.80, 4 of 16.72 x 42.00)
      - 5,921 um2
-   * - Core at 54%
-     - 279.504 x 127.44 um, a die of 37,397 um2
    * - Core held to the die limit
-     - 278.64 x 127.44 um, 35,510 um2 (54.1% with the allowance)
+     - 273.888 x 129.60 um, 35,496 um2 (55.5% with the allowance)
    * - Die
-     - 282.96 x 131.76, 37,283 um2
+     - 278.21 x 133.92 um, 37,258 um2
 
 The script is ``flow/scripts/slice_outline.tcl`` (variables ``SLICE_UTILIZATION``, ``SLICE_ASPECT`` and
 ``SLICE_DIE_LIMIT``). Its log line
