@@ -510,7 +510,8 @@ Results on the RTL
 ------------------
 
 ``scripts/bench_runs.sh --expect pass rtl . OUT_DIR`` with the twelve runs of ``design.json`` as its tests and
-``BENCH_JOBS=3`` ends in ``BENCH RUNS: all 12 pass`` on the RTL and bench of commit ``db4df12``.
+``BENCH_JOBS=4`` ends in ``BENCH RUNS: all 12 pass`` on the RTL of commit ``1ab6aa1`` and the bench of ``54efecb``,
+in 72 s with the build.
 
 .. list-table::
    :header-rows: 1
@@ -520,11 +521,10 @@ Results on the RTL
      - Figures
    * - ``workload``
      - pass
-     - 1.9864 lines a cycle. Run alone with ``+seed=1`` to ``+seed=5`` it gives 1.9864, 1.9991, 1.9609, 1.9791 and
-       1.9909, so seeds 3 and 4 miss 1.98 (see Known weaknesses).
-   * - ``same_line,hint_retire``
+     - 1.9991 lines a cycle
+   * - ``same_line,hint_retire,oldest_epochs``
      - pass
-     -
+     - 24,636 cycles
    * - ``commit,protocol_errors``
      - pass
      - Commit alone acknowledged 9 to 11 cycles after its last write-done, four together 10 and 11. The empty commit
@@ -532,42 +532,41 @@ Results on the RTL
        line 3 cycles after it does not.
    * - ``light_commit,reorder``
      - pass
-     - Longest light commit 54 cycles
+     - Longest light commit 55 cycles
    * - ``replay,record_start``
      - pass
-     -
+     - 20,274 cycles
    * - ``resets,core_reset_outputs,register_reset_outputs``
      - pass
-     -
+     - 67,617 cycles
    * - ``mode_change,replay_exit``
      - pass
-     - 15 and 14 beats after the release, and ``MODE`` reads 0 within 74 cycles of it
-   * - ``hints``
+     - 14 beats after the release, and ``MODE`` reads 0 within 74 cycles of it
+   * - ``served_entries,hints``
      - pass
-     -
-   * - ``log_full,rate_mixes``
+     - 79,581 cycles
+   * - ``rewrite_rate,log_full,rate_mixes``
      - pass
-     - 1.9997, 1.9997 and 1.9917 lines a cycle, the same for ``+seed=1`` to ``+seed=5``; the closes mix gives 1.9767
-       on the RTL of commit ``e1240f9`` (``rate closes: 1.9767 lines a cycle, below 1.98``)
+     - ``rewrite_rate`` 2.0000 in all four windows; rate mixes 2.0000, 2.0000 and 1.9920 lines a cycle
    * - ``registers``
      - pass
-     -
+     - 17,177 cycles
    * - ``murphi``
      - pass
-     -
+     - 22,804 cycles
    * - ``power_up_reset +verilator+rand+reset+2 +verilator+seed+3``
      - pass
-     -
+     - 2,457 cycles
 
 A copy of the RTL whose ``rlog_top`` ties bit 34 of every ``med*_out_addr`` to zero fails ``test=log_full`` and
 ``test=block_carry`` at the first block write above media block 0xFFFFFFFF. That is slice 0's block 9 (media block
 0x100000008), which reaches the channel at line address 0x20 and is reported as ``slice 0 wrote block 0000000020
 outside its log region``.
 
-The sign-off command ran the bench, mutant and coverage checks at both levels at commit ``61602c5``, as ``signoff run
-signoff/rlog_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/h_bench2/top_cov`` and the same
-with ``signoff/rlog_slice.toml`` and ``--out build/h_bench2/slice_cov``. The RTL, the bench and its run list have
-changed since, and the sign-off command has not been run on them.
+The sign-off command ran the bench, mutant and coverage checks at both levels at commit ``54efecb`` (RTL of
+``1ab6aa1``), as ``signoff run signoff/rlog_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out
+build/signoff/fn-slice-m4`` and the same with ``signoff/rlog_top.toml`` and ``--out build/signoff/fn-top-m4`` (runs
+``fn-slice-m4`` and ``fn-top-m4``).
 
 .. list-table::
    :header-rows: 1
@@ -579,17 +578,17 @@ changed since, and the sign-off command has not been run on them.
      - 12 runs pass
      - 12 runs pass
    * - Mutants, all
-     - 28 of 30 caught, 85% needed
+     - 29 of 30 caught (1 more proved equivalent), 85% needed
      - 27 of 30 caught, 85% needed
    * - Mutants, control
-     - 17 of 20 caught, 70% needed
-     - 18 of 20 caught, 70% needed
+     - 18 of 20 caught (2 more proved equivalent), 70% needed
+     - 19 of 20 caught, 70% needed
    * - Lines covered
-     - 98.3% (1,125 of 1,144), 90% needed
-     - 98.6% (1,548 of 1,570), 90% needed
+     - 98.8%, 90% needed
+     - 98.9%, 90% needed
    * - Branches covered
-     - 97.5% (508 of 521), 90% needed
-     - 97.8% (662 of 677), 90% needed
+     - 98.0%, 90% needed
+     - 98.2%, 90% needed
 
 Four-state simulation
 ---------------------

@@ -798,6 +798,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
        ``make eco-raw-bench``, ``make model``
      - every new test fails on the RTL of ``e9b1556^``; ``rewrite_rate`` 2.0000 in all four windows, 0.6290 and
        0.2690 at the bounds before; ECO bench 30 of 30; ``oldline.m`` 751,776 states; ``rtl-r3.rst``
+   * - ``ci-19``
+     - ``2d09a01``
+     - ``.ci/run`` in a fresh clone with an empty environment, beside the slice's ECO stage (repair, then the start of
+       its route)
+     - exit 0 in 16 min 43 s
    * - ``fn-slice-m4``, ``fn-top-m4``
      - ``54efecb`` (RTL of ``1ab6aa1``)
      - ``signoff --only lock,design,bench,coverage,mutants -j 3`` at each level, beside the slice's detailed routing

@@ -29,4 +29,21 @@ gives up core width until the die fits the 37,300 um2 limit, set a core of 273.8
      - 6.0 (the repair's margin)
      - 1,157 hold buffers, overflow 0, 1,213,264 um
 
-Detailed routing started at 10:40 beside the function sign-off runs of both levels.
+Detailed routing ended with no violation after 19 passes in 78 minutes (peak 36.2 GB), beside the function
+sign-off runs of both levels, whose memory a watchdog held above 2.5 GB free::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:18:40, elapsed time = 01:18:01, memory = 30860.43 (MB), peak = 36215.83 (MB)
+
+The chain was stopped after the final stage so that CI (run ``ci-19``) could start in a fresh clone without a
+router beside it, and started again from the ECO stage, whose inputs had not changed. On the routed base's own
+parasitics ``flow/scripts/eco.tcl`` read -67.0 ps of setup at SS and -1.7 ps of hold at FF (-50.9 and -2.0 in
+``slice-r13``). It inserted 78 slew buffers on 91 nets, swapped 1,126 cells to SLVT in six rounds, which held the
+worst path at -21.6 ps, then repaired setup to +4.9 ps and added 118 hold buffers::
+
+    [INFO FLW-0996] vt_swap: round 1, 303 paths, 1018 cells to SLVT, setup WNS -21.6 ps
+    [INFO FLW-0998] eco: setup WNS after repair 4.9 ps
+    [INFO FLW-0990] eco: 202 new or resized cells, wires of 191 nets removed
+
+The ECO's route of every signal net afresh started at 12:19. The swap, the second ECO pass, the views and the
+sign-off run have not run yet.

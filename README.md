@@ -38,8 +38,8 @@ provide, and only its SIGNOFF PASS signs a level off.
 Scripts that only earlier layouts needed stay in the tree outside the build and CI: the list of cells that stopped
 the slice's ECO routing in runs `slice-r9` to `slice-r11` is `flow/retired/slice_r11_eco_unroute.txt`, and it runs
 at commit `fda0ec0`. Open items are listed in `signoff/pending`, known weaknesses of the testbench in
-`doc/verification.rst`, and the review findings on the clock plan in `doc/design_review.rst`. CI took 17 min 28 s in
-a fresh clone at commit `41017c2` (run `ci-18`), beside the top's ECO route.
+`doc/verification.rst`, and the review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 43 s in
+a fresh clone at commit `2d09a01` (run `ci-19`), beside the slice's ECO stage.
 
 ## Targets and results
 
