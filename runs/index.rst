@@ -513,12 +513,13 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``slice-r14``
      - ``1ab6aa1`` (the frozen RTL)
      - slice
-     - detailed routing (in progress at this record)
-     - +0.06 placed; +0.12 after the tree; +0.01 at global routing after repair
+     - ECO variant routed and swapped; second ECO pass started, not finished
+     - +0.06 placed; +0.12 after the tree; +0.01 at global routing after repair; -67.0 routed; -57.4 after the
+       ECO's full route; -19.8 after the swap
      - not read
-     - 6.0 after each repair (the margin)
+     - 6.0 after each repair (the margin); -1.7 routed; +4.1 after the ECO
      - 0, 1,213,264 um
-     - not routed yet
+     - 0 routing violations (base, ECO); not run through ``signoff``
      - 54.3% of the core at placement, die 278.21 x 133.92 um (37,258 um2)
    * - ``top-r8``
      - ``0bad83d``, views of ``slice-r12``

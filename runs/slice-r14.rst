@@ -45,5 +45,32 @@ worst path at -21.6 ps, then repaired setup to +4.9 ps and added 118 hold buffer
     [INFO FLW-0998] eco: setup WNS after repair 4.9 ps
     [INFO FLW-0990] eco: 202 new or resized cells, wires of 191 nets removed
 
-The ECO's route of every signal net afresh started at 12:19. The swap, the second ECO pass, the views and the
-sign-off run have not run yet.
+The ECO's route of every signal net afresh ended clean on its first attempt after 80 minutes (peak 35.1 GB). On its
+own parasitics the ECO variant then read -57.4 ps of setup at SS and +4.1 ps of hold at FF, and the swap stage took
+setup only to -19.8 ps with 114 cells to SLVT, its second round finding no cell to swap::
+
+    [INFO FLW-0986] eco_swap: setup -57.4 to -19.8 ps, hold 4.1 to 4.1 ps, 114 cells to SLVT
+
+.. list-table:: After detailed routing
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - Routed base, own parasitics
+     - -67.0
+     - -1.7
+   * - ECO after its repair, base parasitics
+     - +4.9
+     - repaired
+   * - ECO variant routed, own parasitics
+     - -57.4
+     - +4.1
+   * - After the swap
+     - -19.8
+     - +4.1
+
+The ECO's repair ran on wire load models and on the base's routes, and routing every net afresh took its +4.9 ps to
+-57.4 ps, a step of 62 ps against 50 in ``slice-r13``. The failing paths have not been read yet. The second ECO pass
+(``touch-slice``), which repairs on the routed variant's own parasitics, started at 13:58 and had not finished when
+this record was written. The views and the sign-off run have not run.

@@ -28,7 +28,9 @@ provide, and only its SIGNOFF PASS signs a level off.
   rate mixes 2.0000, 2.0000 and 1.9920, and `rewrite_rate` 2.0000 in each of its four windows, the last two at the
   interface's media bounds while a host advances `OLDEST` 40 or more blocks behind the tail.
 * Slice (`rlog_slice`, run `slice-r14`): laid out from synthesis on the frozen RTL, on the outline held to the die
-  limit (278.21 x 133.92 um, 37,258 um2, 54.3% at placement). Not yet routed or signed off.
+  limit (278.21 x 133.92 um, 37,258 um2, 54.3% at placement). Routed clean, and its ECO routed clean, but the ECO
+  variant misses setup by 19.8 ps at SS after the threshold swap (hold +4.1 ps at FF, in the flow's timing). The
+  second ECO pass, the views and `signoff` have not run on it.
 * Top (`rlog_top`, run `top-r10`): follows the slice's routed result on the outline of `top-r9`; not started.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the frozen RTL, and the patched build
   passes every test of the bench (29 of 29, `make eco-raw-bench`). It is to be placed on the final slice of
@@ -50,7 +52,7 @@ of the RTL of `f606b1d` is open, since that layout no longer stands for the desi
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | workload 1.9991 with a fifth of its lines written again; `rewrite_rate` 2.0000 at reads of 47 cycles and write-dones of 11 with 5% and 20% written again and `OLDEST` advanced every 500 cycles; pass | `signoff` runs `fn-top-m4`, `fn-slice-m4`, commit `54efecb` |
 | Rate with varied record lengths | as above | ten-word mix 2.0000, 2 to 10 words 2.0000, frequent closes 1.9920, each with a fifth written again; pass | `signoff` run `fn-top-m4`, commit `54efecb` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | not yet routed (run `slice-r14`); open (RTL of `f606b1d`: +10.4 ps, +6.0 ps, run `slice-r13`) | none |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | -19.8 ps and +4.1 ps after the ECO and swap, before the second pass, not run through `signoff`; open (RTL of `f606b1d`: +10.4 ps, +6.0 ps, run `slice-r13`) | flow report, run `slice-r14` |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | not laid out; open (RTL of `f606b1d`: routed with its ECO, -9.3 ps of setup in the flow's timing, run `top-r9`) | none |
 | Cells, slice | 81,000 (a synthesized count up to 1.5 times it passes) | 84,450 synthesized; pass | flow synthesis, run `slice-r14` |
 | Slice utilization | 54%, die at most 37,300 um2 | 54.3% of the core at placement, die 37,258 um2; routed figure open | `scripts/check_floorplan.tcl`, run `slice-r14` |
@@ -63,7 +65,7 @@ of the RTL of `f606b1d` is open, since that layout no longer stands for the desi
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.8% and 98.0%, top 98.9% and 98.2% | `signoff` runs `fn-slice-m4`, `fn-top-m4`, commit `54efecb` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 27 and 19; pass | `signoff` runs `fn-slice-m4`, `fn-top-m4`, commit `54efecb` |
 | SLVT share, channels | at most 32%; channels at most 12 um | not measured on the frozen RTL; open | none |
-| DRC, LVS, routing | clean | not yet routed; open (RTL of `f606b1d`: slice signed off, top routed clean) | none |
+| DRC, LVS, routing | clean | slice: detailed routing clean, base and ECO (run `slice-r14`), DRC and LVS not run; top not laid out; open | run `slice-r14` |
 | Scan shift through every chain | every chain shifts | not yet built on the frozen RTL; open (RTL of `f606b1d`: runs `scan-slice-r13`, `scan-top-r9`) | none |
 | Raw record ECO size | under 4% of the slice's cells | not placed on the frozen RTL; open (RTL of `f606b1d`: 1.33% at global routing, run `slice-eco-raw-r2`) | none |
 | Raw record ECO, sign-off at both levels | as the frozen levels | not laid out; open | none |
