@@ -71,6 +71,18 @@ setup only to -19.8 ps with 114 cells to SLVT, its second round finding no cell 
      - +4.1
 
 The ECO's repair ran on wire load models and on the base's routes, and routing every net afresh took its +4.9 ps to
--57.4 ps, a step of 62 ps against 50 in ``slice-r13``. The failing paths have not been read yet. The second ECO pass
+-57.4 ps, a step of 62 ps against 50 in ``slice-r13``. After the swap the misses are five leaf clock gate enables
+(``leafgate_347/ENA`` -19.8 ps, then 358, 354, 357 and 348 at -11.2 to -6.0 ps), read in the flow's timing in the
+func mode on the saved copy of the swap stage. The worst runs from ``u_encoder.pack_length[1]`` through the length
+logic into a buffer tree whose last wires are long (``wire17809`` 81.2 ps, the enable's own net 54.0 ps at a slew of
+163 ps, fanout 21), and the gate's clock arrives 84 ps before the launch flop's::
+
+    21   37.2   14.5   28.0 1015.9 v load_slew17808/Y (BUFx16f_ASAP7_75t_SL)
+                   163.1   54.0 1069.9 v leafgate_347/ENA (ICGx4_ASAP7_75t_SL)
+                          212.8 1121.8   clock network delay (propagated)
+                          -56.6 1050.1   library setup time
+
+The slew is inside ``eco_slew.tcl``'s margin, and ``eco_wire.tcl``, which cuts such wires on near misses, runs in the
+top's second pass only. The second ECO pass
 (``touch-slice``), which repairs on the routed variant's own parasitics, started at 13:58 and had not finished when
 this record was written. The views and the sign-off run have not run.
