@@ -71,7 +71,7 @@
       "+test=replay,record_start",
       "+test=resets,core_reset_outputs,register_reset_outputs",
       "+test=mode_change,replay_exit",
-      "+test=served_entries,hints",
+      "+test=rewrite_often,served_entries,hints",
       "+test=rewrite_rate,log_full,rate_mixes",
       "+test=registers",
       "+test=murphi",

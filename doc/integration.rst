@@ -463,8 +463,9 @@ for chain integration). In short:
   only to a block that ``RECORD_START`` has returned, or that ``TAIL`` returned while the slice was idle, so that
   the block begins with a record header.
 * A line written again while an earlier write of it is in flight reads the line that the earlier write read. A
-  write of ``OLDEST`` that lies close behind the tail can drop such lines, so a checkpoint that keeps ``OLDEST`` 40
-  or more blocks behind the tail keeps the full write rate (``+test=rewrite_rate``).
+  write of ``OLDEST`` that lies close behind the latest write of such a line can drop it, so a checkpoint that
+  keeps ``OLDEST`` 40 or more blocks behind the tail keeps the full write rate, for lines written again once
+  (``+test=rewrite_rate``) and for lines written again and again (``+test=rewrite_often``).
 * After a core reset software restores ``LOG_BASE``, ``LOG_BLOCKS``, ``TAIL`` and ``OLDEST`` of every slice from its
   own record before it starts logging.
 * Replay reads the same home copies that the records were encoded against.

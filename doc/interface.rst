@@ -650,9 +650,10 @@ Requests that meet
        two hints the second write reads the line that the first one read.
    * - Write of ``OLDEST`` between two writes of one line that were both hinted before the first
      - When the new value may lie after the first write's record, the buffered line is dropped and the second write
-       fetches the line on demand, so it is encoded against the home copy as it is then. The slice judges this in
-       epochs of 16 tail blocks, so a new value 64 or more blocks behind the tail drops only a line first read 64 or
-       more blocks back, and one closer can drop a line first read up to 16 blocks after the record it retires.
+       fetches the line on demand, so it is encoded against the home copy as it is then. The slice dates the line
+       by the latest write that read it, in epochs of 16 tail blocks, so a new value 64 or more blocks behind the
+       tail drops only a line last read 64 or more blocks back, and one closer can drop a line last read up to 16
+       blocks after the record it retires. A line written again and again is dated by each write.
    * - Two writes of one line in one transaction
      - Both are logged, in port order. Replay emits both, the later last.
    * - Lines of one transaction in several slices

@@ -506,15 +506,16 @@ hint remains. Otherwise it is kept as served, so that a line written again while
 reads the same home copy.
 
 Every hint taken before a write is retired with the write's record, and a record is retired only by a write that
-moves ``OLDEST``. Such a write drops a served entry when the record of the write that first read the entry may lie
-before the new ``OLDEST``. The buffer dates each served entry by the epoch of 16 tail blocks in which it was first
-read (2 bits, the epoch counted from every step of the allocator's tail index, the two at the start of logging
-included), and an entry first read four epochs back, which
-such a date can no longer tell apart, is marked undated. The link writes the distance from the new ``OLDEST`` to the
+moves ``OLDEST``. Such a write drops a served entry when the record of the latest write that read the entry may
+lie before the new ``OLDEST``. The buffer dates a served entry at every read by the epoch of 16 tail blocks in which
+the read falls (2 bits, the epoch counted from every step of the allocator's tail index, the two at the start of
+logging included), so a line written again and again keeps the date of its latest write, and an entry last read
+four epochs back, which such a date can no longer tell apart, is marked undated. The link writes the distance from the new ``OLDEST`` to the
 tail (64 standing for 64 or more) two cycles after the register is written. In the next cycle the buffer sets a drop
 for each epoch that began more than that distance back, and in the cycle after that it drops every served entry of
 such an epoch and every undated one. The entries are free at its end, before the acknowledgement, which crosses
-the spine and the register clock's synchronizer, reaches the register port. A write of ``OLDEST`` with its present value drops nothing. The drops are counted in
+the spine and the register clock's synchronizer, reaches the register port. A write of ``OLDEST`` with its present
+value drops nothing. The drops are counted in
 ``HINTS_EXPIRED``. An entry that a hint or write looks up in the cycle of the drop, or that a waiting write holds, is
 kept, since the hint that joins it is retired only by a later write's record and the write that holds it has a live
 record.

@@ -101,7 +101,7 @@
    // write, hint and commit queues
  
    typedef struct packed {
-@@ -664,7 +680,8 @@
+@@ -672,7 +688,8 @@
        return address;
      endfunction
  
@@ -111,7 +111,7 @@
      function line_t make_line(address_t address, int words);
        line_t home;
        line_t delta;
-@@ -726,12 +743,35 @@
+@@ -734,12 +751,35 @@
              word[8*(kept[i]-1) +: 8] = 8'h5A;
            delta[64*i +: 64] = word;
          end
@@ -148,7 +148,7 @@
      function int next_size(int k);
        int pick;
        int swap;
-@@ -1064,6 +1104,8 @@
+@@ -1072,6 +1112,8 @@
            fail($sformatf("slice %0d: record for line %h seq %h in block %0d with no line taken for it", k,
                           header[39:0], record.words[87:64], end_block));
          line = expected_lines[k].pop_front();
@@ -157,7 +157,7 @@
          check_numbering(record.words[87:64], line.seq, line.seq_counted, line.seq_every,
                          $sformatf("slice %0d: line %h", k, line.address));
          line.record.words[87:64] = record.words[87:64];
-@@ -1523,7 +1565,8 @@
+@@ -1531,7 +1573,8 @@
      // The decoder sends a line record's hint on reading header word 1, so a record that fails only a later
      // check leaves that hint unclaimed in the old-line buffer.
      function bit hint_sent(word_t header);
@@ -167,7 +167,7 @@
      endfunction
  
      function string replay_progress();
-@@ -1665,8 +1708,8 @@
+@@ -1692,8 +1735,8 @@
        return $sformatf("%0d lines written again, %0d of them hinted again before their first write", count, early);
      endfunction
  
@@ -178,7 +178,7 @@
        localparam int WARM_BEATS = 400;
        localparam int WINDOW_CYCLES = 2200;
        localparam int TOTAL_BEATS = 2900;
-@@ -1692,7 +1735,10 @@
+@@ -1719,7 +1762,10 @@
        for (int i = 0; i < TOTAL_BEATS; i++) begin
          for (int lane = 0; lane < 2; lane++) begin
            address[lane] = workload_line((2 * i + lane) % 4, REWRITE_PERCENT);
@@ -190,7 +190,7 @@
          end
          txn = 5'((i / 64) % 16);
          id = push_hint(2'b11, address[0], address[1], i - LEAD_BEATS);
-@@ -2005,11 +2051,12 @@
+@@ -2032,11 +2078,12 @@
          size = 2 + below(10);
          line = fresh_line(0);
          send_line(line, 5'd1, make_line(line, size), 40, 40);
@@ -205,7 +205,7 @@
          line = fresh_line(0);
          send_line(line, 5'd1, make_line(line, size), 40, 40);
          position += size;
-@@ -2079,7 +2126,7 @@
+@@ -2106,7 +2153,7 @@
        int words;
        gap = wrap(offset - log.word_count(), BLOCK_WORDS);
        while (gap != 0) begin
@@ -214,7 +214,7 @@
          line = fresh_line(k);
          log.add_record(encode_line(line, seq, 5'(below(32)), make_line(line, words), home_of(line)));
          seq++;
-@@ -2931,7 +2978,7 @@
+@@ -2958,7 +3005,7 @@
              size = 2 + below(10);
              line = fresh_line(k);
              send_line(line, 5'(8 + k), make_line(line, size), 40);
@@ -223,7 +223,7 @@
              more = 1'b1;
            end
        end while (more);
-@@ -3542,7 +3589,7 @@
+@@ -3569,7 +3616,7 @@
  
      // the last of the first transaction's records runs from the current block into the next, where the second
      // transaction follows, and the current block's write-done is held
@@ -232,7 +232,7 @@
                                           input bit commit_first);
        address_t a;
        int block;
-@@ -3552,7 +3599,7 @@
+@@ -3579,7 +3626,7 @@
        held = 40'((log_base[0] + block) * 4);
        hold_address[0] <= held;
        hold_block[0] <= 1'b1;
@@ -241,7 +241,7 @@
          a = fresh_line(0);
          send_line(a, txns[i], make_line(a, sizes[i]), 40);
        end
-@@ -3561,13 +3608,13 @@
+@@ -3588,13 +3635,13 @@
        wait_cycles(30);
        if (commit_first)
          push_commit(txns[0]);
@@ -258,7 +258,7 @@
          @(posedge clk);
        commit_open_transactions();
      endtask
-@@ -3675,9 +3722,10 @@
+@@ -3702,9 +3749,10 @@
          "marker_behind_lines": case_marker_behind_lines();
          "marker_every_slice": case_marker_every_slice();
          "reorder_straddle":
@@ -271,7 +271,7 @@
          "mode_flush": case_mode_flush();
          "mode_line_in_ingress": case_mode_line_in_ingress();
          "mode_line_on_spine": case_mode_line_on_spine();
-@@ -4306,13 +4354,13 @@
+@@ -4333,13 +4381,13 @@
        position = 0;
        while (position < words) begin
          remaining = exact * BLOCK_WORDS - position;
@@ -288,8 +288,8 @@
            while ((position + size) % BLOCK_WORDS == 0 || remaining - size == 1);
          end
          sizes.push_back(size);
-@@ -5061,9 +5109,408 @@
-       run_replay(start, count, 60);
+@@ -5179,9 +5227,408 @@
+         register_check(slice_register(k, HINTS_EXPIRED), 32'h0, 32'hFFFF_FFFF, "HINTS_EXPIRED");
      endtask
  
 +    // raw records

@@ -112,7 +112,7 @@
    assign pack_header[WORD_BITS+HEADER_TXN_LSB +: TXN_WIDTH] = record_txn_q;
 --- a/rtl/replay_decoder.sv
 +++ b/rtl/replay_decoder.sv
-@@ -186,6 +186,7 @@
+@@ -201,6 +201,7 @@
    logic [7:0]            record_tags;
    logic [3:0]            record_length;
    logic                  record_commit;
@@ -120,7 +120,7 @@
    logic [SEQ_WIDTH-1:0]  record_seq;
    logic [TXN_WIDTH-1:0]  record_txn;
    logic [3:0]            nonzero_words;
-@@ -202,14 +203,17 @@
+@@ -217,14 +218,17 @@
    logic [3:0] head_length;
    logic [7:0] head_tags;
    logic       head_commit;
@@ -139,7 +139,7 @@
                      (head_commit && ((head_tags != '0) || (head_length != 4'd2)));
  
    // expansion of one delta word per cycle
-@@ -257,6 +261,7 @@
+@@ -272,6 +276,7 @@
    logic consume;
    logic expand_write;
    logic malformed_found;
@@ -147,7 +147,7 @@
  
    always_comb begin
      consume = 1'b0;
-@@ -325,117 +330,176 @@
+@@ -340,117 +345,176 @@
      end
    end
  
@@ -368,7 +368,7 @@
    // header fields, loaded in every cycle of their state and used once it is left
    always_ff @(posedge clk) begin
      if (parse_state == PARSE_HEAD0) begin
-@@ -443,6 +507,7 @@
+@@ -458,6 +522,7 @@
        record_tags <= head_tags;
        record_length <= head_length;
        record_commit <= head_commit;
@@ -376,7 +376,7 @@
      end
      if (parse_state == PARSE_HEAD1) begin
        record_seq <= buffer_word[SEQ_WIDTH-1:0];
-@@ -475,23 +540,17 @@
+@@ -490,23 +555,17 @@
      end
  
      if (parse_state == PARSE_DESCRIPTORS) begin
@@ -400,7 +400,7 @@
          end
        end else begin
          zero_run <= zero_run + 1'b1;
-@@ -499,6 +558,41 @@
+@@ -514,6 +573,41 @@
      end
    end
  

@@ -25,7 +25,7 @@ ci-reset-stretch:
 # it reaches inside the top.
 DURABLE_OUT ?= $(BUILD_DIR)/durable_reports
 DURABLE_RUNS = workload same_line,hint_retire,oldest_epochs commit,protocol_errors light_commit,reorder \
-  replay,record_start resets,core_reset_outputs,register_reset_outputs mode_change,replay_exit served_entries,hints \
+  replay,record_start resets,core_reset_outputs,register_reset_outputs mode_change,replay_exit rewrite_often,served_entries,hints \
   rewrite_rate,log_full,rate_mixes registers murphi \
   "power_up_reset +verilator+rand+reset+2 +verilator+seed+3"
 

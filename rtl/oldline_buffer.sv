@@ -475,9 +475,9 @@ module oldline_buffer
     end
   end
 
-  // Epochs of 16 tail blocks date the writes that read an entry. A write of OLDEST that lies d blocks behind the
-  // tail drops the entries first read in an epoch that began more than d blocks back, since that write's record
-  // may lie before the new OLDEST. An entry first read four epochs back has no date and any write of OLDEST drops it.
+  // Epochs of 16 tail blocks date the latest write that read an entry. A write of OLDEST that lies d blocks behind
+  // the tail drops the entries last read in an epoch that began more than d blocks back, since that write's record
+  // may lie before the new OLDEST. An entry last read four epochs back has no date and any write of OLDEST drops it.
   logic       step_seen;
   logic [3:0] epoch_blocks;
   logic [1:0] epoch;
@@ -540,9 +540,10 @@ module oldline_buffer
     assign discard = discard_now && busy[entry] && !marked[entry];
 
     // An entry that a write has read keeps its line for the hints left on it until a write of OLDEST that may
-    // retire that write's record, and with it every hint taken before the write. A lookup in the same cycle, or
-    // a write that holds the claim, keeps the line: a hint that joins is not retired by any record yet, and a
-    // write that takes the entry has a live record, so each keeps the home copy in place until a later write.
+    // retire the record of the latest write that read it, and with it every hint taken before that write. Each
+    // read dates the entry again. A lookup in the same cycle, or a write that holds the claim, keeps the line: a
+    // hint that joins is not retired by any record yet, and a write that takes the entry has a live record, so
+    // each keeps the home copy in place until a later write.
     assign retire = served && (undated ? undated_drop : epoch_drop[served_epoch]) && !looked_up && !claim[entry];
     assign drop[entry] = ((discard || retire) && live[entry]) || expire;
     assign unhinted = discard || expire || retire;
@@ -607,7 +608,7 @@ module oldline_buffer
           if (fill_done[entry]) begin
             filled[entry] <= 1'b1;
           end
-          if (read_go && read_here && !served) begin
+          if (read_go && read_here) begin
             served <= 1'b1;
             served_epoch <= epoch;
             undated <= 1'b0;

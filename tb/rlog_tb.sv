@@ -577,6 +577,14 @@ module rlog_tb;
   // lines written again, from each slice's latest lines
   written_line_t slice_history [4][$];
   rewrite_t rewrites [$];
+
+  // Lines written again and again: while hot_lines is set, every fourth line of a slice is one of two lines of
+  // that slice, taken in turn, so each is written every eighth line of its slice.
+  bit hot_lines = 1'b0;
+  address_t hot_line [4][2];
+  bit hot_line_set [4][2];
+  int hot_line_beat [4][2];
+  int slice_lines [4];
   longint write_accept_cycle [int];
 
   // hint leads in the rate windows, in write beats
@@ -1623,8 +1631,11 @@ module rlog_tb;
     endtask
 
     function void clear_rewrites();
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
         slice_history[k].delete();
+        slice_lines[k] = 0;
+        hot_line_set[k] = '{1'b0, 1'b0};
+      end
       rewrites.delete();
     endfunction
 
@@ -1635,6 +1646,22 @@ module rlog_tb;
       written_line_t earlier;
       address_t address;
       int size;
+      int which;
+      if (hot_lines) begin
+        which = (slice_lines[k] / 4) % 2;
+        slice_lines[k]++;
+        if (slice_lines[k] % 4 != 0)
+          return fresh_line(k);
+        if (!hot_line_set[k][which]) begin
+          hot_line[k][which] = fresh_line(k);
+          hot_line_set[k][which] = 1'b1;
+        end else begin
+          rewrites.push_back('{first_beat: hot_line_beat[k][which], second_beat: write_beats_pushed,
+                               second_hint: hints_pushed});
+        end
+        hot_line_beat[k][which] = write_beats_pushed;
+        return hot_line[k][which];
+      end
       size = slice_history[k].size();
       if (size >= REWRITE_FARTHEST && below(100) < rewrite_percent) begin
         earlier = slice_history[k][size - REWRITE_NEAREST - below(REWRITE_FARTHEST - REWRITE_NEAREST + 1)];
@@ -5061,6 +5088,97 @@ module rlog_tb;
       run_replay(start, count, 60);
     endtask
 
+    // Sustained rate at the interface's bounds (hints 56 beats ahead, line reads answered 47 cycles after the
+    // request, write-done 11 cycles after a block's last beat) with four-word records while every fourth line of
+    // each slice is one of two lines of that slice, so that each of them is written every eighth line of its
+    // slice and its next hint is always taken before its latest write. A checkpointing host advances OLDEST in
+    // every slice every 500 cycles to the latest block that begins with a record header at least 40 blocks
+    // behind the tail in the first window and at least 64 in the second. Each window runs long enough for the
+    // tail to pass more than 64 blocks, four epochs of the old-line buffer's dates, after the lines' first writes.
+    // Each of the eight lines is read from the media once, at its first hint, and no hint is dropped. The
+    // latency bounds are checked over the whole session, so this test runs first in its session.
+    task test_rewrite_often();
+      localparam int WINDOW_CYCLES = 4000;
+      localparam int OLDEST_EVERY = 500;
+      string names [2] = '{"rewrite_often_40", "rewrite_often_64"};
+      int lags [2] = '{40, 64};
+      real rate [2];
+      longint start_cycle;
+      longint tail_start [4];
+      bit advancing;
+      int lag;
+      int oldest_writes;
+      int reads;
+
+      watchdog_cycles = 40000;
+      read_delay = 45;
+      done_delay = 10;
+      request_capacity = 64;
+      beat_capacity = 64;
+      power_on();
+      start_logging(4096);
+      clear_rewrites();
+      hot_lines = 1'b1;
+      start_cycle = cycle;
+      advancing = 1'b1;
+      oldest_writes = 0;
+      lag = lags[0];
+      fork
+        while (advancing) begin
+          wait_cycles(OLDEST_EVERY);
+          for (int k = 0; k < 4 && advancing; k++) begin
+            int target;
+            target = -1;
+            for (int back = lag; back < lag + 20 && target < 0; back++)
+              if (header_blocks[k].exists(wrap(session_start[k] + frontier[k] - back, log_blocks[k])))
+                target = wrap(session_start[k] + frontier[k] - back, log_blocks[k]);
+            if (target >= 0 && target != oldest[k]) begin
+              oldest[k] = target;
+              register_write(slice_register(k, OLDEST), 32'(target));
+              oldest_writes++;
+            end
+          end
+        end
+      join_none
+      for (int w = 0; w < 2; w++) begin
+        lag = lags[w];
+        for (int k = 0; k < 4; k++)
+          tail_start[k] = frontier[k];
+        rate_window(names[w], 3, 0, 56, WINDOW_CYCLES, rate[w]);
+        for (int k = 0; k < 4; k++)
+          if (frontier[k] - tail_start[k] <= 64)
+            fail($sformatf("bench: slice %0d's tail passed only %0d blocks in window %s", k,
+                           frontier[k] - tail_start[k], names[w]));
+      end
+      advancing = 1'b0;
+      hot_lines = 1'b0;
+      wait_registers(4);
+      $display("rate rewrite_often: %0d writes of OLDEST, each at least %0d and then %0d blocks behind the tail",
+               oldest_writes, lags[0], lags[1]);
+      for (int k = 0; k < 4; k++)
+        $display("channel %0d: longest read answer %0d cycles, longest write-done %0d cycles", k,
+                 max_read_latency[k], max_done_latency[k]);
+      foreach (rate[i])
+        if (rate[i] < MIN_LINES_PER_CYCLE)
+          fail($sformatf("rate %s: %0.4f lines a cycle, below %0.2f", names[i], rate[i], MIN_LINES_PER_CYCLE));
+      for (int k = 0; k < 4; k++)
+        for (int which = 0; which < 2; which++) begin
+          reads = line_reads(hot_line[k][which], start_cycle);
+          $display("rewrite_often: slice %0d line %h read %0d times", k, hot_line[k][which], reads);
+          if (reads != 1)
+            fail($sformatf("rewrite_often: line %h of slice %0d, written every eighth line, read %0d times",
+                           hot_line[k][which], k, reads));
+        end
+      if (oldest_writes < 32)
+        fail($sformatf("bench: only %0d writes of OLDEST", oldest_writes));
+      for (int k = 0; k < 4; k++)
+        if (max_read_latency[k] > 48 || max_done_latency[k] > 12)
+          fail($sformatf("bench: channel %0d answered beyond the interface's bounds of the rate", k));
+      drain_and_check(6000);
+      for (int k = 0; k < 4; k++)
+        register_check(slice_register(k, HINTS_EXPIRED), 32'h0, 32'hFFFF_FFFF, "HINTS_EXPIRED");
+    endtask
+
     task run_test(input string name);
       case (name)
         "workload": test_workload();
@@ -5087,6 +5205,7 @@ module rlog_tb;
         "rewrite_rate": test_rewrite_rate();
         "oldest_epochs": test_oldest_epochs();
         "served_entries": test_served_entries();
+        "rewrite_often": test_rewrite_often();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
