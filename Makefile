@@ -46,7 +46,7 @@ SLICE_FINAL := $(SLICE_ROUTE)
 SLICE_ECO := $(call key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl $(wildcard flow/rlog_slice/eco_unroute.txt),$(SLICE_FINAL))
 SLICE_SWAP := $(call key,flow/scripts/eco_swap.tcl flow/scripts/vt_swap.tcl,$(SLICE_ECO))
 # the scripts that the second ECO pass runs after eco.tcl, by level (see the touch stage below)
-touch_scripts_slice = flow/scripts/eco_slew.tcl
+touch_scripts_slice = flow/scripts/eco_slew.tcl flow/scripts/eco_wire.tcl
 touch_scripts_top = flow/scripts/eco_slew.tcl flow/scripts/eco_wire.tcl
 SLICE_TOUCH := $(call key,flow/scripts/eco.tcl $(touch_scripts_slice) flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(SLICE_SWAP))
 SLICE_VIEWS := $(call key,flow/scripts/write_views.tcl,$(SLICE_TOUCH))
@@ -227,9 +227,9 @@ $(foreach level,slice top,$(eval $(call eco_stage,$(level))))
 # -6.8 ps at FF and 6 slew misses, and in run slice-r13 13 scan enable pins of leaf clock gates went from inside the
 # slew limit to 347 ps. A second pass of eco.tcl therefore repairs the routed, swapped variant on its own parasitics,
 # routes only what it changed, and swaps again. Its slew misses on routed wire are mended by eco_slew.tcl, which
-# reads them from the extracted parasitics; eco.tcl's repair_design does not see them (run slice-r13). At the top,
-# eco_wire.tcl also cuts long wires on paths that miss setup, which eco.tcl's repair_timing does not see either (run
-# top-r9); the slice met setup without it. The pass starts
+# reads them from the extracted parasitics; eco.tcl's repair_design does not see them (run slice-r13). At both
+# levels eco_wire.tcl then cuts long wires on paths that miss setup, which eco.tcl's repair_timing does not see either
+# (runs top-r9 and slice-r14). The pass starts
 # from the swapped variant as the swap stage saved it (touch_base), so that a pass run again starts where the first did.
 TOP_TOUCH := $(call key,flow/scripts/eco.tcl $(touch_scripts_top) flow/scripts/eco_route.tcl flow/scripts/eco_swap.tcl,$(TOP_SWAP))
 eco-top: touch-top

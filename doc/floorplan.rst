@@ -792,15 +792,16 @@ of the repair found the net. ``flow/scripts/eco_slew.tcl`` therefore runs after 
 misses from the routed base's extracted parasitics as sign-off does, and splits each missing net: its loads over
 the largest missing pin's limit less ``ECO_SLEW_MARGIN`` (15%), or over their own limit where that is lower, go behind a new ``BUFx12f`` at their centroid (at the midpoint to the
 driver for a single load), which is legalized with every other cell locked and routed with the rest of the pass. A
-clock net is left to the tree, and a miss at a driver pin alone is reported and not mended there. At the top the pass
-then runs ``flow/scripts/eco_wire.tcl``, since ``eco.tcl``'s ``repair_timing`` times the nets that it tries on wire
-load models too: in run ``top-r9`` the path from the port ``scan_in[15]`` to ``slice3/scan_in[3]`` missed setup by
-16.2 ps in the flow's mode after the full route, 131.6 ps of it in one stage behind a ``BUFx12f`` driving 41 fF of
-wire, and the repair made no move on it. The script reads every endpoint under ``ECO_WIRE_MARGIN`` (5 ps) of setup
-slack at the slow corner on the routed base's extracted parasitics, and on its worst path cuts each wire whose own
-delay to the path's load exceeds ``ECO_WIRE_DELAY`` (40 ps) with a ``BUFx12f`` at the midpoint between the two pins.
-The slice, which met setup after its swap, runs without it (``touch_scripts_slice`` and ``touch_scripts_top`` in the
-``Makefile``). The slice's views are written after this pass. The
+clock net is left to the tree, and a miss at a driver pin alone is reported and not mended there. At both levels
+the pass then runs ``flow/scripts/eco_wire.tcl``, since ``eco.tcl``'s ``repair_timing`` times the nets that it tries
+on wire load models too: in run ``top-r9`` the path from the port ``scan_in[15]`` to ``slice3/scan_in[3]`` missed
+setup by 16.2 ps in the flow's mode after the full route, 131.6 ps of it in one stage behind a ``BUFx12f`` driving
+41 fF of wire, and the repair made no move on it; in run ``slice-r14`` the worst ends after the swap were leaf clock
+gate enables behind a wire of 81.2 ps and an enable net of 54.0 ps. The script reads every endpoint under
+``ECO_WIRE_MARGIN`` (5 ps) of setup slack at the slow corner on the routed base's extracted parasitics, and on its
+worst path cuts each wire whose own delay to the path's load exceeds ``ECO_WIRE_DELAY`` (40 ps) with a ``BUFx12f``
+at the midpoint between the two pins (``touch_scripts_slice`` and ``touch_scripts_top`` in the ``Makefile``). The
+slice's views are written after this pass. The
 top's stages up to its routed base follow the slice's stages up to its routed base, which fix the slice's outline
 and pins, and only the top's ECO follows the slice's views, so a change in the slice's ECO redoes the top's ECO
 alone.

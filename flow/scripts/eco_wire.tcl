@@ -1,8 +1,10 @@
-# Setup repair on routed wire, in the top's second ECO pass, after eco_slew.tcl. eco.tcl's repair_timing, like its
-# repair_design, times the nets that it tries on wire load models (EST-0027), so a path whose delay lies in a long
-# routed wire is beyond it: in run top-r9 the path from the port scan_in[15] to slice3/scan_in[3] missed setup by
-# 16.2 ps in the flow's mode after the ECO's full route, 131.6 ps of it in the one stage behind wire8783, a BUFx12f
-# that drives 41 fF of wire, and repair_timing made no move on it. Here every endpoint whose setup slack at the slow
+# Setup repair on routed wire, in the second ECO pass of both levels, after eco_slew.tcl. eco.tcl's repair_timing,
+# like its repair_design, times the nets that it tries on wire load models (EST-0027), so a path whose delay lies in
+# a long routed wire is beyond it: in run top-r9 the path from the port scan_in[15] to slice3/scan_in[3] missed
+# setup by 16.2 ps in the flow's mode after the ECO's full route, 131.6 ps of it in the one stage behind wire8783, a
+# BUFx12f that drives 41 fF of wire, and repair_timing made no move on it. In run slice-r14 the five worst setup
+# ends after the swap were leaf clock gate enables (leafgate_347/ENA, -19.8 ps) behind wire17809 (81.2 ps) and an
+# enable net of 54.0 ps. Here every endpoint whose setup slack at the slow
 # corner lies under ECO_WIRE_MARGIN (ps) is read on the extracted parasitics of the routed base, and on its worst
 # path each wire whose own delay from driver to the path's load exceeds ECO_WIRE_DELAY (ps) is cut in two: a new
 # BUFx12f at the midpoint between the two pins drives that load. The swap at the end of the pass then reads the
