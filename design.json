@@ -65,7 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=same_line,hint_retire,oldest_epochs",
+      "+test=same_line,hint_retire,oldest_epochs,oldest_latest",
       "+test=commit,protocol_errors",
       "+test=light_commit,reorder",
       "+test=replay,record_start",

@@ -3992,6 +3992,87 @@ module rlog_tb;
       run_replay(start, count, 100);
     endtask
 
+    // A line that two writes read, the second more than four epochs (70 blocks) after the first, keeps one hint for
+    // a third write. In slice 0 OLDEST is then written at least 16 blocks before the second write's record and past
+    // the first's, fewer than 64 blocks behind the tail: the line is kept, and the third write reads it. In slice 1
+    // OLDEST is written past the second write's record, which retires every record of the line: the line is
+    // dropped, software writes it home, and the third write fetches the new home copy.
+    task test_oldest_latest();
+      string names [2] = '{"latest_kept", "latest_dropped"};
+      address_t line [2];
+      line_t third [2];
+      int target;
+      int before_second;
+      int start [4];
+      int count [4];
+
+      watchdog_cycles = 60000;
+      power_on();
+      start_logging(512, -1, 65535);
+      wait_durable(2000, "first commit");
+      for (int k = 0; k < 2; k++) begin
+        $display("case %s", names[k]);
+        case_start = cycle;
+        line[k] = fresh_line(k);
+        void'(push_hint(2'b01, line[k], '0));
+        void'(push_hint(2'b01, line[k], '0, -1, cycle + 30));
+        void'(push_hint(2'b01, line[k], '0, -1, cycle + 60));
+        wait_hints();
+        wait_cycles(100);
+        push_write(2'b01, line[k], '0, 5'(2 * k + 1), 5'd0, make_line(line[k], 4), '0);
+        commit_and_wait(5'(2 * k + 1));
+        fill_blocks(k, 70, 5'(2 * k + 2));
+        if (k == 0) begin
+          read_record_start(k, target);
+          fill_blocks(k, 24, 5'(2 * k + 2));
+        end
+        push_write(2'b01, line[k], '0, 5'(2 * k + 1), 5'd0, make_line(line[k], 4), '0);
+        commit_and_wait(5'(2 * k + 1));
+        if (k == 1) begin
+          fill_blocks(k, 4, 5'(2 * k + 2));
+          read_record_start(k, target);
+          fill_blocks(k, 20, 5'(2 * k + 2));
+        end
+        before_second = blocks_between(k, target, record_block(k, line[k]));
+        $display("case %s: OLDEST to block %0d, %0d blocks behind the tail, second write's record %0d blocks after it",
+                 names[k], target, blocks_between(k, target, tail_block(k)),
+                 before_second < log_blocks[k] / 2 ? before_second : before_second - log_blocks[k]);
+        if (blocks_between(k, target, tail_block(k)) >= 64)
+          fail($sformatf("bench: %s: OLDEST planned 64 or more blocks behind the tail", names[k]));
+        if (k == 0 && (before_second < 16 || before_second >= log_blocks[k] / 2))
+          fail("bench: latest_kept: OLDEST not planned 16 blocks before the second write's record");
+        if (k == 1 && (before_second == 0 || before_second < log_blocks[k] / 2))
+          fail("bench: latest_dropped: OLDEST not planned past the second write's record");
+        check_hint_counts(k, 1, 0, {names[k], ", before OLDEST"});
+        oldest[k] = target;
+        register_write(slice_register(k, OLDEST), 32'(target));
+        if (k == 0) begin
+          check_hint_counts(k, 1, 0, {names[k], ", after OLDEST"});
+        end else begin
+          check_hint_counts(k, 0, 1, {names[k], ", after OLDEST"});
+          write_home(line[k]);
+        end
+        third[k] = make_line(line[k], 5);
+        push_write(2'b01, line[k], '0, 5'(2 * k + 1), 5'd0, third[k], '0);
+        commit_and_wait(5'(2 * k + 1));
+        expect_line_reads(line[k], k == 0 ? 1 : 2, {names[k], ": the three writes"});
+      end
+      drain_and_check();
+      for (int k = 0; k < 2; k++)
+        register_check(slice_register(k, HINTS_LIVE), 32'd0, 32'hFFFF_FFFF, "HINTS_LIVE after the third writes");
+
+      // The log from OLDEST gives each third write against the home copy in place now.
+      for (int k = 0; k < 4; k++) begin
+        start[k] = oldest[k];
+        count[k] = blocks_between(k, oldest[k], tail_block(k));
+      end
+      for (int k = 0; k < 2; k++)
+        if (!replay_gives(k, start[k], count[k], line[k], third[k]))
+          fail($sformatf("slice %0d: the log from OLDEST does not give the third write of %h", k, line[k]));
+      set_mode(0);
+      run_replay(start, count, 100);
+    endtask
+
     // latest data written to each line of the served-entry test
     line_t served_data [address_t];
 
@@ -5206,6 +5287,7 @@ module rlog_tb;
         "oldest_epochs": test_oldest_epochs();
         "served_entries": test_served_entries();
         "rewrite_often": test_rewrite_often();
+        "oldest_latest": test_oldest_latest();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
