@@ -7,7 +7,7 @@ transaction layer and the register bus, its side ports to the four media channel
 supply. The slice is handed over as well, because the top's GDS and timing views are built from it and an ECO set
 replaces it. Figures below name the run that measured them.
 
-The RTL is frozen at commit ``1ab6aa1`` (``doc/spec.rst``, RTL freeze). The layouts of that RTL (runs ``slice-r14``
+The RTL is frozen at commit ``048748e`` (``doc/spec.rst``, RTL freeze). The layouts of that RTL (runs ``slice-r15``
 and ``top-r10``) are in progress and no hand-off set has been built from them, so every layout figure below comes from
 the runs it names, which are of earlier RTL, and stands until those runs replace it. The design is not signed off
 (README, release 1.0), and every figure that misses its limit is also listed under open items at the end.

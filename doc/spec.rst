@@ -683,9 +683,9 @@ crossbar and the decoder's block buffer carry most of the area.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1ab6aa1``. The layouts of both levels, their views, the hand-off set and the raw record
+The RTL is frozen at commit ``048748e``. The layouts of both levels, their views, the hand-off set and the raw record
 ECO's patches in ``eco/`` are built on it, and ``runs/index.rst`` names the runs. An RTL change needs a reason from a
-report, a review or a failing test, given in its commit message and its run record (``runs/rtl-r3.rst`` for the
+report, a review or a failing test, given in its commit message and its run record (``runs/rtl-r4.rst`` for the
 present freeze).
 
 Raw records (ECO build)

@@ -391,6 +391,17 @@ Runs
        0, and the last 12 blocks of each slice's log are replayed.
      - lines written again, throughput
      - 26,583
+   * - ``+test=rewrite_often``
+     - Four-word records at the interface's bounds while every fourth line of each slice is one of two lines of that
+       slice, so each of the eight is written every eighth line of its slice and its next hint is always taken
+       before its latest write. A checkpointing host advances ``OLDEST`` in every slice every 500 cycles to the
+       latest block that begins with a record header at least 40 blocks behind the tail in the first window and at
+       least 64 in the second. Each window is 4,000 cycles after 400 beats, in which every slice's tail must pass
+       more than 64 blocks, and must reach 1.98 lines a cycle (``FIGURE rewrite_often_40_lines_per_cycle`` and
+       ``FIGURE rewrite_often_64_lines_per_cycle``). Each of the eight lines must be read from the media once, and
+       ``HINTS_EXPIRED`` must stay 0.
+     - lines written again and again, served entries and ``OLDEST``, throughput
+     - 11,671
    * - ``+test=oldest_epochs``
      - In each slice an entry that one write has read keeps a hint for a second write of its line. ``OLDEST`` is then
        written at least 16 blocks before that write's record (slice 0), past it at fewer than 64 blocks behind the
@@ -400,10 +411,20 @@ Runs
        ``OLDEST``.
      - served entries and ``OLDEST``
      - 13,910
+   * - ``+test=oldest_latest``
+     - In slices 0 and 1 a line is hinted three times, and two writes read it, the second 70 blocks (more than four
+       epochs) after the first, which leaves one hint for a third write. In slice 0 ``OLDEST`` is then written past
+       the first write's record and at least 16 blocks before the second's, fewer than 64 blocks behind the tail:
+       the line must be kept and the third write must read it (one line read). In slice 1 ``OLDEST`` is written past
+       the second write's record: the line must be dropped, and after a home write the third write must fetch the
+       new home copy (two line reads). Checked through line reads, ``HINTS_LIVE``, ``HINTS_EXPIRED``, the records
+       and a replay from ``OLDEST``.
+     - served entries and ``OLDEST``, lines written again and again
+     - 10,065
    * - ``+test=served_entries``
      - Every entry of every slice's buffer as a served entry: 63 entries served through hints, and entry 63 reached
        by a write that misses while its fill is held, with a hint joining after a write of ``OLDEST`` has freed the
-       others. Writes of ``OLDEST`` must keep or drop the entries as their first reads are dated, in kept, dated,
+       others. Writes of ``OLDEST`` must keep or drop the entries as their reads are dated, in kept, dated,
        undated and split-epoch rounds, checked through line reads, ``HINTS_LIVE``, ``HINTS_EXPIRED``, the records
        and a replay from ``OLDEST``.
      - served entries and ``OLDEST``
@@ -423,8 +444,8 @@ those of each test run alone with seed 1 on the RTL and bench of commit ``db4df1
      - Tests
    * - ``+test=workload``
      - workload
-   * - ``+test=same_line,hint_retire,oldest_epochs``
-     - same_line, hint_retire, oldest_epochs
+   * - ``+test=same_line,hint_retire,oldest_epochs,oldest_latest``
+     - same_line, hint_retire, oldest_epochs, oldest_latest
    * - ``+test=commit,protocol_errors``
      - commit, protocol_errors
    * - ``+test=light_commit,reorder``
@@ -435,8 +456,9 @@ those of each test run alone with seed 1 on the RTL and bench of commit ``db4df1
      - resets, core_reset_outputs, register_reset_outputs
    * - ``+test=mode_change,replay_exit``
      - mode_change, replay_exit
-   * - ``+test=served_entries,hints``
-     - served_entries, hints
+   * - ``+test=rewrite_often,served_entries,hints``
+     - rewrite_often, served_entries, hints (rewrite_often first, since its check of the media model's longest
+       answers counts from the session's start)
    * - ``+test=rewrite_rate,log_full,rate_mixes``
      - rewrite_rate, log_full, rate_mixes (rewrite_rate first, since its check of the media model's longest answers
        counts from the session's start)
@@ -510,8 +532,7 @@ Results on the RTL
 ------------------
 
 ``scripts/bench_runs.sh --expect pass rtl . OUT_DIR`` with the twelve runs of ``design.json`` as its tests and
-``BENCH_JOBS=4`` ends in ``BENCH RUNS: all 12 pass`` on the RTL of commit ``1ab6aa1`` and the bench of ``54efecb``,
-in 72 s with the build.
+``BENCH_JOBS=4`` ends in ``BENCH RUNS: all 12 pass`` on the RTL of commit ``048748e`` and the bench of ``190e584``.
 
 .. list-table::
    :header-rows: 1
@@ -522,9 +543,9 @@ in 72 s with the build.
    * - ``workload``
      - pass
      - 1.9991 lines a cycle
-   * - ``same_line,hint_retire,oldest_epochs``
+   * - ``same_line,hint_retire,oldest_epochs,oldest_latest``
      - pass
-     - 24,636 cycles
+     - 34,702 cycles
    * - ``commit,protocol_errors``
      - pass
      - Commit alone acknowledged 9 to 11 cycles after its last write-done, four together 10 and 11. The empty commit
@@ -542,9 +563,9 @@ in 72 s with the build.
    * - ``mode_change,replay_exit``
      - pass
      - 14 beats after the release, and ``MODE`` reads 0 within 74 cycles of it
-   * - ``served_entries,hints``
+   * - ``rewrite_often,served_entries,hints``
      - pass
-     - 79,581 cycles
+     - ``rewrite_often`` 2.0000 and 2.0000 lines a cycle, each of its eight lines read once; 91,225 cycles
    * - ``rewrite_rate,log_full,rate_mixes``
      - pass
      - ``rewrite_rate`` 2.0000 in all four windows; rate mixes 2.0000, 2.0000 and 1.9920 lines a cycle
@@ -800,14 +821,16 @@ Known weaknesses
   and in a scratch run at commit ``a73d758`` the RTL dropped them when the slices switched mode, 4 cycles after the
   engine's mode changed.
 * The rate holds when a write of ``OLDEST`` lies far enough behind the tail. An entry is dated by the epoch of 16
-  tail blocks in which a write first read it, so a new ``OLDEST`` that passes the start of that epoch drops it even
-  when the write's record lies after the new value. In scratch copies of ``+test=rewrite_rate`` on the RTL of commit
-  ``1ab6aa1`` that advanced ``OLDEST`` every 500 and every 2,000 cycles to a header block 2 to 19 blocks behind
-  the tail, the bound window with a fifth of the lines written again gave 0.8845 and 1.7970 lines a cycle, against
-  2.0000 at 40 blocks and more (the test's own setting). Records lie within about 5 blocks of the tail while their
-  lines can be written again, so a host that retires that close to the tail costs demand fetches in any design.
-* Only ``+test=rewrite_rate``, ``+test=oldest_epochs`` and ``+test=hint_retire`` write ``OLDEST`` while lines are kept
-  for a later write.
+  tail blocks in which the latest write read it, so a new ``OLDEST`` that passes the start of that epoch drops it
+  even when the write's record lies after the new value. In scratch copies of ``+test=rewrite_rate`` on the RTL of
+  commit ``048748e`` whose host advanced ``OLDEST`` to the latest header block at least 2 blocks behind the tail, the
+  bound windows with 5% and a fifth of the lines written again gave 1.7190 and 1.0490 lines a cycle with a write of
+  ``OLDEST`` every 500 cycles, and 1.8990 and 1.7285 with one every 2,000 cycles; at least 12 blocks behind, every
+  500 cycles, 1.9515 and 1.7255; at least 24 blocks, 2.0000 and 2.0000, as at 40 (the test's own setting). Records
+  lie within about 5 blocks of the tail while their lines can be written again, so a host that retires that close
+  to the tail costs demand fetches in any design.
+* Only ``+test=rewrite_rate``, ``+test=rewrite_often``, ``+test=oldest_epochs``, ``+test=oldest_latest``,
+  ``+test=served_entries`` and ``+test=hint_retire`` write ``OLDEST`` while lines are kept for a later write.
   Replay hints one record at a time, so no run replays with an entry kept for a later record.
 * When both lanes of a hint beat name one slice, lane 1 reaches the slice a cycle after lane 0 and counts as taken
   then (interface document, Requests that meet). No test takes a write of lane 1's line in the beat's own cycle.
@@ -926,16 +949,17 @@ come from ``+test=raw``, and ``+test=workload`` itself runs in ``make eco-raw-be
 Results on the ECO build
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-raw-bench`` runs every frozen test and the six raw record tests on the patched RTL. On the RTL and
-bench of commit ``db4df12`` it ends in ``BENCH RUNS: all 27 pass``, with 1.9991 lines a cycle for ``+test=raw`` and
-1.9864 for the workload. The ECO bench patch keeps ``record_start``'s records at 10 words or fewer, since an 11-word
+``make eco-raw-bench`` runs every frozen test and the six raw record tests on the patched RTL. On the RTL of commit
+``048748e`` and the bench and patches of ``190e584`` it ends in ``BENCH RUNS: all 32 pass``, with 1.9991 lines a
+cycle for ``+test=raw`` and for the workload. The ECO bench patch keeps ``record_start``'s records at 10 words or fewer, since an 11-word
 coded line is logged raw.
-``make eco-raw-bench-frozen-rtl`` runs the six new tests on the frozen RTL, and at commit ``db4df12`` all six fail,
+``make eco-raw-bench-frozen-rtl`` runs the six new tests on the frozen RTL, and at commit ``190e584`` all six fail,
 the encoder tests at the first raw line (``record differs``) and ``raw_decode`` at its first raw record (``slice 0
 reports a malformed record in a well-formed log``). ``make eco-raw-faults`` plants eight faults in the patched RTL,
-four in the encoder and four in the decoder, and ``+test=raw`` fails on each. The planted faults, the decoder proof
-and the sign-off run below were made with the patches of the run record ``runs/eco-raw-bench.rst`` and its later
-commits, and have not been repeated on the RTL of commit ``db4df12``.
+four in the encoder and four in the decoder, and at commit ``190e584`` ``+test=raw`` fails on each, as the table
+gives; the two faults of unchecked raw fields now fail at the check after the replay (``slice 0 after replay:
+HINTS_LIVE 1``). The sign-off run at the end of this section was made with the patches of the run record
+``runs/eco-raw-bench.rst`` and has not been repeated on the RTL of commit ``048748e``.
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +985,8 @@ commits, and have not been repeated on the RTL of commit ``db4df12``.
 
 ``make eco-raw-decoder-equiv`` proves with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``) that the
 patched decoder equals the one of the patch at ``491928e`` at every register and output bit, since the later patch
-only moved the raw case to the register inputs. It fails on each of the four planted decoder faults.
+only moved the raw case to the register inputs. At commit ``190e584`` it proves all 3,544 ``$equiv`` cells, and it
+fails on each of the four planted decoder faults (1, 1, 16 and 16 unproven cells).
 
 ``signoff run signoff/rlog_slice_eco.toml --only lock,design,bench,coverage,mutants -j 4`` passes all five checks
 (lines 98.3%, branches 97.7%, mutants 28 of 30 and 18 of 20). Its mutant draw put no mutant on a changed line, which

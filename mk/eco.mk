@@ -62,7 +62,7 @@ eco-raw-decoder-equiv: eco-raw-sources
 	git show $(ECO_RAW_EQUIV_BASE):eco/raw_record_rtl.patch > $(ECO_RAW)/equiv/base.patch
 	cd $(ECO_RAW)/equiv/base && patch -p1 --forward --no-backup-if-mismatch --reject-file=- < ../base.patch
 	ECO_RAW_EQUIV_GOLD=$(ECO_RAW)/equiv/base/rtl ECO_RAW_EQUIV_GATE=$(ECO_RAW_EQUIV_RTL) \
-	  yosys -m slang -q -l $(ECO_RAW)/equiv/yosys.log -c flow/eco_raw/decoder_equiv.tcl
+	  yosys -q -l $(ECO_RAW)/equiv/yosys.log -c flow/eco_raw/decoder_equiv.tcl
 	grep -A2 'Found .* \$$equiv cells in equiv:' $(ECO_RAW)/equiv/yosys.log
 
 # each planted fault in the patched RTL must fail the raw record run

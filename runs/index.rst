@@ -811,6 +811,14 @@ Function runs of ``signoff`` (``--only``) on the RTL:
        top lines 98.9%, branches 98.2%, mutants 27 of 30 and 19 of 20 (survivors 2, 4, 13, 108); workload 1.9991,
        rate mixes 2.0000, 2.0000, 1.992, ``rewrite_rate`` 2.0000 in each window. An earlier draw at ``ef28a19`` gave
        top mutants 24 of 30 (FAIL), seven survivors in the served logic, which ``served_entries`` kills
+   * - ``rtl-r4``
+     - ``048748e`` (bench of ``190e584``)
+     - ``scripts/bench_runs.sh`` on the RTL before (``97aacf9``) and the frozen RTL with each new test and the twelve
+       sign-off runs, ``make eco-raw-bench``, ``make eco-raw-bench-frozen-rtl``, ``make eco-raw-faults``, ``make
+       eco-raw-decoder-equiv``
+     - ``rewrite_often`` 2.0000 and 2.0000 (0.8925 and 0.7295 before, fail); ``oldest_latest`` passes (fails
+       before); all 12 runs pass; ECO bench 32 of 32, the six raw tests fail on the frozen RTL, the eight planted
+       faults fail ``+test=raw``, decoder proof 3,544 of 3,544 ``$equiv`` cells; ``rtl-r4.rst``
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
@@ -820,5 +828,6 @@ Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``
 hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-r8.rst``, ``slice-eco-raw-x1.rst``, ``top-r3.rst``, ``slice-ir-trial-1.rst`` (supply grid pitches measured on
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
-``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``, ``slice-r13.rst``, ``top-r9.rst``, ``rtl-r3.rst``, ``slice-r14.rst`` (with ``top-r8`` and the trials ``top-x6`` to ``top-x8``, flat timing in ``top-r9-flat-timing.txt``). ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``, ``slice-r13.rst``, ``top-r9.rst``, ``rtl-r3.rst``, ``slice-r14.rst`` (with ``top-r8`` and the trials ``top-x6`` to ``top-x8``, flat timing in ``top-r9-flat-timing.txt``),
+``rtl-r4.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.
