@@ -73,7 +73,7 @@
       "+test=mode_change,replay_exit",
       "+test=rewrite_often,served_entries,hints",
       "+test=rewrite_rate,log_full,rate_mixes",
-      "+test=registers",
+      "+test=registers,free_entries",
       "+test=murphi",
       "+test=power_up_reset +verilator+rand+reset+2 +verilator+seed+3"
     ]

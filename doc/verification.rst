@@ -309,6 +309,19 @@ Runs
        ``PROTOCOL_ERRORS`` after a line taken during its commit, counters and pointers after the drain.
      - register map
      - 17,177
+   * - ``+test=free_entries``
+     - The two-free rule of the old-line buffer at exactly three free entries, for each of the 31 nodes of the
+       buffer's counting tree at levels 2 to 6: the first entry of the node's left half and the first two of its right
+       half are free and every other entry is busy, built from empty with ``HINT_TIMEOUT`` at 600 by hints of lines
+       whose reads the media holds, hints of plain lines for the three, which then expire alone, and for entry 63 a
+       write that misses with its read held and a hint that joins it. A write that misses then takes the lowest free
+       entry and a hint of a new line is taken in the next cycle, with the write in an even and then in an odd cycle,
+       so that in one of the two the hint acts in the cycle after the allocation. Two entries are still free, so each
+       such hint must take an entry: ``HINTS_EXPIRED`` must count exactly the time-outs (checked after each level),
+       and ``HINTS_LIVE`` must be 0. In a probe of the buffer's signals (scratch, not kept) the hint acted in the
+       cycle after the allocation at three free entries for every node in every slice.
+     - old-line buffer entry counting
+     - 64,933
    * - ``+test=murphi``
      - The counterexamples in ``tests/cases/murphi_*.txt`` replayed at the ports, then the whole log through replay.
        ``murphi_two_hints_one_write`` is not a case of this test, and ``+test=hint_retire`` makes its events in
@@ -434,8 +447,10 @@ Every run ends with the drain: all transactions committed, every record durable,
 ``WORDS_LOGGED``, ``DURABLE``, ``TAIL``, ``OPEN_TXNS`` and ``PROTOCOL_ERRORS`` as predicted. The cycle counts are
 those of each test run alone with seed 1 on the RTL and bench of commit ``db4df12``, every one of which passes.
 
-``design.json`` and ``designs/rlog_slice.json`` give the sign-off command these twelve runs. Together they took
-12.7 s of simulation in the run of ``scripts/bench_runs.sh`` under Results.
+``design.json`` and ``designs/rlog_slice.json`` give the sign-off command these twelve runs. Run one after another
+from the build of ``scripts/bench_runs.sh`` under Results, beside a detailed routing on eight threads (load 11 on 15
+cores), they took 37.6 s together, 6.8 s of it in ``registers,free_entries``, against the sign-off command's
+guidance of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +477,8 @@ those of each test run alone with seed 1 on the RTL and bench of commit ``db4df1
    * - ``+test=rewrite_rate,log_full,rate_mixes``
      - rewrite_rate, log_full, rate_mixes (rewrite_rate first, since its check of the media model's longest answers
        counts from the session's start)
-   * - ``+test=registers``
-     - registers
+   * - ``+test=registers,free_entries``
+     - registers, free_entries
    * - ``+test=murphi``
      - murphi
    * - ``+test=power_up_reset +verilator+rand+reset+2 +verilator+seed+3``
@@ -569,9 +584,9 @@ Results on the RTL
    * - ``rewrite_rate,log_full,rate_mixes``
      - pass
      - ``rewrite_rate`` 2.0000 in all four windows; rate mixes 2.0000, 2.0000 and 1.9920 lines a cycle
-   * - ``registers``
+   * - ``registers,free_entries``
      - pass
-     - 17,177 cycles
+     - 82,094 cycles
    * - ``murphi``
      - pass
      - 22,804 cycles

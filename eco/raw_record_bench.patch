@@ -271,7 +271,7 @@
          "mode_flush": case_mode_flush();
          "mode_line_in_ingress": case_mode_line_in_ingress();
          "mode_line_on_spine": case_mode_line_on_spine();
-@@ -4414,13 +4462,13 @@
+@@ -4513,13 +4561,13 @@
        position = 0;
        while (position < words) begin
          remaining = exact * BLOCK_WORDS - position;
@@ -288,7 +288,7 @@
            while ((position + size) % BLOCK_WORDS == 0 || remaining - size == 1);
          end
          sizes.push_back(size);
-@@ -5260,9 +5308,408 @@
+@@ -5359,9 +5407,408 @@
          register_check(slice_register(k, HINTS_EXPIRED), 32'h0, 32'hFFFF_FFFF, "HINTS_EXPIRED");
      endtask
  

@@ -26,7 +26,7 @@ ci-reset-stretch:
 DURABLE_OUT ?= $(BUILD_DIR)/durable_reports
 DURABLE_RUNS = workload same_line,hint_retire,oldest_epochs,oldest_latest commit,protocol_errors \
   light_commit,reorder replay,record_start resets,core_reset_outputs,register_reset_outputs mode_change,replay_exit \
-  rewrite_often,served_entries,hints rewrite_rate,log_full,rate_mixes registers murphi \
+  rewrite_often,served_entries,hints rewrite_rate,log_full,rate_mixes registers,free_entries murphi \
   "power_up_reset +verilator+rand+reset+2 +verilator+seed+3"
 
 ci-durable-reports:

@@ -6,7 +6,7 @@ ECO_RAW_BENCH_FILES = model/rlog_ref_pkg.sv tb/rlog_tb.sv
 
 FROZEN_TESTS = workload same_line commit light_commit reorder replay resets mode_change hints log_full block_carry \
   registers murphi hint_retire oldest_epochs record_start core_reset_outputs register_reset_outputs replay_exit \
-  protocol_errors rate_mixes rewrite_rate served_entries rewrite_often oldest_latest
+  protocol_errors rate_mixes rewrite_rate served_entries rewrite_often oldest_latest free_entries
 # the power-up reset run needs the simulator's random start
 POWER_UP_RUN = "power_up_reset +verilator+rand+reset+2 +verilator+seed+3"
 RAW_TESTS = raw_workload raw_lengths raw_straddle raw_power_loss raw_decode raw

@@ -4073,6 +4073,105 @@ module rlog_tb;
       run_replay(start, count, 100);
     endtask
 
+    // The two-free rule at exactly three free entries. For every node of the buffer's counting tree at levels 2 to 6,
+    // the three free entries are the first of its left half and the first two of its right half, and every other
+    // entry is busy. With HINT_TIMEOUT at 600, the buffer is built for each node from empty: one hint for each of
+    // entries 0 to 62 in turn, a line whose read the media holds for each entry that stays busy and a plain line for
+    // each of the three, then, unless entry 63 is one of the three, a write that misses with its read held, which
+    // takes entry 63. The three filled entries then expire alone, since an entry waiting for its fill or held by a
+    // write does not age, a hint of the held write's line joins its entry, and the reads are let go. A write that
+    // misses then takes the lowest free entry, and a hint of a new line is taken in the next cycle, once with the
+    // write in an even cycle and once in an odd one, so that in one of the two the hint acts in the cycle after the
+    // allocation, when the buffer decides on the hint from the count before it. Two entries are still free, so the
+    // hint must take an entry; its write then frees it. The other entries expire before the next node, and
+    // HINTS_EXPIRED must count exactly the time-outs.
+    task test_free_entries();
+      localparam int FREE_TIMEOUT = 600;
+      address_t held [4][64];
+      address_t missed [4];
+      address_t hinted [4];
+      longint start_cycle;
+      int free_entries [3];
+      bit is_free [64];
+      int expected_expired;
+      int nodes;
+
+      watchdog_cycles = 80000;
+      power_on();
+      start_logging(512, -1, FREE_TIMEOUT);
+      wait_durable(2000, "first commit");
+      served_begin("free_entries");
+      expected_expired = 0;
+      nodes = 0;
+      for (int level = 2; level <= 6; level++) begin
+        for (int node = 0; node < (64 >> level); node++) begin
+          free_entries[0] = node << level;
+          free_entries[1] = (node << level) + (1 << (level - 1));
+          free_entries[2] = free_entries[1] + 1;
+          is_free = '{default: 1'b0};
+          foreach (free_entries[f])
+            is_free[free_entries[f]] = 1'b1;
+          for (int k = 0; k < 4; k++)
+            hold_marked[k] <= 1'b1;
+
+          // entries 0 to 62, two slices a beat
+          for (int e = 0; e < 63; e++) begin
+            for (int k = 0; k < 4; k++)
+              held[k][e] = is_free[e] ? fresh_line(k) : marked_line(k);
+            void'(push_hint(2'b11, held[0][e], held[1][e]));
+            void'(push_hint(2'b11, held[2][e], held[3][e]));
+          end
+          wait_hints();
+          if (!is_free[63])
+            for (int k = 0; k < 4; k++) begin
+              held[k][63] = marked_line(k);
+              push_write(2'b01, held[k][63], '0, 5'd5, 5'd0, make_line(held[k][63], 4), '0);
+            end
+          wait_written();
+          wait_cycles(5 * FREE_TIMEOUT / 4 + 100);
+          if (!is_free[63]) begin
+            for (int k = 0; k < 4; k++)
+              void'(push_hint(2'b01, held[k][63], '0));
+            wait_hints();
+          end
+          wait_cycles(10);
+          for (int k = 0; k < 4; k++)
+            hold_marked[k] <= 1'b0;
+          wait_cycles(200);
+
+          // the slices' writes 8 cycles apart, each hint a cycle after its slice's write and the hint's own write
+          // after it
+          for (int parity = 0; parity < 2; parity++) begin
+            start_cycle = cycle + 10;
+            if (start_cycle % 2 != parity)
+              start_cycle++;
+            for (int k = 0; k < 4; k++) begin
+              missed[k] = fresh_line(k);
+              hinted[k] = fresh_line(k);
+              push_write(2'b01, missed[k], '0, 5'd7, 5'd0, make_line(missed[k], 4), '0, -1, 0, start_cycle + 8 * k);
+              void'(push_hint(2'b01, hinted[k], '0, -1, start_cycle + 8 * k + 1));
+            end
+            for (int k = 0; k < 4; k++)
+              push_write(2'b01, hinted[k], '0, 5'd7, 5'd0, make_line(hinted[k], 4), '0, -1, 0,
+                         start_cycle + 8 * k + 4);
+            wait_written();
+            wait_cycles(30);
+          end
+
+          // the three free entries and the 61 busy ones expire, one drop each
+          expected_expired += is_free[63] ? 63 : 64;
+          wait_cycles(5 * FREE_TIMEOUT / 4 - 200);
+          nodes++;
+        end
+        commit_and_wait(5'd7);
+        if (level != 6)
+          commit_and_wait(5'd5);
+        served_counts(0, expected_expired, $sformatf("free_entries, after the nodes of level %0d", level));
+      end
+      $display("free_entries: %0d nodes, %0d hints expired in each slice", nodes, expected_expired);
+      drain_and_check();
+    endtask
+
     // latest data written to each line of the served-entry test
     line_t served_data [address_t];
 
@@ -5288,6 +5387,7 @@ module rlog_tb;
         "served_entries": test_served_entries();
         "rewrite_often": test_rewrite_often();
         "oldest_latest": test_oldest_latest();
+        "free_entries": test_free_entries();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
