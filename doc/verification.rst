@@ -547,7 +547,7 @@ Results on the RTL
 ------------------
 
 ``scripts/bench_runs.sh --expect pass rtl . OUT_DIR`` with the twelve runs of ``design.json`` as its tests and
-``BENCH_JOBS=4`` ends in ``BENCH RUNS: all 12 pass`` on the RTL of commit ``048748e`` and the bench of ``190e584``.
+``BENCH_JOBS=4`` ends in ``BENCH RUNS: all 12 pass`` on the RTL of commit ``048748e`` and the bench of ``36cb505``.
 
 .. list-table::
    :header-rows: 1
@@ -599,10 +599,10 @@ A copy of the RTL whose ``rlog_top`` ties bit 34 of every ``med*_out_addr`` to z
 0x100000008), which reaches the channel at line address 0x20 and is reported as ``slice 0 wrote block 0000000020
 outside its log region``.
 
-The sign-off command ran the bench, mutant and coverage checks at both levels at commit ``54efecb`` (RTL of
-``1ab6aa1``), as ``signoff run signoff/rlog_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out
-build/signoff/fn-slice-m4`` and the same with ``signoff/rlog_top.toml`` and ``--out build/signoff/fn-top-m4`` (runs
-``fn-slice-m4`` and ``fn-top-m4``).
+The sign-off command ran the bench, mutant and coverage checks at both levels at commit ``36cb505`` (RTL of
+``048748e``), as ``signoff run signoff/rlog_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out
+build/signoff/fn-slice-m6`` and the same with ``signoff/rlog_top.toml`` and ``--out build/signoff/fn-top-m6`` (runs
+``fn-slice-m6`` and ``fn-top-m6``).
 
 .. list-table::
    :header-rows: 1
@@ -625,6 +625,9 @@ build/signoff/fn-slice-m4`` and the same with ``signoff/rlog_top.toml`` and ``--
    * - Branches covered
      - 98.0%, 90% needed
      - 98.2%, 90% needed
+
+The mutant draws and coverage figures are those of runs ``fn-slice-m4`` and ``fn-top-m4`` as well; only the top's
+survivors changed in between (run ``fn-top-m5``: 26 of 30).
 
 Four-state simulation
 ---------------------
@@ -697,10 +700,13 @@ Known mutant survivors
 
 The slice-level mutant check draws each mutant in the ``rlog_slice`` module, so all four slice instances carry it.
 These are the survivors of the draws at commit ``61602c5`` whose lines are still in the RTL, with the reason argued
-on the present RTL. The draws on the frozen RTL of commit ``1ab6aa1`` with the bench of ``54efecb`` (runs
-``fn-slice-m4`` and ``fn-top-m4``) left no other survivor. An earlier draw on that RTL, before
-``+test=served_entries``, left seven in the per-entry served logic of ``oldline_buffer``, and that test kills each. They change nothing at the top's ports in a run of reasonable length, or nothing that the
-documents define.
+on the present RTL. The draws on the frozen RTL of commit ``048748e`` with the bench of ``36cb505`` (runs
+``fn-slice-m6`` and ``fn-top-m6``) left no other survivor. The top's draw with the bench of ``190e584`` (run
+``fn-top-m5``) also left survivor 30, a left child's 'at least one' stuck at 0 in its parent's 'at least three'
+term of ``oldline_buffer``'s free-entry tree, which ``+test=free_entries`` now kills; and a draw on the RTL of
+``1ab6aa1`` before ``+test=served_entries`` left seven in the per-entry served logic, which that test kills. The
+survivors below change nothing at the top's ports in a run of reasonable length, or nothing that the documents
+define.
 
 .. list-table::
    :header-rows: 1

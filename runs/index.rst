@@ -519,8 +519,19 @@ have only a typical view, so every figure that passes through one is an estimate
      - not read
      - 6.0 after each repair (the margin); -1.7 routed; +4.1 after the ECO
      - 0, 1,213,264 um
-     - 0 routing violations (base, ECO); not run through ``signoff``
+     - 0 routing violations (base, ECO); not run through ``signoff``; left unfinished when the RTL changed
+       (``rtl-r4``), and its build folder was lost with the machine
      - 54.3% of the core at placement, die 278.21 x 133.92 um (37,258 um2)
+   * - ``slice-r15``
+     - ``048748e`` (the frozen RTL)
+     - slice
+     - detailed routing, in progress
+     - +0.43 placed; +0.003 after the tree; +0.26 at global routing after setup repair, -8.76 after the hold repair
+     - not read
+     - 6.0 after each repair (the margin)
+     - 0, 1,082,623 um
+     - not yet
+     - 54.2% of the core at placement, die 278.21 x 133.92 um (37,258 um2)
    * - ``top-r8``
      - ``0bad83d``, views of ``slice-r12``
      - top
@@ -819,6 +830,20 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``rewrite_often`` 2.0000 and 2.0000 (0.8925 and 0.7295 before, fail); ``oldest_latest`` passes (fails
        before); all 12 runs pass; ECO bench 32 of 32, the six raw tests fail on the frozen RTL, the eight planted
        faults fail ``+test=raw``, decoder proof 3,544 of 3,544 ``$equiv`` cells; ``rtl-r4.rst``
+   * - ``fn-slice-m5``, ``fn-top-m5``
+     - ``190e584`` (RTL of ``048748e``)
+     - ``signoff --only lock,design,bench,coverage,mutants -j 3`` at each level, beside the slice's clock tree and
+       global routing stages
+     - all pass; slice 29 of 30 and 18 of 20 (survivors 29, 92, 96), lines 98.8%, branches 98.0%; top 26 of 30 and
+       19 of 20 (survivors 2, 4, 13, 30, 108), lines 98.9%, branches 98.2%; survivor 30 (``oldline_buffer``'s
+       free-entry tree) led to ``+test=free_entries``
+   * - ``fn-slice-m6``, ``fn-top-m6``
+     - ``36cb505`` (RTL of ``048748e``)
+     - ``signoff --only lock,design,bench,coverage,mutants -j 3`` at each level in turn, beside the slice's detailed
+       routing (peak 35 GB) with a watchdog on free memory, which did not fire
+     - all pass; slice 29 of 30 and 18 of 20 (survivors 29, 92, 96), lines 98.8%, branches 98.0%; top 27 of 30 and
+       19 of 20 (survivors 2, 4, 13, 108), lines 98.9%, branches 98.2%; workload 1.9991, ``rewrite_often`` 2.0000
+       and 2.0000, ``rewrite_rate`` 2.0000 in each window, rate mixes 2.0000, 2.0000, 1.992
 
 Records: ``slice-p1.rst``, ``top-bench-1.rst``, ``slice-p2.rst``, ``top-p1.rst``, ``top-function-1.rst``,
 ``slice-p3.rst``, ``slice-p4.rst``, ``slice-r1.rst``, ``slice-p5.rst``, ``slice-r2.rst``, ``top-p2.rst``,
@@ -829,5 +854,5 @@ hand-off set), ``eco-raw-bench.rst``, ``slice-x5.rst``, ``top-x2.rst``, ``slice-
 copies of the routed slice of ``slice-r8``), ``slice-r8-record.rst``, ``top-r4.rst``, ``slice-eco-raw-r1.rst``,
 ``top-r3-flat-timing-2.txt`` (flat timing of ``top-r3`` with ``slice-r8`` on the script of ``a5f90cb``),
 ``slice-r9.rst`` (with the trials ``slice-eco-raw-x2``), ``slice-r10.rst``, ``slice-r11.rst``, ``top-r5.rst``, ``slice-eco-raw-x4.rst``, ``slice-eco-raw-x5.rst``, ``slice-eco-raw-x6.rst``, ``slice-eco-raw-x7.rst``, ``top-r6.rst`` (with ``top-x3``, flat timing in ``top-r6-flat-timing.txt``), ``top-r7.rst`` (with ``top-x4`` and ``top-x5``, flat timing in ``top-r7-flat-timing.txt``), ``rtl-r2.rst``, ``slice-r12.rst``, ``slice-r13.rst``, ``top-r9.rst``, ``rtl-r3.rst``, ``slice-r14.rst`` (with ``top-r8`` and the trials ``top-x6`` to ``top-x8``, flat timing in ``top-r9-flat-timing.txt``),
-``rtl-r4.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
+``rtl-r4.rst``, ``slice-r15.rst``. ``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of the last
 recorded run.

@@ -1,0 +1,34 @@
+slice-r15: the slice on the RTL frozen at 048748e
+=================================================
+
+``make views-slice NUM_CORES=8`` from synthesis at ``048748e`` in a new build folder, with the second ECO pass
+running ``flow/scripts/eco_wire.tcl`` after ``eco_slew.tcl`` (commit ``325bd5a``), since the worst ends of run
+``slice-r14`` after its swap lay behind long routed wires. This record is written as the run goes on.
+
+Synthesis gave 84,051 cells and 17,410.2 um2 (84,450 and 17,454.7 um2 at ``1ab6aa1``). The floorplan kept the core
+of 273.89 x 129.60 um in a die of 278.21 x 133.92 um (37,258 um2), and the floorplan check passed at 54.2%
+utilization after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Note
+   * - Placement, after repair
+     - +0.43
+     - not read
+     - ideal clocks, placement parasitics
+   * - Clock tree, after repair
+     - +0.003
+     - 6.0 (the repair's margin)
+     - 2,470 hold buffers (3,136 in ``slice-r14``)
+   * - Global routing, after repair
+     - +0.26 before the hold repair, -8.76 after it
+     - 6.0 (the repair's margin)
+     - 1,650 hold buffers, overflow 0, 1,082,623 um (1,213,264 in ``slice-r14``)
+
+Detailed routing started at 23:30 beside the function sign-off runs ``fn-top-m6`` and ``fn-slice-m6``, which ran
+one at a time at three threads under a watchdog that kills them when less than 2.5 GB of memory is free; it did not
+fire. The router held 34.9 GB in its third pass.

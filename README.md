@@ -16,25 +16,27 @@ dark grey around the spine, the bottom strip below them, and the top's cells col
 
 ## Release 1.0
 
-**Release 1.0 is not signed off.** The RTL is frozen at `1ab6aa1` (`runs/rtl-r3.rst`): the old-line buffer keeps a
-line that a write has read for a later write of the same line, until a write of `OLDEST` that may retire the first
-write's record. Every layout and sign-off before it (the slice of run `slice-r13`, signed off at `a0bc1c8`, the top
-of run `top-r9`, the raw record ECO of run `slice-eco-raw-r2`) is of the RTL of `f606b1d` and no longer stands for
-the design. Their figures stay in their run records. `signoff` is a tool that the project needs and does not
-provide, and only its SIGNOFF PASS signs a level off.
+**Release 1.0 is not signed off.** The RTL is frozen at `048748e` (`runs/rtl-r4.rst`): the old-line buffer keeps a
+line that a write has read for a later write of the same line, until a write of `OLDEST` that may retire the record
+of the latest write that read it. No layout of this RTL has finished yet. The last finished layouts are of the RTL
+of `f606b1d` (the slice of run `slice-r13`, signed off at `a0bc1c8`, the top of run `top-r9`, the raw record ECO of
+run `slice-eco-raw-r2`), and the slice of run `slice-r14` (RTL of `1ab6aa1`, routed but not signed off) is left
+unfinished; none of them stands for the design, and their figures stay in their run records. `signoff` is a tool
+that the project needs and does not provide, and only its SIGNOFF PASS signs a level off.
 
-* Function at both levels (RTL of `1ab6aa1`): lock, design, bench, coverage and mutants, runs `fn-slice-m4` and
-  `fn-top-m4` (figures below). The workload gives 1.9991 lines a cycle with a fifth of its lines written again, the
-  rate mixes 2.0000, 2.0000 and 1.9920, and `rewrite_rate` 2.0000 in each of its four windows, the last two at the
-  interface's media bounds while a host advances `OLDEST` 40 or more blocks behind the tail.
-* Slice (`rlog_slice`, run `slice-r14`): laid out from synthesis on the frozen RTL, on the outline held to the die
-  limit (278.21 x 133.92 um, 37,258 um2, 54.3% at placement). Routed clean, and its ECO routed clean, but the ECO
-  variant misses setup by 19.8 ps at SS after the threshold swap (hold +4.1 ps at FF, in the flow's timing). The
-  second ECO pass, the views and `signoff` have not run on it.
-* Top (`rlog_top`, run `top-r10`): follows the slice's routed result on the outline of `top-r9`; not started.
+* Function at both levels (RTL of `048748e`): lock, design, bench, coverage and mutants pass, runs `fn-slice-m6` and
+  `fn-top-m6` (figures below). The workload gives 1.9991 lines a cycle with a fifth of its lines written again, the
+  rate mixes 2.0000, 2.0000 and 1.9920, `rewrite_rate` 2.0000 in each of its four windows, and `rewrite_often`, in
+  which two lines of each slice take every fourth line of it, 2.0000 at the interface's media bounds while a host
+  advances `OLDEST` 40 and then 64 or more blocks behind the tail.
+* Slice (`rlog_slice`, run `slice-r15`): laid out from synthesis on the frozen RTL, on the outline held to the die
+  limit (278.21 x 133.92 um, 37,258 um2, 54.2% at placement); in progress (`runs/slice-r15.rst`). Its views and
+  `signoff` have not run.
+* Top (`rlog_top`, run `top-r10`): synthesized from the frozen RTL; its layout follows the slice's views and has not
+  started.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the frozen RTL, and the patched build
-  passes every test of the bench (29 of 29, `make eco-raw-bench`). It is to be placed on the final slice of
-  `slice-r14`; `signoff/rlog_slice_eco.toml` and `signoff/rlog_top_eco.toml` have not run on it.
+  passes every test of the bench (33 of 33, `make eco-raw-bench`). It is to be placed on the final slice of
+  `slice-r15`; `signoff/rlog_slice_eco.toml` and `signoff/rlog_top_eco.toml` have not run on it.
 * No hand-off set has been built from layouts of the frozen RTL.
 
 Scripts that only earlier layouts needed stay in the tree outside the build and CI: the list of cells that stopped
@@ -45,27 +47,28 @@ a fresh clone at commit `2d09a01` (run `ci-19`), beside the slice's ECO stage.
 
 ## Targets and results
 
-Figures are of the RTL frozen at `1ab6aa1` unless the row says otherwise. A row whose figure comes only from a layout
-of the RTL of `f606b1d` is open, since that layout no longer stands for the design.
+Figures are of the RTL frozen at `048748e` unless the row says otherwise. A row whose figure comes only from a layout
+of an earlier RTL (`f606b1d`, or `1ab6aa1` for run `slice-r14`) is open, since that layout no longer stands for the
+design.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | workload 1.9991 with a fifth of its lines written again; `rewrite_rate` 2.0000 at reads of 47 cycles and write-dones of 11 with 5% and 20% written again and `OLDEST` advanced every 500 cycles; pass | `signoff` runs `fn-top-m4`, `fn-slice-m4`, commit `54efecb` |
-| Rate with varied record lengths | as above | ten-word mix 2.0000, 2 to 10 words 2.0000, frequent closes 1.9920, each with a fifth written again; pass | `signoff` run `fn-top-m4`, commit `54efecb` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | -19.8 ps and +4.1 ps after the ECO and swap, before the second pass, not run through `signoff`; open (RTL of `f606b1d`: +10.4 ps, +6.0 ps, run `slice-r13`) | flow report, run `slice-r14` |
+| Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | workload 1.9991 with a fifth of its lines written again; `rewrite_rate` 2.0000 at reads of 47 cycles and write-dones of 11 with 5% and 20% written again and `OLDEST` advanced every 500 cycles; `rewrite_often` 2.0000 with two lines of each slice written every eighth line of it and `OLDEST` 40 and 64 blocks behind the tail; pass | `signoff` runs `fn-top-m6`, `fn-slice-m6`, commit `36cb505` |
+| Rate with varied record lengths | as above | ten-word mix 2.0000, 2 to 10 words 2.0000, frequent closes 1.9920, each with a fifth written again; pass | `signoff` run `fn-top-m6`, commit `36cb505` |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | -8.8 ps at global routing after repair (flow's timing); not yet routed; open (RTL of `1ab6aa1`: -19.8 ps and +4.1 ps after the ECO and swap, run `slice-r14`; RTL of `f606b1d`: +10.4 ps, +6.0 ps, run `slice-r13`) | flow log, run `slice-r15` |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | not laid out; open (RTL of `f606b1d`: routed with its ECO, -9.3 ps of setup in the flow's timing, run `top-r9`) | none |
-| Cells, slice | 81,000 (a synthesized count up to 1.5 times it passes) | 84,450 synthesized; pass | flow synthesis, run `slice-r14` |
-| Slice utilization | 54%, die at most 37,300 um2 | 54.3% of the core at placement, die 37,258 um2; routed figure open | `scripts/check_floorplan.tcl`, run `slice-r14` |
+| Cells, slice | 81,000 (a synthesized count up to 1.5 times it passes) | 84,051 synthesized; pass | flow synthesis, run `slice-r15` |
+| Slice utilization | 54%, die at most 37,300 um2 | 54.2% of the core at placement, die 37,258 um2; routed figure open | `scripts/check_floorplan.tcl`, run `slice-r15` |
 | Slice clocks | skew, slew 60 ps at TT, port skew 45.45 ps | not yet routed; open (RTL of `f606b1d`: 62.7 ps, 47.5 ps, 33.5 ps, run `slice-r13`) | none |
 | Slice IR drop | at most 0.5% | not yet routed; open (RTL of `f606b1d`: 0.308%, run `slice-r13`) | none |
 | Slice slew | at most 0.32 ns | not yet routed; open (RTL of `f606b1d`: 0.298 ns, run `slice-r13`) | none |
 | Top IR drop, clocks and slew | IR at most 2%; port skew 45.45 ps; slew 0.32 ns | not laid out on the frozen RTL; open | none |
 | Insertion delay from the corner pin; skew over the assembled design | at most 595 ps; at most 100 ps | not laid out; open (RTL of `f606b1d`: 558.5 ps and 70.5 ps, runs `top-r9` and `slice-r13`) | none |
 | Flat timing across both levels | met at SS and FF in both modes | not laid out; open (RTL of `f606b1d`: met, `runs/top-r9-flat-timing.txt`) | none |
-| Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.8% and 98.0%, top 98.9% and 98.2% | `signoff` runs `fn-slice-m4`, `fn-top-m4`, commit `54efecb` |
-| Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 27 and 19; pass | `signoff` runs `fn-slice-m4`, `fn-top-m4`, commit `54efecb` |
+| Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.8% and 98.0%, top 98.9% and 98.2% | `signoff` runs `fn-slice-m6`, `fn-top-m6`, commit `36cb505` |
+| Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 27 and 19; pass | `signoff` runs `fn-slice-m6`, `fn-top-m6`, commit `36cb505` |
 | SLVT share, channels | at most 32%; channels at most 12 um | not measured on the frozen RTL; open | none |
-| DRC, LVS, routing | clean | slice: detailed routing clean, base and ECO (run `slice-r14`), DRC and LVS not run; top not laid out; open | run `slice-r14` |
+| DRC, LVS, routing | clean | slice: not yet routed (RTL of `1ab6aa1`: detailed routing clean, base and ECO, run `slice-r14`), DRC and LVS not run; top not laid out; open | none |
 | Scan shift through every chain | every chain shifts | not yet built on the frozen RTL; open (RTL of `f606b1d`: runs `scan-slice-r13`, `scan-top-r9`) | none |
 | Raw record ECO size | under 4% of the slice's cells | not placed on the frozen RTL; open (RTL of `f606b1d`: 1.33% at global routing, run `slice-eco-raw-r2`) | none |
 | Raw record ECO, sign-off at both levels | as the frozen levels | not laid out; open | none |
