@@ -830,6 +830,11 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``rewrite_often`` 2.0000 and 2.0000 (0.8925 and 0.7295 before, fail); ``oldest_latest`` passes (fails
        before); all 12 runs pass; ECO bench 32 of 32, the six raw tests fail on the frozen RTL, the eight planted
        faults fail ``+test=raw``, decoder proof 3,544 of 3,544 ``$equiv`` cells; ``rtl-r4.rst``
+   * - ``ci-20``
+     - ``404962c``
+     - ``.ci/run`` in a fresh clone with an empty environment, beside the slice's final stage and its ECO stage
+       (repair, then the start of its route)
+     - exit 0 in 18 min 49 s
    * - ``fn-slice-m5``, ``fn-top-m5``
      - ``190e584`` (RTL of ``048748e``)
      - ``signoff --only lock,design,bench,coverage,mutants -j 3`` at each level, beside the slice's clock tree and

@@ -31,4 +31,20 @@ utilization after placement.
 
 Detailed routing started at 23:30 beside the function sign-off runs ``fn-top-m6`` and ``fn-slice-m6``, which ran
 one at a time at three threads under a watchdog that kills them when less than 2.5 GB of memory is free; it did not
-fire. The router held 34.9 GB in its third pass.
+fire. It ended with no violation after 26 passes in 102 minutes (peak 35.5 GB), against 78 minutes alone in
+``slice-r14``::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 11:22:17, elapsed time = 01:42:16, memory = 31780.88 (MB), peak = 35461.71 (MB)
+
+CI (run ``ci-20``) ran in a fresh clone beside the final stage and the start of the ECO stage.
+
+On the routed base ``flow/scripts/eco.tcl`` inserted 63 slew buffers on 67 nets, swapped 931 cells to SLVT in six
+rounds, which left the worst path at -1.0 ps (-21.6 in ``slice-r14``), then repaired setup to +9.2 ps and added 114
+hold buffers; 178 cells are new or resized::
+
+    [INFO FLW-0996] vt_swap: round 1, 255 paths, 853 cells to SLVT, setup WNS -7.1 ps
+    [INFO FLW-0998] eco: setup WNS after repair 9.2 ps
+    [INFO FLW-0990] eco: 178 new or resized cells, wires of 167 nets removed
+
+The ECO's route of every signal net afresh started at 01:35.

@@ -42,8 +42,8 @@ that the project needs and does not provide, and only its SIGNOFF PASS signs a l
 Scripts that only earlier layouts needed stay in the tree outside the build and CI: the list of cells that stopped
 the slice's ECO routing in runs `slice-r9` to `slice-r11` is `flow/retired/slice_r11_eco_unroute.txt`, and it runs
 at commit `fda0ec0`. Open items are listed in `signoff/pending`, known weaknesses of the testbench in
-`doc/verification.rst`, and the review findings on the clock plan in `doc/design_review.rst`. CI took 16 min 43 s in
-a fresh clone at commit `2d09a01` (run `ci-19`), beside the slice's ECO stage.
+`doc/verification.rst`, and the review findings on the clock plan in `doc/design_review.rst`. CI took 18 min 49 s in
+a fresh clone at commit `404962c` (run `ci-20`), beside the slice's final and ECO stages.
 
 ## Targets and results
 
