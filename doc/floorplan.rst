@@ -28,14 +28,14 @@ width in 0.432 um steps until the die fits, and utilization runs over 54% by as 
 
    * - Item
      - Value
-   * - Scan netlist (synthesis of the RTL of ``1ab6aa1``, flops at their scan twins' size)
-     - 13,014 um2
+   * - Scan netlist (synthesis of the RTL of ``048748e``, flops at their scan twins' size; run ``slice-r15``)
+     - 12,970 um2
    * - Cells with the 6% allowance
-     - 13,795 um2
+     - 13,748 um2
    * - SRAMs (2 of 33.25 x 46.80, 4 of 16.72 x 42.00)
      - 5,921 um2
    * - Core held to the die limit
-     - 273.888 x 129.60 um, 35,496 um2 (55.5% with the allowance)
+     - 273.888 x 129.60 um, 35,496 um2 (55.4% with the allowance)
    * - Die
      - 278.21 x 133.92 um, 37,258 um2
 
