@@ -722,12 +722,12 @@ define.
      - The tag register then loads the same action address half a cycle early, on the falling edge of its
        allocation cycle. The entry is not busy in that cycle and so matches nothing, and from the next edge on the
        stored tag is the one a correct gate gives. Only timing analysis sees the half-cycle path.
-   * - ``oldline_buffer.sv``, ``at_least`` tree, one ``node[2*index][0]`` term of the three-free flag stuck at 0
-     - Undercounts three free entries as two when exactly one is free in entries 8 to 11 and two in 12 to 15 and
-       every other entry is busy, in the cycle of a demand allocation. The only effect is one hint dropped in the
-       next cycle that could have been kept. Entries are taken lowest first, so the pattern needs entry 63 held by a
-       waiting write while the others are freed selectively, which no port sequence sets up without timing every
-       fill.
+   * - ``oldline_buffer.sv``, one entry's ``alloc_onehot`` stuck at 0 as the condition of its allocation branch, in
+       the logic of ``served_epoch`` alone (drawn in ``eco/design.json``'s configuration, run ``fn-slice-eco-m1``)
+     - Equivalent. ``served_epoch`` is read only while ``served`` is set, and every read of the entry, the one that
+       sets ``served`` included, writes ``served_epoch`` at the same edge. The mutant can only let a read write
+       ``served_epoch`` in the entry's allocation cycle, when the entry is free and no read can select it, and any
+       value it leaves is overwritten before ``served`` is set.
    * - ``staging_banks.sv``, bit 1 of lane 0's ``lane_skew`` stuck at 1 in the ``lane_first_entry`` add
      - Equivalent. Lane 0's skew is ``-position[1:0]`` modulo 4, and only the carry out of ``position[1:0] + skew``
        is used, which is 1 exactly when ``position[1:0]`` is not 0. Setting bit 1 of the skew changes the sum only
@@ -1009,9 +1009,10 @@ patched decoder equals the one of the patch at ``491928e`` at every register and
 only moved the raw case to the register inputs. At commit ``190e584`` it proves all 3,544 ``$equiv`` cells, and it
 fails on each of the four planted decoder faults (1, 1, 16 and 16 unproven cells).
 
-``signoff run signoff/rlog_slice_eco.toml --only lock,design,bench,coverage,mutants -j 4`` passes all five checks
-(lines 98.3%, branches 97.7%, mutants 28 of 30 and 18 of 20). Its mutant draw put no mutant on a changed line, which
-is why the planted faults above are kept. The figures are in the run record ``runs/eco-raw-bench.rst``.
+``make eco-raw-function`` (``signoff run signoff/rlog_slice_eco.toml --only lock,design,bench,coverage,mutants``,
+here at ``-j 3``) passes all five checks at commit ``36cb505`` (run ``fn-slice-eco-m1``): lines 98.8%, branches
+98.3%, mutants 29 of 30 and 17 of 20 (survivors 29, 92, 95 and 96, each argued under Known mutant survivors). Its
+mutant draw put no mutant on a line that the patches change, which is why the planted faults above are kept.
 
 Weaknesses of the ECO tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

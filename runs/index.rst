@@ -835,6 +835,12 @@ Function runs of ``signoff`` (``--only``) on the RTL:
      - ``.ci/run`` in a fresh clone with an empty environment, beside the slice's final stage and its ECO stage
        (repair, then the start of its route)
      - exit 0 in 18 min 49 s
+   * - ``fn-slice-eco-m1``
+     - ``36cb505`` (RTL of ``048748e`` with the patches in ``eco/``)
+     - ``make eco-raw-sources``, then ``signoff run signoff/rlog_slice_eco.toml --only
+       lock,design,bench,coverage,mutants -j 3``, beside the slice's ECO route
+     - all pass; lines 98.8%, branches 98.3%, mutants 29 of 30 and 17 of 20 (survivors 29, 92, 95, 96; 95 is
+       equivalent, ``doc/verification.rst``); ``+test=raw`` 1.9991
    * - ``fn-slice-m5``, ``fn-top-m5``
      - ``190e584`` (RTL of ``048748e``)
      - ``signoff --only lock,design,bench,coverage,mutants -j 3`` at each level, beside the slice's clock tree and
