@@ -525,12 +525,13 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``slice-r15``
      - ``048748e`` (the frozen RTL)
      - slice
-     - detailed routing, in progress
-     - +0.43 placed; +0.003 after the tree; +0.26 at global routing after setup repair, -8.76 after the hold repair
+     - routed, ECO routed and swapped; second ECO pass started
+     - +0.43 placed; +0.003 after the tree; +0.26 at global routing after setup repair, -8.76 after the hold repair;
+       +9.2 after the ECO's repair, -10.3 after its full route, +3.1 after the swap
      - not read
-     - 6.0 after each repair (the margin)
+     - 6.0 after each repair (the margin); +1.8 after the ECO
      - 0, 1,082,623 um
-     - not yet
+     - 0 routing violations (base, ECO); not run through ``signoff``
      - 54.2% of the core at placement, die 278.21 x 133.92 um (37,258 um2)
    * - ``top-r8``
      - ``0bad83d``, views of ``slice-r12``

@@ -47,4 +47,17 @@ hold buffers; 178 cells are new or resized::
     [INFO FLW-0998] eco: setup WNS after repair 9.2 ps
     [INFO FLW-0990] eco: 178 new or resized cells, wires of 167 nets removed
 
-The ECO's route of every signal net afresh started at 01:35.
+The ECO's route of every signal net afresh ended clean on its first attempt after 116 minutes (peak 34.7 GB), beside
+the ECO build's function sign-off (run ``fn-slice-eco-m1``) for its first 50 minutes::
+
+    [INFO DRT-0267] cpu time = 12:36:06, elapsed time = 01:56:10, memory = 29718.27 (MB), peak = 34740.83 (MB)
+    [INFO FLW-0987] eco: routed clean on attempt 1
+
+On its own parasitics the ECO variant read -10.3 ps of setup at SS and +1.8 ps of hold at FF (-57.4 and +4.1 in
+``slice-r14``), and the swap stage took setup to +3.1 ps with 79 cells to SLVT::
+
+    [INFO FLW-0986] eco_swap: setup -10.3 to 3.1 ps, hold 1.8 to 1.8 ps, 79 cells to SLVT
+
+The chain went on to the second ECO pass (``eco.tcl``, ``eco_slew.tcl``, ``eco_wire.tcl``, route of the changed
+nets, swap) at 03:50 and then to the views; neither had ended when this record was written, and ``signoff`` has not
+run on the slice.

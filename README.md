@@ -30,8 +30,10 @@ that the project needs and does not provide, and only its SIGNOFF PASS signs a l
   which two lines of each slice take every fourth line of it, 2.0000 at the interface's media bounds while a host
   advances `OLDEST` 40 and then 64 or more blocks behind the tail.
 * Slice (`rlog_slice`, run `slice-r15`): laid out from synthesis on the frozen RTL, on the outline held to the die
-  limit (278.21 x 133.92 um, 37,258 um2, 54.2% at placement); in progress (`runs/slice-r15.rst`). Its views and
-  `signoff` have not run.
+  limit (278.21 x 133.92 um, 37,258 um2, 54.2% at placement). Routed clean, and its ECO routed clean; after the
+  threshold swap the ECO variant meets setup by 3.1 ps at SS and hold by 1.8 ps at FF in the flow's timing
+  (`runs/slice-r15.rst`). Its second ECO pass had started and its views and `signoff` had not run when this was
+  written.
 * Top (`rlog_top`, run `top-r10`): synthesized from the frozen RTL; its layout follows the slice's views and has not
   started.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the frozen RTL, and the patched build
@@ -55,7 +57,7 @@ design.
 |---|---|---|---|
 | Write throughput, sustained | at least 1.98 lines a cycle at records of at most 32 bytes on average, with line reads answered within 48 cycles and write-dones within 12 (`doc/interface.rst`, write port) | workload 1.9991 with a fifth of its lines written again; `rewrite_rate` 2.0000 at reads of 47 cycles and write-dones of 11 with 5% and 20% written again and `OLDEST` advanced every 500 cycles; `rewrite_often` 2.0000 with two lines of each slice written every eighth line of it and `OLDEST` 40 and 64 blocks behind the tail; pass | `signoff` runs `fn-top-m6`, `fn-slice-m6`, commit `36cb505` |
 | Rate with varied record lengths | as above | ten-word mix 2.0000, 2 to 10 words 2.0000, frequent closes 1.9920, each with a fifth written again; pass | `signoff` run `fn-top-m6`, commit `36cb505` |
-| Core clock, slice routed | 0.909 ns at SS, hold at FF | -8.8 ps at global routing after repair (flow's timing); not yet routed; open (RTL of `1ab6aa1`: -19.8 ps and +4.1 ps after the ECO and swap, run `slice-r14`; RTL of `f606b1d`: +10.4 ps, +6.0 ps, run `slice-r13`) | flow log, run `slice-r15` |
+| Core clock, slice routed | 0.909 ns at SS, hold at FF | +3.1 ps and +1.8 ps after the ECO and swap, before the second pass, in the flow's timing, not run through `signoff`; open (RTL of `f606b1d`: +10.4 ps, +6.0 ps, `signoff`, run `slice-r13`) | flow log, run `slice-r15` |
 | Core clock, top routed | 0.909 ns at SS, hold at FF | not laid out; open (RTL of `f606b1d`: routed with its ECO, -9.3 ps of setup in the flow's timing, run `top-r9`) | none |
 | Cells, slice | 81,000 (a synthesized count up to 1.5 times it passes) | 84,051 synthesized; pass | flow synthesis, run `slice-r15` |
 | Slice utilization | 54%, die at most 37,300 um2 | 54.2% of the core at placement, die 37,258 um2; routed figure open | `scripts/check_floorplan.tcl`, run `slice-r15` |
@@ -68,7 +70,7 @@ design.
 | Testbench; coverage | all pass; 90% lines and branches | pass; slice 98.8% and 98.0%, top 98.9% and 98.2% | `signoff` runs `fn-slice-m6`, `fn-top-m6`, commit `36cb505` |
 | Mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 27 and 19; pass | `signoff` runs `fn-slice-m6`, `fn-top-m6`, commit `36cb505` |
 | SLVT share, channels | at most 32%; channels at most 12 um | not measured on the frozen RTL; open | none |
-| DRC, LVS, routing | clean | slice: not yet routed (RTL of `1ab6aa1`: detailed routing clean, base and ECO, run `slice-r14`), DRC and LVS not run; top not laid out; open | none |
+| DRC, LVS, routing | clean | slice: detailed routing clean, base and ECO (run `slice-r15`), DRC and LVS not run; top not laid out; open | run `slice-r15` |
 | Scan shift through every chain | every chain shifts | not yet built on the frozen RTL; open (RTL of `f606b1d`: runs `scan-slice-r13`, `scan-top-r9`) | none |
 | Raw record ECO size | under 4% of the slice's cells | not placed on the frozen RTL; open (RTL of `f606b1d`: 1.33% at global routing, run `slice-eco-raw-r2`) | none |
 | Raw record ECO, sign-off at both levels | as the frozen levels | not laid out; open | none |
