@@ -525,7 +525,7 @@ have only a typical view, so every figure that passes through one is an estimate
    * - ``slice-r15``
      - ``048748e`` (the frozen RTL)
      - slice
-     - routed, ECO routed and swapped; second ECO pass started
+     - routed, ECO routed and swapped; second ECO pass not run
      - +0.43 placed; +0.003 after the tree; +0.26 at global routing after setup repair, -8.76 after the hold repair;
        +9.2 after the ECO's repair, -10.3 after its full route, +3.1 after the swap
      - not read

@@ -58,6 +58,6 @@ On its own parasitics the ECO variant read -10.3 ps of setup at SS and +1.8 ps o
 
     [INFO FLW-0986] eco_swap: setup -10.3 to 3.1 ps, hold 1.8 to 1.8 ps, 79 cells to SLVT
 
-The chain went on to the second ECO pass (``eco.tcl``, ``eco_slew.tcl``, ``eco_wire.tcl``, route of the changed
-nets, swap) at 03:50 and then to the views; neither had ended when this record was written, and ``signoff`` has not
-run on the slice.
+When this record was written the swap stage was writing its layout, and the chain was to go on to the second ECO
+pass (``eco.tcl``, ``eco_slew.tcl``, ``eco_wire.tcl``, route of the changed nets, swap) and the views. Neither has a
+result here, and ``signoff`` has not run on the slice.

@@ -32,8 +32,7 @@ that the project needs and does not provide, and only its SIGNOFF PASS signs a l
 * Slice (`rlog_slice`, run `slice-r15`): laid out from synthesis on the frozen RTL, on the outline held to the die
   limit (278.21 x 133.92 um, 37,258 um2, 54.2% at placement). Routed clean, and its ECO routed clean; after the
   threshold swap the ECO variant meets setup by 3.1 ps at SS and hold by 1.8 ps at FF in the flow's timing
-  (`runs/slice-r15.rst`). Its second ECO pass had started and its views and `signoff` had not run when this was
-  written.
+  (`runs/slice-r15.rst`). Its second ECO pass, its views and `signoff` have not run.
 * Top (`rlog_top`, run `top-r10`): synthesized from the frozen RTL; its layout follows the slice's views and has not
   started.
 * Raw record ECO (`doc/spec.rst`, Raw records): the patches in `eco/` apply to the frozen RTL, and the patched build
